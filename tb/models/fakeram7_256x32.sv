@@ -1,0 +1,21 @@
+// Behavioural model of the fakeram7_256x32 macro for our own simulations: a write
+// replaces the word, and the read port holds its value while the macro is idle.
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [31:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [31:0] mem [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
