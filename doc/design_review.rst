@@ -20,7 +20,7 @@ the table names.
    :header-rows: 1
    :widths: 4 38 9 30 19
 
-   * - #
+   * - No.
      - Failing case
      - Severity
      - Fix
