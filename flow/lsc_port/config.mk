@@ -1,0 +1,32 @@
+# Port partition
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../settings.mk
+
+export DESIGN_NAME = lsc_port
+export DESIGN_NICKNAME = lsc_port
+export VERILOG_FILES = $(FLOW_RTL)
+export SDC_FILE = $(FLOW_SDC_lsc_port)
+LEVEL_DIR = $(FLOW_ROOT)/flow/lsc_port
+
+# outline
+# The die is 60 um wide, one column of the top less its channel. Its height
+# follows from the netlist at 68% utilization with the scan flops in.
+export PARTITION_WIDTH = 60.048
+export PARTITION_UTILIZATION = 0.68
+-include $(FLOW_ROOT)/build/lsc_port/outline.mk
+
+# floorplan
+export PIN_ORDER = $(LEVEL_DIR)/pin_order.cfg
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/post_floorplan.tcl
+export TAPCELL_TCL = $(FLOW_ROOT)/flow/common/tapcell.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.74
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1

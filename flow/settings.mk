@@ -1,0 +1,25 @@
+# Settings shared by both levels
+
+export FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export PLATFORM = asap7
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# cells barred from synthesis and repair
+# Every flop must have a scan twin for the swap after the floorplan, so the
+# x4 flops with a Q output stay out. Scan flops and clock gates come only
+# from the swap and from the RTL's own instances.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# Synthesis maps to LVT, with SLVT where a path needs it. Offered RVT too,
+# it took RVT for 95% of the partition's cells at equal area, which leaves
+# placement no margin; repair may still use RVT.
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_R
+
+# constraints, from constraints/ once they exist
+FLOW_SDC_lsc_port := $(firstword $(wildcard $(FLOW_ROOT)/constraints/lsc_port.sdc $(FLOW_ROOT)/constraints/lsc_port/func.sdc) $(FLOW_ROOT)/build/lsc_port/throwaway.sdc)
+FLOW_SDC_lsc_top := $(firstword $(wildcard $(FLOW_ROOT)/constraints/lsc_top.sdc $(FLOW_ROOT)/constraints/lsc_top/func.sdc) $(FLOW_ROOT)/build/lsc_top/throwaway.sdc)
+
+# sources, package first
+FLOW_RTL := $(FLOW_ROOT)/rtl/lsc_pkg.sv $(filter-out %/lsc_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
