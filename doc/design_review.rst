@@ -115,8 +115,8 @@ the table names.
      - clock reports at SS and FF; timing of the ``clk_csr`` and ``clk_core``
        transfers and the register port in ``func``
    * - 10
-     - The distribution strip, then 14 um, was too narrow: about 430
-       horizontal wires against about 355 usable M4 and M6 tracks.
+     - The distribution strip, then 14 um, was too narrow. It needs about 430
+       horizontal wires and had about 355 usable M4 and M6 tracks.
      - moderate
      - The strip is about 22 um (560 usable tracks), and the die about
        610 x 280 um.
@@ -130,8 +130,8 @@ the table names.
        models' power plus the statement's figures.
      - the top's IR run
    * - 12
-     - Mismatch reports had no route to the log: eight 332-bit reports meet
-       at one point in the north strip.
+     - Mismatch reports had no route to the log. Eight 332-bit reports would
+       meet at one point in the north strip.
      - moderate
      - Reports travel on a chain along the north strip, one across each
        column boundary. Each comparator holds one report and only counts
