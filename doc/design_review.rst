@@ -86,7 +86,7 @@ the table names.
      - serious
      - A valid/ready register stage on the reference bus in each column,
        8-entry queues, and one compare issued per cycle because the read
-       pointer advances at issue.
+       pointer advances when the read starts.
      - ``workload`` with 16-beat bursts per TDEST, at 800 M records/s
    * - 7
      - One waiting reference stopped every port. A reference for a core whose
