@@ -45,24 +45,24 @@ every domain that it clears. The table gives what each reset clears and its
 minimum length, with every clock that it clears running at its nominal
 frequency.
 
-================  ==========  ====================================================================
-Reset             Minimum     Clears
-================  ==========  ====================================================================
-``rst_core_n``    32 ns       All ``clk_core`` logic of the top and the ports (windows, queues,
-                              comparators, log, counters, compressors, occupancy), every rx
-                              domain, the ``clk_csr`` divider, and both halves of the ingress and
-                              egress FIFOs. Register settings keep their values.
-``rst_csr_n``     16 ns       The registers in the ``clk_csr`` domain: settings return to their
-                              reset values. Traffic is not stopped, but the ``clk_core`` copies of
-                              the settings follow within 4 ``clk_core`` cycles.
-``rst_host_n``    16 ns       All ``clk_host`` logic, both halves of the ingress and egress FIFOs
-                              and the egress output stage. Every core of every port is marked out
-                              of step, and every compressor restarts (see `Trace egress`_).
-PORT_RESET[p]     8 ``clk_csr``  Port p: its partition (receiver, rx FIFO, compressor, occupancy,
-                  cycles      out-of-step bits), its window pointers, reference queue, comparator
-                              and counters. Its references are discarded while the bit is set and
-                              until the port is ready again (see `Port reset`_).
-================  ==========  ====================================================================
+==================  ==================  ====================================================================
+Reset               Minimum             Clears
+==================  ==================  ====================================================================
+``rst_core_n``      32 ns               All ``clk_core`` logic of the top and the ports (windows, queues,
+                                        comparators, log, counters, compressors, occupancy), every rx
+                                        domain, the ``clk_csr`` divider, and both halves of the ingress and
+                                        egress FIFOs. Register settings keep their values.
+``rst_csr_n``       16 ns               The registers in the ``clk_csr`` domain: settings return to their
+                                        reset values. Traffic is not stopped, but the ``clk_core`` copies of
+                                        the settings follow within 4 ``clk_core`` cycles.
+``rst_host_n``      16 ns               All ``clk_host`` logic, both halves of the ingress and egress FIFOs
+                                        and the egress output stage. Every core of every port is marked out
+                                        of step, and every compressor restarts (see `Trace egress`_).
+PORT_RESET[p]       8 ``clk_csr``       Port p: its partition (receiver, rx FIFO, compressor, occupancy,
+                    cycles              out-of-step bits), its window pointers, reference queue, comparator
+                                        and counters. Its references are discarded while the bit is set and
+                                        until the port is ready again (see `Port reset`_).
+==================  ==================  ====================================================================
 
 A reset of either side of an asynchronous FIFO clears both halves. Its read
 side reads empty, and its stream handshake stays low, until both halves are out
@@ -84,13 +84,13 @@ accepts it. Later beats come only after the core side has restarted.
 Trace ports
 -----------
 
-===================  =====  ===========  ==========================================
-Pin                  Dir    Clock        Description
-===================  =====  ===========  ==========================================
-``rx{p}_clk``        in                  forwarded clock, 400 MHz, duty 50 +/- 5%
-``rx{p}_data[19:0]`` in     rx{p}_clk    DDR lanes, center-aligned
-``rx{p}_stop[7:0]``  out    clk_core     stop request, one bit a core
-===================  =====  ===========  ==========================================
+=======================  =====  ===========  ==========================================
+Pin                      Dir    Clock        Description
+=======================  =====  ===========  ==========================================
+``rx{p}_clk``            in                  forwarded clock, 400 MHz, duty 50 +/- 5%
+``rx{p}_data[19:0]``     in     rx{p}_clk    DDR lanes, center-aligned
+``rx{p}_stop[7:0]``      out    clk_core     stop request, one bit a core
+=======================  =====  ===========  ==========================================
 
 Data is valid at least 300 ps before and after each clock edge. Four clock
 cycles carry one 160-bit record, in four beats of 40 bits. Beat k (0 to 3)
@@ -187,14 +187,14 @@ core of the port), and by ``rst_host_n`` (every core of every port).
 Host ingress
 ------------
 
-=====================  =====  =========================================
-Pin                    Dir    Description
-=====================  =====  =========================================
-``s_axis_tdata[255:0]``  in   [159:0] reference record, [255:160] ignored
-``s_axis_tdest[2:0]``    in   port
-``s_axis_tvalid``        in
-``s_axis_tready``        out
-=====================  =====  =========================================
+=========================  =====  =========================================
+Pin                        Dir    Description
+=========================  =====  =========================================
+``s_axis_tdata[255:0]``    in     [159:0] reference record, [255:160] ignored
+``s_axis_tdest[2:0]``      in     port
+``s_axis_tvalid``          in
+``s_axis_tready``          out
+=========================  =====  =========================================
 
 One beat carries one reference record for port TDEST. The router passes the
 beats in order at up to one a ``clk_core`` cycle, each into its port's
@@ -253,15 +253,15 @@ reference accepted before the clear never reaches the new queue.
 Trace egress
 ------------
 
-=====================  =====  =====================================================
-Pin                    Dir    Description
-=====================  =====  =====================================================
-``m_axis_tdata[255:0]``  out  [255] restart, [254:0] packed trace of port TDEST
-``m_axis_tdest[2:0]``    out  port
-``m_axis_tlast``         out  1 on a flushed beat
-``m_axis_tvalid``        out
-``m_axis_tready``        in
-=====================  =====  =====================================================
+=========================  =====  =====================================================
+Pin                        Dir    Description
+=========================  =====  =====================================================
+``m_axis_tdata[255:0]``    out    [255] restart, [254:0] packed trace of port TDEST
+``m_axis_tdest[2:0]``      out    port
+``m_axis_tlast``           out    1 on a flushed beat
+``m_axis_tvalid``          out
+``m_axis_tready``          in
+=========================  =====  =====================================================
 
 Each port's compressor turns its admitted records into a bit stream that is
 cut into beats of 255 bits. Items are packed from bit 0 upwards and may cross
