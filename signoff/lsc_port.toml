@@ -1,0 +1,68 @@
+include = "signoff/lsc_port.limits.toml"
+design = "designs/lsc_port.json"
+
+[files]
+synth = "build/lsc_port/synth/lsc_port.v"
+def = "build/lsc_port/final.def"
+gds = "build/lsc_port/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lsc_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsc_port.sdc"]
+
+# SRAMs, as at the top
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Port budgets, shared out from the top's. The lanes are the top's, the
+# stop outputs carry the top's 300 ps plus its own port buffer and wire,
+# and the channel ports leave the top 300 ps of each clk_core cycle.
+[[timing.port]]
+name = "rx_data*"
+modes = ["func"]
+input_ns = [0.3, 0.95]
+both_edges = true
+against = "pin"
+
+[[timing.port]]
+name = "rx_stop*"
+modes = ["func"]
+output_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Scan is stitched after placement, and both test pins are low in use.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
