@@ -153,7 +153,7 @@ module lsc_ref_stage
     out_record <= candidate_record;
   end
 
-  // discard report, cause 0 when only the hold rejects it
+  // discard report; while the port is held a discard is no error
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discard <= 1'b0;
@@ -163,7 +163,9 @@ module lsc_ref_stage
   end
 
   always_ff @(posedge clk) begin
-    if (out_of_range) begin
+    if (port_hold) begin
+      discard_cause <= 3'd0;
+    end else if (out_of_range) begin
       discard_cause <= 3'd4;
     end else if (!enabled) begin
       discard_cause <= 3'd5;
