@@ -93,7 +93,7 @@ module lsc_column_counters
     end
   end
 
-  // first error; the partition's wins a tie
+  // first error, the partition's first in a tie
   logic       error_valid;
   logic [2:0] error_cause;
   logic [3:0] error_core;

@@ -94,7 +94,7 @@ module lsc_comparator
     compare_core <= data_core;
   end
 
-  // field compare; bit 0 is pc, and parity takes no part
+  // field compare, pc in bit 0 and parity left out
   logic [4:0] differ;
   logic [4:0] differ_shown;
   logic [3:0] compare_core_index;

@@ -100,7 +100,7 @@ module lsc_ref_queue
     end
   end
 
-  // records and age: a new slot is younger than every occupied one
+  // records and age order
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic         entry_clk;
     logic [159:0] record;

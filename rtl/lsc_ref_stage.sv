@@ -59,7 +59,7 @@ module lsc_ref_stage
   logic         take;
   logic         done;
 
-  // candidate: the waiting beat first
+  // candidate, the waiting beat first
   assign accept = in_valid && in_ready;
   assign candidate_valid = skid_valid || accept;
   assign candidate_port = skid_valid ? skid_port : in_port;
@@ -153,7 +153,7 @@ module lsc_ref_stage
     out_record <= candidate_record;
   end
 
-  // discard report; while the port is held a discard is no error
+  // discard report
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discard <= 1'b0;
@@ -162,6 +162,7 @@ module lsc_ref_stage
     end
   end
 
+  // A discard while the port is held is not an error.
   always_ff @(posedge clk) begin
     if (port_hold) begin
       discard_cause <= 3'd0;

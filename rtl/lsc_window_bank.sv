@@ -27,7 +27,7 @@ module lsc_window_bank
 
   localparam int BANK_ROWS = 256;
 
-  // banks a core's region touches: [0] bank A, [1] bank B
+  // banks that a core's region touches, bank A in bit 0
   function automatic logic [1:0] region_banks(int core);
     int first;
     int last;
