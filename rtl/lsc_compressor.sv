@@ -47,7 +47,9 @@ module lsc_compressor
   localparam logic [3:0] GAP_HEAD = 4'b0111;
 
   // per-core tables
-  logic [47:0]      last_pc [CORES];
+  // We keep each core's last PC plus four, the PC that a sequential record
+  // would carry, so the lookup stage has no incrementer.
+  logic [47:0]      expected_pc [CORES];
   logic [3:0]       refill [CORES];
   logic [ENTRIES-1:0] word_valid [CORES];
   logic [31:0]      dictionary [CORES][ENTRIES];
@@ -55,14 +57,18 @@ module lsc_compressor
   // packer state
   logic [7:0]       fill;
   logic [1:0]       credits;
+  logic [1:0]       credits_next;
+  logic             credit_available;
   logic [15:0]      drop_count;
+  logic             drop_saturated;
+  logic             gap_pending;
   logic [4:0]       idle_count;
   logic             flush_pending;
   logic [CORES-1:0] stop_previous;
 
   // stage one: select the core's tables and look up the word
   logic [31:0]        in_insn;
-  logic [47:0]        select_last_pc;
+  logic [47:0]        select_expected_pc;
   logic [3:0]         select_refill;
   logic [ENTRIES-1:0] select_valid;
   logic [31:0]        select_word [ENTRIES];
@@ -72,14 +78,14 @@ module lsc_compressor
   assign in_insn = record[INSN_LSB +: 32];
 
   always_comb begin
-    select_last_pc = '0;
+    select_expected_pc = '0;
     select_refill = '0;
     select_valid = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       select_word[e] = '0;
     end
     for (int c = 0; c < CORES; c++) begin
-      select_last_pc |= last_pc[c] & {48{record_core_select[c]}};
+      select_expected_pc |= expected_pc[c] & {48{record_core_select[c]}};
       select_refill |= refill[c] & {4{record_core_select[c]}};
       select_valid |= word_valid[c] & {ENTRIES{record_core_select[c]}};
       for (int e = 0; e < ENTRIES; e++) begin
@@ -116,7 +122,7 @@ module lsc_compressor
     s1_record <= record;
     s1_core_select <= record_core_select;
     s1_hits <= hits;
-    s1_expected_pc <= select_last_pc + 48'd4;
+    s1_expected_pc <= select_expected_pc;
     s1_refill <= select_refill;
   end
 
@@ -126,7 +132,6 @@ module lsc_compressor
   logic [3:0]  hit_index;
   logic        sequential;
   logic [47:0] pc_difference;
-  logic        gap_pending;
   logic [8:0]  choice_sum [CHOICES];
   logic [CHOICES-1:0] choice_beat_done;
   logic [7:0]  choice_fill [CHOICES];
@@ -143,7 +148,6 @@ module lsc_compressor
 
   assign sequential = s1_pc == s1_expected_pc;
   assign pc_difference = s1_pc - s1_expected_pc;
-  assign gap_pending = drop_count != '0;
 
   always_comb begin
     for (int k = 0; k < CHOICES; k++) begin
@@ -209,12 +213,14 @@ module lsc_compressor
   logic [RECORD_BITS-1:0] s3_record;
   logic [CORES-1:0]       s3_core_select;
   logic [3:0]             s3_refill;
+  logic [ENTRIES-1:0]     s3_refill_select;
   logic                   s3_hit;
   logic [3:0]             s3_hit_index;
   logic [1:0]             s3_kind;
   logic [15:0]            s3_delta;
   logic                   s3_beat_done;
   logic [7:0]             s3_fill;
+  logic [47:0]            s3_next_pc;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -228,16 +234,19 @@ module lsc_compressor
     s3_record <= s2_record;
     s3_core_select <= s2_core_select;
     s3_refill <= s2_refill;
+    for (int e = 0; e < ENTRIES; e++) begin
+      s3_refill_select[e] <= s2_refill == 4'(e);
+    end
     s3_hit <= s2_hit;
     s3_hit_index <= s2_hit_index;
     s3_kind <= kind;
     s3_delta <= s2_delta;
     s3_beat_done <= s2_beat_done[choice];
     s3_fill <= s2_fill[choice];
+    s3_next_pc <= s2_record[PC_LSB +: 48] + 48'd4;
   end
 
   // stage four: take or drop, write the tables
-  logic credit_available;
   logic accept;
   logic drop;
   logic pipeline_quiet;
@@ -247,7 +256,7 @@ module lsc_compressor
   logic beat_returned;
   logic miss;
 
-  assign credit_available = credits != '0;
+  assign credits_next = credits - 2'(beat_issued) + 2'(beat_returned);
   assign accept = s3_valid && (!s3_beat_done || credit_available);
   assign drop = s3_valid && !accept;
   assign miss = !s3_hit;
@@ -263,11 +272,11 @@ module lsc_compressor
   always_ff @(posedge clk) begin
     for (int c = 0; c < CORES; c++) begin
       if (!rst_n || clear) begin
-        last_pc[c] <= '0;
+        expected_pc[c] <= 48'd4;
         refill[c] <= '0;
         word_valid[c] <= '0;
       end else if (accept && s3_core_select[c]) begin
-        last_pc[c] <= s3_record[PC_LSB +: 48];
+        expected_pc[c] <= s3_next_pc;
         if (miss) begin
           refill[c] <= s3_refill + 4'd1;
           word_valid[c][s3_refill] <= 1'b1;
@@ -279,7 +288,7 @@ module lsc_compressor
   always_ff @(posedge clk) begin
     for (int c = 0; c < CORES; c++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (accept && miss && s3_core_select[c] && s3_refill == 4'(e)) begin
+        if (accept && miss && s3_core_select[c] && s3_refill_select[e]) begin
           dictionary[c][e] <= s3_record[INSN_LSB +: 32];
         end
       end
@@ -290,7 +299,10 @@ module lsc_compressor
     if (!rst_n || clear) begin
       fill <= '0;
       credits <= 2'(CREDITS);
+      credit_available <= 1'b1;
       drop_count <= '0;
+      drop_saturated <= 1'b0;
+      gap_pending <= 1'b0;
       idle_count <= '0;
       flush_pending <= 1'b0;
       stop_previous <= '1;
@@ -302,12 +314,17 @@ module lsc_compressor
         fill <= '0;
       end
 
-      credits <= credits - 2'(beat_issued) + 2'(beat_returned);
+      credits <= credits_next;
+      credit_available <= credits_next != '0;
 
       if (accept) begin
         drop_count <= '0;
-      end else if (drop && drop_count != '1) begin
+        drop_saturated <= 1'b0;
+        gap_pending <= 1'b0;
+      end else if (drop && !drop_saturated) begin
         drop_count <= drop_count + 16'd1;
+        drop_saturated <= drop_count == 16'hfffe;
+        gap_pending <= 1'b1;
       end
 
       if (accept || flush_go || fill == '0) begin
@@ -432,9 +449,11 @@ module lsc_compressor
 
   logic                 p2_valid;
   logic [RING_BITS-1:0] p2_ring;
-  logic [7:0]           p2_fill;
   logic                 p2_beat_done;
   logic                 p2_last;
+  logic [15:0]          p2_block_above;
+  logic [15:0]          p2_block_at;
+  logic [15:0]          p2_bit_at_or_above;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -446,9 +465,13 @@ module lsc_compressor
 
   always_ff @(posedge clk) begin
     p2_ring <= fine_ring;
-    p2_fill <= p1_fill;
     p2_beat_done <= p1_beat_done;
     p2_last <= p1_last;
+    for (int i = 0; i < 16; i++) begin
+      p2_block_above[i] <= 4'(i) > p1_fill[7:4];
+      p2_block_at[i] <= 4'(i) == p1_fill[7:4];
+      p2_bit_at_or_above[i] <= 4'(i) >= p1_fill[3:0];
+    end
   end
 
   // packing three: merge into the partial beat
@@ -464,7 +487,7 @@ module lsc_compressor
 
   always_comb begin
     for (int j = 0; j < PAYLOAD_BITS; j++) begin
-      above_fill[j] = 8'(j) >= p2_fill;
+      above_fill[j] = p2_block_above[j/16] || p2_block_at[j/16] && p2_bit_at_or_above[j%16];
     end
   end
 

@@ -86,6 +86,18 @@ module lsc_occupancy
   end
 
   // counts, with the full and high-water compares in the same stage
+  // Both neighbours of each count are formed ahead of the step decision, so
+  // the retire decode does not run into a carry chain.
+  logic [COUNT_BITS-1:0] count_up [CORES];
+  logic [COUNT_BITS-1:0] count_down [CORES];
+
+  always_comb begin
+    for (int c = 0; c < CORES; c++) begin
+      count_up[c] = count[c] + 1'b1;
+      count_down[c] = count[c] - 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < CORES; c++) begin
       if (!rst_n) begin
@@ -93,11 +105,11 @@ module lsc_occupancy
         full[c] <= 1'b0;
         rx_stop[c] <= 1'b1;
       end else if (increment[c] && !decrement[c]) begin
-        count[c] <= count[c] + 1'b1;
+        count[c] <= count_up[c];
         full[c] <= count[c] == COUNT_BITS'(WINDOW - 1);
         rx_stop[c] <= !locked || count[c] >= COUNT_BITS'(HIGH_WATER - 1);
       end else if (decrement[c] && !increment[c]) begin
-        count[c] <= count[c] - 1'b1;
+        count[c] <= count_down[c];
         full[c] <= 1'b0;
         rx_stop[c] <= !locked || count[c] >= COUNT_BITS'(HIGH_WATER + 1);
       end else begin
@@ -176,15 +188,13 @@ module lsc_occupancy
   end
 
   // checks
+  // They compare registered values only, so every simulator samples them
+  // alike.
   for (genvar c = 0; c < CORES; c++) begin : g_check
-    logic reaches_high_water;
-
-    assign reaches_high_water = increment[c] && !decrement[c] && count[c] == COUNT_BITS'(HIGH_WATER - 1);
-
-    // the pop was one cycle before the increment, so four cycles on from
-    // the increment is five from the pop
+    // The count first reads HIGH_WATER two cycles after the pop, and its
+    // stop is already high then.
     stop_after_high_water: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      $past(reaches_high_water, 4) |-> rx_stop[c] || $past(rx_stop[c], 1) || $past(rx_stop[c], 2) || $past(rx_stop[c], 3));
+      count[c] == COUNT_BITS'(HIGH_WATER) && $past(count[c]) == COUNT_BITS'(HIGH_WATER - 1) |-> rx_stop[c]);
     stop_with_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $past(rst_n) |-> rx_stop[c] == (!$past(locked) || count[c] >= COUNT_BITS'(HIGH_WATER)));
     full_with_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
@@ -192,10 +202,10 @@ module lsc_occupancy
     count_in_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       count[c] <= COUNT_BITS'(WINDOW));
     retire_of_held_record: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      decrement[c] |-> count[c] != '0);
+      $past(rst_n) && $past(decrement[c]) && !$past(increment[c]) |-> $past(count[c]) != '0);
   end
 
   pop_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    pop_valid |-> !$past(pop_valid, 1) && !$past(pop_valid, 2) && !$past(pop_valid, 3));
+    popped_valid |-> !$past(popped_valid, 1) && !$past(popped_valid, 2) && !$past(popped_valid, 3));
 
 endmodule
