@@ -535,9 +535,17 @@ module lsc_compressor
   always_ff @(posedge clk) begin
     if (head_free && tail_valid) begin
       beat_data <= tail_data;
-      beat_last <= tail_last;
     end else if (head_free && push) begin
       beat_data <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      beat_last <= 1'b0;
+    end else if (head_free && tail_valid) begin
+      beat_last <= tail_last;
+    end else if (head_free && push) begin
       beat_last <= p2_last;
     end
   end

@@ -128,7 +128,14 @@ module lsc_occupancy
   end
 
   always_ff @(posedge clk) begin
-    win_core <= popped_core;
+    if (!rst_n) begin
+      win_core <= '0;
+    end else if (admit) begin
+      win_core <= popped_core;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     win_core_select <= popped_select;
     win_record <= popped_record;
   end

@@ -121,13 +121,35 @@ module lsc_port
   );
 
   // lock state into clk_core
+  // The lock flop is only cleared by rx_clk edges, so we also require the rx
+  // reset to be seen released here; a port whose rx_clk is stopped then reads
+  // unlocked rather than unknown.
+  logic rx_locked_seen;
+  logic rx_released;
   logic locked;
 
   lsc_sync u_locked_sync (
     .clk     (clk_core),
     .data_in (rx_locked),
-    .data_out(locked)
+    .data_out(rx_locked_seen)
   );
+
+  lsc_reset_sync #(
+    .ASYNC_ASSERT(1'b0)
+  ) u_rx_reset_seen (
+    .clk      (clk_core),
+    .rst_in_n (rx_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(rx_released)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+    end else begin
+      locked <= rx_locked_seen && rx_released;
+    end
+  end
 
   assign sts_locked = locked;
 
