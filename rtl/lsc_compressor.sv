@@ -46,6 +46,13 @@ module lsc_compressor
   localparam logic [3:0] END_ITEM = 4'b0011;
   localparam logic [3:0] GAP_HEAD = 4'b0111;
 
+  // reset and clear, registered once to relieve the fanout
+  logic held;
+
+  always_ff @(posedge clk) begin
+    held <= !rst_n || clear;
+  end
+
   // per-core tables
   // We keep each core's last PC plus four, the PC that a sequential record
   // would carry, so the lookup stage has no incrementer.
@@ -111,7 +118,7 @@ module lsc_compressor
   logic [3:0]             s1_refill;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (held) begin
       s1_valid <= 1'b0;
     end else begin
       s1_valid <= record_valid;
@@ -170,7 +177,7 @@ module lsc_compressor
   logic [7:0]             s2_fill [CHOICES];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (held) begin
       s2_valid <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
@@ -223,7 +230,7 @@ module lsc_compressor
   logic [47:0]            s3_next_pc;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (held) begin
       s3_valid <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
@@ -271,7 +278,7 @@ module lsc_compressor
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CORES; c++) begin
-      if (!rst_n || clear) begin
+      if (held) begin
         expected_pc[c] <= 48'd4;
         refill[c] <= '0;
         word_valid[c] <= '0;
@@ -296,7 +303,7 @@ module lsc_compressor
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (held) begin
       fill <= '0;
       credits <= 2'(CREDITS);
       credit_available <= 1'b1;
@@ -386,7 +393,7 @@ module lsc_compressor
   logic                 op_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (held) begin
       op_valid <= 1'b0;
     end else begin
       op_valid <= accept || flush_go;
@@ -420,7 +427,7 @@ module lsc_compressor
   logic                 p1_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (held) begin
       p1_valid <= 1'b0;
     end else begin
       p1_valid <= op_valid;
@@ -456,7 +463,7 @@ module lsc_compressor
   logic [15:0]          p2_bit_at_or_above;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (held) begin
       p2_valid <= 1'b0;
     end else begin
       p2_valid <= p1_valid;
@@ -497,7 +504,7 @@ module lsc_compressor
   assign push_data = {restart_pending, finished_payload};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (held) begin
       partial <= '0;
       restart_pending <= 1'b1;
     end else if (push) begin
@@ -517,7 +524,7 @@ module lsc_compressor
   assign head_free = !beat_valid || beat_pop;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (held) begin
       beat_valid <= 1'b0;
       tail_valid <= 1'b0;
     end else begin
@@ -541,7 +548,7 @@ module lsc_compressor
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (held) begin
       beat_last <= 1'b0;
     end else if (head_free && tail_valid) begin
       beat_last <= tail_last;
@@ -558,13 +565,13 @@ module lsc_compressor
   end
 
   // checks
-  record_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear)
+  record_spacing: assert property (@(posedge clk) disable iff (held !== 1'b0)
     record_valid |-> !s1_valid && !s2_valid && !s3_valid);
-  credit_in_hand: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear)
+  credit_in_hand: assert property (@(posedge clk) disable iff (held !== 1'b0)
     beat_issued |-> credit_available);
-  queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear)
+  queue_room: assert property (@(posedge clk) disable iff (held !== 1'b0)
     push |-> !(tail_valid && !head_free));
-  fill_in_payload: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fill_in_payload: assert property (@(posedge clk) disable iff (held !== 1'b0)
     fill < 8'(PAYLOAD_BITS));
 
 endmodule
