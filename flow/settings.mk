@@ -21,5 +21,7 @@ FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_R
 FLOW_SDC_lsc_port := $(firstword $(wildcard $(FLOW_ROOT)/constraints/lsc_port.sdc $(FLOW_ROOT)/constraints/lsc_port/func.sdc) $(FLOW_ROOT)/build/lsc_port/throwaway.sdc)
 FLOW_SDC_lsc_top := $(firstword $(wildcard $(FLOW_ROOT)/constraints/lsc_top.sdc $(FLOW_ROOT)/constraints/lsc_top/func.sdc) $(FLOW_ROOT)/build/lsc_top/throwaway.sdc)
 
-# sources, package first
-FLOW_RTL := $(FLOW_ROOT)/rtl/lsc_pkg.sv $(filter-out %/lsc_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+# sources, from each level's design description
+design_files = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/designs/$(1).json))
+FLOW_RTL_lsc_port := $(call design_files,lsc_port)
+FLOW_RTL_lsc_top := $(call design_files,lsc_top)

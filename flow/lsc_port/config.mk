@@ -4,7 +4,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../settings.mk
 
 export DESIGN_NAME = lsc_port
 export DESIGN_NICKNAME = lsc_port
-export VERILOG_FILES = $(FLOW_RTL)
+export VERILOG_FILES = $(FLOW_RTL_lsc_port)
 export SDC_FILE = $(FLOW_SDC_lsc_port)
 LEVEL_DIR = $(FLOW_ROOT)/flow/lsc_port
 

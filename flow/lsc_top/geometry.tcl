@@ -1,0 +1,36 @@
+# Top floorplan geometry, derived from the partition's outline
+#
+# South to north: the partition row, the distribution strip, the SRAM row
+# and the north strip. Across: P0 to P3, the host column, P4 to P7, each in
+# a column one partition and one channel wide.
+
+set partition_master [[ord::get_db] findMaster lsc_port]
+set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+
+# Margins and channels are whole sites and rows, so the top's rows meet the
+# partitions' edges exactly.
+set site_width 0.054
+set row_height 0.27
+set edge_x [expr {56 * $site_width}]
+set edge_y [expr {11 * $row_height}]
+set channel [expr {148 * $site_width}]
+set column_pitch [expr {$partition_width + $channel}]
+set columns 9
+set host_column 4
+
+set strip_height [expr {82 * $row_height}]
+set sram_row_height [expr {333 * $row_height}]
+set north_height [expr {126 * $row_height}]
+
+set die_width [expr {2 * $edge_x + $columns * $column_pitch - $channel}]
+set die_height [expr {$edge_y + $partition_height + $strip_height + $sram_row_height + $north_height}]
+set sram_row_y [expr {$edge_y + $partition_height + $strip_height}]
+
+proc port_column {port} {
+  expr {$port < $::host_column ? $port : $port + 1}
+}
+
+proc column_x {column} {
+  expr {$::edge_x + $column * $::column_pitch}
+}

@@ -1,0 +1,343 @@
+#!/usr/bin/env python3
+"""Hold a level's floorplan and placement to the floorplan targets of the specification."""
+
+import re
+import sys
+
+# targets
+TARGETS = {
+    "lsc_port": {"utilization": 68.0, "tolerance": 1.0, "max_layer": "M6", "power_layers": {"M1", "M2", "M5", "M6"}},
+    "lsc_top": {"utilization": 62.0, "tolerance": 2.0, "max_layer": "M7", "power_layers": {"M8", "M9"}},
+}
+MAX_CHANNEL_UM = 12.0
+PARTITION_ROW_GAP_UM = 3.0
+MACRO_KEEPOUT_UM = 1.0
+CAPTURE_FLOPS = 40
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+
+
+def statements(text):
+    return [s.strip() for s in text.split(";") if s.strip()]
+
+
+def section(text, name):
+    match = re.search(r"^\s*%s\s+\d+\s*;(.*?)^\s*END\s+%s" % (name, name), text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+# LEF: sizes, classes and pin boxes of macros
+def read_lefs(paths):
+    macros = {}
+    for path in paths:
+        with open(path) as stream:
+            text = stream.read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.S | re.M):
+                rects = [tuple(map(float, r)) for r in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))]
+                if rects:
+                    pins[pin.group(1)] = rects
+            macros[name] = {
+                "width": float(size.group(1)) if size else 0.0,
+                "height": float(size.group(2)) if size else 0.0,
+                "class": kind.group(1) if kind else "CORE",
+                "pins": pins,
+            }
+    return macros
+
+
+# DEF: die, rows, components, pins, regions, groups, supply layers
+def read_def(path):
+    with open(path) as stream:
+        text = stream.read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    design = {"units": units, "die": die, "rows": [], "components": {}, "pins": {}, "regions": {}, "groups": {}}
+
+    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        x, y, count, _, step, _ = (float(v) for v in match.groups())
+        design["rows"].append((x / units, y / units, (x + count * step) / units))
+
+    for item in statements(section(text, "COMPONENTS")):
+        match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", item, re.S)
+        if not match:
+            raise ValueError("unparsed component: %s" % item[:80])
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", rest)
+        design["components"][name.replace("\\", "")] = {
+            "master": master,
+            "placed": bool(place),
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    for item in statements(section(text, "PINS")):
+        match = re.match(r"-\s+(\S+)", item)
+        if not match:
+            raise ValueError("unparsed pin: %s" % item[:80])
+        layer = re.search(r"LAYER\s+(\S+)", item)
+        place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        use = re.search(r"USE\s+(\w+)", item)
+        design["pins"][match.group(1).replace("\\", "")] = {
+            "layer": layer.group(1) if layer else None,
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+
+    for item in statements(section(text, "REGIONS")):
+        match = re.match(r"-\s+(\S+)\s+(.*)", item, re.S)
+        boxes = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(2))
+        design["regions"][match.group(1)] = [[float(v) / units for v in box] for box in boxes]
+
+    for item in statements(section(text, "GROUPS")):
+        words = item.split()
+        region = re.search(r"\+\s+REGION\s+(\S+)", item)
+        members = [w.replace("\\", "") for w in words[2:] if not w.startswith("+")]
+        if region:
+            members = [w for w in members if w not in ("REGION", region.group(1))]
+        design["groups"][words[1]] = {"members": members, "region": region.group(1) if region else None}
+
+    design["supply_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d|Pad)\s", section(text, "SPECIALNETS")))
+    design["signal_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d|Pad)\s", section(text, "NETS")))
+    return design
+
+
+def read_config(path):
+    settings = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"\s*export\s+(\w+)\s*[?:]?=\s*(.*)", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def read_pin_order(path, pins):
+    order = {}
+    edge = None
+    with open(path) as stream:
+        for line in stream:
+            line = line.strip()
+            header = re.match(r"^#([SNWE])$", line)
+            if header:
+                edge = header.group(1)
+                order[edge] = []
+                continue
+            if not line or line.startswith("#"):
+                continue
+            if line in pins:
+                order[edge].append(line)
+                continue
+            bits = sorted((int(m.group(1)), name) for name in pins for m in [re.match(re.escape(line) + r"\[(\d+)\]$", name)] if m)
+            if not bits:
+                fail("pin order names %s, which the layout lacks" % line)
+            order[edge].extend(name for _, name in bits)
+    return order
+
+
+def core_box(design):
+    rows = design["rows"]
+    if not rows:
+        fail("no rows in the floorplan")
+        return design["die"]
+    row_height = min(abs(b[1] - a[1]) for a, b in zip(rows, rows[1:]) if b[1] != a[1]) if len(rows) > 1 else 0.27
+    return [min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + row_height]
+
+
+def outline(component, macros):
+    master = macros[component["master"]]
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def check_utilization(level, design, macros):
+    core = core_box(design)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area = 0.0
+    for name, component in design["components"].items():
+        master = macros.get(component["master"])
+        if master is None:
+            fail("no LEF for %s (%s)" % (component["master"], name))
+            continue
+        if master["class"] == "CORE" or level == "lsc_top":
+            cell_area += master["width"] * master["height"]
+    utilization = 100.0 * cell_area / core_area
+    target = TARGETS[level]
+    print("utilization at placement start: %.1f%% (target %.0f%%)" % (utilization, target["utilization"]))
+    if abs(utilization - target["utilization"]) > target["tolerance"]:
+        fail("utilization %.1f%% is off the target %.0f%% by more than %.1f points" % (utilization, target["utilization"], target["tolerance"]))
+
+
+def check_pins(level, design, settings, macros):
+    die = design["die"]
+    pins = design["pins"]
+    order = read_pin_order(settings["PIN_ORDER"].replace("$(LEVEL_DIR)", settings["LEVEL_DIR"]), pins)
+    listed = set()
+    for edge, names in order.items():
+        positions = []
+        for name in names:
+            listed.add(name)
+            pin = pins.get(name)
+            if pin is None or pin["x"] is None:
+                fail("pin %s is not placed" % name)
+                continue
+            at = {"S": abs(pin["y"] - die[1]), "N": abs(pin["y"] - die[3]), "W": abs(pin["x"] - die[0]), "E": abs(pin["x"] - die[2])}[edge]
+            if at > 0.5:
+                fail("pin %s is not on the %s edge" % (name, edge))
+            if LAYERS.index(pin["layer"]) > LAYERS.index(TARGETS[level]["max_layer"]):
+                fail("pin %s is on %s, above the routing layers" % (name, pin["layer"]))
+            positions.append(pin["x"] if edge in "SN" else pin["y"])
+        if positions != sorted(positions):
+            fail("pins of the %s edge are out of the pin order" % edge)
+    for name, pin in pins.items():
+        if pin["use"] == "SIGNAL" and name not in listed:
+            fail("pin %s is in no pin order" % name)
+    print("pins: %d checked against the pin order" % len(listed))
+
+
+def check_fence(design, macros):
+    region = design["regions"].get("capture")
+    group = design["groups"].get("capture")
+    if not region or not group:
+        fail("no capture fence")
+        return
+    members = group["members"]
+    if len(members) != CAPTURE_FLOPS or not all(m.startswith("u_trace_rx/capture") for m in members):
+        fail("capture fence holds %d cells, not the %d capture flops" % (len(members), CAPTURE_FLOPS))
+    box = region[0]
+    lanes = [p["x"] for n, p in design["pins"].items() if re.match(r"rx_(data\[\d+\]|clk)$", n)]
+    if lanes and (min(lanes) < box[0] or max(lanes) > box[2]):
+        fail("capture fence does not span the lane pins")
+    if box[1] - design["die"][1] > 2.0:
+        fail("capture fence is %.1f um from the south edge" % (box[1] - design["die"][1]))
+    for name in members:
+        component = design["components"].get(name)
+        if component is None or not component["placed"]:
+            fail("capture flop %s is not placed" % name)
+            continue
+        cell = outline(component, macros)
+        if cell[0] < box[0] - 1e-3 or cell[2] > box[2] + 1e-3 or cell[1] < box[1] - 1e-3 or cell[3] > box[3] + 1e-3:
+            fail("capture flop %s lies outside its fence" % name)
+    print("capture fence: %d flops in %.1f x %.1f um" % (len(members), box[2] - box[0], box[3] - box[1]))
+
+
+def check_macros(design, macros):
+    die = design["die"]
+    blocks = {n: c for n, c in design["components"].items() if macros[c["master"]]["class"] == "BLOCK"}
+    partitions = sorted((c["x"], n) for n, c in blocks.items() if c["master"] == "lsc_port")
+    if len(partitions) != 8:
+        fail("%d partitions placed, not 8" % len(partitions))
+
+    # partition row
+    for x, name in partitions:
+        component = blocks[name]
+        if component["orient"] != "N":
+            fail("partition %s is %s, not R0" % (name, ORIENTS.get(component["orient"])))
+        if abs(component["y"] - die[1] - PARTITION_ROW_GAP_UM) > 0.5:
+            fail("partition %s stands %.2f um from the south edge" % (name, component["y"] - die[1]))
+    for (x_left, left), (x_right, right) in zip(partitions, partitions[1:]):
+        gap = x_right - outline(blocks[left], macros)[2]
+        if gap > MAX_CHANNEL_UM or gap < 0:
+            fail("channel of %.2f um between %s and %s" % (gap, left, right))
+
+    # SRAMs face their channel
+    srams = {n: c for n, c in blocks.items() if c["master"].startswith("fakeram")}
+    outlines = {n: outline(c, macros) for n, c in blocks.items()}
+    for name, component in srams.items():
+        if component["orient"] not in ("N", "FN"):
+            fail("SRAM %s is %s; its pins must stay on a vertical edge" % (name, ORIENTS.get(component["orient"])))
+            continue
+        box = outlines[name]
+        facing = box[0] if component["orient"] == "N" else box[2]
+        for other, other_box in outlines.items():
+            if other == name or other_box[3] <= box[1] or other_box[1] >= box[3]:
+                continue
+            if component["orient"] == "N" and facing - 4.0 < other_box[2] <= facing:
+                fail("SRAM %s faces %s across less than 4 um" % (name, other))
+            if component["orient"] == "FN" and facing <= other_box[0] < facing + 4.0:
+                fail("SRAM %s faces %s across less than 4 um" % (name, other))
+    print("macros: %d partitions, %d SRAMs" % (len(partitions), len(srams)))
+    return outlines
+
+
+def check_keepouts(design, macros, outlines):
+    core = core_box(design)
+    crowded = 0
+    for name, component in design["components"].items():
+        if macros[component["master"]]["class"] != "CORE" or not component["placed"]:
+            continue
+        cell = outline(component, macros)
+        if cell[0] < core[0] - 1e-3 or cell[2] > core[2] + 1e-3 or cell[1] < core[1] - 1e-3 or cell[3] > core[3] + 1e-3:
+            fail("cell %s lies outside the core" % name)
+        for box in outlines.values():
+            if cell[0] < box[2] + MACRO_KEEPOUT_UM and cell[2] > box[0] - MACRO_KEEPOUT_UM and cell[1] < box[3] and cell[3] > box[1]:
+                if not component["master"].startswith("TAPCELL"):
+                    crowded += 1
+    if crowded:
+        fail("%d cells inside the %.1f um keep-out beside a macro" % (crowded, MACRO_KEEPOUT_UM))
+    print("keep-outs: checked")
+
+
+def check_layers(level, design, settings):
+    target = TARGETS[level]
+    if settings.get("MAX_ROUTING_LAYER") != target["max_layer"]:
+        fail("MAX_ROUTING_LAYER is %s, not %s" % (settings.get("MAX_ROUTING_LAYER"), target["max_layer"]))
+    top = LAYERS.index(target["max_layer"])
+    for layer in design["signal_layers"]:
+        if LAYERS.index(layer) > top:
+            fail("signal wires on %s" % layer)
+    missing = target["power_layers"] - design["supply_layers"]
+    if missing:
+        fail("supply grid lacks %s" % " ".join(sorted(missing)))
+    if level == "lsc_port" and any(LAYERS.index(layer) > top for layer in design["supply_layers"]):
+        fail("partition supply above %s" % target["max_layer"])
+    print("layers: signals up to %s, supply on %s" % (target["max_layer"], " ".join(sorted(design["supply_layers"]))))
+
+
+def main(argv):
+    if len(argv) < 6 or argv[1] not in TARGETS:
+        print("usage: check_floorplan.py LEVEL FLOORPLAN_DEF PLACED_DEF CONFIG_MK LEF...")
+        return 2
+    level, floorplan_def, placed_def, config = argv[1:5]
+    macros = read_lefs(argv[5:])
+    settings = read_config(config)
+    settings["LEVEL_DIR"] = re.sub(r"/config\.mk$", "", config)
+
+    floorplan = read_def(floorplan_def)
+    placed = read_def(placed_def)
+    check_utilization(level, floorplan, macros)
+    check_pins(level, placed, settings, macros)
+    check_layers(level, placed, settings)
+    if level == "lsc_port":
+        check_fence(placed, macros)
+        check_keepouts(placed, macros, {})
+    else:
+        outlines = check_macros(placed, macros)
+        check_keepouts(placed, macros, outlines)
+
+    for message in failures:
+        print("FAIL: %s" % message)
+    print("%s floorplan: %s" % (level, "FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main(sys.argv))
+    except (OSError, ValueError, AttributeError, KeyError) as error:
+        print("FAIL: check could not run: %s" % error)
+        sys.exit(1)
