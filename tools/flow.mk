@@ -32,9 +32,9 @@ SRAM_LIBS := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 
 # per level
-PORT_ABSTRACT := $(FLOW_BUILD)/lsc_port/abstract
+PORT_ABSTRACT := $(FLOW_BUILD)/lsc_port/views
 SYNTH_MACRO_LIBS_lsc_port :=
-SYNTH_MACRO_LIBS_lsc_top := $(PORT_ABSTRACT)/lsc_port.lib $(SRAM_LIBS)
+SYNTH_MACRO_LIBS_lsc_top := $(PORT_ABSTRACT)/lsc_port_slow.lib $(SRAM_LIBS)
 SYNTH_MACRO_LEFS_lsc_port :=
 SYNTH_MACRO_LEFS_lsc_top := $(PORT_ABSTRACT)/lsc_port.lef $(SRAM_LEFS)
 SYNTH_BLACKBOXES_lsc_port :=
@@ -67,7 +67,7 @@ FORCE:
 
 # synthesis
 build/%/synth.key: FORCE
-	$(call content_key,$(FLOW_RTL) $(FLOW_SDC_$*) tools/synth.tcl tools/flow.mk flow/settings.mk $(SYNTH_MACRO_LIBS_$*) $(SYNTH_MACRO_LEFS_$*),$(SYNTH_EXE) $(FLOW_SDC_$*))
+	$(call content_key,$(FLOW_RTL_$*) $(FLOW_SDC_$*) tools/synth.tcl tools/flow.mk flow/settings.mk $(SYNTH_MACRO_LIBS_$*) $(SYNTH_MACRO_LEFS_$*),$(SYNTH_EXE) $(FLOW_SDC_$*))
 
 build/lsc_top/synth.key: build/lsc_port/abstract.done
 
@@ -79,7 +79,7 @@ build/%/synth/netlist.done: build/%/synth.key
 	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	SYNTH_LEFS='$(CELL_LEFS) $(SYNTH_MACRO_LEFS_$*)' \
 	SYNTH_DONT_USE='$(FLOW_SYNTH_DONT_USE)' SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES_$*)' \
-	SYNTH_RTL='$(FLOW_RTL)' SYNTH_SDC=$(FLOW_SDC_$*) \
+	SYNTH_RTL='$(FLOW_RTL_$*)' SYNTH_SDC=$(FLOW_SDC_$*) \
 	$(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040|FLOW-042|Error" $(@D)/synth.log || true
 	touch $@
@@ -94,6 +94,8 @@ build/%/floorplan.done: build/%/floorplan.key
 	cp $(FLOW_SDC_$*) $(call orfs_results,$*)/1_2_yosys.sdc
 	$(MAKE) --no-print-directory build/$*/outline.mk
 	$(call orfs,$*) do-1_synth do-floorplan > build/$*/floorplan.log 2>&1 || { tail -30 build/$*/floorplan.log; exit 1; }
+	$(call orfs,$*) run RUN_SCRIPT=$(abspath flow/common/floorplan_def.tcl) STAGE_DEF=$(FLOW_BUILD)/$*/floorplan.def \
+	  > build/$*/floorplan_def.log 2>&1 || { tail -30 build/$*/floorplan_def.log; exit 1; }
 	touch $@
 
 # The partition's outline follows from its netlist.
@@ -136,3 +138,26 @@ build/lsc_port/abstract.done: build/lsc_port/place.done
 	  ABSTRACT_DIR=$(PORT_ABSTRACT) \
 	  > build/lsc_port/abstract.log 2>&1 || { tail -30 build/lsc_port/abstract.log; exit 1; }
 	touch $@
+
+# floorplan checks
+CHECK_LEFS_lsc_port := $(CELL_LEFS)
+CHECK_LEFS_lsc_top := $(CELL_LEFS) $(SRAM_LEFS) $(PORT_ABSTRACT)/lsc_port.lef
+FLOORPLAN_CASE := tests/cases/floorplan_bad
+
+.PHONY: check-floorplan check-floorplan-port check-floorplan-top check-floorplan-bad
+check-floorplan: check-floorplan-port check-floorplan-top check-floorplan-bad
+
+check-floorplan-port: build/lsc_port/place.done
+	python3 scripts/check_floorplan.py lsc_port build/lsc_port/floorplan.def build/lsc_port/placed.def flow/lsc_port/config.mk $(CHECK_LEFS_lsc_port)
+
+check-floorplan-top: build/lsc_top/place.done
+	python3 scripts/check_floorplan.py lsc_top build/lsc_top/floorplan.def build/lsc_top/placed.def flow/lsc_top/config.mk $(CHECK_LEFS_lsc_top)
+
+# The check must reject a floorplan with known faults.
+check-floorplan-bad:
+	@if python3 scripts/check_floorplan.py lsc_top $(FLOORPLAN_CASE)/floorplan.def $(FLOORPLAN_CASE)/placed.def \
+	  $(FLOORPLAN_CASE)/config.mk $(FLOORPLAN_CASE)/cells.lef; then \
+	  echo "the faulty floorplan passed the check"; exit 1; \
+	else \
+	  echo "the faulty floorplan failed the check, as it must"; \
+	fi
