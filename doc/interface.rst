@@ -3,17 +3,17 @@ Gaillardia-LSC interface
 
 This is what the block shows at its pins and registers. A testbench that
 drives only the pins must be able to check everything below. Numbers are for
-the built size, ``CORES`` = 8 (``lsc_pkg``); where a value depends on
+the built size, ``CORES`` = 9 (``lsc_pkg``); where a value depends on
 ``CORES`` the rule is given as well.
 
 Sizes used below:
 
 =========================  ==================================  ==========
-Name                       Rule                                CORES = 8
+Name                       Rule                                CORES = 9
 =========================  ==================================  ==========
-``CORES``                  cores tracked per port (2 to 10)    8
-``WINDOW``                 floor(512 / CORES) entries a core    64
-``HIGH_WATER``             WINDOW - 12                          52
+``CORES``                  cores tracked per port (2 to 10)    9
+``WINDOW``                 floor(512 / CORES) entries a core    56
+``HIGH_WATER``             WINDOW - 12                          44
 reference queue            entries a port                      8
 ingress FIFO               beats                                8
 rx FIFO                    records a port                       8
@@ -89,7 +89,7 @@ Pin                      Dir    Clock        Description
 =======================  =====  ===========  ==========================================
 ``rx{p}_clk``            in                  forwarded clock, 400 MHz, duty 50 +/- 5%
 ``rx{p}_data[19:0]``     in     rx{p}_clk    DDR lanes, center-aligned
-``rx{p}_stop[7:0]``      out    clk_core     stop request, one bit a core
+``rx{p}_stop[8:0]``      out    clk_core     stop request, one bit a core
 =======================  =====  ===========  ==========================================
 
 Data is valid at least 300 ps before and after each clock edge. Four clock

@@ -2,7 +2,7 @@
 package lsc_pkg;
 
   // size parameter
-  localparam int CORES = 8;
+  localparam int CORES = 9;
   localparam int WINDOW = 512 / CORES;
   localparam int HIGH_WATER = WINDOW - 12;
   localparam int COUNT_BITS = $clog2(WINDOW + 1);
