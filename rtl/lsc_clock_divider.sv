@@ -3,19 +3,34 @@ module lsc_clock_divider (
   input  logic clk_core,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic clk_csr
+  output logic clk_csr,
+  output logic running,
+  output logic core_only_edge
 );
 
   logic divided;
 
-  // divide by two
+  // One register behind the reset synchronizer gives the register port a
+  // last clk_csr edge to see a core reset before the divider stops.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
+  // divide by two
+  always_ff @(posedge clk_core) begin
+    if (!running) begin
       divided <= 1'b0;
     end else begin
       divided <= !divided;
     end
   end
+
+  // the next clk_core edge is not a rising edge of clk_csr
+  assign core_only_edge = !running || divided;
 
   // scan bypass
   lsc_clock_mux u_bypass (

@@ -1,11 +1,12 @@
 // Register port: AXI4-Lite slave on clk_csr and the settings' clk_core copies
 //
 // The register file and its handshakes run on clk_csr. Settings are copied
-// into clk_core registers before they leave for the columns and ports, and a
-// read samples the clk_core status, counters and log directly, since clk_csr
-// is clk_core divided by two and every path between them is timed. A read
-// takes three clk_csr cycles: the address, one stage of per-port words, then
-// the data.
+// into clk_core registers before they leave for the columns and ports. A read
+// address is taken into clk_core, the word is selected from the clk_core
+// status, counters and log in two clk_core stages, and the clk_csr read data
+// register takes the result two clk_csr cycles after the address. Every value that clk_csr registers take from
+// clk_core changes only on clk_core edges where clk_csr does not rise, so
+// simulation and the cells agree on which value they see.
 module lsc_csr
   import lsc_pkg::*;
 #(
@@ -15,7 +16,8 @@ module lsc_csr
   input  logic                        rst_csr_n,
   input  logic                        clk_core,
   input  logic                        rst_core_notice_n,
-  input  logic                        rst_divider_n,
+  input  logic                        csr_running,
+  input  logic                        core_only_edge,
 
   // AXI4-Lite
   /* verilator lint_off UNUSEDSIGNAL */
@@ -101,10 +103,11 @@ module lsc_csr
   // read channel
   logic                        ar_take;
   logic                        arready_reg;
-  logic                        read_address;
-  logic                        read_words;
+  logic                        read_issued;
+  logic                        read_selected;
   logic                        rvalid_next;
   logic [9:0]                  read_word;
+  logic [9:0]                  core_read_word;
   logic                        read_global;
   logic                        read_port_block;
   logic [2:0]                  read_port;
@@ -112,14 +115,16 @@ module lsc_csr
   logic [PORTS-1:0][31:0]      port_value;
   logic [31:0]                 global_word;
   logic [PORTS-1:0][31:0]      port_word;
+  logic [31:0]                 read_value;
 
   // clk_core side
   logic                        settings_live;
   logic                        pop_seen;
+  logic                        core_notice;
 
   // Readies drop at once on the register reset. They also drop on the last
-  // clk_csr edge before a core reset stops the clock, which the early core
-  // reset gives us two clk_core cycles ahead of the divider.
+  // clk_csr edge before a core reset stops the clock, because the notice of
+  // the core reset reaches us ahead of the divider.
   assign s_axil_awready = awready_reg && rst_csr_n;
   assign s_axil_wready = wready_reg && rst_csr_n;
   assign s_axil_arready = arready_reg && rst_csr_n;
@@ -145,8 +150,8 @@ module lsc_csr
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       s_axil_bvalid <= bvalid_next;
-      awready_reg <= rst_core_notice_n && !aw_held_next && !bvalid_next;
-      wready_reg <= rst_core_notice_n && !w_held_next && !bvalid_next;
+      awready_reg <= core_notice && !aw_held_next && !bvalid_next;
+      wready_reg <= core_notice && !w_held_next && !bvalid_next;
     end
   end
 
@@ -196,19 +201,19 @@ module lsc_csr
 
   // read handshakes
   assign ar_take = s_axil_arvalid && s_axil_arready;
-  assign rvalid_next = read_words || (s_axil_rvalid && !s_axil_rready);
+  assign rvalid_next = read_selected || (s_axil_rvalid && !s_axil_rready);
 
   always_ff @(posedge clk_csr) begin
     if (!rst_csr_n) begin
-      read_address <= 1'b0;
-      read_words <= 1'b0;
+      read_issued <= 1'b0;
+      read_selected <= 1'b0;
       s_axil_rvalid <= 1'b0;
       arready_reg <= 1'b0;
     end else begin
-      read_address <= ar_take;
-      read_words <= read_address;
+      read_issued <= ar_take;
+      read_selected <= read_issued;
       s_axil_rvalid <= rvalid_next;
-      arready_reg <= rst_core_notice_n && !ar_take && !read_address && !rvalid_next;
+      arready_reg <= core_notice && !ar_take && !read_issued && !rvalid_next;
     end
   end
 
@@ -218,31 +223,37 @@ module lsc_csr
     end
   end
 
+  // read address, clk_core
+  always_ff @(posedge clk_core) begin
+    core_read_word <= read_word;
+  end
+
   // read decode
-  assign read_global = read_word[9:6] == 4'd0;
-  assign read_port_block = read_word[9:8] == 2'd0 && read_word[7] != read_word[6];
-  assign read_port = {read_word[7], read_word[5:4]};
+  assign read_global = core_read_word[9:6] == 4'd0;
+  assign read_port_block = core_read_word[9:8] == 2'd0 && core_read_word[7] != core_read_word[6];
+  assign read_port = {core_read_word[7], core_read_word[5:4]};
 
   // global words
   always_comb begin
     global_value = '0;
-    case (read_word[5:0])
+    case (core_read_word[5:0])
       WORD_ID: global_value = ID_VALUE;
       WORD_PARAMS: global_value = PARAMS_VALUE;
       WORD_PORT_RESET: global_value[PORTS-1:0] = port_reset;
       WORD_PORT_STATUS: global_value[15:0] = {sts_ready, sts_locked};
       WORD_LOG_STATUS: global_value = {log_lost, 11'd0, log_count};
       WORD_LOG_DATA: global_value[12:0] = {log_oldest[324:320], log_oldest[328:325], 1'b0, log_oldest[331:329]};
-      default: begin
-        for (int k = 0; k < 5; k++) begin
-          if (read_word[5:0] == WORD_LOG_DATA + 6'd1 + 6'(k)) begin
-            global_value = log_oldest[RECORD_BITS + 32 * k +: 32];
-          end
-          if (read_word[5:0] == WORD_LOG_DATA + 6'd6 + 6'(k)) begin
-            global_value = log_oldest[32 * k +: 32];
-          end
-        end
-      end
+      WORD_LOG_DATA + 6'd1: global_value = log_oldest[RECORD_BITS +: 32];
+      WORD_LOG_DATA + 6'd2: global_value = log_oldest[RECORD_BITS + 32 +: 32];
+      WORD_LOG_DATA + 6'd3: global_value = log_oldest[RECORD_BITS + 64 +: 32];
+      WORD_LOG_DATA + 6'd4: global_value = log_oldest[RECORD_BITS + 96 +: 32];
+      WORD_LOG_DATA + 6'd5: global_value = log_oldest[RECORD_BITS + 128 +: 32];
+      WORD_LOG_DATA + 6'd6: global_value = log_oldest[31:0];
+      WORD_LOG_DATA + 6'd7: global_value = log_oldest[63:32];
+      WORD_LOG_DATA + 6'd8: global_value = log_oldest[95:64];
+      WORD_LOG_DATA + 6'd9: global_value = log_oldest[127:96];
+      WORD_LOG_DATA + 6'd10: global_value = log_oldest[159:128];
+      default: global_value = '0;
     endcase
   end
 
@@ -250,7 +261,7 @@ module lsc_csr
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       port_value[p] = '0;
-      case (read_word[3:0])
+      case (core_read_word[3:0])
         4'h0: port_value[p][CORES-1:0] = core_enable[p];
         4'h1: port_value[p][4:0] = field_mask[p];
         4'h2: port_value[p][CORES-1:0] = sts_out_of_step[p];
@@ -266,11 +277,21 @@ module lsc_csr
     end
   end
 
-  // word stage
-  always_ff @(posedge clk_csr) begin
-    if (read_address) begin
-      global_word <= global_value;
-      port_word <= port_value;
+  // word stages, clk_core
+  always_ff @(posedge clk_core) begin
+    global_word <= global_value;
+    port_word <= port_value;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_only_edge) begin
+      if (read_global) begin
+        read_value <= global_word;
+      end else if (read_port_block) begin
+        read_value <= port_word[read_port];
+      end else begin
+        read_value <= '0;
+      end
     end
   end
 
@@ -278,22 +299,23 @@ module lsc_csr
   always_ff @(posedge clk_csr) begin
     if (!rst_csr_n) begin
       s_axil_rdata <= '0;
-    end else if (read_words) begin
-      if (read_global) begin
-        s_axil_rdata <= global_word;
-      end else if (read_port_block) begin
-        s_axil_rdata <= port_word[read_port];
-      end else begin
-        s_axil_rdata <= '0;
-      end
+    end else if (read_selected) begin
+      s_axil_rdata <= read_value;
     end
   end
 
-  // The clk_core copies load only from the first clk_csr edge after the
-  // divider restarts, because the register port's settings are unknown until
-  // that edge after power-up.
+  // core reset notice for the handshakes
   always_ff @(posedge clk_core) begin
-    if (!rst_divider_n) begin
+    if (core_only_edge) begin
+      core_notice <= rst_core_notice_n;
+    end
+  end
+
+  // The clk_core copies load only after the first clk_csr edge of the
+  // divider, because the register port's settings are unknown until that edge
+  // after power-up.
+  always_ff @(posedge clk_core) begin
+    if (!csr_running) begin
       settings_live <= 1'b0;
     end else begin
       settings_live <= 1'b1;

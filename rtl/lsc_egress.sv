@@ -1,11 +1,13 @@
 // Host egress stream out of clk_core
 //
-// The two branch ends of the egress chain meet in a round-robin merge stage
-// that writes an 8-beat asynchronous FIFO into clk_host. The stream's output
-// stage is a clk_host register that only the host reset clears, so a core
-// reset never withdraws a beat that waits for the host. While the core side
-// is in reset the merge stage takes and drops every beat that the chain
-// offers, so no beat from before a host reset reaches the new stream.
+// The two branch ends of the egress chain meet in a round-robin merge that
+// writes an 8-beat asynchronous FIFO into clk_host. Both ends are register
+// outputs of the nearest columns, so the merge needs no register of its own.
+// The stream's output stage is a clk_host register that only the host reset
+// clears, so a core reset never withdraws a beat that waits for the host.
+// While the core side is in reset the merge takes and drops every beat that
+// the chain offers, so no beat from before a host reset reaches the new
+// stream.
 module lsc_egress
   import lsc_pkg::*;
 (
@@ -42,46 +44,26 @@ module lsc_egress
 
   logic                 merge_valid;
   logic [FIFO_BITS-1:0] merge_entry;
-  logic                 merge_free;
   logic                 fifo_wr_ready;
   logic                 pick_east;
   logic                 prefer_east;
-  logic                 west_take;
-  logic                 east_take;
 
   logic                 fifo_rd_valid;
   logic                 fifo_rd_ready;
   logic [FIFO_BITS-1:0] fifo_rd_data;
 
   // round-robin merge
-  assign merge_free = !merge_valid || fifo_wr_ready;
   assign pick_east = east_valid && (!west_valid || prefer_east);
-  assign west_ready = !rst_core_n || (merge_free && !pick_east);
-  assign east_ready = !rst_core_n || (merge_free && pick_east);
-  assign west_take = west_valid && merge_free && !pick_east;
-  assign east_take = east_valid && merge_free && pick_east;
+  assign merge_valid = west_valid || east_valid;
+  assign merge_entry = pick_east ? {east_last, east_dest, east_data} : {west_last, west_dest, west_data};
+  assign west_ready = !rst_core_n || (fifo_wr_ready && !pick_east);
+  assign east_ready = !rst_core_n || (fifo_wr_ready && pick_east);
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      merge_valid <= 1'b0;
       prefer_east <= 1'b0;
-    end else begin
-      if (merge_free) begin
-        merge_valid <= west_take || east_take;
-      end
-      if (west_take) begin
-        prefer_east <= 1'b1;
-      end else if (east_take) begin
-        prefer_east <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (west_take) begin
-      merge_entry <= {west_last, west_dest, west_data};
-    end else if (east_take) begin
-      merge_entry <= {east_last, east_dest, east_data};
+    end else if (merge_valid && fifo_wr_ready) begin
+      prefer_east <= !pick_east;
     end
   end
 

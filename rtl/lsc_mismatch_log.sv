@@ -3,8 +3,9 @@
 // Reports arrive from the west and east ends of the report chain, one a cycle,
 // taken by round robin when both wait. A report that finds the log full is
 // dropped and counted. The oldest report is shown to the registers, and a pop
-// removes it. Each entry is a register on a gated clock, which saves the
-// 5,312 hold multiplexers that a plain load enable would cost.
+// removes it, and the oldest report is registered once more for the read
+// path. Each entry is a register on a gated clock, which saves the 5,312 hold
+// multiplexers that a plain load enable would cost.
 module lsc_mismatch_log
   import lsc_pkg::*;
 #(
@@ -39,8 +40,10 @@ module lsc_mismatch_log
   logic                   prefer_east;
   logic                   arrive;
   logic                   full;
+  logic                   empty;
   logic                   push;
   logic                   remove;
+  logic                   lost_all;
 
   // arrival
   assign pick_east = east_valid && (!west_valid || prefer_east);
@@ -49,9 +52,8 @@ module lsc_mismatch_log
   assign arrive = west_valid || east_valid;
   assign arriving = pick_east ? east_data : west_data;
 
-  assign full = count == 5'(LOG_DEPTH);
   assign push = arrive && !full;
-  assign remove = pop && count != '0;
+  assign remove = pop && !empty;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -87,6 +89,8 @@ module lsc_mismatch_log
       write_index <= '0;
       read_index <= '0;
       count <= '0;
+      full <= 1'b0;
+      empty <= 1'b1;
     end else begin
       if (push) begin
         write_index <= write_index + 4'd1;
@@ -94,19 +98,37 @@ module lsc_mismatch_log
       if (remove) begin
         read_index <= read_index + 4'd1;
       end
-      count <= count + 5'(push) - 5'(remove);
+      if (push && !remove) begin
+        count <= count + 5'd1;
+        full <= count == 5'(LOG_DEPTH - 1);
+        empty <= 1'b0;
+      end else if (remove && !push) begin
+        count <= count - 5'd1;
+        full <= 1'b0;
+        empty <= count == 5'd1;
+      end
     end
   end
 
-  // lost reports
+  // lost reports, saturating
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       lost <= '0;
-    end else if (arrive && full && lost != 16'hFFFF) begin
+      lost_all <= 1'b0;
+    end else if (arrive && full && !lost_all) begin
       lost <= lost + 16'd1;
+      lost_all <= lost == 16'hFFFE;
     end
   end
 
-  assign oldest = count == '0 ? '0 : entries[read_index];
+  // The oldest report follows the pointers one cycle later. It needs no reset
+  // of its own, since the log reads empty from the first cycle of reset.
+  always_ff @(posedge clk_core) begin
+    if (empty) begin
+      oldest <= '0;
+    end else begin
+      oldest <= entries[read_index];
+    end
+  end
 
 endmodule

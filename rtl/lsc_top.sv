@@ -108,6 +108,8 @@ module lsc_top
   logic rst_host_sync_n;
   logic rst_core_host_n;
   logic rst_csr_sync_n;
+  logic csr_running;
+  logic core_only_edge;
   logic stream_core_rst_n;
   logic stream_host_rst_n;
 
@@ -202,9 +204,9 @@ module lsc_top
     .rst_out_n(rst_core_sync_n)
   );
 
-  // The divider is held two clk_core cycles after the register port is told
-  // of a core reset. The port then sees the notice on one more clk_csr edge
-  // and drops its ready signals before its clock stops.
+  // The divider stops three clk_core cycles after the register port is told
+  // of a core reset, so the port sees the notice on one more clk_csr edge and
+  // drops its ready signals before its clock stops.
   lsc_reset_sync #(
     .ASYNC_ASSERT(1'b0)
   ) u_reset_core_notice (
@@ -266,10 +268,12 @@ module lsc_top
 
   // register port clock
   lsc_clock_divider u_csr_clock (
-    .clk_core (clk_core),
-    .rst_n    (rst_divider_n),
-    .scan_mode(scan_mode),
-    .clk_csr  (clk_csr)
+    .clk_core      (clk_core),
+    .rst_n         (rst_divider_n),
+    .scan_mode     (scan_mode),
+    .clk_csr       (clk_csr),
+    .running       (csr_running),
+    .core_only_edge(core_only_edge)
   );
 
   // port 0
@@ -1153,7 +1157,8 @@ module lsc_top
     .rst_csr_n        (rst_csr_sync_n),
     .clk_core         (clk_core),
     .rst_core_notice_n(rst_core_notice_n),
-    .rst_divider_n    (rst_divider_n),
+    .csr_running      (csr_running),
+    .core_only_edge   (core_only_edge),
     .s_axil_awaddr    (s_axil_awaddr),
     .s_axil_wdata     (s_axil_wdata),
     .s_axil_wstrb     (s_axil_wstrb),
