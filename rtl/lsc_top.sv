@@ -89,7 +89,7 @@ module lsc_top
   output logic                 s_axil_rvalid,
   input  logic                 s_axil_rready,
 
-  // test
+  // test, with chains 12 and 13 stitched only after placement
   input  logic                 scan_en,
   input  logic                 scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -155,8 +155,9 @@ module lsc_top
   logic [PORTS-1:0][2:0]              ref_port;
   logic [PORTS-1:0][RECORD_BITS-1:0]  ref_record;
 
-  // Beats never pass the outermost columns, since every beat of a branch
-  // is taken by one of its columns. Their outputs are left open.
+  // Nothing lies beyond the outermost columns. Their reference outputs stay
+  // idle, because every beat of a branch is taken by one of its columns, and
+  // their chain inputs are tied idle.
   /* verilator lint_off UNUSEDSIGNAL */
   logic                               west_end_valid;
   logic [2:0]                         west_end_port;
