@@ -91,8 +91,7 @@ module lsc_csr
   logic                        aw_held_next;
   logic                        w_held_next;
   logic                        bvalid_next;
-  logic                        awready_reg;
-  logic                        wready_reg;
+  logic                        port_open;
   logic                        write_fire;
   logic [9:0]                  write_word;
   logic [SETTING_BITS-1:0]     write_data;
@@ -102,7 +101,6 @@ module lsc_csr
 
   // read channel
   logic                        ar_take;
-  logic                        arready_reg;
   logic                        read_issued;
   logic                        read_selected;
   logic                        rvalid_next;
@@ -121,13 +119,15 @@ module lsc_csr
   logic                        settings_live;
   logic                        pop_seen;
   logic                        core_notice;
+  logic                        csr_notice;
 
-  // Readies drop at once on the register reset. They also drop on the last
-  // clk_csr edge before a core reset stops the clock, because the notice of
-  // the core reset reaches us ahead of the divider.
-  assign s_axil_awready = awready_reg && rst_csr_n;
-  assign s_axil_wready = wready_reg && rst_csr_n;
-  assign s_axil_arready = arready_reg && rst_csr_n;
+  // Readies are low at once on the register reset, and from the last clk_csr
+  // edge before a core reset stops the clock, because the notice of the core
+  // reset reaches us ahead of the divider.
+  assign port_open = rst_csr_n && csr_notice;
+  assign s_axil_awready = port_open && !aw_held && !s_axil_bvalid;
+  assign s_axil_wready = port_open && !w_held && !s_axil_bvalid;
+  assign s_axil_arready = port_open && !read_issued && !read_selected && !s_axil_rvalid;
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
 
@@ -144,14 +144,10 @@ module lsc_csr
       aw_held <= 1'b0;
       w_held <= 1'b0;
       s_axil_bvalid <= 1'b0;
-      awready_reg <= 1'b0;
-      wready_reg <= 1'b0;
     end else begin
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       s_axil_bvalid <= bvalid_next;
-      awready_reg <= core_notice && !aw_held_next && !bvalid_next;
-      wready_reg <= core_notice && !w_held_next && !bvalid_next;
     end
   end
 
@@ -208,12 +204,10 @@ module lsc_csr
       read_issued <= 1'b0;
       read_selected <= 1'b0;
       s_axil_rvalid <= 1'b0;
-      arready_reg <= 1'b0;
     end else begin
       read_issued <= ar_take;
       read_selected <= read_issued;
       s_axil_rvalid <= rvalid_next;
-      arready_reg <= core_notice && !ar_take && !read_issued && !rvalid_next;
     end
   end
 
@@ -311,6 +305,10 @@ module lsc_csr
     end
   end
 
+  always_ff @(posedge clk_csr) begin
+    csr_notice <= core_notice;
+  end
+
   // The clk_core copies load only after the first clk_csr edge of the
   // divider, because the register port's settings are unknown until that edge
   // after power-up.
@@ -357,14 +355,16 @@ module lsc_csr
       s_axil_rvalid && !s_axil_rready |=> $stable(s_axil_rdata);
   endproperty
 
+  // Both pop checks wait for a cycle of settings_live, so that pop_seen
+  // follows pop_request before they judge.
   property pop_follows_write;
     @(posedge clk_core) disable iff (!settings_live)
-      $rose(pop_request) |=> log_pop;
+      $past(settings_live) && $rose(pop_request) |=> log_pop;
   endproperty
 
   property pop_single;
     @(posedge clk_core) disable iff (!settings_live)
-      log_pop |=> !log_pop;
+      $past(settings_live) && log_pop |=> !log_pop;
   endproperty
 
   assert property (response_held(s_axil_bvalid, s_axil_bready));
