@@ -35,6 +35,7 @@ module lsc_router
   logic east_free;
   logic west_load;
   logic east_load;
+  logic moved;
 
   // branch choice
   assign head_east = head_port[2];
@@ -76,12 +77,18 @@ module lsc_router
     end
   end
 
-  // beats that have left the head
+  // Beats that have left the head, counted one cycle late to keep the count
+  // off the FIFO's read path. That only makes a port-reset drain wait one
+  // cycle longer.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
+      moved <= 1'b0;
       popped <= '0;
-    end else if (head_valid && head_ready) begin
-      popped <= popped + 8'd1;
+    end else begin
+      moved <= west_load || east_load;
+      if (moved) begin
+        popped <= popped + 8'd1;
+      end
     end
   end
 
