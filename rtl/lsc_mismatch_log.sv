@@ -43,6 +43,10 @@ module lsc_mismatch_log
   logic                   empty;
   logic                   push;
   logic                   remove;
+  logic                   lose;
+  logic [7:0]             lost_low;
+  logic [7:0]             lost_high;
+  logic                   low_full;
   logic                   lost_all;
 
   // arrival
@@ -110,13 +114,23 @@ module lsc_mismatch_log
     end
   end
 
-  // lost reports, saturating
+  // Lost reports, saturating. The count runs as two bytes with a registered
+  // carry flag, so neither half waits for a 16-bit carry.
+  assign lose = arrive && full && !lost_all;
+  assign lost = {lost_high, lost_low};
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      lost <= '0;
+      lost_low <= '0;
+      lost_high <= '0;
+      low_full <= 1'b0;
       lost_all <= 1'b0;
-    end else if (arrive && full && !lost_all) begin
-      lost <= lost + 16'd1;
+    end else if (lose) begin
+      lost_low <= lost_low + 8'd1;
+      low_full <= lost_low == 8'hFE;
+      if (low_full) begin
+        lost_high <= lost_high + 8'd1;
+      end
       lost_all <= lost == 16'hFFFE;
     end
   end
