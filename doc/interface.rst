@@ -73,8 +73,16 @@ running register asynchronously except at a reset synchronizer.
 No interface accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` is low while the ingress FIFO is in reset, the register
 port's ready signals are low while ``rst_csr_n`` or ``rst_core_n`` is active,
-and every ``rx{p}_stop`` of a port is high while the port is in reset. Every
-interface accepts a transfer in the first cycle after its reset has ended.
+and every ``rx{p}_stop`` of a port is high while the port is in reset. An
+access offered from the first cycle after a reset pin rises completes once
+the synchronizers have released the logic behind it: ``s_axis_tready`` rises
+within 8 ``clk_host`` cycles of the later of ``rst_host_n`` and
+``rst_core_n``, and the register port's ready signals within 8 ``clk_csr``
+cycles of the later of ``rst_csr_n`` and the restart of ``clk_csr``.
+
+At power-up ``clk_csr`` starts only once ``rst_core_n`` is released, so
+``rst_csr_n`` must be held for its minimum length after that, that is, at
+least 16 ns after ``rst_core_n`` rises.
 
 A core reset alone does not withdraw a beat that waits on the egress stream.
 ``m_axis_tvalid`` and ``m_axis_tdata`` come from a ``clk_host`` register stage
@@ -324,7 +332,8 @@ AXI4-Lite, 32-bit data and 12-bit byte addresses, on ``clk_csr``. Pins:
 ``s_axil_rvalid``, ``s_axil_rready``. One read and one write can be open at a
 time. The write address and data may come in either order. Every response is
 OKAY. Unmapped addresses read 0, and writes to them or to read-only registers
-are ignored. Byte strobes are ignored: every write writes the whole word.
+are ignored. Byte strobes and address bits [1:0] are ignored, so every write
+writes the whole word.
 
 Global registers:
 
@@ -338,7 +347,8 @@ Offset   Name             Type  Reset       Fields
 0x010    LOG_STATUS       RO    0           [4:0] reports held (0 to 16), [31:16] reports lost
 0x014    LOG_POP          WO                a write removes the oldest report, if any
 0x020    LOG_DATA0        RO    0           oldest report: [2:0] port, [7:4] core,
-                                            [12:8] differing fields (pc, insn, wdata, rd, flags)
+                                            [12:8] differing fields (bit 8 pc, 9 insn, 10 wdata,
+                                            11 rd, 12 flags)
 0x024    LOG_DATA1..5     RO    0           record bits [31:0] to [159:128]
 0x038    LOG_DATA6..10    RO    0           reference bits [31:0] to [159:128]
 =======  ===============  ====  ==========  =========================================
@@ -353,7 +363,8 @@ Port registers, at 0x100 + 0x40 * p:
 Offset   Name             Type  Reset       Fields
 =======  ===============  ====  ==========  ==========================================
 +0x00    CORE_ENABLE      RW    all ones    [CORES-1:0]
-+0x04    FIELD_MASK       RW    0           [4:0] pc, insn, wdata, rd, flags; 1 ignores
++0x04    FIELD_MASK       RW    0           [4:0] bit 0 pc, 1 insn, 2 wdata, 3 rd, 4 flags;
+                                            1 ignores the field
 +0x08    OUT_OF_STEP      RO    0           [CORES-1:0]
 +0x0C    FIRST_ERROR      RO    0           [0] valid, [3:1] cause, [11:8] core
 +0x10    REC_DROPS        RO    0           [15:0] records dropped at admission
