@@ -1,0 +1,215 @@
+# Gaillardia-LSC top level, modes func and shift (ps, fF)
+
+# Sign-off names the mode in SIGNOFF_MODE. The flow reads this file without
+# it and gets the functional clocks with scan_en and scan_mode left free, so
+# that the shift paths get hold repair as well.
+set mode func
+set test_pins_held 0
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+  set test_pins_held 1
+}
+
+# A flat netlist keeps the hierarchy in dotted instance names.
+set bypass_out [get_pins -quiet u_csr_clock/u_bypass/u_mux/Y]
+if {[llength $bypass_out] == 0} {
+  set bypass_out [get_pins u_csr_clock.u_bypass.u_mux/Y]
+}
+
+set rx_ports {0 1 2 3 4 5 6 7}
+
+# clocks, func
+if {$mode eq "func"} {
+  create_clock -name clk_core -period 740.7 [get_ports clk_core]
+  set_clock_uncertainty -setup 22.2 [get_clocks clk_core]
+  set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+  # The divider register would stop the tree builder as a clock source, so
+  # clk_csr is defined on the bypass gate that follows it.
+  create_generated_clock -name clk_csr -source [get_ports clk_core] -divide_by 2 $bypass_out
+  set_clock_uncertainty -setup 44.4 [get_clocks clk_csr]
+  set_clock_uncertainty -hold 8 [get_clocks clk_csr]
+
+  create_generated_clock -name clk_csr_out -source $bypass_out -master_clock clk_csr -divide_by 1 [get_ports clk_csr]
+  set_clock_uncertainty -setup 44.4 [get_clocks clk_csr_out]
+  set_clock_uncertainty -hold 8 [get_clocks clk_csr_out]
+
+  create_clock -name clk_host -period 1000 [get_ports clk_host]
+  set_clock_uncertainty -setup 30 [get_clocks clk_host]
+  set_clock_uncertainty -hold 8 [get_clocks clk_host]
+
+  # The link's duty cycle of 50 +/- 5% moves the falling edge by up to
+  # 125 ps, which we add to every half-cycle path of each rx clock.
+  foreach port $rx_ports {
+    set clock rx${port}_clk
+    create_clock -name $clock -period 2500 [get_ports $clock]
+    set_clock_uncertainty -setup 75 [get_clocks $clock]
+    set_clock_uncertainty -hold 8 [get_clocks $clock]
+    set_clock_uncertainty -rise_from $clock -fall_to $clock -setup 200
+    set_clock_uncertainty -rise_from $clock -fall_to $clock -hold 133
+    set_clock_uncertainty -fall_from $clock -rise_to $clock -setup 200
+    set_clock_uncertainty -fall_from $clock -rise_to $clock -hold 133
+  }
+}
+
+# clocks, shift
+if {$mode eq "shift"} {
+  create_clock -name clk_core -period 10000 [get_ports clk_core]
+  create_clock -name clk_host -period 10000 [get_ports clk_host]
+  foreach port $rx_ports {
+    create_clock -name rx${port}_clk -period 10000 [get_ports rx${port}_clk]
+  }
+
+  # clk_core reaches the clk_csr registers and pin through the bypass here.
+  create_generated_clock -name clk_csr_out -source $bypass_out -master_clock clk_core -divide_by 1 [get_ports clk_csr]
+
+  set_clock_uncertainty -setup 300 [all_clocks]
+  set_clock_uncertainty -hold 8 [all_clocks]
+}
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM models have a typical view only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# test pins
+if {$test_pins_held && $mode eq "func"} {
+  # Functional mode holds both test pins low: the divider drives clk_csr and
+  # the resets pass their synchronizers.
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$test_pins_held && $mode eq "shift"} {
+  # Shift holds both test pins high: clk_core drives clk_csr through the
+  # bypass, the resets pass around their synchronizers and the chains shift.
+  set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# budgets, func
+if {$mode eq "func"} {
+
+  # trace lanes, center-aligned on both edges of their own clock pin
+  foreach port $rx_ports {
+    set lanes [get_ports rx${port}_data*]
+    set_input_delay -clock rx${port}_clk -max 950 $lanes
+    set_input_delay -clock rx${port}_clk -min 300 $lanes
+    set_input_delay -clock rx${port}_clk -clock_fall -max 950 -add_delay $lanes
+    set_input_delay -clock rx${port}_clk -clock_fall -min 300 -add_delay $lanes
+  }
+
+  # stop outputs
+  set core [at_mean_arrival clk_core]
+  set_output_delay {*}$core -max 300 [get_ports rx*_stop*]
+  set_output_delay {*}$core -min 0 [get_ports rx*_stop*]
+
+  # host streams
+  set host [at_mean_arrival clk_host]
+  set stream_in [get_ports {s_axis_tdata* s_axis_tdest* s_axis_tvalid m_axis_tready}]
+  set stream_out [get_ports {s_axis_tready m_axis_tdata* m_axis_tdest* m_axis_tlast m_axis_tvalid}]
+  set_input_delay {*}$host -max 400 $stream_in
+  set_input_delay {*}$host -min 0 $stream_in
+  set_output_delay {*}$host -max 400 $stream_out
+  set_output_delay {*}$host -min 0 $stream_out
+
+  # register port, against the clk_csr pin
+  set register_in [get_ports -filter "direction == input" s_axil_*]
+  set register_out [get_ports -filter "direction == output" s_axil_*]
+  set_input_delay -clock clk_csr_out -max 750 $register_in
+  set_input_delay -clock clk_csr_out -min 0 $register_in
+  set_output_delay -clock clk_csr_out -max 750 $register_out
+  set_output_delay -clock clk_csr_out -min 0 $register_out
+
+  # Scan chains, each on the clock of its flops. They do not shift in this
+  # mode, but their ports keep a budget so that no endpoint is left untimed.
+  set chain_clocks {clk_core clk_core clk_core clk_core}
+  foreach port $rx_ports {
+    lappend chain_clocks rx${port}_clk
+  }
+  lappend chain_clocks clk_csr clk_host
+  set chain 0
+  foreach clock $chain_clocks {
+    set outside [at_mean_arrival $clock]
+    set budget [expr {0.3 * [get_property [get_clocks $clock] period]}]
+    set_input_delay {*}$outside -max $budget [get_ports scan_in[$chain]]
+    set_input_delay {*}$outside -min 0 [get_ports scan_in[$chain]]
+    set_output_delay {*}$outside -max $budget [get_ports scan_out[$chain]]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out[$chain]]
+    incr chain
+  }
+}
+
+# budgets, shift: 30% of the shift period each way
+if {$mode eq "shift"} {
+  foreach port $rx_ports {
+    set outside [at_mean_arrival rx${port}_clk]
+    set_input_delay {*}$outside -max 3000 [get_ports rx${port}_data*]
+    set_input_delay {*}$outside -min 0 [get_ports rx${port}_data*]
+  }
+
+  set core [at_mean_arrival clk_core]
+  set_output_delay {*}$core -max 3000 [get_ports rx*_stop*]
+  set_output_delay {*}$core -min 0 [get_ports rx*_stop*]
+
+  set host [at_mean_arrival clk_host]
+  set stream_in [get_ports {s_axis_tdata* s_axis_tdest* s_axis_tvalid m_axis_tready}]
+  set stream_out [get_ports {s_axis_tready m_axis_tdata* m_axis_tdest* m_axis_tlast m_axis_tvalid}]
+  set_input_delay {*}$host -max 3000 $stream_in
+  set_input_delay {*}$host -min 0 $stream_in
+  set_output_delay {*}$host -max 3000 $stream_out
+  set_output_delay {*}$host -min 0 $stream_out
+
+  set register_in [get_ports -filter "direction == input" s_axil_*]
+  set register_out [get_ports -filter "direction == output" s_axil_*]
+  set_input_delay -clock clk_csr_out -max 3000 $register_in
+  set_input_delay -clock clk_csr_out -min 0 $register_in
+  set_output_delay -clock clk_csr_out -max 3000 $register_out
+  set_output_delay -clock clk_csr_out -min 0 $register_out
+
+  # chains 0 to 3 and 12 on clk_core, 4 to 11 on the rx clocks, 13 on clk_host
+  set chain_clocks {clk_core clk_core clk_core clk_core}
+  foreach port $rx_ports {
+    lappend chain_clocks rx${port}_clk
+  }
+  lappend chain_clocks clk_core clk_host
+  set chain 0
+  foreach clock $chain_clocks {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max 3000 [get_ports scan_in[$chain]]
+    set_input_delay {*}$outside -min 0 [get_ports scan_in[$chain]]
+    set_output_delay {*}$outside -max 3000 [get_ports scan_out[$chain]]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out[$chain]]
+    incr chain
+  }
+}
+
+# resets
+# The resets are asynchronous and enter through reset synchronizers (in
+# shift, around them), so we bound them to one clk_core period at the
+# registers and leave hold to the synchronizers. Where an assertion runs on
+# through a synchronizer's clear to an output, it is meant to be immediate
+# and no clock times it.
+set resets [get_ports {rst_core_n rst_csr_n rst_host_n}]
+set reset_ends [concat [all_registers -data_pins] [all_registers -async_pins]]
+set_max_delay 740.7 -ignore_clock_latency -from $resets -to $reset_ends
+set_false_path -hold -from $resets
+
+# clk_host and clk_core
+# The host streams cross in Gray-pointer FIFOs and the reset notices in
+# synchronizers, so we bound those paths to one clk_core period and leave
+# hold to the synchronizers.
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
+set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
