@@ -22,6 +22,5 @@ FLOW_SDC_lsc_port := $(firstword $(wildcard $(FLOW_ROOT)/constraints/lsc_port.sd
 FLOW_SDC_lsc_top := $(firstword $(wildcard $(FLOW_ROOT)/constraints/lsc_top.sdc $(FLOW_ROOT)/constraints/lsc_top/func.sdc) $(FLOW_ROOT)/build/lsc_top/throwaway.sdc)
 
 # sources, from each level's design description
-design_files = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/designs/$(1).json))
-FLOW_RTL_lsc_port := $(call design_files,lsc_port)
-FLOW_RTL_lsc_top := $(call design_files,lsc_top)
+FLOW_RTL_lsc_port := $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/designs/lsc_port.json))
+FLOW_RTL_lsc_top := $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/designs/lsc_top.json))

@@ -249,10 +249,15 @@ def check_macros(design, macros):
             fail("partition %s is %s, not R0" % (name, ORIENTS.get(component["orient"])))
         if abs(component["y"] - die[1] - PARTITION_ROW_GAP_UM) > 0.5:
             fail("partition %s stands %.2f um from the south edge" % (name, component["y"] - die[1]))
-    for (x_left, left), (x_right, right) in zip(partitions, partitions[1:]):
-        gap = x_right - outline(blocks[left], macros)[2]
+    # The host column, one partition wide, stands between ports 3 and 4
+    # with a channel on each side.
+    for index, ((x_left, left), (x_right, right)) in enumerate(zip(partitions, partitions[1:])):
+        left_box = outline(blocks[left], macros)
+        gap = x_right - left_box[2]
+        if index == 3:
+            gap = (gap - (left_box[2] - left_box[0])) / 2
         if gap > MAX_CHANNEL_UM or gap < 0:
-            fail("channel of %.2f um between %s and %s" % (gap, left, right))
+            fail("channel of %.2f um beside %s and %s" % (gap, left, right))
 
     # SRAMs face their channel
     srams = {n: c for n, c in blocks.items() if c["master"].startswith("fakeram")}

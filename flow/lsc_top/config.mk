@@ -15,7 +15,8 @@ export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/lsc_port.lef \
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/lsc_port_slow.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
-# outline, from the partition's
+# outline, from the partition and the netlist at 62%
+export TOP_UTILIZATION = 0.62
 -include $(FLOW_ROOT)/build/lsc_top/outline.mk
 
 # floorplan
@@ -36,4 +37,5 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/lane_buffers.tcl
 export SKIP_REPORT_METRICS = 1

@@ -4,6 +4,12 @@
 # and the north strip. Across: P0 to P3, the host column, P4 to P7, each in
 # a column one partition and one channel wide.
 
+# Flow hooks are sourced inside a procedure, so the sizes are made global
+# for the procedures below.
+global partition_master partition_width partition_height site_width row_height edge_x edge_y
+global channel column_pitch columns host_column strip_height sram_row_height north_height
+global die_width die_height sram_row_y
+
 set partition_master [[ord::get_db] findMaster lsc_port]
 set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
 set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
@@ -19,9 +25,11 @@ set column_pitch [expr {$partition_width + $channel}]
 set columns 9
 set host_column 4
 
-set strip_height [expr {82 * $row_height}]
+# The strips start from the plan's 22 and 34 um; the outline step makes
+# them taller where the top's own cells need more room at 62%.
+set strip_height [expr {[info exists ::env(TOP_STRIP_ROWS)] ? $::env(TOP_STRIP_ROWS) * $row_height : 82 * $row_height}]
 set sram_row_height [expr {333 * $row_height}]
-set north_height [expr {126 * $row_height}]
+set north_height [expr {[info exists ::env(TOP_NORTH_ROWS)] ? $::env(TOP_NORTH_ROWS) * $row_height : 126 * $row_height}]
 
 set die_width [expr {2 * $edge_x + $columns * $column_pitch - $channel}]
 set die_height [expr {$edge_y + $partition_height + $strip_height + $sram_row_height + $north_height}]

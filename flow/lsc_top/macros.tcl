@@ -24,15 +24,16 @@ for {set port 0} {$port < 8} {incr port} {
 }
 
 # SRAMs
-# Across a column: wide A, channel, narrow A, wide B back to back with
-# narrow A, channel, narrow B. The macros sit 3 um into the SRAM row and the
-# narrow ones at its south end, near the partition.
+# A port's column is its partition and the channel on the host side of it.
+# Across the column: wide A, bank channel, narrow A, wide B back to back
+# with narrow A, bank channel, narrow B. The macros sit 3 um into the SRAM
+# row and the narrow ones at its south end, near the partition.
 set wide_width 16.72
 set narrow_width 8.36
 set bank_channel [expr {floor(($column_pitch - 2 * $wide_width - 2 * $narrow_width - 2.0) / 2 / $site_width) * $site_width}]
 set sram_y [expr {$sram_row_y + 3.24}]
 for {set port 0} {$port < 8} {incr port} {
-  set x [expr {[column_x [port_column $port]] + 1.0}]
+  set x [expr {[column_x [port_column $port]] + ($port < $host_column ? 1.0 : 1.0 - $channel)}]
   set bank u_column$port/u_bank
   place_fixed $bank/u_bank_a_wide/u_macro $x $sram_y MY
   set x [expr {$x + $wide_width + $bank_channel}]

@@ -30,6 +30,10 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells lsc_port
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs
+# The core grid leaves the macros alone, so each SRAM gets M5 straps of its
+# own across its M4 supply pins, tied up to the core grid's M6.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
   -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
