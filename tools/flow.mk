@@ -39,6 +39,8 @@ SYNTH_MACRO_LEFS_lsc_port :=
 SYNTH_MACRO_LEFS_lsc_top := $(PORT_ABSTRACT)/lsc_port.lef $(SRAM_LEFS)
 SYNTH_BLACKBOXES_lsc_port :=
 SYNTH_BLACKBOXES_lsc_top := lsc_port
+IMAGE_RESOLUTION_lsc_port := 0.1
+IMAGE_RESOLUTION_lsc_top := 0.5
 
 # content keys
 define content_key
@@ -67,7 +69,7 @@ FORCE:
 
 # synthesis
 build/%/synth.key: FORCE
-	$(call content_key,$(FLOW_RTL_$*) $(FLOW_SDC_$*) tools/synth.tcl tools/flow.mk flow/settings.mk $(SYNTH_MACRO_LIBS_$*) $(SYNTH_MACRO_LEFS_$*),$(SYNTH_EXE) $(FLOW_SDC_$*))
+	$(call content_key,$(FLOW_RTL_$*) $(FLOW_SDC_$*) tools/synth.tcl tools/flow.mk flow/settings.mk $(SYNTH_MACRO_LIBS_$*) $(SYNTH_MACRO_LEFS_$*),$(SYNTH_EXE) $(FLOW_SDC_$*) $(FLOW_SYNTH_DONT_USE) $(SLOW_LIBS))
 
 build/lsc_top/synth.key: build/lsc_port/abstract.done
 
@@ -106,9 +108,9 @@ build/lsc_port/outline.mk: build/lsc_port/synth/netlist.done flow/lsc_port/outli
 	@grep "^outline:" build/lsc_port/outline.log
 
 # The top's outline follows from the partition's.
-build/lsc_top/outline.mk: build/lsc_port/abstract.done flow/lsc_top/outline.tcl flow/lsc_top/config.mk
+build/lsc_top/outline.mk: build/lsc_top/synth/netlist.done flow/lsc_top/outline.tcl flow/lsc_top/geometry.tcl flow/lsc_top/config.mk
 	$(call orfs,lsc_top) run RUN_SCRIPT=$(abspath flow/lsc_top/outline.tcl) \
-	  OUTLINE_FILE=$(FLOW_BUILD)/lsc_top/outline.mk \
+	  OUTLINE_NETLIST=$(FLOW_BUILD)/lsc_top/synth/lsc_top.v OUTLINE_FILE=$(FLOW_BUILD)/lsc_top/outline.mk \
 	  > build/lsc_top/outline.log 2>&1 || { tail -20 build/lsc_top/outline.log; exit 1; }
 	@grep "^outline:" build/lsc_top/outline.log
 
@@ -122,7 +124,7 @@ build/%/place.done: build/%/place.key
 	  PLACED_DEF=$(FLOW_BUILD)/$*/placed.def PLACED_REPORTS=$(FLOW_BUILD)/$*/reports \
 	  > build/$*/placed_report.log 2>&1 || { tail -30 build/$*/placed_report.log; exit 1; }
 	$(call orfs,$*) run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(abspath flow/common/layout_image.tcl) \
-	  IMAGE_DEF=$(FLOW_BUILD)/$*/placed.def IMAGE_FILE=$(FLOW_BUILD)/$*/placed.png \
+	  IMAGE_DEF=$(FLOW_BUILD)/$*/placed.def IMAGE_FILE=$(FLOW_BUILD)/$*/placed.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) \
 	  > build/$*/image.log 2>&1 || { tail -30 build/$*/image.log; exit 1; }
 	@cat build/$*/reports/summary.txt
 	touch $@
