@@ -22,6 +22,8 @@ module lsc_column
   // ingress progress
   input  logic [7:0]       ingress_accepted,
   input  logic [7:0]       ingress_popped,
+  input  logic             ingress_flushed,
+  input  logic [7:0]       port_sent,
 
   // partition
   output logic             port_hold,
@@ -90,6 +92,7 @@ module lsc_column
   logic             queue_write;
   logic             queue_accept;
   logic [159:0]     queue_record;
+  logic             arrived;
   logic             discard;
   logic [2:0]       discard_cause;
   logic [3:0]       discard_core;
@@ -115,6 +118,9 @@ module lsc_column
     .cfg_port_reset  (cfg_port_reset),
     .ingress_accepted(ingress_accepted),
     .ingress_popped  (ingress_popped),
+    .ingress_flushed (ingress_flushed),
+    .port_sent       (port_sent),
+    .arrived         (arrived),
     .port_hold       (port_hold),
     .ready           (sts_ready)
   );
@@ -123,42 +129,43 @@ module lsc_column
   lsc_ref_stage #(
     .PORT(PORT)
   ) u_ref_stage (
-    .clk          (clk_core),
-    .rst_n        (rst_n),
+    .clk           (clk_core),
+    .rst_n         (rst_n),
     .test_enable   (test_enable),
-    .port_hold    (port_hold),
-    .core_enable  (cfg_core_enable),
-    .out_of_step  (sts_oos),
-    .in_valid     (ref_in_valid),
-    .in_ready     (ref_in_ready),
-    .in_port      (ref_in_port),
-    .in_record    (ref_in_record),
-    .out_valid    (ref_out_valid),
-    .out_ready    (ref_out_ready),
-    .out_port     (ref_out_port),
-    .out_record   (ref_out_record),
-    .queue_room   (queue_room),
-    .queue_write  (queue_write),
-    .queue_accept (queue_accept),
-    .queue_record (queue_record),
-    .discard      (discard),
-    .discard_cause(discard_cause),
-    .discard_core (discard_core)
+    .port_hold     (port_hold),
+    .core_enable   (cfg_core_enable),
+    .out_of_step   (sts_oos),
+    .in_valid      (ref_in_valid),
+    .in_ready      (ref_in_ready),
+    .in_port       (ref_in_port),
+    .in_record     (ref_in_record),
+    .out_valid     (ref_out_valid),
+    .out_ready     (ref_out_ready),
+    .out_port      (ref_out_port),
+    .out_record    (ref_out_record),
+    .queue_room    (queue_room),
+    .queue_write   (queue_write),
+    .queue_accept  (queue_accept),
+    .queue_record  (queue_record),
+    .arrived       (arrived),
+    .discard       (discard),
+    .discard_cause (discard_cause),
+    .discard_core  (discard_core)
   );
 
   lsc_ref_queue u_queue (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
+    .clk          (clk_core),
+    .rst_n        (rst_n),
     .test_enable  (test_enable),
-    .clear       (port_hold),
-    .write       (queue_write),
-    .write_accept(queue_accept),
-    .write_record(queue_record),
-    .room        (queue_room),
-    .core_ready  (core_ready),
-    .pick_valid  (pick_valid),
-    .pick_core   (pick_core),
-    .reference   (reference)
+    .clear        (port_hold),
+    .write        (queue_write),
+    .write_accept (queue_accept),
+    .write_record (queue_record),
+    .room         (queue_room),
+    .core_ready   (core_ready),
+    .pick_valid   (pick_valid),
+    .pick_core    (pick_core),
+    .reference    (reference)
   );
 
   // window
@@ -181,27 +188,27 @@ module lsc_column
   lsc_comparator #(
     .PORT(PORT)
   ) u_comparator (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
-    .test_enable  (test_enable),
-    .clear       (port_hold),
-    .field_mask  (cfg_field_mask),
-    .written     (written),
-    .read_block  (read_block),
-    .core_ready  (core_ready),
-    .pick_valid  (pick_valid),
-    .pick_core   (pick_core),
-    .read_valid  (read_valid),
-    .read_core   (read_core),
-    .read_record (read_record),
-    .reference   (reference),
-    .ret_valid   (ret_valid),
-    .ret_core    (ret_core),
-    .compared    (compared),
-    .mismatched  (mismatched),
-    .report_valid(report_valid),
-    .report_data (report_data),
-    .report_taken(report_taken)
+    .clk               (clk_core),
+    .rst_n             (rst_n),
+    .test_enable       (test_enable),
+    .clear             (port_hold),
+    .field_mask        (cfg_field_mask),
+    .written           (written),
+    .read_block        (read_block),
+    .core_ready        (core_ready),
+    .pick_valid        (pick_valid),
+    .pick_core         (pick_core),
+    .read_valid        (read_valid),
+    .read_core         (read_core),
+    .read_record       (read_record),
+    .reference (reference),
+    .ret_valid         (ret_valid),
+    .ret_core          (ret_core),
+    .compared          (compared),
+    .mismatched        (mismatched),
+    .report_valid      (report_valid),
+    .report_data       (report_data),
+    .report_taken      (report_taken)
   );
 
   // chains

@@ -31,6 +31,7 @@ module lsc_ref_stage
   output logic             queue_accept,
   output logic [159:0]     queue_record,
 
+  output logic             arrived,
   output logic             discard,
   output logic [2:0]       discard_cause,
   output logic [3:0]       discard_core
@@ -153,11 +154,13 @@ module lsc_ref_stage
     out_record <= candidate_record;
   end
 
-  // discard report
+  // arrival and discard reports
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      arrived <= 1'b0;
       discard <= 1'b0;
     end else begin
+      arrived <= take;
       discard <= take && rejected;
     end
   end

@@ -188,6 +188,8 @@ module lsc_top
   logic [RECORD_BITS-1:0]             head_record;
   logic [7:0]                         ingress_accepted;
   logic [7:0]                         ingress_popped;
+  logic                               ingress_flushed;
+  logic [PORTS-1:0][7:0]              port_sent;
   logic                               log_pop;
   logic [4:0]                         log_count;
   logic [15:0]                        log_lost;
@@ -266,6 +268,7 @@ module lsc_top
   assign stream_core_rst_n = rst_core_sync_n && rst_host_core_n;
   assign stream_host_rst_n = rst_host_sync_n && rst_core_host_n;
   assign cfg_host_reset = !rst_host_core_n;
+  assign ingress_flushed = !stream_core_rst_n;
 
   // register port clock
   lsc_clock_divider u_csr_clock (
@@ -553,6 +556,8 @@ module lsc_top
     .cfg_field_mask  (cfg_field_mask[0]),
     .ingress_accepted(ingress_accepted),
     .ingress_popped  (ingress_popped),
+    .ingress_flushed (ingress_flushed),
+    .port_sent       (port_sent[0]),
     .port_hold       (port_hold[0]),
     .win_valid       (win_valid[0]),
     .win_core        (win_core[0]),
@@ -619,6 +624,8 @@ module lsc_top
     .cfg_field_mask  (cfg_field_mask[1]),
     .ingress_accepted(ingress_accepted),
     .ingress_popped  (ingress_popped),
+    .ingress_flushed (ingress_flushed),
+    .port_sent       (port_sent[1]),
     .port_hold       (port_hold[1]),
     .win_valid       (win_valid[1]),
     .win_core        (win_core[1]),
@@ -685,6 +692,8 @@ module lsc_top
     .cfg_field_mask  (cfg_field_mask[2]),
     .ingress_accepted(ingress_accepted),
     .ingress_popped  (ingress_popped),
+    .ingress_flushed (ingress_flushed),
+    .port_sent       (port_sent[2]),
     .port_hold       (port_hold[2]),
     .win_valid       (win_valid[2]),
     .win_core        (win_core[2]),
@@ -751,6 +760,8 @@ module lsc_top
     .cfg_field_mask  (cfg_field_mask[3]),
     .ingress_accepted(ingress_accepted),
     .ingress_popped  (ingress_popped),
+    .ingress_flushed (ingress_flushed),
+    .port_sent       (port_sent[3]),
     .port_hold       (port_hold[3]),
     .win_valid       (win_valid[3]),
     .win_core        (win_core[3]),
@@ -817,6 +828,8 @@ module lsc_top
     .cfg_field_mask  (cfg_field_mask[4]),
     .ingress_accepted(ingress_accepted),
     .ingress_popped  (ingress_popped),
+    .ingress_flushed (ingress_flushed),
+    .port_sent       (port_sent[4]),
     .port_hold       (port_hold[4]),
     .win_valid       (win_valid[4]),
     .win_core        (win_core[4]),
@@ -883,6 +896,8 @@ module lsc_top
     .cfg_field_mask  (cfg_field_mask[5]),
     .ingress_accepted(ingress_accepted),
     .ingress_popped  (ingress_popped),
+    .ingress_flushed (ingress_flushed),
+    .port_sent       (port_sent[5]),
     .port_hold       (port_hold[5]),
     .win_valid       (win_valid[5]),
     .win_core        (win_core[5]),
@@ -949,6 +964,8 @@ module lsc_top
     .cfg_field_mask  (cfg_field_mask[6]),
     .ingress_accepted(ingress_accepted),
     .ingress_popped  (ingress_popped),
+    .ingress_flushed (ingress_flushed),
+    .port_sent       (port_sent[6]),
     .port_hold       (port_hold[6]),
     .win_valid       (win_valid[6]),
     .win_core        (win_core[6]),
@@ -1015,6 +1032,8 @@ module lsc_top
     .cfg_field_mask  (cfg_field_mask[7]),
     .ingress_accepted(ingress_accepted),
     .ingress_popped  (ingress_popped),
+    .ingress_flushed (ingress_flushed),
+    .port_sent       (port_sent[7]),
     .port_hold       (port_hold[7]),
     .win_valid       (win_valid[7]),
     .win_core        (win_core[7]),
@@ -1090,12 +1109,15 @@ module lsc_top
   // router head
   lsc_router u_router (
     .clk_core   (clk_core),
+    .rst_core_n (rst_core_sync_n),
     .rst_n      (stream_core_rst_n),
+    .test_enable(scan_en),
     .head_valid (head_valid),
     .head_ready (head_ready),
     .head_port  (head_port),
     .head_record(head_record),
     .popped     (ingress_popped),
+    .sent       (port_sent),
     .west_valid (ref_valid[3]),
     .west_ready (ref_ready[3]),
     .west_port  (ref_port[3]),
