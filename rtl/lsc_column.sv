@@ -99,7 +99,7 @@ module lsc_column
   logic [CORES-1:0] core_ready;
   logic             pick_valid;
   logic [CORES-1:0] pick_core;
-  logic [159:0]     reference;
+  logic [159:0]     compare_reference;
   logic [CORES-1:0] written;
   logic [CORES-1:0] read_block;
   logic             read_valid;
@@ -154,18 +154,18 @@ module lsc_column
   );
 
   lsc_ref_queue u_queue (
-    .clk          (clk_core),
-    .rst_n        (rst_n),
-    .test_enable  (test_enable),
-    .clear        (port_hold),
-    .write        (queue_write),
-    .write_accept (queue_accept),
-    .write_record (queue_record),
-    .room         (queue_room),
-    .core_ready   (core_ready),
-    .pick_valid   (pick_valid),
-    .pick_core    (pick_core),
-    .reference    (reference)
+    .clk               (clk_core),
+    .rst_n             (rst_n),
+    .test_enable       (test_enable),
+    .clear             (port_hold),
+    .write             (queue_write),
+    .write_accept      (queue_accept),
+    .write_record      (queue_record),
+    .room              (queue_room),
+    .core_ready        (core_ready),
+    .pick_valid        (pick_valid),
+    .pick_core         (pick_core),
+    .compare_reference (compare_reference)
   );
 
   // window
@@ -201,7 +201,7 @@ module lsc_column
     .read_valid        (read_valid),
     .read_core         (read_core),
     .read_record       (read_record),
-    .reference (reference),
+    .compare_reference (compare_reference),
     .ret_valid         (ret_valid),
     .ret_core          (ret_core),
     .compared          (compared),

@@ -27,7 +27,7 @@ module lsc_comparator
   output logic             read_valid,
   output logic [CORES-1:0] read_core,
   input  logic [159:0]     read_record,
-  input  logic [159:0]     reference,
+  input  logic [159:0]     compare_reference,
 
   output logic             ret_valid,
   output logic [3:0]       ret_core,
@@ -99,11 +99,11 @@ module lsc_comparator
   logic [4:0] differ_shown;
   logic [3:0] compare_core_index;
 
-  assign differ[0] = read_record[159:PC_LSB] != reference[159:PC_LSB];
-  assign differ[1] = read_record[PC_LSB-1:INSN_LSB] != reference[PC_LSB-1:INSN_LSB];
-  assign differ[2] = read_record[INSN_LSB-1:WDATA_LSB] != reference[INSN_LSB-1:WDATA_LSB];
-  assign differ[3] = read_record[WDATA_LSB-1:RD_LSB] != reference[WDATA_LSB-1:RD_LSB];
-  assign differ[4] = {read_record[SPARE_BIT], read_record[TRAP_BIT:VALID_BIT]} != {reference[SPARE_BIT], reference[TRAP_BIT:VALID_BIT]};
+  assign differ[0] = read_record[159:PC_LSB] != compare_reference[159:PC_LSB];
+  assign differ[1] = read_record[PC_LSB-1:INSN_LSB] != compare_reference[PC_LSB-1:INSN_LSB];
+  assign differ[2] = read_record[INSN_LSB-1:WDATA_LSB] != compare_reference[INSN_LSB-1:WDATA_LSB];
+  assign differ[3] = read_record[WDATA_LSB-1:RD_LSB] != compare_reference[WDATA_LSB-1:RD_LSB];
+  assign differ[4] = {read_record[SPARE_BIT], read_record[TRAP_BIT:VALID_BIT]} != {compare_reference[SPARE_BIT], compare_reference[TRAP_BIT:VALID_BIT]};
   assign differ_shown = differ & ~field_mask;
 
   always_comb begin
@@ -177,7 +177,7 @@ module lsc_comparator
 
   always_ff @(posedge slot_clk) begin
     slot_record <= read_record;
-    slot_reference <= reference;
+    slot_reference <= compare_reference;
   end
 
   always_ff @(posedge clk) begin
@@ -189,14 +189,27 @@ module lsc_comparator
   assign report_valid = slot_valid;
   assign report_data = {3'(PORT), slot_record[3:0], slot_fields, slot_record, slot_reference};
 
+  // The checks wait until the reset has been low for 8 cycles in a row,
+  // because a random start can show it high, or low for a cycle or two, before
+  // it has reached us. The counter serves the checks alone and is not built.
+  bit [3:0] reset_cycles;
+
+  initial reset_cycles = 4'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles != 4'd8) begin
+      reset_cycles <= rst_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
+    end
+  end
+
   // every compare retires its record one cycle after its result
-  a_retire : assert property (@(posedge clk) disable iff (!rst_n || clear)
+  a_retire : assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || !rst_n || clear)
     result_valid |=> ret_valid && ret_core == $past(result_core));
 
-  a_retire_cause : assert property (@(posedge clk) disable iff (!rst_n)
+  a_retire_cause : assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || !rst_n)
     ret_valid |-> $past(result_valid));
 
-  a_take_available : assert property (@(posedge clk) disable iff (!rst_n || clear)
+  a_take_available : assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || !rst_n || clear)
     pick_valid |-> |(pick_core & core_ready));
 
 endmodule

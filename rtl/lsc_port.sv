@@ -39,9 +39,13 @@ module lsc_port
   output logic [2:0]       sts_error_cause,
   output logic [3:0]       sts_error_core,
 
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [4:0]       scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [4:0]       scan_out
 );
 
@@ -51,7 +55,10 @@ module lsc_port
   // core reset: rst_core_n pipeline and the port reset bit
   logic rst_core_stage;
   logic port_reset_q;
+  // rst_n also feeds the rx domain's reset synchronizer
+  /* verilator lint_off SYNCASYNCNET */
   logic rst_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge clk_core) begin
     rst_core_stage <= rst_core_n;
