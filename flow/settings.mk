@@ -9,13 +9,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # cells barred from synthesis and repair
 # Every flop must have a scan twin for the swap after the floorplan, so the
 # x4 flops with a Q output stay out. Scan flops and clock gates come only
-# from the swap and from the RTL's own instances.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-
-# Synthesis maps to LVT, with SLVT where a path needs it. Offered RVT too,
-# it took RVT for 95% of the partition's cells at equal area, which leaves
-# placement no margin; repair may still use RVT.
-FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_R
+# from the swap and from the RTL's own instances. LVT is the main flavour,
+# with SLVT where a path needs it. Offered RVT, synthesis took it for 95% of
+# the partition's cells, and placement's leakage recovery for 69%.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE)
 
 # constraints, from constraints/ once they exist
 FLOW_SDC_lsc_port := $(firstword $(wildcard $(FLOW_ROOT)/constraints/lsc_port.sdc $(FLOW_ROOT)/constraints/lsc_port/func.sdc) $(FLOW_ROOT)/build/lsc_port/throwaway.sdc)
