@@ -69,7 +69,7 @@ FORCE:
 
 # synthesis
 build/%/synth.key: FORCE
-	$(call content_key,$(FLOW_RTL_$*) $(FLOW_SDC_$*) tools/synth.tcl tools/flow.mk flow/settings.mk $(SYNTH_MACRO_LIBS_$*) $(SYNTH_MACRO_LEFS_$*),$(SYNTH_EXE) $(FLOW_SDC_$*) $(FLOW_SYNTH_DONT_USE) $(SLOW_LIBS))
+	$(call content_key,$(sort $(FLOW_RTL_$*) $(wildcard rtl/*.sv)) $(FLOW_SDC_$*) tools/synth.tcl tools/flow.mk flow/settings.mk $(SYNTH_MACRO_LIBS_$*) $(SYNTH_MACRO_LEFS_$*),$(SYNTH_EXE) $(FLOW_SDC_$*) $(FLOW_SYNTH_DONT_USE) $(SLOW_LIBS))
 
 build/lsc_top/synth.key: build/lsc_port/abstract.done
 
@@ -81,7 +81,7 @@ build/%/synth/netlist.done: build/%/synth.key
 	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	SYNTH_LEFS='$(CELL_LEFS) $(SYNTH_MACRO_LEFS_$*)' \
 	SYNTH_DONT_USE='$(FLOW_SYNTH_DONT_USE)' SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES_$*)' \
-	SYNTH_RTL='$(FLOW_RTL_$*)' SYNTH_SDC=$(FLOW_SDC_$*) \
+	SYNTH_RTL='$(FLOW_RTL_$*)' SYNTH_RTL_DIR=$(abspath rtl) SYNTH_SDC=$(FLOW_SDC_$*) \
 	$(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040|FLOW-042|Error" $(@D)/synth.log || true
 	touch $@

@@ -31,7 +31,8 @@ set_design_rules -same_polarity
 foreach box $::env(SYNTH_BLACKBOXES) {
   read_rtl -blackbox $box
 }
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+# Modules that the design's file list lacks come from the RTL folder.
+read_rtl -top $top -library_dir $::env(SYNTH_RTL_DIR) {*}$::env(SYNTH_RTL)
 if {[file isdirectory /opt/signoff]} {
   read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 } else {
