@@ -5,7 +5,8 @@
 // through a two-flop synchronizer. A reset of either side resets both: the
 // read side is held while either side's own reset is active, and the write
 // side while it sees the read side held, so the read side reads empty and
-// both handshakes stay low until both halves are out of reset.
+// both handshakes stay low until both halves are out of reset. Each entry is a
+// register on a gated clock, which saves a hold multiplexer on every bit.
 module lsc_async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 8
@@ -22,7 +23,8 @@ module lsc_async_fifo #(
   input  logic             rd_ready,
   output logic [WIDTH-1:0] rd_data,
 
-  input  logic             scan_mode
+  input  logic             scan_mode,
+  input  logic             test_enable
 );
 
   localparam int ADDR_BITS = $clog2(DEPTH);
@@ -91,8 +93,22 @@ module lsc_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    lsc_icg u_gate (
+      .clk        (wr_clk),
+      .enable     (wr_push && wr_ptr[ADDR_BITS-1:0] == ADDR_BITS'(i)),
+      .test_enable(test_enable),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= wr_data;
+    end
+
+    assign storage[i] = entry;
   end
 
   lsc_sync #(

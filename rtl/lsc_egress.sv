@@ -17,6 +17,7 @@ module lsc_egress
   input  logic                 rst_host_n,
   input  logic                 rst_output_n,
   input  logic                 scan_mode,
+  input  logic                 test_enable,
 
   // west branch end, from port 3
   input  logic                 west_valid,
@@ -72,17 +73,18 @@ module lsc_egress
     .WIDTH(FIFO_BITS),
     .DEPTH(8)
   ) u_fifo (
-    .wr_clk   (clk_core),
-    .wr_rst_n (rst_core_n),
-    .wr_valid (merge_valid),
-    .wr_ready (fifo_wr_ready),
-    .wr_data  (merge_entry),
-    .rd_clk   (clk_host),
-    .rd_rst_n (rst_host_n),
-    .rd_valid (fifo_rd_valid),
-    .rd_ready (fifo_rd_ready),
-    .rd_data  (fifo_rd_data),
-    .scan_mode(scan_mode)
+    .wr_clk      (clk_core),
+    .wr_rst_n    (rst_core_n),
+    .wr_valid    (merge_valid),
+    .wr_ready    (fifo_wr_ready),
+    .wr_data     (merge_entry),
+    .rd_clk      (clk_host),
+    .rd_rst_n    (rst_host_n),
+    .rd_valid    (fifo_rd_valid),
+    .rd_ready    (fifo_rd_ready),
+    .rd_data     (fifo_rd_data),
+    .scan_mode   (scan_mode),
+    .test_enable (test_enable)
   );
 
   // output stage
@@ -106,10 +108,17 @@ module lsc_egress
     end
   end
 
-  always_ff @(posedge clk_host) begin
-    if (fifo_rd_ready && fifo_rd_valid) begin
-      m_axis_tdata <= fifo_rd_data[BEAT_BITS-1:0];
-    end
+  logic data_clk;
+
+  lsc_icg u_data_gate (
+    .clk        (clk_host),
+    .enable     (fifo_rd_ready && fifo_rd_valid),
+    .test_enable(test_enable),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    m_axis_tdata <= fifo_rd_data[BEAT_BITS-1:0];
   end
 
   // The checks wait until the reset has been low for 8 cycles in a row,

@@ -14,6 +14,7 @@ module lsc_ingress
   input  logic                   clk_core,
   input  logic                   rst_core_n,
   input  logic                   scan_mode,
+  input  logic                   test_enable,
 
   // host stream
   /* verilator lint_off UNUSEDSIGNAL */
@@ -46,17 +47,18 @@ module lsc_ingress
     .WIDTH(FIFO_BITS),
     .DEPTH(8)
   ) u_fifo (
-    .wr_clk   (clk_host),
-    .wr_rst_n (rst_host_n),
-    .wr_valid (s_axis_tvalid),
-    .wr_ready (s_axis_tready),
-    .wr_data  ({s_axis_tdest, s_axis_tdata[RECORD_BITS-1:0]}),
-    .rd_clk   (clk_core),
-    .rd_rst_n (rst_core_n),
-    .rd_valid (head_valid),
-    .rd_ready (head_ready),
-    .rd_data  (head_entry),
-    .scan_mode(scan_mode)
+    .wr_clk      (clk_host),
+    .wr_rst_n    (rst_host_n),
+    .wr_valid    (s_axis_tvalid),
+    .wr_ready    (s_axis_tready),
+    .wr_data     ({s_axis_tdest, s_axis_tdata[RECORD_BITS-1:0]}),
+    .rd_clk      (clk_core),
+    .rd_rst_n    (rst_core_n),
+    .rd_valid    (head_valid),
+    .rd_ready    (head_ready),
+    .rd_data     (head_entry),
+    .scan_mode   (scan_mode),
+    .test_enable (test_enable)
   );
 
   assign head_port = head_entry[FIFO_BITS-1 -: 3];

@@ -39,9 +39,7 @@ module lsc_port
   output logic [2:0]       sts_error_cause,
   output logic [3:0]       sts_error_core,
 
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [4:0]       scan_in,
@@ -114,17 +112,18 @@ module lsc_port
   logic [RECORD_BITS-1:0] fifo_record;
 
   lsc_rx_fifo u_rx_fifo (
-    .rx_clk     (rx_clk),
-    .rx_rst_n   (rx_rst_n),
-    .push_valid (rx_record_valid),
-    .push_ready (rx_record_ready),
-    .push_record(rx_record),
-    .clk_core   (clk_core),
-    .core_rst_n (rst_n),
-    .pop_valid  (fifo_valid),
-    .pop_ready  (fifo_ready),
-    .pop_record (fifo_record),
-    .scan_mode  (scan_mode)
+    .rx_clk      (rx_clk),
+    .rx_rst_n    (rx_rst_n),
+    .push_valid  (rx_record_valid),
+    .push_ready  (rx_record_ready),
+    .push_record (rx_record),
+    .clk_core    (clk_core),
+    .core_rst_n  (rst_n),
+    .pop_valid   (fifo_valid),
+    .pop_ready   (fifo_ready),
+    .pop_record  (fifo_record),
+    .scan_mode   (scan_mode),
+    .test_enable (scan_en)
   );
 
   // lock state into clk_core

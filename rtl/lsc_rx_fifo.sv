@@ -14,7 +14,8 @@ module lsc_rx_fifo
   input  logic                   pop_ready,
   output logic [RECORD_BITS-1:0] pop_record,
 
-  input  logic                   scan_mode
+  input  logic                   scan_mode,
+  input  logic                   test_enable
 );
 
   localparam int RX_FIFO_RECORDS = 8;
@@ -23,17 +24,18 @@ module lsc_rx_fifo
     .WIDTH(RECORD_BITS),
     .DEPTH(RX_FIFO_RECORDS)
   ) u_fifo (
-    .wr_clk   (rx_clk),
-    .wr_rst_n (rx_rst_n),
-    .wr_valid (push_valid),
-    .wr_ready (push_ready),
-    .wr_data  (push_record),
-    .rd_clk   (clk_core),
-    .rd_rst_n (core_rst_n),
-    .rd_valid (pop_valid),
-    .rd_ready (pop_ready),
-    .rd_data  (pop_record),
-    .scan_mode(scan_mode)
+    .wr_clk      (rx_clk),
+    .wr_rst_n    (rx_rst_n),
+    .wr_valid    (push_valid),
+    .wr_ready    (push_ready),
+    .wr_data     (push_record),
+    .rd_clk      (clk_core),
+    .rd_rst_n    (core_rst_n),
+    .rd_valid    (pop_valid),
+    .rd_ready    (pop_ready),
+    .rd_data     (pop_record),
+    .scan_mode   (scan_mode),
+    .test_enable (test_enable)
   );
 
 endmodule
