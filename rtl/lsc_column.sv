@@ -111,10 +111,18 @@ module lsc_column
   logic [331:0]     report_data;
   logic             report_taken;
 
+  // The core reset is registered once here, so that its tree from the
+  // synchronizer drives eight registers instead of every column's logic.
+  logic column_rst_n;
+
+  always_ff @(posedge clk_core) begin
+    column_rst_n <= rst_n;
+  end
+
   // port reset drain
   lsc_hold_control u_hold (
     .clk             (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (column_rst_n),
     .cfg_port_reset  (cfg_port_reset),
     .ingress_accepted(ingress_accepted),
     .ingress_popped  (ingress_popped),
@@ -130,7 +138,7 @@ module lsc_column
     .PORT(PORT)
   ) u_ref_stage (
     .clk           (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (column_rst_n),
     .test_enable   (test_enable),
     .port_hold     (port_hold),
     .core_enable   (cfg_core_enable),
@@ -155,7 +163,7 @@ module lsc_column
 
   lsc_ref_queue u_queue (
     .clk               (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (column_rst_n),
     .test_enable       (test_enable),
     .clear             (port_hold),
     .write             (queue_write),
@@ -171,7 +179,7 @@ module lsc_column
   // window
   lsc_window_bank u_bank (
     .clk         (clk_core),
-    .rst_n       (rst_n),
+    .rst_n       (column_rst_n),
     .test_enable (test_enable),
     .clear       (port_hold),
     .write_valid (win_valid),
@@ -189,7 +197,7 @@ module lsc_column
     .PORT(PORT)
   ) u_comparator (
     .clk               (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (column_rst_n),
     .test_enable       (test_enable),
     .clear             (port_hold),
     .field_mask        (cfg_field_mask),
@@ -216,7 +224,7 @@ module lsc_column
     .PORT(PORT)
   ) u_egress_merge (
     .clk        (clk_core),
-    .rst_n      (rst_n),
+    .rst_n      (column_rst_n),
     .test_enable (test_enable),
     .local_valid(port_egr_valid),
     .local_ready(port_egr_ready),
@@ -236,7 +244,7 @@ module lsc_column
 
   lsc_report_stage u_report_stage (
     .clk        (clk_core),
-    .rst_n      (rst_n),
+    .rst_n      (column_rst_n),
     .test_enable (test_enable),
     .local_valid(report_valid),
     .local_data (report_data),
@@ -252,7 +260,7 @@ module lsc_column
   // status and counters
   lsc_column_counters u_counters (
     .clk            (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (column_rst_n),
     .cfg_port_reset (cfg_port_reset),
     .sts_locked     (sts_locked),
     .sts_out_of_step(sts_out_of_step),
