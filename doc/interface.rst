@@ -36,9 +36,11 @@ Pin             Dir    Description
 ==============  =====  ===========================================================
 
 ``clk_csr`` rises on a rising edge of ``clk_core``. The external register
-fabric runs on the ``clk_csr`` pin. While ``rst_core_n`` is low the divider is
-held and ``clk_csr`` stays low, so the register port answers nothing during a
-core reset.
+fabric runs on the ``clk_csr`` pin. The divider's reset is synchronized on
+both edges, so ``clk_csr`` stops low from the third ``clk_core`` edge after
+``rst_core_n`` falls and restarts a few cycles after it rises. The register
+port therefore answers nothing during a core reset, and at power-up
+``clk_csr`` is undefined until the third ``clk_core`` edge.
 
 Each reset is asserted asynchronously and released through a synchronizer in
 every domain that it clears. The table gives what each reset clears and its
@@ -253,8 +255,12 @@ Setting PORT_RESET[p] holds port p in reset: its stops go high, its receiver
 unlocks, its counts, out-of-step marks, window pointers, queue, comparator and
 counters clear, and its references are discarded. When the bit is cleared the
 port stays in reset, still discarding its references, until every ingress
-beat that had been accepted before the clear has passed the router.
-PORT_STATUS.ready[p] then rises. The host must stop sending references of
+beat that had been accepted before the clear has left the ingress FIFO (or
+the FIFO has been emptied by ``rst_host_n``), and every reference of port p
+that the router has sent toward the port has reached the port's column.
+PORT_STATUS.ready[p] then rises. A beat already in the router or on the
+reference bus is not cleared by ``rst_host_n``; it goes on and is judged as
+usual. The host must stop sending references of
 port p before it sets the bit, and send none until it reads ready = 1. A
 reference accepted before the clear never reaches the new queue.
 
