@@ -11,6 +11,10 @@
 
 include flow/settings.mk
 
+# The settings are for ORFS, which reads them again; other recipes of the
+# project do not see them.
+unexport PLATFORM CORNER ASAP7_USE_VT FLOW_ROOT
+
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PNR_THREADS ?= 8
