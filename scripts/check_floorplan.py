@@ -6,8 +6,8 @@ import sys
 
 # targets
 TARGETS = {
-    "lsc_port": {"utilization": 68.0, "tolerance": 1.0, "max_layer": "M6", "power_layers": {"M1", "M2", "M5", "M6"}},
-    "lsc_top": {"utilization": 62.0, "tolerance": 2.0, "max_layer": "M7", "power_layers": {"M8", "M9"}},
+    "lsc_port": {"utilization": 68.0, "tolerance": 1.0, "max_layer": "M6", "power_layers": {"M1", "M2", "M5", "M6"}, "chains": 5},
+    "lsc_top": {"utilization": 62.0, "tolerance": 2.0, "max_layer": "M7", "power_layers": {"M8", "M9"}, "chains": 0},
 }
 MAX_CHANNEL_UM = 12.0
 PARTITION_ROW_GAP_UM = 3.0
@@ -109,6 +109,13 @@ def read_def(path):
             members = [w for w in members if w not in ("REGION", region.group(1))]
         design["groups"][words[1]] = {"members": members, "region": region.group(1) if region else None}
 
+    design["nets"] = {}
+    for item in statements(section(text, "NETS")):
+        match = re.match(r"-\s+(\S+)(.*)", item, re.S)
+        if not match:
+            raise ValueError("unparsed net: %s" % item[:80])
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+        design["nets"][match.group(1)] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in pins]
     design["supply_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d|Pad)\s", section(text, "SPECIALNETS")))
     design["signal_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d|Pad)\s", section(text, "NETS")))
     return design
@@ -215,9 +222,11 @@ def check_fence(design, macros):
     if not region or not group:
         fail("no capture fence")
         return
+    # Buffers that repair puts on the capture nets may join the flops.
     members = group["members"]
-    if len(members) != CAPTURE_FLOPS or not all(m.startswith("u_trace_rx/capture") for m in members):
-        fail("capture fence holds %d cells, not the %d capture flops" % (len(members), CAPTURE_FLOPS))
+    flops = [m for m in members if m.startswith("u_trace_rx/capture")]
+    if len(flops) != CAPTURE_FLOPS:
+        fail("capture fence holds %d capture flops, not %d" % (len(flops), CAPTURE_FLOPS))
     box = region[0]
     lanes = [p["x"] for n, p in design["pins"].items() if re.match(r"rx_(data\[\d+\]|clk)$", n)]
     if lanes and (min(lanes) < box[0] or max(lanes) > box[2]):
@@ -232,7 +241,7 @@ def check_fence(design, macros):
         cell = outline(component, macros)
         if cell[0] < box[0] - 1e-3 or cell[2] > box[2] + 1e-3 or cell[1] < box[1] - 1e-3 or cell[3] > box[3] + 1e-3:
             fail("capture flop %s lies outside its fence" % name)
-    print("capture fence: %d flops in %.1f x %.1f um" % (len(members), box[2] - box[0], box[3] - box[1]))
+    print("capture fence: %d flops and %d other cells in %.1f x %.1f um" % (len(flops), len(members) - len(flops), box[2] - box[0], box[3] - box[1]))
 
 
 def check_macros(design, macros):
@@ -297,6 +306,49 @@ def check_keepouts(design, macros, outlines):
     print("keep-outs: checked")
 
 
+def check_chains(level, design, macros):
+    count = TARGETS[level]["chains"]
+    scan_flops = {n for n, c in design["components"].items() if c["master"].startswith("SDF")}
+    if count == 0:
+        print("chains: not stitched at this level yet (%d scan flops)" % len(scan_flops))
+        return
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for pin in pins:
+            net_of[pin] = net
+    linked = set()
+    for chain in range(count):
+        end = ("PIN", "scan_out[%d]" % chain)
+        net = net_of.get(("PIN", "scan_in[%d]" % chain))
+        length = 0
+        while net is not None and end not in design["nets"][net]:
+            net_next = None
+            # Repair may put buffers on a link, so look up to four cells on.
+            frontier = [net]
+            for _ in range(5):
+                sinks = [inst for n in frontier for inst, pin in design["nets"][n] if pin == "SI" and inst not in linked]
+                if any(end in design["nets"][n] for n in frontier):
+                    net_next = next(n for n in frontier if end in design["nets"][n])
+                    break
+                if len(sinks) == 1:
+                    linked.add(sinks[0])
+                    length += 1
+                    net_next = net_of.get((sinks[0], "QN"))
+                    break
+                if sinks:
+                    break
+                frontier = [net_of[(inst, "Y")] for n in frontier for inst, pin in design["nets"][n]
+                            if pin == "A" and design["components"].get(inst, {}).get("master", "").startswith(("BUF", "INV"))
+                            and (inst, "Y") in net_of]
+            net = net_next
+        if net is None:
+            fail("scan chain %d breaks after %d flops" % (chain, length))
+        else:
+            print("chain %d: %d flops" % (chain, length))
+    if linked != scan_flops:
+        fail("%d scan flops are in no chain" % len(scan_flops - linked))
+
+
 def check_layers(level, design, settings):
     target = TARGETS[level]
     if settings.get("MAX_ROUTING_LAYER") != target["max_layer"]:
@@ -327,6 +379,7 @@ def main(argv):
     check_utilization(level, floorplan, macros)
     check_pins(level, placed, settings, macros)
     check_layers(level, placed, settings)
+    check_chains(level, placed, macros)
     if level == "lsc_port":
         check_fence(placed, macros)
         check_keepouts(placed, macros, {})
