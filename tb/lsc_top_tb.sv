@@ -1,0 +1,2035 @@
+// Self-checking bench of lsc_top, driven and observed at the pins only
+`timescale 1ns/1ps
+
+module lsc_top_tb;
+
+  import lsc_pkg::*;
+  import lsc_tb_pkg::*;
+
+  localparam real RX_PERIOD = 2.5;
+  localparam real HOST_PERIOD = 1.0;
+  localparam real STOP_GRACE_NS = 10.0;
+  localparam int BURST = 16;
+  localparam int MAX_ERRORS = 25;
+
+  // Inputs change 50 ps after the clock edge that launches them, so that no
+  // derived clock inside the design can see them early.
+  localparam real DRIVE_DELAY = 0.05;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_PARAMS = 12'h004;
+  localparam logic [11:0] REG_PORT_RESET = 12'h008;
+  localparam logic [11:0] REG_PORT_STATUS = 12'h00C;
+  localparam logic [11:0] REG_LOG_STATUS = 12'h010;
+  localparam logic [11:0] REG_LOG_POP = 12'h014;
+  localparam logic [11:0] REG_LOG_DATA0 = 12'h020;
+  localparam logic [11:0] PORT_BASE = 12'h100;
+  localparam logic [11:0] PORT_STRIDE = 12'h040;
+  localparam logic [11:0] REG_CORE_ENABLE = 12'h00;
+  localparam logic [11:0] REG_FIELD_MASK = 12'h04;
+  localparam logic [11:0] REG_OUT_OF_STEP = 12'h08;
+  localparam logic [11:0] REG_FIRST_ERROR = 12'h0C;
+  localparam logic [11:0] REG_REC_DROPS = 12'h10;
+  localparam logic [11:0] REG_REF_DISCARDS = 12'h14;
+  localparam logic [11:0] REG_TRACE_DROPS = 12'h18;
+  localparam logic [11:0] REG_MISMATCHES = 12'h1C;
+  localparam logic [11:0] REG_LOCK_LOSSES = 12'h20;
+  localparam logic [11:0] REG_COMPARES = 12'h24;
+  localparam logic [31:0] ID_VALUE = 32'h4C53_4301;
+  localparam logic [CORES-1:0] ALL_CORES = '1;
+
+  // link injections
+  localparam int INJECT_RAW = 0;
+  localparam int INJECT_SLIP = 1;
+  localparam int INJECT_IDLE = 2;
+
+  // reference outcomes
+  localparam int REF_COMPARE = 0;
+  localparam int REF_DISCARD = 1;
+  localparam int REF_LOST = 2;
+
+  // pins
+  logic                clk_core;
+  logic                clk_host;
+  logic                clk_csr;
+  logic                rst_core_n;
+  logic                rst_csr_n;
+  logic                rst_host_n;
+  logic                rx_clk [PORTS];
+  logic [19:0]         rx_data [PORTS];
+  logic [CORES-1:0]    rx_stop [PORTS];
+  logic [255:0]        s_axis_tdata;
+  logic [2:0]          s_axis_tdest;
+  logic                s_axis_tvalid;
+  logic                s_axis_tready;
+  logic [255:0]        m_axis_tdata;
+  logic [2:0]          m_axis_tdest;
+  logic                m_axis_tlast;
+  logic                m_axis_tvalid;
+  logic                m_axis_tready;
+  logic [11:0]         s_axil_awaddr;
+  logic                s_axil_awvalid;
+  logic                s_axil_awready;
+  logic [31:0]         s_axil_wdata;
+  logic [3:0]          s_axil_wstrb;
+  logic                s_axil_wvalid;
+  logic                s_axil_wready;
+  logic [1:0]          s_axil_bresp;
+  logic                s_axil_bvalid;
+  logic                s_axil_bready;
+  logic [11:0]         s_axil_araddr;
+  logic                s_axil_arvalid;
+  logic                s_axil_arready;
+  logic [31:0]         s_axil_rdata;
+  logic [1:0]          s_axil_rresp;
+  logic                s_axil_rvalid;
+  logic                s_axil_rready;
+  logic                scan_en;
+  logic                scan_mode;
+  logic [TOP_CHAINS-1:0] scan_in;
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  lsc_top dut (
+    .clk_core      (clk_core),
+    .clk_host      (clk_host),
+    .clk_csr       (clk_csr),
+    .rst_core_n    (rst_core_n),
+    .rst_csr_n     (rst_csr_n),
+    .rst_host_n    (rst_host_n),
+    .rx0_clk       (rx_clk[0]),
+    .rx0_data      (rx_data[0]),
+    .rx0_stop      (rx_stop[0]),
+    .rx1_clk       (rx_clk[1]),
+    .rx1_data      (rx_data[1]),
+    .rx1_stop      (rx_stop[1]),
+    .rx2_clk       (rx_clk[2]),
+    .rx2_data      (rx_data[2]),
+    .rx2_stop      (rx_stop[2]),
+    .rx3_clk       (rx_clk[3]),
+    .rx3_data      (rx_data[3]),
+    .rx3_stop      (rx_stop[3]),
+    .rx4_clk       (rx_clk[4]),
+    .rx4_data      (rx_data[4]),
+    .rx4_stop      (rx_stop[4]),
+    .rx5_clk       (rx_clk[5]),
+    .rx5_data      (rx_data[5]),
+    .rx5_stop      (rx_stop[5]),
+    .rx6_clk       (rx_clk[6]),
+    .rx6_data      (rx_data[6]),
+    .rx6_stop      (rx_stop[6]),
+    .rx7_clk       (rx_clk[7]),
+    .rx7_data      (rx_data[7]),
+    .rx7_stop      (rx_stop[7]),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tdest  (s_axis_tdest),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tdest  (m_axis_tdest),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .s_axil_awaddr (s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata  (s_axil_wdata),
+    .s_axil_wstrb  (s_axil_wstrb),
+    .s_axil_wvalid (s_axil_wvalid),
+    .s_axil_wready (s_axil_wready),
+    .s_axil_bresp  (s_axil_bresp),
+    .s_axil_bvalid (s_axil_bvalid),
+    .s_axil_bready (s_axil_bready),
+    .s_axil_araddr (s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata  (s_axil_rdata),
+    .s_axil_rresp  (s_axil_rresp),
+    .s_axil_rvalid (s_axil_rvalid),
+    .s_axil_rready (s_axil_rready),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run control
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 0.7407;
+  lsc_random random;
+  int errors = 0;
+  bit finished = 1'b0;
+  bit monitors_on = 1'b0;
+  int show_beats = -1;
+
+  function automatic void fail(string text);
+    if (finished) return;
+    errors++;
+    $display("%t ns ERROR %s", $realtime, text);
+    if (errors >= MAX_ERRORS) finish_run();
+  endfunction
+
+  function automatic void note(string text);
+    if (!finished) $display("%t ns %s", $realtime, text);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) return;
+    if (errors == 0) $display("%t ns test %s seed %0d: no errors", $realtime, test_name, seed);
+    else $display("%t ns test %s seed %0d: %0d errors", $realtime, test_name, seed, errors);
+    finished = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // clocks
+  realtime core_start = 0.0;
+  bit rx_run [PORTS];
+  real rx_phase [PORTS];
+
+  initial begin
+    longint unsigned edges;
+    realtime next_edge;
+
+    clk_core = 1'b0;
+    edges = 0;
+    #0.05;
+    core_start = $realtime;
+    forever begin
+      edges++;
+      next_edge = core_start + edges * period_ns / 2.0;
+      #(next_edge - $realtime);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_host = 1'b0;
+    #0.31;
+    forever begin
+      #(HOST_PERIOD / 2.0);
+      clk_host = ~clk_host;
+    end
+  end
+
+  // port state of the bench
+  // Arrays of queues live in objects: Verilator 5.046 mixes up the elements
+  // of an unpacked array of queues.
+  lsc_fifo #(logic [159:0]) link_queue [PORTS * CORES];
+  lsc_fifo #(inject_t) inject_queue [PORTS];
+  bit link_on [PORTS];
+  bit hold_core [PORTS][CORES];
+  bit ignore_stop [PORTS][CORES];
+  int link_next_core [PORTS];
+  lsc_program programs [PORTS][CORES];
+  bit hold_refs [PORTS][CORES];
+  typedef struct {
+    int port;
+    logic [159:0] record;
+    logic [159:0] reference;
+  } planned_t;
+
+  planned_t planned_mismatches [$];
+
+  // spans of records at the pins, for the throughput figure
+  int unsigned records_sent [PORTS];
+  realtime first_start [PORTS];
+  realtime last_end [PORTS];
+
+  // expectations, since the last clear of each port's counters
+  bit in_reset_window [PORTS];
+  bit counts_uncertain [PORTS];
+  bit model_enable [PORTS][CORES];
+  bit model_oos [PORTS][CORES];
+  bit model_ready [PORTS];
+  logic [4:0] model_mask [PORTS];
+  int unsigned model_count [PORTS][CORES];
+  int unsigned admitted [PORTS][CORES];
+  int unsigned refs_accepted [PORTS][CORES];
+  int unsigned refs_ahead [PORTS][CORES];
+  int unsigned exp_compares [PORTS];
+  int unsigned exp_mismatches [PORTS];
+  int unsigned exp_rec_drops [PORTS];
+  int unsigned exp_ref_discards [PORTS];
+  int unsigned exp_ref_discards_extra [PORTS];
+  int unsigned exp_lock_losses [PORTS];
+  logic [11:0] exp_first_error [PORTS];
+  bit first_error_core_free [PORTS];
+  realtime last_mismatch_time [PORTS];
+  lsc_fifo #(report_t) exp_reports [PORTS];
+  int unsigned reports_made;
+
+  // host side
+  lsc_fifo #(ref_t) ref_pending [PORTS];
+  beat_t ingress_queue [$];
+  bit host_enable = 1'b0;
+  bit host_flush = 1'b0;
+  bit ingress_hold = 1'b0;
+  int host_next_port = 0;
+  int unsigned ingress_gap_percent = 0;
+  bit core_reset_window = 1'b0;
+
+  // egress side
+  lsc_trace_decoder decoders [PORTS];
+  lsc_trace_scoreboard traces [PORTS];
+  int unsigned tready_percent = 100;
+  bit tready_hold_low = 1'b0;
+  realtime last_flush_time [PORTS];
+  realtime last_beat_time [PORTS];
+  lsc_fifo #(realtime) flush_times [PORTS];
+
+  // stop monitor
+  realtime stop_rise_time [PORTS][CORES];
+  realtime stop_fall_time [PORTS][CORES];
+
+  typedef struct {
+    int port;
+    int core;
+    realtime last_edge;
+    realtime deadline;
+  } stop_check_t;
+
+  stop_check_t stop_checks [$];
+
+  // per-port helpers
+  function automatic logic [11:0] port_reg(int port, logic [11:0] offset);
+    return PORT_BASE + PORT_STRIDE * 12'(port) + offset;
+  endfunction
+
+  function automatic void clear_port_model(int port);
+    exp_compares[port] = 0;
+    exp_mismatches[port] = 0;
+    exp_rec_drops[port] = 0;
+    exp_ref_discards[port] = 0;
+    exp_ref_discards_extra[port] = 0;
+    exp_lock_losses[port] = 0;
+    exp_first_error[port] = '0;
+    first_error_core_free[port] = 1'b0;
+    counts_uncertain[port] = 1'b0;
+    model_ready[port] = 1'b1;
+    exp_reports[port].clear();
+    ref_pending[port].clear();
+    for (int core = 0; core < CORES; core++) begin
+      model_oos[port][core] = 1'b0;
+      model_count[port][core] = 0;
+      admitted[port][core] = 0;
+      refs_accepted[port][core] = 0;
+      refs_ahead[port][core] = 0;
+    end
+  endfunction
+
+  function automatic void note_error(int port, int cause, int core);
+    if (exp_first_error[port][0]) return;
+    exp_first_error[port] = {4'(core), 4'b0, 3'(cause), 1'b1};
+    first_error_core_free[port] = cause == 3;
+  endfunction
+
+  // A reset that clears port's records, queue and compressor begins.
+  function automatic void begin_port_reset(int port);
+    in_reset_window[port] = 1'b1;
+    traces[port].reset_event($realtime);
+    ref_pending[port].clear();
+    for (int i = ingress_queue.size() - 1; i >= 0; i--)
+      if (ingress_queue[i].source.port == port && !(i == 0 && s_axis_tvalid)) ingress_queue.delete(i);
+  endfunction
+
+  // The reference the host sends for a record: the record itself, unless a mismatch was planned.
+  function automatic logic [159:0] reference_for(int port, logic [159:0] record);
+    logic [159:0] reference;
+
+    foreach (planned_mismatches[i])
+      if (planned_mismatches[i].port == port && planned_mismatches[i].record == record) begin
+        reference = planned_mismatches[i].reference;
+        planned_mismatches.delete(i);
+        return reference;
+      end
+    reference = record;
+    reference[PARITY_BIT] = random.chance(50);
+    return reference;
+  endfunction
+
+  // admission model, at the end of each record on the link
+  function automatic void record_sent(int port, logic [159:0] record, realtime start, realtime last_edge);
+    int core;
+    ref_t entry;
+    stop_check_t check;
+
+    core = int'(record[3:0]);
+    if (port == show_beats) note($sformatf("port %0d sent %s", port, record_text(record)));
+    if (records_sent[port] == 0) first_start[port] = start;
+    records_sent[port]++;
+    last_end[port] = start + 4 * RX_PERIOD;
+
+    if (in_reset_window[port]) begin
+      traces[port].sent(record, 1'b1, start);
+      return;
+    end
+    if (!model_enable[port][core]) begin
+      exp_rec_drops[port]++;
+      note_error(port, 2, core);
+      return;
+    end
+    if (model_oos[port][core]) begin
+      exp_rec_drops[port]++;
+      return;
+    end
+    if (model_count[port][core] >= WINDOW) begin
+      exp_rec_drops[port]++;
+      note_error(port, 1, core);
+      model_oos[port][core] = 1'b1;
+      return;
+    end
+
+    model_count[port][core]++;
+    admitted[port][core]++;
+    traces[port].sent(record, counts_uncertain[port], start);
+
+    // its reference, unless the host sent it ahead
+    if (refs_ahead[port][core] > 0) begin
+      refs_ahead[port][core]--;
+    end else begin
+      entry.record = record;
+      entry.reference = reference_for(port, record);
+      entry.upper = {random.next(), random.next()};
+      entry.ready = last_edge + 30.0;
+      entry.port = port;
+      entry.core = core;
+      ref_pending[port].put(entry);
+    end
+
+    // stop must follow once the count surely reaches the mark
+    if (admitted[port][core] >= refs_accepted[port][core] + HIGH_WATER) begin
+      check.port = port;
+      check.core = core;
+      check.last_edge = last_edge;
+      check.deadline = last_edge + 2 * RX_PERIOD + 10 * period_ns;
+      stop_checks.push_back(check);
+    end
+  endfunction
+
+  function automatic void run_stop_checks();
+    for (int i = 0; i < stop_checks.size(); ) begin
+      if (stop_checks[i].deadline > $realtime) begin
+        i++;
+        continue;
+      end
+      if (!in_reset_window[stop_checks[i].port] && monitors_on && rx_stop[stop_checks[i].port][stop_checks[i].core] !== 1'b1
+          && stop_fall_time[stop_checks[i].port][stop_checks[i].core] < stop_checks[i].last_edge)
+        fail($sformatf("port %0d core %0d: stop low %0.2f ns after the record that reached the high-water mark",
+                       stop_checks[i].port, stop_checks[i].core, $realtime - stop_checks[i].last_edge));
+      stop_checks.delete(i);
+    end
+  endfunction
+
+  always @(posedge clk_core) run_stop_checks();
+
+  // link driver, one a port
+  //
+  // Every queue is read and written in functions, and wide values pass
+  // through module variables: Verilator 5.046 loses wide queue elements read
+  // inside a timed task or handed out of a function through an argument.
+  task automatic send_beat(int port, logic [39:0] beat, output realtime rise);
+    while (!rx_run[port]) #(RX_PERIOD);
+    rx_data[port] = beat[19:0];
+    #(RX_PERIOD / 4);
+    rx_clk[port] = 1'b1;
+    rise = $realtime;
+    #(RX_PERIOD / 4);
+    rx_data[port] = beat[39:20];
+    #(RX_PERIOD / 4);
+    rx_clk[port] = 1'b0;
+    #(RX_PERIOD / 4);
+  endtask
+
+  function automatic int pick_core(int port);
+    int core;
+
+    for (int i = 0; i < CORES; i++) begin
+      core = (link_next_core[port] + i) % CORES;
+      if (link_queue[port * CORES + core].count() == 0 || hold_core[port][core]) continue;
+      if (rx_stop[port][core] !== 1'b0 && !ignore_stop[port][core]) continue;
+      link_next_core[port] = (core + 1) % CORES;
+      return core;
+    end
+    return -1;
+  endfunction
+
+  // The next word on the link: an injection, a record of a core whose stop
+  // is low, or an idle record. Returns 1 for a record, 2 for a slipped beat.
+  logic [159:0] link_word [PORTS];
+
+  function automatic int next_link_word(int port);
+    int core;
+    inject_t injection;
+
+    link_word[port] = IDLE_RECORD;
+    if (inject_queue[port].count() > 0) begin
+      injection = inject_queue[port].take();
+      if (injection.kind == INJECT_SLIP) return 2;
+      if (injection.kind == INJECT_RAW) link_word[port] = injection.word;
+      return 0;
+    end
+    if (!link_on[port] || !rx_run[port]) return 0;
+    core = pick_core(port);
+    if (core < 0) return 0;
+    link_word[port] = link_queue[port * CORES + core].take();
+    if (monitors_on && rx_stop[port][core] === 1'b1 && !ignore_stop[port][core]
+        && $realtime - stop_rise_time[port][core] > STOP_GRACE_NS)
+      fail($sformatf("port %0d core %0d: record started %0.2f ns after stop rose", port, core,
+                     $realtime - stop_rise_time[port][core]));
+    return 1;
+  endfunction
+
+  task automatic link_driver(int port);
+    realtime start;
+    realtime rise;
+    int kind;
+
+    rx_clk[port] = 1'b0;
+    rx_data[port] = '0;
+    #(rx_phase[port]);
+    forever begin
+      while (!rx_run[port]) #(RX_PERIOD);
+      kind = next_link_word(port);
+      if (kind == 2) begin
+        send_beat(port, IDLE_RECORD[39:0], rise);
+        continue;
+      end
+      start = $realtime;
+      for (int beat = 0; beat < 4; beat++) send_beat(port, link_word[port][40 * beat +: 40], rise);
+      if (kind == 1) record_sent(port, link_word[port], start, rise);
+    end
+  endtask
+
+  // stop monitor
+  for (genvar p = 0; p < PORTS; p++) begin : g_stop_monitor
+    logic [CORES-1:0] previous = '0;
+
+    always @(rx_stop[p]) begin
+      for (int core = 0; core < CORES; core++) begin
+        if (rx_stop[p][core] === 1'b1 && previous[core] !== 1'b1) begin
+          stop_rise_time[p][core] = $realtime;
+          if (monitors_on && !in_reset_window[p] && !(&rx_stop[p]) && admitted[p][core] < HIGH_WATER)
+            fail($sformatf("port %0d core %0d: stop rose with only %0d records admitted", p, core, admitted[p][core]));
+        end
+        if (rx_stop[p][core] === 1'b0 && previous[core] !== 1'b0) stop_fall_time[p][core] = $realtime;
+      end
+      previous = rx_stop[p];
+    end
+  end
+
+  // host scheduler: references in bursts of up to 16 a port
+  function automatic void schedule_refs();
+    int port;
+    int count;
+    int taken;
+    realtime oldest;
+    ref_t entry;
+    beat_t beat;
+
+    if (!host_enable || ingress_queue.size() > 2) return;
+    for (int i = 0; i < PORTS; i++) begin
+      port = (host_next_port + i) % PORTS;
+      count = 0;
+      oldest = $realtime;
+      for (int j = 0; j < ref_pending[port].count(); j++) begin
+        entry = ref_pending[port].at(j);
+        if (entry.ready > $realtime) break;
+        if (hold_refs[port][entry.core]) continue;
+        if (count == 0) oldest = entry.ready;
+        count++;
+      end
+      if (count == 0) continue;
+      if (count < BURST && !host_flush && $realtime - oldest < 150.0) continue;
+      taken = 0;
+      for (int j = 0; j < ref_pending[port].count() && taken < BURST; ) begin
+        entry = ref_pending[port].at(j);
+        if (entry.ready > $realtime) break;
+        if (hold_refs[port][entry.core]) begin
+          j++;
+          continue;
+        end
+        beat.source = entry;
+        beat.data = {beat.source.upper, beat.source.reference};
+        beat.dest = 3'(port);
+        ingress_queue.push_back(beat);
+        ref_pending[port].remove(j);
+        taken++;
+      end
+      host_next_port = (port + 1) % PORTS;
+      return;
+    end
+  endfunction
+
+  always @(posedge clk_host) schedule_refs();
+
+  // A reference for a record of port and core that the link has not sent yet.
+  function automatic void send_ref_ahead(int port, int core, int position);
+    beat_t beat;
+
+    beat.source.record = link_queue[port * CORES + core].at(position);
+    beat.source.reference = beat.source.record;
+    beat.source.upper = '0;
+    beat.source.ready = $realtime;
+    beat.source.port = port;
+    beat.source.core = core;
+    beat.data = {96'h0, beat.source.reference};
+    beat.dest = 3'(port);
+    refs_ahead[port][core]++;
+    ingress_queue.push_back(beat);
+  endfunction
+
+  // A reference sent while its port is held in reset, for a record sent later.
+  function automatic void send_stale_ref(int port, int core, int position);
+    beat_t beat;
+
+    beat.source.record = link_queue[port * CORES + core].at(position);
+    beat.source.reference = beat.source.record;
+    beat.source.upper = '0;
+    beat.source.ready = $realtime;
+    beat.source.port = port;
+    beat.source.core = core;
+    beat.data = {96'h0, beat.source.reference};
+    beat.dest = 3'(port);
+    ingress_queue.push_back(beat);
+  endfunction
+
+  // A reference that the router must discard.
+  function automatic void send_bad_ref(int port, logic [3:0] core);
+    beat_t beat;
+
+    beat.source.record = '0;
+    beat.source.reference = make_record(48'(random.next()), 32'(random.next()), random.next(), 6'd1, 4'd0, core);
+    beat.source.upper = '0;
+    beat.source.ready = $realtime;
+    beat.source.port = port;
+    beat.source.core = int'(core);
+    beat.data = {96'h0, beat.source.reference};
+    beat.dest = 3'(port);
+    ingress_queue.push_back(beat);
+  endfunction
+
+  // outcome of one accepted reference
+  function automatic void ref_accepted(beat_t beat);
+    int port;
+    int core;
+    report_t report;
+    logic [4:0] fields;
+
+    port = beat.source.port;
+    core = beat.source.core;
+    if (in_reset_window[port] || core_reset_window) return;
+    if (!model_ready[port]) begin
+      exp_ref_discards_extra[port]++;
+      return;
+    end
+    if (core >= CORES) begin
+      exp_ref_discards[port]++;
+      note_error(port, 4, core);
+      return;
+    end
+    refs_accepted[port][core]++;
+    if (!model_enable[port][core]) begin
+      exp_ref_discards[port]++;
+      note_error(port, 5, core);
+      return;
+    end
+    if (model_oos[port][core]) begin
+      exp_ref_discards[port]++;
+      note_error(port, 6, core);
+      return;
+    end
+    if (model_count[port][core] > 0) model_count[port][core]--;
+    exp_compares[port]++;
+    fields = field_difference(beat.source.record, beat.source.reference) & ~model_mask[port];
+    if (fields != 0) begin
+      exp_mismatches[port]++;
+      report.core = core;
+      report.fields = fields;
+      report.record = beat.source.record;
+      report.reference = beat.source.reference;
+      report.optional_entry = $realtime - last_mismatch_time[port] < 100.0;
+      last_mismatch_time[port] = $realtime;
+      exp_reports[port].put(report);
+      reports_made++;
+    end
+  endfunction
+
+  // ingress master
+  logic [255:0] head_data;
+  logic [2:0] head_dest;
+
+  // Returns whether a beat is presented in the next cycle.
+  function automatic bit ingress_step(bit accepted, bit presented);
+    bit present;
+
+    if (accepted && ingress_queue.size() > 0) begin
+      ref_accepted(ingress_queue[0]);
+      void'(ingress_queue.pop_front());
+      presented = 1'b0;
+    end
+    if (ingress_hold || core_reset_window || !rst_host_n || ingress_queue.size() == 0) return 1'b0;
+    present = presented || !random.chance(ingress_gap_percent);
+    if (present) begin
+      head_data = ingress_queue[0].data;
+      head_dest = ingress_queue[0].dest;
+    end
+    return present;
+  endfunction
+
+  function automatic void ingress_clear();
+    ingress_queue.delete();
+  endfunction
+
+  task automatic ingress_master();
+    bit present;
+
+    s_axis_tvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axis_tdata <= #(DRIVE_DELAY) '0;
+    s_axis_tdest <= #(DRIVE_DELAY) '0;
+    forever begin
+      @(posedge clk_host);
+      present = ingress_step(s_axis_tvalid && s_axis_tready, s_axis_tvalid);
+      s_axis_tvalid <= #(DRIVE_DELAY) present;
+      if (present) begin
+        s_axis_tdata <= #(DRIVE_DELAY) head_data;
+        s_axis_tdest <= #(DRIVE_DELAY) head_dest;
+      end
+    end
+  endtask
+
+  // egress slave and decoders
+  function automatic void take_beat(int port, logic [255:0] data, bit last);
+    if (port == show_beats) note($sformatf("beat of port %0d last %0d: %h", port, last, data));
+    decoders[port].add_beat(data, last);
+    last_beat_time[port] = $realtime;
+    if (last) begin
+      last_flush_time[port] = $realtime;
+      flush_times[port].put($realtime);
+    end
+    decoders[port].hand_over(traces[port]);
+    for (int i = 0; i < decoders[port].error_count(); i++) fail(decoders[port].error_at(i));
+    for (int i = 0; i < traces[port].error_count(); i++) fail(traces[port].error_at(i));
+    decoders[port].clear_errors();
+    traces[port].clear_errors();
+  endfunction
+
+  task automatic egress_slave();
+    m_axis_tready <= #(DRIVE_DELAY) 1'b0;
+    forever begin
+      @(posedge clk_host);
+      if (m_axis_tvalid === 1'b1 && m_axis_tready) take_beat(int'(m_axis_tdest), m_axis_tdata, m_axis_tlast);
+      m_axis_tready <= #(DRIVE_DELAY) !tready_hold_low && random.chance(tready_percent);
+    end
+  endtask
+
+  // AXI4-Stream rules on the egress, and no ingress while in reset
+  logic previous_m_valid = 1'b0;
+  logic previous_m_ready = 1'b0;
+  logic [255:0] previous_m_data;
+  logic [2:0] previous_m_dest;
+  logic previous_m_last;
+  int host_reset_edges = 0;
+  int core_reset_host_edges = 0;
+
+  always @(posedge clk_host) begin
+    if (monitors_on) begin
+      if (rst_host_n && previous_m_valid === 1'b1 && previous_m_ready !== 1'b1) begin
+        if (m_axis_tvalid !== 1'b1) fail("m_axis_tvalid fell before the beat was taken");
+        else if (m_axis_tdata !== previous_m_data || m_axis_tdest !== previous_m_dest || m_axis_tlast !== previous_m_last)
+          fail("m_axis beat changed while it waited");
+      end
+      if (rst_host_n && rst_core_n && ($isunknown(m_axis_tvalid) || $isunknown(s_axis_tready)))
+        fail("m_axis_tvalid or s_axis_tready unknown out of reset");
+      if (host_reset_edges >= 2 && s_axis_tready !== 1'b0) fail("s_axis_tready high during rst_host_n");
+      if (host_reset_edges >= 2 && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high during rst_host_n");
+      if (core_reset_host_edges >= 5 && s_axis_tready !== 1'b0) fail("s_axis_tready high during rst_core_n");
+    end
+    host_reset_edges = rst_host_n ? 0 : host_reset_edges + 1;
+    core_reset_host_edges = rst_core_n ? 0 : core_reset_host_edges + 1;
+    previous_m_valid = m_axis_tvalid;
+    previous_m_ready = m_axis_tready;
+    previous_m_data = m_axis_tdata;
+    previous_m_dest = m_axis_tdest;
+    previous_m_last = m_axis_tlast;
+  end
+
+  // stops and clk_csr during a core reset
+  int core_reset_edges = 0;
+  bit port_reset_held [PORTS];
+
+  always @(posedge clk_core) begin
+    if (monitors_on) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if ((core_reset_edges >= 3 || port_reset_held[port]) && rx_stop[port] !== ALL_CORES)
+          fail($sformatf("port %0d: stops %b while the port is in reset", port, rx_stop[port]));
+        if (rst_core_n && core_reset_edges == 0 && $isunknown(rx_stop[port]))
+          fail($sformatf("port %0d: stop unknown out of reset", port));
+      end
+      if (core_reset_edges >= 3 && clk_csr !== 1'b0) fail("clk_csr not low during rst_core_n");
+    end
+    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
+  end
+
+  // register port
+  int csr_reset_edges = 0;
+  logic previous_bvalid = 1'b0;
+  logic previous_bready = 1'b0;
+  logic previous_rvalid = 1'b0;
+  logic previous_rready = 1'b0;
+  logic [31:0] previous_rdata;
+
+  bit show_axil = 1'b0;
+
+  always @(posedge clk_csr) begin
+    if (show_axil) note($sformatf("axil ar %b/%b r %b/%b %h aw %b/%b w %b/%b b %b/%b", s_axil_arvalid, s_axil_arready,
+                                  s_axil_rvalid, s_axil_rready, s_axil_rdata, s_axil_awvalid, s_axil_awready,
+                                  s_axil_wvalid, s_axil_wready, s_axil_bvalid, s_axil_bready));
+    if (monitors_on) begin
+      if (csr_reset_edges >= 2 && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+        fail("register port ready during rst_csr_n");
+      if (rst_csr_n && previous_bvalid === 1'b1 && previous_bready !== 1'b1 && s_axil_bvalid !== 1'b1)
+        fail("s_axil_bvalid fell before bready");
+      if (rst_csr_n && previous_rvalid === 1'b1 && previous_rready !== 1'b1
+          && (s_axil_rvalid !== 1'b1 || s_axil_rdata !== previous_rdata))
+        fail($sformatf("s_axil read response changed before rready: rvalid %b rdata %h, was %h", s_axil_rvalid, s_axil_rdata, previous_rdata));
+      if (rst_csr_n && csr_reset_edges == 0 && ($isunknown(s_axil_bvalid) || $isunknown(s_axil_rvalid)))
+        fail("register port response valid unknown");
+    end
+    csr_reset_edges = rst_csr_n ? 0 : csr_reset_edges + 1;
+    previous_bvalid = s_axil_bvalid;
+    previous_bready = s_axil_bready;
+    previous_rvalid = s_axil_rvalid;
+    previous_rready = s_axil_rready;
+    previous_rdata = s_axil_rdata;
+  end
+
+  // Register accesses are served by one process for writes and one for
+  // reads, so that each call site stays small in the compiled bench.
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    int order;
+    logic [3:0] strobe;
+  } axil_request_t;
+
+  axil_request_t write_requests [$];
+  axil_request_t read_requests [$];
+  int unsigned writes_issued = 0;
+  int unsigned writes_done = 0;
+  int unsigned reads_issued = 0;
+  int unsigned reads_done = 0;
+  logic [31:0] read_result;
+
+  // order: 0 address and data together, 1 address first, 2 data first
+  task automatic axil_write(logic [11:0] address, logic [31:0] data, int order = 0, logic [3:0] strobe = 4'hF);
+    axil_request_t request;
+    int unsigned ticket;
+
+    request.address = address;
+    request.data = data;
+    request.order = order;
+    request.strobe = strobe;
+    ticket = writes_issued;
+    writes_issued++;
+    write_requests.push_back(request);
+    wait (writes_done > ticket);
+  endtask
+
+  task automatic axil_read(logic [11:0] address, output logic [31:0] data);
+    axil_request_t request;
+    int unsigned ticket;
+
+    request.address = address;
+    request.data = '0;
+    request.order = 0;
+    request.strobe = '0;
+    ticket = reads_issued;
+    reads_issued++;
+    read_requests.push_back(request);
+    wait (reads_done > ticket);
+    data = read_result;
+  endtask
+
+  function automatic void head_request(bit write, output axil_request_t request);
+    request = write ? write_requests[0] : read_requests[0];
+  endfunction
+
+  function automatic void drop_request(bit write);
+    if (write) void'(write_requests.pop_front());
+    else void'(read_requests.pop_front());
+  endfunction
+
+  task automatic write_server();
+    axil_request_t request;
+    bit address_done;
+    bit data_done;
+    int cycles;
+
+    forever begin
+      wait (writes_issued > writes_done);
+      head_request(1'b1, request);
+      @(posedge clk_csr);
+      s_axil_awaddr <= #(DRIVE_DELAY) request.address;
+      s_axil_wdata <= #(DRIVE_DELAY) request.data;
+      s_axil_wstrb <= #(DRIVE_DELAY) request.strobe;
+      s_axil_awvalid <= #(DRIVE_DELAY) request.order != 2;
+      s_axil_wvalid <= #(DRIVE_DELAY) request.order != 1;
+      s_axil_bready <= #(DRIVE_DELAY) 1'b0;
+      address_done = 1'b0;
+      data_done = 1'b0;
+      cycles = 0;
+      forever begin
+        @(posedge clk_csr);
+        cycles++;
+        if (s_axil_awvalid && s_axil_awready) begin
+          address_done = 1'b1;
+          s_axil_awvalid <= #(DRIVE_DELAY) 1'b0;
+          if (request.order == 1) s_axil_wvalid <= #(DRIVE_DELAY) 1'b1;
+        end
+        if (s_axil_wvalid && s_axil_wready) begin
+          data_done = 1'b1;
+          s_axil_wvalid <= #(DRIVE_DELAY) 1'b0;
+          if (request.order == 2) s_axil_awvalid <= #(DRIVE_DELAY) 1'b1;
+        end
+        if (s_axil_bvalid && s_axil_bready) begin
+          if (!address_done || !data_done) fail($sformatf("write response at %03h before address and data were taken", request.address));
+          if (s_axil_bresp !== 2'b00) fail($sformatf("write to %03h answered %b", request.address, s_axil_bresp));
+          s_axil_bready <= #(DRIVE_DELAY) 1'b0;
+          break;
+        end
+        if (address_done && data_done) s_axil_bready <= #(DRIVE_DELAY) random.chance(70);
+        if (cycles > 200) begin
+          fail($sformatf("write to %03h not answered", request.address));
+          s_axil_awvalid <= #(DRIVE_DELAY) 1'b0;
+          s_axil_wvalid <= #(DRIVE_DELAY) 1'b0;
+          break;
+        end
+      end
+      drop_request(1'b1);
+      writes_done++;
+    end
+  endtask
+
+  task automatic read_server();
+    axil_request_t request;
+    bit address_done;
+    int cycles;
+
+    forever begin
+      wait (reads_issued > reads_done);
+      head_request(1'b0, request);
+      @(posedge clk_csr);
+      s_axil_araddr <= #(DRIVE_DELAY) request.address;
+      s_axil_arvalid <= #(DRIVE_DELAY) 1'b1;
+      s_axil_rready <= #(DRIVE_DELAY) 1'b0;
+      address_done = 1'b0;
+      cycles = 0;
+      read_result = '0;
+      forever begin
+        @(posedge clk_csr);
+        cycles++;
+        if (s_axil_arvalid && s_axil_arready) begin
+          address_done = 1'b1;
+          s_axil_arvalid <= #(DRIVE_DELAY) 1'b0;
+        end
+        if (s_axil_rvalid && s_axil_rready) begin
+          if (!address_done) fail($sformatf("read data at %03h before the address was taken", request.address));
+          if (s_axil_rresp !== 2'b00) fail($sformatf("read of %03h answered %b", request.address, s_axil_rresp));
+          if ($isunknown(s_axil_rdata)) fail($sformatf("read of %03h unknown: %h", request.address, s_axil_rdata));
+          read_result = s_axil_rdata;
+          s_axil_rready <= #(DRIVE_DELAY) 1'b0;
+          break;
+        end
+        if (address_done) s_axil_rready <= #(DRIVE_DELAY) random.chance(70);
+        if (cycles > 200) begin
+          fail($sformatf("read of %03h not answered", request.address));
+          s_axil_arvalid <= #(DRIVE_DELAY) 1'b0;
+          break;
+        end
+      end
+      drop_request(1'b0);
+      reads_done++;
+    end
+  endtask
+
+  task automatic expect_reg(logic [11:0] address, logic [31:0] expected, string what, logic [31:0] care = '1);
+    logic [31:0] value;
+
+    axil_read(address, value);
+    if ((value & care) !== (expected & care))
+      fail($sformatf("%s (%03h) reads %h, expected %h", what, address, value & care, expected & care));
+  endtask
+
+  // register views of the model
+  task automatic set_core_enable(int port, logic [CORES-1:0] enable);
+    axil_write(port_reg(port, REG_CORE_ENABLE), 32'(enable), int'(random.below(3)));
+    for (int core = 0; core < CORES; core++) model_enable[port][core] = enable[core];
+  endtask
+
+  task automatic set_field_mask(int port, logic [4:0] mask);
+    axil_write(port_reg(port, REG_FIELD_MASK), 32'(mask), int'(random.below(3)));
+    model_mask[port] = mask;
+  endtask
+
+  // traffic
+  function automatic void queue_records(int port, int count, int only_core = -1);
+    int core;
+
+    for (int i = 0; i < count; i++) begin
+      core = only_core >= 0 ? only_core : int'(random.below(CORES));
+      link_queue[port * CORES + core].put(programs[port][core].next_record());
+    end
+  endfunction
+
+  function automatic bit link_empty(int port);
+    for (int core = 0; core < CORES; core++) if (link_queue[port * CORES + core].count() > 0) return 1'b0;
+    return inject_queue[port].count() == 0;
+  endfunction
+
+  function automatic bit refs_empty();
+    for (int port = 0; port < PORTS; port++)
+      for (int i = 0; i < ref_pending[port].count(); i++) if (!hold_refs[port][ref_pending[port].at(i).core]) return 1'b0;
+    return ingress_queue.size() == 0;
+  endfunction
+
+  function automatic bit link_busy();
+    for (int port = 0; port < PORTS; port++)
+      for (int core = 0; core < CORES; core++)
+        if (link_queue[port * CORES + core].count() > 0 && !hold_core[port][core] && link_on[port]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int queued(int port, int core);
+    return link_queue[port * CORES + core].count();
+  endfunction
+
+  function automatic int injections_left(int port);
+    return inject_queue[port].count();
+  endfunction
+
+  function automatic void drop_refs(int port);
+    ref_pending[port].clear();
+  endfunction
+
+  function automatic void drop_reports();
+    for (int port = 0; port < PORTS; port++) exp_reports[port].clear();
+  endfunction
+
+  // Wait for every port's link to send what is queued, and the host its references.
+  task automatic drain(real limit_ns = 20000.0);
+    realtime give_up;
+    give_up = $realtime + limit_ns;
+    forever begin
+      if (!link_busy()) break;
+      if ($realtime > give_up) begin
+        fail("link traffic did not drain");
+        break;
+      end
+      #10;
+    end
+    host_flush = 1'b1;
+    #60;
+    forever begin
+      if (refs_empty() && !s_axis_tvalid) break;
+      if ($realtime > give_up) begin
+        fail("references did not drain");
+        break;
+      end
+      #10;
+    end
+    host_flush = 1'b0;
+    #150;
+  endtask
+
+  task automatic wait_locked(int port, real limit_ns = 400.0);
+    realtime give_up;
+
+    give_up = $realtime + limit_ns;
+    while (rx_stop[port] !== '0) begin
+      if ($realtime > give_up) begin
+        fail($sformatf("port %0d: stops %b, no lock after %0.0f ns", port, rx_stop[port], limit_ns));
+        return;
+      end
+      #1;
+    end
+  endtask
+
+  task automatic wait_all_locked(real limit_ns = 400.0);
+    for (int port = 0; port < PORTS; port++) wait_locked(port, limit_ns);
+  endtask
+
+  // reads of every port's counters against the model
+  task automatic check_port(int port);
+    logic [31:0] value;
+    int unsigned trace_drops;
+
+    if (counts_uncertain[port]) return;
+    expect_reg(port_reg(port, REG_COMPARES), exp_compares[port], $sformatf("port %0d COMPARES", port));
+    expect_reg(port_reg(port, REG_MISMATCHES), exp_mismatches[port], $sformatf("port %0d MISMATCHES", port));
+    expect_reg(port_reg(port, REG_REC_DROPS), exp_rec_drops[port], $sformatf("port %0d REC_DROPS", port));
+    axil_read(port_reg(port, REG_REF_DISCARDS), value);
+    if (value < exp_ref_discards[port] || value > exp_ref_discards[port] + exp_ref_discards_extra[port])
+      fail($sformatf("port %0d REF_DISCARDS reads %0d, expected %0d to %0d", port, value, exp_ref_discards[port],
+                     exp_ref_discards[port] + exp_ref_discards_extra[port]));
+    expect_reg(port_reg(port, REG_LOCK_LOSSES), exp_lock_losses[port], $sformatf("port %0d LOCK_LOSSES", port));
+    expect_reg(port_reg(port, REG_FIRST_ERROR), 32'(exp_first_error[port]), $sformatf("port %0d FIRST_ERROR", port),
+               first_error_core_free[port] ? 32'h0000_000F : 32'h0000_0F0F);
+    axil_read(port_reg(port, REG_OUT_OF_STEP), value);
+    for (int core = 0; core < CORES; core++)
+      if (value[core] !== model_oos[port][core])
+        fail($sformatf("port %0d OUT_OF_STEP reads %h, core %0d expected %0d", port, value, core, model_oos[port][core]));
+
+    // every admitted record is in the trace or counted as dropped
+    axil_read(port_reg(port, REG_TRACE_DROPS), value);
+    trace_drops = traces[port].missing() + traces[port].dropped_in_gaps;
+    if (value != trace_drops)
+      fail($sformatf("port %0d TRACE_DROPS reads %0d, the trace lacks %0d admitted records (%0d in gaps)",
+                     port, value, trace_drops, traces[port].dropped_in_gaps));
+    if (value != 0 && tready_percent == 100 && !tready_hold_low && test_name != "egress")
+      fail($sformatf("port %0d dropped %0d trace records with the egress always ready", port, value));
+  endtask
+
+  task automatic check_all_ports();
+    for (int port = 0; port < PORTS; port++) check_port(port);
+  endtask
+
+  // mismatch log: an entry must be the next report of its port
+  function automatic bit match_report(int port, logic [31:0] words [11]);
+    report_t report;
+
+    while (exp_reports[port].count() > 0) begin
+      report = exp_reports[port].take();
+      if (words[0][7:4] == 4'(report.core) && words[0][12:8] == report.fields
+          && {words[5], words[4], words[3], words[2], words[1]} == report.record
+          && {words[10], words[9], words[8], words[7], words[6]} == report.reference)
+        return 1'b1;
+      if (!report.optional_entry) return 1'b0;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic read_log(int expected_held, int expected_lost, bit exact_held = 1'b1);
+    logic [31:0] status;
+    logic [31:0] words [11];
+    int held;
+    int port;
+    bit found;
+
+    axil_read(REG_LOG_STATUS, status);
+    held = int'(status[4:0]);
+    if (exact_held ? held != expected_held : held < expected_held)
+      fail($sformatf("LOG_STATUS holds %0d reports, expected %0d", held, expected_held));
+    if (expected_lost >= 0 && int'(status[31:16]) != expected_lost)
+      fail($sformatf("LOG_STATUS lost %0d reports, expected %0d", status[31:16], expected_lost));
+    for (int entry = 0; entry < held; entry++) begin
+      for (int word = 0; word < 11; word++) axil_read(REG_LOG_DATA0 + 12'(4 * word), words[word]);
+      axil_write(REG_LOG_POP, 32'h1, int'(random.below(3)));
+      port = int'(words[0][2:0]);
+      found = match_report(port, words);
+      if (!found)
+        fail($sformatf("log entry %0d (port %0d core %0d fields %b, record %s) is not the next report of its port",
+                       entry, port, words[0][7:4], words[0][12:8], record_text({words[5], words[4], words[3], words[2], words[1]})));
+    end
+    axil_read(REG_LOG_STATUS, status);
+    if (status[4:0] != 0) fail($sformatf("LOG_STATUS holds %0d after every report was popped", status[4:0]));
+    for (int word = 0; word < 11; word++)
+      expect_reg(REG_LOG_DATA0 + 12'(4 * word), 32'h0, $sformatf("LOG_DATA%0d of an empty log", word));
+  endtask
+
+  // Reports still expected of one port that must have reached the log.
+  function automatic int reports_due();
+    int count;
+
+    count = 0;
+    for (int port = 0; port < PORTS; port++)
+      for (int i = 0; i < exp_reports[port].count(); i++) if (!exp_reports[port].at(i).optional_entry) count++;
+    return count;
+  endfunction
+
+  // resets
+  task automatic core_reset(real length_ns);
+    note($sformatf("rst_core_n low for %0.1f ns", length_ns));
+    core_reset_window = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      begin_port_reset(port);
+      link_next_core[port] = 0;
+    end
+    ingress_clear();
+    rst_core_n = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      clear_port_model(port);
+      in_reset_window[port] = 1'b0;
+    end
+    reports_made = 0;
+    core_reset_window = 1'b0;
+  endtask
+
+  task automatic host_reset(real length_ns);
+    note($sformatf("rst_host_n low for %0.1f ns", length_ns));
+    for (int port = 0; port < PORTS; port++) begin
+      begin_port_reset(port);
+      for (int core = 0; core < CORES; core++) model_oos[port][core] = 1'b1;
+    end
+    ingress_clear();
+    rst_host_n = 1'b0;
+    #(length_ns);
+    rst_host_n = 1'b1;
+  endtask
+
+  // Port reset by register, held for cycles of clk_csr between the two writes.
+  task automatic port_reset(logic [7:0] ports, int cycles = 10);
+    logic [31:0] status;
+    realtime give_up;
+
+    note($sformatf("PORT_RESET %b for %0d clk_csr cycles", ports, cycles));
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port]) begin
+        begin_port_reset(port);
+        model_ready[port] = 1'b0;
+        counts_uncertain[port] = 1'b1;
+      end
+    axil_write(REG_PORT_RESET, 32'(ports));
+    fork
+      begin
+        repeat (6) @(posedge clk_core);
+        for (int port = 0; port < PORTS; port++) if (ports[port]) port_reset_held[port] = 1'b1;
+      end
+    join_none
+    if (cycles >= 12) begin
+      axil_read(REG_PORT_STATUS, status);
+      if ((status[15:8] & ports) != 0) fail($sformatf("PORT_STATUS %h: ports %b ready while PORT_RESET holds them", status, ports));
+      repeat (cycles - 8) @(posedge clk_csr);
+    end else begin
+      repeat (cycles > 3 ? cycles - 3 : 0) @(posedge clk_csr);
+    end
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port]) begin
+        port_reset_held[port] = 1'b0;
+        clear_port_model(port);
+        model_ready[port] = 1'b0;
+      end
+    axil_write(REG_PORT_RESET, 32'h0);
+
+    // ready again once the references accepted before the clear have passed
+    give_up = $realtime + 2000.0;
+    forever begin
+      axil_read(REG_PORT_STATUS, status);
+      if ((status[15:8] & ports) == ports) break;
+      if ($realtime > give_up) begin
+        fail($sformatf("PORT_STATUS %h: ports %b not ready after the port reset", status, ports));
+        break;
+      end
+    end
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port]) begin
+        model_ready[port] = 1'b1;
+        in_reset_window[port] = 1'b0;
+      end
+  endtask
+
+  task automatic power_up(real core_ns = 40.0, real csr_ns = 40.0, real host_ns = 40.0);
+    rst_core_n = 1'b0;
+    rst_csr_n = 1'b0;
+    rst_host_n = 1'b0;
+    #2;
+    monitors_on = 1'b1;
+    fork
+      begin
+        #(core_ns);
+        rst_core_n = 1'b1;
+      end
+      begin
+        if (csr_ns > 0.0) begin
+          #(csr_ns);
+          rst_csr_n = 1'b1;
+        end
+      end
+      begin
+        #(host_ns);
+        rst_host_n = 1'b1;
+      end
+    join
+    for (int port = 0; port < PORTS; port++) begin
+      clear_port_model(port);
+      in_reset_window[port] = 1'b0;
+    end
+    reports_made = 0;
+  endtask
+
+  // a round of traffic on the given ports
+  task automatic traffic(logic [7:0] ports, int per_port);
+    for (int port = 0; port < PORTS; port++) if (ports[port]) queue_records(port, per_port);
+    host_enable = 1'b1;
+  endtask
+
+  // tests
+  task automatic test_workload();
+    real span;
+    real figure;
+    logic [31:0] value;
+    int unsigned compared;
+
+    traffic(8'hFF, 100);
+    drain();
+    check_all_ports();
+    compared = 0;
+    span = 0.0;
+    for (int port = 0; port < PORTS; port++) begin
+      axil_read(port_reg(port, REG_COMPARES), value);
+      compared += value;
+      if (last_end[port] - first_start[port] > span) span = last_end[port] - first_start[port];
+    end
+    if (compared != 800) fail($sformatf("%0d records compared, 800 sent", compared));
+
+    // Each port's span is taken on its own clock, so the phases of the
+    // asynchronous rx clocks do not enter the figure.
+    figure = span > 0.0 ? compared * 1000.0 / span : 0.0;
+    $display("FIGURE mrecords_per_s %0.1f", figure);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    int core;
+
+    set_field_mask(1, 5'b00100);
+    traffic(8'hFF, 60);
+    #(300.0 + random.below(200));
+
+    // the reset lands in mid-traffic
+    core_reset(32.0 + random.below(20));
+    traffic(8'hFF, 30);
+
+    // an access on each interface in the first cycle after
+    core = 0;
+    while (queued(0, core) == 0) core++;
+    send_ref_ahead(0, core, 0);
+    axil_read(port_reg(1, REG_FIELD_MASK), value);
+    if (value != 32'h4) fail($sformatf("FIELD_MASK of port 1 reads %h after rst_core_n, the setting was 04", value));
+    expect_reg(port_reg(1, REG_COMPARES), 32'h0, "COMPARES just after rst_core_n");
+    expect_reg(REG_PORT_STATUS, 32'h0000_FF00, "PORT_STATUS ready after rst_core_n", 32'h0000_FF00);
+    wait_all_locked();
+    drain();
+    check_all_ports();
+    expect_reg(REG_LOG_STATUS, 32'h0, "LOG_STATUS after rst_core_n");
+  endtask
+
+  task automatic test_reset_csr();
+    logic [31:0] value;
+
+    // rst_csr_n alone at power-up: traffic runs on the reset settings
+    traffic(8'hFF, 20);
+    #300;
+    rst_csr_n = 1'b1;
+    axil_write(port_reg(2, REG_FIELD_MASK), 32'h0000_0004);
+    expect_reg(port_reg(2, REG_FIELD_MASK), 32'h4, "FIELD_MASK after the first write");
+    model_mask[2] = 5'b00100;
+    drain();
+    check_all_ports();
+
+    // mid-traffic: settings return to their reset values, traffic goes on
+    set_core_enable(3, ALL_CORES & ~(CORES'(1) << 1));
+    hold_core[3][1] = 1'b1;
+    traffic(8'hFF, 60);
+    #(200.0 + random.below(100));
+    note("rst_csr_n low in mid-traffic");
+    rst_csr_n = 1'b0;
+    #(16.0 + random.below(10));
+    rst_csr_n = 1'b1;
+    axil_read(port_reg(2, REG_FIELD_MASK), value);
+    if (value != 0) fail($sformatf("FIELD_MASK of port 2 reads %h after rst_csr_n", value));
+    model_mask[2] = '0;
+    expect_reg(port_reg(3, REG_CORE_ENABLE), 32'(ALL_CORES), "CORE_ENABLE of port 3 after rst_csr_n");
+    expect_reg(REG_PORT_RESET, 32'h0, "PORT_RESET after rst_csr_n");
+    for (int core = 0; core < CORES; core++) model_enable[3][core] = 1'b1;
+    #20;
+    hold_core[3][1] = 1'b0;
+    drain();
+    check_all_ports();
+  endtask
+
+  task automatic test_reset_host();
+    logic [255:0] waiting;
+    logic [31:0] value;
+    int core;
+
+    // a beat waits on the egress through a core reset
+    traffic(8'hFF, 40);
+    #200;
+    tready_hold_low = 1'b1;
+    #5;
+    wait (m_axis_tvalid === 1'b1);
+    #(5.0 + random.below(10));
+    waiting = m_axis_tdata;
+    core_reset(40.0);
+    #30;
+    if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== waiting) fail("waiting m_axis beat withdrawn by rst_core_n");
+    tready_hold_low = 1'b0;
+    traffic(8'hFF, 30);
+    wait_all_locked();
+    drain();
+    check_all_ports();
+
+    // rst_host_n alone in mid-traffic, once the FIFO pointers have moved
+    traffic(8'hFF, 40);
+    #(250.0 + random.below(100));
+    for (int port = 0; port < PORTS; port++) link_on[port] = 1'b0;
+    host_enable = 1'b0;
+    #120;
+    host_reset(16.0 + random.below(8));
+    #60;
+
+    // every core out of step: records dropped, references discarded
+    for (int port = 0; port < PORTS; port++) begin
+      expect_reg(port_reg(port, REG_OUT_OF_STEP), 32'(ALL_CORES), $sformatf("OUT_OF_STEP of port %0d after rst_host_n", port));
+      axil_read(port_reg(port, REG_REC_DROPS), value);
+      exp_rec_drops[port] = value;
+      axil_read(port_reg(port, REG_REF_DISCARDS), value);
+      exp_ref_discards[port] = value;
+      in_reset_window[port] = 1'b0;
+      link_on[port] = 1'b1;
+    end
+    traffic(8'hFF, 5);
+    core = int'(random.below(CORES));
+    send_bad_ref(0, 4'(core));
+    #200;
+    host_enable = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      link_on[port] = 1'b0;
+      expect_reg(port_reg(port, REG_REC_DROPS), exp_rec_drops[port], $sformatf("REC_DROPS of port %0d, out of step", port));
+      drop_refs(port);
+    end
+    expect_reg(port_reg(0, REG_REF_DISCARDS), exp_ref_discards[0], "REF_DISCARDS of port 0, out of step");
+    expect_reg(port_reg(0, REG_FIRST_ERROR), {20'h0, 4'(core), 8'h0D}, "FIRST_ERROR of port 0, reference of an out-of-step core");
+    for (int port = 1; port < PORTS; port++)
+      expect_reg(port_reg(port, REG_FIRST_ERROR), 32'h0, $sformatf("FIRST_ERROR of port %0d, dropped records alone", port));
+
+    // the port reset clears the marks
+    port_reset(8'hFF, 10);
+    for (int port = 0; port < PORTS; port++) link_on[port] = 1'b1;
+    traffic(8'hFF, 40);
+    wait_all_locked();
+    drain();
+    check_all_ports();
+  endtask
+
+  task automatic test_reset_port();
+    int port;
+    int idle;
+
+    port = int'(random.below(PORTS));
+    idle = int'(random.below(CORES));
+    traffic(8'hFF, 120);
+    queue_records(port, 8, idle);
+    #(300.0 + random.below(100));
+
+    // references wait in the queue for records that the link holds back
+    hold_core[port][idle] = 1'b1;
+    #40;
+    for (int i = 0; i < 4; i++) send_ref_ahead(port, idle, i);
+    #(10.0 + random.below(10));
+    fork
+      port_reset(8'(1) << port, 12 + int'(random.below(4)));
+      begin
+        // and two sent while the bit is set
+        wait (port_reset_held[port]);
+        send_stale_ref(port, idle, 4);
+        send_stale_ref(port, idle, 5);
+      end
+    join
+    hold_core[port][idle] = 1'b0;
+    wait_locked(port);
+    drain();
+    check_all_ports();
+  endtask
+
+  task automatic test_idle_core();
+    int port;
+    int idle;
+    logic [31:0] compares_before;
+    logic [31:0] compares_after;
+
+    port = int'(random.below(PORTS));
+    idle = int'(random.below(CORES));
+    queue_records(port, 3, idle);
+    hold_core[port][idle] = 1'b1;
+    for (int i = 0; i < 3; i++) send_ref_ahead(port, idle, i);
+    traffic(8'hFF, 100);
+    #400;
+    axil_read(port_reg(port, REG_COMPARES), compares_before);
+    #200;
+    axil_read(port_reg(port, REG_COMPARES), compares_after);
+    if (compares_after <= compares_before) fail($sformatf("port %0d: no compare in 200 ns while one core's reference waits", port));
+    for (int other = 0; other < CORES; other++)
+      if (other != idle && rx_stop[port][other] !== 1'b0) fail($sformatf("port %0d: core %0d stopped", port, other));
+    hold_core[port][idle] = 1'b0;
+    drain();
+    check_all_ports();
+  endtask
+
+  task automatic test_registers();
+    logic [11:0] unmapped [10];
+    logic [CORES-1:0] disabled;
+
+    // reset values
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    expect_reg(REG_PARAMS, {12'(HIGH_WATER), 12'(WINDOW), 4'b0, 4'(CORES)}, "PARAMS");
+    expect_reg(REG_PORT_RESET, 32'h0, "PORT_RESET");
+    expect_reg(REG_PORT_STATUS, 32'h0000_FFFF, "PORT_STATUS");
+    expect_reg(REG_LOG_STATUS, 32'h0, "LOG_STATUS");
+    for (int word = 0; word < 11; word++) expect_reg(REG_LOG_DATA0 + 12'(4 * word), 32'h0, $sformatf("LOG_DATA%0d", word));
+    for (int port = 0; port < PORTS; port++) begin
+      expect_reg(port_reg(port, REG_CORE_ENABLE), 32'(ALL_CORES), $sformatf("CORE_ENABLE %0d", port));
+      for (logic [11:0] offset = 12'h04; offset <= 12'h24; offset += 12'h4)
+        expect_reg(port_reg(port, offset), 32'h0, $sformatf("port %0d register +%02h", port, offset));
+    end
+
+    // read-write registers, with strobes ignored and either order
+    for (int port = 0; port < PORTS; port++) begin
+      axil_write(port_reg(port, REG_FIELD_MASK), 32'hFFFF_FFFF, port % 3, 4'(port));
+      expect_reg(port_reg(port, REG_FIELD_MASK), 32'h1F, $sformatf("FIELD_MASK %0d after all ones", port));
+      axil_write(port_reg(port, REG_FIELD_MASK), 32'(port * 3 % 32), (port + 1) % 3, 4'h0);
+      expect_reg(port_reg(port, REG_FIELD_MASK), 32'(port * 3 % 32), $sformatf("FIELD_MASK %0d", port));
+      disabled = CORES'(1) << (port % CORES);
+      axil_write(port_reg(port, REG_CORE_ENABLE), ~32'(disabled), (port + 2) % 3, 4'(15 - port));
+      expect_reg(port_reg(port, REG_CORE_ENABLE), 32'(ALL_CORES & ~disabled), $sformatf("CORE_ENABLE %0d", port));
+      axil_write(port_reg(port, REG_CORE_ENABLE), 32'hFFFF_FFFF);
+      expect_reg(port_reg(port, REG_CORE_ENABLE), 32'(ALL_CORES), $sformatf("CORE_ENABLE %0d after all ones", port));
+      model_mask[port] = 5'(port * 3 % 32);
+    end
+
+    // read-only and unmapped addresses
+    for (logic [11:0] address = 12'h000; address <= 12'h010; address += 12'h4)
+      if (address != REG_PORT_RESET) axil_write(address, 32'hFFFF_FFFF, int'(random.below(3)));
+    for (int word = 0; word < 11; word++) axil_write(REG_LOG_DATA0 + 12'(4 * word), 32'hFFFF_FFFF);
+    for (int port = 0; port < PORTS; port++)
+      for (logic [11:0] offset = 12'h08; offset <= 12'h24; offset += 12'h4) axil_write(port_reg(port, offset), 32'hFFFF_FFFF);
+    unmapped = '{12'h018, 12'h01C, 12'h04C, 12'h0FC, 12'h128, 12'h13C, 12'h2FC, 12'h300, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      axil_write(unmapped[i], 32'hFFFF_FFFF, int'(random.below(3)));
+      expect_reg(unmapped[i], 32'h0, $sformatf("unmapped address %03h", unmapped[i]));
+    end
+    expect_reg(REG_ID, ID_VALUE, "ID after writes");
+    expect_reg(REG_PARAMS, {12'(HIGH_WATER), 12'(WINDOW), 4'b0, 4'(CORES)}, "PARAMS after writes");
+    expect_reg(REG_PORT_RESET, 32'h0, "PORT_RESET after writes elsewhere");
+    expect_reg(REG_PORT_STATUS, 32'h0000_FFFF, "PORT_STATUS after writes");
+    expect_reg(REG_LOG_STATUS, 32'h0, "LOG_STATUS after writes");
+    for (int port = 0; port < PORTS; port++) begin
+      expect_reg(port_reg(port, REG_FIELD_MASK), 32'(port * 3 % 32), $sformatf("FIELD_MASK %0d after writes elsewhere", port));
+      for (logic [11:0] offset = 12'h08; offset <= 12'h24; offset += 12'h4)
+        expect_reg(port_reg(port, offset), 32'h0, $sformatf("port %0d register +%02h after writes", port, offset));
+    end
+
+    // a read and a write at once
+    fork
+      axil_write(port_reg(5, REG_FIELD_MASK), 32'h0000_0011, 1);
+      expect_reg(REG_ID, ID_VALUE, "ID read beside a write");
+    join
+    expect_reg(port_reg(5, REG_FIELD_MASK), 32'h11, "FIELD_MASK 5 written beside a read");
+    model_mask[5] = 5'h11;
+
+    // PORT_RESET holds its ports
+    for (int port = 0; port < PORTS; port++) if (8'hA5 & (8'h1 << port)) begin_port_reset(port);
+    axil_write(REG_PORT_RESET, 32'hFFFF_FFA5);
+    expect_reg(REG_PORT_RESET, 32'hA5, "PORT_RESET");
+    for (int port = 0; port < PORTS; port++)
+      if ((8'hA5 & (8'h1 << port)) && rx_stop[port] !== ALL_CORES)
+        fail($sformatf("port %0d: stops %b while PORT_RESET holds it", port, rx_stop[port]));
+    expect_reg(REG_PORT_STATUS, 32'h0000_5A5A, "PORT_STATUS with PORT_RESET A5");
+    axil_write(REG_PORT_RESET, 32'h0);
+    #300;
+    for (int port = 0; port < PORTS; port++) begin
+      clear_port_model(port);
+      in_reset_window[port] = 1'b0;
+    end
+    expect_reg(REG_PORT_STATUS, 32'h0000_FF00, "PORT_STATUS ready after PORT_RESET", 32'h0000_FF00);
+    wait_all_locked();
+
+    // writes during traffic
+    hold_core[0][CORES - 2] = 1'b1;
+    set_core_enable(0, ALL_CORES & ~(CORES'(1) << (CORES - 2)));
+    traffic(8'hFF, 80);
+    for (int i = 0; i < 12; i++) begin
+      #(20.0 + random.below(30));
+      set_field_mask(int'(random.below(PORTS)), 5'(random.next()));
+      if (i == 4) begin
+        expect_reg(REG_PORT_STATUS, 32'h0000_FFFF, "PORT_STATUS during traffic");
+        hold_core[0][CORES - 2] = 1'b0;
+      end
+    end
+    drain();
+    set_core_enable(0, ALL_CORES);
+    traffic(8'h01, 10);
+    drain();
+    check_all_ports();
+  endtask
+
+  // A record sent with a fault that drops the lock, then idle records.
+  function automatic void plan_lock_loss(int port, int kind);
+    inject_t injection;
+    logic [159:0] word;
+
+    word = programs[port][1].next_record();
+    if (kind == 0) begin
+      word[3:0] = 4'(CORES + random.below(16 - CORES));
+      word = with_parity(word);
+    end
+    if (kind == 1) word[PARITY_BIT] = ~word[PARITY_BIT];
+    injection.kind = kind == 2 ? INJECT_SLIP : INJECT_RAW;
+    injection.word = word;
+    inject_queue[port].put(injection);
+    injection.kind = INJECT_IDLE;
+    repeat (4) inject_queue[port].put(injection);
+    exp_lock_losses[port]++;
+    note_error(port, 3, 0);
+  endfunction
+
+  task automatic inject_lock_loss(int port, int kind);
+    plan_lock_loss(port, kind);
+    while (injections_left(port) > 0) #1;
+    for (int core = 0; core < CORES; core++) model_oos[port][core] = 1'b1;
+  endtask
+
+  task automatic test_errors();
+    // no references on the ports that lose their lock
+    for (int core = 0; core < CORES; core++) begin
+      hold_refs[0][core] = 1'b1;
+      hold_refs[4][core] = 1'b1;
+      hold_refs[5][core] = 1'b1;
+    end
+
+    // port 1: core 2 disabled
+    set_core_enable(1, ALL_CORES & ~(CORES'(1) << 2));
+
+    // port 3: core 5 overflows its window, the link ignoring its stop
+    ignore_stop[3][5] = 1'b1;
+    hold_refs[3][5] = 1'b1;
+    traffic(8'hFF, 40);
+    queue_records(1, 6, 2);
+    queue_records(3, WINDOW + 2, 5);
+
+    // ports 0, 4 and 5: core ids 8 to 15, a parity error, a beat slip
+    #(120.0 + random.below(60));
+    fork
+      begin
+        inject_lock_loss(0, 0);
+        #(100.0 + random.below(60));
+        inject_lock_loss(0, 0);
+      end
+      inject_lock_loss(4, 1);
+      inject_lock_loss(5, 2);
+    join
+
+    // port 2: references with core ids 8 to 15; ports 1 and 3: disabled and out of step
+    for (int i = 0; i < 3; i++) send_bad_ref(2, 4'(CORES + random.below(16 - CORES)));
+    send_bad_ref(1, 4'd2);
+    send_bad_ref(1, 4'd2);
+    while (queued(3, 5) > 0) #1;
+    #60;
+    send_bad_ref(3, 4'd5);
+    traffic(8'hFF, 20);
+    drain();
+    check_all_ports();
+
+    // every port clean again after its reset
+    ignore_stop[3][5] = 1'b0;
+    for (int port = 0; port < PORTS; port++)
+      for (int core = 0; core < CORES; core++) hold_refs[port][core] = 1'b0;
+    set_core_enable(1, ALL_CORES);
+    port_reset(8'hFF, 9);
+    wait_all_locked();
+    for (int port = 0; port < PORTS; port++)
+      expect_reg(port_reg(port, REG_FIRST_ERROR), 32'h0, $sformatf("FIRST_ERROR of port %0d after the port reset", port));
+    traffic(8'hFF, 30);
+    drain();
+    check_all_ports();
+  endtask
+
+  // A record of port and core whose reference differs as kind says.
+  function automatic void plan_mismatch(int port, int core, int kind);
+    logic [159:0] record;
+    logic [159:0] reference;
+    planned_t planned;
+
+    record = programs[port][core].next_record();
+    link_queue[port * CORES + core].put(record);
+    reference = record;
+    case (kind)
+      0: reference[79:16] = ~reference[79:16];
+      1: reference[111:80] = reference[111:80] ^ 32'h0000_0100;
+      2: reference[15:10] = reference[15:10] + 6'd1;
+      3: reference[SPARE_BIT] = ~reference[SPARE_BIT];
+      4: reference[159:112] = reference[159:112] + 48'h40;
+      5: begin
+        reference[TRAP_BIT] = ~reference[TRAP_BIT];
+        reference[15:10] = ~reference[15:10];
+      end
+      6: reference[79:16] = reference[79:16] ^ 64'h1;
+      default: reference[111:80] = ~reference[111:80];
+    endcase
+    planned.port = port;
+    planned.record = record;
+    planned.reference = with_parity(reference);
+    planned_mismatches.push_back(planned);
+  endfunction
+
+  // One planned mismatch on each of five ports at once.
+  function automatic void mismatch_round(int round);
+    for (int i = 0; i < 5; i++) plan_mismatch((round + i) % PORTS, round % CORES, (round + 2 * i) % 6);
+  endfunction
+
+  task automatic test_mismatch();
+    int due;
+
+    // masks: pc on 1, insn and wdata on 3, flags on 5
+    set_field_mask(1, 5'b00001);
+    set_field_mask(3, 5'b00110);
+    set_field_mask(5, 5'b10000);
+
+    // a masked difference whose parity differs
+    plan_mismatch(3, 2, 6);
+
+    // Mismatches on five ports at once, a round every 300 ns, more than the log holds.
+    traffic(8'hFF, 130);
+    for (int round = 0; round < 5; round++) begin
+      mismatch_round(round);
+      #300;
+    end
+    drain();
+    check_all_ports();
+    due = reports_due();
+    note($sformatf("%0d reports made", due));
+    read_log(due > 16 ? 16 : due, due > 16 ? due - 16 : 0);
+    drop_reports();
+
+    // a second round into the emptied log, with two of one port close together
+    mismatch_round(1);
+    plan_mismatch(6, 3, 7);
+    plan_mismatch(6, 3, 2);
+    traffic(8'hFF, 10);
+    drain();
+    check_all_ports();
+    read_log(reports_due(), -1, 1'b0);
+  endtask
+
+  // Flushed beats of port since a time.
+  function automatic int flushes_between(int port, realtime from, realtime to);
+    int count;
+
+    count = 0;
+    for (int i = 0; i < flush_times[port].count(); i++)
+      if (flush_times[port].at(i) > from && flush_times[port].at(i) <= to) count++;
+    return count;
+  endfunction
+
+  task automatic test_egress();
+    int port;
+    int core;
+    realtime quiet;
+    realtime rise;
+    realtime give_up;
+
+    // back-pressure: the compressors drop and send gaps
+    tready_percent = 30;
+    traffic(8'hFF, 60);
+    #400;
+    tready_hold_low = 1'b1;
+    #300;
+    tready_hold_low = 1'b0;
+    #200;
+    tready_percent = 100;
+    drain();
+    check_all_ports();
+
+    // flush after 32 idle cycles
+    traffic(8'hFF, 12);
+    drain();
+    for (port = 0; port < PORTS; port++) begin
+      quiet = last_end[port];
+      if (flushes_between(port, quiet, quiet + 32 * period_ns) != 0)
+        fail($sformatf("port %0d: beat flushed within 32 cycles of its last record", port));
+      if (flushes_between(port, quiet + 32 * period_ns, quiet + 150.0) == 0)
+        fail($sformatf("port %0d: no flushed beat within 150 ns of its last record at %0.1f ns", port, quiet));
+    end
+
+    // flush on stop: one core's references held give_up its stop rises
+    port = int'(random.below(PORTS));
+    core = int'(random.below(CORES));
+    hold_refs[port][core] = 1'b1;
+    queue_records(port, HIGH_WATER + 4, core);
+    traffic(8'hFF, 20);
+    give_up = $realtime + 3000.0;
+    while (rx_stop[port][core] !== 1'b1 && $realtime < give_up) #1;
+    rise = $realtime;
+    if (rx_stop[port][core] !== 1'b1) fail($sformatf("port %0d core %0d: stop never rose", port, core));
+    #100;
+    if (flushes_between(port, rise, rise + 100.0) == 0)
+      fail($sformatf("port %0d: no flushed beat within 100 ns of stop rising", port));
+    hold_refs[port][core] = 1'b0;
+    drain();
+    check_all_ports();
+  endtask
+
+  // Wait for an ingress handshake, so that a reset lands a known cycle after it.
+  task automatic after_ingress_handshake();
+    realtime give_up;
+
+    give_up = $realtime + 1000.0;
+    forever begin
+      @(posedge clk_host);
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) break;
+      if ($realtime > give_up) break;
+    end
+  endtask
+
+  // resets at their minimum length, placed across the transfers between clocks
+  task automatic test_reset_min();
+    int which;
+    int offset;
+    logic [7:0] stopped;
+
+    for (int round = 0; round < 8; round++) begin
+      traffic(8'hFF, 10 + int'(random.below(12)));
+      #(60.0 + random.below(120));
+      which = (round + int'(seed)) % 6;
+      offset = int'(random.below(5));
+      after_ingress_handshake();
+      case (which)
+        0: begin
+          repeat (offset) @(posedge clk_core);
+          core_reset(32.0);
+        end
+        1: begin
+          repeat (offset) @(posedge clk_host);
+          host_enable = 1'b0;
+          host_reset(16.0);
+          port_reset(8'hFF, 8);
+          host_enable = 1'b1;
+        end
+        2: begin
+          repeat (offset) @(posedge clk_csr);
+          note("rst_csr_n low for 16 ns");
+          rst_csr_n = 1'b0;
+          #16.0;
+          rst_csr_n = 1'b1;
+          for (int port = 0; port < PORTS; port++) model_mask[port] = '0;
+          expect_reg(REG_PORT_RESET, 32'h0, "PORT_RESET after a short rst_csr_n");
+        end
+        3: begin
+          port_reset(8'(1) << random.below(PORTS), 8);
+        end
+        4: begin
+          // every reset together, each at its minimum
+          repeat (offset) @(posedge clk_core);
+          host_enable = 1'b0;
+          note("every reset together");
+          fork
+            core_reset(32.0);
+            begin
+              rst_host_n = 1'b0;
+              #16.0;
+              rst_host_n = 1'b1;
+            end
+            begin
+              rst_csr_n = 1'b0;
+              #16.0;
+              rst_csr_n = 1'b1;
+            end
+          join
+          for (int port = 0; port < PORTS; port++) model_mask[port] = '0;
+          port_reset(8'hFF, 8);
+          host_enable = 1'b1;
+        end
+        default: begin
+          // the rx clocks of four ports stop during a core reset
+          stopped = 8'h0F << (4 * (round % 2));
+          for (int port = 0; port < PORTS; port++) if (stopped[port]) rx_run[port] = 1'b0;
+          #12;
+          repeat (offset) @(posedge clk_core);
+          core_reset(32.0);
+          #60;
+          for (int port = 0; port < PORTS; port++)
+            if (stopped[port] && rx_stop[port] !== ALL_CORES)
+              fail($sformatf("port %0d: stops %b with its rx clock stopped", port, rx_stop[port]));
+          for (int port = 0; port < PORTS; port++) rx_run[port] = 1'b1;
+        end
+      endcase
+      wait_all_locked(600.0);
+      drain();
+    end
+    traffic(8'hFF, 16);
+    drain();
+    check_all_ports();
+  endtask
+
+  // Each test runs in a process of its own, which keeps the compiled bench small.
+  bit test_go = 1'b0;
+  bit test_done = 1'b0;
+
+  initial begin
+    wait (test_go);
+    case (test_name)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_csr": test_reset_csr();
+      default: ;
+    endcase
+    if (test_name inside {"workload", "reset_core", "reset_csr"}) test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_go);
+    case (test_name)
+      "reset_host": test_reset_host();
+      "reset_port": test_reset_port();
+      "idle_core": test_idle_core();
+      default: ;
+    endcase
+    if (test_name inside {"reset_host", "reset_port", "idle_core"}) test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "registers") begin
+      test_registers();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "errors") begin
+      test_errors();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    case (test_name)
+      "mismatch": test_mismatch();
+      "egress": test_egress();
+      default: ;
+    endcase
+    if (test_name inside {"mismatch", "egress"}) test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "reset_min") begin
+      test_reset_min();
+      test_done = 1'b1;
+    end
+  end
+
+  // run
+  initial begin
+    real limit_ns;
+
+    $timeformat(-9, 2, "", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("show_beats=%d", show_beats));
+    show_axil = $test$plusargs("show_axil");
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random = new(seed);
+    limit_ns = 40000.0;
+
+    // quiet pins
+    rst_core_n = 1'b0;
+    rst_csr_n = 1'b0;
+    rst_host_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    s_axil_awaddr = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tdest = '0;
+    m_axis_tready = 1'b0;
+    reports_made = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      rx_run[port] = 1'b1;
+      rx_phase[port] = 0.137 * port + 0.001 * random.below(1000);
+      link_on[port] = 1'b1;
+      link_next_core[port] = 0;
+      records_sent[port] = 0;
+      first_start[port] = 0.0;
+      last_end[port] = 0.0;
+      last_flush_time[port] = 0.0;
+      last_beat_time[port] = 0.0;
+      last_mismatch_time[port] = -1000.0;
+      in_reset_window[port] = 1'b1;
+      port_reset_held[port] = 1'b0;
+      model_mask[port] = '0;
+      model_ready[port] = 1'b1;
+      decoders[port] = new(port);
+      traces[port] = new(port);
+      inject_queue[port] = new;
+      ref_pending[port] = new;
+      exp_reports[port] = new;
+      flush_times[port] = new;
+      for (int core = 0; core < CORES; core++) begin
+        hold_core[port][core] = 1'b0;
+        hold_refs[port][core] = 1'b0;
+        ignore_stop[port][core] = 1'b0;
+        model_enable[port][core] = 1'b1;
+        stop_rise_time[port][core] = 0.0;
+        stop_fall_time[port][core] = 0.0;
+        programs[port][core] = new(random, 4'(core));
+        link_queue[port * CORES + core] = new;
+      end
+      clear_port_model(port);
+    end
+    note($sformatf("test %s seed %0d clk_core %0.4f ns", test_name, seed, period_ns));
+
+    // bench processes
+    for (int port = 0; port < PORTS; port++) begin
+      automatic int index = port;
+      fork
+        link_driver(index);
+      join_none
+    end
+    fork
+      ingress_master();
+      egress_slave();
+      write_server();
+      read_server();
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
+        finish_run();
+      end
+    join_none
+
+    // power-up
+    if (test_name == "reset_csr") power_up(40.0, 0.0, 40.0);
+    else power_up(40.0 + random.below(10), 40.0 + random.below(10), 40.0 + random.below(10));
+    tready_percent = 100;
+    if (test_name != "reset_csr") begin
+      wait_all_locked();
+    end
+
+    if (!(test_name inside {"workload", "reset_core", "reset_csr", "reset_host", "reset_port", "reset_min",
+                            "errors", "mismatch", "idle_core", "egress", "registers"}))
+      fail($sformatf("no test named %s", test_name));
+    else begin
+      test_go = 1'b1;
+      wait (test_done);
+    end
+    finish_run();
+  end
+
+endmodule
