@@ -1,0 +1,76 @@
+# Bench runs in the simulator (poppy, four-state) and in Verilator, as sign-off runs them
+#
+#   make sim-top          the twelve runs of lsc_top_tb in Verilator
+#   make sim-top-poppy    the same runs in poppy
+#   make sim-port         the runs of lsc_port_tb in Verilator
+#   make sim-port-poppy   the same in poppy
+#   make sim              all of them
+#
+# One run alone: make sim-top RUNS="test=errors" (plusargs joined with commas).
+
+SIM_DIR := build/tb
+SIM_THREADS ?= 4
+SIM_PERIOD ?= 0.7407
+SIM_SEED ?= 1
+
+SIM_RTL_PORT := rtl/lsc_pkg.sv $(filter-out rtl/lsc_pkg.sv rtl/lsc_top.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_RTL_TOP := $(SIM_RTL_PORT) rtl/lsc_top.sv
+SIM_MODELS := $(sort $(wildcard tb/models/*.sv))
+
+SIM_TOP_FILES := $(SIM_RTL_TOP) $(SIM_MODELS) tb/lsc_tb_pkg.sv tb/lsc_top_tb.sv
+SIM_PORT_FILES := $(SIM_RTL_PORT) $(SIM_MODELS) tb/lsc_tb_pkg.sv tb/lsc_port_tb.sv
+
+SIM_TOP_RUNS ?= test=workload test=reset_core test=reset_csr test=reset_host test=reset_port \
+  test=reset_min test=errors test=mismatch test=idle_core test=egress test=registers test=reset_min,seed=2
+SIM_PORT_RUNS ?= test=capture test=lock test=compress test=egress test=occupancy
+
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 --output-split-cfuncs 2000 -j $(SIM_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+$(SIM_DIR)/top/bench: $(SIM_TOP_FILES)
+	@mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --top-module lsc_top_tb --Mdir $(@D)/obj -o ../bench $(SIM_TOP_FILES) > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+$(SIM_DIR)/port/bench: $(SIM_PORT_FILES)
+	@mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --top-module lsc_port_tb --Mdir $(@D)/obj -o ../bench $(SIM_PORT_FILES) > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+# Each run passes when its last line is BENCH PASS; the total time is printed last.
+define sim_runs
+	@status=0; start=$$(date +%s.%N); \
+	for run in $(2); do \
+	  log=$(SIM_DIR)/$(1)/$$run.$(3).log; \
+	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD)"; \
+	  begin=$$(date +%s.%N); \
+	  $(4) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
+	  verdict=$$(grep -v '^- \|^\s*$$\|^FIGURE ' $$log | grep -v 'Verilog \$$finish' | tail -1); \
+	  figure=$$(grep '^FIGURE' $$log | tr '\n' ' '); \
+	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf '%-28s PASS %6.1f s %s\n' $$run $$seconds "$$figure"; \
+	  else \
+	    printf '%-28s FAIL %6.1f s  %s\n' $$run $$seconds "$$(grep -m1 ERROR $$log)"; status=1; \
+	  fi; \
+	done; \
+	printf 'all runs %.1f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc); exit $$status
+endef
+
+.PHONY: sim sim-top sim-top-poppy sim-port sim-port-poppy
+
+sim: sim-top sim-port sim-top-poppy sim-port-poppy
+
+sim-top: $(SIM_DIR)/top/bench
+	$(call sim_runs,top,$(if $(RUNS),$(RUNS),$(SIM_TOP_RUNS)),verilator,$(SIM_DIR)/top/bench $$args)
+
+sim-port: $(SIM_DIR)/port/bench
+	$(call sim_runs,port,$(if $(RUNS),$(RUNS),$(SIM_PORT_RUNS)),verilator,$(SIM_DIR)/port/bench $$args)
+
+sim-top-poppy: $(SIM_TOP_FILES)
+	@mkdir -p $(SIM_DIR)/top
+	$(call sim_runs,top,$(if $(RUNS),$(RUNS),$(SIM_TOP_RUNS)),poppy,poppy sim --threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy-cache --top lsc_top_tb --seed $(SIM_SEED) $(SIM_TOP_FILES) $$args)
+
+sim-port-poppy: $(SIM_PORT_FILES)
+	@mkdir -p $(SIM_DIR)/port
+	$(call sim_runs,port,$(if $(RUNS),$(RUNS),$(SIM_PORT_RUNS)),poppy,poppy sim --threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy-cache --top lsc_port_tb --seed $(SIM_SEED) $(SIM_PORT_FILES) $$args)
