@@ -39,11 +39,10 @@ type
   end;
 
 var
-  -- partition: pop register, count with its high-water compare, stop flops
+  -- partition: pop register, then the count stage with the stop flops
   pop_wait: spacing_t;
   popped: tag_t;
   count: array [core_t] of fill_t;
-  at_high_water: array [core_t] of boolean;
   stop: array [core_t] of boolean;
   out_of_step: array [core_t] of boolean;
   stop_deadline: array [core_t] of deadline_t;
@@ -206,19 +205,6 @@ ruleset pop: input_t; reference: input_t do
       decrease[retire_input.core] := true;
     endif;
 
-    -- stop flops follow the high-water register
-    for k: core_t do
-      stop[k] := at_high_water[k];
-      if stop_deadline[k] > 0 then
-        if stop[k] | !at_high_water[k] then
-          stop_deadline[k] := 0;
-        else
-          assert stop_deadline[k] > 1 "stop later than its limit";
-          stop_deadline[k] := stop_deadline[k] - 1;
-        endif;
-      endif;
-    end;
-
     -- count and its high-water compare in one stage
     for k: core_t do
       next_count := count[k];
@@ -233,7 +219,16 @@ ruleset pop: input_t; reference: input_t do
         next_count := count[k] - 1;
       endif;
       count[k] := next_count;
-      at_high_water[k] := next_count >= HIGH_WATER;
+      stop[k] := next_count >= HIGH_WATER;
+
+      if stop_deadline[k] > 0 then
+        if stop[k] | count[k] < HIGH_WATER then
+          stop_deadline[k] := 0;
+        else
+          assert stop_deadline[k] > 1 "stop later than its limit";
+          stop_deadline[k] := stop_deadline[k] - 1;
+        endif;
+      endif;
     end;
 
     -- retire stages toward the count
@@ -336,7 +331,6 @@ begin
   clear_retire(retire_output);
   for c: core_t do
     count[c] := 0;
-    at_high_water[c] := false;
     stop[c] := false;
     out_of_step[c] := false;
     stop_deadline[c] := 0;
