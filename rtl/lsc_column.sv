@@ -110,6 +110,11 @@ module lsc_column
   logic             report_valid;
   logic [331:0]     report_data;
   logic             report_taken;
+  logic             hold;
+  logic             stage_hold;
+  logic             queue_clear;
+  logic             bank_clear;
+  logic             comparator_clear;
 
   // The core reset is registered once here, so that its tree from the
   // synchronizer drives eight registers instead of every column's logic.
@@ -130,8 +135,26 @@ module lsc_column
     .port_sent       (port_sent),
     .arrived         (arrived),
     .port_hold       (port_hold),
+    .hold            (hold),
     .ready           (sts_ready)
   );
+
+  // Each unit gets its own registered copy of the hold, so its clear tree
+  // starts beside it. The hold lasts many cycles and the partition sees it a
+  // cycle late as well, so clearing one cycle after the pin is harmless.
+  always_ff @(posedge clk_core) begin
+    if (!column_rst_n) begin
+      stage_hold <= 1'b0;
+      queue_clear <= 1'b0;
+      bank_clear <= 1'b0;
+      comparator_clear <= 1'b0;
+    end else begin
+      stage_hold <= hold;
+      queue_clear <= hold;
+      bank_clear <= hold;
+      comparator_clear <= hold;
+    end
+  end
 
   // references
   lsc_ref_stage #(
@@ -140,7 +163,7 @@ module lsc_column
     .clk           (clk_core),
     .rst_n         (column_rst_n),
     .test_enable   (test_enable),
-    .port_hold     (port_hold),
+    .port_hold     (stage_hold),
     .core_enable   (cfg_core_enable),
     .out_of_step   (sts_oos),
     .in_valid      (ref_in_valid),
@@ -165,7 +188,7 @@ module lsc_column
     .clk               (clk_core),
     .rst_n             (column_rst_n),
     .test_enable       (test_enable),
-    .clear             (port_hold),
+    .clear             (queue_clear),
     .write             (queue_write),
     .write_accept      (queue_accept),
     .write_record      (queue_record),
@@ -181,7 +204,7 @@ module lsc_column
     .clk         (clk_core),
     .rst_n       (column_rst_n),
     .test_enable (test_enable),
-    .clear       (port_hold),
+    .clear       (bank_clear),
     .write_valid (win_valid),
     .write_core  (win_core),
     .write_record(win_record),
@@ -199,7 +222,7 @@ module lsc_column
     .clk               (clk_core),
     .rst_n             (column_rst_n),
     .test_enable       (test_enable),
-    .clear             (port_hold),
+    .clear             (comparator_clear),
     .field_mask        (cfg_field_mask),
     .written           (written),
     .read_block        (read_block),

@@ -17,6 +17,7 @@ module lsc_hold_control (
   input  logic [7:0] port_sent,
   input  logic       arrived,
   output logic       port_hold,
+  output logic       hold,
   output logic       ready
 );
 
@@ -116,13 +117,24 @@ module lsc_hold_control (
     if (!rst_n) begin
       state <= READY;
       timer <= 3'd0;
-      port_hold <= 1'b0;
       ready <= 1'b1;
     end else begin
       state <= state_next;
       timer <= timer_next;
-      port_hold <= state_next != READY;
       ready <= state_next == READY;
+    end
+  end
+
+  // The partition's pin and the column's own clears get separate copies of
+  // the hold, so the copy for the pin can sit beside the partition and the
+  // local one beside the column logic.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_hold <= 1'b0;
+      hold <= 1'b0;
+    end else begin
+      port_hold <= state_next != READY;
+      hold <= state_next != READY;
     end
   end
 
