@@ -13,7 +13,7 @@ module lsc_top_tb;
   localparam int MAX_ERRORS = 25;
 
   // Inputs change 50 ps after the clock edge that launches them, so that no
-  // derived clock inside the design can see them early.
+  // flop on a clock derived inside the design sees them early.
   localparam real DRIVE_DELAY = 0.05;
 
   // register map
@@ -620,6 +620,7 @@ module lsc_top_tb;
 
     port = beat.source.port;
     core = beat.source.core;
+    if (port_reset_active[port]) refs_in_port_reset[port]++;
     if (in_reset_window[port] || core_reset_window) return;
     if (!model_ready[port]) begin
       exp_ref_discards_extra[port]++;
@@ -686,16 +687,17 @@ module lsc_top_tb;
   task automatic ingress_master();
     bit present;
 
-    s_axis_tvalid <= #(DRIVE_DELAY) 1'b0;
-    s_axis_tdata <= #(DRIVE_DELAY) '0;
-    s_axis_tdest <= #(DRIVE_DELAY) '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tdest = '0;
     forever begin
       @(posedge clk_host);
       present = ingress_step(s_axis_tvalid && s_axis_tready, s_axis_tvalid);
-      s_axis_tvalid <= #(DRIVE_DELAY) present;
+      #(DRIVE_DELAY);
+      s_axis_tvalid = present;
       if (present) begin
-        s_axis_tdata <= #(DRIVE_DELAY) head_data;
-        s_axis_tdest <= #(DRIVE_DELAY) head_dest;
+        s_axis_tdata = head_data;
+        s_axis_tdest = head_dest;
       end
     end
   endtask
@@ -717,11 +719,15 @@ module lsc_top_tb;
   endfunction
 
   task automatic egress_slave();
-    m_axis_tready <= #(DRIVE_DELAY) 1'b0;
+    bit ready;
+
+    m_axis_tready = 1'b0;
     forever begin
       @(posedge clk_host);
       if (m_axis_tvalid === 1'b1 && m_axis_tready) take_beat(int'(m_axis_tdest), m_axis_tdata, m_axis_tlast);
-      m_axis_tready <= #(DRIVE_DELAY) !tready_hold_low && random.chance(tready_percent);
+      ready = !tready_hold_low && random.chance(tready_percent);
+      #(DRIVE_DELAY);
+      m_axis_tready = ready;
     end
   endtask
 
@@ -757,18 +763,27 @@ module lsc_top_tb;
   end
 
   // stops and clk_csr during a core reset
+  //
+  // The interface gives no latency from the assertion of rst_core_n. We allow
+  // the reset synchronizer, the partition's two-stage reset pipeline and the
+  // output flop for the stops, and for clk_csr the divider finishing its
+  // cycle after a synchronized assertion, which avoids a runt pulse.
+  localparam int RESET_REACH_EDGES = 6;
+  localparam int DIVIDER_STOP_EDGES = 7;
   int core_reset_edges = 0;
   bit port_reset_held [PORTS];
+  bit port_reset_active [PORTS];
+  int unsigned refs_in_port_reset [PORTS];
 
   always @(posedge clk_core) begin
     if (monitors_on) begin
       for (int port = 0; port < PORTS; port++) begin
-        if ((core_reset_edges >= 3 || port_reset_held[port]) && rx_stop[port] !== ALL_CORES)
+        if ((core_reset_edges >= RESET_REACH_EDGES || port_reset_held[port]) && rx_stop[port] !== ALL_CORES)
           fail($sformatf("port %0d: stops %b while the port is in reset", port, rx_stop[port]));
         if (rst_core_n && core_reset_edges == 0 && $isunknown(rx_stop[port]))
           fail($sformatf("port %0d: stop unknown out of reset", port));
       end
-      if (core_reset_edges >= 3 && clk_csr !== 1'b0) fail("clk_csr not low during rst_core_n");
+      if (core_reset_edges >= DIVIDER_STOP_EDGES && clk_csr !== 1'b0) fail("clk_csr not low during rst_core_n");
     end
     core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
   end
@@ -790,6 +805,8 @@ module lsc_top_tb;
     if (monitors_on) begin
       if (csr_reset_edges >= 2 && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
         fail("register port ready during rst_csr_n");
+      if (core_reset_edges >= 2 && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+        fail("register port ready during rst_core_n");
       if (rst_csr_n && previous_bvalid === 1'b1 && previous_bready !== 1'b1 && s_axil_bvalid !== 1'b1)
         fail("s_axil_bvalid fell before bready");
       if (rst_csr_n && previous_rvalid === 1'b1 && previous_rready !== 1'b1
@@ -866,47 +883,62 @@ module lsc_top_tb;
     axil_request_t request;
     bit address_done;
     bit data_done;
+    bit finished_write;
     int cycles;
+    logic next_awvalid;
+    logic next_wvalid;
+    logic next_bready;
 
     forever begin
       wait (writes_issued > writes_done);
       head_request(1'b1, request);
       @(posedge clk_csr);
-      s_axil_awaddr <= #(DRIVE_DELAY) request.address;
-      s_axil_wdata <= #(DRIVE_DELAY) request.data;
-      s_axil_wstrb <= #(DRIVE_DELAY) request.strobe;
-      s_axil_awvalid <= #(DRIVE_DELAY) request.order != 2;
-      s_axil_wvalid <= #(DRIVE_DELAY) request.order != 1;
-      s_axil_bready <= #(DRIVE_DELAY) 1'b0;
+      #(DRIVE_DELAY);
+      s_axil_awaddr = request.address;
+      s_axil_wdata = request.data;
+      s_axil_wstrb = request.strobe;
+      s_axil_awvalid = request.order != 2;
+      s_axil_wvalid = request.order != 1;
+      s_axil_bready = 1'b0;
       address_done = 1'b0;
       data_done = 1'b0;
+      finished_write = 1'b0;
       cycles = 0;
-      forever begin
+      while (!finished_write) begin
         @(posedge clk_csr);
         cycles++;
+        next_awvalid = s_axil_awvalid;
+        next_wvalid = s_axil_wvalid;
+        next_bready = s_axil_bready;
         if (s_axil_awvalid && s_axil_awready) begin
           address_done = 1'b1;
-          s_axil_awvalid <= #(DRIVE_DELAY) 1'b0;
-          if (request.order == 1) s_axil_wvalid <= #(DRIVE_DELAY) 1'b1;
+          next_awvalid = 1'b0;
+          if (request.order == 1) next_wvalid = 1'b1;
         end
         if (s_axil_wvalid && s_axil_wready) begin
           data_done = 1'b1;
-          s_axil_wvalid <= #(DRIVE_DELAY) 1'b0;
-          if (request.order == 2) s_axil_awvalid <= #(DRIVE_DELAY) 1'b1;
+          next_wvalid = 1'b0;
+          if (request.order == 2) next_awvalid = 1'b1;
         end
         if (s_axil_bvalid && s_axil_bready) begin
           if (!address_done || !data_done) fail($sformatf("write response at %03h before address and data were taken", request.address));
           if (s_axil_bresp !== 2'b00) fail($sformatf("write to %03h answered %b", request.address, s_axil_bresp));
-          s_axil_bready <= #(DRIVE_DELAY) 1'b0;
-          break;
+          next_bready = 1'b0;
+          finished_write = 1'b1;
+        end else if (address_done && data_done) begin
+          next_bready = random.chance(70);
         end
-        if (address_done && data_done) s_axil_bready <= #(DRIVE_DELAY) random.chance(70);
         if (cycles > 200) begin
           fail($sformatf("write to %03h not answered", request.address));
-          s_axil_awvalid <= #(DRIVE_DELAY) 1'b0;
-          s_axil_wvalid <= #(DRIVE_DELAY) 1'b0;
-          break;
+          next_awvalid = 1'b0;
+          next_wvalid = 1'b0;
+          next_bready = 1'b0;
+          finished_write = 1'b1;
         end
+        #(DRIVE_DELAY);
+        s_axil_awvalid = next_awvalid;
+        s_axil_wvalid = next_wvalid;
+        s_axil_bready = next_bready;
       end
       drop_request(1'b1);
       writes_done++;
@@ -916,39 +948,51 @@ module lsc_top_tb;
   task automatic read_server();
     axil_request_t request;
     bit address_done;
+    bit finished_read;
     int cycles;
+    logic next_arvalid;
+    logic next_rready;
 
     forever begin
       wait (reads_issued > reads_done);
       head_request(1'b0, request);
       @(posedge clk_csr);
-      s_axil_araddr <= #(DRIVE_DELAY) request.address;
-      s_axil_arvalid <= #(DRIVE_DELAY) 1'b1;
-      s_axil_rready <= #(DRIVE_DELAY) 1'b0;
+      #(DRIVE_DELAY);
+      s_axil_araddr = request.address;
+      s_axil_arvalid = 1'b1;
+      s_axil_rready = 1'b0;
       address_done = 1'b0;
+      finished_read = 1'b0;
       cycles = 0;
       read_result = '0;
-      forever begin
+      while (!finished_read) begin
         @(posedge clk_csr);
         cycles++;
+        next_arvalid = s_axil_arvalid;
+        next_rready = s_axil_rready;
         if (s_axil_arvalid && s_axil_arready) begin
           address_done = 1'b1;
-          s_axil_arvalid <= #(DRIVE_DELAY) 1'b0;
+          next_arvalid = 1'b0;
         end
         if (s_axil_rvalid && s_axil_rready) begin
           if (!address_done) fail($sformatf("read data at %03h before the address was taken", request.address));
           if (s_axil_rresp !== 2'b00) fail($sformatf("read of %03h answered %b", request.address, s_axil_rresp));
           if ($isunknown(s_axil_rdata)) fail($sformatf("read of %03h unknown: %h", request.address, s_axil_rdata));
           read_result = s_axil_rdata;
-          s_axil_rready <= #(DRIVE_DELAY) 1'b0;
-          break;
+          next_rready = 1'b0;
+          finished_read = 1'b1;
+        end else if (address_done) begin
+          next_rready = random.chance(70);
         end
-        if (address_done) s_axil_rready <= #(DRIVE_DELAY) random.chance(70);
         if (cycles > 200) begin
           fail($sformatf("read of %03h not answered", request.address));
-          s_axil_arvalid <= #(DRIVE_DELAY) 1'b0;
-          break;
+          next_arvalid = 1'b0;
+          next_rready = 1'b0;
+          finished_read = 1'b1;
         end
+        #(DRIVE_DELAY);
+        s_axil_arvalid = next_arvalid;
+        s_axil_rready = next_rready;
       end
       drop_request(1'b0);
       reads_done++;
@@ -1192,11 +1236,13 @@ module lsc_top_tb;
         begin_port_reset(port);
         model_ready[port] = 1'b0;
         counts_uncertain[port] = 1'b1;
+        port_reset_active[port] = 1'b1;
+        refs_in_port_reset[port] = 0;
       end
     axil_write(REG_PORT_RESET, 32'(ports));
     fork
       begin
-        repeat (6) @(posedge clk_core);
+        repeat (8) @(posedge clk_core);
         for (int port = 0; port < PORTS; port++) if (ports[port]) port_reset_held[port] = 1'b1;
       end
     join_none
@@ -1214,6 +1260,13 @@ module lsc_top_tb;
         model_ready[port] = 1'b0;
       end
     axil_write(REG_PORT_RESET, 32'h0);
+
+    // References taken while the bit was set may be counted once it clears.
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port]) begin
+        exp_ref_discards_extra[port] = refs_in_port_reset[port];
+        port_reset_active[port] = 1'b0;
+      end
 
     // ready again once the references accepted before the clear have passed
     give_up = $realtime + 2000.0;
@@ -1693,11 +1746,11 @@ module lsc_top_tb;
     // a masked difference whose parity differs
     plan_mismatch(3, 2, 6);
 
-    // Mismatches on five ports at once, a round every 300 ns, more than the log holds.
-    traffic(8'hFF, 130);
+    // Mismatches on five ports at once, a round every 250 ns, more than the log holds.
     for (int round = 0; round < 5; round++) begin
       mismatch_round(round);
-      #300;
+      traffic(8'hFF, 18);
+      #250;
     end
     drain();
     check_all_ports();
