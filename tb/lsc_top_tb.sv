@@ -261,6 +261,10 @@ module lsc_top_tb;
   lsc_fifo #(report_t) exp_reports [PORTS];
   int unsigned reports_made;
 
+  // port resets by register
+  bit port_reset_active [PORTS];
+  int unsigned refs_in_port_reset [PORTS];
+
   // host side
   lsc_fifo #(ref_t) ref_pending [PORTS];
   beat_t ingress_queue [$];
@@ -772,8 +776,6 @@ module lsc_top_tb;
   localparam int DIVIDER_STOP_EDGES = 7;
   int core_reset_edges = 0;
   bit port_reset_held [PORTS];
-  bit port_reset_active [PORTS];
-  int unsigned refs_in_port_reset [PORTS];
 
   always @(posedge clk_core) begin
     if (monitors_on) begin
@@ -1285,28 +1287,23 @@ module lsc_top_tb;
       end
   endtask
 
-  task automatic power_up(real core_ns = 40.0, real csr_ns = 40.0, real host_ns = 40.0);
+  // Power-up: rst_host_n ends first, since a host reset that outlasts the core
+  // reset marks every core out of step, and rst_csr_n ends last, so that it
+  // lasts its minimum with clk_csr running.
+  task automatic power_up(bit csr_held = 1'b0);
     rst_core_n = 1'b0;
     rst_csr_n = 1'b0;
     rst_host_n = 1'b0;
     #2;
     monitors_on = 1'b1;
-    fork
-      begin
-        #(core_ns);
-        rst_core_n = 1'b1;
-      end
-      begin
-        if (csr_ns > 0.0) begin
-          #(csr_ns);
-          rst_csr_n = 1'b1;
-        end
-      end
-      begin
-        #(host_ns);
-        rst_host_n = 1'b1;
-      end
-    join
+    #(30.0 + random.below(10));
+    rst_host_n = 1'b1;
+    #(10.0 + random.below(10));
+    rst_core_n = 1'b1;
+    if (!csr_held) begin
+      #(20.0 + random.below(10));
+      rst_csr_n = 1'b1;
+    end
     for (int port = 0; port < PORTS; port++) begin
       clear_port_model(port);
       in_reset_window[port] = 1'b0;
@@ -2068,8 +2065,7 @@ module lsc_top_tb;
     join_none
 
     // power-up
-    if (test_name == "reset_csr") power_up(40.0, 0.0, 40.0);
-    else power_up(40.0 + random.below(10), 40.0 + random.below(10), 40.0 + random.below(10));
+    power_up(test_name == "reset_csr");
     tready_percent = 100;
     if (test_name != "reset_csr") begin
       wait_all_locked();
