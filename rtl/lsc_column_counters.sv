@@ -82,14 +82,34 @@ module lsc_column_counters
       trace_drops <= '0;
       mismatches <= '0;
       lock_losses <= '0;
-      compares <= '0;
     end else begin
       rec_drops <= count_up(rec_drops, rec_drop);
       ref_discards <= count_up(ref_discards, discard);
       trace_drops <= count_up(trace_drops, trace_drop);
       mismatches <= count_up(mismatches, mismatched);
       lock_losses <= count_up(lock_losses, lock_loss);
-      compares <= compares + 32'(compared);
+    end
+  end
+
+  // COMPARES in two halves. The upper half steps on a flag, formed a cycle
+  // ahead, that the lower half is all ones, so no carry runs through all 32
+  // bits in one cycle and the count is still exact in every cycle.
+  logic low_full;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      compares <= '0;
+      low_full <= 1'b0;
+    end else begin
+      compares[15:0] <= compares[15:0] + 16'(compared);
+      if (compared && low_full) begin
+        compares[31:16] <= compares[31:16] + 16'd1;
+      end
+      if (compared) begin
+        low_full <= compares[15:0] == 16'hFFFE;
+      end else begin
+        low_full <= compares[15:0] == 16'hFFFF;
+      end
     end
   end
 
@@ -115,5 +135,21 @@ module lsc_column_counters
   end
 
   assign first_error = {error_core, 4'd0, error_cause, error_valid};
+
+  // The checks wait until the reset has been low for 8 cycles in a row,
+  // because a random start can show it high, or low for a cycle or two, before
+  // it has reached us. The counter serves the checks alone and is not built.
+  bit [3:0] reset_cycles;
+
+  initial reset_cycles = 4'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles != 4'd8) begin
+      reset_cycles <= rst_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
+    end
+  end
+
+  a_low_full : assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || !rst_n)
+    low_full == &compares[15:0]);
 
 endmodule
