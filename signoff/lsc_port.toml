@@ -66,3 +66,20 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# crossings between rx_clk and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.u_fifo.wr_gray", "u_rx_fifo.u_fifo.rd_gray", "u_trace_rx.locked", "u_rx_fifo.u_fifo.rd_held"]
+reason = "Gray pointers of the rx FIFO, the receiver's lock level and the FIFO's read-side hold, each through lsc_sync or lsc_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.u_fifo.storage"]
+reason = "the rx FIFO's words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_trace_rx.u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset enters the rx domain, and the rx reset the core domain, through lsc_reset_sync"
