@@ -18,7 +18,8 @@ Target                 What it does                                             
 =====================  =======================================================  ================
 
 ``make model`` needs the Debian package rumur. Each verifier is generated with
-four threads and compiled with ``-O2 -mcx16``.
+four threads and compiled with ``-O2 -mcx16``. Both models together take a
+little over two minutes.
 
 Python reference model
 ----------------------
@@ -137,7 +138,8 @@ reference queue and run-ahead   2      8
 can still arrive after the one that reached the mark, less one spare entry.
 The link may send a record of a core while its stop is low, and one more after
 the stop rose. A faulty link may send two records past that budget in a run,
-which is enough for one overflow. The host sends references in order for each
+which is enough for one overflow, or the receiver may lose one record to a
+framing or parity error, which marks both cores out of step. The host sends references in order for each
 core, at most two outstanding, and may run ahead of the link. The router
 discards a reference of an out-of-step core, and otherwise waits for room in
 the queue. The comparator takes the oldest reference whose core's window holds
@@ -153,9 +155,10 @@ liveness property asks that from every state, a state can be reached in which
 the queue and the ingress are empty, no retire is on its way and every core in
 step has an empty window.
 
-Result: 1,454,432 states and 5,920,288 rules in about 30 s, no error. With a
-window of 5 (``HIGH_WATER`` 2) it takes 5,677,250 states and 132 s, also
-without error.
+Result: 6,984,032 states and 30,476,576 rules in about 120 s, no error.
+Before the receiver error was added, the model took 1,454,432 states in 30 s
+with a window of 4, and 5,677,250 states in 132 s with a window of 5
+(``HIGH_WATER`` 2), both without error.
 
 Window and occupancy pipeline model
 -----------------------------------
@@ -201,9 +204,9 @@ Each model was also run with one change that must break a check.
 ====================================================  ================================================
 Change                                                Result
 ====================================================  ================================================
-link flow: queued references of an out-of-step core   liveness violated (finding 1)
-are kept
-link flow: ``HIGH_WATER`` two higher                  overflow without a link fault, 900 states
+link flow: queued references of an out-of-step core   liveness violated (finding 1), 4,792,160
+are kept                                              states
+link flow: ``HIGH_WATER`` two higher                  overflow without a link fault, 17,584 states
 pipeline: stop flip-flop never set                    stop later than its limit, 51 states
 pipeline: pops in every cycle                         compare read waited twice, 96 states
 pipeline: admission up to ``WINDOW`` + 1              count out of range, 3,314 states
@@ -257,7 +260,7 @@ Findings
    consecutive cycles.
 
 3. The high-water margin. With ``HIGH_WATER`` two above the rule, a link that
-   honours its stop budget overflows a window (link flow model, 900 states).
+   honours its stop budget overflows a window (link flow model).
    At the rule itself, and with the spare entry spent, no overflow was found.
 
    Testbench case: with no references for core c, the link sends core c's
@@ -322,11 +325,11 @@ and not modelled. The trace gives the host no sign of records dropped at
 admission (only compressor drops make gap items), and the model does not
 add one.
 
-The link flow model leaves out the port reset and its drain, loss of lock and
-``rst_host_n`` (each marks cores out of step by the same rule as an overflow,
-and the lock rule made the model too large for five minutes), the contents of
-records, field masks, and other ports sharing the ingress stream. Its window of
-4 cannot show the margin that protects the built design in finding 1.
+The link flow model leaves out the port reset and its drain, ``rst_host_n``
+(which marks every core out of step as the receiver error does), the stops
+that rise while the receiver is unlocked, the contents of records, field masks,
+and other ports sharing the ingress stream. Its window of 4 cannot show the
+margin that protects the built design in finding 1.
 
 The pipeline model leaves out the second bank, so collisions between cores in
 different banks (which are fewer) are not run. References arrive only for

@@ -8,7 +8,7 @@ const
   HIGH_WATER: WINDOW - (CHANNEL - 1) - LATE - 1;
   QUEUE: 2;             -- reference queue, also the host's run-ahead limit
   SEQUENCE: 4;          -- record numbers, modulo
-  FAULTS: 2;            -- records the link may send past its stop budget
+  FAULTS: 2;            -- records past the stop budget, or one receiver error
   DISCARD_QUEUED: true; -- queued references of an out-of-step core are discarded
 
 type
@@ -162,6 +162,19 @@ ruleset c: core_t do
     send(c);
   end;
 end;
+
+-- A framing or parity error loses the record in assembly and marks every core.
+rule "record lost to a receiver error"
+  channel_fill > 0 & faults_left = FAULTS
+==>
+begin
+  faults_left := 0;
+  channel_pop();
+  for c: core_t do
+    out_of_step[c] := true;
+  end;
+end;
+
 
 -- partition
 
