@@ -260,8 +260,10 @@ Findings
    consecutive cycles.
 
 3. The high-water margin. With ``HIGH_WATER`` two above the rule, a link that
-   honours its stop budget overflows a window (link flow model).
-   At the rule itself, and with the spare entry spent, no overflow was found.
+   honours its stop budget overflows a window (link flow model). At the rule
+   itself no overflow was found. A run with the spare entry given up
+   (``HIGH_WATER`` one higher) did not finish within five minutes, so the model
+   says nothing about whether the spare entry is needed.
 
    Testbench case: with no references for core c, the link sends core c's
    records back to back and starts new ones for 10 ns after stop rises at the
