@@ -207,6 +207,7 @@ Change                                                Result
 link flow: queued references of an out-of-step core   liveness violated (finding 1), 4,792,160
 are kept                                              states
 link flow: ``HIGH_WATER`` two higher                  overflow without a link fault, 17,584 states
+link flow without faults: ``HIGH_WATER`` one higher   no error, 328,640 states
 pipeline: stop flip-flop never set                    stop later than its limit, 51 states
 pipeline: pops in every cycle                         compare read waited twice, 96 states
 pipeline: admission up to ``WINDOW`` + 1              count out of range, 3,314 states
@@ -260,10 +261,11 @@ Findings
    consecutive cycles.
 
 3. The high-water margin. With ``HIGH_WATER`` two above the rule, a link that
-   honours its stop budget overflows a window (link flow model). At the rule
-   itself no overflow was found. A run with the spare entry given up
-   (``HIGH_WATER`` one higher) did not finish within five minutes, so the model
-   says nothing about whether the spare entry is needed.
+   honours its stop budget overflows a window (link flow model without faults,
+   1,635 states). With ``HIGH_WATER`` one higher, which gives up the spare
+   entry, the same model passes (328,640 states, 6 s). The count of records
+   that can arrive after stop rises is therefore exact, and the spare entry is
+   margin only.
 
    Testbench case: with no references for core c, the link sends core c's
    records back to back and starts new ones for 10 ns after stop rises at the

@@ -165,7 +165,7 @@ end;
 
 -- A framing or parity error loses the record in assembly and marks every core.
 rule "record lost to a receiver error"
-  channel_fill > 0 & faults_left = FAULTS
+  channel_fill > 0 & FAULTS > 0 & faults_left = FAULTS
 ==>
 begin
   faults_left := 0;
