@@ -168,6 +168,9 @@ package lsc_tb_pkg;
     function logic [159:0] next_record();
       logic [47:0] step;
       logic [31:0] insn;
+      logic [63:0] wdata;
+      logic [5:0] rd;
+      logic [3:0] flags;
       int unsigned pick;
 
       pick = random.below(100);
@@ -186,7 +189,10 @@ package lsc_tb_pkg;
         pc = random.next();
       end
       insn = random.chance(75) ? pool[random.below(24)] : 32'(random.next());
-      return make_record(pc, insn, random.next(), 6'(random.below(64)), 4'(random.below(16)), core);
+      wdata = random.next();
+      rd = 6'(random.below(64));
+      flags = 4'(random.below(16));
+      return make_record(pc, insn, wdata, rd, flags, core);
     endfunction
   endclass
 

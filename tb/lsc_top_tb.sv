@@ -396,7 +396,8 @@ module lsc_top_tb;
     end else begin
       entry.record = record;
       entry.reference = reference_for(port, record);
-      entry.upper = {random.next(), random.next()};
+      entry.upper[95:32] = random.next();
+      entry.upper[31:0] = 32'(random.next());
       entry.ready = last_edge + 30.0;
       entry.port = port;
       entry.core = core;
@@ -605,7 +606,12 @@ module lsc_top_tb;
     beat_t beat;
 
     beat.source.record = '0;
-    beat.source.reference = make_record(48'(random.next()), 32'(random.next()), random.next(), 6'd1, 4'd0, core);
+    beat.source.reference = '0;
+    beat.source.reference[159:112] = 48'(random.next());
+    beat.source.reference[111:80] = 32'(random.next());
+    beat.source.reference[79:16] = random.next();
+    beat.source.reference = make_record(beat.source.reference[159:112], beat.source.reference[111:80],
+                                        beat.source.reference[79:16], 6'd1, 4'd0, core);
     beat.source.upper = '0;
     beat.source.ready = $realtime;
     beat.source.port = port;

@@ -1,0 +1,608 @@
+// Partition bench of lsc_port: capture, lock, rx FIFO, compressor and egress rule at its own pins
+`timescale 1ns/1ps
+
+module lsc_port_tb;
+
+  import lsc_pkg::*;
+  import lsc_tb_pkg::*;
+
+  localparam real RX_PERIOD = 2.5;
+  localparam real DRIVE_DELAY = 0.05;
+  localparam int MAX_ERRORS = 25;
+  localparam logic [CORES-1:0] ALL_CORES = '1;
+
+  // pins
+  logic             rx_clk;
+  logic [19:0]      rx_data;
+  logic [CORES-1:0] rx_stop;
+  logic             clk_core;
+  logic             rst_core_n;
+  logic             cfg_port_reset;
+  logic [CORES-1:0] cfg_core_enable;
+  logic             cfg_host_reset;
+  logic             win_valid;
+  logic [3:0]       win_core;
+  logic [159:0]     win_record;
+  logic             ret_valid;
+  logic [3:0]       ret_core;
+  logic             egr_valid;
+  logic             egr_ready;
+  logic [255:0]     egr_data;
+  logic             egr_last;
+  logic             sts_locked;
+  logic [CORES-1:0] sts_out_of_step;
+  logic             sts_rec_drop;
+  logic             sts_trace_drop;
+  logic             sts_lock_loss;
+  logic             sts_error_valid;
+  logic [2:0]       sts_error_cause;
+  logic [3:0]       sts_error_core;
+  logic             scan_en;
+  logic             scan_mode;
+  logic [4:0]       scan_in;
+  logic [4:0]       scan_out;
+
+  lsc_port dut (
+    .rx_clk         (rx_clk),
+    .rx_data        (rx_data),
+    .rx_stop        (rx_stop),
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .cfg_port_reset (cfg_port_reset),
+    .cfg_core_enable(cfg_core_enable),
+    .cfg_host_reset (cfg_host_reset),
+    .win_valid      (win_valid),
+    .win_core       (win_core),
+    .win_record     (win_record),
+    .ret_valid      (ret_valid),
+    .ret_core       (ret_core),
+    .egr_valid      (egr_valid),
+    .egr_ready      (egr_ready),
+    .egr_data       (egr_data),
+    .egr_last       (egr_last),
+    .sts_locked     (sts_locked),
+    .sts_out_of_step(sts_out_of_step),
+    .sts_rec_drop   (sts_rec_drop),
+    .sts_trace_drop (sts_trace_drop),
+    .sts_lock_loss  (sts_lock_loss),
+    .sts_error_valid(sts_error_valid),
+    .sts_error_cause(sts_error_cause),
+    .sts_error_core (sts_error_core),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run control
+  string test_name = "capture";
+  int unsigned seed = 1;
+  real period_ns = 0.7407;
+  real rx_high = 1.25;
+  lsc_random random;
+  int errors = 0;
+  bit finished = 1'b0;
+  bit monitors_on = 1'b0;
+
+  function automatic void fail(string text);
+    if (finished) return;
+    errors++;
+    $display("%t ns ERROR %s", $realtime, text);
+    if (errors >= MAX_ERRORS) finish_run();
+  endfunction
+
+  function automatic void note(string text);
+    if (!finished) $display("%t ns %s", $realtime, text);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) return;
+    $display("%t ns test %s seed %0d: %0d window writes, %0d beats, %0d records decoded, %0d errors", $realtime, test_name,
+             seed, writes_seen, decoder.beats, trace.decoded, errors);
+    finished = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // clk_core
+  initial begin
+    longint unsigned edges;
+    realtime start;
+
+    clk_core = 1'b0;
+    edges = 0;
+    #0.05;
+    start = $realtime;
+    forever begin
+      edges++;
+      #(start + edges * period_ns / 2.0 - $realtime);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // link: words wait in a queue that only functions touch (see the top bench)
+  typedef struct {
+    logic [159:0] word;
+    bit record;
+    bit slip;
+    bit honour_stop;
+  } link_entry_t;
+
+  link_entry_t link_words [$];
+  logic [159:0] link_word;
+  bit link_is_record;
+  bit link_slip;
+  bit rx_run = 1'b1;
+
+  // expectations
+  lsc_fifo #(logic [159:0]) expected_writes;
+  lsc_trace_decoder decoder;
+  lsc_trace_scoreboard trace;
+  bit admit_all = 1'b1;
+  int unsigned count [CORES];
+  int unsigned writes_seen = 0;
+  int unsigned rec_drops = 0;
+  int unsigned trace_drops = 0;
+  int unsigned lock_losses = 0;
+  int unsigned error_pulses = 0;
+  logic [2:0] last_cause = '0;
+  logic [3:0] last_core = '0;
+
+  function automatic void push_word(logic [159:0] word, bit record, bit slip = 1'b0, bit honour_stop = 1'b1);
+    link_entry_t entry;
+
+    entry.word = word;
+    entry.record = record;
+    entry.slip = slip;
+    entry.honour_stop = honour_stop;
+    link_words.push_back(entry);
+  endfunction
+
+  function automatic int words_left();
+    return link_words.size();
+  endfunction
+
+  // The next word: the queued one unless its core is stopped, else idle.
+  function automatic void next_word();
+    link_word = IDLE_RECORD;
+    link_is_record = 1'b0;
+    link_slip = 1'b0;
+    if (link_words.size() == 0) return;
+    if (link_words[0].record && link_words[0].honour_stop && rx_stop[link_words[0].word[3:0]] !== 1'b0) return;
+    link_word = link_words[0].word;
+    link_is_record = link_words[0].record;
+    link_slip = link_words[0].slip;
+    void'(link_words.pop_front());
+  endfunction
+
+  // A record on the link: expected in the window if it will be admitted.
+  function automatic void record_sent(logic [159:0] record);
+    if (!admit_all) return;
+    expected_writes.put(record);
+    trace.sent(record, 1'b0, $realtime);
+  endfunction
+
+  task automatic send_beat(logic [39:0] beat);
+    rx_data = beat[19:0];
+    #((RX_PERIOD - rx_high) / 2);
+    rx_clk = 1'b1;
+    #(rx_high / 2);
+    rx_data = beat[39:20];
+    #(rx_high / 2);
+    rx_clk = 1'b0;
+    #((RX_PERIOD - rx_high) / 2);
+  endtask
+
+  initial begin
+    rx_clk = 1'b0;
+    rx_data = '0;
+    #0.9;
+    forever begin
+      while (!rx_run) #(RX_PERIOD);
+      next_word();
+      if (link_slip) begin
+        send_beat(IDLE_RECORD[39:0]);
+        continue;
+      end
+      for (int beat = 0; beat < 4; beat++) send_beat(link_word[40 * beat +: 40]);
+      if (link_is_record) record_sent(link_word);
+    end
+  end
+
+  // window writes against the records sent, every bit in lane order
+  function automatic void window_write(logic [159:0] record, logic [3:0] core);
+    logic [159:0] expected;
+
+    writes_seen++;
+    if (expected_writes.count() == 0) begin
+      fail($sformatf("window write of a record not expected: %s", record_text(record)));
+      return;
+    end
+    expected = expected_writes.take();
+    if (record !== expected) fail($sformatf("window write %s, expected %s (bits %h differ)", record_text(record),
+                                            record_text(expected), record ^ expected));
+    if (core !== record[3:0]) fail($sformatf("win_core %0d for a record of core %0d", core, record[3:0]));
+    if (core < CORES) count[core]++;
+  endfunction
+
+  // retires: immediate, or held per core
+  bit hold_retire [CORES];
+  int retire_queue [$];
+  bit retire_on = 1'b1;
+
+  function automatic void queue_retire(int core);
+    retire_queue.push_back(core);
+  endfunction
+
+  // Next retire to drive, or -1.
+  function automatic int next_retire();
+    for (int i = 0; i < retire_queue.size(); i++)
+      if (!hold_retire[retire_queue[i]]) begin
+        next_retire = retire_queue[i];
+        retire_queue.delete(i);
+        return next_retire;
+      end
+    return -1;
+  endfunction
+
+  // egress: the top's one free place, drained at random
+  bit slot_full = 1'b0;
+  int unsigned drain_percent = 100;
+  longint unsigned core_cycle = 0;
+  longint unsigned last_beat_cycle = 0;
+  longint unsigned last_write_cycle = 0;
+  longint unsigned last_flush_cycle = 0;
+  bit any_beat = 1'b0;
+
+  function automatic void take_beat(logic [255:0] data, bit last);
+    if (slot_full) fail("egress beat sent while the top had no room for it");
+    if (any_beat && core_cycle - last_beat_cycle < 4)
+      fail($sformatf("egress beats %0d cycles apart", core_cycle - last_beat_cycle));
+    any_beat = 1'b1;
+    last_beat_cycle = core_cycle;
+    if (last) last_flush_cycle = core_cycle;
+    slot_full = 1'b1;
+    decoder.add_beat(data, last);
+    decoder.hand_over(trace);
+    for (int i = 0; i < decoder.error_count(); i++) fail(decoder.error_at(i));
+    for (int i = 0; i < trace.error_count(); i++) fail(trace.error_at(i));
+    decoder.clear_errors();
+    trace.clear_errors();
+  endfunction
+
+  // one clk_core cycle of the top's side
+  always @(posedge clk_core) begin
+    int core;
+    bit ready;
+
+    core_cycle++;
+    if (monitors_on && rst_core_n) begin
+      if (win_valid === 1'b1) begin
+        window_write(win_record, win_core);
+        last_write_cycle = core_cycle;
+        if (retire_on) queue_retire(int'(win_core));
+      end
+      if (ret_valid && ret_core < CORES && count[ret_core] > 0) count[ret_core]--;
+      if (egr_valid === 1'b1) take_beat(egr_data, egr_last);
+      if (sts_rec_drop === 1'b1) rec_drops++;
+      if (sts_trace_drop === 1'b1) trace_drops++;
+      if (sts_lock_loss === 1'b1) lock_losses++;
+      if (sts_error_valid === 1'b1) begin
+        error_pulses++;
+        last_cause = sts_error_cause;
+        last_core = sts_error_core;
+      end
+      if ($isunknown({win_valid, egr_valid, rx_stop, sts_locked, sts_rec_drop, sts_lock_loss, sts_error_valid}))
+        fail("control output unknown out of reset");
+    end
+    if (slot_full && random.chance(drain_percent)) slot_full = 1'b0;
+    core = next_retire();
+    ready = !slot_full;
+    #(DRIVE_DELAY);
+    ret_valid = core >= 0;
+    ret_core = core >= 0 ? 4'(core) : 4'd0;
+    egr_ready = ready;
+  end
+
+  // stop against the occupancy the bench can see
+  int high_since [CORES];
+
+  always @(posedge clk_core) begin
+    if (monitors_on && rst_core_n && !cfg_port_reset && sts_locked === 1'b1) begin
+      for (int core = 0; core < CORES; core++) begin
+        high_since[core] = count[core] >= HIGH_WATER ? high_since[core] + 1 : 0;
+        if (high_since[core] > 6 && rx_stop[core] !== 1'b1)
+          fail($sformatf("core %0d: count %0d at the mark for %0d cycles, stop low", core, count[core], high_since[core]));
+      end
+    end
+  end
+
+  // reset and settings
+  task automatic core_reset();
+    rst_core_n = 1'b0;
+    repeat (8) @(posedge clk_core);
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b1;
+    for (int core = 0; core < CORES; core++) count[core] = 0;
+    trace.reset_event($realtime);
+  endtask
+
+  task automatic wait_lock(int limit_cycles = 200);
+    push_word(IDLE_RECORD, 1'b0);
+    push_word(IDLE_RECORD, 1'b0);
+    push_word(IDLE_RECORD, 1'b0);
+    for (int i = 0; i < limit_cycles; i++) begin
+      @(posedge clk_core);
+      if (sts_locked === 1'b1 && rx_stop === '0) return;
+    end
+    fail($sformatf("no lock: sts_locked %b, stops %b", sts_locked, rx_stop));
+  endtask
+
+  task automatic wait_link_empty(int limit_ns = 20000);
+    for (int i = 0; i < limit_ns && words_left() > 0; i++) #1;
+    if (words_left() > 0) fail("link did not drain");
+    #100;
+  endtask
+
+  function automatic void queue_random(int records, int only_core = -1, bit honour_stop = 1'b1);
+    lsc_program programs [CORES];
+
+    for (int core = 0; core < CORES; core++) programs[core] = new(random, 4'(core));
+    for (int i = 0; i < records; i++)
+      push_word(programs[only_core >= 0 ? only_core : random.below(CORES)].next_record(), 1'b1, 1'b0, honour_stop);
+  endfunction
+
+  function automatic void check_all_written();
+    if (expected_writes.count() != 0) fail($sformatf("%0d records sent never reached the window", expected_writes.count()));
+    if (trace.missing() + trace.dropped_in_gaps != trace_drops)
+      fail($sformatf("trace lacks %0d admitted records, %0d counted as dropped", trace.missing() + trace.dropped_in_gaps, trace_drops));
+  endfunction
+
+  // tests
+  task automatic test_capture();
+    logic [159:0] word;
+
+    // one bit at a time through every lane on both edges
+    for (int bit_index = 0; bit_index < 160; bit_index++) begin
+      if (bit_index == VALID_BIT || bit_index == PARITY_BIT) continue;
+      word = '0;
+      word[bit_index] = 1'b1;
+      word[VALID_BIT] = 1'b1;
+      push_word(with_parity(word), 1'b1);
+    end
+    queue_random(80);
+    wait_link_empty();
+    check_all_written();
+  endtask
+
+  task automatic test_lock();
+    logic [159:0] word;
+
+    // Records alone, then one idle: no lock. Then exactly two idle records,
+    // and the record right after them is the first one delivered.
+    push_word(IDLE_RECORD, 1'b0);
+    queue_random(3, -1, 1'b0);
+    push_word(IDLE_RECORD, 1'b0);
+    push_word(IDLE_RECORD, 1'b0);
+    queue_random(10, -1, 1'b0);
+    for (int i = 0; i < 2000 && words_left() > 12; i++) #0.1;
+    if (sts_locked !== 1'b0 || rx_stop !== ALL_CORES) fail($sformatf("locked %b stops %b without two idle records", sts_locked, rx_stop));
+    if (writes_seen != 0) fail("records delivered before lock");
+    admit_all = 1'b1;
+    wait_link_empty();
+    if (sts_locked !== 1'b1) fail("no lock after two idle records");
+
+    // each error drops the lock and marks every core out of step
+    for (int kind = 0; kind < 4; kind++) begin
+      word = IDLE_RECORD;
+      if (kind == 1) word = IDLE_RECORD ^ (160'h1 << 45);
+      push_word(word, 1'b0, kind == 0, 1'b0);
+      if (kind >= 2) begin
+        word = make_record(48'h1000, 32'h13, 64'h5, 6'd3, 4'd1, kind == 2 ? 4'd1 : 4'(CORES));
+        if (kind == 2) word[PARITY_BIT] = ~word[PARITY_BIT];
+        push_word(word, 1'b0, 1'b0, 1'b0);
+      end
+      admit_all = 1'b0;
+      repeat (4) push_word(IDLE_RECORD, 1'b0);
+      wait_link_empty();
+      if (lock_losses != kind + 1) fail($sformatf("error kind %0d: %0d losses of lock counted", kind, lock_losses));
+      if (last_cause != 3'd3) fail($sformatf("error kind %0d: cause %0d reported", kind, last_cause));
+      if (sts_out_of_step !== ALL_CORES) fail($sformatf("error kind %0d: out of step %b", kind, sts_out_of_step));
+      queue_random(4);
+      wait_link_empty();
+      if (rec_drops != 4 * (kind + 1)) fail($sformatf("error kind %0d: %0d records dropped out of step", kind, rec_drops));
+
+      // the port reset clears the marks
+      @(posedge clk_core);
+      #(DRIVE_DELAY);
+      cfg_port_reset = 1'b1;
+      repeat (16) @(posedge clk_core);
+      #(DRIVE_DELAY);
+      cfg_port_reset = 1'b0;
+      trace.reset_event($realtime);
+      for (int core = 0; core < CORES; core++) count[core] = 0;
+      admit_all = 1'b1;
+      wait_lock();
+      if (sts_out_of_step !== '0) fail($sformatf("out of step %b after the port reset", sts_out_of_step));
+      queue_random(6);
+      wait_link_empty();
+    end
+    check_all_written();
+  endtask
+
+  task automatic test_compress();
+    logic [159:0] word;
+    logic [47:0] pc;
+
+    // sequential, delta at both limits, full, and the dictionary through its refill
+    pc = 48'h0000_1234_0000;
+    for (int i = 0; i < 40; i++) begin
+      case (i % 5)
+        0: pc = pc + 48'd4;
+        1: pc = pc + 48'd4 + 48'h7FFF;
+        2: pc = pc + 48'd4 - 48'h8000;
+        3: pc = pc + 48'd4 + 48'h8000;
+        default: pc = pc + 48'd4 - 48'h8001;
+      endcase
+      word = make_record(pc, i < 20 ? 32'(i) : 32'(i % 7), random.next(), 6'(i), 4'(i), 4'(i % 2));
+      push_word(word, 1'b1);
+    end
+    queue_random(60);
+    wait_link_empty();
+
+    // the flush after 32 idle cycles
+    if (last_flush_cycle < last_write_cycle + 30 || last_flush_cycle > last_write_cycle + 80)
+      fail($sformatf("flush at cycle %0d, last record written at %0d", last_flush_cycle, last_write_cycle));
+
+    // egress full: drops and a gap item
+    drain_percent = 0;
+    queue_random(30);
+    wait_link_empty();
+    drain_percent = 100;
+    queue_random(10);
+    wait_link_empty();
+    if (trace_drops == 0) fail("no record dropped with the egress full");
+    if (trace.gap_total == 0) fail("no gap item after drops");
+
+    // rst_host_n seen: every core out of step, the next beat restarts
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+    cfg_host_reset = 1'b1;
+    repeat (4) @(posedge clk_core);
+    #(DRIVE_DELAY);
+    cfg_host_reset = 1'b0;
+    trace.reset_event($realtime);
+    #20;
+    if (sts_out_of_step !== ALL_CORES) fail($sformatf("out of step %b after the host reset", sts_out_of_step));
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+    cfg_port_reset = 1'b1;
+    repeat (16) @(posedge clk_core);
+    #(DRIVE_DELAY);
+    cfg_port_reset = 1'b0;
+    for (int core = 0; core < CORES; core++) count[core] = 0;
+    wait_lock();
+    queue_random(20);
+    wait_link_empty();
+    if (decoder.restart_beats < 2) fail($sformatf("%0d beats with the restart bit", decoder.restart_beats));
+    check_all_written();
+  endtask
+
+  task automatic test_egress();
+    drain_percent = 15;
+    queue_random(150);
+    wait_link_empty();
+    drain_percent = 100;
+    queue_random(10);
+    wait_link_empty();
+    check_all_written();
+  endtask
+
+  task automatic test_occupancy();
+    int core;
+
+    // one core's records stay in the window until its stop rises
+    core = 2;
+    hold_retire[core] = 1'b1;
+    queue_random(HIGH_WATER + 6, core);
+    for (int i = 0; i < 4000 && rx_stop[core] !== 1'b1; i++) @(posedge clk_core);
+    if (count[core] + 1 < HIGH_WATER) fail($sformatf("stop rose at count %0d", count[core]));
+    if (count[core] > HIGH_WATER + 1) fail($sformatf("stop rose only at count %0d", count[core]));
+
+    // one retire takes it below the mark
+    hold_retire[core] = 1'b0;
+    for (int i = 0; i < 8 && rx_stop[core] !== 1'b0; i++) @(posedge clk_core);
+    if (rx_stop[core] !== 1'b0) fail("stop still high after the retires");
+    wait_link_empty();
+
+    // overflow: the link ignores stop
+    hold_retire[core] = 1'b1;
+    admit_all = 1'b1;
+    for (int i = 0; i < WINDOW; i++) push_word(programs_record(core), 1'b1, 1'b0, 1'b0);
+    wait_link_empty();
+    admit_all = 1'b0;
+    push_word(programs_record(core), 1'b1, 1'b0, 1'b0);
+    push_word(programs_record(core), 1'b1, 1'b0, 1'b0);
+    wait_link_empty();
+    if (rec_drops != 2) fail($sformatf("%0d records dropped at the full window", rec_drops));
+    if (last_cause != 3'd1 || last_core != 4'(core)) fail($sformatf("overflow reported as cause %0d core %0d", last_cause, last_core));
+    if (sts_out_of_step !== ALL_CORES'(1) << core) fail($sformatf("out of step %b after the overflow", sts_out_of_step));
+
+    // a disabled core
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+    cfg_core_enable = ALL_CORES & ~(ALL_CORES'(1) << 3);
+    #20;
+    push_word(programs_record(3), 1'b1);
+    wait_link_empty();
+    if (rec_drops != 3 || last_cause != 3'd2 || last_core != 4'd3)
+      fail($sformatf("disabled core: %0d drops, cause %0d core %0d", rec_drops, last_cause, last_core));
+    admit_all = 1'b1;
+    check_all_written();
+  endtask
+
+  lsc_program spare_programs [CORES];
+
+  function automatic logic [159:0] programs_record(int core);
+    return spare_programs[core].next_record();
+  endfunction
+
+  // run
+  initial begin
+    $timeformat(-9, 2, "", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random = new(seed);
+    rx_high = 1.125 + 0.025 * random.below(11);
+    expected_writes = new;
+    decoder = new(0);
+    trace = new(0);
+    for (int core = 0; core < CORES; core++) begin
+      count[core] = 0;
+      hold_retire[core] = 1'b0;
+      high_since[core] = 0;
+      spare_programs[core] = new(random, 4'(core));
+    end
+    rst_core_n = 1'b0;
+    cfg_port_reset = 1'b0;
+    cfg_core_enable = ALL_CORES;
+    cfg_host_reset = 1'b0;
+    ret_valid = 1'b0;
+    ret_core = '0;
+    egr_ready = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    note($sformatf("test %s seed %0d, rx high for %0.3f ns", test_name, seed, rx_high));
+    fork
+      begin
+        #30000;
+        fail($sformatf("watchdog: test %s still running", test_name));
+        finish_run();
+      end
+    join_none
+    if (test_name == "lock") begin
+      admit_all = 1'b0;
+      queue_random(6, -1, 1'b0);
+    end
+    repeat (4) @(posedge clk_core);
+    monitors_on = 1'b1;
+    repeat (8) @(posedge clk_core);
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b1;
+    if (test_name != "lock") wait_lock();
+    else admit_all = 1'b0;
+    case (test_name)
+      "capture": test_capture();
+      "lock": test_lock();
+      "compress": test_compress();
+      "egress": test_egress();
+      "occupancy": test_occupancy();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
