@@ -139,21 +139,22 @@ module lsc_column
     .ready           (sts_ready)
   );
 
-  // Each unit gets its own registered copy of the hold, so its clear tree
-  // starts beside it. The hold lasts many cycles and the partition sees it a
-  // cycle late as well, so clearing one cycle after the pin is harmless.
+  // Each unit gets its own registered copy of the hold, with the reset
+  // folded in, so its clear tree starts at one register beside it. These
+  // copies and the partition's pin follow the hold a cycle late, which is
+  // harmless because the hold lasts many cycles.
   always_ff @(posedge clk_core) begin
     if (!column_rst_n) begin
       stage_hold <= 1'b0;
-      queue_clear <= 1'b0;
-      bank_clear <= 1'b0;
-      comparator_clear <= 1'b0;
     end else begin
       stage_hold <= hold;
-      queue_clear <= hold;
-      bank_clear <= hold;
-      comparator_clear <= hold;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    queue_clear <= !column_rst_n || hold;
+    bank_clear <= !column_rst_n || hold;
+    comparator_clear <= !column_rst_n || hold;
   end
 
   // references

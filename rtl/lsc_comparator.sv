@@ -15,7 +15,7 @@ module lsc_comparator
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_enable,
-  input  logic             clear,
+  input  logic             clear,            // core reset or port hold
   input  logic [4:0]       field_mask,
 
   input  logic [CORES-1:0] written,
@@ -51,7 +51,7 @@ module lsc_comparator
   // formed ahead and the pick only selects.
   always_ff @(posedge clk) begin
     for (int c = 0; c < CORES; c++) begin
-      if (!rst_n || clear) begin
+      if (clear) begin
         available[c] <= '0;
         nonzero[c] <= 1'b0;
       end else begin
@@ -74,7 +74,7 @@ module lsc_comparator
   logic [CORES-1:0] compare_core;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (clear) begin
       read_valid <= 1'b0;
       access_valid <= 1'b0;
       data_valid <= 1'b0;
@@ -125,7 +125,7 @@ module lsc_comparator
   logic       slot_commit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (clear) begin
       result_valid <= 1'b0;
       ret_valid <= 1'b0;
     end else begin
@@ -157,7 +157,7 @@ module lsc_comparator
   assign slot_load = compare_valid && !slot_valid && !slot_commit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (clear) begin
       slot_valid <= 1'b0;
     end else if (slot_commit) begin
       slot_valid <= 1'b1;

@@ -34,6 +34,7 @@ module lsc_hold_control (
   logic [2:0] timer;
   logic [2:0] timer_next;
   logic [7:0] target;
+  logic [7:0] popped;
   logic signed [7:0] behind;
   logic       passed;
   logic       flush_seen;
@@ -42,8 +43,14 @@ module lsc_hold_control (
   logic [7:0] arrivals;
   logic       all_arrived;
 
+  // The router's count is registered on arrival, because it comes from the
+  // host column. Seeing it a cycle late only ends the drain a cycle later.
+  always_ff @(posedge clk) begin
+    popped <= ingress_popped;
+  end
+
   // wrapping compare against the target
-  assign behind = ingress_popped - target;
+  assign behind = popped - target;
   assign passed = behind >= 0;
 
   // Beats of this port sent by the router and seen at our stage. Both counts
@@ -125,16 +132,16 @@ module lsc_hold_control (
     end
   end
 
-  // The partition's pin and the column's own clears get separate copies of
-  // the hold, so the copy for the pin can sit beside the partition and the
-  // local one beside the column logic.
+  // The partition's pin takes a copy of the hold a cycle later, so that its
+  // register can sit beside the partition with nothing in front of it but
+  // wire. The column's own clears are registered from the hold as well.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_hold <= 1'b0;
       hold <= 1'b0;
+      port_hold <= 1'b0;
     end else begin
-      port_hold <= state_next != READY;
       hold <= state_next != READY;
+      port_hold <= hold;
     end
   end
 

@@ -12,7 +12,7 @@ module lsc_ref_queue
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_enable,
-  input  logic             clear,
+  input  logic             clear,            // core reset or port hold
 
   input  logic             write,
   input  logic             write_accept,
@@ -85,7 +85,7 @@ module lsc_ref_queue
 
   // slot state
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (clear) begin
       waiting <= '0;
       issued <= '0;
       issue_slot <= '0;

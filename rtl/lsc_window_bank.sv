@@ -12,7 +12,7 @@ module lsc_window_bank
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_enable,
-  input  logic             clear,
+  input  logic             clear,            // core reset or port hold
 
   input  logic             write_valid,
   input  logic [3:0]       write_core,
@@ -56,7 +56,7 @@ module lsc_window_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (clear) begin
       arrive_valid <= 1'b0;
     end else begin
       arrive_valid <= write_valid && |write_core_onehot;
@@ -95,7 +95,7 @@ module lsc_window_bank
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CORES; c++) begin
-      if (!rst_n || clear) begin
+      if (clear) begin
         write_pointer[c] <= 9'(c * WINDOW);
       end else if (arrive_valid && arrive_core[c]) begin
         if (write_pointer[c] == 9'(c * WINDOW + WINDOW - 1)) begin
@@ -109,7 +109,7 @@ module lsc_window_bank
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CORES; c++) begin
-      if (!rst_n || clear) begin
+      if (clear) begin
         read_pointer[c] <= 9'(c * WINDOW);
       end else if (read_valid && read_core[c]) begin
         if (read_pointer[c] == 9'(c * WINDOW + WINDOW - 1)) begin
@@ -128,7 +128,7 @@ module lsc_window_bank
   logic [8:0] read_entry;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (clear) begin
       address_valid <= 1'b0;
     end else begin
       address_valid <= arrive_valid;
