@@ -113,6 +113,7 @@ module lsc_csr
   logic [PORTS-1:0][31:0]      port_value;
   logic [31:0]                 global_word;
   logic [PORTS-1:0][31:0]      port_word;
+  logic [31:0]                 selected_word;
   logic [31:0]                 read_value;
 
   // clk_core side
@@ -272,20 +273,34 @@ module lsc_csr
   end
 
   // word stages, clk_core
+  // The first stage keeps only the addressed word and clears the others, so
+  // the second is a plain OR of the words, with no select lines to fan out
+  // across the columns.
   always_ff @(posedge clk_core) begin
-    global_word <= global_value;
-    port_word <= port_value;
+    if (read_global) begin
+      global_word <= global_value;
+    end else begin
+      global_word <= '0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (read_port_block && read_port == 3'(p)) begin
+        port_word[p] <= port_value[p];
+      end else begin
+        port_word[p] <= '0;
+      end
+    end
+  end
+
+  always_comb begin
+    selected_word = global_word;
+    for (int p = 0; p < PORTS; p++) begin
+      selected_word = selected_word | port_word[p];
+    end
   end
 
   always_ff @(posedge clk_core) begin
     if (core_only_edge) begin
-      if (read_global) begin
-        read_value <= global_word;
-      end else if (read_port_block) begin
-        read_value <= port_word[read_port];
-      end else begin
-        read_value <= '0;
-      end
+      read_value <= selected_word;
     end
   end
 
