@@ -311,7 +311,13 @@ follows, and the cases depend on the decisions marked with an asterisk.
 * Admission compares the registered count. A record that meets a count of
   ``WINDOW`` is dropped, even if a retire of its core reaches the count in the
   same cycle (the pipeline model shows that admitting it would also be safe).
-* A queued reference of an out-of-step core is discarded (finding 1).
+* A queued reference of an out-of-step core is discarded (finding 1). Records
+  already in that core's window are then never compared, and stay until the
+  port reset.
+* Which record the compressor drops while the egress is full depends on the
+  packer's buffering, which the interface leaves to the design. The cases mark
+  such drops explicitly, and a bench that cannot force them checks the decoded
+  trace instead (gap counts plus packed records equal the records admitted).
 * For the run-ahead rule the host counts a discarded reference as no longer
   outstanding; otherwise each discard lowers its limit for good. The host can
   see discards in REF_DISCARDS and OUT_OF_STEP.
