@@ -174,8 +174,27 @@ module lsc_top_tb;
     if (!finished) $display("%t ns %s", $realtime, text);
   endfunction
 
+  int unsigned stop_checks_done = 0;
+
   function automatic void finish_run();
+    int unsigned sent;
+    int unsigned decoded;
+    int unsigned gaps;
+    int unsigned restarts;
+
     if (finished) return;
+    sent = 0;
+    decoded = 0;
+    gaps = 0;
+    restarts = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      sent += records_sent[port];
+      decoded += traces[port].decoded;
+      gaps += decoders[port].gaps;
+      restarts += decoders[port].restart_beats;
+    end
+    $display("%t ns %0d records sent, %0d decoded from the trace, %0d gap items, %0d restart beats, %0d stop deadlines checked",
+             $realtime, sent, decoded, gaps, restarts, stop_checks_done);
     if (errors == 0) $display("%t ns test %s seed %0d: no errors", $realtime, test_name, seed);
     else $display("%t ns test %s seed %0d: %0d errors", $realtime, test_name, seed, errors);
     finished = 1'b1;
@@ -424,6 +443,7 @@ module lsc_top_tb;
           && stop_fall_time[stop_checks[i].port][stop_checks[i].core] < stop_checks[i].last_edge)
         fail($sformatf("port %0d core %0d: stop low %0.2f ns after the record that reached the high-water mark",
                        stop_checks[i].port, stop_checks[i].core, $realtime - stop_checks[i].last_edge));
+      stop_checks_done++;
       stop_checks.delete(i);
     end
   endfunction
