@@ -39,7 +39,6 @@ module lsc_window_bank
   // arrival stage
   logic             arrive_valid;
   logic [CORES-1:0] arrive_core;
-  logic [1:0]       arrive_banks;
   logic [159:0]     arrive_record;
   logic [CORES-1:0] write_core_onehot;
   logic [1:0]       write_banks;
@@ -77,15 +76,22 @@ module lsc_window_bank
 
   always_ff @(posedge arrive_clk) begin
     arrive_core <= write_core_onehot;
-    arrive_banks <= write_banks;
     arrive_record <= write_record;
   end
 
   assign written = arrive_valid ? arrive_core : '0;
 
-  always_comb begin
+  // A read issued in the arrival cycle would meet the write on its bank. The
+  // block for that cycle is registered from the write itself, so the pick
+  // loop through the queue starts at these registers and not at the arrival
+  // stage beside the macros.
+  always_ff @(posedge clk) begin
     for (int c = 0; c < CORES; c++) begin
-      read_block[c] = arrive_valid && |(region_banks(c) & arrive_banks);
+      if (clear) begin
+        read_block[c] <= 1'b0;
+      end else begin
+        read_block[c] <= write_valid && |(region_banks(c) & write_banks);
+      end
     end
   end
 
