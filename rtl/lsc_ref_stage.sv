@@ -96,9 +96,10 @@ module lsc_ref_stage
   assign take = candidate_valid && local_beat && (rejected || queue_room);
   assign done = pass || take;
 
-  // A local beat fills a free slot before the admission checks are done, so
-  // the slot write does not wait for them. A rejected beat leaves its slot free.
-  assign queue_write = candidate_valid && local_beat && queue_room;
+  // A local beat fills the lowest free slot, if there is one, before the
+  // admission checks are done, so the slot write waits neither for them nor
+  // for the room that the queue sends us. A rejected beat leaves its slot free.
+  assign queue_write = candidate_valid && local_beat;
   assign queue_accept = !rejected;
   assign queue_record = candidate_record;
 
