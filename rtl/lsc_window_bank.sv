@@ -173,7 +173,7 @@ module lsc_window_bank
   logic [7:0] bank_row [2];
   logic [1:0] pending_read;
   logic [1:0] returning_read;
-  logic       select_b;
+  logic [4:0] select_b;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -260,15 +260,21 @@ module lsc_window_bank
     bank_data[1] <= macro_data[1];
   end
 
+  // The select drives 160 multiplexers on the way to the compare, so it is
+  // kept in five copies, one for each 32 bits of the record.
   always_ff @(posedge clk) begin
     if (returning_read[1]) begin
-      select_b <= 1'b1;
+      select_b <= '1;
     end else if (returning_read[0]) begin
-      select_b <= 1'b0;
+      select_b <= '0;
     end
   end
 
-  assign read_record = select_b ? bank_data[1] : bank_data[0];
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      read_record[32*k +: 32] = select_b[k] ? bank_data[1][32*k +: 32] : bank_data[0][32*k +: 32];
+    end
+  end
 
   // The checks wait until the reset has been low for 8 cycles in a row,
   // because a random start can show it high, or low for a cycle or two, before
