@@ -6,7 +6,9 @@ of its own where one was written. Timing is at SS (0.63 V, 100 C) with the
 constraints' 5% derates, with ideal clocks, after detailed placement and
 with placement parasitics. Overflow and router DRC count only once a run
 reaches global and detailed routing, so the placement runs show none. Area
-is the standard-cell area after placement, without macros.
+is the standard-cell area after placement, without macros. From T6 on,
+the top's misses are nearly all scan links (see ``scan_stitch.rst``); its
+functional paths are given there.
 
 Partition (lsc_port)
 --------------------
@@ -36,11 +38,12 @@ T3     RTL update                   placement     -171.1    -857.3    10.1      
 T4     lanes unbuffered, strip      placement     -551.6    -4,981.0  14.9      —         —    24,958      ``top_first_placement.rst``
 T5     RVT barred, RTL update       placement     -80.7     -810.7    14.3      —         —    24,083      ``top_first_placement.rst``
 T6     partition chains, RTL        placement     -238.7    -1,645.9  12.6      —         —    24,088      ``scan_stitch.rst``
+T7     top chains stitched          placement     -573.4    -3,254.5  20.0      —         —    24,068      ``scan_stitch.rst``
 =====  ===========================  ============  ========  ========  ========  ========  ===  ==========  ====================================
 
 Pictures
 --------
 
 ``lsc_port_placed.png`` and ``lsc_top_placed.png`` show the placement
-density of runs P5 and T6, with the supply straps hidden. The partition's
+density of runs P5 and T7, with the supply straps hidden. The partition's
 capture fence is the outlined box above the south pins.

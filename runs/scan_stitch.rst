@@ -1,5 +1,5 @@
-Partition scan chains
-=====================
+Scan chains
+===========
 
 Run P5 stitched the partition's chains after global placement
 (``flow/lsc_port/scan_chains.tcl``). The timer sorts the scan flops by
@@ -37,5 +37,37 @@ between the north edge's scan pins and the partitions at the south edge::
 
 The flow reads the constraints with scan_en free, so these links are timed
 at the functional clocks, across 300 to 450 um of die. In shift mode they
-run at 100 MHz. The top's own flops are not stitched yet; they will go into
-chains 0 to 3 ahead of port 0 and into chains 12 and 13.
+run at 100 MHz.
+
+Top chains
+----------
+
+Run T7 stitched the top's own flops (``flow/lsc_top/scan_chains.tcl``).
+The clk_core flops form four chains, each cut into the link from its
+``scan_in`` pin to port 0, so chains 0 to 3 run through the top and then
+the eight partitions in port order. The clk_csr flops also see clk_core,
+through the test bypass of the clock mux, so they are taken out of the
+clk_core set first; a first try that left them in broke chains 0 to 3 and
+12 where a flop's scan input was wired twice.
+
+======  ========================  ==============
+Chain   Top flops                 Partitions
+======  ========================  ==============
+0-3     10,242 each, clk_core     8 each
+4-11    none                      1 each (rx)
+12      189, clk_csr              none
+13      1,620, clk_host           none
+======  ========================  ==============
+
+The floorplan check walks all 14 chains through the partitions and finds
+every top scan flop in one. The chains start at the south end of the snake:
+starting at the north edge, next to the scan pins, made the partition's
+first link so short that it missed hold by 9.3 ps before any repair, and
+the top's longest link grew from -591 to -863 ps.
+
+In T7, 15 of the 16 missed endpoints are scan links (worst -573.4 ps, from
+``scan_in[4]`` on the north edge to port 0's rx chain). The one functional
+miss is ``u_port7/cfg_host_reset`` at -6.6 ps, and the worst functional
+register path otherwise has 0 to 2 ps of slack. The flow times the scan
+links at 740.7 ps and repair spends buffers and SLVT cells on them (SLVT
+19.1% of the top's cells, against 6% before the chains).

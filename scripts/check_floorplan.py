@@ -7,7 +7,7 @@ import sys
 # targets
 TARGETS = {
     "lsc_port": {"utilization": 68.0, "tolerance": 1.0, "max_layer": "M6", "power_layers": {"M1", "M2", "M5", "M6"}, "chains": 5},
-    "lsc_top": {"utilization": 62.0, "tolerance": 2.0, "max_layer": "M7", "power_layers": {"M8", "M9"}, "chains": 0},
+    "lsc_top": {"utilization": 62.0, "tolerance": 2.0, "max_layer": "M7", "power_layers": {"M8", "M9"}, "chains": 14},
 }
 MAX_CHANNEL_UM = 12.0
 PARTITION_ROW_GAP_UM = 3.0
@@ -316,24 +316,33 @@ def check_chains(level, design, macros):
     for net, pins in design["nets"].items():
         for pin in pins:
             net_of[pin] = net
+    # A chain may pass through partitions, from their scan_in to scan_out.
+    partitions = {n for n, c in design["components"].items() if c["master"] == "lsc_port"}
     linked = set()
     for chain in range(count):
         end = ("PIN", "scan_out[%d]" % chain)
         net = net_of.get(("PIN", "scan_in[%d]" % chain))
         length = 0
+        blocks = 0
         while net is not None and end not in design["nets"][net]:
             net_next = None
-            # Repair may put buffers on a link, so look up to four cells on.
+            # Repair puts buffers on long links, so look through up to 100.
             frontier = [net]
-            for _ in range(5):
-                sinks = [inst for n in frontier for inst, pin in design["nets"][n] if pin == "SI" and inst not in linked]
+            for _ in range(100):
                 if any(end in design["nets"][n] for n in frontier):
                     net_next = next(n for n in frontier if end in design["nets"][n])
                     break
+                sinks = [(inst, pin) for n in frontier for inst, pin in design["nets"][n]
+                         if (pin == "SI" and inst not in linked) or (inst in partitions and pin.startswith("scan_in["))]
                 if len(sinks) == 1:
-                    linked.add(sinks[0])
-                    length += 1
-                    net_next = net_of.get((sinks[0], "QN"))
+                    inst, pin = sinks[0]
+                    if inst in partitions:
+                        blocks += 1
+                        net_next = net_of.get((inst, pin.replace("scan_in", "scan_out")))
+                    else:
+                        linked.add(inst)
+                        length += 1
+                        net_next = net_of.get((inst, "QN"))
                     break
                 if sinks:
                     break
@@ -344,7 +353,7 @@ def check_chains(level, design, macros):
         if net is None:
             fail("scan chain %d breaks after %d flops" % (chain, length))
         else:
-            print("chain %d: %d flops" % (chain, length))
+            print("chain %d: %d flops%s" % (chain, length, ", %d partitions" % blocks if blocks else ""))
     if linked != scan_flops:
         fail("%d scan flops are in no chain" % len(scan_flops - linked))
 

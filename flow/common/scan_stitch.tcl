@@ -1,7 +1,9 @@
 # Scan chains stitched by location after global placement
 #
-# A chain's flops are taken in snake order over the die, rows of 10 um
-# alternating in direction, so each link is a short wire. SDFH and SDFL have
+# A chain's flops are taken in snake order over the die, in rows of 10 um
+# from the south edge, alternating in direction, so each link is a short
+# wire. Starting at the north edge, next to the scan pins, left the ports'
+# first links too short for hold and made the top's longest link longer. SDFH and SDFL have
 # only QN, so every link inverts; the scan tests account for that.
 
 # scan flops of one clock edge, by the timer's view of their clocks
@@ -55,10 +57,9 @@ proc fit_chain_end {flops} {
   error "scan stitch: no flop can end the chain"
 }
 
-# Link flops from the net into the first SI to the output port.
-proc stitch_chain {flops in_net out_port} {
+# Link flops from the net into the first SI; the last QN's net is returned.
+proc link_flops {flops in_net} {
   set block [ord::get_db_block]
-  set flops [fit_chain_end $flops]
   set previous $in_net
   foreach inst $flops {
     odb::dbITerm_connect [$inst findITerm SI] $previous
@@ -68,11 +69,19 @@ proc stitch_chain {flops in_net out_port} {
       odb::dbITerm_connect [$inst findITerm QN] $previous
     }
   }
+  return $previous
+}
+
+# A chain from the net into its first SI to an output port.
+proc stitch_chain {flops in_net out_port} {
+  set block [ord::get_db_block]
+  set flops [fit_chain_end $flops]
+  set last [link_flops $flops $in_net]
 
   # The port was tied low in the RTL; its tie cell goes with it.
   set bterm [$block findBTerm $out_port]
   set tied [$bterm getNet]
-  $bterm connect $previous
+  $bterm connect $last
   if {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] <= 1} {
     foreach iterm [$tied getITerms] {
       if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
@@ -82,4 +91,14 @@ proc stitch_chain {flops in_net out_port} {
     odb::dbNet_destroy $tied
   }
   puts "scan stitch: $out_port [llength $flops] flops"
+}
+
+# A chain cut into the net that feeds a block's scan input, ahead of the block.
+proc stitch_ahead_of {flops inst_name pin_name} {
+  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+  set in_net [$iterm getNet]
+  set flops [fit_chain_end $flops]
+  $iterm disconnect
+  odb::dbITerm_connect $iterm [link_flops $flops $in_net]
+  puts "scan stitch: $inst_name/$pin_name [llength $flops] flops ahead"
 }

@@ -37,6 +37,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/lane_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1
