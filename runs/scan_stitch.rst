@@ -66,8 +66,8 @@ first link so short that it missed hold by 9.3 ps before any repair, and
 the top's longest link grew from -591 to -863 ps.
 
 In T7, 15 of the 16 missed endpoints are scan links (worst -573.4 ps, from
-``scan_in[4]`` on the north edge to port 0's rx chain). The one functional
-miss is ``u_port7/cfg_host_reset`` at -6.6 ps, and the worst functional
-register path otherwise has 0 to 2 ps of slack. The flow times the scan
+``scan_in[4]`` on the north edge to port 0's rx chain). The other is the
+delay-bounded crossing into ``u_port7/cfg_host_reset`` at -6.6 ps, and the
+worst clk_core register-to-register path has 31.6 ps of slack. The flow times the scan
 links at 740.7 ps and repair spends buffers and SLVT cells on them (SLVT
 19.1% of the top's cells, against 6% before the chains).
