@@ -13,33 +13,32 @@ functional paths are given there.
 Partition (lsc_port)
 --------------------
 
-=====  ===========================  ============  ========  ========  ========  ========  ===  ==========  ====================================
-Run    Change                       Stage         WNS (ps)  TNS (ps)  Hold      Overflow  DRC  Area (um2)  Record
-=====  ===========================  ============  ========  ========  ========  ========  ===  ==========  ====================================
-—      CORES 8 to 10, synthesis     synthesis     —         —         —         —         —    4,879       ``synth_cores_trial.rst``
-P1     first placement              placement     -6.6      -7.8      47.2      —         —    5,737       ``port_placement_vt.rst``
-P2     LVT synthesis                placement     33.2      0.0       19.6      —         —    5,741       ``port_placement_vt.rst``
-P3     nine cores, constraints      placement     42.3      0.0       18.5      —         —    6,166       ``port_placement_vt.rst``
-P4     RVT barred in placement      placement     50.3      0.0       11.1      —         —    5,899       ``port_placement_vt.rst``
-P5     scan chains stitched         placement     50.3      0.0       11.0      —         —    5,899       ``scan_stitch.rst``
-=====  ===========================  ============  ========  ========  ========  ========  ===  ==========  ====================================
+=====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
+Run    Change                       Stage               WNS (ps)  TNS (ps)  Hold      Overflow  DRC  Area (um2)  Record
+=====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
+—      CORES 8 to 10, synthesis     synthesis           —         —         —         —         —    4,879       ``synth_cores_trial.rst``
+P1     first placement              placement           -6.6      -7.8      47.2      —         —    5,737       ``port_placement_vt.rst``
+P2     LVT synthesis                placement           33.2      0.0       19.6      —         —    5,741       ``port_placement_vt.rst``
+P3     nine cores, constraints      placement           42.3      0.0       18.5      —         —    6,166       ``port_placement_vt.rst``
+P4     RVT barred in placement      placement           50.3      0.0       11.1      —         —    5,899       ``port_placement_vt.rst``
+P5     scan chains stitched         placement           50.3      0.0       11.0      —         —    5,899       ``scan_stitch.rst``
+=====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Top (lsc_top)
 -------------
 
-=====  ===========================  ============  ========  ========  ========  ========  ===  ==========  ====================================
-Run    Change                       Stage         WNS (ps)  TNS (ps)  Hold      Overflow  DRC  Area (um2)  Record
-=====  ===========================  ============  ========  ========  ========  ========  ===  ==========  ====================================
-T0     first floorplan              grid (failed) —         —         —         —         —    —           ``top_first_placement.rst``
-T1     SRAM grid straps             placement     —         —         —         —         —    —           ``top_first_placement.rst``
-                                    (failed)
-T2     SRAMs on the host side       placement     -85.3     -6,296.5  9.7       —         —    25,124      ``top_first_placement.rst``
-T3     RTL update                   placement     -171.1    -857.3    10.1      —         —    25,203      ``top_first_placement.rst``
-T4     lanes unbuffered, strip      placement     -551.6    -4,981.0  14.9      —         —    24,958      ``top_first_placement.rst``
-T5     RVT barred, RTL update       placement     -80.7     -810.7    14.3      —         —    24,083      ``top_first_placement.rst``
-T6     partition chains, RTL        placement     -238.7    -1,645.9  12.6      —         —    24,088      ``scan_stitch.rst``
-T7     top chains stitched          placement     -573.4    -3,254.5  20.0      —         —    24,068      ``scan_stitch.rst``
-=====  ===========================  ============  ========  ========  ========  ========  ===  ==========  ====================================
+=====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
+Run    Change                       Stage               WNS (ps)  TNS (ps)  Hold      Overflow  DRC  Area (um2)  Record
+=====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
+T0     first floorplan              grid, failed        —         —         —         —         —    —           ``top_first_placement.rst``
+T1     SRAM grid straps             placement, failed   —         —         —         —         —    —           ``top_first_placement.rst``
+T2     SRAMs on the host side       placement           -85.3     -6,296.5  9.7       —         —    25,124      ``top_first_placement.rst``
+T3     RTL update                   placement           -171.1    -857.3    10.1      —         —    25,203      ``top_first_placement.rst``
+T4     lanes unbuffered, strip      placement           -551.6    -4,981.0  14.9      —         —    24,958      ``top_first_placement.rst``
+T5     RVT barred, RTL update       placement           -80.7     -810.7    14.3      —         —    24,083      ``top_first_placement.rst``
+T6     partition chains, RTL        placement           -238.7    -1,645.9  12.6      —         —    24,088      ``scan_stitch.rst``
+T7     top chains stitched          placement           -573.4    -3,254.5  20.0      —         —    24,068      ``scan_stitch.rst``
+=====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Pictures
 --------
