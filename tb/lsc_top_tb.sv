@@ -174,35 +174,6 @@ module lsc_top_tb;
     if (!finished) $display("%t ns %s", $realtime, text);
   endfunction
 
-  int unsigned stop_checks_done = 0;
-
-  function automatic void finish_run();
-    int unsigned sent;
-    int unsigned decoded;
-    int unsigned gaps;
-    int unsigned restarts;
-
-    if (finished) return;
-    sent = 0;
-    decoded = 0;
-    gaps = 0;
-    restarts = 0;
-    for (int port = 0; port < PORTS; port++) begin
-      sent += records_sent[port];
-      decoded += traces[port].decoded;
-      gaps += decoders[port].gaps;
-      restarts += decoders[port].restart_beats;
-    end
-    $display("%t ns %0d records sent, %0d decoded from the trace, %0d gap items, %0d restart beats, %0d stop deadlines checked",
-             $realtime, sent, decoded, gaps, restarts, stop_checks_done);
-    if (errors == 0) $display("%t ns test %s seed %0d: no errors", $realtime, test_name, seed);
-    else $display("%t ns test %s seed %0d: %0d errors", $realtime, test_name, seed, errors);
-    finished = 1'b1;
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
-  endfunction
-
   // clocks
   realtime core_start = 0.0;
   bit rx_run [PORTS];
@@ -315,6 +286,35 @@ module lsc_top_tb;
   } stop_check_t;
 
   stop_check_t stop_checks [$];
+
+  int unsigned stop_checks_done = 0;
+
+  function automatic void finish_run();
+    int unsigned sent;
+    int unsigned decoded;
+    int unsigned gaps;
+    int unsigned restarts;
+
+    if (finished) return;
+    sent = 0;
+    decoded = 0;
+    gaps = 0;
+    restarts = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      sent += records_sent[port];
+      decoded += traces[port].decoded;
+      gaps += decoders[port].gaps;
+      restarts += decoders[port].restart_beats;
+    end
+    $display("%t ns %0d records sent, %0d decoded from the trace, %0d gap items, %0d restart beats, %0d stop deadlines checked",
+             $realtime, sent, decoded, gaps, restarts, stop_checks_done);
+    if (errors == 0) $display("%t ns test %s seed %0d: no errors", $realtime, test_name, seed);
+    else $display("%t ns test %s seed %0d: %0d errors", $realtime, test_name, seed, errors);
+    finished = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
 
   // per-port helpers
   function automatic logic [11:0] port_reg(int port, logic [11:0] offset);
@@ -1456,7 +1456,16 @@ module lsc_top_tb;
     for (int port = 0; port < PORTS; port++) link_on[port] = 1'b0;
     host_enable = 1'b0;
     #120;
+    for (int port = 0; port < PORTS; port++) begin
+      axil_read(port_reg(port, REG_REF_DISCARDS), value);
+      exp_ref_discards[port] = value;
+    end
     host_reset(16.0 + random.below(8));
+
+    // a reference in the first cycle after: discarded, its core out of step
+    for (int port = 0; port < PORTS; port++) in_reset_window[port] = 1'b0;
+    core = int'(random.below(CORES));
+    send_bad_ref(0, 4'(core));
     #60;
 
     // every core out of step: records dropped, references discarded
@@ -1464,14 +1473,9 @@ module lsc_top_tb;
       expect_reg(port_reg(port, REG_OUT_OF_STEP), 32'(ALL_CORES), $sformatf("OUT_OF_STEP of port %0d after rst_host_n", port));
       axil_read(port_reg(port, REG_REC_DROPS), value);
       exp_rec_drops[port] = value;
-      axil_read(port_reg(port, REG_REF_DISCARDS), value);
-      exp_ref_discards[port] = value;
-      in_reset_window[port] = 1'b0;
       link_on[port] = 1'b1;
     end
     traffic(8'hFF, 5);
-    core = int'(random.below(CORES));
-    send_bad_ref(0, 4'(core));
     #200;
     host_enable = 1'b0;
     for (int port = 0; port < PORTS; port++) begin
@@ -1479,7 +1483,8 @@ module lsc_top_tb;
       expect_reg(port_reg(port, REG_REC_DROPS), exp_rec_drops[port], $sformatf("REC_DROPS of port %0d, out of step", port));
       drop_refs(port);
     end
-    expect_reg(port_reg(0, REG_REF_DISCARDS), exp_ref_discards[0], "REF_DISCARDS of port 0, out of step");
+    for (int port = 0; port < PORTS; port++)
+      expect_reg(port_reg(port, REG_REF_DISCARDS), exp_ref_discards[port], $sformatf("REF_DISCARDS of port %0d, out of step", port));
     expect_reg(port_reg(0, REG_FIRST_ERROR), {20'h0, 4'(core), 8'h0D}, "FIRST_ERROR of port 0, reference of an out-of-step core");
     for (int port = 1; port < PORTS; port++)
       expect_reg(port_reg(port, REG_FIRST_ERROR), 32'h0, $sformatf("FIRST_ERROR of port %0d, dropped records alone", port));
