@@ -46,7 +46,7 @@ define sim_runs
 	  begin=$$(date +%s.%N); \
 	  $(4) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
-	  verdict=$$(grep -v '^- \|^\s*$$\|^FIGURE ' $$log | grep -v 'Verilog \$$finish' | tail -1); \
+	  verdict=$$(grep -v '^- \|^\s*$$\|^FIGURE \|^poppy: ' $$log | grep -v 'Verilog \$$finish' | tail -1); \
 	  figure=$$(grep '^FIGURE' $$log | tr '\n' ' '); \
 	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    printf '%-28s PASS %6.1f s %s\n' $$run $$seconds "$$figure"; \
