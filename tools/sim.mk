@@ -1,11 +1,4 @@
-# Bench runs in the simulator (poppy, four-state) and in Verilator, as sign-off runs them
-#
-#   make sim-top          the twelve runs of lsc_top_tb in Verilator
-#   make sim-top-poppy    the same runs in poppy
-#   make sim-port         the runs of lsc_port_tb in Verilator
-#   make sim-port-poppy   the same in poppy
-#   make sim              all of them
-#
+# Bench runs in poppy (four-state) and in Verilator, as sign-off builds them.
 # One run alone: make sim-top RUNS="test=errors" (plusargs joined with commas).
 
 SIM_DIR := build/tb
