@@ -1,13 +1,4 @@
 # Synthesis (gatesyn) and layout (laypnr in the ORFS make flow) of both levels
-#
-#   make flow-port      lsc_port from RTL through placement
-#   make flow-top       lsc_top, after the partition's abstract
-#   make flow           both
-#
-# Each stage has a key file that holds a hash of its inputs and is rewritten
-# only when that hash changes, so a stage reruns on a change of content and
-# never on a date alone. ORFS's own rules are bypassed with its do- targets
-# and -o on the synthesis results.
 
 include flow/settings.mk
 
@@ -47,6 +38,10 @@ IMAGE_RESOLUTION_lsc_port := 0.1
 IMAGE_RESOLUTION_lsc_top := 0.5
 
 # content keys
+# A stage's key file holds a hash of its inputs and is rewritten only when
+# that hash changes, so the stage reruns on a change of content and never on
+# a date alone. ORFS's own rules are bypassed with its do- targets and with
+# -o on the synthesis results.
 define content_key
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
