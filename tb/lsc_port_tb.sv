@@ -121,7 +121,8 @@ module lsc_port_tb;
     end
   end
 
-  // link: words wait in a queue that only functions touch (see the top bench)
+  // link: words wait in a queue that only functions touch, since Verilator
+  // 5.046 loses queue elements read inside a timed task
   typedef struct {
     logic [159:0] word;
     bit record;

@@ -316,7 +316,7 @@ module lsc_top_tb;
     $finish;
   endfunction
 
-  // per-port helpers
+  // per-port addresses and model
   function automatic logic [11:0] port_reg(int port, logic [11:0] offset);
     return PORT_BASE + PORT_STRIDE * 12'(port) + offset;
   endfunction
