@@ -72,11 +72,20 @@ of reset. The release and also the assertion of the other side's reset are
 synchronized into each domain that keeps running, so a reset never reaches a
 running register asynchronously except at a reset synchronizer.
 
-No interface accepts a transfer while the logic behind it is in reset:
-``s_axis_tready`` is low while the ingress FIFO is in reset, the register
-port's ready signals are low while ``rst_csr_n`` or ``rst_core_n`` is active,
-and every ``rx{p}_stop`` of a port is high while the port is in reset. An
-access offered from the first cycle after a reset pin rises completes once
+No interface accepts a transfer while the logic behind it is in reset.
+Because every reset reaches a running domain through a synchronizer, each
+interface closes a few cycles after its reset pin falls:
+
+* every ``rx{p}_stop`` of a port rises within 6 ``clk_core`` cycles of
+  ``rst_core_n`` falling or of PORT_RESET[p] being written,
+* ``s_axis_tready`` falls within 4 ``clk_host`` cycles of ``rst_host_n``
+  falling, and within 8 ``clk_host`` cycles of ``rst_core_n`` falling,
+* the register port's ready signals fall within 3 ``clk_csr`` edges of
+  ``rst_core_n`` falling, before ``clk_csr`` stops, and within 2 of
+  ``rst_csr_n`` falling. A transfer that the register port accepted before
+  then completes normally, at the latest once ``clk_csr`` runs again.
+
+An access offered from the first cycle after a reset pin rises completes once
 the synchronizers have released the logic behind it: ``s_axis_tready`` rises
 within 8 ``clk_host`` cycles of the later of ``rst_host_n`` and
 ``rst_core_n``, and the register port's ready signals within 8 ``clk_csr``
@@ -84,7 +93,11 @@ cycles of the later of ``rst_csr_n`` and the restart of ``clk_csr``.
 
 At power-up ``clk_csr`` starts only once ``rst_core_n`` is released, so
 ``rst_csr_n`` must be held for its minimum length after that, that is, at
-least 16 ns after ``rst_core_n`` rises.
+least 16 ns after ``rst_core_n`` rises. ``rst_host_n`` should be released
+before or with ``rst_core_n``. If it is released later, it acts as a host
+reset alone and marks every core out of step, and each port then needs a
+port reset. A ``rst_csr_n`` pulse that falls wholly while ``clk_csr`` is
+stopped takes effect on the first ``clk_csr`` edges after the restart.
 
 A core reset alone does not withdraw a beat that waits on the egress stream.
 ``m_axis_tvalid`` and ``m_axis_tdata`` come from a ``clk_host`` register stage
@@ -190,7 +203,9 @@ core is not enabled (CORE_ENABLE), is out of step, or has a count equal to
 admitted: it is counted, written into its core's window and compressed.
 
 An out-of-step core drops all of its records and has all of its references
-discarded until the port reset, which clears the mark. A core is marked out of
+discarded until the port reset, which clears the mark. References of that
+core already in the queue when it is marked are discarded too, in their turn,
+without a compare. A core is marked out of
 step by an overflow of its own window, by a loss of lock of its port (every
 core of the port), and by ``rst_host_n`` (every core of every port).
 
@@ -215,10 +230,12 @@ A reference is discarded, and counted in the port's REF_DISCARDS, if its core
 is at or above CORES, is not enabled, or is out of step, or if the port is not
 ready (PORT_STATUS).
 
-Run-ahead rule: the host may have at most 8 references of a port accepted and
-not yet compared. With more, the port's queue can fill with references whose
-records have not arrived, and the ingress then stops for all ports until they
-arrive.
+Run-ahead rule: at any time at most 8 references of a port may wait for
+records that have not yet reached the port's window. A host that sends each
+reference only after its record has been sent on the link keeps the rule
+whatever its burst length. With more, the port's queue can fill with
+references whose records have not arrived, and the ingress then stops for all
+ports until they arrive.
 
 Compare
 ^^^^^^^
@@ -385,7 +402,8 @@ The 16-bit counters saturate at 65535. Counters, OUT_OF_STEP and FIRST_ERROR
 are cleared by the port reset and by ``rst_core_n``. FIRST_ERROR holds the
 first error since then. Its causes: 1 window overflow, 2 record of a disabled
 core, 3 loss of lock, 4 reference core at or above CORES, 5 reference of a
-disabled core, 6 reference of an out-of-step core. A record dropped because
+disabled core, 6 reference of an out-of-step core. The core field is 0 for
+cause 3. A record dropped because
 its core is already out of step is counted but is not an error of its own.
 
 Mismatch log
