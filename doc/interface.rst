@@ -77,7 +77,8 @@ Because every reset reaches a running domain through a synchronizer, each
 interface closes a few cycles after its reset pin falls:
 
 * every ``rx{p}_stop`` of a port rises within 6 ``clk_core`` cycles of
-  ``rst_core_n`` falling or of PORT_RESET[p] being written,
+  ``rst_core_n`` falling, and within 12 of the write response that sets
+  PORT_RESET[p],
 * ``s_axis_tready`` falls within 4 ``clk_host`` cycles of ``rst_host_n``
   falling, and within 8 ``clk_host`` cycles of ``rst_core_n`` falling,
 * the register port's ready signals fall within 3 ``clk_csr`` edges of
