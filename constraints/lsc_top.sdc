@@ -10,7 +10,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set test_pins_held 1
 }
 
-# A flat netlist keeps the hierarchy in dotted instance names.
+# bypass gate of the divider, by either separator of a flat netlist
 set bypass_out [get_pins -quiet u_csr_clock/u_bypass/u_mux/Y]
 if {[llength $bypass_out] == 0} {
   set bypass_out [get_pins u_csr_clock.u_bypass.u_mux/Y]
@@ -24,8 +24,8 @@ if {$mode eq "func"} {
   set_clock_uncertainty -setup 22.2 [get_clocks clk_core]
   set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-  # The divider register would stop the tree builder as a clock source, so
-  # clk_csr is defined on the bypass gate that follows it.
+  # A generated clock on the divider register's own output crashes the tree
+  # builder, so clk_csr is defined on the bypass gate that follows it.
   create_generated_clock -name clk_csr -source [get_ports clk_core] -divide_by 2 $bypass_out
   set_clock_uncertainty -setup 44.4 [get_clocks clk_csr]
   set_clock_uncertainty -hold 8 [get_clocks clk_csr]
@@ -196,14 +196,15 @@ if {$mode eq "shift"} {
 
 # resets
 # The resets are asynchronous and enter through reset synchronizers (in
-# shift, around them), so we bound them to one clk_core period at the
-# registers and leave hold to the synchronizers. Where an assertion runs on
-# through a synchronizer's clear to an output, it is meant to be immediate
-# and no clock times it.
+# shift, around them), so we bound them to one clk_core period and leave
+# hold to the synchronizers.
 set resets [get_ports {rst_core_n rst_csr_n rst_host_n}]
-set reset_ends [concat [all_registers -data_pins] [all_registers -async_pins]]
-set_max_delay 740.7 -ignore_clock_latency -from $resets -to $reset_ends
+set_max_delay 740.7 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# An assertion also runs on through the synchronizers' clears to the stream
+# and register handshakes. It is immediate by design, so no clock times it.
+set_false_path -from $resets -to [all_outputs]
 
 # clk_host and clk_core
 # The host streams cross in Gray-pointer FIFOs and the reset notices in

@@ -1,6 +1,9 @@
 include = "signoff/lsc_top.limits.toml"
 design = "designs/lsc_top.json"
 
+# clk_csr is clk_core divided by two, and every path between them is timed.
+related_clocks = [["clk_core", "clk_csr"]]
+
 [vars]
 port_views = "build/lsc_port/views"
 
@@ -46,3 +49,27 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_csr_n", "rst_host_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through lsc_reset_sync in each domain that they clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_core.stage2", "u_reset_host_core.stage2", "u_reset_host.stage2", "u_reset_core_host.stage2"]
+modes = ["func"]
+reason = "either stream reset clears both halves of the host stream FIFOs, each half seeing the other's through lsc_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_fifo.wr_gray", "u_ingress.u_fifo.rd_gray", "u_ingress.u_fifo.rd_held", "u_ingress.host_gray",
+        "u_egress.u_fifo.wr_gray", "u_egress.u_fifo.rd_gray", "u_egress.u_fifo.rd_held"]
+reason = "Gray pointers and read-side holds of the host stream FIFOs, and the ingress's Gray count of accepted beats, each through lsc_sync or lsc_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_fifo.storage", "u_egress.u_fifo.storage"]
+reason = "the host stream FIFOs' words are read only behind the synchronized write pointer"
