@@ -239,6 +239,7 @@ module lsc_top_tb;
   int unsigned admitted [PORTS][CORES];
   int unsigned refs_accepted [PORTS][CORES];
   int unsigned refs_ahead [PORTS][CORES];
+  int unsigned refs_compared [PORTS][CORES];
   int unsigned exp_compares [PORTS];
   int unsigned exp_mismatches [PORTS];
   int unsigned exp_rec_drops [PORTS];
@@ -246,13 +247,13 @@ module lsc_top_tb;
   int unsigned exp_ref_discards_extra [PORTS];
   int unsigned exp_lock_losses [PORTS];
   logic [11:0] exp_first_error [PORTS];
-  bit first_error_core_free [PORTS];
   realtime last_mismatch_time [PORTS];
   lsc_fifo #(report_t) exp_reports [PORTS];
   int unsigned reports_made;
 
   // port resets by register
   bit port_reset_active [PORTS];
+  bit ready_forbidden [PORTS];
   int unsigned refs_in_port_reset [PORTS];
 
   // host side
@@ -275,6 +276,7 @@ module lsc_top_tb;
   lsc_fifo #(realtime) flush_times [PORTS];
 
   // stop monitor
+  lsc_fifo #(realtime) admit_times [PORTS * CORES];
   realtime stop_rise_time [PORTS][CORES];
   realtime stop_fall_time [PORTS][CORES];
 
@@ -329,7 +331,6 @@ module lsc_top_tb;
     exp_ref_discards_extra[port] = 0;
     exp_lock_losses[port] = 0;
     exp_first_error[port] = '0;
-    first_error_core_free[port] = 1'b0;
     counts_uncertain[port] = 1'b0;
     model_ready[port] = 1'b1;
     exp_reports[port].clear();
@@ -338,15 +339,34 @@ module lsc_top_tb;
       model_oos[port][core] = 1'b0;
       model_count[port][core] = 0;
       admitted[port][core] = 0;
+      admit_times[port * CORES + core].clear();
       refs_accepted[port][core] = 0;
       refs_ahead[port][core] = 0;
+      refs_compared[port][core] = 0;
     end
+  endfunction
+
+  // A core goes out of step: its references that still wait in the queue
+  // for records are discarded in their turn, with no compare. Only the
+  // references sent ahead of their records can be waiting when this happens.
+  function automatic void mark_out_of_step(int port, int core);
+    int unsigned waiting;
+
+    model_oos[port][core] = 1'b1;
+    waiting = refs_ahead[port][core];
+    refs_ahead[port][core] = 0;
+    if (waiting > refs_compared[port][core]) waiting = refs_compared[port][core];
+    if (waiting == 0) return;
+    note($sformatf("port %0d core %0d: %0d queued references discarded out of step", port, core, waiting));
+    refs_compared[port][core] -= waiting;
+    exp_compares[port] -= waiting;
+    exp_ref_discards[port] += waiting;
+    note_error(port, 6, core);
   endfunction
 
   function automatic void note_error(int port, int cause, int core);
     if (exp_first_error[port][0]) return;
     exp_first_error[port] = {4'(core), 4'b0, 3'(cause), 1'b1};
-    first_error_core_free[port] = cause == 3;
   endfunction
 
   // A reset that clears port's records, queue and compressor begins.
@@ -401,12 +421,13 @@ module lsc_top_tb;
     if (model_count[port][core] >= WINDOW) begin
       exp_rec_drops[port]++;
       note_error(port, 1, core);
-      model_oos[port][core] = 1'b1;
+      mark_out_of_step(port, core);
       return;
     end
 
     model_count[port][core]++;
     admitted[port][core]++;
+    admit_times[port * CORES + core].put(last_edge);
     traces[port].sent(record, counts_uncertain[port], start);
 
     // its reference, unless the host sent it ahead
@@ -417,7 +438,7 @@ module lsc_top_tb;
       entry.reference = reference_for(port, record);
       entry.upper[95:32] = random.next();
       entry.upper[31:0] = 32'(random.next());
-      entry.ready = last_edge + 30.0;
+      entry.ready = last_edge + RX_PERIOD;
       entry.port = port;
       entry.core = core;
       ref_pending[port].put(entry);
@@ -449,6 +470,31 @@ module lsc_top_tb;
   endfunction
 
   always @(posedge clk_core) run_stop_checks();
+
+  // Records of port and core that are surely counted in the occupancy by now.
+  function automatic int unsigned settled_records(int port, int core);
+    realtime settle;
+    int unsigned recent;
+    lsc_fifo #(realtime) times;
+
+    settle = 2 * RX_PERIOD + 10 * period_ns;
+    times = admit_times[port * CORES + core];
+    while (times.count() > 0 && times.at(0) < $realtime - settle) void'(times.take());
+    recent = times.count();
+    return admitted[port][core] > recent ? admitted[port][core] - recent : 0;
+  endfunction
+
+  // A stop can fall only after a retire, so only after enough references of
+  // its core have been accepted at the pins.
+  function automatic void check_stop_fall(int port, int core);
+    int unsigned settled;
+
+    settled = settled_records(port, core);
+    if (!monitors_on || in_reset_window[port] || core_reset_window || model_oos[port][core]) return;
+    if (settled >= refs_compared[port][core] + HIGH_WATER)
+      fail($sformatf("port %0d core %0d: stop fell with %0d records admitted and only %0d references accepted",
+                     port, core, settled, refs_compared[port][core]));
+  endfunction
 
   // link driver, one a port
   //
@@ -539,7 +585,10 @@ module lsc_top_tb;
           if (monitors_on && !in_reset_window[p] && !(&rx_stop[p]) && admitted[p][core] < HIGH_WATER)
             fail($sformatf("port %0d core %0d: stop rose with only %0d records admitted", p, core, admitted[p][core]));
         end
-        if (rx_stop[p][core] === 1'b0 && previous[core] !== 1'b0) stop_fall_time[p][core] = $realtime;
+        if (rx_stop[p][core] === 1'b0 && previous[core] !== 1'b0) begin
+          stop_fall_time[p][core] = $realtime;
+          if (previous !== ALL_CORES) check_stop_fall(p, core);
+        end
       end
       previous = rx_stop[p];
     end
@@ -606,12 +655,14 @@ module lsc_top_tb;
     ingress_queue.push_back(beat);
   endfunction
 
-  // A reference sent while its port is held in reset, for a record sent later.
+  // A reference that must never reach the port's queue, for a record sent
+  // later. Its wdata differs, so that a compare with it shows as a mismatch.
   function automatic void send_stale_ref(int port, int core, int position);
     beat_t beat;
 
     beat.source.record = link_queue[port * CORES + core].at(position);
     beat.source.reference = beat.source.record;
+    beat.source.reference[79:16] = ~beat.source.reference[79:16];
     beat.source.upper = '0;
     beat.source.ready = $realtime;
     beat.source.port = port;
@@ -673,6 +724,7 @@ module lsc_top_tb;
       return;
     end
     if (model_count[port][core] > 0) model_count[port][core]--;
+    refs_compared[port][core]++;
     exp_compares[port]++;
     fields = field_difference(beat.source.record, beat.source.reference) & ~model_mask[port];
     if (fields != 0) begin
@@ -770,6 +822,11 @@ module lsc_top_tb;
   int host_reset_edges = 0;
   int core_reset_host_edges = 0;
 
+  // Each count is of the clock edges already past when the check samples,
+  // so the value checked is the one left by the last edge of the allowance.
+  localparam int HOST_CLOSE_EDGES = 4;
+  localparam int CORE_CLOSE_HOST_EDGES = 8;
+
   always @(posedge clk_host) begin
     if (monitors_on) begin
       if (rst_host_n && previous_m_valid === 1'b1 && previous_m_ready !== 1'b1) begin
@@ -779,9 +836,12 @@ module lsc_top_tb;
       end
       if (rst_host_n && rst_core_n && ($isunknown(m_axis_tvalid) || $isunknown(s_axis_tready)))
         fail("m_axis_tvalid or s_axis_tready unknown out of reset");
-      if (host_reset_edges >= 2 && s_axis_tready !== 1'b0) fail("s_axis_tready high during rst_host_n");
-      if (host_reset_edges >= 2 && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high during rst_host_n");
-      if (core_reset_host_edges >= 5 && s_axis_tready !== 1'b0) fail("s_axis_tready high during rst_core_n");
+      if (host_reset_edges >= HOST_CLOSE_EDGES && s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready high %0d clk_host cycles into rst_host_n", host_reset_edges));
+      if (host_reset_edges >= HOST_CLOSE_EDGES && m_axis_tvalid !== 1'b0)
+        fail($sformatf("m_axis_tvalid high %0d clk_host cycles into rst_host_n", host_reset_edges));
+      if (core_reset_host_edges >= CORE_CLOSE_HOST_EDGES && s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready high %0d clk_host cycles into rst_core_n", core_reset_host_edges));
     end
     host_reset_edges = rst_host_n ? 0 : host_reset_edges + 1;
     core_reset_host_edges = rst_core_n ? 0 : core_reset_host_edges + 1;
@@ -792,15 +852,12 @@ module lsc_top_tb;
     previous_m_last = m_axis_tlast;
   end
 
-  // stops and clk_csr during a core reset
-  //
-  // The interface gives no latency from the assertion of rst_core_n. We allow
-  // the reset synchronizer, the partition's two-stage reset pipeline and the
-  // output flop for the stops, and for clk_csr the divider finishing its
-  // cycle after a synchronized assertion, which avoids a runt pulse.
+  // stops, clk_csr and the register port during a core reset
   localparam int RESET_REACH_EDGES = 6;
-  localparam int DIVIDER_STOP_EDGES = 7;
+  localparam int PORT_RESET_REACH_EDGES = 12;
+  localparam int DIVIDER_STOP_EDGES = 3;
   int core_reset_edges = 0;
+  int core_reset_any_edges = 0;
   bit port_reset_held [PORTS];
 
   always @(posedge clk_core) begin
@@ -811,9 +868,20 @@ module lsc_top_tb;
         if (rst_core_n && core_reset_edges == 0 && $isunknown(rx_stop[port]))
           fail($sformatf("port %0d: stop unknown out of reset", port));
       end
-      if (core_reset_edges >= DIVIDER_STOP_EDGES && clk_csr !== 1'b0) fail("clk_csr not low during rst_core_n");
     end
     core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
+  end
+
+  // clk_csr stops low from the third clk_core edge of either kind, and the
+  // register port has closed by then.
+  always @(clk_core) begin
+    if (monitors_on && core_reset_any_edges >= DIVIDER_STOP_EDGES) begin
+      if (clk_csr !== 1'b0) fail($sformatf("clk_csr %b %0d clk_core edges into rst_core_n", clk_csr, core_reset_any_edges));
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
+        fail($sformatf("register port ready (aw %b w %b ar %b) after clk_csr stopped for rst_core_n",
+                       s_axil_awready, s_axil_wready, s_axil_arready));
+    end
+    core_reset_any_edges = rst_core_n ? 0 : core_reset_any_edges + 1;
   end
 
   // register port
@@ -833,8 +901,6 @@ module lsc_top_tb;
     if (monitors_on) begin
       if (csr_reset_edges >= 2 && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
         fail("register port ready during rst_csr_n");
-      if (core_reset_edges >= 2 && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
-        fail("register port ready during rst_core_n");
       if (rst_csr_n && previous_bvalid === 1'b1 && previous_bready !== 1'b1 && s_axil_bvalid !== 1'b1)
         fail("s_axil_bvalid fell before bready");
       if (rst_csr_n && previous_rvalid === 1'b1 && previous_rready !== 1'b1
@@ -1147,8 +1213,7 @@ module lsc_top_tb;
       fail($sformatf("port %0d REF_DISCARDS reads %0d, expected %0d to %0d", port, value, exp_ref_discards[port],
                      exp_ref_discards[port] + exp_ref_discards_extra[port]));
     expect_reg(port_reg(port, REG_LOCK_LOSSES), exp_lock_losses[port], $sformatf("port %0d LOCK_LOSSES", port));
-    expect_reg(port_reg(port, REG_FIRST_ERROR), 32'(exp_first_error[port]), $sformatf("port %0d FIRST_ERROR", port),
-               first_error_core_free[port] ? 32'h0000_000F : 32'h0000_0F0F);
+    expect_reg(port_reg(port, REG_FIRST_ERROR), 32'(exp_first_error[port]), $sformatf("port %0d FIRST_ERROR", port));
     axil_read(port_reg(port, REG_OUT_OF_STEP), value);
     for (int core = 0; core < CORES; core++)
       if (value[core] !== model_oos[port][core])
@@ -1245,12 +1310,27 @@ module lsc_top_tb;
     note($sformatf("rst_host_n low for %0.1f ns", length_ns));
     for (int port = 0; port < PORTS; port++) begin
       begin_port_reset(port);
-      for (int core = 0; core < CORES; core++) model_oos[port][core] = 1'b1;
+      for (int core = 0; core < CORES; core++) mark_out_of_step(port, core);
     end
     ingress_clear();
     rst_host_n = 1'b0;
     #(length_ns);
     rst_host_n = 1'b1;
+  endtask
+
+  // Stops are checked high from 12 clk_core cycles after the write response
+  // that sets the bits, unless the bits are cleared before then.
+  int unsigned port_reset_generation = 0;
+
+  task automatic hold_after_response(logic [7:0] ports, int unsigned generation);
+    fork
+      begin
+        repeat (PORT_RESET_REACH_EDGES) @(posedge clk_core);
+        #(DRIVE_DELAY);
+        if (port_reset_generation == generation)
+          for (int port = 0; port < PORTS; port++) if (ports[port]) port_reset_held[port] = 1'b1;
+      end
+    join_none
   endtask
 
   // Port reset by register, held for cycles of clk_csr between the two writes.
@@ -1268,12 +1348,8 @@ module lsc_top_tb;
         refs_in_port_reset[port] = 0;
       end
     axil_write(REG_PORT_RESET, 32'(ports));
-    fork
-      begin
-        repeat (8) @(posedge clk_core);
-        for (int port = 0; port < PORTS; port++) if (ports[port]) port_reset_held[port] = 1'b1;
-      end
-    join_none
+    port_reset_generation++;
+    hold_after_response(ports, port_reset_generation);
     if (cycles >= 12) begin
       axil_read(REG_PORT_STATUS, status);
       if ((status[15:8] & ports) != 0) fail($sformatf("PORT_STATUS %h: ports %b ready while PORT_RESET holds them", status, ports));
@@ -1281,6 +1357,7 @@ module lsc_top_tb;
     end else begin
       repeat (cycles > 3 ? cycles - 3 : 0) @(posedge clk_csr);
     end
+    port_reset_generation++;
     for (int port = 0; port < PORTS; port++)
       if (ports[port]) begin
         port_reset_held[port] = 1'b0;
@@ -1300,6 +1377,9 @@ module lsc_top_tb;
     give_up = $realtime + 2000.0;
     forever begin
       axil_read(REG_PORT_STATUS, status);
+      for (int port = 0; port < PORTS; port++)
+        if (ports[port] && status[8 + port] && ready_forbidden[port])
+          fail($sformatf("PORT_STATUS %h: port %0d ready while a reference sent before the clear is held back", status, port));
       if ((status[15:8] & ports) == ports) break;
       if ($realtime > give_up) begin
         fail($sformatf("PORT_STATUS %h: ports %b not ready after the port reset", status, ports));
@@ -1313,26 +1393,41 @@ module lsc_top_tb;
       end
   endtask
 
-  // Power-up: rst_host_n ends first, since a host reset that outlasts the core
-  // reset marks every core out of step, and rst_csr_n ends last, so that it
-  // lasts its minimum with clk_csr running.
-  task automatic power_up(bit csr_held = 1'b0);
+  // Power-up orders of rst_host_n against rst_core_n
+  localparam int HOST_FIRST = 0;
+  localparam int HOST_WITH_CORE = 1;
+  localparam int HOST_LATE = 2;
+
+  // rst_csr_n ends at least 16 ns after rst_core_n, so that it lasts its
+  // minimum with clk_csr running. A late rst_host_n acts as a host reset.
+  task automatic power_up(bit csr_held, int host_order, bit csr_shortest);
     rst_core_n = 1'b0;
     rst_csr_n = 1'b0;
     rst_host_n = 1'b0;
     #2;
     monitors_on = 1'b1;
     #(30.0 + random.below(10));
-    rst_host_n = 1'b1;
-    #(10.0 + random.below(10));
-    rst_core_n = 1'b1;
-    if (!csr_held) begin
-      #(20.0 + random.below(10));
-      rst_csr_n = 1'b1;
+    if (host_order == HOST_FIRST) begin
+      rst_host_n = 1'b1;
+      #(10.0 + random.below(10));
     end
+    rst_core_n = 1'b1;
+    if (host_order == HOST_WITH_CORE) rst_host_n = 1'b1;
+    fork
+      if (host_order == HOST_LATE) begin
+        #(20.0 + random.below(10));
+        rst_host_n = 1'b1;
+      end
+      if (!csr_held) begin
+        #(csr_shortest ? 16.0 : 20.0 + random.below(10));
+        rst_csr_n = 1'b1;
+      end
+    join
     for (int port = 0; port < PORTS; port++) begin
       clear_port_model(port);
       in_reset_window[port] = 1'b0;
+      if (host_order == HOST_LATE)
+        for (int core = 0; core < CORES; core++) model_oos[port][core] = 1'b1;
     end
     reports_made = 0;
   endtask
@@ -1431,7 +1526,19 @@ module lsc_top_tb;
   task automatic test_reset_host();
     logic [255:0] waiting;
     logic [31:0] value;
+    logic [31:0] compares_before [PORTS];
     int core;
+    int queued_port;
+    int queued_core;
+
+    // rst_host_n was released after rst_core_n: every core out of step until the port reset
+    for (int port = 0; port < PORTS; port++)
+      expect_reg(port_reg(port, REG_OUT_OF_STEP), 32'(ALL_CORES), $sformatf("OUT_OF_STEP of port %0d after a late rst_host_n", port));
+    traffic(8'h0F, 6);
+    drain();
+    check_all_ports();
+    port_reset(8'hFF, 10);
+    wait_all_locked();
 
     // a beat waits on the egress through a core reset
     traffic(8'hFF, 40);
@@ -1450,7 +1557,13 @@ module lsc_top_tb;
     drain();
     check_all_ports();
 
-    // rst_host_n alone in mid-traffic, once the FIFO pointers have moved
+    // rst_host_n alone in mid-traffic, once the FIFO pointers have moved,
+    // with three references of one core queued for records that the link holds back
+    queued_port = 1 + int'(random.below(PORTS - 1));
+    queued_core = int'(random.below(CORES));
+    hold_core[queued_port][queued_core] = 1'b1;
+    queue_records(queued_port, 3, queued_core);
+    for (int i = 0; i < 3; i++) send_ref_ahead(queued_port, queued_core, i);
     traffic(8'hFF, 40);
     #(250.0 + random.below(100));
     for (int port = 0; port < PORTS; port++) link_on[port] = 1'b0;
@@ -1459,6 +1572,7 @@ module lsc_top_tb;
     for (int port = 0; port < PORTS; port++) begin
       axil_read(port_reg(port, REG_REF_DISCARDS), value);
       exp_ref_discards[port] = value;
+      axil_read(port_reg(port, REG_COMPARES), compares_before[port]);
     end
     host_reset(16.0 + random.below(8));
 
@@ -1486,10 +1600,16 @@ module lsc_top_tb;
     for (int port = 0; port < PORTS; port++)
       expect_reg(port_reg(port, REG_REF_DISCARDS), exp_ref_discards[port], $sformatf("REF_DISCARDS of port %0d, out of step", port));
     expect_reg(port_reg(0, REG_FIRST_ERROR), {20'h0, 4'(core), 8'h0D}, "FIRST_ERROR of port 0, reference of an out-of-step core");
+    expect_reg(port_reg(queued_port, REG_FIRST_ERROR), {20'h0, 4'(queued_core), 8'h0D},
+               $sformatf("FIRST_ERROR of port %0d, queued references of an out-of-step core", queued_port));
     for (int port = 1; port < PORTS; port++)
-      expect_reg(port_reg(port, REG_FIRST_ERROR), 32'h0, $sformatf("FIRST_ERROR of port %0d, dropped records alone", port));
+      if (port != queued_port)
+        expect_reg(port_reg(port, REG_FIRST_ERROR), 32'h0, $sformatf("FIRST_ERROR of port %0d, dropped records alone", port));
+    for (int port = 0; port < PORTS; port++)
+      expect_reg(port_reg(port, REG_COMPARES), compares_before[port], $sformatf("COMPARES of port %0d, out of step", port));
 
     // the port reset clears the marks
+    hold_core[queued_port][queued_core] = 1'b0;
     port_reset(8'hFF, 10);
     for (int port = 0; port < PORTS; port++) link_on[port] = 1'b1;
     traffic(8'hFF, 40);
@@ -1524,6 +1644,62 @@ module lsc_top_tb;
     join
     hold_core[port][idle] = 1'b0;
     wait_locked(port);
+    drain();
+    check_all_ports();
+    reset_behind_full_queue();
+  endtask
+
+  // A port reset while references of the port wait behind the full queue of
+  // a port nearer the router on the same branch: ready stays low until they
+  // have passed, and none of them reaches the new queue.
+  task automatic reset_behind_full_queue();
+    int blocker;
+    int blocker_core;
+    int port;
+    int core;
+    realtime give_up;
+
+    if (random.chance(50)) begin
+      blocker = 1 + int'(random.below(3));
+      port = int'(random.below(blocker));
+    end else begin
+      blocker = 4 + int'(random.below(3));
+      port = blocker + 1 + int'(random.below(7 - blocker));
+    end
+    blocker_core = int'(random.below(CORES));
+    core = int'(random.below(CORES));
+    note($sformatf("port %0d reset behind the full queue of port %0d", port, blocker));
+
+    // nine references for records that the link holds back fill the blocker's queue
+    hold_core[blocker][blocker_core] = 1'b1;
+    hold_core[port][core] = 1'b1;
+    queue_records(blocker, 9, blocker_core);
+    queue_records(port, 2, core);
+    for (int i = 0; i < 9; i++) send_ref_ahead(blocker, blocker_core, i);
+    send_stale_ref(port, core, 0);
+    send_stale_ref(port, core, 1);
+    give_up = $realtime + 500.0;
+    while (ingress_queue.size() > 0 && $realtime < give_up) #1;
+    if (ingress_queue.size() > 0) fail($sformatf("%0d references not accepted behind the full queue", ingress_queue.size()));
+    #40;
+
+    // ready must stay low while the blocker holds the references back
+    ready_forbidden[port] = 1'b1;
+    fork
+      port_reset(8'(1) << port, 12);
+      begin
+        wait (port_reset_active[port]);
+        wait (!port_reset_active[port]);
+        #(300.0 + random.below(100));
+        ready_forbidden[port] = 1'b0;
+        hold_core[blocker][blocker_core] = 1'b0;
+      end
+    join
+
+    // the two discarded after the clear may be counted
+    exp_ref_discards_extra[port] += 2;
+    hold_core[port][core] = 1'b0;
+    traffic(8'(1) << port | 8'(1) << blocker, 20);
     drain();
     check_all_ports();
   endtask
@@ -1616,11 +1792,17 @@ module lsc_top_tb;
     // PORT_RESET holds its ports
     for (int port = 0; port < PORTS; port++) if (8'hA5 & (8'h1 << port)) begin_port_reset(port);
     axil_write(REG_PORT_RESET, 32'hFFFF_FFA5);
+    port_reset_generation++;
+    hold_after_response(8'hA5, port_reset_generation);
+    repeat (PORT_RESET_REACH_EDGES) @(posedge clk_core);
+    #(DRIVE_DELAY);
     expect_reg(REG_PORT_RESET, 32'hA5, "PORT_RESET");
     for (int port = 0; port < PORTS; port++)
       if ((8'hA5 & (8'h1 << port)) && rx_stop[port] !== ALL_CORES)
         fail($sformatf("port %0d: stops %b while PORT_RESET holds it", port, rx_stop[port]));
     expect_reg(REG_PORT_STATUS, 32'h0000_5A5A, "PORT_STATUS with PORT_RESET A5");
+    port_reset_generation++;
+    for (int port = 0; port < PORTS; port++) port_reset_held[port] = 1'b0;
     axil_write(REG_PORT_RESET, 32'h0);
     #300;
     for (int port = 0; port < PORTS; port++) begin
@@ -1672,16 +1854,25 @@ module lsc_top_tb;
   task automatic inject_lock_loss(int port, int kind);
     plan_lock_loss(port, kind);
     while (injections_left(port) > 0) #1;
-    for (int core = 0; core < CORES; core++) model_oos[port][core] = 1'b1;
+    for (int core = 0; core < CORES; core++) mark_out_of_step(port, core);
   endtask
 
   task automatic test_errors();
+    int queued_core;
+
     // no references on the ports that lose their lock
     for (int core = 0; core < CORES; core++) begin
       hold_refs[0][core] = 1'b1;
       hold_refs[4][core] = 1'b1;
       hold_refs[5][core] = 1'b1;
     end
+
+    // port 4: three references queued for records that the link holds back,
+    // discarded once the loss of lock marks their core out of step
+    queued_core = int'(random.below(CORES));
+    hold_core[4][queued_core] = 1'b1;
+    queue_records(4, 3, queued_core);
+    for (int i = 0; i < 3; i++) send_ref_ahead(4, queued_core, i);
 
     // port 1: core 2 disabled
     set_core_enable(1, ALL_CORES & ~(CORES'(1) << 2));
@@ -1718,6 +1909,7 @@ module lsc_top_tb;
 
     // every port clean again after its reset
     ignore_stop[3][5] = 1'b0;
+    hold_core[4][queued_core] = 1'b0;
     for (int port = 0; port < PORTS; port++)
       for (int core = 0; core < CORES; core++) hold_refs[port][core] = 1'b0;
     set_core_enable(1, ALL_CORES);
@@ -2054,6 +2246,7 @@ module lsc_top_tb;
       last_mismatch_time[port] = -1000.0;
       in_reset_window[port] = 1'b1;
       port_reset_held[port] = 1'b0;
+      ready_forbidden[port] = 1'b0;
       model_mask[port] = '0;
       model_ready[port] = 1'b1;
       decoders[port] = new(port);
@@ -2071,6 +2264,7 @@ module lsc_top_tb;
         stop_fall_time[port][core] = 0.0;
         programs[port][core] = new(random, 4'(core));
         link_queue[port * CORES + core] = new;
+        admit_times[port * CORES + core] = new;
       end
       clear_port_model(port);
     end
@@ -2096,7 +2290,8 @@ module lsc_top_tb;
     join_none
 
     // power-up
-    power_up(test_name == "reset_csr");
+    power_up(test_name == "reset_csr", test_name == "reset_host" ? HOST_LATE : seed % 2 == 0 ? HOST_WITH_CORE : HOST_FIRST,
+             seed % 2 == 0);
     tready_percent = 100;
     if (test_name != "reset_csr") begin
       wait_all_locked();
