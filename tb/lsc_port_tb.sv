@@ -9,6 +9,7 @@ module lsc_port_tb;
   localparam real RX_PERIOD = 2.5;
   localparam real DRIVE_DELAY = 0.05;
   localparam int MAX_ERRORS = 25;
+  localparam int RETIRE_TO_STOP = 1;
   localparam logic [CORES-1:0] ALL_CORES = '1;
 
   // pins
@@ -236,16 +237,22 @@ module lsc_port_tb;
     retire_queue.push_back(core);
   endfunction
 
-  // Next retire to drive, or -1.
+  // Next retire to drive, or -1. A held core lets one retire through when asked.
+  bit release_one [CORES];
+
   function automatic int next_retire();
     for (int i = 0; i < retire_queue.size(); i++)
-      if (!hold_retire[retire_queue[i]]) begin
+      if (!hold_retire[retire_queue[i]] || release_one[retire_queue[i]]) begin
+        release_one[retire_queue[i]] = 1'b0;
         next_retire = retire_queue[i];
         retire_queue.delete(i);
         return next_retire;
       end
     return -1;
   endfunction
+
+  // cycle in which a retire was sampled that took a count below the mark
+  longint unsigned below_mark_cycle [CORES];
 
   // egress: the top's one free place, drained at random
   bit slot_full = 1'b0;
@@ -284,7 +291,10 @@ module lsc_port_tb;
         last_write_cycle = core_cycle;
         if (retire_on) queue_retire(int'(win_core));
       end
-      if (ret_valid && ret_core < CORES && count[ret_core] > 0) count[ret_core]--;
+      if (ret_valid && ret_core < CORES && count[ret_core] > 0) begin
+        count[ret_core]--;
+        if (count[ret_core] == HIGH_WATER - 1) below_mark_cycle[ret_core] = core_cycle;
+      end
       if (egr_valid === 1'b1) take_beat(egr_data, egr_last);
       if (sts_rec_drop === 1'b1) rec_drops++;
       if (sts_trace_drop === 1'b1) trace_drops++;
@@ -511,10 +521,31 @@ module lsc_port_tb;
     if (count[core] + 1 < HIGH_WATER) fail($sformatf("stop rose at count %0d", count[core]));
     if (count[core] > HIGH_WATER + 1) fail($sformatf("stop rose only at count %0d", count[core]));
 
-    // one retire takes it below the mark
+    // Retires one at a time once the records in flight have landed. The
+    // partition's input register takes the retire on one edge and the count
+    // with its stop register follows on the next, so stop stays high while
+    // the count is at the mark and is low one edge after the retire below it.
+    repeat (80) @(posedge clk_core);
+    for (int guard = 0; guard < 20 && count[core] >= HIGH_WATER; guard++) begin
+      below_mark_cycle[core] = 0;
+      #(DRIVE_DELAY);
+      release_one[core] = 1'b1;
+      for (int i = 0; i < 12; i++) begin
+        @(posedge clk_core);
+        #(DRIVE_DELAY);
+        if (below_mark_cycle[core] == 0 && count[core] >= HIGH_WATER && rx_stop[core] !== 1'b1)
+          fail($sformatf("core %0d: stop %b with the count at %0d", core, rx_stop[core], count[core]));
+        if (below_mark_cycle[core] != 0 && rx_stop[core] === 1'b0) break;
+      end
+    end
+    if (below_mark_cycle[core] == 0) fail($sformatf("core %0d: count %0d never fell below the mark", core, count[core]));
+    else if (rx_stop[core] !== 1'b0) fail($sformatf("core %0d: stop still high 12 cycles after the count fell below the mark", core));
+    else begin
+      if (core_cycle - below_mark_cycle[core] > RETIRE_TO_STOP)
+        fail($sformatf("core %0d: stop fell %0d edges after the retire below the mark, %0d allowed", core,
+                       core_cycle - below_mark_cycle[core], RETIRE_TO_STOP));
+    end
     hold_retire[core] = 1'b0;
-    for (int i = 0; i < 8 && rx_stop[core] !== 1'b0; i++) @(posedge clk_core);
-    if (rx_stop[core] !== 1'b0) fail("stop still high after the retires");
     wait_link_empty();
 
     // overflow: the link ignores stop
@@ -563,6 +594,8 @@ module lsc_port_tb;
     for (int core = 0; core < CORES; core++) begin
       count[core] = 0;
       hold_retire[core] = 1'b0;
+      release_one[core] = 1'b0;
+      below_mark_cycle[core] = 0;
       high_since[core] = 0;
       spare_programs[core] = new(random, 4'(core));
     end
