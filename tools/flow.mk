@@ -122,10 +122,15 @@ build/%/place.done: build/%/place.key
 	$(call orfs,$*) run RUN_SCRIPT=$(abspath flow/common/placed_report.tcl) \
 	  PLACED_DEF=$(FLOW_BUILD)/$*/placed.def PLACED_REPORTS=$(FLOW_BUILD)/$*/reports \
 	  > build/$*/placed_report.log 2>&1 || { tail -30 build/$*/placed_report.log; exit 1; }
+	for mode in func shift; do \
+	  $(call orfs,$*) run RUN_SCRIPT=$(abspath flow/common/mode_report.tcl) \
+	    REPORT_MODE=$$mode REPORT_SDC=$(FLOW_SDC_$*) REPORT_DIR=$(FLOW_BUILD)/$*/reports/$$mode \
+	    > build/$*/mode_report_$$mode.log 2>&1 || { tail -30 build/$*/mode_report_$$mode.log; exit 1; }; \
+	done
 	$(call orfs,$*) run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(abspath flow/common/layout_image.tcl) \
 	  IMAGE_DEF=$(FLOW_BUILD)/$*/placed.def IMAGE_FILE=$(FLOW_BUILD)/$*/placed.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) \
 	  > build/$*/image.log 2>&1 || { tail -30 build/$*/image.log; exit 1; }
-	@cat build/$*/reports/summary.txt
+	@cat build/$*/reports/summary.txt build/$*/reports/func/summary.txt build/$*/reports/shift/summary.txt
 	touch $@
 
 # partition views for the top
