@@ -1471,8 +1471,16 @@ module lsc_top_tb;
     traffic(8'hFF, 60);
     #(300.0 + random.below(200));
 
-    // the reset lands in mid-traffic
-    core_reset(32.0 + random.below(20));
+    // the reset lands in mid-traffic, just after the register port took a
+    // read, which completes once clk_csr runs again
+    fork
+      expect_reg(REG_ID, ID_VALUE, "ID read taken just before rst_core_n");
+      begin
+        @(posedge clk_csr iff (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1));
+        #(DRIVE_DELAY);
+        core_reset(32.0 + random.below(20));
+      end
+    join
     traffic(8'hFF, 30);
 
     // an access on each interface in the first cycle after
@@ -1986,6 +1994,40 @@ module lsc_top_tb;
     traffic(8'hFF, 10);
     drain();
     check_all_ports();
+    read_log(reports_due(), -1, 1'b0);
+    burst_of_mismatches();
+  endtask
+
+  // Twelve differences on one port compared back to back. A mismatch found
+  // while the report slot is full is counted in MISMATCHES alone, so the log
+  // may hold fewer reports, but never more, and those in order.
+  task automatic burst_of_mismatches();
+    int port;
+    logic [31:0] status;
+    int lost_before;
+    int mismatches_before;
+    int mismatches;
+    int reports;
+
+    port = int'(random.below(PORTS));
+    axil_read(REG_LOG_STATUS, status);
+    lost_before = int'(status[31:16]);
+    mismatches_before = int'(exp_mismatches[port]);
+    for (int core = 0; core < CORES; core++) hold_refs[port][core] = 1'b1;
+    for (int i = 0; i < 12; i++) plan_mismatch(port, i % CORES, i % 6);
+    host_enable = 1'b1;
+    while (!link_empty(port)) #10;
+    #60;
+    host_flush = 1'b1;
+    for (int core = 0; core < CORES; core++) hold_refs[port][core] = 1'b0;
+    drain();
+    check_all_ports();
+    axil_read(REG_LOG_STATUS, status);
+    mismatches = int'(exp_mismatches[port]) - mismatches_before;
+    reports = int'(status[4:0]) + int'(status[31:16]) - lost_before;
+    if (reports > mismatches) fail($sformatf("port %0d: %0d reports from %0d mismatches", port, reports, mismatches));
+    note($sformatf("port %0d: %0d of %0d back-to-back mismatches reported, %0d only counted", port, reports, mismatches,
+                   mismatches - reports));
     read_log(reports_due(), -1, 1'b0);
   endtask
 
