@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -106,7 +107,7 @@ class Walk:
         self.pc = [rng.getrandbits(40) & ~3 for _ in range(cores)]
         self.words = [rng.getrandbits(32) for _ in range(words)]
 
-    def record(self, core, jump=None):
+    def record(self, core, jump=None, insn=None):
         rng = self.rng
         if jump is None:
             roll = rng.random()
@@ -118,7 +119,7 @@ class Walk:
                 jump = rng.getrandbits(48) & ~3
         self.pc[core] = (self.pc[core] + jump) & PC_MASK
         return make_record(core=core, pc=self.pc[core],
-                           insn=rng.choice(self.words),
+                           insn=rng.choice(self.words) if insn is None else insn,
                            wdata=rng.getrandbits(64), rd=rng.randrange(64),
                            writes_rd=rng.random() < 0.6,
                            branch=jump != 4, trap=rng.random() < 0.02,
@@ -159,20 +160,43 @@ def case_flush(rng):
         for i in range(count):
             events.append((OP_RECORD, FLUSH_IDLES + 1 if i == 0 else 0,
                            walk.record(rng.randrange(CORES)).pack()))
-        # steer a few beats to end between bits 252 and 254
         if without_end < 4:
-            port = trace_port(events)
-            for _ in range(60):
-                trial_walk = copy.deepcopy(walk)
-                trial_port = copy.deepcopy(port)
-                record = trial_walk.record(rng.randrange(CORES))
-                trial_port.admit(record)
-                if 252 <= trial_port.compressor.packer.length <= 254:
-                    events.append((OP_RECORD, 0, record.pack()))
-                    walk = trial_walk
-                    without_end += 1
-                    break
+            steered = steer_to_full_beat(events, walk, rng)
+            if steered:
+                events += steered
+                without_end += 1
     return events
+
+
+# pc jumps and dictionary hits that give the record lengths 85 to 161
+RECORD_KINDS = [(jump, hit) for jump in ("sequential", "delta", "full")
+                for hit in (True, False)]
+
+
+def steer_to_full_beat(events, walk, rng):
+    """One to three records of one core that leave 252 to 254 bits in the packer."""
+    port = trace_port(events)
+    core = rng.randrange(CORES)
+    combinations = [combination for n in (1, 2, 3)
+                    for combination in itertools.product(RECORD_KINDS, repeat=n)]
+    rng.shuffle(combinations)
+    for combination in combinations:
+        trial_walk = copy.deepcopy(walk)
+        trial_port = copy.deepcopy(port)
+        records = []
+        for jump_kind, hit in combination:
+            tables = trial_port.compressor.tables.get(core)
+            dictionary = tables.dictionary if tables else [0]
+            insn = dictionary[0] if hit else rng.getrandbits(32)
+            jump = {"sequential": 4, "delta": 4 + 4 * rng.randrange(1, 4000),
+                    "full": 1 << 40}[jump_kind]
+            record = trial_walk.record(core, jump=jump, insn=insn)
+            trial_port.admit(record)
+            records.append(record)
+        if 252 <= trial_port.compressor.packer.length <= 254:
+            walk.pc = trial_walk.pc
+            return [(OP_RECORD, 0, record.pack()) for record in records]
+    return []
 
 
 def trace_port(events):

@@ -412,6 +412,17 @@ class CasesTest(unittest.TestCase):
                 got.append(item if isinstance(item, Gap) else item.record)
             self.assertEqual(got, expected, name)
 
+    def test_flush_case_fills_beats_to_the_end(self):
+        events = lsc_cases.TRACE_CASES["flush"](random.Random("flush"))
+        port = lsc_cases.trace_port([])
+        used = []
+        for op, idles, word in events:
+            if idles >= lsc_cases.FLUSH_IDLES:
+                used.append(port.compressor.packer.length)
+                port.compressor.flush()
+            port.admit(Record.unpack(word))
+        self.assertEqual(len([bits for bits in used if bits >= 252]), 4)
+
     def test_bad_input_is_seen(self):
         beats, _ = lsc_cases.run_trace(
             lsc_cases.TRACE_CASES["sequential"](random.Random(0)))
