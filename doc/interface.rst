@@ -171,8 +171,12 @@ judged:
 
 An error drops the lock. The record is lost, the port's LOCK_LOSSES counter
 counts it, and every core of the port is marked out of step. The receiver
-then searches for the pattern again. A beat slip shows as one of these errors
-on the first idle or badly framed record after it.
+then searches for the pattern again, from the next 40-bit word. Records that
+arrive while the port is unlocked are discarded and not counted. A beat slip
+shows as one of these errors on the first idle or badly framed record after
+it. A misframed valid record passes the parity and core checks about one time
+in eight, so a few records after a slip can be admitted before the lock
+drops.
 
 Stop
 ^^^^
@@ -186,7 +190,8 @@ The count of core c rises by one when a record of core c leaves the rx FIFO
 and is admitted, and falls by one when the top retires a record of core c.
 Stop rises within 5 ``clk_core`` cycles of the FIFO pop that takes the count
 to ``HIGH_WATER``; seen at the pins, within 2 ``rx{p}_clk`` cycles plus 10
-``clk_core`` cycles of the rising edge that carries the record's last beat.
+``clk_core`` cycles of the falling edge that carries the second half of the
+record's last beat.
 
 The link must send no record of core c that starts more than 10 ns after its
 stop rose at the pin. After stop rises, at most 11 more records of that core
@@ -200,8 +205,11 @@ Admission
 
 A record that leaves the rx FIFO is dropped, and counted in REC_DROPS, if its
 core is not enabled (CORE_ENABLE), is out of step, or has a count equal to
-``WINDOW``. An overflow also marks that core out of step. Every other record is
-admitted: it is counted, written into its core's window and compressed.
+``WINDOW``, judged in that order. The count is the one before a retire of the
+same cycle, so a record that meets a full window is dropped even if a retire
+of that core arrives with it. An overflow also marks that core out of step.
+Every other record is admitted: it is counted, written into its core's window
+and compressed. A dropped record leaves no marker in the trace.
 
 An out-of-step core drops all of its records and has all of its references
 discarded until the port reset, which clears the mark. References of that
@@ -248,8 +256,9 @@ one core are compared in the order received. References of different cores may
 overtake each other.
 
 A record and its reference are equal when every field that FIELD_MASK does not
-ignore is equal. The core field is equal by construction, and the parity bit
-is never compared. Every compare retires the record, equal or not. A mismatch
+ignore is equal. The flags field includes valid, writes_rd, branch, trap and
+spare. The core field is equal by construction, and the parity bit is never
+compared. Every compare retires the record, equal or not. A mismatch
 increments MISMATCHES and, if the comparator's report slot is free, makes a
 report for the mismatch log. A mismatch found while the slot is full is only
 counted.
@@ -300,8 +309,9 @@ cut into beats of 255 bits. Items are packed from bit 0 upwards and may cross
 from one beat of a port to its next. Beats of one port keep their order; the
 order between ports is free.
 
-Every item starts with a 2-bit code. Fields follow in the order listed, each
-with its least significant bit first.
+Every item starts with a 2-bit code. Fields follow in the order listed. Every
+field, the code and the control kind included, is sent least significant bit
+first, so code 01 is a 1 followed by a 0.
 
 =====  ==============================  =======================================================
 Code   Item                            Fields after the code
@@ -321,7 +331,8 @@ Code   Item                            Fields after the code
 Each core has a last PC, reset to 0, and a 16-entry dictionary of instruction
 words, reset to zeros, with a refill pointer reset to 0. A record's PC is
 sequential when it equals last PC + 4, and a delta when pc - (last PC + 4)
-fits a signed 16-bit number; otherwise the full PC is sent. The insn word is a
+fits a signed 16-bit number; otherwise the full PC is sent. PC arithmetic is
+modulo 2^48. The insn word is a
 hit when a dictionary entry equals it, and the lowest such entry is sent. On a
 miss the word replaces the entry at the refill pointer, which then advances by
 one modulo 16. Last PC becomes the record's pc. The host's decoder repeats the
@@ -329,20 +340,26 @@ same steps.
 
 The compressor drops a record, counting it in TRACE_DROPS and leaving its
 tables unchanged, when the packer cannot take it because the egress is full.
-Before the next record that it sends, it sends a gap item with the number of
-records dropped since the last one (saturating at 65535). The compare path is
-never held back by the egress.
+Immediately before the next record that it sends, it sends a gap item with
+the number of records dropped since the last one (saturating at 65535). The
+gap and that record are packed together, so if the record is dropped too no
+gap is sent and the count goes on. The compare path is never held back by the
+egress. Which records are dropped depends on the packer's buffering, so the
+pins show drops only through the gap items and TRACE_DROPS.
 
 A partial beat is flushed once the port has packed nothing for 32 ``clk_core``
 cycles, and whenever one of its stops rises. The flush writes an end item,
 fills the rest of the beat with zeros and sends it with TLAST = 1. In a beat
 with TLAST = 1 the decoder stops at the end item, or at bit 252 when fewer
-than four bits remain.
+than four bits remain. An item that ends exactly at bit 254 is followed by the
+next item at bit 0 of the next beat. A flush with nothing packed sends
+nothing.
 
 Bit 255 (restart) is set on the first beat of a port after its port reset,
 ``rst_core_n`` or ``rst_host_n``. The compressor state of that port was cleared
-then, and items start at bit 0 of that beat. The decoder drops any partial
-item and clears its tables for that port.
+then, and items start at bit 0 of that beat. A partial beat and a pending
+gap count are discarded at the reset, without a flush. The decoder drops any
+partial item and clears its tables for that port.
 
 Register port
 -------------
@@ -404,7 +421,8 @@ are cleared by the port reset and by ``rst_core_n``. FIRST_ERROR holds the
 first error since then. Its causes: 1 window overflow, 2 record of a disabled
 core, 3 loss of lock, 4 reference core at or above CORES, 5 reference of a
 disabled core, 6 reference of an out-of-step core. The core field is 0 for
-cause 3. A record dropped because
+cause 3. References discarded while the port is not ready are counted but
+are not an error. A record dropped because
 its core is already out of step is counted but is not an error of its own.
 
 Mismatch log
