@@ -131,8 +131,7 @@ if {$mode eq "func"} {
   set_output_delay -clock clk_csr_out -max 750 $register_out
   set_output_delay -clock clk_csr_out -min 0 $register_out
 
-  # Scan chains, each on the clock of its flops. They do not shift in this
-  # mode, but their ports keep a budget so that no endpoint is left untimed.
+  # scan chains, each on the clock of its flops
   set chain_clocks {clk_core clk_core clk_core clk_core}
   foreach port $rx_ports {
     lappend chain_clocks rx${port}_clk
@@ -148,6 +147,13 @@ if {$mode eq "func"} {
     set_output_delay {*}$outside -min 0 [get_ports scan_out[$chain]]
     incr chain
   }
+
+  # The chains do not shift in this mode: scan_en is low, so no flop takes
+  # its scan input, and the chain outputs are don't-care. Their ports are
+  # timed in shift instead, while the paths from flop to flop along a chain
+  # stay timed here for hold.
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
 }
 
 # budgets, shift: 30% of the shift period each way

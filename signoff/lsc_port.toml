@@ -37,11 +37,6 @@ name = "rx_stop*"
 modes = ["func"]
 output_ns = [0.0, 0.34]
 
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
 
 [[timing.port]]
 name = "*"

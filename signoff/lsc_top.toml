@@ -35,13 +35,6 @@ lef = "$port_views/lsc_port.lef"
 gds = "$port_views/lsc_port.gds"
 lib = { slow = "$port_views/lsc_port_slow.lib", typical = "$port_views/lsc_port_typical.lib", fast = "$port_views/lsc_port_fast.lib" }
 
-# The scan chains do not shift in functional mode, but their ports keep a
-# budget there against the clock of their chain.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
 
 # Scan is stitched after placement, and both test pins are low in use.
 [[inserted]]
