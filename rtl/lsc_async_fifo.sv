@@ -5,8 +5,11 @@
 // through a two-flop synchronizer. A reset of either side resets both: the
 // read side is held while either side's own reset is active, and the write
 // side while it sees the read side held, so the read side reads empty and
-// both handshakes stay low until both halves are out of reset. Each entry is a
-// register on a gated clock, which saves a hold multiplexer on every bit.
+// both handshakes stay low until both halves are out of reset. The read side
+// leaves its hold only once the write side has answered it with a cleared
+// pointer, so a write side whose clock stopped during the reset hands over
+// nothing from before it. Each entry is a register on a gated clock, which
+// saves a hold multiplexer on every bit.
 module lsc_async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 8
@@ -34,6 +37,7 @@ module lsc_async_fifo #(
 
   logic                wr_side_held;
   logic                wr_sees_rd_held_n;
+  logic                wr_cleared;
   logic [PTR_BITS-1:0] wr_ptr;
   logic [PTR_BITS-1:0] wr_ptr_next;
   logic [PTR_BITS-1:0] wr_gray;
@@ -43,6 +47,7 @@ module lsc_async_fifo #(
 
   logic                rd_held;
   logic                rd_sees_wr_rst_n;
+  logic                rd_sees_wr_cleared;
   logic [PTR_BITS-1:0] rd_ptr;
   logic [PTR_BITS-1:0] rd_ptr_next;
   logic [PTR_BITS-1:0] rd_gray;
@@ -60,8 +65,17 @@ module lsc_async_fifo #(
     .rst_out_n(rd_sees_wr_rst_n)
   );
 
+  // The synchronized write pointer keeps its old value while the write clock
+  // is stopped, so we stay held until the write side reports its pointer
+  // cleared. That report and the cleared pointer cross together.
+  lsc_sync u_wr_cleared_to_rd (
+    .clk     (rd_clk),
+    .data_in (wr_cleared),
+    .data_out(rd_sees_wr_cleared)
+  );
+
   always_ff @(posedge rd_clk) begin
-    rd_held <= !rd_rst_n || !rd_sees_wr_rst_n;
+    rd_held <= !rd_rst_n || !rd_sees_wr_rst_n || (rd_held && !rd_sees_wr_cleared);
   end
 
   // write side hold
@@ -75,6 +89,15 @@ module lsc_async_fifo #(
   );
 
   assign wr_side_held = !wr_rst_n || !wr_sees_rd_held_n;
+
+  // pointer cleared for the read side's hold
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      wr_cleared <= 1'b0;
+    end else begin
+      wr_cleared <= !wr_sees_rd_held_n;
+    end
+  end
 
   // write pointer
   assign wr_push = wr_valid && wr_ready;
