@@ -104,6 +104,8 @@ module lsc_column
   logic [CORES-1:0] read_block;
   logic             read_valid;
   logic [CORES-1:0] read_core;
+  logic             skipped;
+  logic [3:0]       skipped_core;
   logic [159:0]     read_record;
   logic             compared;
   logic             mismatched;
@@ -225,6 +227,7 @@ module lsc_column
     .test_enable       (test_enable),
     .clear             (comparator_clear),
     .field_mask        (cfg_field_mask),
+    .out_of_step       (sts_oos),
     .written           (written),
     .read_block        (read_block),
     .core_ready        (core_ready),
@@ -232,6 +235,8 @@ module lsc_column
     .pick_core         (pick_core),
     .read_valid        (read_valid),
     .read_core         (read_core),
+    .skipped           (skipped),
+    .skipped_core      (skipped_core),
     .read_record       (read_record),
     .compare_reference (compare_reference),
     .ret_valid         (ret_valid),
@@ -297,6 +302,8 @@ module lsc_column
     .discard        (discard),
     .discard_cause  (discard_cause),
     .discard_core   (discard_core),
+    .skipped        (skipped),
+    .skipped_core   (skipped_core),
     .compared       (compared),
     .mismatched     (mismatched),
     .port_locked    (sts_port_locked),

@@ -18,6 +18,8 @@ module lsc_column_counters
   input  logic             discard,
   input  logic [2:0]       discard_cause,
   input  logic [3:0]       discard_core,
+  input  logic             skipped,
+  input  logic [3:0]       skipped_core,
   input  logic             compared,
   input  logic             mismatched,
 
@@ -75,6 +77,17 @@ module lsc_column_counters
     end
   endfunction
 
+  // A discard at the stage and one at the queue can meet in a cycle.
+  function automatic logic [15:0] count_two(logic [15:0] value, logic first_seen, logic second_seen);
+    if (first_seen && second_seen && value < 16'hFFFE) begin
+      count_two = value + 16'd2;
+    end else if (first_seen || second_seen) begin
+      count_two = count_up(value, 1'b1);
+    end else begin
+      count_two = value;
+    end
+  endfunction
+
   always_ff @(posedge clk) begin
     if (clear) begin
       rec_drops <= '0;
@@ -84,7 +97,7 @@ module lsc_column_counters
       lock_losses <= '0;
     end else begin
       rec_drops <= count_up(rec_drops, rec_drop);
-      ref_discards <= count_up(ref_discards, discard);
+      ref_discards <= count_two(ref_discards, discard, skipped);
       trace_drops <= count_up(trace_drops, trace_drop);
       mismatches <= count_up(mismatches, mismatched);
       lock_losses <= count_up(lock_losses, lock_loss);
@@ -131,6 +144,10 @@ module lsc_column_counters
       error_valid <= 1'b1;
       error_cause <= discard_cause;
       error_core <= discard_core;
+    end else if (!error_valid && skipped) begin
+      error_valid <= 1'b1;
+      error_cause <= 3'd6;
+      error_core <= skipped_core;
     end
   end
 

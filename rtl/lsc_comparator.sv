@@ -6,7 +6,8 @@
 // cycle, the count drops at once, and the record comes back from the window
 // bank four cycles later for a compare under the field mask. Every compare
 // retires its record two cycles after the compare, and a mismatch fills the
-// report slot when it is free.
+// report slot when it is free. A core out of step is offered whether or not it
+// has a record, and its references are discarded at issue without a read.
 module lsc_comparator
   import lsc_pkg::*;
 #(
@@ -17,6 +18,7 @@ module lsc_comparator
   input  logic             test_enable,
   input  logic             clear,            // core reset or port hold
   input  logic [4:0]       field_mask,
+  input  logic [CORES-1:0] out_of_step,
 
   input  logic [CORES-1:0] written,
   input  logic [CORES-1:0] read_block,
@@ -26,6 +28,8 @@ module lsc_comparator
 
   output logic             read_valid,
   output logic [CORES-1:0] read_core,
+  output logic             skipped,
+  output logic [3:0]       skipped_core,
   input  logic [159:0]     read_record,
   input  logic [159:0]     compare_reference,
 
@@ -43,12 +47,19 @@ module lsc_comparator
   logic [COUNT_BITS-1:0] available [CORES];
   logic [CORES-1:0]      nonzero;
   logic [CORES-1:0]      take;
+  logic [CORES-1:0]      skip;
 
   assign take = pick_valid ? pick_core : '0;
   assign core_ready = nonzero & ~read_block;
 
   // The pick arrives late in the cycle, so both neighbours of each count are
-  // formed ahead and the pick only selects.
+  // formed ahead and the pick only selects. The out-of-step bit joins the
+  // early terms of nonzero, so the pick loop gains no gate. The count of a
+  // core out of step may wrap, which is harmless until the clear.
+  always_ff @(posedge clk) begin
+    skip <= out_of_step;
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < CORES; c++) begin
       if (clear) begin
@@ -60,12 +71,16 @@ module lsc_comparator
           2'b01: available[c] <= available[c] - COUNT_BITS'(1);
           default: available[c] <= available[c];
         endcase
-        nonzero[c] <= written[c] || available[c] > COUNT_BITS'(1) || (available[c] == COUNT_BITS'(1) && !take[c]);
+        nonzero[c] <= written[c] || out_of_step[c] || available[c] > COUNT_BITS'(1) || (available[c] == COUNT_BITS'(1) && !take[c]);
       end
     end
   end
 
   // compare pipeline: issue, macro access, read data, compare
+  // An issue for a core out of step is dropped here. The gate sits beside the
+  // bank's pointer select, so it adds no depth to the read.
+  logic             issue_valid;
+  logic             issue_skip;
   logic             access_valid;
   logic             data_valid;
   logic             compare_valid;
@@ -75,12 +90,12 @@ module lsc_comparator
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      read_valid <= 1'b0;
+      issue_valid <= 1'b0;
       access_valid <= 1'b0;
       data_valid <= 1'b0;
       compare_valid <= 1'b0;
     end else begin
-      read_valid <= pick_valid;
+      issue_valid <= pick_valid;
       access_valid <= read_valid;
       data_valid <= access_valid;
       compare_valid <= data_valid;
@@ -88,10 +103,23 @@ module lsc_comparator
   end
 
   always_ff @(posedge clk) begin
+    issue_skip <= |(pick_core & skip);
     read_core <= pick_core;
     access_core <= read_core;
     data_core <= access_core;
     compare_core <= data_core;
+  end
+
+  assign read_valid = issue_valid && !issue_skip;
+  assign skipped = issue_valid && issue_skip;
+
+  always_comb begin
+    skipped_core = '0;
+    for (int c = 0; c < CORES; c++) begin
+      if (read_core[c]) begin
+        skipped_core = skipped_core | 4'(c);
+      end
+    end
   end
 
   // field compare, pc in bit 0 and parity left out
