@@ -37,10 +37,11 @@ Pin             Dir    Description
 
 ``clk_csr`` rises on a rising edge of ``clk_core``. The external register
 fabric runs on the ``clk_csr`` pin. The divider's reset is synchronized on
-both edges, so ``clk_csr`` stops low from the third ``clk_core`` edge after
+both edges and follows the register port's own notice of the reset, so
+``clk_csr`` stops low by the sixth rising edge of ``clk_core`` after
 ``rst_core_n`` falls and restarts a few cycles after it rises. The register
 port therefore answers nothing during a core reset, and at power-up
-``clk_csr`` is undefined until the third ``clk_core`` edge.
+``clk_csr`` is undefined until the sixth rising edge of ``clk_core``.
 
 Each reset is asserted asynchronously and released through a synchronizer in
 every domain that it clears. The table gives what each reset clears and its
@@ -81,9 +82,9 @@ interface closes a few cycles after its reset pin falls:
   PORT_RESET[p],
 * ``s_axis_tready`` falls within 4 ``clk_host`` cycles of ``rst_host_n``
   falling, and within 8 ``clk_host`` cycles of ``rst_core_n`` falling,
-* the register port's ready signals fall within 3 ``clk_csr`` edges of
-  ``rst_core_n`` falling, before ``clk_csr`` stops, and within 2 of
-  ``rst_csr_n`` falling. A transfer that the register port accepted before
+* the register port's ready signals fall within 3 rising edges of
+  ``clk_csr`` after ``rst_core_n`` falls, before ``clk_csr`` stops, and
+  within 2 after ``rst_csr_n`` falls. A transfer that the register port accepted before
   then completes normally, at the latest once ``clk_csr`` runs again.
 
 An access offered from the first cycle after a reset pin rises completes once
