@@ -7,14 +7,16 @@ hand: areas and pin counts against the floorplan, budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. They
 reported only faults that they could show with a failing case. Nothing was
 simulated or laid out. A second review of the same kind gave the cases in rows
-13 to 18. Every fix below is now part of the plan, and of Gaillardia-LSC
-interface where it shows at the pins.
+13 to 18. Rows 19 and 20 were found after the plan was fixed, by the link flow
+model and against the first version of the port-reset drain. Every fix below
+is now part of the design as built, and of Gaillardia-LSC interface where it
+shows at the pins.
 
 A serious finding gives wrong compares, lost or stale data, or a hang. A
 moderate one costs throughput, margin or a budget. The testbench runs are
 named by their ``+test`` value and described in Gaillardia-LSC specification,
-section Verification. The other runs are the layout and sign-off runs that
-the table names.
+section Verification. The layout runs are those of the run table, and the
+status of every covering run is given below the table.
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +36,13 @@ the table names.
      - serious
      - A reset of either side clears both halves. The read side reads empty,
        with its handshake low, until both halves are out of reset, and the rx
-       FIFO's core side waits for the rx side.
-     - ``reset_core``, ``reset_host``, ``reset_port``, ``reset_min``; the
-       four-state reset run with the rx clocks stopped
+       FIFO's core side waits for the rx side. The read side leaves its hold
+       only after the write side has answered with a cleared pointer, so a
+       write side whose clock stopped hands over nothing from before the
+       reset.
+     - ``reset_core``, ``reset_host``, ``reset_port``, ``reset_min``;
+       ``reset_min`` in the four-state simulator, with the rx clocks of four
+       ports stopped
    * - 2
      - The receiver could not lock again at full rate. Every slot then holds a
        valid record, so after a core or port reset in mid-traffic no idle
@@ -57,7 +63,8 @@ the table names.
      - The receiver and the column check the core id against ``CORES`` and
        CORE_ENABLE. Such records and references are dropped or discarded,
        counted and reported in FIRST_ERROR.
-     - ``errors`` (core ids 8 to 15 and disabled cores, in traffic)
+     - ``errors`` (core ids 9 to 15 with nine cores, and disabled cores, in
+       traffic)
    * - 4
      - One lost record shifted every later compare. A full window drops record
        200, reference 200 then meets record 201, and so on. A port reset left
@@ -65,9 +72,10 @@ the table names.
      - serious
      - The high-water mark leaves room for every record that the link can
        still send after stop, so an overflow is an error. It marks the core
-       out of step, and its references are discarded until the port reset.
-       The port reset also clears the comparator, and the column discards the
-       port's references while it is held.
+       out of step, and its references are discarded until the port reset,
+       those already queued in their turn (row 19). The port reset also clears
+       the comparator, and the column discards the port's references while it
+       is held and through the drain that follows (row 20).
      - ``errors`` (forced overflow); ``reset_port`` (references queued, in
        the comparator and on the bus)
    * - 5
@@ -94,8 +102,9 @@ the table names.
        4.5 us all 64 stops are high.
      - moderate
      - The comparator takes the oldest queued reference whose core's window
-       holds a record. The host keeps a run-ahead limit of 8 references a
-       port.
+       holds a record. The host keeps at most 8 references of a port waiting
+       for records that have not reached the window, which it can count
+       against the records sent on the link.
      - ``idle_core``
    * - 8
      - The packer kept partial beats. Up to 223 bits of a port's last records
@@ -113,14 +122,18 @@ the table names.
      - Both trees are built to their values, 650 ps and 765 ps, and the
        ``clk_csr`` pin is driven from the leaf level of its tree.
      - clock reports at SS and FF; timing of the ``clk_csr`` and ``clk_core``
-       transfers and the register port in ``func``
+       transfers and the register port in ``func`` (no clock tree is built
+       yet)
    * - 10
      - The distribution strip, then 14 um, was too narrow. It needs about 430
        horizontal wires and had about 355 usable M4 and M6 tracks.
      - moderate
-     - The strip is about 22 um (560 usable tracks), and the die about
-       610 x 280 um.
-     - the top's global-route congestion at the first placement
+     - The strip was widened to 22 um (560 usable tracks). The top's own
+       logic then came out at 2.6 times its estimate, and the outline step
+       now grows the strip to 50.5 um for the cells (die 610.4 x 324.0 um,
+       run T7), where the buses take a third of the tracks.
+     - placement density of runs T4 to T7; the top's global-route
+       congestion (not run yet)
    * - 11
      - IR drop was budgeted on the statement's macro figures alone, but the
        SRAM models charge 1.345 pJ per clock edge. Clocked every cycle that
@@ -128,7 +141,7 @@ the table names.
      - moderate
      - Each macro's clock is gated on access, and the drop is judged on the
        models' power plus the statement's figures.
-     - the top's IR run
+     - the top's IR run (not run yet)
    * - 12
      - Mismatch reports had no route to the log. Eight 332-bit reports would
        meet at one point in the north strip.
@@ -170,8 +183,10 @@ the table names.
      - serious
      - After the bit is cleared the port stays in reset, discarding its
        references, until every ingress beat accepted before the clear has
-       passed the router. PORT_STATUS.ready then rises, and the host sends
-       no reference of that port until it reads it.
+       left the ingress FIFO (or a host reset has flushed it) and every beat
+       of the port that the router sent has reached its column (row 20).
+       PORT_STATUS.ready then rises, and the host sends no reference of that
+       port until it reads it.
      - ``reset_port`` (with another port's queue blocking the router)
    * - 16
      - A reset's asynchronous assertion reached synchronous-reset flops whose
@@ -187,7 +202,7 @@ the table names.
        its release. The minimum reset lengths include it.
      - ``reset_min`` (each cycle of a transfer between clocks),
        ``reset_core`` and ``reset_host``; the sign-off crossing check (raw
-       resets reach only synchronizers)
+       resets reach only synchronizers), not run on the full design yet
    * - 17
      - A port or host reset left the host's trace decoder without a restart
        point. A record half sent when the port is reset is never completed,
@@ -211,3 +226,61 @@ the table names.
        only ``rst_host_n`` clears. A core reset empties the FIFO behind it,
        and the held beat stays until the host takes it.
      - ``reset_core`` (a beat waiting with TREADY low)
+   * - 19
+     - References of a core could be stranded by its out-of-step mark. In
+       the link flow model core 0 overflows, and the reference for the
+       dropped record enters the queue before the mark reaches the column. It
+       is never compared, since the core's records are now dropped. A second
+       one fills the queue and stops every port's ingress. A loss of lock or
+       ``rst_host_n`` strands references that the host sent ahead of their
+       records in the same way.
+     - serious
+     - A queued reference of an out-of-step core is discarded in its turn,
+       without a read. It counts in REF_DISCARDS and gives FIRST_ERROR cause
+       6. The core is offered to the queue whether or not its window holds a
+       record.
+     - ``errors`` (references queued, then a loss of lock), ``reset_host``
+       (released after ``rst_core_n``, references queued); the link flow model
+   * - 20
+     - The first drain waited a fixed 16 cycles for the reference bus to
+       empty after the ingress count was reached, which holds only while no
+       beat on the branch waits for its own full queue. Port 1's queue is
+       full and its beat waits in column 1 while port 0 is reset. Port 0's
+       old references wait behind it in columns 2 and 3, and reach port 0's
+       new queue after ready has risen.
+     - serious
+     - The router counts each port's beats as they leave the router head, and
+       the column counts every beat of its port that its bus stage takes,
+       queued or discarded. The drain ends only when the two counts are
+       equal. Both counts and the router's branch stages are cleared by the
+       core reset alone, so the drain no longer depends on the host's
+       run-ahead rule.
+     - ``reset_port`` (a port reset behind the full queue of a port nearer
+       the router on the same branch)
+
+Status of the covering runs
+---------------------------
+
+Not every covering run passes yet. On the current RTL the top bench passes
+``workload`` (800 M records/s), ``reset_csr``, ``reset_port``, ``errors``,
+``mismatch``, ``idle_core``, ``egress`` and ``registers``. The runs
+``reset_core``, ``reset_host`` and ``reset_min`` (both seeds) fail, each at a
+check of ``clk_csr`` or the register port during ``rst_core_n``, where the
+bench still expects ``clk_csr`` to stop from the third ``clk_core`` edge
+rather than by the sixth rising edge that Gaillardia-LSC interface now gives.
+Of the partition bench, ``capture``, ``compress``, ``egress`` and
+``occupancy`` pass and ``lock`` fails on a window write that differs from the
+record expected. The four-state runs were not repeated on this RTL.
+
+The bench's known gaps are listed in its pending file: no run enters scan
+mode, only the built ``CORES`` is simulated, no counter reaches its limit,
+only the partition bench varies the rx clock's duty, and the retire latency
+and the report slot's drops are checked only loosely.
+
+Of the layout runs, the partition meets its clock after placement (run P5,
+50.3 ps of slack, hold 11.0 ps). The top misses by 573.4 ps in run T7, on 15
+scan links that the flow times at the functional clock and on one
+delay-bounded crossing into ``u_port7/cfg_host_reset`` (-6.6 ps). No clock
+tree, routing, parasitic extraction, IR analysis, DRC or LVS has been run at
+either level, and ``signoff/pending`` does not exist yet, so none of these
+misses is listed there.
