@@ -5,9 +5,10 @@ Gaillardia-LSC is the retire-trace lockstep comparator of the emulation
 host-interface chip, which carries one of it. Its eight trace ports take the
 retire records of 64 emulated cores from the link PHY column, and the host
 streaming fabric supplies the reference records and takes back a compressed
-trace. It is a hard block of about 610 x 280 um with every wide interface on
-its south edge. The outline is an estimate that we derive again after the
-first synthesis.
+trace. Each port tracks nine cores, so the block has room for 72. It is a
+hard block of 610.4 x 324.0 um with every wide interface on its south edge.
+That outline is the one of the latest placement and may still change with
+the design.
 
 The pins, registers and formats are in Gaillardia-LSC interface. These notes
 say what the chip around the block must provide and what it gets.
@@ -21,7 +22,7 @@ Group           Pins                                   Edge                   Cl
 ==============  =====================================  =====================  =============  =============================
 trace port p    ``rx{p}_clk``, ``rx{p}_data[19:0]``    south, in the PHY      ``rx{p}_clk``  valid 300 ps before and after
                                                        column's order                        each clock edge
-stop p          ``rx{p}_stop[7:0]``                    south, beside port p   ``clk_core``   output delay 300 ps
+stop p          ``rx{p}_stop[8:0]``                    south, beside port p   ``clk_core``   output delay 300 ps
 host ingress    ``s_axis_*``                           south, host group      ``clk_host``   400 ps in and out
                                                        between ports 3 and 4
 host egress     ``m_axis_*``                           south, host group      ``clk_host``   400 ps in and out
@@ -60,8 +61,9 @@ Clock          Direction    What the chip provides or gets
 ``clk_csr``    out          ``clk_core`` divided by two, rising on a rising edge of
                             ``clk_core``. The pin is driven from the leaf level of the
                             register clock tree and toggles about 765 ps after the
-                            ``clk_core`` pin at SS. It stays low while ``rst_core_n`` is
-                            low.
+                            ``clk_core`` pin at SS. It stops low shortly after
+                            ``rst_core_n`` falls and restarts shortly after it rises, so
+                            at power-up it is undefined until ``rst_core_n`` has acted.
 ``clk_host``   in           1.0 GHz from the host streaming fabric, asynchronous.
 ``rx{p}_clk``  in           400 MHz forwarded by the link PHY with port p's data, duty
                             50 +/- 5%, asynchronous to every other clock.
@@ -91,7 +93,11 @@ The link PHY sits next to the south edge and must meet these obligations.
   ``rx{p}_stop[c]`` rose at the pin. The block's high-water mark counts on
   this, and a record beyond it can overflow the window, which marks the core
   out of step.
-* Send no record with a core id at or above 8. Such a record drops the lock.
+* Send no record with a core id at or above 9. Such a record drops the lock.
+* Map the chip's 64 cores onto the 72 core ids, for example eight a port.
+  The host clears a core's bit in CORE_ENABLE when the link never uses that
+  id, so a stray record of it is dropped and reported. A stop bit of an
+  unused core stays low except while its port is in reset or unlocked.
 
 At full rate the link carries one record every 10 ns a port, 800 M records/s
 in all.
@@ -105,10 +111,12 @@ Ingress and run-ahead
 
 Each ingress beat carries one reference record for the port in TDEST, in
 ``s_axis_tdata[159:0]``. The upper bits and the reference's parity bit are
-ignored. The host may have at most 8 references of a port accepted and not
-yet compared. Beyond that the port's queue can fill with references whose
-records have not arrived, and a beat for a full queue holds back the ingress
-for every port until they arrive.
+ignored. At any time at most 8 references of a port may wait for records that
+have not yet reached the port's window. A host that sends each reference only
+after its record has been sent on the link keeps this rule whatever its burst
+length. Beyond it the port's queue can fill with references whose records
+have not arrived, and a beat for a full queue holds back the ingress for
+every port until they arrive.
 
 Port reset
 ^^^^^^^^^^
@@ -124,9 +132,9 @@ The host
 5. sends references of port p again.
 
 References accepted before the clear are discarded and never reach the new
-queue, provided the other ports keep the run-ahead limit meanwhile. After
-``rst_host_n`` every core of every port is out of step, so the host resets all
-eight ports in this way.
+queue, even when they wait behind another port's full queue, in which case
+ready rises only after they have passed. After ``rst_host_n`` every core of
+every port is out of step, so the host resets all eight ports in this way.
 
 Trace decoder
 ^^^^^^^^^^^^^
@@ -146,8 +154,9 @@ The register port is AXI4-Lite with 12-bit byte addresses and 32-bit data, on
 ``clk_csr``, with one read and one write open at a time. Its budgets are 750 ps
 in and out, counted from the ``clk_csr`` pin. During ``rst_core_n`` the clock
 is stopped and the port answers nothing, and during ``rst_csr_n`` its ready
-signals are low. The register map is in Gaillardia-LSC interface, section
-Register port.
+signals are low. A transfer that the port accepted before either reset
+completes normally, at the latest once ``clk_csr`` runs again. The register
+map is in Gaillardia-LSC interface, section Register port.
 
 
 Resets
@@ -157,7 +166,15 @@ The three reset pins are active low, asserted asynchronously, and may be
 asserted alone, together or in any order. Each must stay low for at least its
 minimum length, given in Gaillardia-LSC interface, section Clocks and resets,
 with every clock that it clears running. The block releases each one through
-its own synchronizers.
+its own synchronizers. Each interface closes a few cycles after its reset
+falls and accepts a transfer a few cycles after it rises, and the same
+section gives these latencies.
+
+At power-up the chip releases ``rst_host_n`` before or with ``rst_core_n``.
+``clk_csr`` starts only after ``rst_core_n`` rises, so ``rst_csr_n`` stays
+low for at least 16 ns after that. A ``rst_host_n`` released later acts as a
+host reset alone, which marks every core out of step and needs a port reset
+of every port.
 
 
 Scan
@@ -176,24 +193,35 @@ held at 0.
 Hand-off views
 --------------
 
-=================================  =================================================
-View                               Contents
-=================================  =================================================
-GDS                                the top, merged with the eight partitions and the
-                                   32 SRAM macros
-LEF                                abstract of the top with its pins and blockages
-Liberty                            timing view of the top at the slow, typical and
-                                   fast corners, written one corner at a time
-netlist                            final netlist of each level, scan chains stitched
-SPEF                               parasitics of each level at each corner
-SDC                                constraints of each level for ``func`` and
-                                   ``shift``
-pin order                          the south and north pin-order files
-capture report                     per-lane capture timing of all eight ports at SS
-                                   and FF
-=================================  =================================================
+The hand-off is one set of views a level. What exists today is written by
+the flow from the last placement. Nothing is routed yet, so the views that
+need routing do not exist.
 
-The hand-off views are planned as one target, ``make handoff``, which writes
-them under ``build/handoff/`` from the last routed database of each level.
-That target is not in the Makefile yet, and none of the views above has been
-built.
+=================================  ==================================================  ==========================
+View                               Contents                                            State
+=================================  ==================================================  ==========================
+partition LEF                      abstract of ``lsc_port`` from its placed outline,   written by the flow, in
+                                   pins and blocked layers                             ``build/lsc_port/views``
+partition Liberty                  timing view of ``lsc_port`` at the slow, typical    written by the flow, in
+                                   and fast corners, one session a corner              ``build/lsc_port/views``,
+                                                                                       from placement parasitics
+SDC                                constraints of each level for ``func`` and          in the repository
+                                   ``shift``, in one file a level
+pin order                          the south and north pin-order files of each level   in the repository
+netlist                            synthesized netlist of each level                   written by the flow; not
+                                                                                       final, scan chains are
+                                                                                       stitched only in layout
+top LEF and Liberty                abstract and timing views of the top                not built
+GDS                                the top, merged with the eight partitions and the   not built (no routing)
+                                   32 SRAM macros
+SPEF                               parasitics of each level at each corner             not built (no routing)
+capture report                     per-lane capture timing of all eight ports at SS    not built (no capture
+                                   and FF                                              clock tree)
+=================================  ==================================================  ==========================
+
+The top's placement reads the partition's LEF and its slow Liberty view in
+place of the partition, so those views are what the chip would see of a
+partition today. Their timing rests on placement parasitics and ideal
+clocks, and will change once the partition has its clock trees and routing.
+A single hand-off target that gathers every view from the last routed
+database of each level is not in the Makefile yet.
