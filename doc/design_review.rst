@@ -282,5 +282,5 @@ Of the layout runs, the partition meets its clock after placement (run P5,
 scan links that the flow times at the functional clock and on one
 delay-bounded crossing into ``u_port7/cfg_host_reset`` (-6.6 ps). No clock
 tree, routing, parasitic extraction, IR analysis, DRC or LVS has been run at
-either level, and ``signoff/pending`` does not exist yet, so none of these
-misses is listed there.
+either level. The sign-off list of pending misses does not exist yet, so
+none of these misses is listed there.
