@@ -136,7 +136,18 @@ if {$mode eq "shift"} {
 # Records cross in a Gray-pointer FIFO, and the lock state and the resets in
 # synchronizers, so we bound those paths to one clk_core period and leave
 # hold to the synchronizers.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks clk_core]
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_clk]
-set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rx_clk]
+if {$mode eq "func"} {
+  set_max_delay 740.7 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks clk_core]
+  set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_clk]
+  set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rx_clk]
+}
+
+# In shift the tester runs both clocks at one period, and the paths between
+# them carry nothing, since every flop takes its scan input. They keep the
+# shift period for setup, and we leave out hold, which would otherwise ask
+# for delay across the difference of the two trees.
+if {$mode eq "shift"} {
+  set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rx_clk]
+}

@@ -216,7 +216,18 @@ set_false_path -from $resets -to [all_outputs]
 # The host streams cross in Gray-pointer FIFOs and the reset notices in
 # synchronizers, so we bound those paths to one clk_core period and leave
 # hold to the synchronizers.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
-set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
+if {$mode eq "func"} {
+  set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
+  set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
+  set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
+}
+
+# In shift the tester runs every clock at one period, and the paths between
+# them carry nothing, since every flop takes its scan input. They keep the
+# shift period for setup, and we leave out hold, which would otherwise ask
+# for delay across the difference of the two trees.
+if {$mode eq "shift"} {
+  set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
+}
