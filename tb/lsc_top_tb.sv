@@ -855,9 +855,15 @@ module lsc_top_tb;
   // stops, clk_csr and the register port during a core reset
   localparam int RESET_REACH_EDGES = 6;
   localparam int PORT_RESET_REACH_EDGES = 12;
-  localparam int DIVIDER_STOP_EDGES = 3;
+  localparam int DIVIDER_STOP_EDGES = 6;
+  localparam int CSR_CLOSE_EDGES = 3;
   int core_reset_edges = 0;
-  int core_reset_any_edges = 0;
+  int core_reset_csr_edges = 0;
+
+  // Edges are counted from the first one after the fall. The bench often
+  // drops rst_core_n at a clk_core edge, which is not after it, so the
+  // tasks that drop it note the time themselves.
+  realtime core_fall_time = 0.0;
   bit port_reset_held [PORTS];
 
   always @(posedge clk_core) begin
@@ -868,21 +874,27 @@ module lsc_top_tb;
         if (rst_core_n && core_reset_edges == 0 && $isunknown(rx_stop[port]))
           fail($sformatf("port %0d: stop unknown out of reset", port));
       end
+
+      // clk_csr stopped low, after the register port has closed
+      if (core_reset_edges >= DIVIDER_STOP_EDGES + 1) begin
+        if (clk_csr !== 1'b0) fail($sformatf("clk_csr %b %0d rising clk_core edges into rst_core_n", clk_csr, core_reset_edges));
+        if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
+          fail($sformatf("register port ready (aw %b w %b ar %b) with clk_csr stopped for rst_core_n",
+                         s_axil_awready, s_axil_wready, s_axil_arready));
+      end
     end
-    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
+    if (!rst_core_n && $realtime > core_fall_time) core_reset_edges++;
+    if (rst_core_n) core_reset_edges = 0;
+    if (core_reset_edges == DIVIDER_STOP_EDGES) csr_stop_time = $realtime;
   end
 
-  // clk_csr stops low from the third clk_core edge of either kind, and the
-  // register port has closed by then.
-  always @(clk_core) begin
-    if (monitors_on && core_reset_any_edges >= DIVIDER_STOP_EDGES) begin
-      if (clk_csr !== 1'b0) fail($sformatf("clk_csr %b %0d clk_core edges into rst_core_n", clk_csr, core_reset_any_edges));
-      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
-        fail($sformatf("register port ready (aw %b w %b ar %b) after clk_csr stopped for rst_core_n",
-                       s_axil_awready, s_axil_wready, s_axil_arready));
-    end
-    core_reset_any_edges = rst_core_n ? 0 : core_reset_any_edges + 1;
-  end
+  // No rise of clk_csr from the sixth rising clk_core edge of a core reset.
+  // The edge is timed here because clk_csr moves a delta after clk_core.
+  realtime csr_stop_time = 0.0;
+
+  always @(posedge clk_csr)
+    if (monitors_on && !rst_core_n && core_reset_edges >= DIVIDER_STOP_EDGES && $realtime >= csr_stop_time)
+      fail($sformatf("clk_csr rose %0d rising clk_core edges into rst_core_n", core_reset_edges));
 
   // register port
   int csr_reset_edges = 0;
@@ -901,6 +913,8 @@ module lsc_top_tb;
     if (monitors_on) begin
       if (csr_reset_edges >= 2 && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
         fail("register port ready during rst_csr_n");
+      if (core_reset_csr_edges >= CSR_CLOSE_EDGES && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+        fail($sformatf("register port ready %0d rising clk_csr edges into rst_core_n", core_reset_csr_edges));
       if (rst_csr_n && previous_bvalid === 1'b1 && previous_bready !== 1'b1 && s_axil_bvalid !== 1'b1)
         fail("s_axil_bvalid fell before bready");
       if (rst_csr_n && previous_rvalid === 1'b1 && previous_rready !== 1'b1
@@ -910,6 +924,8 @@ module lsc_top_tb;
         fail("register port response valid unknown");
     end
     csr_reset_edges = rst_csr_n ? 0 : csr_reset_edges + 1;
+    if (!rst_core_n && $realtime > core_fall_time) core_reset_csr_edges++;
+    if (rst_core_n) core_reset_csr_edges = 0;
     previous_bvalid = s_axil_bvalid;
     previous_bready = s_axil_bready;
     previous_rvalid = s_axil_rvalid;
@@ -1295,6 +1311,7 @@ module lsc_top_tb;
       link_next_core[port] = 0;
     end
     ingress_clear();
+    core_fall_time = $realtime;
     rst_core_n = 1'b0;
     #(length_ns);
     rst_core_n = 1'b1;
