@@ -4,6 +4,7 @@
     "rtl/lsc_pkg.sv",
     "rtl/lsc_sync.sv",
     "rtl/lsc_reset_sync.sv",
+    "rtl/lsc_icg.sv",
     "rtl/lsc_async_fifo.sv",
     "rtl/lsc_trace_rx.sv",
     "rtl/lsc_rx_fifo.sv",
@@ -41,7 +42,6 @@
       "rtl/lsc_egress.sv",
       "rtl/lsc_egress_merge.sv",
       "rtl/lsc_hold_control.sv",
-      "rtl/lsc_icg.sv",
       "rtl/lsc_ingress.sv",
       "rtl/lsc_mismatch_log.sv",
       "rtl/lsc_ref_queue.sv",

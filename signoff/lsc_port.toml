@@ -70,7 +70,7 @@ reason = "Gray pointers of the rx FIFO, the receiver's lock level and the FIFO's
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rx_fifo.u_fifo.storage"]
+from = ["u_rx_fifo.u_fifo.g_entry*"]
 reason = "the rx FIFO's words are read only behind the synchronized write pointer"
 
 [[crossing]]

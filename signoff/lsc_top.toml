@@ -64,5 +64,5 @@ reason = "Gray pointers and read-side holds of the host stream FIFOs, and the in
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ingress.u_fifo.storage", "u_egress.u_fifo.storage"]
+from = ["u_ingress.u_fifo.g_entry*", "u_egress.u_fifo.g_entry*"]
 reason = "the host stream FIFOs' words are read only behind the synchronized write pointer"
