@@ -126,11 +126,11 @@ sees whose record each compare reads.
 ==============================  =====  ====================================
 Size                            Model  Built design
 ==============================  =====  ====================================
-cores                           2      8
-window entries a core           4      64
+cores                           2      9
+window entries a core           4      56
 records between link and pop    2      8 in the rx FIFO, one in assembly
 records after stop rises        1      3 on the link
-``HIGH_WATER``                  1      52
+``HIGH_WATER``                  1      44
 reference queue and run-ahead   2      8
 ==============================  =====  ====================================
 
@@ -233,16 +233,17 @@ Findings
 
    In the built design an overflow cannot strand a reference while the host
    keeps its run-ahead rule. At the overflow the count is at most 4 above the
-   window's records (the retire path), so at least 60 records of that core
+   window's records (the retire path), so at least 52 records of that core
    wait, and with at most 8 references outstanding the host sends the dropped
-   record's reference only after some 52 more compares, long after the mark has
+   record's reference only after some 44 more compares, long after the mark has
    reached the column. A loss of lock or ``rst_host_n`` can strand references
    that the host sent ahead of their records. Every core is then out of step,
    so later references are discarded without queue room, and the stale ones
    stay until the port reset clears the queue. The models discard a queued
    reference of an out-of-step core once the column sees the mark, counting it
    in REF_DISCARDS with cause 6, which removes the reliance on these margins.
-   The interface should state one rule or the other.
+   The interface has taken this rule, and the column discards such references
+   in their turn.
 
    Testbench case: on one port the host sends references for records 1 to 3 of
    core 0 before the link has sent them. The link then sends record 1 with a
@@ -284,8 +285,9 @@ Findings
 Decisions
 ---------
 
-The interface leaves these points open. The Python model decides them as
-follows, and the cases depend on the decisions marked with an asterisk.
+The interface left these points open when the models were written. The
+Python model decided them as follows, and the interface has since taken the
+same rules. The cases depend on the decisions marked with an asterisk.
 
 * Item codes and control kinds are numbers sent least significant bit first,
   like the fields, so code 01 sends 1 and then 0.\*
