@@ -397,7 +397,10 @@ module lsc_port_tb;
     push_word(IDLE_RECORD, 1'b0);
     push_word(IDLE_RECORD, 1'b0);
     queue_random(10, -1, 1'b0);
-    for (int i = 0; i < 2000 && words_left() > 12; i++) #0.1;
+
+    // The record before the idle pair ends before the lock, so records count
+    // from the second idle on, which leaves ten words queued.
+    for (int i = 0; i < 2000 && words_left() > 10; i++) #0.1;
     if (sts_locked !== 1'b0 || rx_stop !== ALL_CORES) fail($sformatf("locked %b stops %b without two idle records", sts_locked, rx_stop));
     if (writes_seen != 0) fail("records delivered before lock");
     admit_all = 1'b1;
