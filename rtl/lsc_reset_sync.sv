@@ -33,7 +33,22 @@ module lsc_reset_sync #(
     end
   end
 
-  // reset bypass in scan mode
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  // Reset bypass in scan mode, on kit cells: written as a multiplexer,
+  // synthesis added a consensus term that kept the raw reset live in
+  // functional mode, past the synchronizer.
+  logic functional_mode;
+
+  INVx2_ASAP7_75t_L u_mode_inv (
+    .A(scan_mode),
+    .Y(functional_mode)
+  );
+
+  AO22x2_ASAP7_75t_L u_bypass (
+    .A1(stage2),
+    .A2(functional_mode),
+    .B1(rst_in_n),
+    .B2(scan_mode),
+    .Y (rst_out_n)
+  );
 
 endmodule
