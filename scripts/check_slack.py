@@ -31,17 +31,23 @@ def read_summary(path):
     return figures
 
 
-def unconstrained_count(path):
-    count = 0
+def unconstrained_count(path, clock_ports_path):
+    clock_ports = set(Path(clock_ports_path).read_text().split())
+    stated = 0
+    listed = []
     for line in Path(path).read_text().splitlines():
         if not line.strip():
             continue
         match = re.match(r"Warning: There (?:is|are) (\d+) unconstrained endpoints?\.", line)
         if match:
-            count += int(match.group(1))
-        elif not line.startswith("  "):
+            stated += int(match.group(1))
+        elif line.startswith("  "):
+            listed.append(line.strip())
+        else:
             raise ValueError(f"{path}: unread line: {line}")
-    return count
+    if len(listed) != stated:
+        raise ValueError(f"{path}: {stated} unconstrained endpoints stated, {len(listed)} listed")
+    return len([name for name in listed if name not in clock_ports])
 
 
 def main():
@@ -56,7 +62,7 @@ def main():
             reports = build / level / "reports" / mode
             try:
                 figures = read_summary(reports / "summary.txt")
-                unconstrained = unconstrained_count(reports / "unconstrained.rpt")
+                unconstrained = unconstrained_count(reports / "unconstrained.rpt", reports / "clock_ports.txt")
             except (OSError, ValueError) as error:
                 print(f"FAIL {level} {mode}: {error}")
                 failures += 1

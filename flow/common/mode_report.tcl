@@ -23,6 +23,18 @@ report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins 
 report_checks -path_delay max -format end -group_path_count 100 -digits 1 > $reports/setup_ends.rpt
 check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
 
+# Clock source ports, such as a forwarded clock's output, are no data
+# endpoints; the check leaves them out.
+set clock_ports [open $reports/clock_ports.txt w]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source object_type] eq "port"} {
+      puts $clock_ports [get_property $source full_name]
+    }
+  }
+}
+close $clock_ports
+
 # figures
 set summary [open $reports/summary.txt w]
 puts $summary [format "mode %s" $::env(REPORT_MODE)]
