@@ -230,6 +230,7 @@ module lsc_top_tb;
 
   // expectations, since the last clear of each port's counters
   bit in_reset_window [PORTS];
+  realtime receiver_reset_time [PORTS];
   bit counts_uncertain [PORTS];
   bit model_enable [PORTS][CORES];
   bit model_oos [PORTS][CORES];
@@ -405,7 +406,9 @@ module lsc_top_tb;
     records_sent[port]++;
     last_end[port] = start + 4 * RX_PERIOD;
 
-    if (in_reset_window[port]) begin
+    // The receiver comes out of a reset unlocked, so a record whose beats
+    // straddle the reset is lost without a count, like one sent within it.
+    if (in_reset_window[port] || receiver_reset_time[port] >= start) begin
       traces[port].sent(record, 1'b1, start);
       return;
     end
@@ -1313,11 +1316,13 @@ module lsc_top_tb;
     ingress_clear();
     core_fall_time = $realtime;
     rst_core_n = 1'b0;
+    for (int port = 0; port < PORTS; port++) receiver_reset_time[port] = $realtime;
     #(length_ns);
     rst_core_n = 1'b1;
     for (int port = 0; port < PORTS; port++) begin
       clear_port_model(port);
       in_reset_window[port] = 1'b0;
+      receiver_reset_time[port] = $realtime;
     end
     reports_made = 0;
     core_reset_window = 1'b0;
@@ -1359,6 +1364,7 @@ module lsc_top_tb;
     for (int port = 0; port < PORTS; port++)
       if (ports[port]) begin
         begin_port_reset(port);
+        receiver_reset_time[port] = $realtime;
         model_ready[port] = 1'b0;
         counts_uncertain[port] = 1'b1;
         port_reset_active[port] = 1'b1;
@@ -2304,6 +2310,7 @@ module lsc_top_tb;
       last_beat_time[port] = 0.0;
       last_mismatch_time[port] = -1000.0;
       in_reset_window[port] = 1'b1;
+      receiver_reset_time[port] = -1.0;
       port_reset_held[port] = 1'b0;
       ready_forbidden[port] = 1'b0;
       model_mask[port] = '0;
