@@ -221,6 +221,7 @@ package lsc_tb_pkg;
     int unsigned restart_beats;
     int unsigned records;
     int unsigned gaps;
+    bit gap_open;
 
     function new(int port_index);
       port = port_index;
@@ -231,6 +232,7 @@ package lsc_tb_pkg;
       restart_beats = 0;
       records = 0;
       gaps = 0;
+      gap_open = 1'b0;
       clear_tables();
     endfunction
 
@@ -380,6 +382,7 @@ package lsc_tb_pkg;
         restart_beats++;
         stream = '0;
         length = 0;
+        gap_open = 1'b0;
         clear_tables();
         item.kind = ITEM_RESTART;
         item.record = '0;
@@ -393,6 +396,7 @@ package lsc_tb_pkg;
       position = 0;
       forever begin
         if (last && position - base >= 252) begin
+          if (gap_open) complain("gap item at the end of a flushed beat, without its record");
           for (int i = position; i < base + PAYLOAD_BITS; i++)
             if (stream[i]) begin
               complain($sformatf("flushed beat not zero at bit %0d", i - base));
@@ -409,6 +413,8 @@ package lsc_tb_pkg;
         end
         if (is_end) begin
           if (!last) complain("end item in a beat without TLAST");
+          if (gap_open) complain("end item right after a gap item, without its record");
+          if (base == 0 && start == 0) complain("flushed beat with nothing packed");
           for (int i = position; i < base + PAYLOAD_BITS; i++)
             if (stream[i]) begin
               complain($sformatf("padding after the end item not zero at bit %0d", i - base));
@@ -416,8 +422,14 @@ package lsc_tb_pkg;
             end
           break;
         end
-        if (item.kind == ITEM_GAP) gaps++;
-        else records++;
+        // a gap is packed together with the record that follows it
+        if (item.kind == ITEM_GAP) begin
+          if (gap_open) complain("two gap items in a row");
+          gaps++;
+        end else begin
+          records++;
+        end
+        gap_open = item.kind == ITEM_GAP;
         items.push_back(item);
       end
 
