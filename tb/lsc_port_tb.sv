@@ -417,14 +417,16 @@ module lsc_port_tb;
         if (kind == 2) word[PARITY_BIT] = ~word[PARITY_BIT];
         push_word(word, 1'b0, 1'b0, 1'b0);
       end
+      // The search starts from the word after the bad record, so two idle
+      // records relock, or three after the slip, whose first idle is cut.
+      // The four records that follow at once are then dropped out of step.
       admit_all = 1'b0;
-      repeat (4) push_word(IDLE_RECORD, 1'b0);
+      repeat (kind == 0 ? 3 : 2) push_word(IDLE_RECORD, 1'b0);
+      queue_random(4, -1, 1'b0);
       wait_link_empty();
       if (lock_losses != kind + 1) fail($sformatf("error kind %0d: %0d losses of lock counted", kind, lock_losses));
       if (last_cause != 3'd3) fail($sformatf("error kind %0d: cause %0d reported", kind, last_cause));
       if (sts_out_of_step !== ALL_CORES) fail($sformatf("error kind %0d: out of step %b", kind, sts_out_of_step));
-      queue_random(4);
-      wait_link_empty();
       if (rec_drops != 4 * (kind + 1)) fail($sformatf("error kind %0d: %0d records dropped out of step", kind, rec_drops));
 
       // the port reset clears the marks
@@ -448,6 +450,8 @@ module lsc_port_tb;
   task automatic test_compress();
     logic [159:0] word;
     logic [47:0] pc;
+    logic [47:0] wrap_pcs [6] = '{48'hFFFF_FFFF_FFF8, 48'hFFFF_FFFF_FFFC, 48'h0000_0000_0000,
+                                  48'hFFFF_FFFF_FF00, 48'h0000_0000_7F00, 48'hFFFF_FFFF_8000};
 
     // sequential, delta at both limits, full, and the dictionary through its refill
     pc = 48'h0000_1234_0000;
@@ -462,6 +466,8 @@ module lsc_port_tb;
       word = make_record(pc, i < 20 ? 32'(i) : 32'(i % 7), random.next(), 6'(i), 4'(i), 4'(i % 2));
       push_word(word, 1'b1);
     end
+    // PC arithmetic modulo 2^48: sequential and delta across the wrap, then a full PC
+    foreach (wrap_pcs[i]) push_word(make_record(wrap_pcs[i], 32'h13, random.next(), 6'd5, 4'd0, 4'd2), 1'b1);
     queue_random(60);
     wait_link_empty();
 
@@ -479,6 +485,13 @@ module lsc_port_tb;
     if (trace_drops == 0) fail("no record dropped with the egress full");
     if (trace.gap_total == 0) fail("no gap item after drops");
 
+    // Drops pending at rst_host_n: their gap count goes with the reset, so
+    // the records after the restart come with no gap item.
+    check_all_written();
+    drain_percent = 0;
+    queue_random(30);
+    wait_link_empty();
+
     // rst_host_n seen: every core out of step, the next beat restarts
     @(posedge clk_core);
     #(DRIVE_DELAY);
@@ -487,6 +500,7 @@ module lsc_port_tb;
     #(DRIVE_DELAY);
     cfg_host_reset = 1'b0;
     trace.reset_event($realtime);
+    drain_percent = 100;
     #20;
     if (sts_out_of_step !== ALL_CORES) fail($sformatf("out of step %b after the host reset", sts_out_of_step));
     @(posedge clk_core);
@@ -496,6 +510,8 @@ module lsc_port_tb;
     #(DRIVE_DELAY);
     cfg_port_reset = 1'b0;
     for (int core = 0; core < CORES; core++) count[core] = 0;
+    trace_drops = 0;
+    trace.dropped_in_gaps = 0;
     wait_lock();
     queue_random(20);
     wait_link_empty();
