@@ -394,7 +394,8 @@ module lsc_top_tb;
     return reference;
   endfunction
 
-  // admission model, at the end of each record on the link
+  // Admission model, at the end of each record on the link. The last edge is
+  // the falling one that carries the second half of the last beat.
   function automatic void record_sent(int port, logic [159:0] record, realtime start, realtime last_edge);
     int core;
     ref_t entry;
@@ -504,16 +505,16 @@ module lsc_top_tb;
   // Every queue is read and written in functions, and wide values pass
   // through module variables: Verilator 5.046 loses wide queue elements read
   // inside a timed task or handed out of a function through an argument.
-  task automatic send_beat(int port, logic [39:0] beat, output realtime rise);
+  task automatic send_beat(int port, logic [39:0] beat, output realtime fall);
     while (!rx_run[port]) #(RX_PERIOD);
     rx_data[port] = beat[19:0];
     #(RX_PERIOD / 4);
     rx_clk[port] = 1'b1;
-    rise = $realtime;
     #(RX_PERIOD / 4);
     rx_data[port] = beat[39:20];
     #(RX_PERIOD / 4);
     rx_clk[port] = 1'b0;
+    fall = $realtime;
     #(RX_PERIOD / 4);
   endtask
 
@@ -558,7 +559,7 @@ module lsc_top_tb;
 
   task automatic link_driver(int port);
     realtime start;
-    realtime rise;
+    realtime fall;
     int kind;
 
     rx_clk[port] = 1'b0;
@@ -568,12 +569,12 @@ module lsc_top_tb;
       while (!rx_run[port]) #(RX_PERIOD);
       kind = next_link_word(port);
       if (kind == 2) begin
-        send_beat(port, IDLE_RECORD[39:0], rise);
+        send_beat(port, IDLE_RECORD[39:0], fall);
         continue;
       end
       start = $realtime;
-      for (int beat = 0; beat < 4; beat++) send_beat(port, link_word[port][40 * beat +: 40], rise);
-      if (kind == 1) record_sent(port, link_word[port], start, rise);
+      for (int beat = 0; beat < 4; beat++) send_beat(port, link_word[port][40 * beat +: 40], fall);
+      if (kind == 1) record_sent(port, link_word[port], start, fall);
     end
   endtask
 
@@ -1561,6 +1562,8 @@ module lsc_top_tb;
     int core;
     int queued_port;
     int queued_core;
+    int disabled_port;
+    int disabled_core;
 
     // rst_host_n was released after rst_core_n: every core out of step until the port reset
     for (int port = 0; port < PORTS; port++)
@@ -1613,6 +1616,13 @@ module lsc_top_tb;
     send_bad_ref(0, 4'(core));
     #60;
 
+    // A core disabled while out of step: enable is judged first, so its
+    // records are an error of their own.
+    disabled_port = queued_port == PORTS - 1 ? 1 : queued_port + 1;
+    disabled_core = int'(random.below(CORES));
+    set_core_enable(disabled_port, ALL_CORES & ~(CORES'(1) << disabled_core));
+    queue_records(disabled_port, 2, disabled_core);
+
     // every core out of step: records dropped, references discarded
     for (int port = 0; port < PORTS; port++) begin
       expect_reg(port_reg(port, REG_OUT_OF_STEP), 32'(ALL_CORES), $sformatf("OUT_OF_STEP of port %0d after rst_host_n", port));
@@ -1633,14 +1643,17 @@ module lsc_top_tb;
     expect_reg(port_reg(0, REG_FIRST_ERROR), {20'h0, 4'(core), 8'h0D}, "FIRST_ERROR of port 0, reference of an out-of-step core");
     expect_reg(port_reg(queued_port, REG_FIRST_ERROR), {20'h0, 4'(queued_core), 8'h0D},
                $sformatf("FIRST_ERROR of port %0d, queued references of an out-of-step core", queued_port));
+    expect_reg(port_reg(disabled_port, REG_FIRST_ERROR), {20'h0, 4'(disabled_core), 8'h05},
+               $sformatf("FIRST_ERROR of port %0d, records of a disabled core that is out of step", disabled_port));
     for (int port = 1; port < PORTS; port++)
-      if (port != queued_port)
+      if (port != queued_port && port != disabled_port)
         expect_reg(port_reg(port, REG_FIRST_ERROR), 32'h0, $sformatf("FIRST_ERROR of port %0d, dropped records alone", port));
     for (int port = 0; port < PORTS; port++)
       expect_reg(port_reg(port, REG_COMPARES), compares_before[port], $sformatf("COMPARES of port %0d, out of step", port));
 
     // the port reset clears the marks
     hold_core[queued_port][queued_core] = 1'b0;
+    set_core_enable(disabled_port, ALL_CORES);
     port_reset(8'hFF, 10);
     for (int port = 0; port < PORTS; port++) link_on[port] = 1'b1;
     traffic(8'hFF, 40);
@@ -1709,6 +1722,7 @@ module lsc_top_tb;
     for (int i = 0; i < 9; i++) send_ref_ahead(blocker, blocker_core, i);
     send_stale_ref(port, core, 0);
     send_stale_ref(port, core, 1);
+    send_bad_ref(port, 4'(CORES));
     give_up = $realtime + 500.0;
     while (ingress_queue.size() > 0 && $realtime < give_up) #1;
     if (ingress_queue.size() > 0) fail($sformatf("%0d references not accepted behind the full queue", ingress_queue.size()));
@@ -1727,8 +1741,9 @@ module lsc_top_tb;
       end
     join
 
-    // the two discarded after the clear may be counted
-    exp_ref_discards_extra[port] += 2;
+    // The three discarded after the clear may be counted. The one with a
+    // core out of range arrives while the port is not ready, so it is no error.
+    exp_ref_discards_extra[port] += 3;
     hold_core[port][core] = 1'b0;
     traffic(8'(1) << port | 8'(1) << blocker, 20);
     drain();
@@ -1973,6 +1988,7 @@ module lsc_top_tb;
         reference[15:10] = ~reference[15:10];
       end
       6: reference[79:16] = reference[79:16] ^ 64'h1;
+      7: reference[VALID_BIT] = 1'b0;
       default: reference[111:80] = ~reference[111:80];
     endcase
     planned.port = port;
@@ -2012,8 +2028,9 @@ module lsc_top_tb;
 
     // a second round into the emptied log, with two of one port close together
     mismatch_round(1);
-    plan_mismatch(6, 3, 7);
+    plan_mismatch(6, 3, 8);
     plan_mismatch(6, 3, 2);
+    plan_mismatch(2, 4, 7);
     traffic(8'hFF, 10);
     drain();
     check_all_ports();
