@@ -28,7 +28,7 @@ check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
 set clock_ports [open $reports/clock_ports.txt w]
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    if {[get_property $source object_type] eq "port"} {
+    if {[get_property $source is_port]} {
       puts $clock_ports [get_property $source full_name]
     }
   }
