@@ -22,6 +22,7 @@ P2     LVT synthesis                placement           33.2      0.0       19.6
 P3     nine cores, constraints      placement           42.3      0.0       18.5      —         —    6,166       ``port_placement_vt.rst``
 P4     RVT barred in placement      placement           50.3      0.0       11.1      —         —    5,899       ``port_placement_vt.rst``
 P5     scan chains stitched         placement           50.3      0.0       11.0      —         —    5,899       ``scan_stitch.rst``
+P6     mode reports, func mode      placement           51.1      0.0       11.1      —         —    5,887       ``mode_timing.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Top (lsc_top)
@@ -38,6 +39,7 @@ T4     lanes unbuffered, strip      placement           -551.6    -4,981.0  14.9
 T5     RVT barred, RTL update       placement           -80.7     -810.7    14.3      —         —    24,083      ``top_first_placement.rst``
 T6     partition chains, RTL        placement           -238.7    -1,645.9  12.6      —         —    24,088      ``scan_stitch.rst``
 T7     top chains stitched          placement           -573.4    -3,254.5  20.0      —         —    24,068      ``scan_stitch.rst``
+T8     mode reports, func mode      placement           14.6      0.0       22.4      —         —    24,295      ``mode_timing.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Pictures
