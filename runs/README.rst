@@ -46,5 +46,5 @@ Pictures
 --------
 
 ``lsc_port_placed.png`` and ``lsc_top_placed.png`` show the placement
-density of runs P5 and T7, with the supply straps hidden. The partition's
+density of runs P6 and T8, with the supply straps hidden. The partition's
 capture fence is the outlined box above the south pins.

@@ -1,0 +1,76 @@
+# Gaillardia-LSC
+
+Gaillardia-LSC is the retire-trace lockstep comparator of the emulation
+host-interface ASIC. Eight trace ports each receive the retire records of up
+to nine emulated cores over a 20-lane DDR link with a forwarded clock, keep
+every record in a commit window until the host sends its reference record,
+compare the two under per-field masks and log any mismatch, and send a
+compressed copy of each trace back to the host. It is built in ASAP7 at
+1.35 GHz as eight copies of one hardened partition (`lsc_port`) and a top
+(`lsc_top`) with 32 SRAM macros.
+
+![lsc_top after placement, run T8](runs/lsc_top_placed.png)
+
+The design is **not signed off**. It is placed at full size at both levels
+with the real clock. Clock trees, routing, GDS and a whole sign-off run are
+the next work. Every figure below names the run that made it (see
+[runs/README.rst](runs/README.rst)), at commit 1032f2c unless stated.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock | clk_core 740.7 ps (1.35 GHz) | 740.7 ps from the first run | all |
+| Placed setup, func, SS with 5% OCV, partition | WNS no worse than -37 ps (5%) | +51.1 ps | P6 |
+| Placed setup, func, SS with 5% OCV, top | WNS no worse than -37 ps (5%) | +14.6 ps | T8 |
+| Placed setup, shift, top | met | -113.8 ps (constraint fault, open) | T8 |
+| Placed hold, func, SS | met | +11.1 ps partition, +22.4 ps top | P6, T8 |
+| Cells per partition | about 35,000 | 31,598 synthesized, 35,111 placed | P6 |
+| Cells of the top's own logic | about 35,000 | 91,236 synthesized (2.6 times) | T8 |
+| Partition utilization at placement start | 68% | 68.4% (60.048 x 146.34 um) | P6 |
+| Top utilization at placement start | 62% | 62.3% (610.4 x 323.7 um) | T8 |
+| Channels between partitions | at most 12 um | 7.99 um | T8 |
+| SLVT share | at most 25% of cells | 2.5% partition, 17.5% top | P6, T8 |
+| Throughput | 800 M records/s | 800.0 (bench `workload`) | bench |
+| Bench, 12 runs | pass | pass, 20.5 s in Verilator | sign-off `--only lock,design,bench` |
+| Capture insertion, skew, lane mismatch | 120 ps, 25 ps, +/-40 ps | not measured (no clock tree yet) | |
+| clk_core skew, insertion | 60 / 120 ps, 650 ps | not measured (no clock tree yet) | |
+| Static IR drop | 0.5% partition, 1.5% top | not measured | |
+
+The top's own logic is well over its estimate. Most of it is storage that
+the function asks for (eight 8-entry reference queues of 160 bits, the
+16-report mismatch log, the bus and egress stages), and the top's height
+grew from the planned 280 um to 324 um to hold it at 62%. The
+specification gives the breakdown.
+
+## What is open
+
+Every open item stands in [signoff/pending](signoff/pending) with its
+figure and cause. The main ones: the shift-mode constraints of the top's
+reset paths, the scan ports' constraints in functional mode, clock trees,
+routing and GDS, the sign-off checks that need a routed layout, and the
+benches' known gaps (scan mode, other core counts, counter saturation).
+
+## Using the repository
+
+Required tools: the `signoff` command (the project's sign-off), the
+synthesis, layout, simulation and equivalence tools that
+[tools/README.rst](tools/README.rst) names with their versions,
+OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Verilator,
+Python 3 and GNU make. `build/` holds every result and is never committed.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: the checks that CI runs, ending in one summary line |
+| `make signoff-ci` | sign-off's lock, design and bench checks at both levels |
+| `make sim` | both benches in the simulator and in Verilator |
+| `make flow` | both levels from RTL through placement (about 4 minutes on 8 threads) |
+| `make signoff-early` | sign-off's constraint checks on each level's netlist or placed DEF |
+| `make check-floorplan`, `make check-slack` | the project's own floorplan and placed-slack checks |
+| `make model`, `make model-test` | the Murphi models (outside CI), the reference model's self-checks |
+
+## Documents
+
+[doc/index.rst](doc/index.rst) lists them: the specification, the interface
+(pins, registers and formats), the review table, the reference models and
+the integration notes.
