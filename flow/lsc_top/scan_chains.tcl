@@ -19,12 +19,23 @@ foreach inst [scan_flops clk_core rise] {
   }
 }
 
-set core_chains [split_chains [snake_order $core_flops] 4]
+# Chains 0 to 3 run from the north scan pins to port 0 at the west end of
+# the partition row.
+set core_order [chain_order $core_flops [bterm_point "scan_in\[0\]"] [iterm_point u_port0 "scan_in\[0\]"]]
+set core_chains [deal_chains $core_order 4]
 for {set chain 0} {$chain < 4} {incr chain} {
-  stitch_ahead_of [lindex $core_chains $chain] u_port0 "scan_in\[$chain\]"
+  set flops [with_first [lindex $core_chains $chain] [bterm_point "scan_in\[$chain\]"]]
+  set flops [with_last $flops [iterm_point u_port0 "scan_in\[$chain\]"]]
+  stitch_ahead_of $flops u_port0 "scan_in\[$chain\]"
 }
-stitch_chain [snake_order $csr_flops] [[$block findBTerm "scan_in\[12\]"] getNet] "scan_out\[12\]"
-stitch_chain [snake_order $host_flops] [[$block findBTerm "scan_in\[13\]"] getNet] "scan_out\[13\]"
+
+# The clk_csr and clk_host chains start and end at the north scan pins.
+foreach {chain flops} [list 12 $csr_flops 13 $host_flops] {
+  set start [bterm_point "scan_in\[$chain\]"]
+  set end [bterm_point "scan_out\[$chain\]"]
+  set flops [with_last [with_first [chain_order $flops $start $end] $start] $end]
+  stitch_chain $flops [[$block findBTerm "scan_in\[$chain\]"] getNet] "scan_out\[$chain\]"
+}
 
 # Every scan flop of the top must be in a chain.
 set open 0
