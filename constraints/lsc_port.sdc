@@ -93,7 +93,9 @@ if {$mode eq "func"} {
   set_output_delay {*}$core -max 300 $core_out
   set_output_delay {*}$core -min 0 $core_out
 
-  # scan chains 0 to 3 on clk_core and 4 on rx_clk
+  # Scan chains 0 to 3 on clk_core and 4 on rx_clk, with 30% of the period
+  # outside as in shift. Each chain starts and ends at the flops next to its
+  # pins.
   set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
   set core_chain_outs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
   set_input_delay {*}$core -max 222.2 $core_chains
@@ -106,13 +108,6 @@ if {$mode eq "func"} {
   set_input_delay {*}$rx -min 0 [get_ports scan_in[4]]
   set_output_delay {*}$rx -max 750 [get_ports scan_out[4]]
   set_output_delay {*}$rx -min 0 [get_ports scan_out[4]]
-
-  # The chains do not shift in this mode: scan_en is low, so no flop takes
-  # its scan input, and the chain outputs are don't-care. Their ports are
-  # timed in shift instead, while the paths from flop to flop along a chain
-  # stay timed here for hold.
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
 }
 
 # budgets, shift: 30% of the shift period each way

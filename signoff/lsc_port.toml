@@ -38,6 +38,13 @@ modes = ["func"]
 output_ns = [0.0, 0.34]
 
 
+# The scan ports keep the tester's 30% of their chain's clock, as in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
