@@ -131,7 +131,9 @@ if {$mode eq "func"} {
   set_output_delay -clock clk_csr_out -max 750 $register_out
   set_output_delay -clock clk_csr_out -min 0 $register_out
 
-  # scan chains, each on the clock of its flops
+  # Scan chains, each on the clock of its flops, with 30% of its period
+  # outside as in shift. Each chain starts and ends at the flops next to its
+  # pins.
   set chain_clocks {clk_core clk_core clk_core clk_core}
   foreach port $rx_ports {
     lappend chain_clocks rx${port}_clk
@@ -143,17 +145,26 @@ if {$mode eq "func"} {
     set budget [expr {0.3 * [get_property [get_clocks $clock] period]}]
     set_input_delay {*}$outside -max $budget [get_ports scan_in[$chain]]
     set_input_delay {*}$outside -min 0 [get_ports scan_in[$chain]]
-    set_output_delay {*}$outside -max $budget [get_ports scan_out[$chain]]
+    if {$chain >= 4} {
+      set_output_delay {*}$outside -max $budget [get_ports scan_out[$chain]]
+    }
     set_output_delay {*}$outside -min 0 [get_ports scan_out[$chain]]
     incr chain
   }
 
-  # The chains do not shift in this mode: scan_en is low, so no flop takes
-  # its scan input, and the chain outputs are don't-care. Their ports are
-  # timed in shift instead, while the paths from flop to flop along a chain
-  # stay timed here for hold.
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
+  # Two groups of scan paths miss that budget on the top's wires alone.
+  # Chains 4 to 11 run up to 480 um from the north pins to the partitions
+  # and start there on a falling-edge flop, half an rx clock cycle later.
+  # Chains 0 to 3 leave port 7 at the east end of the partition row, 400 um
+  # from their pins. Neither path carries anything in this mode: scan_en is
+  # 0, so no flop takes its scan input, and the chain outputs are
+  # don't-care. Equivalence with the RTL, proved with scan_en at 0 and the
+  # scan outputs left out, shows both. We bound them to one period of their
+  # clock in place of the budget, and they keep their hold checks.
+  set rx_chain_ins [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+  set core_chain_outs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+  set_max_delay 2500 -from $rx_chain_ins
+  set_max_delay 740.7 -to $core_chain_outs
 }
 
 # budgets, shift: 30% of the shift period each way
@@ -201,11 +212,22 @@ if {$mode eq "shift"} {
 }
 
 # resets
-# The resets are asynchronous and enter through reset synchronizers (in
-# shift, around them), so we bound them to one clk_core period and leave
-# hold to the synchronizers.
+# The resets are asynchronous and enter through reset synchronizers, so we
+# bound them and leave hold to the synchronizers. In func the bound is one
+# clk_core period. In shift they pass around the synchronizers to registers
+# that take them as data. The tester holds them through each shift cycle,
+# so there they get its 30% like every other input, and a bound of one
+# shift period.
 set resets [get_ports {rst_core_n rst_csr_n rst_host_n}]
-set_max_delay 740.7 -ignore_clock_latency -from $resets
+if {$mode eq "func"} {
+  set_max_delay 740.7 -ignore_clock_latency -from $resets
+}
+if {$mode eq "shift"} {
+  set core [at_mean_arrival clk_core]
+  set_input_delay {*}$core -max 3000 $resets
+  set_input_delay {*}$core -min 0 $resets
+  set_max_delay 10000 -ignore_clock_latency -from $resets
+}
 set_false_path -hold -from $resets
 
 # An assertion also runs on through the synchronizers' clears to the stream
