@@ -4,18 +4,20 @@
 SIGNOFF ?= signoff
 SIGNOFF_LEVELS := lsc_port lsc_top
 
-# the netlist or DEF for the early runs, by level
-EARLY_lsc_port ?= build/lsc_port/synth/lsc_port.v
-EARLY_lsc_top ?= build/lsc_top/synth/lsc_top.v
+# The early runs take the placed DEF, whose scan chains are stitched, so
+# that the scan ports and their exceptions are judged too.
+EARLY_lsc_port ?= build/lsc_port/placed.def
+EARLY_lsc_top ?= build/lsc_top/placed.def
 
-# Further options by level, such as -D port_views=FOLDER for the top while
-# the partition's three timing views are not all written.
+# further options by level
 SIGNOFF_OPTIONS_lsc_port ?=
 SIGNOFF_OPTIONS_lsc_top ?=
 
 .PHONY: signoff-ci signoff-early $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)) $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
 
-# The partition runs first, since the top's runs read its views.
+# The partition runs first. The top's runs read the partition's LEF and its
+# slow, typical and fast Liberty views, which the flow writes after the
+# partition's placement into build/lsc_port/views.
 signoff-ci: $(addprefix signoff-ci-,$(SIGNOFF_LEVELS))
 signoff-early: $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
 
