@@ -28,6 +28,7 @@ step() {
 # function: lock, design descriptions and the bench on the RTL at both
 # levels, the partition bench, and the reference model's self-checks
 step function       make signoff-ci
+step mutants        signoff run signoff/lsc_port.toml --only mutants
 step port_bench     make sim-port-poppy
 step model_selftest make model-test
 
