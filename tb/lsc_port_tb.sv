@@ -10,6 +10,8 @@ module lsc_port_tb;
   localparam real DRIVE_DELAY = 0.05;
   localparam int MAX_ERRORS = 25;
   localparam int RETIRE_TO_STOP = 1;
+  localparam int POP_SPACING = 4;
+  localparam int BACKLOG_SLOWDOWN = 4;
   localparam logic [CORES-1:0] ALL_CORES = '1;
 
   // pins
@@ -261,6 +263,7 @@ module lsc_port_tb;
   longint unsigned last_beat_cycle = 0;
   longint unsigned last_write_cycle = 0;
   longint unsigned last_flush_cycle = 0;
+  int unsigned writes_back_to_back = 0;
   bit any_beat = 1'b0;
 
   function automatic void take_beat(logic [255:0] data, bit last);
@@ -288,6 +291,9 @@ module lsc_port_tb;
     if (monitors_on && rst_core_n) begin
       if (win_valid === 1'b1) begin
         window_write(win_record, win_core);
+        if (writes_seen > 1 && core_cycle - last_write_cycle < POP_SPACING)
+          fail($sformatf("window writes %0d cycles apart", core_cycle - last_write_cycle));
+        if (writes_seen > 1 && core_cycle - last_write_cycle == POP_SPACING) writes_back_to_back++;
         last_write_cycle = core_cycle;
         if (retire_on) queue_retire(int'(win_core));
       end
@@ -593,6 +599,24 @@ module lsc_port_tb;
     check_all_written();
   endtask
 
+  // Records queue in the rx FIFO: clk_core runs at a quarter of its rate, so
+  // a burst arrives faster than one pop every four cycles. Bursts of 24 leave
+  // at most four records waiting, so the FIFO never fills.
+  task automatic test_backlog();
+    for (int burst = 0; burst < 4; burst++) begin
+      queue_random(24);
+      wait_link_empty();
+      #200;
+    end
+    queue_random(6);
+    wait_link_empty();
+    #300;
+    note($sformatf("%0d window writes at the pop spacing", writes_back_to_back));
+    if (writes_back_to_back < 20)
+      fail($sformatf("only %0d window writes at the pop spacing, so records hardly queued", writes_back_to_back));
+    check_all_written();
+  endtask
+
   lsc_program spare_programs [CORES];
 
   function automatic logic [159:0] programs_record(int core);
@@ -605,6 +629,7 @@ module lsc_port_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    if (test_name == "backlog") period_ns = period_ns * BACKLOG_SLOWDOWN;
     random = new(seed);
     rx_high = 1.125 + 0.025 * random.below(11);
     expected_writes = new;
@@ -653,6 +678,7 @@ module lsc_port_tb;
       "compress": test_compress();
       "egress": test_egress();
       "occupancy": test_occupancy();
+      "backlog": test_backlog();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
