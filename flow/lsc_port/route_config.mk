@@ -5,6 +5,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # wire values
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/route_rc.tcl
 
+# Repair sees SS and FF at once, so hold is met at both. The stage reports
+# take one corner a session.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
 # clock trees
 # The capture tree is built by hand before the builder runs, and repair waits
 # until the constraints have been read against the built tree.
