@@ -22,7 +22,7 @@ route_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(4) further settings.
 define stage_report
 	$(route_orfs) run RUN_SCRIPT=$(abspath flow/lsc_port/route_report.tcl) \
-	  REPORT_STAGE=$(1) REPORT_ODB=$(2) REPORT_DIR=$(ROUTE_REPORTS)/$(or $(3),$(1)) $(4) \
+	  CORNERS= REPORT_STAGE=$(1) REPORT_ODB=$(2) REPORT_DIR=$(ROUTE_REPORTS)/$(or $(3),$(1)) $(4) \
 	  > build/lsc_port/$(or $(3),$(1))_report.log 2>&1 || { tail -30 build/lsc_port/$(or $(3),$(1))_report.log; exit 1; }
 	@cat $(ROUTE_REPORTS)/$(or $(3),$(1))/summary.txt
 endef
