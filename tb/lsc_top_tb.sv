@@ -1930,10 +1930,17 @@ module lsc_top_tb;
     queue_records(1, 6, 2);
     queue_records(3, WINDOW + 2, 5);
 
+    // port 0: every core overflows its window before the port loses its lock
+    for (int core = 0; core < CORES; core++) begin
+      ignore_stop[0][core] = 1'b1;
+      queue_records(0, WINDOW + 1, core);
+    end
+
     // ports 0, 4 and 5: core ids 8 to 15, a parity error, a beat slip
     #(120.0 + random.below(60));
     fork
       begin
+        while (!link_empty(0)) #10;
         inject_lock_loss(0, 0);
         #(100.0 + random.below(60));
         inject_lock_loss(0, 0);
@@ -1955,6 +1962,8 @@ module lsc_top_tb;
 
     // every port clean again after its reset
     ignore_stop[3][5] = 1'b0;
+    for (int core = 0; core < CORES; core++) ignore_stop[0][core] = 1'b0;
+    drop_refs(0);
     hold_core[4][queued_core] = 1'b0;
     for (int port = 0; port < PORTS; port++)
       for (int core = 0; core < CORES; core++) hold_refs[port][core] = 1'b0;
@@ -2081,12 +2090,72 @@ module lsc_top_tb;
     return count;
   endfunction
 
+  // Records that fill every core's dictionary from entry 0 and then hit each
+  // entry. The cores take turns on the link, so their refill pointers move
+  // together, and each entry that a core writes is passed by the next core's
+  // pointer before the core hits it again. The last core in the turn then
+  // fills its dictionary once more, a turn ahead of the others, and hits
+  // those words. The PCs jump by 2^k, -2^k and -2^k - 1 past the sequential
+  // PC for each k from 15 to 47, so every bit of the difference alone decides
+  // the PC form.
+  function automatic void queue_code_records(int port);
+    logic [31:0] words [CORES][65];
+    logic [47:0] jumps [99];
+    logic [47:0] pc;
+    int length [CORES];
+    int next_jump;
+    int records;
+
+    for (int k = 15; k <= 47; k++) begin
+      jumps[3 * (k - 15)] = 48'h1 << k;
+      jumps[3 * (k - 15) + 1] = -(48'h1 << k);
+      jumps[3 * (k - 15) + 2] = ~(48'h1 << k);
+    end
+
+    // per core: fill, hits, then a hit or the last core's head start, the second fill and its hits
+    for (int core = 0; core < CORES; core++) begin
+      for (int i = 0; i < 16; i++) begin
+        words[core][i] = {8'hA5, 4'(port), 4'(core), 8'(i), 8'(random.below(256))};
+        words[core][16 + i] = words[core][i];
+      end
+      length[core] = 32;
+      if (core != CORES - 1) words[core][length[core]++] = words[core][0];
+      for (int i = 0; i < 16; i++) words[core][length[core] + i] = {8'h5A, 4'(port), 4'(core), 8'(i), 8'(random.below(256))};
+      length[core] += 16;
+      if (core == CORES - 1) begin
+        for (int i = 0; i < 16; i++) words[core][length[core] + i] = words[core][length[core] - 16 + i];
+        length[core] += 16;
+      end
+    end
+
+    next_jump = 0;
+    records = 0;
+    for (int core = 0; core < CORES; core++)
+      for (int i = 0; i < length[core]; i++) begin
+        pc = programs[port][core].pc + 48'd4;
+        if (records % 4 != 3) begin
+          pc = pc + jumps[next_jump];
+          next_jump = (next_jump + 1) % 99;
+        end
+        programs[port][core].pc = pc;
+        link_queue[port * CORES + core].put(make_record(pc, words[core][i], random.next(), 6'(random.below(64)),
+                                                        4'(random.below(16)), 4'(core)));
+        records++;
+      end
+  endfunction
+
   task automatic test_egress();
     int port;
     int core;
     realtime quiet;
     realtime rise;
     realtime give_up;
+
+    // dictionaries and PC forms, from the tables' reset state
+    for (port = 0; port < PORTS; port++) queue_code_records(port);
+    host_enable = 1'b1;
+    drain();
+    check_all_ports();
 
     // back-pressure: the compressors drop and send gaps
     tready_percent = 30;
