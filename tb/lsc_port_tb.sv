@@ -12,6 +12,8 @@ module lsc_port_tb;
   localparam int RETIRE_TO_STOP = 1;
   localparam int POP_SPACING = 4;
   localparam int BACKLOG_SLOWDOWN = 4;
+  localparam int GAP_LIMIT = 65535;
+  localparam int SATURATION_RECORDS = GAP_LIMIT + 20;
   localparam logic [CORES-1:0] ALL_CORES = '1;
 
   // pins
@@ -617,6 +619,29 @@ module lsc_port_tb;
     check_all_written();
   endtask
 
+  // The gap count saturates: more than 65535 records dropped in a row give
+  // a gap of 65535, and the count starts again from zero after the record
+  // that carries it.
+  task automatic test_saturation();
+    drain_percent = 0;
+    queue_random(SATURATION_RECORDS);
+    wait_link_empty(SATURATION_RECORDS * 11);
+    drain_percent = 100;
+    queue_random(4);
+    wait_link_empty();
+    #200;
+    if (trace.gap_total != GAP_LIMIT) fail($sformatf("gap items give %0d records after %0d dropped", trace.gap_total, trace_drops));
+    drain_percent = 0;
+    queue_random(40);
+    wait_link_empty();
+    drain_percent = 100;
+    queue_random(4);
+    wait_link_empty();
+    #200;
+    if (trace.gap_total <= GAP_LIMIT) fail("no gap item after the saturated one");
+    check_all_written();
+  endtask
+
   lsc_program spare_programs [CORES];
 
   function automatic logic [159:0] programs_record(int core);
@@ -656,7 +681,7 @@ module lsc_port_tb;
     note($sformatf("test %s seed %0d, rx high for %0.3f ns", test_name, seed, rx_high));
     fork
       begin
-        #30000;
+        #(test_name == "saturation" ? 800000 : 30000);
         fail($sformatf("watchdog: test %s still running", test_name));
         finish_run();
       end
@@ -679,6 +704,7 @@ module lsc_port_tb;
       "egress": test_egress();
       "occupancy": test_occupancy();
       "backlog": test_backlog();
+      "saturation": test_saturation();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

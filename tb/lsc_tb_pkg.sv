@@ -453,6 +453,8 @@ package lsc_tb_pkg;
   } sent_record_t;
 
   class lsc_trace_scoreboard;
+    localparam int unsigned GAP_LIMIT = 65535;
+
     int port;
     sent_record_t expected [$];
     string errors [$];
@@ -534,7 +536,7 @@ package lsc_tb_pkg;
           end
           if (restart_due && !expected[0].forgivable)
             errors.push_back($sformatf("port %0d: record after a reset decoded with no restart beat: %s", port, record_text(item.record)));
-          if (skipped != int'(gap_credit))
+          if (skipped != int'(gap_credit) && !(gap_credit == GAP_LIMIT && skipped > GAP_LIMIT))
             errors.push_back($sformatf("port %0d: %0d records missing from the trace before %s, gap items gave %0d",
                                        port, skipped, record_text(item.record), gap_credit));
           dropped_in_gaps += skipped;
