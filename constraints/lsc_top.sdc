@@ -134,20 +134,17 @@ if {$mode eq "func"} {
   # Scan chains, each on the clock of its flops, with 30% of its period
   # outside as in shift. Each chain starts and ends at the flops next to its
   # pins.
-  set chain_clocks {clk_core clk_core clk_core clk_core}
+  set chain_budgets {clk_core 222.2 clk_core 222.2 clk_core 222.2 clk_core 222.2}
   foreach port $rx_ports {
-    lappend chain_clocks rx${port}_clk
+    lappend chain_budgets rx${port}_clk 750
   }
-  lappend chain_clocks clk_csr clk_host
+  lappend chain_budgets clk_csr 444.4 clk_host 300
   set chain 0
-  foreach clock $chain_clocks {
+  foreach {clock budget} $chain_budgets {
     set outside [at_mean_arrival $clock]
-    set budget [expr {0.3 * [get_property [get_clocks $clock] period]}]
     set_input_delay {*}$outside -max $budget [get_ports scan_in[$chain]]
     set_input_delay {*}$outside -min 0 [get_ports scan_in[$chain]]
-    if {$chain >= 4} {
-      set_output_delay {*}$outside -max $budget [get_ports scan_out[$chain]]
-    }
+    set_output_delay {*}$outside -max $budget [get_ports scan_out[$chain]]
     set_output_delay {*}$outside -min 0 [get_ports scan_out[$chain]]
     incr chain
   }
@@ -160,10 +157,12 @@ if {$mode eq "func"} {
   # 0, so no flop takes its scan input, and the chain outputs are
   # don't-care. Equivalence with the RTL, proved with scan_en at 0 and the
   # scan outputs left out, shows both. We bound them to one period of their
-  # clock in place of the budget, and they keep their hold checks.
+  # clock in place of the budget, so the outputs take no outside delay, and
+  # both keep their hold checks.
   set rx_chain_ins [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
   set core_chain_outs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
   set_max_delay 2500 -from $rx_chain_ins
+  set_output_delay {*}$core -max 0 $core_chain_outs
   set_max_delay 740.7 -to $core_chain_outs
 }
 

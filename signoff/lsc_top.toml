@@ -36,6 +36,14 @@ gds = "$port_views/lsc_port.gds"
 lib = { slow = "$port_views/lsc_port_slow.lib", typical = "$port_views/lsc_port_typical.lib", fast = "$port_views/lsc_port_fast.lib" }
 
 
+# The scan ports keep the tester's 30% of their chain's clock in func as in
+# shift, but for those that the SDC bounds instead.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
 # Scan is stitched after placement, and both test pins are low in use.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
