@@ -115,7 +115,7 @@ build/lsc_top/outline.mk: build/lsc_top/synth/netlist.done flow/lsc_top/outline.
 
 # placement
 build/%/place.key: build/%/floorplan.done FORCE
-	$(call content_key,$(call orfs_results,$*)/2_floorplan.odb $(wildcard flow/$*/*) $(wildcard flow/common/*) flow/settings.mk tools/flow.mk)
+	$(call content_key,$(call orfs_results,$*)/2_floorplan.odb $(FLOW_SDC_$*) $(wildcard flow/$*/*) $(wildcard flow/common/*) flow/settings.mk tools/flow.mk)
 
 build/%/place.done: build/%/place.key
 	$(call orfs,$*) do-place > build/$*/place.log 2>&1 || { tail -30 build/$*/place.log; exit 1; }
