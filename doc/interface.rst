@@ -448,8 +448,8 @@ Pin                      Dir    Description
 
 In scan mode every clock pin is a shift clock, ``clk_csr`` is ``clk_core``
 through the bypass multiplexer, and the reset synchronizers pass their reset
-pins straight through. The tester holds every reset pin high, and changes it
-only between shift cycles, while it shifts. Chains 0 to 3 are ``clk_core`` chains through the top
+pins straight through. While it shifts, the tester holds every reset pin
+high. Chains 0 to 3 are ``clk_core`` chains through the top
 and then ports 0 to 7 in order, chains 4 to 11 the rx chains of ports 0 to 7,
 chain 12 ``clk_csr`` and chain 13 ``clk_host``. In functional mode both test
 inputs are 0 and the chain outputs are don't-care.
