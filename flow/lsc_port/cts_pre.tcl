@@ -1,4 +1,37 @@
-# Before the tree builder: the capture tree by hand, then the nets left to the builder
+# Before the tree builder: output buffers, the capture tree by hand and the nets left to the builder
+
+# output buffers
+# The chains are stitched after placement has buffered the ports, so a
+# chain's exit may leave its last flop straight for the pin. Each such
+# output gets a buffer at its pin, which the flop's other loads do not see.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] ""} [$bterm getName]]_buffer
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set pin_net [odb::dbNet_create $block $name]
+  $bterm disconnect
+  $bterm connect $pin_net
+  odb::dbITerm_connect [$buffer findITerm A] $net
+  odb::dbITerm_connect [$buffer findITerm Y] $pin_net
+  incr buffered
+}
+puts "output buffers: $buffered added"
 
 source $::env(FLOW_ROOT)/flow/lsc_port/capture_tree.tcl
 
@@ -6,7 +39,6 @@ source $::env(FLOW_ROOT)/flow/lsc_port/capture_tree.tcl
 # It builds only the nets named here, so the capture tree stays as it is.
 # The rx FIFO's clock gates sit on the branch, and each gated net is named
 # too, or it would be left with no tree at all.
-set block [ord::get_db_block]
 set clock_nets [list [[$block findBTerm clk_core] getNet] [$block findNet rx_clock_branch]]
 foreach net $clock_nets {
   foreach term [$net getITerms] {
