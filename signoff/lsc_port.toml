@@ -63,6 +63,14 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 # Scan is stitched after placement, and both test pins are low in use.
+# partition bench, at the partition's own pins
+[[extra_bench]]
+top = "lsc_port_tb"
+files = ["tb/lsc_tb_pkg.sv", "tb/lsc_port_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=capture", "+test=lock", "+test=compress", "+test=egress", "+test=occupancy", "+test=backlog",
+            "+test=saturation"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
