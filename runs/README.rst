@@ -26,6 +26,7 @@ P3     nine cores, constraints      placement           42.3      0.0       18.5
 P4     RVT barred in placement      placement           50.3      0.0       11.1      —         —    5,899       ``port_placement_vt.rst``
 P5     scan chains stitched         placement           50.3      0.0       11.0      —         —    5,899       ``scan_stitch.rst``
 P6     mode reports, func mode      placement           51.1      0.0       11.1      —         —    5,887       ``mode_timing.rst``
+P7     CI run, clean checkout   placement           51.2      0.0       7.3       —         —    5,887       ``ci_clean_run.rst``
 P7     clock trees, routing         routed              11.0      0.0       8.2       0         0    6,139       ``port_route.rst``
 P8     repair at SS and FF          clock trees         -16.0     -16.0     24.0      —         —    6,178       ``port_route.rst``
 P8     repair at SS and FF          global route        -4.3      -4.3      27.2      0         —    6,253       ``port_route.rst``
@@ -48,6 +49,7 @@ T5     RVT barred, RTL update       placement           -80.7     -810.7    14.3
 T6     partition chains, RTL        placement           -238.7    -1,645.9  12.6      —         —    24,088      ``scan_stitch.rst``
 T7     top chains stitched          placement           -573.4    -3,254.5  20.0      —         —    24,068      ``scan_stitch.rst``
 T8     mode reports, func mode      placement           14.6      0.0       22.4      —         —    24,295      ``mode_timing.rst``
+T9     CI run, clean checkout   placement           34.4      0.0       19.5      —         —    24,335      ``ci_clean_run.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Pictures

@@ -1,0 +1,40 @@
+CI run from a clean checkout
+============================
+
+Runs P7 and T9 are one whole CI run (``bash .ci/run``) on a fresh clone of
+commit 2ed191c, with an empty home folder and an empty ``build/``, on this
+machine kind. It took 27 minutes 48 seconds and passed all eight steps:
+
+==============  ============================================================  ========
+Step            What it runs                                                  Time
+==============  ============================================================  ========
+function        sign-off's lock, design and bench at both levels              312 s
+mutants         sign-off's mutants of the partition                           352 s
+port_bench      the partition bench in the four-state simulator               5 s
+model_selftest  the reference model's self-checks and cases                   3 s
+flow            both levels from RTL through placement, 8 threads             200 s
+early           sign-off's early checks on both placed DEFs                   775 s
+floorplan       floorplan rules at both levels and the faulty case            20 s
+slack           placed slack by mode against the open items, faulty case      1 s
+==============  ============================================================  ========
+
+Placed timing at SS with 5% derates (WNS, TNS, hold WNS, in ps):
+
+======  ======  =========  ======  ======
+Run     Mode    WNS        TNS     Hold
+======  ======  =========  ======  ======
+P7      func    +51.2      0       +7.3
+P7      shift   +1521.0    0       +6.9
+T9      func    +34.4      0       +19.5
+T9      shift   +1061.1    0       +8.1
+======  ======  =========  ======  ======
+
+Both levels have no unconstrained endpoint in either mode, and both early
+sign-off runs end SIGNOFF PARTIAL, the best verdict they can give. The top's
+SLVT share is 17.9% of its cells, the partition's 2.5%. The top's own logic
+synthesized to 91,338 cells with 42,901 registers, the partition to 31,598
+with 9,584. The early step is the longest, most of it the top's timing
+checks in every mode and corner.
+
+Not run here: the mutants of the top (see the open items), clock trees,
+routing and every check that needs them.
