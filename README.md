@@ -14,25 +14,27 @@ compressed copy of each trace back to the host. It is built in ASAP7 at
 The design is **not signed off**. It is placed at full size at both levels
 with the real clock. Clock trees, routing, GDS and a whole sign-off run are
 the next work. Every figure below names the run that made it (see
-[runs/README.rst](runs/README.rst)), at commit 1032f2c unless stated.
+[runs/README.rst](runs/README.rst)). Runs P7 and T9 are the CI run of
+commit 2ed191c from a clean checkout.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | clk_core 740.7 ps (1.35 GHz) | 740.7 ps from the first run | all |
-| Placed setup, func, SS with 5% OCV, partition | WNS no worse than -37 ps (5%) | +51.1 ps | P6 |
-| Placed setup, func, SS with 5% OCV, top | WNS no worse than -37 ps (5%) | +14.6 ps | T8 |
-| Placed setup, shift, top | met | -113.8 ps (constraint fault, open) | T8 |
-| Placed hold, func, SS | met | +11.1 ps partition, +22.4 ps top | P6, T8 |
-| Cells per partition | about 35,000 | 31,598 synthesized, 35,111 placed | P6 |
-| Cells of the top's own logic | about 35,000 | 91,236 synthesized (2.6 times) | T8 |
-| Partition utilization at placement start | 68% | 68.4% (60.048 x 146.34 um) | P6 |
-| Top utilization at placement start | 62% | 62.3% (610.4 x 323.7 um) | T8 |
-| Channels between partitions | at most 12 um | 7.99 um | T8 |
-| SLVT share | at most 25% of cells | 2.5% partition, 17.5% top | P6, T8 |
+| Placed setup, func, SS with 5% OCV, partition | WNS no worse than -37 ps (5%) | +51.2 ps | P7 |
+| Placed setup, func, SS with 5% OCV, top | WNS no worse than -37 ps (5%) | +34.4 ps | T9 |
+| Placed setup, shift | met | +1521.0 ps partition, +1061.1 ps top | P7, T9 |
+| Placed hold, func and shift, SS | met | +6.9 ps partition, +8.1 ps top (worst of both modes) | P7, T9 |
+| Cells per partition | about 35,000 | 31,598 synthesized, 35,113 placed | P7 |
+| Cells of the top's own logic | about 35,000 | 91,338 synthesized (2.6 times) | T9 |
+| Partition utilization at placement start | 68% | 68.4% (60.048 x 146.34 um) | P7 |
+| Top utilization at placement start | 62% | 62.3% (610.4 x 323.7 um) | T9 |
+| Channels between partitions | at most 12 um | 7.99 um | T9 |
+| SLVT share | at most 25% of cells | 2.5% partition, 17.9% top | P7, T9 |
 | Throughput | 800 M records/s | 800.0 (bench `workload`) | bench |
-| Bench, 12 runs | pass | pass, 20.5 s in Verilator | sign-off `--only lock,design,bench` |
+| Bench, 12 runs | pass | pass (sign-off `--only lock,design,bench`) | P7, T9 |
+| Mutants, partition | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 with the partition bench | sign-off `--only mutants` |
 | Capture insertion, skew, lane mismatch | 120 ps, 25 ps, +/-40 ps | not measured (no clock tree yet) | |
 | clk_core skew, insertion | 60 / 120 ps, 650 ps | not measured (no clock tree yet) | |
 | Static IR drop | 0.5% partition, 1.5% top | not measured | |
@@ -46,10 +48,11 @@ specification gives the breakdown.
 ## What is open
 
 Every open item stands in [signoff/pending](signoff/pending) with its
-figure and cause. The main ones: the shift-mode constraints of the top's
-reset paths, the scan ports' constraints in functional mode, clock trees,
-routing and GDS, the sign-off checks that need a routed layout, and the
-benches' known gaps (scan mode, other core counts, counter saturation).
+figure and cause. The main ones: clock trees, routing and GDS with every
+sign-off check that needs them, the top's mutant check (its analysis
+outgrew this machine's memory), two partition mutants that no written rule
+reaches, and the benches' known gaps (scan mode, other core counts, the
+top's counter saturation).
 
 ## Using the repository
 
@@ -61,7 +64,7 @@ Python 3 and GNU make. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the checks that CI runs, ending in one summary line |
+| `make ci` | the test command: the checks that CI runs, ending in one summary line (28 minutes, run P7/T9) |
 | `make signoff-ci` | sign-off's lock, design and bench checks at both levels |
 | `make sim` | both benches in the simulator and in Verilator |
 | `make flow` | both levels from RTL through placement (about 4 minutes on 8 threads) |
