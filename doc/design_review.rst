@@ -261,26 +261,22 @@ status of every covering run is given below the table.
 Status of the covering runs
 ---------------------------
 
-Not every covering run passes yet. On the current RTL the top bench passes
-``workload`` (800 M records/s), ``reset_csr``, ``reset_port``, ``errors``,
-``mismatch``, ``idle_core``, ``egress`` and ``registers``. The runs
-``reset_core``, ``reset_host`` and ``reset_min`` (both seeds) fail, each at a
-check of ``clk_csr`` or the register port during ``rst_core_n``, where the
-bench still expects ``clk_csr`` to stop from the third ``clk_core`` edge
-rather than by the sixth rising edge that Gaillardia-LSC interface now gives.
-Of the partition bench, ``capture``, ``compress``, ``egress`` and
-``occupancy`` pass and ``lock`` fails on a window write that differs from the
-record expected. The four-state runs were not repeated on this RTL.
+Every bench run named above passes. In the CI run of a clean checkout
+(runs P7 and T9) sign-off's bench check passed all twelve runs of the top
+bench at both levels, ``workload`` at 800 M records/s, and the partition
+bench's seven runs passed in the four-state simulator. Both benches also
+pass in the four-state simulator, where they fail on any unknown control
+output after reset.
 
-The bench's known gaps are listed in its pending file: no run enters scan
-mode, only the built ``CORES`` is simulated, no counter reaches its limit,
-only the partition bench varies the rx clock's duty, and the retire latency
-and the report slot's drops are checked only loosely.
+The bench's known gaps stand in the project's list of open items: no run
+enters scan mode, only the built ``CORES`` is simulated, no run reaches the
+top's 16-bit counter limits, only the partition bench varies the rx clock's
+duty, the retire latency and the report slot's drops are checked only
+loosely, and no run puts a retire in the cycle of a pop that meets a full
+window.
 
-Of the layout runs, the partition meets its clock after placement (run P5,
-50.3 ps of slack, hold 11.0 ps). The top misses by 573.4 ps in run T7, on 15
-scan links that the flow times at the functional clock and on one
-delay-bounded crossing into ``u_port7/cfg_host_reset`` (-6.6 ps). No clock
-tree, routing, parasitic extraction, IR analysis, DRC or LVS has been run at
-either level. The sign-off list of pending misses does not exist yet, so
-none of these misses is listed there.
+Of the layout runs, both levels meet the functional clock after placement
+(P7 by 51.2 ps, T9 by 34.4 ps) and the shift clock by over a nanosecond, with
+no unconstrained endpoint. The rows that name clock reports, global-route
+congestion or the IR run are not covered yet, since no clock tree, routing,
+parasitic extraction, IR analysis, DRC or LVS has been run at either level.
