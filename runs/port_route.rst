@@ -54,7 +54,9 @@ Every lane reads negative because each leaf drives 20 clock pins and about
 
 The ``clk_core`` tree has 127 leaf buffers in three levels for 8,076 sinks.
 On the final layout its insertion is 165.0 ps mean and 172.5 ps at most at
-SS (98.2 and 106.0 at FF), with 15.6 ps of skew (15.8 at FF). The rx branch
+SS (98.2 and 106.0 at FF), with 15.6 ps of skew (15.8 at FF), each sink
+taken midway between its early and late arrival. Early against late, with
+the 5% derates, the spread is 43.8 ps at SS, within the 60 ps limit. The rx branch
 reaches its ungated sinks at about 110 ps and the gated FIFO words at about
 250 ps.
 
@@ -75,7 +77,8 @@ P7 repaired at SS alone, as placement does. Its fast-corner hold came out
 at +0.9 ps. P8 loads SS and FF in every stage, and hold at FF rose to
 +8.6 ps. The post-tree repair then put 2,742 hold buffers in, nearly all
 on scan links (the worst endpoints were SI pins throughout), which cost
-114 um2 of cells.
+114 um2 of cells. In P9 the repairs added 2,738 hold buffers after the
+tree and 670 more at global route.
 
 Figures at SS with 5% derates, in sign-off's func mode unless noted:
 
