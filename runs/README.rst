@@ -6,7 +6,7 @@ of its own where one was written. Timing is at SS (0.63 V, 100 C) with the
 constraints' 5% derates, with ideal clocks, after detailed placement and
 with placement parasitics. Overflow and router DRC count only once a run
 reaches global and detailed routing, so the placement runs show none. Area
-is the standard-cell area after placement, without macros. From P7 on,
+is the standard-cell area after placement, without macros. From P8 on,
 rows after the clock trees have propagated clocks, with global-route
 estimates at global route and extracted parasitics once routed, and their
 area counts the trees and repairs but no filler cells. From T6 on,
@@ -26,12 +26,12 @@ P3     nine cores, constraints      placement           42.3      0.0       18.5
 P4     RVT barred in placement      placement           50.3      0.0       11.1      —         —    5,899       ``port_placement_vt.rst``
 P5     scan chains stitched         placement           50.3      0.0       11.0      —         —    5,899       ``scan_stitch.rst``
 P6     mode reports, func mode      placement           51.1      0.0       11.1      —         —    5,887       ``mode_timing.rst``
-P7     CI run, clean checkout   placement           51.2      0.0       7.3       —         —    5,887       ``ci_clean_run.rst``
-P7     clock trees, routing         routed              11.0      0.0       8.2       0         0    6,139       ``port_route.rst``
-P8     repair at SS and FF          clock trees         -16.0     -16.0     24.0      —         —    6,178       ``port_route.rst``
-P8     repair at SS and FF          global route        -4.3      -4.3      27.2      0         —    6,253       ``port_route.rst``
-P8     repair at SS and FF          routed              22.5      0.0       27.6      0         0    6,253       ``port_route.rst``
-P9     scan exit buffers            routed              22.9      0.0       27.4      0         0    6,236       ``port_route.rst``
+P7     CI run, clean checkout       placement           51.2      0.0       7.3       —         —    5,887       ``ci_clean_run.rst``
+P8     clock trees, routing         routed              11.0      0.0       8.2       0         0    6,139       ``port_route.rst``
+P9     repair at SS and FF          clock trees         -16.0     -16.0     24.0      —         —    6,178       ``port_route.rst``
+P9     repair at SS and FF          global route        -4.3      -4.3      27.2      0         —    6,253       ``port_route.rst``
+P9     repair at SS and FF          routed              22.5      0.0       27.6      0         0    6,253       ``port_route.rst``
+P10    scan exit buffers            routed              22.9      0.0       27.4      0         0    6,236       ``port_route.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Top (lsc_top)
@@ -49,7 +49,7 @@ T5     RVT barred, RTL update       placement           -80.7     -810.7    14.3
 T6     partition chains, RTL        placement           -238.7    -1,645.9  12.6      —         —    24,088      ``scan_stitch.rst``
 T7     top chains stitched          placement           -573.4    -3,254.5  20.0      —         —    24,068      ``scan_stitch.rst``
 T8     mode reports, func mode      placement           14.6      0.0       22.4      —         —    24,295      ``mode_timing.rst``
-T9     CI run, clean checkout   placement           34.4      0.0       19.5      —         —    24,335      ``ci_clean_run.rst``
+T9     CI run, clean checkout       placement           34.4      0.0       19.5      —         —    24,335      ``ci_clean_run.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Pictures

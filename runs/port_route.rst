@@ -1,7 +1,7 @@
 Partition clock trees and routing
 =================================
 
-Runs P7 to P9 take the partition from the placement of P6 through clock
+Runs P8 to P10 take the partition from the placement of P6 through clock
 trees, global and detailed routing to the final DEF and GDS
 (``make route-port``, 4 threads). The stages and their settings are in
 ``flow/lsc_port/route_config.mk`` and the hooks beside it. A whole run from
@@ -37,7 +37,7 @@ rx branch and the eight gated nets of the rx FIFO. Its skew is bounded to
 the platform's single clock value. Repair runs after the constraints have
 been read again against the built tree.
 
-Capture figures of P9 on the final layout, from ``make capture-port``
+Capture figures of P10 on the final layout, from ``make capture-port``
 (mismatch is data arrival less clock arrival, pin to flop, over both flops
 and both data edges of each lane):
 
@@ -73,11 +73,11 @@ the routed layout.
 Single corner against two
 -------------------------
 
-P7 repaired at SS alone, as placement does. Its fast-corner hold came out
-at +0.9 ps. P8 loads SS and FF in every stage, and hold at FF rose to
+P8 repaired at SS alone, as placement does. Its fast-corner hold came out
+at +0.9 ps. P9 loads SS and FF in every stage, and hold at FF rose to
 +8.6 ps. The post-tree repair then put 2,742 hold buffers in, nearly all
 on scan links (the worst endpoints were SI pins throughout), which cost
-114 um2 of cells. In P9 the repairs added 2,738 hold buffers after the
+114 um2 of cells. In P10 the repairs added 2,738 hold buffers after the
 tree and 670 more at global route.
 
 Figures at SS with 5% derates, in sign-off's func mode unless noted:
@@ -86,12 +86,12 @@ Figures at SS with 5% derates, in sign-off's func mode unless noted:
 Run    Stage            WNS (ps)   Hold (ps)  Hold FF     clk_core    Area (um2)
                                                           skew (ps)
 =====  ===============  =========  =========  ==========  ==========  ===========
-P7     clock trees      -27.9      10.6       —           10.9        6,065.6
-P7     routed           11.0       8.2        0.9         13.2        6,138.5
-P8     clock trees      -16.0      24.0       —           11.7        6,178.3
-P8     global route     -4.3       27.2       —           18.1        6,252.5
-P8     routed           22.5       27.6       8.6         15.5        6,252.5
-P9     routed           22.9       27.4       8.6         15.6        6,236.1
+P8     clock trees      -27.9      10.6       —           10.9        6,065.6
+P8     routed           11.0       8.2        0.9         13.2        6,138.5
+P9     clock trees      -16.0      24.0       —           11.7        6,178.3
+P9     global route     -4.3       27.2       —           18.1        6,252.5
+P9     routed           22.5       27.6       8.6         15.5        6,252.5
+P10    routed           22.9       27.4       8.6         15.6        6,236.1
 =====  ===============  =========  =========  ==========  ==========  ===========
 
 The clock tree and global route rows are the flow's own view, with placement
@@ -116,7 +116,7 @@ Sign-off
 --------
 
 ``signoff run signoff/lsc_port.toml --only slack,clocks,electrical,routing``
-on P8's final DEF (8 minutes):
+on P9's final DEF (8 minutes):
 
 =============  ======  ==================================================
 Check          Result  Detail
@@ -128,9 +128,9 @@ clocks         fail    port_skew/func/SS/rx_clk 141.8 ps against 125
 =============  ======  ==================================================
 
 The chains are stitched after placement has buffered the ports, so four
-chain exits went straight from their last flop to the pin. From P9 on, the
+chain exits went straight from their last flop to the pin. From P10 on, the
 clock tree step puts a buffer at every output pin that its driver reaches
-unbuffered (five, ``scan_out[4]`` included). The same checks on P9's final
+unbuffered (five, ``scan_out[4]`` included). The same checks on P10's final
 DEF (7 minutes):
 
 =============  ======  ==================================================
@@ -153,7 +153,7 @@ ahead of the rest of the rx domain on purpose, and their lanes are timed
 against the pin. This needs a ``[[timing.offset]]`` entry for the capture
 flops in the partition's sign-off configuration, and is not a layout fault.
 With this entry in a scratch copy of the configuration, the clocks check
-passed on P9 (16 of 16, "40 listed registers are not held to the mean
+passed on P10 (16 of 16, "40 listed registers are not held to the mean
 arrival")::
 
   [[timing.offset]]
