@@ -2,6 +2,7 @@
   "top": "lsc_port",
   "files": [
     "rtl/lsc_pkg.sv",
+    "rtl/lsc_check_enable.sv",
     "rtl/lsc_sync.sv",
     "rtl/lsc_reset_sync.sv",
     "rtl/lsc_icg.sv",

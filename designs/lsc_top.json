@@ -2,6 +2,7 @@
   "top": "lsc_top",
   "files": [
     "rtl/lsc_pkg.sv",
+    "rtl/lsc_check_enable.sv",
     "rtl/lsc_async_fifo.sv",
     "rtl/lsc_clock_divider.sv",
     "rtl/lsc_clock_mux.sv",

@@ -217,27 +217,23 @@ module lsc_comparator
   assign report_valid = slot_valid;
   assign report_data = {3'(PORT), slot_record[3:0], slot_fields, slot_record, slot_reference};
 
-  // The checks wait until the reset has been low for 8 cycles in a row,
-  // because a random start can show it high, or low for a cycle or two, before
-  // it has reached us. The counter serves the checks alone and is not built.
-  bit [3:0] reset_cycles;
+  // checks, once the reset has acted
+  logic checks_on;
 
-  initial reset_cycles = 4'd0;
-
-  always @(posedge clk) begin
-    if (reset_cycles != 4'd8) begin
-      reset_cycles <= rst_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
-    end
-  end
+  lsc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enabled(checks_on)
+  );
 
   // every compare retires its record one cycle after its result
-  a_retire : assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || !rst_n || clear)
+  a_retire : assert property (@(posedge clk) disable iff (!checks_on || !rst_n || clear)
     result_valid |=> ret_valid && ret_core == $past(result_core));
 
-  a_retire_cause : assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || !rst_n)
+  a_retire_cause : assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     ret_valid |-> $past(result_valid));
 
-  a_take_available : assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || !rst_n || clear)
+  a_take_available : assert property (@(posedge clk) disable iff (!checks_on || !rst_n || clear)
     pick_valid |-> |(pick_core & core_ready));
 
 endmodule

@@ -564,27 +564,23 @@ module lsc_compressor
     end
   end
 
-  // The checks wait until the reset has been low for 8 cycles in a row,
-  // because a random start can show it high, or low for a cycle or two, before
-  // it has reached us. The counter serves the checks alone and is not built.
-  bit [3:0] reset_cycles;
+  // checks, once the reset has acted
+  logic checks_on;
 
-  initial reset_cycles = 4'd0;
-
-  always @(posedge clk) begin
-    if (reset_cycles != 4'd8) begin
-      reset_cycles <= rst_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
-    end
-  end
+  lsc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enabled(checks_on)
+  );
 
   // checks
-  record_spacing: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || held !== 1'b0)
+  record_spacing: assert property (@(posedge clk) disable iff (!checks_on || held !== 1'b0)
     record_valid |-> !s1_valid && !s2_valid && !s3_valid);
-  credit_in_hand: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || held !== 1'b0)
+  credit_in_hand: assert property (@(posedge clk) disable iff (!checks_on || held !== 1'b0)
     beat_issued |-> credit_available);
-  queue_room: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || held !== 1'b0)
+  queue_room: assert property (@(posedge clk) disable iff (!checks_on || held !== 1'b0)
     push |-> !(tail_valid && !head_free));
-  fill_in_payload: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || held !== 1'b0)
+  fill_in_payload: assert property (@(posedge clk) disable iff (!checks_on || held !== 1'b0)
     fill < 8'(PAYLOAD_BITS));
 
 endmodule

@@ -359,50 +359,42 @@ module lsc_csr
     end
   end
 
-  // The checks wait until each side's reset has been low for 8 cycles in a
-  // row, because a random start can show it high, or low for a cycle or two,
-  // before it has reached us. The counters serve the checks alone and are not
-  // built.
-  bit [3:0] csr_reset_cycles;
-  bit [3:0] core_reset_cycles;
+  // checks, once each side's reset has acted
+  logic csr_checks_on;
+  logic core_checks_on;
 
-  initial begin
-    csr_reset_cycles = 4'd0;
-    core_reset_cycles = 4'd0;
-  end
+  lsc_check_enable u_csr_check_enable (
+    .clk    (clk_csr),
+    .rst_n  (rst_csr_n),
+    .enabled(csr_checks_on)
+  );
 
-  always @(posedge clk_csr) begin
-    if (csr_reset_cycles != 4'd8) begin
-      csr_reset_cycles <= rst_csr_n === 1'b0 ? csr_reset_cycles + 4'd1 : 4'd0;
-    end
-  end
-
-  always @(posedge clk_core) begin
-    if (core_reset_cycles != 4'd8) begin
-      core_reset_cycles <= settings_live === 1'b0 ? core_reset_cycles + 4'd1 : 4'd0;
-    end
-  end
+  lsc_check_enable u_core_check_enable (
+    .clk    (clk_core),
+    .rst_n  (settings_live),
+    .enabled(core_checks_on)
+  );
 
   // handshake and pop checks
   property response_held (logic valid, logic ready);
-    @(posedge clk_csr) disable iff (csr_reset_cycles != 4'd8 || !rst_csr_n)
+    @(posedge clk_csr) disable iff (!csr_checks_on || !rst_csr_n)
       valid && !ready |=> valid;
   endproperty
 
   property read_data_held;
-    @(posedge clk_csr) disable iff (csr_reset_cycles != 4'd8 || !rst_csr_n)
+    @(posedge clk_csr) disable iff (!csr_checks_on || !rst_csr_n)
       s_axil_rvalid && !s_axil_rready |=> $stable(s_axil_rdata);
   endproperty
 
   // Both pop checks wait for a cycle of settings_live, so that pop_seen
   // follows pop_request before they judge.
   property pop_follows_write;
-    @(posedge clk_core) disable iff (core_reset_cycles != 4'd8 || !settings_live)
+    @(posedge clk_core) disable iff (!core_checks_on || !settings_live)
       $past(settings_live) && $rose(pop_request) |=> log_pop;
   endproperty
 
   property pop_single;
-    @(posedge clk_core) disable iff (core_reset_cycles != 4'd8 || !settings_live)
+    @(posedge clk_core) disable iff (!core_checks_on || !settings_live)
       $past(settings_live) && log_pop |=> !log_pop;
   endproperty
 

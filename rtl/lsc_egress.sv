@@ -121,22 +121,18 @@ module lsc_egress
     m_axis_tdata <= fifo_rd_data[BEAT_BITS-1:0];
   end
 
-  // The checks wait until the reset has been low for 8 cycles in a row,
-  // because a random start can show it high, or low for a cycle or two, before
-  // it has reached us. The counter serves the checks alone and is not built.
-  bit [3:0] reset_cycles;
+  // checks, once the reset has acted
+  logic checks_on;
 
-  initial reset_cycles = 4'd0;
-
-  always @(posedge clk_host) begin
-    if (reset_cycles != 4'd8) begin
-      reset_cycles <= rst_output_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
-    end
-  end
+  lsc_check_enable u_check_enable (
+    .clk    (clk_host),
+    .rst_n  (rst_output_n),
+    .enabled(checks_on)
+  );
 
   // output beat held until taken
   property output_held;
-    @(posedge clk_host) disable iff (reset_cycles != 4'd8 || !rst_output_n)
+    @(posedge clk_host) disable iff (!checks_on || !rst_output_n)
       m_axis_tvalid && !m_axis_tready |=>
         m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tdest) && $stable(m_axis_tlast);
   endproperty

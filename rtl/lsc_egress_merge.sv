@@ -111,23 +111,19 @@ module lsc_egress_merge #(
     end
   end
 
-  // The checks wait until the reset has been low for 8 cycles in a row,
-  // because a random start can show it high, or low for a cycle or two, before
-  // it has reached us. The counter serves the checks alone and is not built.
-  bit [3:0] reset_cycles;
+  // checks, once the reset has acted
+  logic checks_on;
 
-  initial reset_cycles = 4'd0;
+  lsc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enabled(checks_on)
+  );
 
-  always @(posedge clk) begin
-    if (reset_cycles != 4'd8) begin
-      reset_cycles <= rst_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
-    end
-  end
-
-  a_local_room : assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || !rst_n)
+  a_local_room : assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     local_valid |-> !held_valid || take_local);
 
-  a_in_room : assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || !rst_n)
+  a_in_room : assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     in_ready |-> !out_valid);
 
 endmodule

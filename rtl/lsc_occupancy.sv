@@ -194,18 +194,14 @@ module lsc_occupancy
     end
   end
 
-  // The checks wait until the reset has been low for 8 cycles in a row,
-  // because a random start can show it high, or low for a cycle or two, before
-  // it has reached us. The counter serves the checks alone and is not built.
-  bit [3:0] reset_cycles;
+  // checks, once the reset has acted
+  logic checks_on;
 
-  initial reset_cycles = 4'd0;
-
-  always @(posedge clk) begin
-    if (reset_cycles != 4'd8) begin
-      reset_cycles <= rst_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
-    end
-  end
+  lsc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enabled(checks_on)
+  );
 
   // checks
   // They compare registered values only, so every simulator samples them
@@ -213,19 +209,19 @@ module lsc_occupancy
   for (genvar c = 0; c < CORES; c++) begin : g_check
     // The count first reads HIGH_WATER two cycles after the pop, and its
     // stop is already high then.
-    stop_after_high_water: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1)
+    stop_after_high_water: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
       count[c] == COUNT_BITS'(HIGH_WATER) && $past(count[c]) == COUNT_BITS'(HIGH_WATER - 1) |-> rx_stop[c]);
-    stop_with_count: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1)
+    stop_with_count: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
       $past(rst_n) |-> rx_stop[c] == (!$past(locked) || count[c] >= COUNT_BITS'(HIGH_WATER)));
-    full_with_count: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1)
+    full_with_count: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
       full[c] == (count[c] == COUNT_BITS'(WINDOW)));
-    count_in_window: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1)
+    count_in_window: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
       count[c] <= COUNT_BITS'(WINDOW));
-    retire_of_held_record: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1)
+    retire_of_held_record: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
       $past(rst_n) && $past(decrement[c]) && !$past(increment[c]) |-> $past(count[c]) != '0);
   end
 
-  pop_spacing: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1)
+  pop_spacing: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     popped_valid |-> !$past(popped_valid, 1) && !$past(popped_valid, 2) && !$past(popped_valid, 3));
 
 endmodule

@@ -154,29 +154,25 @@ module lsc_ref_queue
     compare_reference <= data_reference;
   end
 
-  // The checks wait until the reset has been low for 8 cycles in a row,
-  // because a random start can show it high, or low for a cycle or two, before
-  // it has reached us. The counter serves the checks alone and is not built.
-  bit [3:0] reset_cycles;
+  // checks, once the reset has acted
+  logic checks_on;
 
-  initial reset_cycles = 4'd0;
-
-  always @(posedge clk) begin
-    if (reset_cycles != 4'd8) begin
-      reset_cycles <= rst_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
-    end
-  end
+  lsc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enabled(checks_on)
+  );
 
   // references of one core leave in the order they came
   for (genvar i = 0; i < DEPTH; i++) begin : g_order
     for (genvar j = 0; j < DEPTH; j++) begin : g_against
       if (i != j) begin : g_pair
-        a_core_order : assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || !rst_n || clear)
+        a_core_order : assert property (@(posedge clk) disable iff (!checks_on || !rst_n || clear)
           pick[i] && waiting[j] && older[j][i] |-> entry[j][3:0] != entry[i][3:0]);
       end
     end
   end
 
-  a_one_pick : assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || !rst_n) $onehot0(pick));
+  a_one_pick : assert property (@(posedge clk) disable iff (!checks_on || !rst_n) $onehot0(pick));
 
 endmodule

@@ -71,20 +71,16 @@ module lsc_report_stage (
     end
   end
 
-  // The checks wait until the reset has been low for 8 cycles in a row,
-  // because a random start can show it high, or low for a cycle or two, before
-  // it has reached us. The counter serves the checks alone and is not built.
-  bit [3:0] reset_cycles;
+  // checks, once the reset has acted
+  logic checks_on;
 
-  initial reset_cycles = 4'd0;
+  lsc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enabled(checks_on)
+  );
 
-  always @(posedge clk) begin
-    if (reset_cycles != 4'd8) begin
-      reset_cycles <= rst_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
-    end
-  end
-
-  a_in_room : assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || !rst_n)
+  a_in_room : assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     in_ready |-> !out_valid);
 
 endmodule

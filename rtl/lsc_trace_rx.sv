@@ -114,22 +114,18 @@ module lsc_trace_rx
     assembly <= {beat, assembly[119:40]};
   end
 
-  // The checks wait until the reset has been low for 8 cycles in a row,
-  // because a random start can show it high, or low for a cycle or two, before
-  // it has reached us. The counter serves the checks alone and is not built.
-  bit [3:0] reset_cycles;
+  // checks, once the reset has acted
+  logic checks_on;
 
-  initial reset_cycles = 4'd0;
-
-  always @(posedge rx_clk) begin
-    if (reset_cycles != 4'd8) begin
-      reset_cycles <= rx_rst_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
-    end
-  end
+  lsc_check_enable u_check_enable (
+    .clk    (rx_clk),
+    .rst_n  (rx_rst_n),
+    .enabled(checks_on)
+  );
 
   // The link honours stop and the core side pops far faster than records
   // arrive, so the FIFO never refuses a record.
-  fifo_takes_record: assert property (@(posedge rx_clk) disable iff (reset_cycles != 4'd8 || rx_rst_n !== 1'b1)
+  fifo_takes_record: assert property (@(posedge rx_clk) disable iff (!checks_on || rx_rst_n !== 1'b1)
     record_valid |-> record_ready);
 
 endmodule

@@ -276,24 +276,20 @@ module lsc_window_bank
     end
   end
 
-  // The checks wait until the reset has been low for 8 cycles in a row,
-  // because a random start can show it high, or low for a cycle or two, before
-  // it has reached us. The counter serves the checks alone and is not built.
-  bit [3:0] reset_cycles;
+  // checks, once the reset has acted
+  logic checks_on;
 
-  initial reset_cycles = 4'd0;
-
-  always @(posedge clk) begin
-    if (reset_cycles != 4'd8) begin
-      reset_cycles <= rst_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
-    end
-  end
+  lsc_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enabled(checks_on)
+  );
 
   // a write and a read never meet on one bank
-  a_one_access : assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || !rst_n)
+  a_one_access : assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     (bank_write_here & bank_read_here) == 2'b00);
 
-  a_write_spacing : assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || !rst_n)
+  a_write_spacing : assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     write_valid |-> !$past(write_valid, 1) && !$past(write_valid, 2) && !$past(write_valid, 3));
 
 endmodule
