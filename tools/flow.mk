@@ -26,6 +26,11 @@ SRAM_NAMES := fakeram_256x128 fakeram7_256x32
 SRAM_LIBS := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 
+# The route stages' scripts, which the floorplan and placement keys leave out
+# so that a change there reruns only the route stages.
+FLOW_ROUTE_FILES := $(wildcard flow/*/cts_*.tcl flow/*/capture_tree.tcl flow/*/route_*)
+flow_stage_files = $(filter-out $(FLOW_ROUTE_FILES),$(wildcard flow/$(1)/*))
+
 # per level
 PORT_ABSTRACT := $(FLOW_BUILD)/lsc_port/views
 SYNTH_MACRO_LIBS_lsc_port :=
@@ -87,7 +92,7 @@ build/%/synth/netlist.done: build/%/synth.key
 
 # floorplan
 build/%/floorplan.key: build/%/synth/netlist.done FORCE
-	$(call content_key,build/$*/synth/$*.v $(FLOW_SDC_$*) $(wildcard flow/$*/*) $(wildcard flow/common/*) flow/settings.mk tools/flow.mk $(SYNTH_MACRO_LEFS_$*))
+	$(call content_key,build/$*/synth/$*.v $(FLOW_SDC_$*) $(call flow_stage_files,$*) $(wildcard flow/common/*) flow/settings.mk tools/flow.mk $(SYNTH_MACRO_LEFS_$*))
 
 build/%/floorplan.done: build/%/floorplan.key
 	@mkdir -p $(call orfs_results,$*)
@@ -115,7 +120,7 @@ build/lsc_top/outline.mk: build/lsc_top/synth/netlist.done flow/lsc_top/outline.
 
 # placement
 build/%/place.key: build/%/floorplan.done FORCE
-	$(call content_key,$(call orfs_results,$*)/2_floorplan.odb $(FLOW_SDC_$*) $(wildcard flow/$*/*) $(wildcard flow/common/*) flow/settings.mk tools/flow.mk)
+	$(call content_key,$(call orfs_results,$*)/2_floorplan.odb $(FLOW_SDC_$*) $(call flow_stage_files,$*) $(wildcard flow/common/*) flow/settings.mk tools/flow.mk)
 
 build/%/place.done: build/%/place.key
 	$(call orfs,$*) do-place > build/$*/place.log 2>&1 || { tail -30 build/$*/place.log; exit 1; }
