@@ -35,6 +35,7 @@ step model_selftest make model-test
 # layout: both levels at full size as far as the flow goes, the constraints
 # on each placed layout, and the floorplan rules
 step flow           make flow
+step route_port     make route-port check-capture-bad
 step early          make signoff-early EARLY_lsc_port=build/lsc_port/placed.def EARLY_lsc_top=build/lsc_top/placed.def
 step floorplan      make check-floorplan
 step slack          make check-slack

@@ -63,6 +63,12 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 # Scan is stitched after placement, and both test pins are low in use.
+# The capture flops are clocked apart on purpose: they sit on their own tree
+# from the rx_clk pin, and their lanes are timed against that pin.
+[[timing.offset]]
+name = ["u_trace_rx/capture_*"]
+reason = "capture flops on their own tree from the rx_clk pin, timed against the pin"
+
 # partition bench, at the partition's own pins
 [[extra_bench]]
 top = "lsc_port_tb"
