@@ -212,16 +212,20 @@ netlist                            synthesized netlist of each level            
                                                                                        final, scan chains are
                                                                                        stitched only in layout
 top LEF and Liberty                abstract and timing views of the top                not built
-GDS                                the top, merged with the eight partitions and the   not built (no routing)
-                                   32 SRAM macros
-SPEF                               parasitics of each level at each corner             not built (no routing)
-capture report                     per-lane capture timing of all eight ports at SS    not built (no capture
-                                   and FF                                              clock tree)
+GDS                                the partition alone                                 written by ``make
+                                                                                       route-port``, not yet
+                                                                                       checked by DRC or LVS
+GDS                                the top, merged with the eight partitions and the   not built (the top is not
+                                   32 SRAM macros                                      routed)
+SPEF                               parasitics of each level at each corner             not built
+capture report                     per-lane capture timing at SS and FF, from the      written by ``make
+                                   routed partition, the same for all eight ports      capture-port`` (run P10)
 =================================  ==================================================  ==========================
 
 The top's placement reads the partition's LEF and its slow Liberty view in
 place of the partition, so those views are what the chip would see of a
 partition today. Their timing rests on placement parasitics and ideal
-clocks, and will change once the partition has its clock trees and routing.
+clocks. The partition now has its clock trees and routing (run P10), but
+the views are still written from its placed database.
 A single hand-off target that gathers every view from the last routed
 database of each level is not in the Makefile yet.
