@@ -11,9 +11,10 @@ compressed copy of each trace back to the host. It is built in ASAP7 at
 
 ![lsc_top after placement, run T8](runs/lsc_top_placed.png)
 
-The design is **not signed off**. It is placed at full size at both levels
-with the real clock. Clock trees, routing, GDS and a whole sign-off run are
-the next work. Every figure below names the run that made it (see
+The design is **not signed off**. Both levels are placed at full size with
+the real clock, and the partition also has its clock trees and routing, with
+a GDS. The top's clock trees and routing, and a whole sign-off run of each
+level, are the next work. Every figure below names the run that made it (see
 [runs/README.rst](runs/README.rst)). Runs P7 and T9 are the CI run of
 commit 2ed191c from a clean checkout.
 
@@ -35,8 +36,10 @@ commit 2ed191c from a clean checkout.
 | Throughput | 800 M records/s | 800.0 (bench `workload`) | bench |
 | Bench, 12 runs | pass | pass (sign-off `--only lock,design,bench`) | P7, T9 |
 | Mutants, partition | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 with the partition bench | sign-off `--only mutants` |
-| Capture insertion, skew, lane mismatch | 120 ps, 25 ps, +/-40 ps | not measured (no clock tree yet) | |
-| clk_core skew, insertion | 60 / 120 ps, 650 ps | not measured (no clock tree yet) | |
+| Partition routed, func, SS | setup and hold met, no overflow or router DRC | setup +22.9 ps, hold +27.4 ps (FF +8.6 ps), overflow 0, DRC 0 | P10 |
+| Capture insertion, skew, lane mismatch | 120 ps, 25 ps, +/-40 ps | SS 50.7 ps, 2.6 ps, -16.9 to -10.2 ps; FF 28.3 ps, 1.4 ps, -9.0 to -7.0 ps | P10 |
+| clk_core skew in a partition | 60 ps | 15.6 ps (43.8 ps early against late) | P10 |
+| clk_core skew across the hierarchy, insertion | 120 ps, 650 ps; clk_csr 765 ps | not measured (top not clocked yet) | |
 | Static IR drop | 0.5% partition, 1.5% top | not measured | |
 
 The top's own logic is well over its estimate. Most of it is storage that
@@ -68,6 +71,7 @@ Python 3 and GNU make. `build/` holds every result and is never committed.
 | `make signoff-ci` | sign-off's lock, design and bench checks at both levels |
 | `make sim` | both benches in the simulator and in Verilator |
 | `make flow` | both levels from RTL through placement (about 4 minutes on 8 threads) |
+| `make route-port` | the partition's clock trees, routing, GDS and capture report (about 4 minutes) |
 | `make signoff-early` | sign-off's constraint checks on each level's netlist or placed DEF |
 | `make check-floorplan`, `make check-slack` | the project's own floorplan and placed-slack checks |
 | `make model`, `make model-test` | the Murphi models (outside CI), the reference model's self-checks |
