@@ -51,8 +51,9 @@ specification gives the breakdown.
 ## What is open
 
 Every open item stands in [signoff/pending](signoff/pending) with its
-figure and cause. The main ones: clock trees, routing and GDS with every
-sign-off check that needs them, the top's mutant check (its analysis
+figure and cause. The main ones: the top's clock trees, routing and GDS,
+a whole sign-off run of each level (DRC, LVS, power, IR, equivalence), the
+top's mutant check (its analysis
 outgrew this machine's memory), two partition mutants that no written rule
 reaches, and the benches' known gaps (scan mode, other core counts, the
 top's counter saturation).
