@@ -1,0 +1,96 @@
+# Clock trees and routing of the top (laypnr in the ORFS make flow)
+#
+# The stages go on from the top's placement of tools/flow.mk, in its ORFS
+# work folder, with the stage settings of flow/lsc_top/route_config.mk and
+# the routed partition's views.
+
+TOP_ROUTE_CONFIG := $(abspath flow/lsc_top/route_config.mk)
+TOP_ROUTE_RESULTS := $(call orfs_results,lsc_top)
+TOP_ROUTE_REPORTS := $(FLOW_BUILD)/lsc_top/reports
+TOP_ROUTE_LOGS := $(FLOW_BUILD)/lsc_top/orfs/logs/asap7/lsc_top/base
+TOP_ROUTE_ORFS_REPORTS := $(FLOW_BUILD)/lsc_top/orfs/reports/asap7/lsc_top/base
+PORT_ROUTED_VIEWS := $(FLOW_BUILD)/lsc_port/views_routed
+PORT_CLOCK_FILE := $(PORT_ROUTED_VIEWS)/clock_slow.txt
+
+# The routed partition's clk_core figures from its pin, which the top's tree and reports
+# add to its pins' arrivals.
+port_clock_figure = $$(awk '$$1 == "$(1)" {print $$2}' $(PORT_CLOCK_FILE))
+PORT_CLOCK_FIGURES = PORT_CLOCK_SINKS=$(call port_clock_figure,clk_core_sinks) \
+  PORT_CLOCK_INSERTION_PS=$(call port_clock_figure,clk_core_insertion_mean_ps) \
+  PORT_CLOCK_INSERTION_MAX_PS=$(call port_clock_figure,clk_core_insertion_max_ps) \
+  PORT_CLOCK_SKEW_PS=$(call port_clock_figure,clk_core_skew_ps)
+
+top_route_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_ROUTE_CONFIG) \
+  WORK_HOME=$(FLOW_BUILD)/lsc_top/orfs \
+  OPENROAD_EXE=$(PNR_EXE) \
+  SYNTH_NETLIST_FILES=$(FLOW_BUILD)/lsc_top/synth/lsc_top.v \
+  NUM_CORES=$(PNR_THREADS) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  -o $(TOP_ROUTE_RESULTS)/1_2_yosys.v -o $(TOP_ROUTE_RESULTS)/1_2_yosys.sdc
+
+# Stage report on one database at SS unless a corner is given. $(1) stage,
+# $(2) database, $(3) report name and $(4) further settings.
+define top_stage_report
+	$(top_route_orfs) run RUN_SCRIPT=$(abspath flow/lsc_top/route_report.tcl) $(PORT_CLOCK_FIGURES) \
+	  CORNERS= REPORT_STAGE=$(1) REPORT_ODB=$(2) REPORT_DIR=$(TOP_ROUTE_REPORTS)/$(or $(3),$(1)) $(4) \
+	  > build/lsc_top/$(or $(3),$(1))_report.log 2>&1 || { tail -30 build/lsc_top/$(or $(3),$(1))_report.log; exit 1; }
+	@cat $(TOP_ROUTE_REPORTS)/$(or $(3),$(1))/summary.txt
+endef
+
+.PHONY: port-views-routed cts-top grt-top route-top
+port-views-routed: build/lsc_port/views_routed.done
+cts-top: build/lsc_top/cts.done
+grt-top: build/lsc_top/grt.done
+route-top: build/lsc_top/droute.done
+.PRECIOUS: build/lsc_port/views_routed.done build/lsc_top/cts.key build/lsc_top/cts.done build/lsc_top/grt.done build/lsc_top/droute.done
+
+# routed partition's views
+# Each corner's view is written in a session of its own, with propagated
+# clocks, from constraints without set_driving_cell.
+build/lsc_port/views_routed.done: build/lsc_port/final.done flow/lsc_top/route_port_views.tcl
+	@mkdir -p $(PORT_ROUTED_VIEWS)
+	grep -v set_driving_cell $(FLOW_SDC_lsc_port) > $(PORT_ROUTED_VIEWS)/view.sdc
+	$(route_orfs) run RUN_SCRIPT=$(abspath flow/lsc_top/route_port_views.tcl) CORNERS= \
+	  VIEW_SDC=$(PORT_ROUTED_VIEWS)/view.sdc VIEW_DIR=$(PORT_ROUTED_VIEWS) VIEW_CORNER=slow \
+	  > build/lsc_port/views_routed_slow.log 2>&1 || { tail -30 build/lsc_port/views_routed_slow.log; exit 1; }
+	$(route_orfs) run RUN_SCRIPT=$(abspath flow/lsc_top/route_port_views.tcl) CORNERS= CORNER=BC \
+	  VIEW_SDC=$(PORT_ROUTED_VIEWS)/view.sdc VIEW_DIR=$(PORT_ROUTED_VIEWS) VIEW_CORNER=fast \
+	  > build/lsc_port/views_routed_fast.log 2>&1 || { tail -30 build/lsc_port/views_routed_fast.log; exit 1; }
+	touch $@
+
+# clock trees
+build/lsc_top/cts.key: build/lsc_top/place.done build/lsc_port/views_routed.done FORCE
+	$(call content_key,$(TOP_ROUTE_RESULTS)/3_place.odb $(PORT_ROUTED_VIEWS)/lsc_port_slow.lib $(PORT_ROUTED_VIEWS)/lsc_port_fast.lib $(PORT_CLOCK_FILE) $(wildcard flow/lsc_top/cts*.tcl) flow/lsc_top/route_config.mk flow/lsc_port/route_rc.tcl tools/route_top.mk $(FLOW_SDC_lsc_top))
+
+build/lsc_top/cts.done: build/lsc_top/cts.key
+	rm -f $(TOP_ROUTE_RESULTS)/4_*
+	$(top_route_orfs) do-cts $(PORT_CLOCK_FIGURES) > build/lsc_top/cts.log 2>&1 || { tail -30 build/lsc_top/cts.log; exit 1; }
+	@grep "clk_core insertion" build/lsc_top/cts.log
+	$(call top_stage_report,cts,4_cts.odb)
+	touch $@
+
+# global route
+# Detailed routing starts only from a global route with no overflow, after
+# the route itself and after each incremental route of the repairs.
+build/lsc_top/grt.done: build/lsc_top/cts.done
+	rm -f $(TOP_ROUTE_RESULTS)/5_* $(TOP_ROUTE_ORFS_REPORTS)/congestion*.rpt
+	$(top_route_orfs) do-5_1_grt > build/lsc_top/grt.log 2>&1 || { tail -30 build/lsc_top/grt.log; exit 1; }
+	$(call top_stage_report,grt,5_1_grt.odb)
+	@grep -h -B10 "^Total" $(TOP_ROUTE_LOGS)/5_1_grt.log | tail -11
+	@overflow=$$(awk '/^Total/ {print $$NF}' $(TOP_ROUTE_LOGS)/5_1_grt.log | tail -1); \
+	  if [ "$$overflow" != "0" ]; then echo "global route overflow $$overflow"; exit 1; fi
+	@for report in $(TOP_ROUTE_ORFS_REPORTS)/congestion*.rpt; do \
+	  if [ -s "$$report" ]; then echo "global route overflow in $$report"; exit 1; fi; \
+	done
+	touch $@
+
+# detailed route and filler cells
+# Every marker that the router leaves counts as a failure.
+build/lsc_top/droute.done: build/lsc_top/grt.done
+	$(top_route_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > build/lsc_top/droute.log 2>&1 || { tail -30 build/lsc_top/droute.log; exit 1; }
+	@markers=$$(grep -o "Number of violations = [0-9]*" $(TOP_ROUTE_LOGS)/5_2_route.log | tail -1 | grep -o "[0-9]*$$"); \
+	  echo "router DRC markers $$markers"; \
+	  if [ "$$markers" != "0" ] || [ -s $(TOP_ROUTE_ORFS_REPORTS)/5_route_drc.rpt ]; then exit 1; fi
+	$(call top_stage_report,route,5_route.odb)
+	touch $@
