@@ -1,0 +1,117 @@
+# After the tree builder: clk_core built to its insertion, then repair
+
+# The flow reads the constraints with both test pins free, so that shift
+# paths get hold repair. clk_csr then reaches its registers both through
+# the divider and through the bypass, 200 to 470 ps apart, and hold repair
+# pads every clk_csr path for that spread. We hold scan_mode low here, which
+# leaves the bypass to the shift-mode reports.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(ROUTE_SDC_FILE)
+set_case_analysis 0 [get_ports scan_mode]
+set_propagated_clock [all_clocks]
+
+# late and early rising arrival of clk_core at a pin, at SS
+proc clock_arrival_at {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  set at [string first "(clk_core ^) r " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + 15}] end] %f:%f early late] != 2} {
+    error "no clk_core arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+# clk_core insertion over every sink across the hierarchy
+# A partition's sinks count at its pin's arrival plus its own mean insertion.
+proc clock_insertion_mean {} {
+  set top_sinks [llength [all_registers -rise_clock clk_core -edge_triggered -clock_pins]]
+  set total [expr {$top_sinks * [mean_clock_arrival clk_core slow]}]
+  set count $top_sinks
+  foreach pin [get_pins u_port*/clk_core] {
+    set total [expr {$total + $::env(PORT_CLOCK_SINKS) * ([clock_arrival_at $pin] + $::env(PORT_CLOCK_INSERTION_PS))}]
+    incr count $::env(PORT_CLOCK_SINKS)
+  }
+  expr {$total / $count}
+}
+
+# SRAM clocks
+# Hold into the SRAMs is met by their clock arrival, not by buffers on their
+# pins. The builder balances each SRAM's clock gate against the registers,
+# so we move the gate up its branch, one buffer at a time, until the macro
+# is clocked ahead of the registers' mean by the lead asked for.
+set register_mean [mean_clock_arrival clk_core slow]
+set lead $::env(SRAM_CLOCK_LEAD_PS)
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+  set macro_pin [get_pins -of_objects $macro -filter "name == clk"]
+  set driver [[[[[ord::get_db_block] findInst [get_full_name $macro]] findITerm clk] getNet] getFirstOutput]
+  while {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  set gate_clock [[$driver getInst] findITerm CLK]
+  set moves 0
+  while {[clock_arrival_at $macro_pin] > $register_mean - $lead && $moves < 4} {
+    set leaf [$gate_clock getNet]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    odb::dbITerm_disconnect $gate_clock
+    odb::dbITerm_connect $gate_clock $parent
+    incr moves
+  }
+  puts [format "%s: clock at %.1f ps against the registers' %.1f, %d moves" [get_full_name $macro] [clock_arrival_at $macro_pin] $register_mean $moves]
+}
+
+# insertion
+# The tree builder makes the shortest tree it can, so the rest of the
+# insertion is one chain of buffers between the pin and the tree's root,
+# which delays every clk_core sink alike and the clk_csr divider with them.
+set block [ord::get_db_block]
+set pin_net [[$block findBTerm clk_core] getNet]
+set root [lindex [$pin_net getITerms] 0]
+set root_pin [get_pins [[$root getInst] getName]/[[$root getMTerm] getName]]
+set mean [clock_insertion_mean]
+set target $::env(CLOCK_INSERTION_PS)
+puts [format "clk_core insertion %.1f ps before the chain, %.1f wanted" $mean $target]
+set pin_box [[$block findBTerm clk_core] getBBox]
+set chain_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set chain_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 4.0}]
+set start [clock_arrival_at $root_pin]
+set stages 0
+while {[clock_arrival_at $root_pin] - $start < $target - $mean && $stages < 60} {
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$pin_net getName] \
+    -location [list $chain_x $chain_y] -buffer_name clk_core_insertion -net_name clk_core_insertion]
+  set_dont_touch $buffer
+  incr stages
+}
+puts [format "clk_core insertion chain: %d stages, %.1f ps" $stages [expr {[clock_arrival_at $root_pin] - $start}]]
+
+# clk_csr
+# Its registers sit behind the divider, its bypass gate and their own tree,
+# so the divider is moved up the clk_core tree, one buffer at a time, until
+# they reach their insertion.
+set divider [get_cells {u_csr_clock/divided$_DFF_P_}]
+set divider_clock [[[ord::get_db_block] findInst [get_full_name $divider]] findITerm CLK]
+set csr_target $::env(CSR_CLOCK_INSERTION_PS)
+set moves 0
+while {[mean_clock_arrival clk_csr slow] > $csr_target && $moves < 12} {
+  set driver [[$divider_clock getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  odb::dbITerm_disconnect $divider_clock
+  odb::dbITerm_connect $divider_clock [[[$driver getInst] findITerm A] getNet]
+  incr moves
+}
+puts [format "clk_csr insertion %.1f ps, divider moved up %d buffers" [mean_clock_arrival clk_csr slow] $moves]
+
+# The port budgets follow the tree's mean arrival.
+read_sdc $::env(ROUTE_SDC_FILE)
+set_case_analysis 0 [get_ports scan_mode]
+set_propagated_clock [all_clocks]
+puts [format "clk_core insertion %.1f ps after the chain" [clock_insertion_mean]]
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,6 @@
+# Before the tree builder: its cells and limits
+# The builder spends skew on timing unless it is bounded. 40 ps at the top
+# leaves the rest of the 120 ps across the hierarchy to the partitions' own
+# trees and to routing.
+set ::env(CTS_ARGS) [list -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)]
