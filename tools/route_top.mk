@@ -27,6 +27,7 @@ top_route_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(FLOW_BUILD)/lsc_top/synth/lsc_top.v \
   NUM_CORES=$(PNR_THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/route_top_grt.tcl) \
   -o $(TOP_ROUTE_RESULTS)/1_2_yosys.v -o $(TOP_ROUTE_RESULTS)/1_2_yosys.sdc
 
 # Stage report on one database at SS unless a corner is given. $(1) stage,
@@ -61,7 +62,7 @@ build/lsc_port/views_routed.done: build/lsc_port/final.done flow/lsc_top/route_p
 
 # clock trees
 build/lsc_top/cts.key: build/lsc_top/place.done build/lsc_port/views_routed.done FORCE
-	$(call content_key,$(TOP_ROUTE_RESULTS)/3_place.odb $(PORT_ROUTED_VIEWS)/lsc_port_slow.lib $(PORT_ROUTED_VIEWS)/lsc_port_fast.lib $(PORT_CLOCK_FILE) $(wildcard flow/lsc_top/cts*.tcl) flow/lsc_top/route_config.mk flow/lsc_port/route_rc.tcl tools/route_top.mk $(FLOW_SDC_lsc_top))
+	$(call content_key,$(TOP_ROUTE_RESULTS)/3_place.odb $(PORT_ROUTED_VIEWS)/lsc_port_slow.lib $(PORT_ROUTED_VIEWS)/lsc_port_fast.lib $(PORT_CLOCK_FILE) $(wildcard flow/lsc_top/cts*.tcl) flow/lsc_top/route_config.mk flow/lsc_port/route_rc.tcl tools/route_top.mk tools/route_top_grt.tcl $(FLOW_SDC_lsc_top))
 
 build/lsc_top/cts.done: build/lsc_top/cts.key
 	rm -f $(TOP_ROUTE_RESULTS)/4_*
