@@ -1,0 +1,446 @@
+#!/usr/bin/env python3
+"""Scan shift check of a routed partition netlist: chain trace, bench set-up and verdict."""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+CHAINS = 5
+MARGIN_CYCLES = 256
+MODEL_FILES = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
+PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_")
+KIT_CELL = re.compile(r"^(\w+)_ASAP7_75t_(L|SL|R)$")
+TOKEN = re.compile(r"""
+    (?P<comment>//[^\n]*|/\*.*?\*/)
+  | (?P<escaped>\\\S+)
+  | (?P<constant>\d*'[sS]?[bdhoBDHO][0-9a-fA-FxzXZ_]+)
+  | (?P<name>[A-Za-z_][A-Za-z0-9_$]*)
+  | (?P<number>\d+)
+  | (?P<space>\s+)
+  | (?P<mark>[()\[\]{},;.:=#])
+""", re.VERBOSE | re.DOTALL)
+
+
+class CheckError(Exception):
+    pass
+
+
+# cell models of the kit
+def read_models(model_dir):
+    models = {}
+    for group in MODEL_FILES:
+        matches = [name for name in os.listdir(model_dir) if name.startswith(f"asap7sc7p5t_{group}_RVT_")]
+        if len(matches) != 1:
+            raise CheckError(f"{model_dir}: expected one {group} model file, found {len(matches)}")
+        text = open(os.path.join(model_dir, matches[0])).read()
+        for body in re.finditer(r"^module\s+(\w+)\s*\(([^)]*)\);(.*?)^endmodule", text, re.M | re.S):
+            name, ports, declarations = body.groups()
+            directions = {}
+            for kind, names in re.findall(r"^\s*(input|output)\s+([^;]+);", declarations, re.M):
+                for port in names.split(","):
+                    directions[port.strip()] = kind
+            order = [port.strip() for port in ports.split(",")]
+            if any(port not in directions for port in order):
+                raise CheckError(f"{matches[0]}: module {name} declares no direction for every port")
+            models[name] = [(port, directions[port]) for port in order]
+    return models
+
+
+def model_name(master):
+    match = KIT_CELL.match(master)
+    if not match:
+        return None
+    return f"{match.group(1)}_ASAP7_75t_R"
+
+
+# netlist
+def tokens(text):
+    position = 0
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            line = text.count("\n", 0, position) + 1
+            raise CheckError(f"netlist line {line}: cannot read {text[position:position + 20]!r}")
+        kind = match.lastgroup
+        if kind not in ("comment", "space"):
+            yield kind, match.group(), match.start()
+        position = match.end()
+
+
+def net_reference(items, index):
+    """A net reference from index: a name with an optional bit, or a constant."""
+    kind, value, _ = items[index]
+    if kind == "constant":
+        return value, index + 1
+    if kind not in ("name", "escaped"):
+        raise CheckError(f"net expected at {value!r}")
+    if index + 3 < len(items) and items[index + 1][1] == "[" and items[index + 3][1] == "]":
+        return f"{value}[{items[index + 2][1]}]", index + 4
+    return value, index + 1
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.text = open(path).read()
+        self.instances = {}
+        self.loads = {}
+        self.aliases = {}
+        self.outputs = set()
+        statement = []
+        for item in tokens(self.text):
+            if item[1] == ";":
+                self.statement(statement, item[2] + 1)
+                statement = []
+            else:
+                statement.append(item)
+        if not self.instances:
+            raise CheckError(f"{path}: no cell instances")
+
+    def statement(self, items, end):
+        while items and items[0][1] == "endmodule":
+            items = items[1:]
+        if not items:
+            return
+        head = items[0][1]
+        if head in ("module", "input", "wire", "inout"):
+            return
+        if head == "output":
+            self.output_ports(items[1:])
+            return
+        if head == "assign":
+            target, index = net_reference(items, 1)
+            if items[index][1] != "=":
+                raise CheckError(f"{self.path}: assign of {target} is not a plain connection")
+            source, index = net_reference(items, index + 1)
+            if index != len(items):
+                raise CheckError(f"{self.path}: assign of {target} is not a plain connection")
+            self.aliases.setdefault(source, []).append(target)
+            return
+        self.instance(items, end)
+
+    def output_ports(self, items):
+        width = None
+        if items[0][1] == "[":
+            width = (int(items[1][1]), int(items[3][1]))
+            items = items[5:]
+        for kind, value, _ in items:
+            if value == ",":
+                continue
+            if width is None:
+                self.outputs.add(value)
+            else:
+                for bit in range(min(width), max(width) + 1):
+                    self.outputs.add(f"{value}[{bit}]")
+
+    def instance(self, items, end):
+        if len(items) < 3 or items[2][1] != "(":
+            raise CheckError(f"{self.path}: cannot read the statement at {items[0][1]!r}")
+        master, name = items[0][1], items[1][1]
+        pins = {}
+        index = 3
+        while index < len(items) and items[index][1] != ")":
+            if items[index][1] == ",":
+                index += 1
+                continue
+            if items[index][1] != "." or items[index + 2][1] != "(":
+                raise CheckError(f"{self.path}: instance {name} connects by position")
+            pin = items[index + 1][1]
+            index += 3
+            if items[index][1] == ")":
+                index += 1
+                continue
+            pins[pin], index = net_reference(items, index)
+            if items[index][1] != ")":
+                raise CheckError(f"{self.path}: instance {name} pin {pin} has a net expression")
+            index += 1
+        self.instances[name] = {"master": master, "pins": pins, "start": items[0][2], "end": end}
+        for pin, net in pins.items():
+            self.loads.setdefault(net, []).append((name, pin))
+
+
+# chain trace
+def is_buffer(master):
+    return re.match(r"^(BUF|HB)", master) is not None
+
+
+def is_inverter(master):
+    return re.match(r"^(INV|CKINV)", master) is not None
+
+
+def is_scan_flop(master):
+    return master.startswith("SDF")
+
+
+def link_targets(netlist, models, net, inverters, seen):
+    """Scan inputs and ports reached from a net through buffers and inverters,
+    each with the count of inverters on the way."""
+    if net in seen:
+        return []
+    seen.add(net)
+    found = []
+    if net in netlist.outputs and net.startswith("scan_out["):
+        found.append(("port", net, inverters))
+    for alias in netlist.aliases.get(net, []):
+        found += link_targets(netlist, models, alias, inverters, seen)
+    for name, pin in netlist.loads.get(net, []):
+        instance = netlist.instances[name]
+        master = instance["master"]
+        if is_scan_flop(master) and pin == "SI":
+            found.append(("flop", name, inverters))
+            continue
+        if not (is_buffer(master) or is_inverter(master)):
+            continue
+        directions = dict(models.get(model_name(master), []))
+        if directions.get(pin) != "input":
+            continue
+        for out_pin, direction in directions.items():
+            out_net = instance["pins"].get(out_pin)
+            if direction == "output" and out_net is not None:
+                found += link_targets(netlist, models, out_net, inverters + is_inverter(master), seen)
+    return found
+
+
+def trace_chain(netlist, models, chain):
+    net = f"scan_in[{chain}]"
+    if net not in netlist.loads and net not in netlist.aliases:
+        raise CheckError(f"chain {chain}: {net} drives nothing")
+    flops = []
+    on_chain = set()
+    inverted = False
+    inverters = 0
+    while True:
+        targets = link_targets(netlist, models, net, 0, set())
+        where = f"after {flops[-1]}" if flops else f"at {net}"
+        if not targets:
+            raise CheckError(f"chain {chain}: the chain ends {where}")
+        if len(targets) > 1:
+            names = ", ".join(target for _, target, _ in targets[:4])
+            raise CheckError(f"chain {chain}: the chain forks {where} into {names}")
+        kind, target, link_inverters = targets[0]
+        inverters += link_inverters
+        inverted ^= link_inverters % 2 == 1
+        if kind == "port":
+            if target != f"scan_out[{chain}]":
+                raise CheckError(f"chain {chain}: the chain leaves at {target}")
+            break
+        if target in on_chain:
+            raise CheckError(f"chain {chain}: the chain loops at {target}")
+        on_chain.add(target)
+        flops.append(target)
+        net = netlist.instances[target]["pins"].get("QN")
+        if net is None:
+            raise CheckError(f"chain {chain}: {target} drives no net")
+        inverted = not inverted
+    return {"chain": chain, "length": len(flops), "parity": int(inverted), "link_inverters": inverters,
+            "first": flops[0].lstrip("\\") if flops else None, "last": flops[-1].lstrip("\\") if flops else None,
+            "flops": flops}
+
+
+# faulty cases
+def read_case(path):
+    edits = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, start=1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) == 7 and words[0] == "chain" and words[2] == "flop" and words[4] == "tie":
+                edits.append({"chain": int(words[1]), "flop": int(words[3]), "pin": words[5], "value": words[6]})
+            elif len(words) == 4 and words[0] == "chain" and words[2] == "length":
+                edits.append({"chain": int(words[1]), "length": int(words[3])})
+            else:
+                raise CheckError(f"{path}:{number}: cannot read {line.strip()!r}")
+    if not edits:
+        raise CheckError(f"{path}: no edits")
+    return edits
+
+
+def apply_case(netlist, chains, edits):
+    """The netlist text with the case's pin ties, and the chains with its length changes."""
+    replacements = []
+    for edit in edits:
+        chain = chains[edit["chain"]]
+        if "length" in edit:
+            chain["length"] += edit["length"]
+            print(f"case: chain {edit['chain']} expected {chain['length']} flops long")
+            continue
+        if not 1 <= edit["flop"] <= len(chain["flops"]):
+            raise CheckError(f"case: chain {edit['chain']} has no flop {edit['flop']}")
+        name = chain["flops"][edit["flop"] - 1]
+        instance = netlist.instances[name]
+        text = netlist.text[instance["start"]:instance["end"]]
+        pattern = re.compile(r"\.%s\s*\([^)]*\)" % re.escape(edit["pin"]))
+        if len(pattern.findall(text)) != 1:
+            raise CheckError(f"case: {name} has no pin {edit['pin']}")
+        text = pattern.sub(f".{edit['pin']}(1'b{edit['value']})", text)
+        replacements.append((instance["start"], instance["end"], text))
+        print(f"case: chain {edit['chain']} flop {edit['flop']} ({name.lstrip(chr(92))}) has {edit['pin']} tied to {edit['value']}")
+    text = netlist.text
+    for start, end, replacement in sorted(replacements, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    return text
+
+
+# cell wrappers
+def write_wrappers(path, netlist, models, seq_cells):
+    """The netlist's LVT and SLVT cells as wrappers of the kit's RVT models."""
+    lines = ["`timescale 1ns/1ps", ""]
+    for master in sorted({instance["master"] for instance in netlist.instances.values()}):
+        model = model_name(master)
+        if model is None:
+            raise CheckError(f"{master} is no cell of the kit")
+        if PHYSICAL_CELLS.match(master):
+            lines += [f"module {master};", "endmodule", ""]
+            continue
+        if model not in models:
+            raise CheckError(f"no model for {master}")
+        if model == master:
+            continue
+        ports = models[model]
+        # Flop outputs get 20 ps, so that a clock tree of zero-delay buffers
+        # cannot reach a flop after the data of the flop before it.
+        delayed = master in seq_cells and not master.startswith("ICG")
+        lines.append(f"module {master} ({', '.join(port for port, _ in ports)});")
+        for port, direction in ports:
+            lines.append(f"  {direction} {port};")
+        connections = []
+        for port, direction in ports:
+            if direction == "output" and delayed:
+                lines.append(f"  wire {port}_model;")
+                lines.append(f"  assign #0.02 {port} = {port}_model;")
+                connections.append(f".{port}({port}_model)")
+            else:
+                connections.append(f".{port}({port})")
+        lines.append(f"  {model} kit_cell ({', '.join(connections)});")
+        lines += ["endmodule", ""]
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines))
+
+
+def prepare(arguments):
+    os.makedirs(arguments.out, exist_ok=True)
+    for name in ("sim.log", "sim.status", "failed.txt", "edited.txt"):
+        if os.path.exists(os.path.join(arguments.out, name)):
+            os.remove(os.path.join(arguments.out, name))
+    models = read_models(arguments.models)
+    seq_file = [name for name in os.listdir(arguments.models) if name.startswith("asap7sc7p5t_SEQ_RVT_")][0]
+    seq_text = open(os.path.join(arguments.models, seq_file)).read()
+    seq_models = set(re.findall(r"^module\s+(\w+)_ASAP7_75t_R\b", seq_text, re.M))
+
+    netlist = Netlist(arguments.netlist)
+    chains = [trace_chain(netlist, models, chain) for chain in range(CHAINS)]
+
+    # every scan flop on exactly one chain
+    chained = set()
+    for chain in chains:
+        chained.update(chain["flops"])
+    scan_flops = {name for name, instance in netlist.instances.items() if is_scan_flop(instance["master"])}
+    loose = sorted(scan_flops - chained)
+    if loose:
+        raise CheckError(f"{len(loose)} scan flops on no chain, such as {loose[0].lstrip(chr(92))}")
+
+    text = netlist.text
+    edited = []
+    if arguments.case:
+        edits = read_case(os.path.join(arguments.case, "edits.txt"))
+        text = apply_case(netlist, chains, edits)
+        edited = sorted({edit["chain"] for edit in edits})
+    netlist_copy = os.path.join(arguments.out, "netlist.v")
+    with open(netlist_copy, "w") as stream:
+        stream.write(text)
+
+    seq_cells = {master for master in (instance["master"] for instance in netlist.instances.values())
+                 if KIT_CELL.match(master) and KIT_CELL.match(master).group(1) in seq_models}
+    wrappers = os.path.join(arguments.out, "cells.v")
+    write_wrappers(wrappers, netlist, models, seq_cells)
+
+    cycles = max(chain["length"] for chain in chains) + MARGIN_CYCLES
+    model_paths = [os.path.join(arguments.models, name) for name in sorted(os.listdir(arguments.models))
+                   if any(name.startswith(f"asap7sc7p5t_{group}_RVT_") for group in MODEL_FILES)]
+    with open(os.path.join(arguments.out, "sim.f"), "w") as stream:
+        for path in model_paths + [os.path.abspath(wrappers), os.path.abspath(netlist_copy), os.path.abspath(arguments.bench)]:
+            stream.write(path + "\n")
+        for chain in chains:
+            stream.write(f"+length{chain['chain']}={chain['length']}\n+parity{chain['chain']}={chain['parity']}\n")
+        stream.write(f"+cycles={cycles}\n")
+
+    summary = {"netlist": os.path.abspath(arguments.netlist), "cycles": cycles, "edited": edited,
+               "chains": [{key: value for key, value in chain.items() if key != "flops"} for chain in chains]}
+    with open(os.path.join(arguments.out, "chains.json"), "w") as stream:
+        json.dump(summary, stream, indent=2)
+    print(f"{'chain':>5}  {'length':>6}  {'parity':>6}  {'link inverters':>14}  first and last flop")
+    for chain in chains:
+        print(f"{chain['chain']:>5}  {chain['length']:>6}  {chain['parity']:>6}  {chain['link_inverters']:>14}  "
+              f"{chain['first']} ... {chain['last']}")
+    print(f"{len(scan_flops)} scan flops on {CHAINS} chains, {cycles} shift cycles")
+
+
+# verdict
+def judge(arguments):
+    summary = json.load(open(os.path.join(arguments.out, "chains.json")))
+    log_path = os.path.join(arguments.out, "sim.log")
+    status_path = os.path.join(arguments.out, "sim.status")
+    if not os.path.exists(log_path) or not os.path.exists(status_path):
+        raise CheckError(f"{arguments.out}: the simulation left no log or status")
+    status = int(open(status_path).read().strip())
+    lines = open(log_path).read().splitlines()
+    results = {}
+    for line in lines:
+        match = re.match(r"^CHAIN (\d+) length (\d+) parity (\d) (PASS|FAIL)", line)
+        if match:
+            chain, length, parity, verdict = match.groups()
+            results[int(chain)] = (int(length), int(parity), verdict)
+        if line.startswith("CHAIN "):
+            print(line)
+    failed = []
+    for chain in summary["chains"]:
+        number = chain["chain"]
+        if number not in results:
+            raise CheckError(f"chain {number}: no result in {log_path} (simulator status {status})")
+        length, parity, verdict = results[number]
+        if (length, parity) != (chain["length"], chain["parity"]):
+            raise CheckError(f"chain {number}: the bench shifted length {length} parity {parity}, "
+                             f"the trace gave {chain['length']} and {chain['parity']}")
+        if verdict == "FAIL":
+            failed.append(number)
+    passed = "SCAN PASS" in lines
+    if (not failed) != passed or (status == 0) != passed:
+        raise CheckError(f"bench verdict, chain results and simulator status {status} disagree")
+    with open(os.path.join(arguments.out, "failed.txt"), "w") as stream:
+        stream.write(" ".join(str(chain) for chain in failed) + "\n")
+    with open(os.path.join(arguments.out, "edited.txt"), "w") as stream:
+        stream.write(" ".join(str(chain) for chain in summary["edited"]) + "\n")
+    if failed:
+        print(f"scan shift FAIL: chains {' '.join(str(chain) for chain in failed)}")
+        return 1
+    print(f"scan shift PASS: {len(results)} chains, {summary['cycles']} shift cycles")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    steps = parser.add_subparsers(dest="step", required=True)
+    step = steps.add_parser("prepare", help="trace the chains, write the netlist copy, cell wrappers and bench file list")
+    step.add_argument("--netlist", required=True)
+    step.add_argument("--models", required=True, help="folder of the kit's cell models")
+    step.add_argument("--bench", required=True)
+    step.add_argument("--out", required=True)
+    step.add_argument("--case", help="folder of a faulty case (edits.txt)")
+    step = steps.add_parser("judge", help="read the simulation's log against the traced chains")
+    step.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    try:
+        if arguments.step == "prepare":
+            prepare(arguments)
+            return 0
+        return judge(arguments)
+    except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
+        print(f"scan shift cannot run: {error}", file=sys.stderr)
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
