@@ -36,6 +36,7 @@ step model_selftest make model-test
 # on each placed layout, and the floorplan rules
 step flow           make flow
 step route_port     make route-port check-capture-bad
+step scan_port      make scan-port check-scan-bad
 step early          make signoff-early EARLY_lsc_port=build/lsc_port/placed.def EARLY_lsc_top=build/lsc_top/placed.def
 step floorplan      make check-floorplan
 step slack          make check-slack
