@@ -451,5 +451,9 @@ through the bypass multiplexer, and the reset synchronizers pass their reset
 pins straight through. While it shifts, the tester holds every reset pin
 high. Chains 0 to 3 are ``clk_core`` chains through the top
 and then ports 0 to 7 in order, chains 4 to 11 the rx chains of ports 0 to 7,
-chain 12 ``clk_csr`` and chain 13 ``clk_host``. In functional mode both test
+chain 12 ``clk_csr`` and chain 13 ``clk_host``. The tester applies each
+``scan_in`` bit before the rising edge of its shift clock in each 10 ns
+cycle. Every scan flop of the kit inverts, and repair can add inverters on
+links, so each chain's length and inversion parity come from the final
+netlist; the project's scan shift check traces and prints them. In functional mode both test
 inputs are 0 and the chain outputs are don't-care.
