@@ -58,3 +58,11 @@ Pictures
 ``lsc_port_placed.png`` and ``lsc_top_placed.png`` show the placement
 density of runs P6 and T8, with the supply straps hidden. The partition's
 capture fence is the outlined box above the south pins.
+
+Other records
+-------------
+
+``scan_shift.rst`` is the scan shift simulation of the routed partition:
+all five chains (four of 2,019 flops on clk_core, one of 1,506 on rx_clk)
+shift a pattern from ``scan_in`` to ``scan_out`` after exactly their length,
+and the check rejects a chain broken on purpose.
