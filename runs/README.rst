@@ -11,7 +11,9 @@ rows after the clock trees have propagated clocks, with global-route
 estimates at global route and extracted parasitics once routed, and their
 area counts the trees and repairs but no filler cells. From T6 on,
 the top's misses are nearly all scan links (see ``scan_stitch.rst``); its
-functional paths are given there.
+functional paths are given there. From T10 on, the top's setup misses are
+four scan exits bounded by a fixed delay and its hold miss one scan link
+(see ``top_route.rst``).
 
 Partition (lsc_port)
 --------------------
@@ -50,6 +52,10 @@ T6     partition chains, RTL        placement           -238.7    -1,645.9  12.6
 T7     top chains stitched          placement           -573.4    -3,254.5  20.0      —         —    24,068      ``scan_stitch.rst``
 T8     mode reports, func mode      placement           14.6      0.0       22.4      —         —    24,295      ``mode_timing.rst``
 T9     CI run, clean checkout       placement           34.4      0.0       19.5      —         —    24,335      ``ci_clean_run.rst``
+T10    clock trees, hold margin 10  clock trees         -566.9    -1,963.3  -371.1    —         —    27,024      ``top_route.rst``
+T10    clock trees, hold margin 10  global route        -328.0    -3,729.0  -360.3    341       —    30,528      ``top_route.rst``
+T11    hold margin 0                clock trees         -566.9    -1,963.3  -371.1    —         —    27,024      ``top_route.rst``
+T11    hold margin 0                global route        -323.3    -1,263.6  -357.9    352       —    28,042      ``top_route.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Pictures
