@@ -114,12 +114,16 @@ Hold on scan links
 ~~~~~~~~~~~~~~~~~~
 
 With both corners loaded, 26,939 endpoints missed hold after the tree in
-T10 and 9,629 in T11, nearly all SI pins of the top's chains. In both runs
-repair stopped at its buffer limit after 28,455 hold buffers. At global
-route the wire estimates widened the tree's skew by 25 to 35 ps, and repair
-padded again. The chains are stitched by location after placement, so
-neighbouring flops under different leaves of the tree are linked by a few
-microns of wire. At the partition the same cause cost 2,742 buffers.
+T10 and 9,629 in T11. In both runs repair stopped at its buffer limit
+after 28,455 hold buffers. Of the 2,859 ends still missing at FF after
+T10's repair, 2,472 were SI pins of the top's chains and 344 D pins. At
+global route the wire estimates widened the tree's skew by 25 to 35 ps, and
+repair padded again. The chains are stitched by location after placement,
+so neighbouring flops under different leaves of the tree are linked by a
+few microns of wire. At the partition the same cause cost 2,742 buffers.
+A third try at the tree, with scan_en also held low during repair, still
+found 9,628 ends, since a held scan enable leaves the SI checks in place,
+and we stopped it there.
 
 Divider link
 ~~~~~~~~~~~~
