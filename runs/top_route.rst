@@ -150,10 +150,23 @@ M2, M4 and M6 went over their capacity by 341 (T10) and 352 (T11) tracks,
 nearly all horizontal, in the distribution strip and the south end of the
 SRAM row (y from 120 to 200 um), most of it above ports 5 and 6 and above
 port 1. The top has no horizontal layer over the partitions, so the strip
-carries every east-west wire. A global route of T9's placement alone, with
-neither tree nor hold buffers, is over by 60 tracks in the same places, so
-the placement leaves too little room there and the 28,455 hold buffers of
-the tree's repair multiply it.
+carries every east-west wire.
+
+Global routes alone, with no repair after them, tell the causes apart. They
+keep back 25% of every layer, as the platform does:
+
+=========================================  ==========  =================
+Database                                   Kept back   Tracks over
+=========================================  ==========  =================
+T9's placement, no tree                    25%         60 on 59 edges
+the tree of the scan_en try (as T11)       25%         248 on 241 edges
+the tree of the scan_en try (as T11)       10%         2 on 2 edges
+=========================================  ==========  =================
+
+The placement alone leaves too little room in the strip, and the tree with
+its 28,455 hold buffers raises that fourfold. Every edge that is over has free
+tracks of its own, so a smaller reserve there, or fewer hold buffers, may
+pass, at some risk to detailed routing.
 
 Next steps
 ----------
@@ -165,6 +178,7 @@ Next steps
 * Budget the scan exits of port 7 against the clock's mean arrival, or
   bound them with ``-ignore_clock_latency``.
 * Give the distribution strip more rows, or a lower density there, before
-  the tree, then judge again at global route.
+  the tree, then judge again at global route; a reserve of 10 to 15% on the
+  strip's layers is the other lever.
 * Bring the top's latest registers in, and balance the partitions' pins
   against them, so that the skew across the hierarchy comes within 120 ps.
