@@ -11,7 +11,7 @@ read_sdc $::env(ROUTE_SDC_FILE)
 set_case_analysis 0 [get_ports scan_mode]
 set_propagated_clock [all_clocks]
 
-# late and early rising arrival of clk_core at a pin, at SS
+# rising arrival of clk_core at a pin, midway between early and late, at SS
 proc clock_arrival_at {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
   set at [string first "(clk_core ^) r " $text]
