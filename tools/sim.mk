@@ -64,6 +64,10 @@ sim-top-poppy: $(SIM_TOP_FILES)
 	@mkdir -p $(SIM_DIR)/top
 	$(call sim_runs,top,$(if $(RUNS),$(RUNS),$(SIM_TOP_RUNS)),poppy,poppy sim --threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy-cache --top lsc_top_tb --seed $(SIM_SEED) $(SIM_TOP_FILES) $$args)
 
+# the partition bench in four states, as CI runs it
+.PHONY: sim-port-four-state
+sim-port-four-state: sim-port-poppy
+
 sim-port-poppy: $(SIM_PORT_FILES)
 	@mkdir -p $(SIM_DIR)/port
 	$(call sim_runs,port,$(if $(RUNS),$(RUNS),$(SIM_PORT_RUNS)),poppy,poppy sim --threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy-cache --top lsc_port_tb --seed $(SIM_SEED) $(SIM_PORT_FILES) $$args)
