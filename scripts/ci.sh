@@ -29,7 +29,7 @@ step() {
 # levels, the partition bench, and the reference model's self-checks
 step function       make signoff-ci
 step mutants        signoff run signoff/lsc_port.toml --only mutants
-step port_bench     make sim-port-poppy
+step port_bench     make sim-port-four-state
 step model_selftest make model-test
 
 # layout: both levels at full size as far as the flow goes, the constraints
