@@ -39,7 +39,7 @@ commit 2ed191c from a clean checkout.
 | Partition routed, func, SS | setup and hold met, no overflow or router DRC | setup +22.9 ps, hold +27.4 ps (FF +8.6 ps), overflow 0, DRC 0 | P10 |
 | Capture insertion, skew, lane mismatch | 120 ps, 25 ps, +/-40 ps | SS 50.7 ps, 2.6 ps, -16.9 to -10.2 ps; FF 28.3 ps, 1.4 ps, -9.0 to -7.0 ps | P10 |
 | clk_core skew in a partition | 60 ps | 15.6 ps (43.8 ps early against late) | P10 |
-| clk_core skew across the hierarchy, insertion | 120 ps, 650 ps; clk_csr 765 ps | not measured (top not clocked yet) | |
+| clk_core skew across the hierarchy, insertion | 120 ps, 650 ps; clk_csr 765 ps | first trial at global route: skew at least 139 ps, insertion 671 ps, clk_csr 710 ps (top not routed: 352 tracks of overflow) | T11 |
 | Static IR drop | 0.5% partition, 1.5% top | not measured | |
 
 The top's own logic is well over its estimate. Most of it is storage that
@@ -51,12 +51,12 @@ specification gives the breakdown.
 ## What is open
 
 Every open item stands in [signoff/pending](signoff/pending) with its
-figure and cause. The main ones: the top's clock trees, routing and GDS,
-a whole sign-off run of each level (DRC, LVS, power, IR, equivalence), the
-top's mutant check (its analysis
-outgrew this machine's memory), two partition mutants that no written rule
-reaches, and the benches' known gaps (scan mode, other core counts, the
-top's counter saturation).
+figure and cause. The main ones: the top's routing and GDS (its first global
+route overflows in the distribution strip, run T11), a whole sign-off run of
+each level (DRC, LVS, power, IR, equivalence), the top's mutant check (its
+analysis outgrew this machine's memory), two partition mutants that no
+written rule reaches, and the benches' known gaps (scan mode, other core
+counts, the top's counter saturation).
 
 ## Using the repository
 
