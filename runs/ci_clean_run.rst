@@ -38,3 +38,19 @@ checks in every mode and corner.
 
 Not run here: the mutants of the top (see the open items), clock trees,
 routing and every check that needs them.
+
+Later CI runs
+-------------
+
+Two more runs from clean checkouts followed, each with the steps added since:
+
+=========  ========  ====================================================  ===========
+Commit     Steps     Added                                                 Time
+=========  ========  ====================================================  ===========
+42599bb    9 of 9    the partition's clock trees, routing and capture       29 min 21 s
+                     check (run P10's stages)
+d0815f7    10 of 10  the scan shift of the routed partition                 27 min 2 s
+=========  ========  ====================================================  ===========
+
+In the last of them the longest steps were the early sign-off runs (712 s),
+the function checks (291 s) and the partition's mutants (280 s).
