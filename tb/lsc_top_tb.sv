@@ -1425,6 +1425,13 @@ module lsc_top_tb;
   // rst_csr_n ends at least 16 ns after rst_core_n, so that it lasts its
   // minimum with clk_csr running. A late rst_host_n acts as a host reset.
   task automatic power_up(bit csr_held, int host_order, bit csr_shortest);
+    // Each reset falls just after time zero, so that the synchronizers'
+    // asynchronous clears act before the first clock edge from any start
+    // state, as they do in silicon with the pin held low.
+    rst_core_n = 1'b1;
+    rst_csr_n = 1'b1;
+    rst_host_n = 1'b1;
+    #0.01;
     rst_core_n = 1'b0;
     rst_csr_n = 1'b0;
     rst_host_n = 1'b0;
