@@ -16,22 +16,33 @@ proc arrival_mid {pin tag transition} {
   error "capture arrivals: no arrival ($tag) $transition at [get_full_name $pin]"
 }
 
+# At the top, CAPTURE_INSTANCE names the partition and CAPTURE_PINS the
+# port's pins (rx3 for rx3_clk and rx3_data).
+set instance ""
+if {[info exists ::env(CAPTURE_INSTANCE)] && $::env(CAPTURE_INSTANCE) ne ""} {
+  set instance $::env(CAPTURE_INSTANCE)/
+}
+set pins rx
+if {[info exists ::env(CAPTURE_PINS)] && $::env(CAPTURE_PINS) ne ""} {
+  set pins $::env(CAPTURE_PINS)
+}
+
 set stream [open $::env(CAPTURE_ARRIVALS) w]
 puts $stream "lane\tedge\tflop\tclock_ps\tdata_rise_ps\tdata_fall_ps"
-set clock_port [get_ports rx_clk]
+set clock_port [get_ports ${pins}_clk]
 foreach edge {rise fall} {
-  set tag [expr {$edge eq "rise" ? "rx_clk ^" : "rx_clk v"}]
+  set tag [expr {$edge eq "rise" ? "${pins}_clk ^" : "${pins}_clk v"}]
   set clock_transition [expr {$edge eq "rise" ? "r" : "f"}]
   set clock_start [arrival_mid $clock_port $tag $clock_transition]
   for {set lane 0} {$lane < 20} {incr lane} {
-    set flops [get_cells -quiet "u_trace_rx/capture_${edge}\\\[$lane\\\]*"]
+    set flops [get_cells -quiet "${instance}u_trace_rx/capture_${edge}\\\[$lane\\\]*"]
     if {[llength $flops] != 1} {
       error "capture arrivals: [llength $flops] flops for lane $lane on the $edge edge"
     }
     set flop [lindex $flops 0]
     set clock_pin [get_pins -of_objects $flop -filter "direction == input && is_clock"]
     set data_pin [get_pins -of_objects $flop -filter "name == D"]
-    set lane_port [get_ports "rx_data\\\[$lane\\\]"]
+    set lane_port [get_ports "${pins}_data\\\[$lane\\\]"]
     set clock [expr {[arrival_mid $clock_pin $tag $clock_transition] - $clock_start}]
     set data {}
     foreach transition {r f} {
