@@ -8,7 +8,7 @@ INSERTION_LIMIT = 120.0
 SKEW_LIMIT = 25.0
 MISMATCH_LIMIT = 40.0
 LANES = 20
-USAGE = "usage: capture_report.py CORNER=ARRIVALS.tsv [CORNER=ARRIVALS.tsv ...]"
+USAGE = "usage: capture_report.py [--table REPORT.rst] CORNER[/INSTANCE]=ARRIVALS.tsv ..."
 COLUMNS = ["lane", "edge", "flop", "clock_ps", "data_rise_ps", "data_fall_ps"]
 
 
@@ -41,6 +41,7 @@ def judge(corner, flops):
     clocks = [clock for clock, _, _ in flops.values()]
     insertion = max(clocks)
     skew = max(clocks) - min(clocks)
+    corner = corner.replace("/", ", ")
     print(f"corner {corner}: insertion {insertion:.1f} ps (limit {INSERTION_LIMIT:.0f}), "
           f"skew {skew:.1f} ps (limit {SKEW_LIMIT:.0f})")
     if insertion > INSERTION_LIMIT:
@@ -68,14 +69,74 @@ def judge(corner, flops):
             if abs(value) > MISMATCH_LIMIT:
                 misses.append(f"{corner} lane {lane} mismatch {value:+.1f} ps")
     print(f"corner {corner}: worst mismatch {worst:+.1f} ps (limit +/-{MISMATCH_LIMIT:.0f})")
-    return misses
+    return misses, (insertion, skew, worst)
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+# Every lane of every instance with its clock arrival and both mismatches
+# at each corner, then one line per instance and corner.
+def write_table(path, arrivals, results, misses):
+    corners = list(dict.fromkeys(corner for corner, _ in arrivals))
+    instances = list(dict.fromkeys(instance for _, instance in arrivals))
+    header = ["instance", "lane", "edge"]
+    for corner in corners:
+        header += [f"{corner} clock", f"{corner} data r", f"{corner} data f"]
+    rows = []
+    for instance in instances:
+        for lane in range(LANES):
+            for edge in ("rise", "fall"):
+                row = [instance or "-", lane, edge]
+                for corner in corners:
+                    flops = arrivals.get((corner, instance))
+                    if flops is None:
+                        row += ["-", "-", "-"]
+                        continue
+                    clock, data_rise, data_fall = flops[(lane, edge)]
+                    row += [f"{clock:.1f}", f"{data_rise - clock:+.1f}", f"{data_fall - clock:+.1f}"]
+                rows.append(row)
+    summary = []
+    for (corner, instance), (insertion, skew, worst) in results.items():
+        summary.append([instance or "-", corner, f"{insertion:.1f}", f"{skew:.1f}", f"{worst:+.1f}"])
+
+    title = "Capture timing by lane"
+    lines = [title, "=" * len(title), ""]
+    lines.append(f"Limits: insertion {INSERTION_LIMIT:.0f} ps, skew {SKEW_LIMIT:.0f} ps and mismatch "
+                 f"+/-{MISMATCH_LIMIT:.0f} ps. Times are in ps, midway between early and late. The clock column is the "
+                 "arrival at the flop from the clock pin, and each data column is the mismatch of a rising (r) or "
+                 "falling (f) data edge, data arrival from its lane pin less that clock arrival.")
+    lines.append("")
+    lines += rst_table(["instance", "corner", "insertion", "skew", "worst mismatch"], summary)
+    lines.append("")
+    lines += rst_table(header, rows)
+    lines.append("")
+    if misses:
+        lines += [f"* MISS {miss}" for miss in misses]
+        lines.append("")
+    lines.append("Result: " + ("FAIL" if misses else "PASS"))
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
 
 
 def main(arguments):
+    table = None
+    if arguments[:1] == ["--table"] and len(arguments) > 1:
+        table = arguments[1]
+        arguments = arguments[2:]
     if not arguments or any("=" not in argument for argument in arguments):
         print(USAGE, file=sys.stderr)
         return 1
     misses = []
+    arrivals = {}
+    results = {}
     for argument in arguments:
         corner, path = argument.split("=", 1)
         try:
@@ -83,9 +144,16 @@ def main(arguments):
         except (OSError, ValueError) as error:
             print(f"capture report: {error}", file=sys.stderr)
             return 1
-        misses += judge(corner, flops)
+        found, figures = judge(corner, flops)
+        misses += found
+        corner, _, instance = corner.partition("/")
+        arrivals[(corner, instance)] = flops
+        results[(corner, instance)] = figures
     for miss in misses:
         print(f"MISS {miss}")
+    if table:
+        write_table(table, arrivals, results, misses)
+        print(f"capture table: {table}")
     print("capture: " + ("FAIL" if misses else "PASS"))
     return 1 if misses else 0
 
