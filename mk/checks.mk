@@ -14,3 +14,41 @@ check-slack-bad:
 	else \
 	  echo "the faulty reports failed the slack check, as they must"; \
 	fi
+
+# The hierarchy's reports must reject sessions and layouts with known misses.
+FLAT_TIMING_CASE := tests/cases/flat_timing_bad
+CLOCK_CASE := tests/cases/clock_bad
+CAPTURE_TOP_CASE := tests/cases/capture_top_bad
+UTILIZATION_CASE := tests/cases/utilization_bad
+
+.PHONY: check-hierarchy-bad check-flat-timing-bad check-clock-bad check-capture-top-bad check-utilization-bad
+check-hierarchy-bad: check-flat-timing-bad check-clock-bad check-capture-top-bad check-utilization-bad
+
+check-flat-timing-bad:
+	@if python3 scripts/flat_timing_report.py SS/func=$(FLAT_TIMING_CASE)/SS_func SS/shift=$(FLAT_TIMING_CASE)/SS_shift \
+	  FF/func=$(FLAT_TIMING_CASE)/FF_func FF/shift=$(FLAT_TIMING_CASE)/FF_shift; then \
+	  echo "the faulty sessions passed the flat timing report"; exit 1; \
+	else \
+	  echo "the faulty sessions failed the flat timing report, as they must"; \
+	fi
+
+check-clock-bad:
+	@if python3 scripts/clock_report.py SS=$(CLOCK_CASE)/SS FF=$(CLOCK_CASE)/FF; then \
+	  echo "the faulty clock sinks passed the clock report"; exit 1; \
+	else \
+	  echo "the faulty clock sinks failed the clock report, as they must"; \
+	fi
+
+check-capture-top-bad:
+	@if python3 scripts/capture_report.py $(foreach port,0 1 2 3 4 5 6 7,SS/u_port$(port)=$(CAPTURE_TOP_CASE)/capture_u_port$(port).tsv); then \
+	  echo "the faulty capture arrivals of the top passed the report"; exit 1; \
+	else \
+	  echo "the faulty capture arrivals of the top failed the report, as they must"; \
+	fi
+
+check-utilization-bad:
+	@if python3 scripts/check_floorplan.py --utilization lsc_port/placed=$(UTILIZATION_CASE)/placed.def $(UTILIZATION_CASE)/cells.lef; then \
+	  echo "the faulty layout passed the utilization check"; exit 1; \
+	else \
+	  echo "the faulty layout failed the utilization check, as it must"; \
+	fi

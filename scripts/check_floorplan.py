@@ -9,6 +9,7 @@ TARGETS = {
     "lsc_port": {"utilization": 68.0, "tolerance": 1.0, "max_layer": "M6", "power_layers": {"M1", "M2", "M5", "M6"}, "chains": 5},
     "lsc_top": {"utilization": 62.0, "tolerance": 2.0, "max_layer": "M7", "power_layers": {"M8", "M9"}, "chains": 14},
 }
+SLVT_LIMIT_PCT = 25.0
 MAX_CHANNEL_UM = 12.0
 PARTITION_ROW_GAP_UM = 3.0
 MACRO_KEEPOUT_UM = 1.0
@@ -41,7 +42,7 @@ def read_lefs(paths):
         for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
             name, body = match.group(1), match.group(2)
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            kind = re.search(r"CLASS\s+(\w+)", body)
+            kind = re.search(r"CLASS\s+(\w+)(?:\s+(\w+))?\s*;", body)
             pins = {}
             for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.S | re.M):
                 rects = [tuple(map(float, r)) for r in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))]
@@ -51,6 +52,7 @@ def read_lefs(paths):
                 "width": float(size.group(1)) if size else 0.0,
                 "height": float(size.group(2)) if size else 0.0,
                 "class": kind.group(1) if kind else "CORE",
+                "subclass": kind.group(2) if kind and kind.group(2) else "",
                 "pins": pins,
             }
     return macros
@@ -374,7 +376,71 @@ def check_layers(level, design, settings):
     print("layers: signals up to %s, supply on %s" % (target["max_layer"], " ".join(sorted(design["supply_layers"]))))
 
 
+# Utilization as the specification defines it, and the SLVT share of the
+# logic cells, on a placed or routed layout. Filler and decap cells are left
+# out of both, taps only out of the share.
+def measure_layout(level, design, macros):
+    core = core_box(design)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used_area = 0.0
+    cells = 0
+    slvt = 0
+    for name, component in design["components"].items():
+        master = macros.get(component["master"])
+        if master is None:
+            fail("no LEF for %s (%s)" % (component["master"], name))
+            continue
+        area = master["width"] * master["height"]
+        if master["class"] == "BLOCK":
+            if level == "lsc_top":
+                used_area += area
+            continue
+        if master["class"] != "CORE" or master["subclass"] == "SPACER":
+            continue
+        used_area += area
+        if master["subclass"] == "WELLTAP":
+            continue
+        cells += 1
+        if component["master"].endswith("_SL"):
+            slvt += 1
+    if not cells:
+        fail("no logic cells in the layout")
+        return 100.0 * used_area / core_area, 0.0, 0
+    return 100.0 * used_area / core_area, 100.0 * slvt / cells, cells
+
+
+def utilization_main(argv):
+    layouts = [a for a in argv if "=" in a]
+    lefs = [a for a in argv if "=" not in a]
+    if not layouts or not lefs:
+        print("usage: check_floorplan.py --utilization LEVEL/STAGE=DEF ... LEF...")
+        return 2
+    macros = read_lefs(lefs)
+    print("%-16s %-8s %8s %12s %10s" % ("level", "stage", "cells", "utilization", "SLVT"))
+    for layout in layouts:
+        name, path = layout.split("=", 1)
+        level, _, stage = name.partition("/")
+        if level not in TARGETS:
+            fail("%s names no level" % name)
+            continue
+        try:
+            design = read_def(path)
+        except (OSError, ValueError, AttributeError) as error:
+            fail("%s cannot be measured: %s" % (name, error))
+            continue
+        utilization, slvt_share, cells = measure_layout(level, design, macros)
+        print("%-16s %-8s %8d %11.1f%% %9.1f%%" % (level, stage, cells, utilization, slvt_share))
+        if slvt_share > SLVT_LIMIT_PCT:
+            fail("%s SLVT share %.1f%% is over %.0f%%" % (name, slvt_share, SLVT_LIMIT_PCT))
+    for message in failures:
+        print("FAIL: %s" % message)
+    print("utilization: %s" % ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
 def main(argv):
+    if argv[1:2] == ["--utilization"]:
+        return utilization_main(argv[2:])
     if len(argv) < 6 or argv[1] not in TARGETS:
         print("usage: check_floorplan.py LEVEL FLOORPLAN_DEF PLACED_DEF CONFIG_MK LEF...")
         return 2
