@@ -15,9 +15,9 @@ SIGNOFF_OPTIONS_lsc_top ?=
 
 .PHONY: signoff-ci signoff-early $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)) $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
 
-# The partition runs first. The top's runs read the partition's LEF and its
-# slow, typical and fast Liberty views, which the flow writes after the
-# partition's placement into build/lsc_port/views.
+# The partition runs first. The top's runs read the partition's LEF, GDS and
+# its slow, typical and fast Liberty views, which the flow writes from the
+# routed partition into build/lsc_port/views.
 signoff-ci: $(addprefix signoff-ci-,$(SIGNOFF_LEVELS))
 signoff-early: $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
 
@@ -29,3 +29,9 @@ $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)): signoff-ci-%:
 
 $(addprefix signoff-early-,$(SIGNOFF_LEVELS)): signoff-early-%:
 	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*) $(SIGNOFF_OPTIONS_$*)
+
+# The whole sign-off: every level from its sources to GDS, sign-off at each
+# level, then the project's own checks. It runs outside CI.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

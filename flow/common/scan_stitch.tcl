@@ -199,7 +199,7 @@ proc link_flops {flops in_net} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   odb::dbITerm_connect [$buffer findITerm A] $in_net
-  set previous [odb::dbNet_create $block "[$first getName]_scan_in"]
+  set previous [odb::dbNet_create $block "[$first getName]_scan_link"]
   odb::dbITerm_connect [$buffer findITerm Y] $previous
 
   foreach inst $flops {

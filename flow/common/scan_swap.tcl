@@ -8,8 +8,15 @@ set block [ord::get_db_block]
 set shift_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 
+# The clk_csr divider stays a plain flop. Its output is a clock, which a
+# chain link would turn into a clock-to-data path with no room for hold
+# buffers, and in shift clk_csr comes from the bypass, so the divider's
+# state is never needed.
 foreach inst [$block getInsts] {
   if {![regexp {^DFF([HL])QNx([123])_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> edge size suffix]} {
+    continue
+  }
+  if {[string match "u_csr_clock/divided*" [$inst getName]]} {
     continue
   }
   set twin [$db findMaster SDF${edge}x${size}_$suffix]

@@ -69,7 +69,7 @@ set pin_net [$clock_pin getNet]
 set clock_x [pin_x $clock_pin]
 set rx_sinks [$pin_net getITerms]
 
-set root [place_cell $root_master capture_clock_root $clock_x $fence_bottom]
+set root [place_cell $root_master capture_root_buffer $clock_x $fence_bottom]
 odb::dbITerm_connect [$root findITerm A] $pin_net
 set root_net [odb::dbNet_create $block capture_clock_root]
 $root_net setSigType CLOCK
@@ -77,7 +77,7 @@ odb::dbITerm_connect [$root findITerm Y] $root_net
 
 # The branch buffer stands just above the fence, so the tree builder's cells
 # below it stay out of the exclusive region.
-set branch [place_cell $branch_master rx_clock_branch $clock_x [expr {$fence_top + $row_height}] 0]
+set branch [place_cell $branch_master rx_branch_buffer $clock_x [expr {$fence_top + $row_height}] 0]
 odb::dbITerm_connect [$branch findITerm A] $root_net
 set branch_net [odb::dbNet_create $block rx_clock_branch]
 $branch_net setSigType CLOCK
@@ -87,7 +87,7 @@ odb::dbITerm_connect [$branch findITerm Y] $branch_net
 set leaf_nets {}
 foreach {edge flops} [list rise $rise_flops fall $fall_flops] {
   lassign [centre_of $flops] x y
-  set leaf [place_cell $leaf_master capture_clock_$edge $x [expr {floor(($y - $fence_bottom) / $row_height) * $row_height + $fence_bottom}]]
+  set leaf [place_cell $leaf_master capture_leaf_$edge $x [expr {floor(($y - $fence_bottom) / $row_height) * $row_height + $fence_bottom}]]
   odb::dbITerm_connect [$leaf findITerm A] $root_net
   set leaf_net [odb::dbNet_create $block capture_clock_$edge]
   $leaf_net setSigType CLOCK
@@ -140,7 +140,7 @@ for {set lane 0} {$lane < 20} {incr lane} {
     error "capture tree: rx_data\[$lane\] reaches [llength $lane_flops] cells, expected its two capture flops"
   }
 
-  set input [place_cell $root_master capture_lane_input_$lane [pin_x $lane_pin] $fence_bottom]
+  set input [place_cell $root_master capture_lane_buffer_$lane [pin_x $lane_pin] $fence_bottom]
   odb::dbITerm_connect [$input findITerm A] $lane_net
   set middle_net [odb::dbNet_create $block capture_lane_input_$lane]
   odb::dbITerm_connect [$input findITerm Y] $middle_net
@@ -160,7 +160,7 @@ for {set lane 0} {$lane < 20} {incr lane} {
 
 # legal places, then held
 detailed_placement
-set tree_cells [concat [list $root $branch] [$block findInst capture_clock_rise] [$block findInst capture_clock_fall] $lane_cells]
+set tree_cells [concat [list $root $branch] [$block findInst capture_leaf_rise] [$block findInst capture_leaf_fall] $lane_cells]
 foreach inst [concat $tree_cells $rise_flops $fall_flops] {
   $inst setPlacementStatus FIRM
 }

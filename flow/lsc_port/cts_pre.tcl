@@ -16,15 +16,17 @@ foreach bterm [$block getBTerms] {
   if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set name [string map {[ _ ] ""} [$bterm getName]]_buffer
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
   set box [$bterm getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set pin_net [odb::dbNet_create $block $name]
+  # The net takes a name of its own, since Verilog keeps one namespace for
+  # nets and instances.
+  set pin_net [odb::dbNet_create $block ${name}_pin]
   $bterm disconnect
   $bterm connect $pin_net
   odb::dbITerm_connect [$buffer findITerm A] $net

@@ -4,17 +4,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # The routed partition's views carry its clk_core tree, so the top's tree
 # is balanced against the partition's own insertion.
-ROUTED_VIEWS = $(FLOW_ROOT)/build/lsc_port/views_routed
 SRAM_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-export ADDITIONAL_LIBS = $(ROUTED_VIEWS)/lsc_port_slow.lib $(SRAM_LIB_FILES)
 
 # wire values
 export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/flow/lsc_port/route_rc.tcl
 
 # Repair sees SS and FF at once. The stage reports take one corner a session.
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ROUTED_VIEWS)/lsc_port_slow.lib $(SRAM_LIB_FILES)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ROUTED_VIEWS)/lsc_port_fast.lib $(SRAM_LIB_FILES)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/lsc_port_slow.lib $(SRAM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/lsc_port_fast.lib $(SRAM_LIB_FILES)
 
 # clock trees
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
@@ -33,3 +31,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # routing
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# final layout
+# The SRAM models have no layout of their own and stay empty cells.
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/lsc_port.gds

@@ -1,4 +1,4 @@
-# Partition timing view from its routed layout, one corner a session
+# Partition views from its routed layout: LEF, and one corner's timing view a session
 # With several corners loaded, every view would get the slow clock-to-output.
 # The clock stays propagated, so the view carries the partition's own tree.
 
@@ -21,6 +21,9 @@ set_propagated_clock [all_clocks]
 
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name lsc_port_$corner $::env(VIEW_DIR)/lsc_port_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/lsc_port.lef
+}
 report_clock_latency -digits 1 > $::env(VIEW_DIR)/clock_latency_$corner.rpt
 
 # clk_core insertion from the pin, with no driver in front of it, as the
