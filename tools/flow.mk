@@ -138,24 +138,6 @@ build/%/place.done: build/%/place.key
 	@cat build/$*/reports/summary.txt build/$*/reports/func/summary.txt build/$*/reports/shift/summary.txt
 	touch $@
 
-# partition views for the top
-# Each corner's Liberty view is written in a session of its own from
-# constraints without set_driving_cell, which would count the clock pin's
-# driver into every arc.
-build/lsc_port/abstract.done: build/lsc_port/place.done
-	@mkdir -p $(PORT_ABSTRACT)
-	grep -v set_driving_cell $(call orfs_results,lsc_port)/3_place.sdc > $(PORT_ABSTRACT)/abstract.sdc
-	$(call orfs,lsc_port) run RUN_SCRIPT=$(abspath flow/lsc_port/abstract.tcl) \
-	  ABSTRACT_DIR=$(PORT_ABSTRACT) ABSTRACT_CORNER=slow \
-	  > build/lsc_port/abstract.log 2>&1 || { tail -30 build/lsc_port/abstract.log; exit 1; }
-	$(call orfs,lsc_port) run RUN_SCRIPT=$(abspath flow/lsc_port/abstract.tcl) CORNER=TC \
-	  ABSTRACT_DIR=$(PORT_ABSTRACT) ABSTRACT_CORNER=typical \
-	  > build/lsc_port/abstract_typical.log 2>&1 || { tail -30 build/lsc_port/abstract_typical.log; exit 1; }
-	$(call orfs,lsc_port) run RUN_SCRIPT=$(abspath flow/lsc_port/abstract.tcl) CORNER=BC \
-	  ABSTRACT_DIR=$(PORT_ABSTRACT) ABSTRACT_CORNER=fast \
-	  > build/lsc_port/abstract_fast.log 2>&1 || { tail -30 build/lsc_port/abstract_fast.log; exit 1; }
-	touch $@
-
 # floorplan checks
 CHECK_LEFS_lsc_port := $(CELL_LEFS)
 CHECK_LEFS_lsc_top := $(CELL_LEFS) $(SRAM_LEFS) $(PORT_ABSTRACT)/lsc_port.lef

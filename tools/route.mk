@@ -27,10 +27,11 @@ define stage_report
 	@cat $(ROUTE_REPORTS)/$(or $(3),$(1))/summary.txt
 endef
 
-.PHONY: route-port cts-port grt-port capture-port check-capture-bad
+.PHONY: route-port cts-port grt-port capture-port check-capture-bad port-views
 cts-port: build/lsc_port/cts.done
 grt-port: build/lsc_port/grt.done
 route-port: capture-port
+port-views: build/lsc_port/abstract.done
 .PRECIOUS: build/lsc_port/cts.key build/lsc_port/cts.done build/lsc_port/grt.done build/lsc_port/droute.done build/lsc_port/final.done
 
 # clock trees
@@ -81,6 +82,26 @@ build/lsc_port/final.done: build/lsc_port/droute.done
 	$(call stage_report,final,6_final.odb,final_shift,REPORT_MODE=shift)
 	$(call stage_report,final,6_final.odb,final_fast,REPORT_MODE=func CORNER=BC)
 	$(call stage_report,final,6_final.odb,final_fast_shift,REPORT_MODE=shift CORNER=BC)
+	touch $@
+
+# partition views for the top
+# LEF, GDS and a Liberty view per corner of the routed partition. Each corner
+# is written in a session of its own, with propagated clocks, from
+# constraints without set_driving_cell, which would count the clock pin's
+# driver into every arc.
+build/lsc_port/abstract.done: build/lsc_port/final.done flow/lsc_port/route_views.tcl
+	@mkdir -p $(PORT_ABSTRACT)
+	grep -v set_driving_cell $(FLOW_SDC_lsc_port) > $(PORT_ABSTRACT)/view.sdc
+	cp build/lsc_port/final.gds $(PORT_ABSTRACT)/lsc_port.gds
+	$(route_orfs) run RUN_SCRIPT=$(abspath flow/lsc_port/route_views.tcl) CORNERS= \
+	  VIEW_SDC=$(PORT_ABSTRACT)/view.sdc VIEW_DIR=$(PORT_ABSTRACT) VIEW_CORNER=slow \
+	  > build/lsc_port/views_slow.log 2>&1 || { tail -30 build/lsc_port/views_slow.log; exit 1; }
+	$(route_orfs) run RUN_SCRIPT=$(abspath flow/lsc_port/route_views.tcl) CORNERS= CORNER=TC \
+	  VIEW_SDC=$(PORT_ABSTRACT)/view.sdc VIEW_DIR=$(PORT_ABSTRACT) VIEW_CORNER=typical \
+	  > build/lsc_port/views_typical.log 2>&1 || { tail -30 build/lsc_port/views_typical.log; exit 1; }
+	$(route_orfs) run RUN_SCRIPT=$(abspath flow/lsc_port/route_views.tcl) CORNERS= CORNER=BC \
+	  VIEW_SDC=$(PORT_ABSTRACT)/view.sdc VIEW_DIR=$(PORT_ABSTRACT) VIEW_CORNER=fast \
+	  > build/lsc_port/views_fast.log 2>&1 || { tail -30 build/lsc_port/views_fast.log; exit 1; }
 	touch $@
 
 # capture budget at both corners, on the final layout

@@ -9,8 +9,7 @@ TOP_ROUTE_RESULTS := $(call orfs_results,lsc_top)
 TOP_ROUTE_REPORTS := $(FLOW_BUILD)/lsc_top/reports
 TOP_ROUTE_LOGS := $(FLOW_BUILD)/lsc_top/orfs/logs/asap7/lsc_top/base
 TOP_ROUTE_ORFS_REPORTS := $(FLOW_BUILD)/lsc_top/orfs/reports/asap7/lsc_top/base
-PORT_ROUTED_VIEWS := $(FLOW_BUILD)/lsc_port/views_routed
-PORT_CLOCK_FILE := $(PORT_ROUTED_VIEWS)/clock_slow.txt
+PORT_CLOCK_FILE := $(PORT_ABSTRACT)/clock_slow.txt
 
 # The routed partition's clk_core figures from its pin, which the top's tree and reports
 # add to its pins' arrivals.
@@ -39,30 +38,16 @@ define top_stage_report
 	@cat $(TOP_ROUTE_REPORTS)/$(or $(3),$(1))/summary.txt
 endef
 
-.PHONY: port-views-routed cts-top grt-top route-top
-port-views-routed: build/lsc_port/views_routed.done
+.PHONY: cts-top grt-top route-top final-top
 cts-top: build/lsc_top/cts.done
 grt-top: build/lsc_top/grt.done
-route-top: build/lsc_top/droute.done
-.PRECIOUS: build/lsc_port/views_routed.done build/lsc_top/cts.key build/lsc_top/cts.done build/lsc_top/grt.done build/lsc_top/droute.done
-
-# routed partition's views
-# Each corner's view is written in a session of its own, with propagated
-# clocks, from constraints without set_driving_cell.
-build/lsc_port/views_routed.done: build/lsc_port/final.done flow/lsc_top/route_port_views.tcl
-	@mkdir -p $(PORT_ROUTED_VIEWS)
-	grep -v set_driving_cell $(FLOW_SDC_lsc_port) > $(PORT_ROUTED_VIEWS)/view.sdc
-	$(route_orfs) run RUN_SCRIPT=$(abspath flow/lsc_top/route_port_views.tcl) CORNERS= \
-	  VIEW_SDC=$(PORT_ROUTED_VIEWS)/view.sdc VIEW_DIR=$(PORT_ROUTED_VIEWS) VIEW_CORNER=slow \
-	  > build/lsc_port/views_routed_slow.log 2>&1 || { tail -30 build/lsc_port/views_routed_slow.log; exit 1; }
-	$(route_orfs) run RUN_SCRIPT=$(abspath flow/lsc_top/route_port_views.tcl) CORNERS= CORNER=BC \
-	  VIEW_SDC=$(PORT_ROUTED_VIEWS)/view.sdc VIEW_DIR=$(PORT_ROUTED_VIEWS) VIEW_CORNER=fast \
-	  > build/lsc_port/views_routed_fast.log 2>&1 || { tail -30 build/lsc_port/views_routed_fast.log; exit 1; }
-	touch $@
+route-top: build/lsc_top/final.done
+final-top: build/lsc_top/final.done
+.PRECIOUS: build/lsc_top/cts.key build/lsc_top/cts.done build/lsc_top/grt.done build/lsc_top/droute.done build/lsc_top/final.done
 
 # clock trees
-build/lsc_top/cts.key: build/lsc_top/place.done build/lsc_port/views_routed.done FORCE
-	$(call content_key,$(TOP_ROUTE_RESULTS)/3_place.odb $(PORT_ROUTED_VIEWS)/lsc_port_slow.lib $(PORT_ROUTED_VIEWS)/lsc_port_fast.lib $(PORT_CLOCK_FILE) $(wildcard flow/lsc_top/cts*.tcl) flow/lsc_top/route_config.mk flow/lsc_port/route_rc.tcl tools/route_top.mk tools/route_top_grt.tcl $(FLOW_SDC_lsc_top))
+build/lsc_top/cts.key: build/lsc_top/place.done build/lsc_port/abstract.done FORCE
+	$(call content_key,$(TOP_ROUTE_RESULTS)/3_place.odb $(PORT_ABSTRACT)/lsc_port_slow.lib $(PORT_ABSTRACT)/lsc_port_fast.lib $(PORT_CLOCK_FILE) $(wildcard flow/lsc_top/cts*.tcl) flow/lsc_top/grt_layers.tcl flow/common/scan_reorder.tcl flow/lsc_top/route_config.mk flow/lsc_port/route_rc.tcl tools/route_top.mk tools/route_top_grt.tcl $(FLOW_SDC_lsc_top))
 
 build/lsc_top/cts.done: build/lsc_top/cts.key
 	rm -f $(TOP_ROUTE_RESULTS)/4_*
@@ -94,4 +79,16 @@ build/lsc_top/droute.done: build/lsc_top/grt.done
 	  echo "router DRC markers $$markers"; \
 	  if [ "$$markers" != "0" ] || [ -s $(TOP_ROUTE_ORFS_REPORTS)/5_route_drc.rpt ]; then exit 1; fi
 	$(call top_stage_report,route,5_route.odb)
+	touch $@
+
+# Final report, DEF and GDS with the partitions' and SRAMs' layouts merged,
+# and the reports by mode and corner
+build/lsc_top/final.done: build/lsc_top/droute.done
+	$(top_route_orfs) do-finish do-gds > build/lsc_top/final.log 2>&1 || { tail -30 build/lsc_top/final.log; exit 1; }
+	cp $(TOP_ROUTE_RESULTS)/6_final.def build/lsc_top/final.def
+	cp $(TOP_ROUTE_RESULTS)/6_final.gds build/lsc_top/final.gds
+	$(call top_stage_report,final,6_final.odb,final_func,REPORT_MODE=func)
+	$(call top_stage_report,final,6_final.odb,final_shift,REPORT_MODE=shift)
+	$(call top_stage_report,final,6_final.odb,final_fast,REPORT_MODE=func CORNER=BC)
+	$(call top_stage_report,final,6_final.odb,final_fast_shift,REPORT_MODE=shift CORNER=BC)
 	touch $@
