@@ -89,7 +89,7 @@ def write_table(path, arrivals, results, misses):
     instances = list(dict.fromkeys(instance for _, instance in arrivals))
     header = ["instance", "lane", "edge"]
     for corner in corners:
-        header += [f"{corner} clock", f"{corner} data r", f"{corner} data f"]
+        header += [f"{corner} clock", f"{corner} mismatch r", f"{corner} mismatch f"]
     rows = []
     for instance in instances:
         for lane in range(LANES):
