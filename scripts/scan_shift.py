@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Scan shift check of a routed partition netlist: chain trace, bench set-up and verdict."""
+"""Scan shift check of the partition, or of the top with its partitions: chain
+trace, bench set-up and verdict."""
 
 import argparse
 import json
@@ -7,7 +8,6 @@ import os
 import re
 import sys
 
-CHAINS = 5
 MARGIN_CYCLES = 256
 MODEL_FILES = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_")
@@ -85,10 +85,12 @@ class Netlist:
     def __init__(self, path):
         self.path = path
         self.text = open(path).read()
+        self.module = None
         self.instances = {}
         self.loads = {}
         self.aliases = {}
         self.outputs = set()
+        self.widths = {}
         statement = []
         for item in tokens(self.text):
             if item[1] == ";":
@@ -105,10 +107,13 @@ class Netlist:
         if not items:
             return
         head = items[0][1]
-        if head in ("module", "input", "wire", "inout"):
+        if head == "module":
+            self.module = items[1][1]
             return
-        if head == "output":
-            self.output_ports(items[1:])
+        if head in ("wire", "inout"):
+            return
+        if head in ("input", "output"):
+            self.ports(head, items[1:])
             return
         if head == "assign":
             target, index = net_reference(items, 1)
@@ -121,13 +126,16 @@ class Netlist:
             return
         self.instance(items, end)
 
-    def output_ports(self, items):
+    def ports(self, direction, items):
         width = None
         if items[0][1] == "[":
             width = (int(items[1][1]), int(items[3][1]))
             items = items[5:]
         for kind, value, _ in items:
             if value == ",":
+                continue
+            self.widths[value] = 1 if width is None else abs(width[0] - width[1]) + 1
+            if direction != "output":
                 continue
             if width is None:
                 self.outputs.add(value)
@@ -152,6 +160,9 @@ class Netlist:
             if items[index][1] == ")":
                 index += 1
                 continue
+            if items[index][1] == "{":
+                index = self.concatenation(items, index, name, pin, pins)
+                continue
             pins[pin], index = net_reference(items, index)
             if items[index][1] != ")":
                 raise CheckError(f"{self.path}: instance {name} pin {pin} has a net expression")
@@ -159,6 +170,23 @@ class Netlist:
         self.instances[name] = {"master": master, "pins": pins, "start": items[0][2], "end": end}
         for pin, net in pins.items():
             self.loads.setdefault(net, []).append((name, pin))
+
+    def concatenation(self, items, index, name, pin, pins):
+        """The bits of a bus pin of a block or macro, which come most
+        significant first."""
+        nets = []
+        index += 1
+        while items[index][1] != "}":
+            if items[index][1] == ",":
+                index += 1
+                continue
+            net, index = net_reference(items, index)
+            nets.append(net)
+        if items[index + 1][1] != ")":
+            raise CheckError(f"{self.path}: instance {name} pin {pin} has a net expression")
+        for bit, net in enumerate(reversed(nets)):
+            pins[f"{pin}[{bit}]"] = net
+        return index + 2
 
 
 # chain trace
@@ -174,9 +202,9 @@ def is_scan_flop(master):
     return master.startswith("SDF")
 
 
-def link_targets(netlist, models, net, inverters, seen):
-    """Scan inputs and ports reached from a net through buffers and inverters,
-    each with the count of inverters on the way."""
+def link_targets(netlist, models, blocks, net, inverters, seen):
+    """Scan inputs, chain inputs of blocks and ports reached from a net through
+    buffers and inverters, each with the count of inverters on the way."""
     if net in seen:
         return []
     seen.add(net)
@@ -184,12 +212,17 @@ def link_targets(netlist, models, net, inverters, seen):
     if net in netlist.outputs and net.startswith("scan_out["):
         found.append(("port", net, inverters))
     for alias in netlist.aliases.get(net, []):
-        found += link_targets(netlist, models, alias, inverters, seen)
+        found += link_targets(netlist, models, blocks, alias, inverters, seen)
     for name, pin in netlist.loads.get(net, []):
         instance = netlist.instances[name]
         master = instance["master"]
         if is_scan_flop(master) and pin == "SI":
             found.append(("flop", name, inverters))
+            continue
+        if master in blocks:
+            match = re.fullmatch(r"scan_in\[(\d+)\]", pin)
+            if match:
+                found.append(("block", (name, int(match.group(1))), inverters))
             continue
         if not (is_buffer(master) or is_inverter(master)):
             continue
@@ -199,26 +232,31 @@ def link_targets(netlist, models, net, inverters, seen):
         for out_pin, direction in directions.items():
             out_net = instance["pins"].get(out_pin)
             if direction == "output" and out_net is not None:
-                found += link_targets(netlist, models, out_net, inverters + is_inverter(master), seen)
+                found += link_targets(netlist, models, blocks, out_net, inverters + is_inverter(master), seen)
     return found
 
 
-def trace_chain(netlist, models, chain):
+def trace_chain(netlist, models, blocks, chain):
+    """One chain from scan_in to scan_out. A block's chain counts with its own
+    length and parity, and the top's flops alone are listed for the cases."""
     net = f"scan_in[{chain}]"
     if net not in netlist.loads and net not in netlist.aliases:
         raise CheckError(f"chain {chain}: {net} drives nothing")
     flops = []
+    segments = []
+    names = []
     on_chain = set()
+    length = 0
     inverted = False
     inverters = 0
     while True:
-        targets = link_targets(netlist, models, net, 0, set())
-        where = f"after {flops[-1]}" if flops else f"at {net}"
+        targets = link_targets(netlist, models, blocks, net, 0, set())
+        where = f"after {names[-1]}" if names else f"at {net}"
         if not targets:
             raise CheckError(f"chain {chain}: the chain ends {where}")
         if len(targets) > 1:
-            names = ", ".join(target for _, target, _ in targets[:4])
-            raise CheckError(f"chain {chain}: the chain forks {where} into {names}")
+            found = ", ".join(str(target) for _, target, _ in targets[:4])
+            raise CheckError(f"chain {chain}: the chain forks {where} into {found}")
         kind, target, link_inverters = targets[0]
         inverters += link_inverters
         inverted ^= link_inverters % 2 == 1
@@ -229,14 +267,90 @@ def trace_chain(netlist, models, chain):
         if target in on_chain:
             raise CheckError(f"chain {chain}: the chain loops at {target}")
         on_chain.add(target)
+
+        if kind == "block":
+            name, bit = target
+            part = blocks[netlist.instances[name]["master"]]["chains"][bit]
+            length += part["length"]
+            inverters += part["link_inverters"]
+            inverted ^= part["parity"] == 1
+            segments.append({"instance": name, "chain": bit, "length": part["length"]})
+            names += [f"{name}/{part['first']}", f"{name}/{part['last']}"]
+            net = netlist.instances[name]["pins"].get(f"scan_out[{bit}]")
+            if net is None:
+                raise CheckError(f"chain {chain}: {name} leaves scan_out[{bit}] open")
+            continue
+
         flops.append(target)
+        names.append(target.lstrip("\\"))
+        if not segments or "instance" in segments[-1]:
+            segments.append({"length": 0})
+        segments[-1]["length"] += 1
+        length += 1
         net = netlist.instances[target]["pins"].get("QN")
         if net is None:
             raise CheckError(f"chain {chain}: {target} drives no net")
         inverted = not inverted
-    return {"chain": chain, "length": len(flops), "parity": int(inverted), "link_inverters": inverters,
-            "first": flops[0].lstrip("\\") if flops else None, "last": flops[-1].lstrip("\\") if flops else None,
-            "flops": flops}
+    return {"chain": chain, "length": length, "parity": int(inverted), "link_inverters": inverters,
+            "first": names[0] if names else None, "last": names[-1] if names else None,
+            "segments": segments, "flops": flops}
+
+
+def route_text(chain):
+    """The chain's parts in order, such as 'top 9,812, u_port0.0 ... u_port7.0'."""
+    parts = []
+    for segment in chain["segments"]:
+        if "instance" in segment:
+            parts.append(f"{segment['instance']}.{segment['chain']}")
+        else:
+            parts.append(f"top {segment['length']:,}")
+    if len(parts) > 3:
+        parts = parts[:2] + ["..."] + parts[-1:]
+    return ", ".join(parts)
+
+
+def trace_level(netlist, models, blocks):
+    """Every chain of a level, with each scan flop and each block chain on
+    exactly one of them."""
+    if "scan_in" not in netlist.widths:
+        raise CheckError(f"{netlist.path}: no scan_in port")
+    chains = [trace_chain(netlist, models, blocks, chain) for chain in range(netlist.widths["scan_in"])]
+
+    chained = set()
+    used = set()
+    for chain in chains:
+        chained.update(chain["flops"])
+        used.update((segment["instance"], segment["chain"]) for segment in chain["segments"] if "instance" in segment)
+    scan_flops = {name for name, instance in netlist.instances.items() if is_scan_flop(instance["master"])}
+    loose = sorted(scan_flops - chained)
+    if loose:
+        raise CheckError(f"{len(loose)} scan flops of {netlist.module} on no chain, such as {loose[0].lstrip(chr(92))}")
+    for name, instance in sorted(netlist.instances.items()):
+        if instance["master"] not in blocks:
+            continue
+        for bit in range(len(blocks[instance["master"]]["chains"])):
+            if (name, bit) not in used:
+                raise CheckError(f"chain {bit} of {name} is on no chain of {netlist.module}")
+    return chains, len(scan_flops)
+
+
+# The top's chain plan: chains 0 to 3 through every port in order, each rx
+# chain through its own port, and the clk_csr and clk_host chains in the
+# top alone.
+def check_plan(netlist, chains):
+    if netlist.module != "lsc_top":
+        return
+    for chain in chains:
+        number = chain["chain"]
+        if number < 4:
+            plan = [(f"u_port{port}", number) for port in range(8)]
+        elif number < 12:
+            plan = [(f"u_port{number - 4}", 4)]
+        else:
+            plan = []
+        route = [(segment["instance"], segment["chain"]) for segment in chain["segments"] if "instance" in segment]
+        if route != plan:
+            raise CheckError(f"chain {number}: runs through {route}, the interface gives {plan}")
 
 
 # faulty cases
@@ -285,10 +399,16 @@ def apply_case(netlist, chains, edits):
 
 
 # cell wrappers
-def write_wrappers(path, netlist, models, seq_cells):
-    """The netlist's LVT and SLVT cells as wrappers of the kit's RVT models."""
+def write_wrappers(path, netlists, models, seq_cells, stubs):
+    """The netlists' LVT and SLVT cells as wrappers of the kit's RVT models,
+    and each stub as a module of inputs alone, so that its outputs float."""
     lines = ["`timescale 1ns/1ps", ""]
-    for master in sorted({instance["master"] for instance in netlist.instances.values()}):
+    masters = {instance["master"] for netlist in netlists for instance in netlist.instances.values()}
+    modules = {netlist.module for netlist in netlists}
+    for master in sorted(masters - modules):
+        if master in stubs:
+            lines += stub_module(master, netlists)
+            continue
         model = model_name(master)
         if model is None:
             raise CheckError(f"{master} is no cell of the kit")
@@ -320,6 +440,22 @@ def write_wrappers(path, netlist, models, seq_cells):
         stream.write("\n".join(lines))
 
 
+def stub_module(master, netlists):
+    widths = {}
+    for netlist in netlists:
+        for instance in netlist.instances.values():
+            if instance["master"] != master:
+                continue
+            for pin in instance["pins"]:
+                match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+                name, bit = (match.group(1), int(match.group(2))) if match else (pin, 0)
+                widths[name] = max(widths.get(name, 1), bit + 1)
+    lines = [f"module {master} ({', '.join(sorted(widths))});"]
+    for name in sorted(widths):
+        lines.append(f"  input [{widths[name] - 1}:0] {name};" if widths[name] > 1 else f"  input {name};")
+    return lines + ["endmodule", ""]
+
+
 def prepare(arguments):
     os.makedirs(arguments.out, exist_ok=True)
     for name in ("sim.log", "sim.status", "failed.txt", "edited.txt"):
@@ -330,17 +466,19 @@ def prepare(arguments):
     seq_text = open(os.path.join(arguments.models, seq_file)).read()
     seq_models = set(re.findall(r"^module\s+(\w+)_ASAP7_75t_R\b", seq_text, re.M))
 
+    blocks = {}
+    netlists = []
+    if arguments.block:
+        block = Netlist(arguments.block)
+        block_chains, block_flops = trace_level(block, models, {})
+        blocks[block.module] = {"chains": block_chains}
+        netlists.append(block)
+        print(f"{block.module}: {block_flops} scan flops on {len(block_chains)} chains of "
+              f"{', '.join(str(chain['length']) for chain in block_chains)} flops")
     netlist = Netlist(arguments.netlist)
-    chains = [trace_chain(netlist, models, chain) for chain in range(CHAINS)]
-
-    # every scan flop on exactly one chain
-    chained = set()
-    for chain in chains:
-        chained.update(chain["flops"])
-    scan_flops = {name for name, instance in netlist.instances.items() if is_scan_flop(instance["master"])}
-    loose = sorted(scan_flops - chained)
-    if loose:
-        raise CheckError(f"{len(loose)} scan flops on no chain, such as {loose[0].lstrip(chr(92))}")
+    netlists.append(netlist)
+    chains, scan_flops = trace_level(netlist, models, blocks)
+    check_plan(netlist, chains)
 
     text = netlist.text
     edited = []
@@ -351,23 +489,31 @@ def prepare(arguments):
     netlist_copy = os.path.join(arguments.out, "netlist.v")
     with open(netlist_copy, "w") as stream:
         stream.write(text)
+    sources = [os.path.abspath(netlist_copy)]
+    if arguments.block:
+        block_copy = os.path.join(arguments.out, "block.v")
+        with open(block_copy, "w") as stream:
+            stream.write(netlists[0].text)
+        sources.insert(0, os.path.abspath(block_copy))
 
-    seq_cells = {master for master in (instance["master"] for instance in netlist.instances.values())
+    seq_cells = {master for master in (instance["master"] for item in netlists for instance in item.instances.values())
                  if KIT_CELL.match(master) and KIT_CELL.match(master).group(1) in seq_models}
     wrappers = os.path.join(arguments.out, "cells.v")
-    write_wrappers(wrappers, netlist, models, seq_cells)
+    write_wrappers(wrappers, netlists, models, seq_cells, set(arguments.stub))
 
     cycles = max(chain["length"] for chain in chains) + MARGIN_CYCLES
     model_paths = [os.path.join(arguments.models, name) for name in sorted(os.listdir(arguments.models))
                    if any(name.startswith(f"asap7sc7p5t_{group}_RVT_") for group in MODEL_FILES)]
     with open(os.path.join(arguments.out, "sim.f"), "w") as stream:
-        for path in model_paths + [os.path.abspath(wrappers), os.path.abspath(netlist_copy), os.path.abspath(arguments.bench)]:
+        for path in model_paths + [os.path.abspath(wrappers)] + sources + [os.path.abspath(arguments.bench)]:
             stream.write(path + "\n")
         for chain in chains:
             stream.write(f"+length{chain['chain']}={chain['length']}\n+parity{chain['chain']}={chain['parity']}\n")
         stream.write(f"+cycles={cycles}\n")
 
-    summary = {"netlist": os.path.abspath(arguments.netlist), "cycles": cycles, "edited": edited,
+    summary = {"netlist": os.path.abspath(arguments.origin or arguments.netlist),
+               "block": os.path.abspath(arguments.block) if arguments.block else None,
+               "cycles": cycles, "edited": edited,
                "chains": [{key: value for key, value in chain.items() if key != "flops"} for chain in chains]}
     with open(os.path.join(arguments.out, "chains.json"), "w") as stream:
         json.dump(summary, stream, indent=2)
@@ -375,7 +521,9 @@ def prepare(arguments):
     for chain in chains:
         print(f"{chain['chain']:>5}  {chain['length']:>6}  {chain['parity']:>6}  {chain['link_inverters']:>14}  "
               f"{chain['first']} ... {chain['last']}")
-    print(f"{len(scan_flops)} scan flops on {CHAINS} chains, {cycles} shift cycles")
+        if blocks:
+            print(f"{'':>37}  {route_text(chain)}")
+    print(f"{scan_flops} scan flops of {netlist.module} on {len(chains)} chains, {cycles} shift cycles")
 
 
 # verdict
@@ -429,6 +577,9 @@ def main():
     step.add_argument("--bench", required=True)
     step.add_argument("--out", required=True)
     step.add_argument("--case", help="folder of a faulty case (edits.txt)")
+    step.add_argument("--block", help="netlist of the block that the netlist instantiates, with its chains")
+    step.add_argument("--stub", action="append", default=[], help="macro whose outputs float, with no chain")
+    step.add_argument("--origin", help="file that the netlist was written from, for the record")
     step = steps.add_parser("judge", help="read the simulation's log against the traced chains")
     step.add_argument("--out", required=True)
     arguments = parser.parse_args()
