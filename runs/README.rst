@@ -72,3 +72,9 @@ Other records
 all five chains (four of 2,019 flops on clk_core, one of 1,506 on rx_clk)
 shift a pattern from ``scan_in`` to ``scan_out`` after exactly their length,
 and the check rejects a chain broken on purpose.
+
+``hierarchy_timing.rst`` is the first run (H1) of the project's own
+scripts across the hierarchy: flat timing, clocks, capture of all eight
+ports from the top's pins, and utilization with the SLVT share. It ran on
+the partition's final layout (P10) and a stand-in top written from the
+placement of T9, which has no clock tree.

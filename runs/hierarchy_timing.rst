@@ -1,0 +1,203 @@
+Timing across the hierarchy
+===========================
+
+Sign-off times each level alone, and the top reads the partition through
+its Liberty views, so it judges neither flat timing nor the clock skew
+between the levels. Four scripts of ours cover that, each with a make
+target, a short report and a faulty case that it must reject:
+
+======================  ==============================================  ===========================
+Target                  What it judges                                  Report
+======================  ==============================================  ===========================
+``make flat-timing``    setup at SS, hold at SS and FF, func and shift  ``build/hier/flat_timing.rpt``
+``make clock-report``   clk_core skew in each partition (60 ps) and     ``build/hier/clock_report.rpt``
+                        across the hierarchy (120 ps), SS and FF
+``make capture-top``    the capture budget of every lane of all eight   ``build/hier/capture_top.rst``
+                        ports, from the top's pins, SS and FF
+``make utilization``    SLVT share of the logic cells (25%), with       ``build/hier/utilization.rpt``
+                        utilization as the specification defines it
+======================  ==============================================  ===========================
+
+The per-lane table in ``build/hier/capture_top.rst`` is the capture report
+that is handed over with the design, once it is made from the routed top.
+
+Flat sessions
+-------------
+
+Each session links the top's final netlist with the partition's, instanced
+eight times (``u_port0`` to ``u_port7``), reads the top's SPEF and the
+partition's SPEF once for each instance (``read_spef -path``), and reads
+``constraints/lsc_top.sdc`` with ``SIGNOFF_MODE`` set to the mode, as
+sign-off does. Clocks are propagated. The constraints are read before the
+parasitics, so that their loads are in place, and again after them, so that
+the port budgets count from the clock's mean arrival over the built trees.
+A session holds one corner (SS with the WC libraries, FF with the BC ones,
+the SRAMs' typical views in both) and one mode. In func it also writes the
+rising-edge arrival of every register clock pin and the capture arrivals of
+the eight ports, for the other two reports.
+
+By default the sessions read each level's sign-off output folder
+(``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` under
+``build/signoff/lsc_top`` and ``build/signoff/lsc_port``); ``HIER_TOP_DIR``
+and ``HIER_PORT_DIR`` point elsewhere. A missing input stops the target
+with its name.
+
+Run H1: first run on a stand-in top
+-----------------------------------
+
+The top is not routed yet, so H1 ran on these inputs:
+
+===========  ==============================================================  ====================
+Level        Netlist and parasitics                                          What they are
+===========  ==============================================================  ====================
+lsc_port     ``layout/final.v`` and ``parasitics/SS.spef``, ``FF.spef`` of    final (run P10)
+             the partition's sign-off run, copied to
+             ``build/hier/port_copy`` since each run empties its folder
+lsc_top      ``make hier-stand-in``: the netlist of the placed database of   stand-in, placed
+             run T9 and the placement's wire estimates, written to           (no clock tree)
+             ``build/hier/stand_in/lsc_top``
+===========  ==============================================================  ====================
+
+The kit has one set of wire values, so the SS and FF SPEFs of each level
+are the same file. The partition's SPEF joins the top's nets at the
+partition pins, and the partition's trees come out as they do alone: its
+``clk_core`` skew reads 15.0 ps at SS against 15.6 ps in its own report.
+Of the top's nets, 22 had no estimate.
+
+The four sessions ran side by side with one thread each
+(``make -j 4 flat-timing``) in 6 minutes 7 seconds, at up to 2.3 GB each,
+while other jobs loaded the machine. The constraints' second reading takes
+much of it: each mean arrival of ``clk_core`` visits its 105,916 register
+clock pins in about 16 seconds, and the constraints ask for it several
+times.
+
+Command::
+
+    make hier-stand-in
+    make -j 4 flat-timing clock-report capture-top \
+      HIER_TOP_DIR=build/hier/stand_in/lsc_top HIER_PORT_DIR=build/hier/port_copy
+
+Flat timing
+~~~~~~~~~~~
+
+=======  =====  ===========  ==============  ==========  ==============
+Corner   Mode   Setup (ps)   Setup TNS       Hold (ps)   Hold TNS
+=======  =====  ===========  ==============  ==========  ==============
+SS       func   -29,360.1    -444,425,744    -29,074.6   -503,089,698
+SS       shift  -21,009.0    -35,665,902     -29,074.6   -498,372,444
+FF       func   (-25,728.0)  (-320,797,746)  -25,547.4   -377,309,315
+FF       shift  (-16,001.0)  (-15,144,117)   -25,547.4   -377,151,172
+=======  =====  ===========  ==============  ==========  ==============
+
+Setup at FF is shown in brackets, since no target asks for it. These
+figures say nothing of the design. The placed top has no clock tree, so
+``clk_core`` is one unbuffered net from its pin to 41,085 register pins,
+the SRAMs' clock gates and the eight partition pins, and the placement's
+estimate gives it 8.6 to 25.8 ns of delay. Every path that it clocks is off
+by that much.
+
+One finding holds whatever the tree: the worst hold endpoints are the
+first stages of the rx FIFO's synchronizers inside the partitions
+(``u_port7/u_rx_fifo/u_fifo/u_wr_gray_to_rd/stage1[*]`` and their like).
+The partition's constraints bound its crossings between ``rx_clk`` and
+``clk_core`` to one ``clk_core`` period and leave hold to the
+synchronizers. The top's constraints have no such exception for
+``rx0_clk`` to ``rx7_clk``, because the partition's views hold no such
+paths, so a flat session times these crossings as synchronous paths. The
+constraints need the partition's four exceptions for each port, set only
+where the partitions' cells are linked in, since sign-off's top session
+would find no path for them. We tried that in a copy of the constraints
+(``build/hier/trial``, SS func and FF shift): the synchronizers left the
+list of worst hold endpoints, and the worst that remain are clocked by the
+unbuffered ``clk_core`` (hold at SS in func -18,644.6 ps against
+-29,074.6 ps).
+
+Clocks
+~~~~~~
+
+Figures from ``make clock-report``, each sink midway between its early and
+late arrival, in ps. The same figures hold for every partition within
+0.1 ps.
+
+==============================================  ===============  ===============
+Sinks                                           SS               FF
+==============================================  ===============  ===============
+clk_core in one partition, skew (limit 60)      14.9 to 15.0     15.8 to 16.0
+rx clock, rest of the rx domain, from the pin   129.5 to 238.0   79.5 to 143.7
+rx clock, 40 capture flops, from the pin        48.7 to 50.2     27.4 to 28.8
+clk_core across the hierarchy, skew (120)       17,187 (miss)    14,665 (miss)
+==============================================  ===============  ===============
+
+The ``clk_core`` figures at the top and across the hierarchy, and those of
+``clk_csr`` and ``clk_host``, are those of unbuffered nets and are not
+recorded. The insertion that the trees are built to (650 ps for
+``clk_core`` and 765 ps for ``clk_csr``, as means at SS) is printed beside
+its figure and not judged, because the specification gives no tolerance.
+Macros are listed apart from the registers and are left out of the skew,
+as sign-off leaves them out of the mean arrival.
+
+Capture at the top
+~~~~~~~~~~~~~~~~~~
+
+``make capture-top`` passes on the stand-in. Measured from the top's
+``rx{p}_clk`` and ``rx{p}_data`` pins, all 320 flops at each corner:
+
+======  ==============  ==========  =====================  ==============
+Corner  Insertion       Skew        Mismatch, all lanes    Limit
+======  ==============  ==========  =====================  ==============
+SS      51.5 ps         2.5 ps      -16.4 to -9.9 ps       120, 25, +/-40
+FF      28.8 ps         1.3 ps      -8.8 to -6.9 ps        120, 25, +/-40
+======  ==============  ==========  =====================  ==============
+
+The eight ports read the same to 0.1 ps, since every partition stands 3 um
+from its pins and the top adds that wire alone. The figures are within
+1 ps of the partition's own (run P10). The top's share here is an estimate
+until the top is routed and extracted.
+
+Utilization
+~~~~~~~~~~~
+
+``make utilization`` on the layouts of P10 and T9. Filler and decap cells
+are left out, taps count toward utilization but not toward the share of
+logic cells:
+
+=========  =========  =======  ===========  =====
+Level      Layout     Cells    Utilization  SLVT
+=========  =========  =======  ===========  =====
+lsc_port   placed     33,509   70.5%        2.6%
+lsc_port   final      37,207   74.7%        2.9%
+lsc_top    placed     116,250  63.9%        21.5%
+lsc_top    final      —        —            —
+=========  =========  =======  ===========  =====
+
+The top's share is 21.5% here and 17.8% in the placed report, which counts
+its 23,561 taps among the cells. The target fails while the top has no
+final layout, as it must.
+
+Faulty cases
+------------
+
+``make check-hierarchy-bad`` runs each report on a faulty case in
+``tests/cases`` and passes only if each one fails:
+
+===============================  ============================================================
+Case                             Misses that the report must find
+===============================  ============================================================
+``flat_timing_bad``              setup -18.3 ps at SS in func, hold -4.2 ps at FF in shift,
+                                 and an SS shift summary without its hold TNS
+``clock_bad``                    clk_core skew of 72 ps inside ``u_port1`` at SS, 140 ps across
+                                 the hierarchy at FF, and no timer's skew for clk_core at FF
+``capture_top_bad``              H1's arrivals at SS with port 5's lane 9 clocked 30 ps late
+                                 and port 2's lane 14 data 60 ps late
+``utilization_bad``              a partition with two of its four logic cells in SLVT
+===============================  ============================================================
+
+All four fail as they must.
+
+Not run
+-------
+
+Nothing here has run on the routed top, so no flat figure of the top, and
+no ``clk_core`` figure across the hierarchy, stands yet. The top's
+sign-off output folder is the default input, and the targets fail until it
+exists.
