@@ -86,8 +86,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # crossings between rx_clk and clk_core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.u_fifo.wr_gray", "u_rx_fifo.u_fifo.rd_gray", "u_trace_rx.locked", "u_rx_fifo.u_fifo.rd_held"]
-reason = "Gray pointers of the rx FIFO, the receiver's lock level and the FIFO's read-side hold, each through lsc_sync or lsc_reset_sync"
+from = ["u_rx_fifo.u_fifo.wr_gray", "u_rx_fifo.u_fifo.rd_gray", "u_trace_rx.locked", "u_rx_fifo.u_fifo.rd_held",
+        "u_rx_fifo.u_fifo.wr_cleared"]
+reason = "Gray pointers of the rx FIFO, the receiver's lock level, the FIFO's read-side hold and the write side's answer to it, each through lsc_sync or lsc_reset_sync"
 
 [[crossing]]
 scheme = "qualified"

@@ -67,8 +67,9 @@ reason = "either stream reset clears both halves of the host stream FIFOs, each 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.u_fifo.wr_gray", "u_ingress.u_fifo.rd_gray", "u_ingress.u_fifo.rd_held", "u_ingress.host_gray",
-        "u_egress.u_fifo.wr_gray", "u_egress.u_fifo.rd_gray", "u_egress.u_fifo.rd_held"]
-reason = "Gray pointers and read-side holds of the host stream FIFOs, and the ingress's Gray count of accepted beats, each through lsc_sync or lsc_reset_sync"
+        "u_egress.u_fifo.wr_gray", "u_egress.u_fifo.rd_gray", "u_egress.u_fifo.rd_held",
+        "u_ingress.u_fifo.wr_cleared", "u_egress.u_fifo.wr_cleared"]
+reason = "Gray pointers, read-side holds and the write sides' answers to them in the host stream FIFOs, and the ingress's Gray count of accepted beats, each through lsc_sync or lsc_reset_sync"
 
 [[crossing]]
 scheme = "qualified"
