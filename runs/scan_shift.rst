@@ -1,11 +1,13 @@
-Scan shift of the routed partition
-==================================
+Scan shift of the partition and the top
+=======================================
 
-We shift a pattern through every chain of the routed partition to show that
-each chain reaches its ``scan_out`` pin after exactly its length, with the
-inversion that its links give it. The run uses the final netlist of P10, as
+We shift a pattern through every chain of the routed partition, and of the
+top with its eight partitions, to show that each chain reaches its
+``scan_out`` pin after exactly its length, with the inversion that its links
+give it. The partition's run uses the final netlist of P10, as
 ``make route-port`` rebuilds it (6,236.1 um2 of cells), and
-``make scan-port`` runs it in about 20 seconds.
+``make scan-port`` runs it in about 20 seconds. The top is not routed yet,
+so its run uses the placed top in its place (see `Top with its partitions`_).
 
 Method
 ------
@@ -44,15 +46,15 @@ Results
 
 ``make scan-port`` on seeds 1 and 2:
 
-=====  =======  =====  ==============  ======  ===============  ===============  ======
-Chain  Clock    Flops  Link inverters  Parity  Bits compared    First known bit  Result
-=====  =======  =====  ==============  ======  ===============  ===============  ======
-0      clk_core 2,019  2               odd     256              cycle 2,019      pass
-1      clk_core 2,019  4               odd     256              cycle 2,019      pass
-2      clk_core 2,019  6               odd     256              cycle 2,019      pass
-3      clk_core 2,019  4               odd     256              cycle 2,019      pass
-4      rx_clk   1,506  4               even    769              cycle 1,506      pass
-=====  =======  =====  ==============  ======  ===============  ===============  ======
+=====  ========  =====  ==============  ======  ===============  ===============  ======
+Chain  Clock     Flops  Link inverters  Parity  Bits compared    First known bit  Result
+=====  ========  =====  ==============  ======  ===============  ===============  ======
+0      clk_core  2,019  2               odd     256              cycle 2,019      pass
+1      clk_core  2,019  4               odd     256              cycle 2,019      pass
+2      clk_core  2,019  6               odd     256              cycle 2,019      pass
+3      clk_core  2,019  4               odd     256              cycle 2,019      pass
+4      rx_clk    1,506  4               even    769              cycle 1,506      pass
+=====  ========  =====  ==============  ======  ===============  ===============  ======
 
 All 9,582 scan flops are on a chain. Every flop starts unknown, so the first
 known bit at ``scan_out`` marks the chain's length a second way, and it
@@ -87,9 +89,102 @@ Chain 2 stays unknown from the cut flop on, since its functional input comes
 from unknown logic. A simulation that ends without a result for every chain
 counts as a failure of its own (exit status 2), never as a pass.
 
+Top with its partitions
+-----------------------
+
+``make scan-top`` gives the simulator the top's netlist and the partition's
+routed netlist together, with one module of each. The script traces the partition's five
+chains first. A link of the top that reaches ``scan_in[k]`` of a partition
+instance then continues from that instance's ``scan_out[k]``, with chain k's
+length, parity and link inverters added. Each chain of each of the eight
+instances must be on exactly one chain of the top, and in the order that
+the interface gives: chains 0 to 3 through ``u_port0`` to ``u_port7``, chain
+4 + p through the rx chain of ``u_port<p>``, and chains 12 and 13 in the
+top alone. The 32 SRAMs are stubs whose pins are all inputs, so their outputs
+stay unknown. None of them is on a chain.
+
+The bench (``tb/scan/lsc_top_scan_tb.sv``) holds ``scan_mode``, ``scan_en``
+and the three reset pins high and ties every functional input to 0. Each of
+the ten clock pins has its own tester at 100 MHz, with the cycle and strobe
+of the partition's bench, and each tester starts 0.7 ns after the one
+before. Chains 0 to 3 and 12 shift on ``clk_core`` (chain 12 through the
+``clk_csr`` bypass), chain 13 on ``clk_host`` and chain 4 + p on
+``rx<p>_clk``. The pattern is 26,679 bits long (the longest chain and 256
+more).
+
+The target takes the top's final netlist once ``build/lsc_top/final.done``
+exists. ``SCAN_TOP_NETLIST`` points it at another netlist, Verilog or a
+layout database (whose Verilog is written first), and the target then waits
+for nothing else. ``SCAN_TOP_PORT_NETLIST`` names the partition's netlist,
+by default the routed one.
+
+Until the top is routed, the run uses the top's placed database of the
+current build (``3_place.odb``, database sha256 5ed033be751a), with chains
+as stitched after global placement, and on the partition's routed netlist
+of the same build (sha256 ec59c4c3bcce), whose five chains have the
+lengths and parities of P10. Both were copied into ``build/scan_top/inputs``
+first::
+
+  make scan-top SCAN_TOP_NETLIST=build/scan_top/inputs/lsc_top_3_place_b.odb \
+    SCAN_TOP_PORT_NETLIST=build/scan_top/inputs/lsc_port_6_final_b.v
+
+Seeds 1 and 2 gave the same result:
+
+=====  ===========  =====================  ======  ==============  ======  =============  ===============  ======
+Chain  Clock        Route                  Flops   Link inverters  Parity  Bits compared  First known bit  Result
+=====  ===========  =====================  ======  ==============  ======  =============  ===============  ======
+0      clk_core     top 10,271, ports      26,423  16              odd     256            cycle 26,423     pass
+1      clk_core     top 10,271, ports      26,423  32              odd     256            cycle 26,423     pass
+2      clk_core     top 10,271, ports      26,423  48              odd     256            cycle 26,423     pass
+3      clk_core     top 10,270, ports      26,422  32              even    257            cycle 26,422     pass
+4+p    rx<p>_clk    ``u_port<p>`` chain 4  1,506   4               even    25,173         cycle 1,506      pass
+12     clk_csr      top                    189     0               odd     26,490         cycle 189        pass
+13     clk_host     top                    1,623   0               odd     25,056         cycle 1,623      pass
+=====  ===========  =====================  ======  ==============  ======  =============  ===============  ======
+
+On chains 0 to 3, "ports" stands for chain n of ``u_port0`` to ``u_port7``,
+2,019 flops each. The top's 42,895 scan flops and all 40 partition chains
+are on a chain. The placed top has no inverter on its own links, so every
+link inverter here lies in the partitions. As at the partition, each chain's
+first known bit arrives in exactly the cycle that the trace predicts.
+
+======================================  ============
+Step                                    Time
+======================================  ============
+netlist from the database               1 s
+trace and wrappers                      18 s
+simulation                              125 to 136 s
+whole target                            142 to 154 s
+======================================  ============
+
+The simulator stayed below 1.5 GB on 4 threads.
+
+``make check-scan-top-bad`` applies ``tests/cases/scan_top_bad/edits.txt``
+to a copy of the top's netlist. A flop number there counts only the top's
+own flops on the chain, because a partition's flops are shared by all eight
+instances. The 5,000th top flop of chain 1
+(``u_column4/u_queue/g_entry[1].record[32]``) and the 800th of chain 13
+(``u_ingress/u_fifo/g_entry[6].entry[79]``) get their shift enable tied low,
+and chain 9 is expected one flop shorter than it is. The target passed in
+177 s, with the check failing on exactly those three chains::
+
+  CHAIN 1 length 26423 parity 1 FAIL, 217 of 256 bits wrong, first known bit at cycle 26354
+  CHAIN 9 length 1505 parity 0 FAIL, 12517 of 25174 bits wrong, first known bit at cycle 1506
+  CHAIN 9 pattern seen after 1506 cycles with parity 0
+  CHAIN 13 length 1623 parity 1 FAIL, 12565 of 25056 bits wrong, first known bit at cycle 824
+  scan shift FAIL: chains 1 9 13
+  the faulty scan case failed the check on chains 1 9 13, as it must
+
+Here the cut flops load known functional values, so chains 1 and 13 turn
+known early and then carry the wrong bits.
+
 What was not checked
 --------------------
 
-The run shifts only. Capture cycles, shift timing (the cells have no delay
-here) and the top's 14 chains through the partitions are not covered. A
-two-state run in Verilator was not made.
+The runs shift only. Capture cycles and shift timing (the cells have no
+delay here) are not covered, and a two-state run in Verilator was not made.
+The top ran on its placed netlist, before the clock trees and the scan
+reorder of the later stages, so ``make scan-top`` must run again on the
+final netlist. The trace does not check which clock reaches each flop, so a
+chain on the wrong clock would still pass the shift, and the chain plan has
+no faulty case of its own.
