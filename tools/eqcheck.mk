@@ -63,10 +63,9 @@ define eq_run
 	python3 tools/eqcheck_job.py job --design designs/$(1).json --output $(2)/job.yaml --libs $(EQ_LIBS_$(1)) \
 	  --zero scan_en scan_mode --threads $(EQ_THREADS) --wall $(EQ_WALL_S) --rss-gb $(EQ_RSS_GB) \
 	  $(if $(EQ_STAGES_$(1)),--hints in/stages)
-	@cd $(2) && rm -f eqcheck.status && { \
-	  prlimit --as=$(EQ_ADDRESS_LIMIT) timeout $(EQ_TIMEOUT_S) /usr/bin/time -f '%e s, %M kB' -o eqcheck.time \
-	    eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > eqcheck.status; }
-	@echo "eqcheck exit $$(cat $(2)/eqcheck.status), $$(cat $(2)/eqcheck.time 2>/dev/null | tail -1)"
+	@cd $(2) && rm -f eqcheck.status && start=$$(date +%s) && { \
+	  prlimit --as=$(EQ_ADDRESS_LIMIT) timeout $(EQ_TIMEOUT_S) eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  echo $$? > eqcheck.status; echo "eqcheck exit $$(cat eqcheck.status) after $$(( $$(date +%s) - start )) s"; }
 endef
 
 .PHONY: eqcheck eqcheck-port eqcheck-top check-eqcheck-bad
