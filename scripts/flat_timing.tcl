@@ -42,6 +42,13 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap input_pins f
 report_checks -path_delay max -format end -group_path_count 50 -digits 1 > $out/setup_ends.rpt
 report_checks -path_delay min -format end -group_path_count 50 -digits 1 > $out/hold_ends.rpt
 
+# Clock sinks and capture arrivals are taken in func only, where every
+# clock runs at its own period.
+if {$::env(FLAT_MODE) eq "func"} {
+  source $::env(FLAT_ROOT)/scripts/flat_clocks.tcl
+}
+
+# The summary comes last, so that make sees a session only once it is whole.
 set summary [open $out/summary.txt w]
 puts $summary "corner $::env(FLAT_CORNER)"
 puts $summary "mode $::env(FLAT_MODE)"
@@ -54,9 +61,3 @@ puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
 puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
 close $summary
-
-# Clock sinks and capture arrivals are taken in func only, where every
-# clock runs at its own period.
-if {$::env(FLAT_MODE) eq "func"} {
-  source $::env(FLAT_ROOT)/scripts/flat_clocks.tcl
-}
