@@ -26,7 +26,6 @@ HIER_INPUTS := $(foreach dir,$(HIER_TOP_DIR) $(HIER_PORT_DIR),$(dir)/layout/fina
 hier_session = $(HIER_BUILD)/flat/$(1)/summary.txt
 
 .PHONY: flat-timing clock-report capture-top hier-stand-in
-.PRECIOUS: $(foreach session,$(HIER_SESSIONS),$(call hier_session,$(session)))
 
 # A missing input stops the session with its name.
 $(HIER_INPUTS):
