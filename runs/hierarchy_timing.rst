@@ -65,8 +65,9 @@ partition pins, and the partition's trees come out as they do alone: its
 Of the top's nets, 22 had no estimate.
 
 The four sessions ran side by side with one thread each
-(``make -j 4 flat-timing``) in 6 minutes 7 seconds, at up to 2.3 GB each,
-while other jobs loaded the machine. The constraints' second reading takes
+(``make -j 4``) in 5 minutes 48 seconds and 6 minutes 7 seconds in two
+runs, at up to 2.3 GB each, while other jobs loaded the machine. Both runs
+gave the same figures. The constraints' second reading takes
 much of it: each mean arrival of ``clk_core`` visits its 105,916 register
 clock pins in about 16 seconds, and the constraints ask for it several
 times.
