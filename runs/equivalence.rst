@@ -76,7 +76,7 @@ without ``scan_out``, the 3,288 input pins of the partitions and SRAMs, and
 In the first pair the hints came from a synthesis run with the partition's
 newer timing views, so its netlist differed slightly from the placed one,
 and they still served. In the second the two netlists were equal.
-Without hints the top's search held 1.3 GB for its 16 minutes.
+Without hints the top's search held up to 1.5 GB for its 16 minutes.
 
 Faulty case
 -----------
