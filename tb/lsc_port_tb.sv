@@ -14,6 +14,7 @@ module lsc_port_tb;
   localparam int BACKLOG_SLOWDOWN = 4;
   localparam int GAP_LIMIT = 65535;
   localparam int SATURATION_RECORDS = GAP_LIMIT + 20;
+  localparam int SEARCH_RECORDS = 6;
   localparam logic [CORES-1:0] ALL_CORES = '1;
 
   // pins
@@ -601,6 +602,45 @@ module lsc_port_tb;
     check_all_written();
   endtask
 
+  // The lock search starts again on beat 0 of the idle record wherever it
+  // comes. A word that ends in the first one, two or three beats of an idle
+  // record, then two whole idle records, lock the receiver, and the record
+  // right after them is the first one delivered.
+  task automatic test_search();
+    logic [159:0] word;
+
+    for (int cut = 1; cut < 4; cut++) begin
+      // unlocked by the port reset, with records on the link so that no idle word comes early
+      admit_all = 1'b0;
+      queue_random(8, -1, 1'b0);
+      @(posedge clk_core);
+      #(DRIVE_DELAY);
+      cfg_port_reset = 1'b1;
+      repeat (16) @(posedge clk_core);
+      #(DRIVE_DELAY);
+      cfg_port_reset = 1'b0;
+      trace.reset_event($realtime);
+      for (int core = 0; core < CORES; core++) count[core] = 0;
+
+      word = '0;
+      for (int beat = 4 - cut; beat < 4; beat++) word[40 * beat +: 40] = IDLE_RECORD[40 * (beat - 4 + cut) +: 40];
+      push_word(word, 1'b0, 1'b0, 1'b0);
+      push_word(IDLE_RECORD, 1'b0);
+      push_word(IDLE_RECORD, 1'b0);
+      queue_random(SEARCH_RECORDS, -1, 1'b0);
+      for (int i = 0; i < 10000 && words_left() > SEARCH_RECORDS; i++) #0.1;
+      if (words_left() > SEARCH_RECORDS) fail($sformatf("cut after %0d beats: link stuck before the idle records", cut));
+      if (sts_locked !== 1'b0) fail($sformatf("cut after %0d beats: locked before the second idle record ended", cut));
+      admit_all = 1'b1;
+      wait_link_empty();
+      if (sts_locked !== 1'b1) fail($sformatf("cut after %0d beats: no lock after two whole idle records", cut));
+      if (writes_seen != SEARCH_RECORDS * cut)
+        fail($sformatf("cut after %0d beats: %0d window writes, %0d records sent after the idle records", cut, writes_seen,
+                       SEARCH_RECORDS * cut));
+      check_all_written();
+    end
+  endtask
+
   // Records queue in the rx FIFO: clk_core runs at a quarter of its rate, so
   // a burst arrives faster than one pop every four cycles. Bursts of 24 leave
   // at most four records waiting, so the FIFO never fills.
@@ -705,6 +745,7 @@ module lsc_port_tb;
       "occupancy": test_occupancy();
       "backlog": test_backlog();
       "saturation": test_saturation();
+      "search": test_search();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

@@ -11,6 +11,8 @@ module lsc_top_tb;
   localparam real STOP_GRACE_NS = 10.0;
   localparam int BURST = 16;
   localparam int MAX_ERRORS = 25;
+  localparam int LATE_PORT = 7;
+  localparam int LOST_ROUNDS = 38;
 
   // Inputs change 50 ps after the clock edge that launches them, so that no
   // flop on a clock derived inside the design sees them early.
@@ -1703,14 +1705,17 @@ module lsc_top_tb;
   // A port reset while references of the port wait behind the full queue of
   // a port nearer the router on the same branch: ready stays low until they
   // have passed, and none of them reaches the new queue.
-  task automatic reset_behind_full_queue();
+  task automatic reset_behind_full_queue(int chosen_blocker = -1, int chosen_port = -1);
     int blocker;
     int blocker_core;
     int port;
     int core;
     realtime give_up;
 
-    if (random.chance(50)) begin
+    if (chosen_blocker >= 0) begin
+      blocker = chosen_blocker;
+      port = chosen_port;
+    end else if (random.chance(50)) begin
       blocker = 1 + int'(random.below(3));
       port = int'(random.below(blocker));
     end else begin
@@ -2297,6 +2302,177 @@ module lsc_top_tb;
     check_all_ports();
   endtask
 
+  // Link bring-up. The rx clock of one port starts only after power-up, and
+  // the port stays stopped and unlocked until then. On three other ports a
+  // word that ends in the first one, two or three beats of an idle record
+  // comes before two whole idle records: the search starts again on that
+  // beat 0, so the receiver locks, and a badly framed word right after the
+  // second idle record drops the lock and is counted.
+  bit search_fill = 1'b0;
+
+  task automatic fill_links(logic [7:0] ports);
+    inject_t injection;
+
+    injection.kind = INJECT_RAW;
+    injection.word = '0;
+    while (search_fill) begin
+      for (int port = 0; port < PORTS; port++)
+        if (ports[port] && injections_left(port) < 2) inject_queue[port].put(injection);
+      #1;
+    end
+  endtask
+
+  task automatic test_link_start();
+    logic [7:0] search_ports;
+    logic [31:0] status;
+    inject_t injection;
+
+    // the late port: stopped, unlocked and not in the way of the others
+    #100;
+    if (rx_stop[LATE_PORT] !== ALL_CORES) fail($sformatf("port %0d: stops %b with its rx clock stopped", LATE_PORT, rx_stop[LATE_PORT]));
+    axil_read(REG_PORT_STATUS, status);
+    if (status[15:8] !== 8'hFF || status[7:0] !== ~(8'h1 << LATE_PORT))
+      fail($sformatf("PORT_STATUS %h with the rx clock of port %0d stopped", status, LATE_PORT));
+    traffic(~(8'h1 << LATE_PORT), 12);
+    drain();
+    rx_run[LATE_PORT] = 1'b1;
+    wait_locked(LATE_PORT, 600.0);
+    expect_reg(REG_PORT_STATUS, 32'h0000_FFFF, "PORT_STATUS once every rx clock runs");
+    traffic(8'hFF, 20);
+    drain();
+    check_all_ports();
+
+    // Lock search on ports 0 to 2. Zero words start once the port reset
+    // holds them, since a locked receiver would take them as errors, and
+    // keep them unlocked after it.
+    search_ports = 8'h07;
+    for (int port = 0; port < PORTS; port++) if (search_ports[port]) link_on[port] = 1'b0;
+    fork
+      begin
+        wait (search_fill);
+        fill_links(search_ports);
+      end
+    join_none
+    fork
+      port_reset(search_ports, 12);
+      begin
+        wait (port_reset_held[0]);
+        search_fill = 1'b1;
+      end
+    join
+    #100;
+    axil_read(REG_PORT_STATUS, status);
+    if ((status[7:0] & search_ports) != 0) fail($sformatf("PORT_STATUS %h: a port locked on zero words", status));
+    search_fill = 1'b0;
+    for (int port = 0; port < 3; port++) begin
+      injection.kind = INJECT_RAW;
+      injection.word = '0;
+      for (int beat = 3 - port; beat < 4; beat++) injection.word[40 * beat +: 40] = IDLE_RECORD[40 * (beat - 3 + port) +: 40];
+      inject_queue[port].put(injection);
+      injection.kind = INJECT_IDLE;
+      repeat (2) inject_queue[port].put(injection);
+      injection.kind = INJECT_RAW;
+      injection.word = '0;
+      inject_queue[port].put(injection);
+      injection.kind = INJECT_IDLE;
+      repeat (4) inject_queue[port].put(injection);
+      exp_lock_losses[port]++;
+      note_error(port, 3, 0);
+    end
+    for (int port = 0; port < 3; port++) begin
+      while (injections_left(port) > 0) #1;
+      for (int core = 0; core < CORES; core++) mark_out_of_step(port, core);
+    end
+    #60;
+    for (int port = 0; port < 3; port++) check_port(port);
+
+    // clean again after the port reset
+    port_reset(search_ports, 10);
+    for (int port = 0; port < PORTS; port++) link_on[port] = 1'b1;
+    wait_all_locked();
+    traffic(8'hFF, 20);
+    drain();
+    check_all_ports();
+  endtask
+
+  // A discard at a column's bus stage and one of a queued reference of an
+  // out-of-step core can land in the same cycle, and REF_DISCARDS counts
+  // both. Eight references wait in one port's queue for records that the
+  // link holds back, references with a core out of range stream in, and the
+  // port loses its lock in the middle of the stream.
+  task automatic discard_pair();
+    int port;
+    int core;
+
+    port = int'(random.below(PORTS));
+    core = int'(random.below(CORES));
+    note($sformatf("port %0d: eight references of core %0d queued, then a loss of lock", port, core));
+    for (int other = 0; other < CORES; other++) hold_refs[port][other] = 1'b1;
+    hold_core[port][core] = 1'b1;
+    queue_records(port, QUEUE_DEPTH, core);
+    for (int i = 0; i < QUEUE_DEPTH; i++) send_ref_ahead(port, core, i);
+    while (ingress_queue.size() > 0) #1;
+    #40;
+    for (int i = 0; i < 80; i++) send_bad_ref(port, 4'(CORES + random.below(16 - CORES)));
+    #20;
+    inject_lock_loss(port, 0);
+    while (ingress_queue.size() > 0) #1;
+    #100;
+    check_port(port);
+
+    // the port reset clears the marks, and the held records then meet their references
+    port_reset(8'(1) << port, 10);
+    hold_core[port][core] = 1'b0;
+    for (int other = 0; other < CORES; other++) hold_refs[port][other] = 1'b0;
+    wait_locked(port);
+    traffic(8'hFF, 20);
+    drain();
+    check_all_ports();
+  endtask
+
+  // References discarded in pairs, and a port reset whose references wait
+  // on the west branch behind a full queue, past the router head.
+  task automatic test_discards();
+    discard_pair();
+    reset_behind_full_queue(2, 0);
+  endtask
+
+  // More than 256 reports find the log full: the count of lost reports
+  // carries into its upper byte. Each port makes one mismatch in each round
+  // of sixteen records, so every mismatch finds its report slot free.
+  task automatic test_log_lost();
+    logic [31:0] status;
+    int due;
+    int optional;
+    int lost_low;
+    int lost_high;
+
+    for (int round = 0; round < LOST_ROUNDS; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        queue_records(port, 15);
+        plan_mismatch(port, (round + port) % CORES, (round + port) % 6);
+      end
+      traffic(8'hFF, 0);
+      #160;
+    end
+    drain();
+    check_all_ports();
+
+    due = reports_due();
+    optional = 0;
+    for (int port = 0; port < PORTS; port++)
+      for (int i = 0; i < exp_reports[port].count(); i++) if (exp_reports[port].at(i).optional_entry) optional++;
+    lost_low = due > LOG_DEPTH ? due - LOG_DEPTH : 0;
+    lost_high = due + optional > LOG_DEPTH ? due + optional - LOG_DEPTH : 0;
+    note($sformatf("%0d reports due, %0d more may be made", due, optional));
+    if (lost_low <= 256) fail($sformatf("only %0d reports surely lost, the test needs more than 256", lost_low));
+    axil_read(REG_LOG_STATUS, status);
+    if (status[4:0] != 5'(LOG_DEPTH)) fail($sformatf("LOG_STATUS holds %0d reports with more than 16 made", status[4:0]));
+    if (int'(status[31:16]) < lost_low || int'(status[31:16]) > lost_high)
+      fail($sformatf("LOG_STATUS lost %0d reports, expected %0d to %0d", status[31:16], lost_low, lost_high));
+    read_log(LOG_DEPTH, int'(status[31:16]));
+  endtask
+
   // Each test runs in a process of its own, which keeps the compiled bench small.
   bit test_go = 1'b0;
   bit test_done = 1'b0;
@@ -2355,6 +2531,17 @@ module lsc_top_tb;
       test_reset_min();
       test_done = 1'b1;
     end
+  end
+
+  initial begin
+    wait (test_go);
+    case (test_name)
+      "link_start": test_link_start();
+      "discards": test_discards();
+      "log_lost": test_log_lost();
+      default: ;
+    endcase
+    if (test_name inside {"link_start", "discards", "log_lost"}) test_done = 1'b1;
   end
 
   // run
@@ -2448,16 +2635,20 @@ module lsc_top_tb;
       end
     join_none
 
-    // power-up
+    // power-up, with one rx clock held back for link_start
+    if (test_name == "link_start") rx_run[LATE_PORT] = 1'b0;
     power_up(test_name == "reset_csr", test_name == "reset_host" ? HOST_LATE : seed % 2 == 0 ? HOST_WITH_CORE : HOST_FIRST,
              seed % 2 == 0);
     tready_percent = 100;
-    if (test_name != "reset_csr") begin
+    if (test_name == "link_start") begin
+      for (int port = 0; port < PORTS; port++) if (port != LATE_PORT) wait_locked(port);
+    end else if (test_name != "reset_csr") begin
       wait_all_locked();
     end
 
     if (!(test_name inside {"workload", "reset_core", "reset_csr", "reset_host", "reset_port", "reset_min",
-                            "errors", "mismatch", "idle_core", "egress", "registers"}))
+                            "errors", "mismatch", "idle_core", "egress", "registers", "link_start", "discards",
+                            "log_lost"}))
       fail($sformatf("no test named %s", test_name));
     else begin
       test_go = 1'b1;
