@@ -1,5 +1,5 @@
-# Sign-off runs for CI: the sources and bench at each level, and the
-# constraints on a given netlist or DEF
+# Sign-off runs for CI: the sources, bench and coverage at each level, and
+# the constraints on a given netlist or DEF
 
 SIGNOFF ?= signoff
 SIGNOFF_LEVELS := lsc_port lsc_top
@@ -25,7 +25,7 @@ signoff-ci-lsc_top: signoff-ci-lsc_port
 signoff-early-lsc_top: signoff-early-lsc_port
 
 $(addprefix signoff-ci-,$(SIGNOFF_LEVELS)): signoff-ci-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench $(SIGNOFF_OPTIONS_$*)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage $(SIGNOFF_OPTIONS_$*)
 
 $(addprefix signoff-early-,$(SIGNOFF_LEVELS)): signoff-early-%:
 	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*) $(SIGNOFF_OPTIONS_$*)
