@@ -29,8 +29,22 @@ module lsc_clock_divider (
     end
   end
 
+  // The clk_core logic reads a copy of the phase on its own register. The
+  // divider is clocked well ahead of the other clk_core registers to give
+  // clk_csr its insertion delay, so a data path from it misses hold by
+  // some 270 ps. The keep attribute stops synthesis merging the two.
+  (* keep *) logic phase;
+
+  always_ff @(posedge clk_core) begin
+    if (!running) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= !phase;
+    end
+  end
+
   // the next clk_core edge is not a rising edge of clk_csr
-  assign core_only_edge = !running || divided;
+  assign core_only_edge = !running || phase;
 
   // scan bypass
   lsc_clock_mux u_bypass (
