@@ -96,9 +96,9 @@ cycles of the later of ``rst_csr_n`` and the restart of ``clk_csr``.
 At power-up ``clk_csr`` starts only once ``rst_core_n`` is released, so
 ``rst_csr_n`` must be held for its minimum length after that, that is, at
 least 16 ns after ``rst_core_n`` rises. ``rst_host_n`` should be released
-before or with ``rst_core_n``. If it is released later, it acts as a host
-reset alone and marks every core out of step, and each port then needs a
-port reset. A ``rst_csr_n`` pulse that falls wholly while ``clk_csr`` is
+before or with ``rst_core_n``, that is, no more than 8 ns after it. If it is
+released later, it acts as a host reset alone and marks every core out of
+step, and each port then needs a port reset. A ``rst_csr_n`` pulse that falls wholly while ``clk_csr`` is
 stopped takes effect on the first ``clk_csr`` edges after the restart.
 
 A core reset alone does not withdraw a beat that waits on the egress stream.

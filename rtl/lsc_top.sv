@@ -267,7 +267,22 @@ module lsc_top
   // either stream reset clears both sides of the host streams
   assign stream_core_rst_n = rst_core_sync_n && rst_host_core_n;
   assign stream_host_rst_n = rst_host_sync_n && rst_core_host_n;
-  assign cfg_host_reset = !rst_host_core_n;
+
+  // A host reset released with rst_core_n, up to 8 ns after it, leaves its
+  // two synchronizers some cycles after the core reset leaves its own. The
+  // partitions see the host reset only from the 15th clk_core cycle after a
+  // core reset, so that such a release marks no core out of step.
+  logic [3:0] core_age;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      core_age <= '0;
+    end else if (core_age != 4'hF) begin
+      core_age <= core_age + 4'd1;
+    end
+  end
+
+  assign cfg_host_reset = !rst_host_core_n && core_age == 4'hF;
   assign ingress_flushed = !stream_core_rst_n;
 
   // register port clock
