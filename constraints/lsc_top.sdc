@@ -158,12 +158,13 @@ if {$mode eq "func"} {
   # don't-care. Equivalence with the RTL, proved with scan_en at 0 and the
   # scan outputs left out, shows both. We bound them to one period of their
   # clock in place of the budget, so the outputs take no outside delay, and
-  # both keep their hold checks.
+  # both keep their hold checks. The exits' bound leaves out the clock's
+  # insertion, which the output has no clock edge to match.
   set rx_chain_ins [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
   set core_chain_outs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
   set_max_delay 2500 -from $rx_chain_ins
   set_output_delay {*}$core -max 0 $core_chain_outs
-  set_max_delay 740.7 -to $core_chain_outs
+  set_max_delay 740.7 -ignore_clock_latency -to $core_chain_outs
 }
 
 # budgets, shift: 30% of the shift period each way
@@ -220,6 +221,19 @@ if {$mode eq "shift"} {
 set resets [get_ports {rst_core_n rst_csr_n rst_host_n}]
 if {$mode eq "func"} {
   set_max_delay 740.7 -ignore_clock_latency -from $resets
+
+  # Each synchronizer's bypass gate passes its raw reset only with scan_mode
+  # high, but the timer keeps the arc from that input with scan_mode held
+  # low. Paths from a reset pin through those inputs keep the shift bound.
+  set bypass_inputs {}
+  foreach sync {u_reset_core u_reset_core_notice u_reset_divider u_reset_host_core u_reset_host u_reset_core_host u_reset_csr} {
+    set pin [get_pins -quiet $sync/u_bypass/B1]
+    if {[llength $pin] == 0} {
+      set pin [get_pins $sync.u_bypass/B1]
+    }
+    lappend bypass_inputs $pin
+  }
+  set_max_delay 10000 -ignore_clock_latency -from $resets -through $bypass_inputs
 }
 if {$mode eq "shift"} {
   set core [at_mean_arrival clk_core]
@@ -242,6 +256,22 @@ if {$mode eq "func"} {
   set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
   set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
+}
+
+# rx clocks and clk_core inside the partitions
+# Flat timing sees the partitions' own crossings, which their constraints
+# bound to one clk_core period with hold left to the synchronizers. Read as
+# timing views, the partitions hold no such paths, so the exceptions are
+# set only where the partitions' cells are linked in.
+if {[llength [get_cells -quiet u_port0/*]]} {
+  foreach port $rx_ports {
+    if {$mode eq "func"} {
+      set_max_delay 740.7 -ignore_clock_latency -from [get_clocks rx${port}_clk] -to [get_clocks clk_core]
+      set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx${port}_clk]
+    }
+    set_false_path -hold -from [get_clocks rx${port}_clk] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rx${port}_clk]
+  }
 }
 
 # In shift the tester runs every clock at one period, and the paths between

@@ -36,7 +36,7 @@ step top_signoff     signoff run signoff/lsc_top.toml -j "${SIGNOFF_THREADS:-8}"
 
 # the project's own checks
 step capture         make capture-port capture-top check-capture-bad
-step scan            make scan-port scan-top check-scan-bad
+step scan            make scan-port scan-top check-scan-bad check-scan-top-bad
 step flat_timing     make flat-timing clock-report
 step utilization     make utilization check-floorplan
 step reset           make reset-four-state

@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFF([HL])QNx([123])_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> edge size suffix]} {
     continue
   }
-  if {[string match "u_csr_clock/divided*" [$inst getName]]} {
+  if {[string match "u_csr_clock/divided*" [string map {\\ ""} [$inst getName]]]} {
     continue
   }
   set twin [$db findMaster SDF${edge}x${size}_$suffix]

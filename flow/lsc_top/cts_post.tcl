@@ -11,6 +11,18 @@ read_sdc $::env(ROUTE_SDC_FILE)
 set_case_analysis 0 [get_ports scan_mode]
 set_propagated_clock [all_clocks]
 
+# scan chains by leaf
+source $::env(FLOW_ROOT)/flow/common/scan_reorder.tcl
+set block [ord::get_db_block]
+set core_exits {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  lappend core_exits [[[$block findInst u_port0] findITerm "scan_in\[$chain\]"] getNet]
+}
+reorder_chains $core_exits
+foreach chain {12 13} {
+  reorder_chains [list [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+}
+
 # rising arrival of clk_core at a pin, midway between early and late, at SS
 proc clock_arrival_at {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
@@ -63,11 +75,62 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
   puts [format "%s: clock at %.1f ps against the registers' %.1f, %d moves" [get_full_name $macro] [clock_arrival_at $macro_pin] $register_mean $moves]
 }
 
+# partition pins
+# The builder sees each partition's clk_core pin as one sink, so the
+# partitions' flops arrive behind their pins by the partition's own
+# insertion. Where that leaves a partition early against the top's
+# registers, we put buffers in front of its pin until it comes within
+# 10 ps of their mean.
+set register_mean [mean_clock_arrival clk_core slow]
+foreach pin [get_pins u_port*/clk_core] {
+  set added 0
+  while {[clock_arrival_at $pin] + $::env(PORT_CLOCK_INSERTION_PS) < $register_mean - 10 && $added < 8} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -buffer_name clk_core_port_delay -net_name clk_core_port_delay_net
+    incr added
+  }
+  puts [format "%s: partition sinks at %.1f ps against the registers' %.1f, %d buffers" [get_full_name $pin] \
+    [expr {[clock_arrival_at $pin] + $::env(PORT_CLOCK_INSERTION_PS)}] $register_mean $added]
+}
+
+# clk_csr
+# Its registers sit behind the divider, its bypass gate and their own tree,
+# so the divider is moved up the clk_core tree, one buffer at a time, until
+# they reach their insertion less the chain that comes next, which delays
+# the divider with every other clk_core sink.
+set divider [get_cells {u_csr_clock/divided$_DFF_P_}]
+set divider_clock [[[ord::get_db_block] findInst [get_full_name $divider]] findITerm CLK]
+set chain_delay [expr {$::env(CLOCK_INSERTION_PS) - [clock_insertion_mean]}]
+set csr_target [expr {$::env(CSR_CLOCK_INSERTION_PS) - $chain_delay}]
+set moves 0
+set arrival [mean_clock_arrival clk_csr slow]
+while {$arrival > $csr_target && $moves < 12} {
+  set leaf [$divider_clock getNet]
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  odb::dbITerm_disconnect $divider_clock
+  odb::dbITerm_connect $divider_clock [[[$driver getInst] findITerm A] getNet]
+  set previous_arrival $arrival
+  set arrival [mean_clock_arrival clk_csr slow]
+  incr moves
+
+  # one step back where that lands nearer the target
+  if {$arrival < $csr_target && $csr_target - $arrival > $previous_arrival - $csr_target} {
+    odb::dbITerm_disconnect $divider_clock
+    odb::dbITerm_connect $divider_clock $leaf
+    incr moves -1
+    break
+  }
+}
+puts [format "clk_csr insertion %.1f ps ahead of the chain, %.1f wanted, divider moved up %d buffers" \
+  [mean_clock_arrival clk_csr slow] $csr_target $moves]
+
 # insertion
 # The tree builder makes the shortest tree it can, so the rest of the
 # insertion is one chain of buffers between the pin and the tree's root,
 # which delays every clk_core sink alike and the clk_csr divider with them.
-set block [ord::get_db_block]
+# It is sized last, once the divider hangs where it stays.
 set pin_net [[$block findBTerm clk_core] getNet]
 set root [lindex [$pin_net getITerms] 0]
 set root_pin [get_pins [[$root getInst] getName]/[[$root getMTerm] getName]]
@@ -81,30 +144,13 @@ set start [clock_arrival_at $root_pin]
 set stages 0
 while {[clock_arrival_at $root_pin] - $start < $target - $mean && $stages < 60} {
   set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$pin_net getName] \
-    -location [list $chain_x $chain_y] -buffer_name clk_core_insertion -net_name clk_core_insertion]
+    -location [list $chain_x $chain_y] -buffer_name clk_core_insertion -net_name clk_core_insertion_net]
   set_dont_touch $buffer
   incr stages
 }
 puts [format "clk_core insertion chain: %d stages, %.1f ps" $stages [expr {[clock_arrival_at $root_pin] - $start}]]
 
-# clk_csr
-# Its registers sit behind the divider, its bypass gate and their own tree,
-# so the divider is moved up the clk_core tree, one buffer at a time, until
-# they reach their insertion.
-set divider [get_cells {u_csr_clock/divided$_DFF_P_}]
-set divider_clock [[[ord::get_db_block] findInst [get_full_name $divider]] findITerm CLK]
-set csr_target $::env(CSR_CLOCK_INSERTION_PS)
-set moves 0
-while {[mean_clock_arrival clk_csr slow] > $csr_target && $moves < 12} {
-  set driver [[$divider_clock getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    break
-  }
-  odb::dbITerm_disconnect $divider_clock
-  odb::dbITerm_connect $divider_clock [[[$driver getInst] findITerm A] getNet]
-  incr moves
-}
-puts [format "clk_csr insertion %.1f ps, divider moved up %d buffers" [mean_clock_arrival clk_csr slow] $moves]
+puts [format "clk_csr insertion %.1f ps after the chain" [mean_clock_arrival clk_csr slow]]
 
 # The port budgets follow the tree's mean arrival.
 read_sdc $::env(ROUTE_SDC_FILE)

@@ -31,7 +31,10 @@ for {set port 0} {$port < 8} {incr port} {
 set wide_width 16.72
 set narrow_width 8.36
 set bank_channel [expr {floor(($column_pitch - 2 * $wide_width - 2 * $narrow_width - 2.0) / 2 / $site_width) * $site_width}]
-set sram_y [expr {$sram_row_y + 3.24}]
+# The SRAMs' pins lie on M4, so the macros' lower edge goes on a multiple
+# of 2.16 um, the least common step of the rows (0.27 um) and the M4
+# tracks (0.048 um). Off that grid the router finds no pin access.
+set sram_y [expr {floor(($sram_row_y + 3.24) / 2.16 + 1e-6) * 2.16}]
 for {set port 0} {$port < 8} {incr port} {
   set x [expr {[column_x [port_column $port]] + ($port < $host_column ? 1.0 : 1.0 - $channel)}]
   set bank u_column$port/u_bank
