@@ -53,7 +53,7 @@ build/lsc_top/cts.done: build/lsc_top/cts.key
 	rm -f $(TOP_ROUTE_RESULTS)/4_*
 	$(top_route_orfs) do-cts $(PORT_CLOCK_FIGURES) > build/lsc_top/cts.log 2>&1 || { tail -30 build/lsc_top/cts.log; exit 1; }
 	@grep "clk_core insertion" build/lsc_top/cts.log
-	$(call top_stage_report,cts,4_cts.odb)
+	$(call top_stage_report,cts,4_cts.odb,cts,REPORT_MODE=func)
 	touch $@
 
 # global route
@@ -62,7 +62,7 @@ build/lsc_top/cts.done: build/lsc_top/cts.key
 build/lsc_top/grt.done: build/lsc_top/cts.done
 	rm -f $(TOP_ROUTE_RESULTS)/5_* $(TOP_ROUTE_ORFS_REPORTS)/congestion*.rpt
 	$(top_route_orfs) do-5_1_grt > build/lsc_top/grt.log 2>&1 || { tail -30 build/lsc_top/grt.log; exit 1; }
-	$(call top_stage_report,grt,5_1_grt.odb)
+	$(call top_stage_report,grt,5_1_grt.odb,grt,REPORT_MODE=func)
 	@grep -h -B10 "^Total" $(TOP_ROUTE_LOGS)/5_1_grt.log | tail -11
 	@overflow=$$(awk '/^Total/ {print $$NF}' $(TOP_ROUTE_LOGS)/5_1_grt.log | tail -1); \
 	  if [ "$$overflow" != "0" ]; then echo "global route overflow $$overflow"; exit 1; fi
@@ -78,7 +78,7 @@ build/lsc_top/droute.done: build/lsc_top/grt.done
 	@markers=$$(grep -o "Number of violations = [0-9]*" $(TOP_ROUTE_LOGS)/5_2_route.log | tail -1 | grep -o "[0-9]*$$"); \
 	  echo "router DRC markers $$markers"; \
 	  if [ "$$markers" != "0" ] || [ -s $(TOP_ROUTE_ORFS_REPORTS)/5_route_drc.rpt ]; then exit 1; fi
-	$(call top_stage_report,route,5_route.odb)
+	$(call top_stage_report,route,5_route.odb,route,REPORT_MODE=func)
 	touch $@
 
 # Final report, DEF and GDS with the partitions' and SRAMs' layouts merged,

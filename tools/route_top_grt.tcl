@@ -3,3 +3,5 @@
 # crosstalk, which no limit of ours asks for. At the top that put some
 # 19,000 buffers into the distribution strip and overflowed it.
 set_signoff_parts -noise_cures 0
+
+source $::env(FLOW_ROOT)/flow/lsc_top/grt_layers.tcl
