@@ -1,18 +1,27 @@
-# The project's own checks on placed layouts
+# The project's own checks on placed and routed layouts
 
 SLACK_LEVELS := lsc_port lsc_top
 SLACK_CASE := tests/cases/slack_bad
 
 .PHONY: check-slack check-slack-bad
+.PHONY: check-slack-routed
 check-slack: check-slack-bad
 	python3 scripts/check_slack.py signoff/pending $(BUILD) $(SLACK_LEVELS)
 
-# The check must reject reports with known misses.
+check-slack-routed: check-slack-bad
+	python3 scripts/check_slack.py signoff/pending $(BUILD) --routed $(SLACK_LEVELS)
+
+# The check must reject reports with known misses, placed and routed.
 check-slack-bad:
 	@if python3 scripts/check_slack.py $(SLACK_CASE)/pending $(SLACK_CASE) lsc_bad; then \
-	  echo "the faulty reports passed the slack check"; exit 1; \
+	  echo "the faulty placed reports passed the slack check"; exit 1; \
 	else \
-	  echo "the faulty reports failed the slack check, as they must"; \
+	  echo "the faulty placed reports failed the slack check, as they must"; \
+	fi
+	@if python3 scripts/check_slack.py $(SLACK_CASE)/pending $(SLACK_CASE) --routed lsc_bad; then \
+	  echo "the faulty routed reports passed the slack check"; exit 1; \
+	else \
+	  echo "the faulty routed reports failed the slack check, as they must"; \
 	fi
 
 # The hierarchy's reports must reject sessions and layouts with known misses.

@@ -1,10 +1,18 @@
 #!/usr/bin/env python3
-"""Placed slack of each sign-off mode, held against signoff/pending."""
+"""Placed and routed slack of each sign-off mode, held against signoff/pending."""
 import re
 import sys
 from pathlib import Path
 
 MODES = ("func", "shift")
+
+# routed reports by mode and corner, as the route stages name them
+ROUTED = {
+    ("func", "SS"): "final_func",
+    ("shift", "SS"): "final_shift",
+    ("func", "FF"): "final_fast",
+    ("shift", "FF"): "final_fast_shift",
+}
 
 
 def pending_keys(path):
@@ -50,39 +58,81 @@ def unconstrained_count(path, clock_ports_path):
     return len([name for name in listed if name not in clock_ports])
 
 
-def main():
-    if len(sys.argv) < 4:
-        print("usage: check_slack.py PENDING BUILD LEVEL...")
-        return 2
-    pending = pending_keys(sys.argv[1])
-    build = Path(sys.argv[2])
+def judge(line, misses, key_of, pending):
     failures = 0
-    for level in sys.argv[3:]:
-        for mode in MODES:
-            reports = build / level / "reports" / mode
-            try:
-                figures = read_summary(reports / "summary.txt")
-                unconstrained = unconstrained_count(reports / "unconstrained.rpt", reports / "clock_ports.txt")
-            except (OSError, ValueError) as error:
-                print(f"FAIL {level} {mode}: {error}")
-                failures += 1
-                continue
-            misses = {
-                "setup": float(figures["setup_wns_ps"]) < 0.0,
-                "hold": float(figures["hold_wns_ps"]) < 0.0,
-                "unconstrained": unconstrained > 0,
-            }
-            line = (f"{level} {mode}: setup WNS {figures['setup_wns_ps']} ps, TNS {figures['setup_tns_ps']} ps, "
-                    f"hold WNS {figures['hold_wns_ps']} ps, {unconstrained} unconstrained")
-            for kind, missed in misses.items():
-                key = f"{level}_placed_{mode}_{kind}"
-                if missed and key not in pending:
-                    print(f"FAIL {line}: {kind} not listed as {key}")
-                    failures += 1
-                elif missed:
-                    print(f"open {line}: {kind} listed as {key}")
-            if not any(misses.values()):
-                print(f"pass {line}")
+    for kind, missed in misses.items():
+        key = key_of(kind)
+        if missed and key not in pending:
+            print(f"FAIL {line}: {kind} not listed as {key}")
+            failures += 1
+        elif missed:
+            print(f"open {line}: {kind} listed as {key}")
+    if not any(misses.values()):
+        print(f"pass {line}")
+    return failures
+
+
+def check_placed(build, level, pending):
+    failures = 0
+    for mode in MODES:
+        reports = build / level / "reports" / mode
+        try:
+            figures = read_summary(reports / "summary.txt")
+            unconstrained = unconstrained_count(reports / "unconstrained.rpt", reports / "clock_ports.txt")
+        except (OSError, ValueError) as error:
+            print(f"FAIL {level} {mode}: {error}")
+            failures += 1
+            continue
+        misses = {
+            "setup": float(figures["setup_wns_ps"]) < 0.0,
+            "hold": float(figures["hold_wns_ps"]) < 0.0,
+            "unconstrained": unconstrained > 0,
+        }
+        line = (f"{level} placed {mode}: setup WNS {figures['setup_wns_ps']} ps, TNS {figures['setup_tns_ps']} ps, "
+                f"hold WNS {figures['hold_wns_ps']} ps, {unconstrained} unconstrained")
+        failures += judge(line, misses, lambda kind: f"{level}_placed_{mode}_{kind}", pending)
+    return failures
+
+
+# Setup is judged at SS only, hold at both corners.
+def check_routed(build, level, pending):
+    failures = 0
+    for (mode, corner), folder in ROUTED.items():
+        path = build / level / "reports" / folder / "summary.txt"
+        try:
+            figures = read_summary(path)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {level} routed {mode} {corner}: {error}")
+            failures += 1
+            continue
+        if figures["mode"] != mode:
+            print(f"FAIL {level} routed {mode} {corner}: {path} is of mode {figures['mode']}")
+            failures += 1
+            continue
+        misses = {"hold": float(figures["hold_wns_ps"]) < 0.0}
+        if corner == "SS":
+            misses["setup"] = float(figures["setup_wns_ps"]) < 0.0
+        line = (f"{level} routed {mode} {corner}: setup WNS {figures['setup_wns_ps']} ps, "
+                f"hold WNS {figures['hold_wns_ps']} ps, TNS {figures['hold_tns_ps']} ps")
+        failures += judge(line, misses, lambda kind: f"{level}_routed_{mode}_{corner}_{kind}", pending)
+    return failures
+
+
+def main():
+    arguments = sys.argv[1:]
+    routed = "--routed" in arguments
+    arguments = [argument for argument in arguments if argument != "--routed"]
+    if len(arguments) < 3:
+        print("usage: check_slack.py PENDING BUILD [--routed] LEVEL...")
+        return 2
+    pending = pending_keys(arguments[0])
+    build = Path(arguments[1])
+    failures = 0
+    for level in arguments[2:]:
+        if routed:
+            failures += check_routed(build, level, pending)
+        else:
+            failures += check_placed(build, level, pending)
     print(f"{failures} failure(s)")
     return 1 if failures else 0
 

@@ -66,6 +66,7 @@ proc sink_latencies {clock} {
 
 set summary [open $reports/summary.txt w]
 puts $summary [format "stage %s" $::env(REPORT_STAGE)]
+puts $summary [format "mode %s" [expr {[env_var_exists_and_non_empty REPORT_MODE] ? $::env(REPORT_MODE) : "flow"}]]
 puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
 puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
