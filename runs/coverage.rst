@@ -58,27 +58,28 @@ top ``log_lost``          more than 256 reports lost to a full log,  LOG_STATUS 
 ========================  =========================================  =================================================
 
 The partition run takes under a second in Verilator, and the three top runs
-1.1 to 3.5 seconds each. All four pass in both simulators. The top runs also
-pass on seeds 3 and 5 (``discards`` on every odd seed up to 11), and the
-partition run on seeds 2 and 3.
+1.1 to 4.1 seconds each. All four pass in both simulators, on seeds 1 and 2,
+and ``discards`` also on every odd seed up to 11.
 
-On even seeds the top bench releases ``rst_host_n`` in the same instant as
-``rst_core_n`` at power-up, which Gaillardia-LSC interface allows. Every
-core of every port then comes out of power-up out of step (OUT_OF_STEP reads
-0x1FF), so ``workload``, ``mismatch`` and ``idle_core`` fail on seeds 2 and 4
-as the new runs do. With the host reset released first they pass. The
-sign-off lists use seed 1, apart from ``reset_min +seed=2``, which passes.
+Before commit 90d32f4 every run of the top bench failed on even seeds, the
+new ones too: the bench then releases ``rst_host_n`` in the same instant as
+``rst_core_n`` at power-up, which Gaillardia-LSC interface allows, and every
+core of every port came out of power-up out of step (OUT_OF_STEP read
+0x1FF). With that commit they pass.
 
 In CI
 -----
 
 ``make signoff-ci`` now runs ``--only lock,design,bench,coverage`` at each
-level. Run the same way into ``build/signoff/cov_LEVEL_ci`` with ``-j 4``,
-all four checks passed, in 483 s for the partition and 738 s for the top,
-with the machine's load near 13 on its 15 cores. The bench and coverage
-checks build and run side by side and take most of that time. CI's function
-step took 312 s for both levels before coverage (run P7/T9), so we expect it
-to take about 15 to 20 minutes now.
+level. We ran it with ``-j 4`` and ``--out`` into our own folders on the RTL
+of commit 90d32f4, which carries two later changes (the clock divider's
+phase register and the host reset's age gate). All four checks passed at both
+levels. The target took 22 minutes 10 seconds, 9 minutes for the partition
+and 13 for the top, with the machine's load between 5 and 13 on its 15
+cores. The bench and coverage checks build and run side by side and take
+nearly all of it. CI's function step took 312 s before coverage (run P7/T9).
+On that commit the top's figures are 99.82% of lines (1,119 of 1,121) and
+99.76% of branches (413 of 414), the partition's still 100% and 100%.
 
 Exclusions and what is still missed
 -----------------------------------
