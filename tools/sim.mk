@@ -14,8 +14,10 @@ SIM_TOP_FILES := $(SIM_RTL_TOP) $(SIM_MODELS) tb/lsc_tb_pkg.sv tb/lsc_top_tb.sv
 SIM_PORT_FILES := $(SIM_RTL_PORT) $(SIM_MODELS) tb/lsc_tb_pkg.sv tb/lsc_port_tb.sv
 
 SIM_TOP_RUNS ?= test=workload test=reset_core test=reset_csr test=reset_host test=reset_port \
-  test=reset_min test=errors test=mismatch test=idle_core test=egress test=registers test=reset_min,seed=2
-SIM_PORT_RUNS ?= test=capture test=lock test=compress test=egress test=occupancy test=backlog test=saturation
+  test=reset_min test=errors test=mismatch test=idle_core test=egress test=registers test=reset_min,seed=2 \
+  test=link_start test=discards test=log_lost
+SIM_PORT_RUNS ?= test=capture test=lock test=compress test=egress test=occupancy test=backlog test=saturation \
+  test=search
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 --output-split-cfuncs 2000 -j $(SIM_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
