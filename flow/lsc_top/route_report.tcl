@@ -78,10 +78,14 @@ puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
 
 # clk_core across the hierarchy
 # A partition's sinks count at its pin's arrival plus the routed partition's
-# own insertion, from its earliest to its latest sink.
+# own insertion, from its earliest to its latest sink. The clk_csr divider
+# is reported apart: it is clocked early on purpose, as the root of
+# clk_csr, and launches no clk_core data.
+set divider_pins [get_pins -of_objects [get_cells -quiet {u_csr_clock/divided*}] -filter "name == CLK"]
 set top_arrivals [rise_arrivals clk_core [get_pins [lmap pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
-  expr {[get_property [get_cells -of_objects $pin] is_macro] ? [continue] : $pin}
+  expr {[get_property [get_cells -of_objects $pin] is_macro] || [string match "u_csr_clock/divided*" [get_full_name $pin]] ? [continue] : $pin}
 }]]]
+spread clk_core_divider [dict values [rise_arrivals clk_core $divider_pins]] $summary
 set port_arrivals [rise_arrivals clk_core [get_pins u_port*/clk_core]]
 set sram_arrivals [rise_arrivals clk_core [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]]
 set top_values [dict values $top_arrivals]
