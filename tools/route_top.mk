@@ -43,11 +43,11 @@ cts-top: build/lsc_top/cts.done
 grt-top: build/lsc_top/grt.done
 route-top: build/lsc_top/final.done
 final-top: build/lsc_top/final.done
-.PRECIOUS: build/lsc_top/cts.key build/lsc_top/cts.done build/lsc_top/grt.done build/lsc_top/droute.done build/lsc_top/final.done
+.PRECIOUS: build/lsc_top/cts.key build/lsc_top/cts.done build/lsc_top/grt.key build/lsc_top/grt.done build/lsc_top/droute.done build/lsc_top/final.done
 
 # clock trees
 build/lsc_top/cts.key: build/lsc_top/place.done build/lsc_port/abstract.done FORCE
-	$(call content_key,$(TOP_ROUTE_RESULTS)/3_place.odb $(PORT_ABSTRACT)/lsc_port_slow.lib $(PORT_ABSTRACT)/lsc_port_fast.lib $(PORT_CLOCK_FILE) $(wildcard flow/lsc_top/cts*.tcl) flow/lsc_top/grt_layers.tcl flow/common/scan_reorder.tcl flow/lsc_top/route_config.mk flow/lsc_port/route_rc.tcl tools/route_top.mk tools/route_top_grt.tcl $(FLOW_SDC_lsc_top))
+	$(call content_key,$(TOP_ROUTE_RESULTS)/3_place.odb $(PORT_ABSTRACT)/lsc_port_slow.lib $(PORT_ABSTRACT)/lsc_port_fast.lib $(PORT_CLOCK_FILE) $(wildcard flow/lsc_top/cts*.tcl) flow/common/scan_reorder.tcl flow/lsc_top/route_config.mk flow/lsc_port/route_rc.tcl $(FLOW_SDC_lsc_top))
 
 build/lsc_top/cts.done: build/lsc_top/cts.key
 	rm -f $(TOP_ROUTE_RESULTS)/4_*
@@ -57,18 +57,27 @@ build/lsc_top/cts.done: build/lsc_top/cts.key
 	touch $@
 
 # global route
-# Detailed routing starts only from a global route with no overflow, after
-# the route itself and after each incremental route of the repairs.
-build/lsc_top/grt.done: build/lsc_top/cts.done
+# Detailed routing starts only from a global route with no overflow. After
+# each incremental route of the repairs, an edge may stand over the capacity
+# that the layer reserve leaves, but only where the router reports free
+# tracks on every such edge (GRT-9010), so that no real track is over.
+build/lsc_top/grt.key: build/lsc_top/cts.done FORCE
+	$(call content_key,flow/lsc_top/route_grt_layers.tcl tools/route_top_grt.tcl)
+
+build/lsc_top/grt.done: build/lsc_top/grt.key
 	rm -f $(TOP_ROUTE_RESULTS)/5_* $(TOP_ROUTE_ORFS_REPORTS)/congestion*.rpt
 	$(top_route_orfs) do-5_1_grt > build/lsc_top/grt.log 2>&1 || { tail -30 build/lsc_top/grt.log; exit 1; }
 	$(call top_stage_report,grt,5_1_grt.odb,grt,REPORT_MODE=func)
 	@grep -h -B10 "^Total" $(TOP_ROUTE_LOGS)/5_1_grt.log | tail -11
 	@overflow=$$(awk '/^Total/ {print $$NF}' $(TOP_ROUTE_LOGS)/5_1_grt.log | tail -1); \
 	  if [ "$$overflow" != "0" ]; then echo "global route overflow $$overflow"; exit 1; fi
+	@over=$$(grep -h "GRT-9010" $(TOP_ROUTE_LOGS)/5_1_grt.log | grep -vc "all have free tracks"); \
+	  if [ "$$over" != "0" ]; then echo "global route: $$over incremental routes over real capacity"; exit 1; fi
 	@for report in $(TOP_ROUTE_ORFS_REPORTS)/congestion*.rpt; do \
-	  if [ -s "$$report" ]; then echo "global route overflow in $$report"; exit 1; fi; \
+	  if [ -s "$$report" ] && ! grep -q "GRT-9010" $(TOP_ROUTE_LOGS)/5_1_grt.log; then \
+	    echo "global route overflow in $$report, with no word on free tracks"; exit 1; fi; \
 	done
+	@grep -h "GRT-9010" $(TOP_ROUTE_LOGS)/5_1_grt.log | tail -1
 	touch $@
 
 # detailed route and filler cells

@@ -4,4 +4,4 @@
 # 19,000 buffers into the distribution strip and overflowed it.
 set_signoff_parts -noise_cures 0
 
-source $::env(FLOW_ROOT)/flow/lsc_top/grt_layers.tcl
+source $::env(FLOW_ROOT)/flow/lsc_top/route_grt_layers.tcl
