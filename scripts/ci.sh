@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # Steps of the continuous-integration run; each step's log is kept under
 # build/ci and the run ends with one summary line.
+#
+# Two groups run side by side: the function checks on 4 cores and the
+# layout on 8, so that the run stays near the layout's own length.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-
-passed=0
-failed=0
-failed_steps=""
+rm -f build/ci/results
 
 step() {
   local name=$1
@@ -15,32 +15,51 @@ step() {
   local start=$SECONDS
   echo "== $name: $*"
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   passed in $((SECONDS - start)) s"
+    echo "pass $name" >> build/ci/results
+    echo "   $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failed_steps="$failed_steps $name"
-    echo "   FAILED in $((SECONDS - start)) s; last lines:"
-    tail -25 "build/ci/$name.log" | sed 's/^/   | /'
+    echo "fail $name" >> build/ci/results
+    echo "   $name FAILED in $((SECONDS - start)) s; last lines:"
+    tail -25 "build/ci/$name.log" | sed "s/^/   $name | /"
   fi
 }
 
-# function: lock, design descriptions and the bench on the RTL at both
-# levels, the partition bench, and the reference model's self-checks
-step function       make signoff-ci
-step mutants        signoff run signoff/lsc_port.toml --only mutants
-step port_bench     make sim-port-four-state
-step model_selftest make model-test
+# function: lock, design descriptions, the bench and coverage on the RTL at
+# both levels, the partition's mutants and bench, and the reference model's
+# self-checks
+function_group() {
+  step function       make signoff-ci SIGNOFF_OPTIONS_lsc_port="-j 4" SIGNOFF_OPTIONS_lsc_top="-j 4"
+  step mutants        signoff run signoff/lsc_port.toml --only mutants -j 4 --out build/signoff/mutants_port
+  step port_bench     make sim-port-four-state
+  step model_selftest make model-test
+}
 
-# layout: both levels at full size as far as the flow goes, the constraints
-# on each placed layout, and the floorplan rules
-step flow           make flow
-step route_port     make route-port check-capture-bad
-step scan_port      make scan-port check-scan-bad
-step early          make signoff-early EARLY_lsc_port=build/lsc_port/placed.def EARLY_lsc_top=build/lsc_top/placed.def
-step floorplan      make check-floorplan
-step slack          make check-slack
+# layout: both levels at full size through detailed routing and GDS, the
+# project's checks on them (the four-state reset run takes the routed
+# partition too), equivalence of each level's last netlist with its RTL,
+# and the constraints on each placed layout
+layout_group() {
+  step flow           make flow PNR_THREADS=8
+  step route_port     make route-port check-capture-bad PNR_THREADS=8
+  step scan_port      make scan-port check-scan-bad
+  step reset          make reset-four-state check-reset-four-state-bad
+  step route_top      make route-top PNR_THREADS=8
+  step scan_top       make scan-top check-scan-top-bad
+  step equivalence    make equivalence check-equivalence-bad
+  step early          make signoff-early EARLY_lsc_port=build/lsc_port/placed.def EARLY_lsc_top=build/lsc_top/placed.def
+  step floorplan      make check-floorplan
+  step slack          make check-slack check-slack-routed
+  step hierarchy      make check-hierarchy-bad
+}
 
-echo "steps failed:${failed_steps:- none}"
+function_group &
+function_pid=$!
+layout_group
+wait "$function_pid"
+
+passed=$(grep -c "^pass" build/ci/results)
+failed=$(grep -c "^fail" build/ci/results)
+failed_steps=$(grep "^fail" build/ci/results | cut -d' ' -f2 | tr '\n' ' ')
+echo "steps failed: ${failed_steps:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
