@@ -15,6 +15,8 @@ module lsc_port_tb;
   localparam int GAP_LIMIT = 65535;
   localparam int SATURATION_RECORDS = GAP_LIMIT + 20;
   localparam int SEARCH_RECORDS = 6;
+  localparam int RESET_ROUNDS = 32;
+  localparam real CORE_RESET_NS = 32.0;
   localparam logic [CORES-1:0] ALL_CORES = '1;
 
   // pins
@@ -285,12 +287,23 @@ module lsc_port_tb;
     trace.clear_errors();
   endfunction
 
+  // win_core holds between window writes, and a reset clears it
+  logic [3:0] held_core = '0;
+  bit writes_closed = 1'b0;
+
   // one clk_core cycle of the top's side
   always @(posedge clk_core) begin
     int core;
     bit ready;
 
     core_cycle++;
+    if (monitors_on && rst_core_n && !cfg_port_reset) begin
+      if (win_valid === 1'b0 && win_core !== held_core)
+        fail($sformatf("win_core changed to %0d with win_valid low, %0d expected", win_core, held_core));
+      if (win_valid === 1'b1 && writes_closed) fail("window write between a reset and the relock");
+    end
+    if (!rst_core_n || cfg_port_reset) held_core = '0;
+    else if (win_valid === 1'b1) held_core = win_core;
     if (monitors_on && rst_core_n) begin
       if (win_valid === 1'b1) begin
         window_write(win_record, win_core);
@@ -682,6 +695,72 @@ module lsc_port_tb;
     check_all_written();
   endtask
 
+  // Core and port resets in mid-traffic, each landing at a different point of
+  // a record's way through the receiver and the rx FIFO. A record that has not
+  // reached the window when the reset acts is lost, nothing from before the
+  // reset is written after it, and the records queued on the link behind it
+  // all arrive once the receiver has locked again.
+  task automatic test_reset();
+    int lost = 0;
+
+    for (int round = 0; round < RESET_ROUNDS; round++) begin
+      // a reset at a random point of the traffic
+      queue_random(1 + random.below(12));
+      #(0.01 * random.below(100 * (10 + 10 * words_left())));
+      @(posedge clk_core);
+      #(DRIVE_DELAY);
+      if (round % 2 == 0) rst_core_n = 1'b0;
+      else cfg_port_reset = 1'b1;
+      retire_queue.delete();
+
+      // Every fourth round stops rx_clk at the end of its word, inside the
+      // reset, and runs it again only after the reset.
+      if (round % 4 == 2) rx_run = 1'b0;
+      repeat (4) @(posedge clk_core);
+      writes_closed = 1'b1;
+
+      // the core reset at its minimum length, the port reset as the column holds it
+      if (round % 2 == 0) begin
+        #(CORE_RESET_NS - 4 * period_ns);
+        @(posedge clk_core);
+        #(DRIVE_DELAY);
+        rst_core_n = 1'b1;
+      end else begin
+        repeat (12) @(posedge clk_core);
+        #(DRIVE_DELAY);
+        cfg_port_reset = 1'b0;
+      end
+      for (int core = 0; core < CORES; core++) count[core] = 0;
+
+      if (!rx_run) begin
+        #(CORE_RESET_NS);
+        if (sts_locked !== 1'b0 || rx_stop !== ALL_CORES)
+          fail($sformatf("round %0d: rx_clk stopped, locked %b stops %b", round, sts_locked, rx_stop));
+        rx_run = 1'b1;
+      end
+
+      // what had not reached the window is lost
+      wait_lock();
+      lost += expected_writes.count();
+      expected_writes.clear();
+      trace.reset_event($realtime);
+      writes_closed = 1'b0;
+
+      // the queued records after the relock
+      wait_link_empty();
+      if (expected_writes.count() != 0)
+        fail($sformatf("round %0d: %0d records sent after the relock never reached the window", round,
+                       expected_writes.count()));
+      if (rec_drops != 0 || lock_losses != 0 || sts_out_of_step !== '0)
+        fail($sformatf("round %0d: %0d records dropped, %0d losses of lock, out of step %b", round, rec_drops, lock_losses,
+                       sts_out_of_step));
+    end
+    note($sformatf("%0d records lost to %0d resets", lost, RESET_ROUNDS));
+    queue_random(10);
+    wait_link_empty();
+    check_all_written();
+  endtask
+
   lsc_program spare_programs [CORES];
 
   function automatic logic [159:0] programs_record(int core);
@@ -746,6 +825,7 @@ module lsc_port_tb;
       "backlog": test_backlog();
       "saturation": test_saturation();
       "search": test_search();
+      "reset": test_reset();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
