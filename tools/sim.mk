@@ -17,7 +17,7 @@ SIM_TOP_RUNS ?= test=workload test=reset_core test=reset_csr test=reset_host tes
   test=reset_min test=errors test=mismatch test=idle_core test=egress test=registers test=reset_min,seed=2 \
   test=link_start test=discards test=log_lost
 SIM_PORT_RUNS ?= test=capture test=lock test=compress test=egress test=occupancy test=backlog test=saturation \
-  test=search
+  test=search test=reset
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 --output-split-cfuncs 2000 -j $(SIM_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
