@@ -15,12 +15,16 @@ set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
 set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
 
 # Margins and channels are whole sites and rows, so the top's rows meet the
-# partitions' edges exactly.
+# partitions' edges exactly. The partitions' pins lie on M5, so every
+# partition's origin must also fall on the M5 track pitch (0.048 um): the
+# margin and the channel are multiples of 0.432 um, which both steps
+# divide. With 148 sites every other partition was off its tracks and the
+# router found no access to their pins (DRT-0073, run T14).
 set site_width 0.054
 set row_height 0.27
 set edge_x [expr {56 * $site_width}]
 set edge_y [expr {11 * $row_height}]
-set channel [expr {148 * $site_width}]
+set channel [expr {152 * $site_width}]
 set column_pitch [expr {$partition_width + $channel}]
 set columns 9
 set host_column 4
