@@ -64,7 +64,7 @@ build/lsc_top/cts.done: build/lsc_top/cts.key
 build/lsc_top/grt.key: build/lsc_top/cts.done FORCE
 	$(call content_key,flow/lsc_top/route_grt_layers.tcl tools/route_top_grt.tcl)
 
-build/lsc_top/grt.done: build/lsc_top/grt.key
+build/lsc_top/grt.done: build/lsc_top/grt.key build/lsc_top/cts.done
 	rm -f $(TOP_ROUTE_RESULTS)/5_* $(TOP_ROUTE_ORFS_REPORTS)/congestion*.rpt
 	$(top_route_orfs) do-5_1_grt > build/lsc_top/grt.log 2>&1 || { tail -30 build/lsc_top/grt.log; exit 1; }
 	$(call top_stage_report,grt,5_1_grt.odb,grt,REPORT_MODE=func)
