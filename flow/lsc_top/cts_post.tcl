@@ -11,9 +11,34 @@ read_sdc $::env(ROUTE_SDC_FILE)
 set_case_analysis 0 [get_ports scan_mode]
 set_propagated_clock [all_clocks]
 
+# rx clocks
+# Each rx clock pin feeds one partition's rx_clk pin, where the capture tree
+# starts, matched to the lanes, which come straight from their own pins. The
+# tree builder put a root buffer on each, which delayed the clock against
+# the lanes by some 40 ps at SS (run T15), so we take it out again.
+set block [ord::get_db_block]
+for {set port 0} {$port < 8} {incr port} {
+  set pin_net [[$block findBTerm rx${port}_clk] getNet]
+  set clock_term [[$block findInst u_port$port] findITerm rx_clk]
+  set clock_net [$clock_term getNet]
+  if {$clock_net eq $pin_net} {
+    continue
+  }
+  set driver [$clock_net getFirstOutput]
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]] || [[$buffer findITerm A] getNet] ne $pin_net
+      || [llength [$clock_net getITerms]] != 2} {
+    error "rx clock $port: [$clock_net getName] is not one buffer from the pin to the partition"
+  }
+  odb::dbITerm_disconnect $clock_term
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $clock_net
+  odb::dbITerm_connect $clock_term $pin_net
+  puts "rx clock $port: root buffer taken out"
+}
+
 # scan chains by leaf
 source $::env(FLOW_ROOT)/flow/common/scan_reorder.tcl
-set block [ord::get_db_block]
 set core_exits {}
 for {set chain 0} {$chain < 4} {incr chain} {
   lappend core_exits [[[$block findInst u_port0] findITerm "scan_in\[$chain\]"] getNet]
