@@ -34,6 +34,7 @@ P9     repair at SS and FF          clock trees         -16.0     -16.0     24.0
 P9     repair at SS and FF          global route        -4.3      -4.3      27.2      0         —    6,253       ``port_route.rst``
 P9     repair at SS and FF          routed              22.5      0.0       27.6      0         0    6,253       ``port_route.rst``
 P10    scan exit buffers            routed              22.9      0.0       27.4      0         0    6,236       ``port_route.rst``
+P11    names Verilog accepts        routed              22.9      0.0       27.4      0         0    6,236       ``signoff_port.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Top (lsc_top)
@@ -56,10 +57,34 @@ T10    clock trees, hold margin 10  clock trees         -566.9    -1,963.3  -371
 T10    clock trees, hold margin 10  global route        -328.0    -3,729.0  -360.3    341       —    30,528      ``top_route.rst``
 T11    hold margin 0                clock trees         -566.9    -1,963.3  -371.1    —         —    27,024      ``top_route.rst``
 T11    hold margin 0                global route        -323.3    -1,263.6  -357.9    352       —    28,042      ``top_route.rst``
+T12    routed views, leaf order     global route        -77.6     -362.1    -338.8    31        —    26,638      ``top_route.rst``
+T13    leaves dealt across chains   clock trees         2.6       0.0       -272.3    —         —    —           ``top_route.rst``
+T14c   phase copy, M2 reserve 15%   global route        20.1      0.0       21.8      0         —    26,053      ``top_route.rst``
+T15    partitions on M5 tracks      routed              3.9       0.0       16.0      0         0    26,482      ``top_route.rst``
+T16    rx clock root buffer out     routed              15.9      0.0       17.1      0         0    26,453      ``top_route.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
+
+Sign-off runs
+-------------
+
+Whole runs of the ``signoff`` command, recorded in ``signoff_port.rst``
+and ``signoff_top.rst``, with their figures in ``signoff.csv``.
+
+=====  =====  ======================================  ==================================================
+Run    Level  Layout                                  Verdict
+=====  =====  ======================================  ==================================================
+PS1    port   P10                                     FAIL: the written-back netlist unreadable
+PS2    port   P11                                     FAIL: crossings (one signal without an entry)
+PS3    port   P11                                     PASS
+TS1    top    T16, partition views of P11             see ``signoff_top.rst``
+=====  =====  ======================================  ==================================================
 
 Pictures
 --------
+
+``lsc_port_routed.png`` and ``lsc_top_routed.png`` show the routed layouts
+of runs P11 and T16 (make ``image-port`` and ``image-top``), with the
+placement density underneath and the supply straps hidden.
 
 ``lsc_port_placed.png`` and ``lsc_top_placed.png`` show the placement
 density of runs P6 and T8, with the supply straps hidden. The partition's

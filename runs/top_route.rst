@@ -1,12 +1,13 @@
-Top clock trees and global routing
-==================================
+Top clock trees and routing
+===========================
 
 Runs T10 and T11 take the top from the placement of T9 through clock trees
 and global routing, as a trial for the next stage (``make cts-top`` and
 ``make grt-top``, 8 threads). The stage settings are in
 ``flow/lsc_top/route_config.mk`` and the hooks beside it. Neither run
 reached a global route without overflow, so neither went on to detailed
-routing.
+routing. Runs T12 to T14 fix what they found, and T15 and T16 are routed
+to GDS (``make route-top``).
 
 Partition views
 ---------------
@@ -167,6 +168,124 @@ The placement alone leaves too little room in the strip, and the tree with
 its 28,455 hold buffers raises that fourfold. Every edge that is over has free
 tracks of its own, so a smaller reserve there, or fewer hold buffers, may
 pass, at some risk to detailed routing.
+
+Runs T12 to T14
+---------------
+
+The fixes listed below went in one run at a time, each judged after the
+tree and at global route. Figures at SS in sign-off's func mode, with 5%
+derates; hold buffers are those of the stage's own repair.
+
+======  ====================================================  ============  ===============  ========  ============
+Run     Change                                                Stage         WNS / hold (ps)  Overflow  Hold buffers
+======  ====================================================  ============  ===============  ========  ============
+T12     views from the routed partition; chains reordered      clock trees   -45.1 / -310.1   —         16,514
+        by leaf within each chain; partitions balanced;
+        divider moved first, then the chain; 10% reserve
+        above M3
+T12                                                           global route  -77.6 / -338.8   31        9,008
+T13     leaves dealt whole across the four core chains;       clock trees   +2.6 / -272.3    —         3,601
+        divider out of the chains (name with its escape)
+T14     clk_core logic reads a copy of the clk_csr phase;     clock trees   +0.9 / +17.8     —         10,053
+        host reset gated for 15 cycles after a core reset;
+        SRAMs on the M4 track grid
+T14                                                           global route  +16.8 / +20.2    41        7,389
+T14c    15% reserve on M2, none above M3                      global route  +20.1 / +21.8    0         7,359
+======  ====================================================  ============  ===============  ========  ============
+
+T12's setup misses are paths from the reset pins through the synchronizers'
+scan bypass, which carry nothing in func mode; they now keep the shift
+bound. Its worst hold miss was still the divider's scan link: the swap
+script matched the divider by a name without the escape that the database
+puts before each hierarchy separator, so the divider stayed a scan flop.
+T13 stopped at the global route's pin access: the taller strip moved the
+SRAM row by one row, 0.27 um, off the M4 track grid (DRT-0073 on all 5,472
+SRAM pins). Its tree showed the other divider hazard: its output also fed
+the CSR's clk_core logic, which missed hold by 272 ps once the divider sat
+seven buffers up the tree. The RTL now gives that logic a copy of the phase
+on the normal tree.
+
+Dealing leaves whole across the four chains left 1,735 links between
+leaves (T13), against 8,850 when each chain took a share of every leaf
+(T12). The hold buffers of the tree stage still vary from run to run with
+the tree itself (3,601 in T13, 10,053 in T14), most of them at FF.
+
+The clock figures of T14c at global route, at SS:
+
+==================================  ==================
+Figure                              T14c global route
+==================================  ==================
+clk_core, hierarchy mean            668.3 ps
+clk_core, partition pins            507.2 to 532.4 ps
+clk_core, SRAM clock pins           579.4 to 657.1 ps
+clk_core, top registers, latest     747.4 ps
+clk_core, divider                   466.7 ps
+clk_csr, mean and skew              760.4, 28.9 ps
+clk_host, mean                      208.7 ps
+==================================  ==================
+
+The divider is clocked early on purpose, as the root of clk_csr, and
+launches no clk_core data, so it is reported apart. The stage report of
+T14c still counted the SRAMs' clock pins among the top's registers; that is
+mended for the routed reports.
+
+Global route reserve
+~~~~~~~~~~~~~~~~~~~~
+
+With the platform's 25% on every layer the strip overflowed on M2 and M4
+by one or two tracks an edge, and the router reported free tracks on every
+one of them. T14b (20% on M2, 5% above) left 23, mostly at the mouths of the
+bank channels in columns 2, 3 and 6. T14c keeps 15% on M2 for pin access
+and nothing above M3, and its global route has no overflow. After the
+repairs' incremental routes two edges stand at their adjusted capacity with
+free tracks, which the route stage now accepts; the main route itself must
+still end with none.
+
+Runs T15 and T16: routed
+------------------------
+
+T15 took the floorplan with partition origins on the M5 track pitch through
+detailed routing. The router's pin access had found no access to the M5
+pins of every other partition in T14, whose column pitch of 68.04 um is an
+odd number of half M5 pitches (DRT-0073 on 2,020 pins of four partitions);
+with channels of 152 sites (8.208 um) the pitch is 68.256 um and every
+partition sits on its tracks. Detailed routing then converged in six
+iterations with no violation left, and the final stage merged the
+partitions' GDS into the top's.
+
+T16 takes the tree builder's root buffer off each rx clock, which T15's
+reports showed in front of every partition's rx_clk pin (40 ps at SS), so
+that the clock reaches the partition as straight as its lanes do. Figures of
+T16's final layout, from the flow's own extraction, one corner a session:
+
+=================  ==========  =========  ==========  =========
+Mode, corner       Setup WNS   Setup TNS  Hold WNS    Hold TNS
+=================  ==========  =========  ==========  =========
+func, SS           +15.9 ps    0          +17.1 ps    0
+shift, SS          +1272.7 ps  0          -34.9 ps    -5485.3 ps
+func, FF           +27.4 ps    0          -9.5 ps     -35.4 ps
+shift, FF          +1456.3 ps  0          -34.4 ps    -5855.0 ps
+=================  ==========  =========  ==========  =========
+
+Clocks of T16 at SS: clk_core reaches the top's registers at 561.3 to
+677.8 ps (mean 603.0 ps), the partitions' pins at 457.2 to 485.0 ps, and
+the whole hierarchy at a mean of 609.2 ps with 116.5 ps of skew (132.6 ps
+at FF). clk_csr reaches 664.3 ps with 13.3 ps of skew. The chain and the
+divider were sized on the tree's placement estimates, which gave 657.3 and
+750.9 ps; the extracted wires are faster, so both insertions came out
+short. The next tree should size them against the routed figures of this
+run, or an ECO should lengthen the chain and move the divider.
+
+The shift-mode hold misses are the rx lanes into the partitions. The
+tester's minimum input delay of 0 counts from the rx clock pin, and each
+partition's timing view asks the lane to hold about 26 ps after the clock
+reaches the partition's pin, since inside the partition the lanes reach the
+capture flops 10 to 17 ps ahead of their clock. In T15 the root buffer made
+it 72.4 ps. In shift every capture flop takes its scan input, so the lanes
+carry nothing, but a partition's view has no mode. The FF misses in func
+mode are the top's column registers into partition inputs (ret_core,
+egr_ready), up to 9.5 ps, which the repair, seeing both corners with
+estimated wires and no hold margin, left. Both stand in the pending list.
 
 Next steps
 ----------

@@ -1,0 +1,58 @@
+Partition sign-off runs
+=======================
+
+Runs PS1 to PS3 are whole sign-off runs of lsc_port (``signoff run
+signoff/lsc_port.toml``, version 1.6d) on the routed partition of runs P10
+and P11, which are the same layout under new net names. Each run records
+its figures in ``signoff.csv``.
+
+=====  =====================================  =================  ============================================
+Run    Layout and change                      Time               Verdict
+=====  =====================================  =================  ============================================
+PS1    P10                                    21 min, 8 cores    FAIL: rtl, structure, crossings, equiv,
+                                                                 power and ir could not read the netlist;
+                                                                 parasitics missing on 32 nets; gatesim
+                                                                 failed on seed 1
+PS2    P11: names that Verilog accepts, top   73 min, 4 cores    FAIL: crossings (one crossing with no
+       bench reset edge at time zero                             entry)
+PS3    PS2 with the crossing listed
+=====  =====================================  =================  ============================================
+
+PS1
+---
+
+The netlist that sign-off writes back from the routed database could not be
+read: a net and an instance shared a name (``scan_out_0_buffer``), which
+Verilog does not allow. The port output buffers, the capture tree's cells
+and the scan input links all named their new net after their new cell.
+Every check that reads the netlist stopped there::
+
+    ERROR rtl          0 of 1 items passed, 12 s
+            error run: yosys exited with 1: .../layout/final.v:195084: ERROR: Failed to detect width for identifier \scan_out_0_buffer!
+    FAIL  parasitics   0 of 3 items passed, 223 s
+            fail SS: 32 of 37279 loaded nets have no or partial parasitics (unrouted or open?): scan_out_0_buffer, ...
+
+The gate-level runs failed on seed 1 only, at the sixth clk_core edge of the
+power-up reset (``clk_csr rose 6 rising clk_core edges into rst_core_n``).
+From that random start ``rst_core_n`` was already low at time zero, so the
+simulation saw no falling edge and the synchronizers' asynchronous clears
+waited for the first clock edge. The top bench now drives each reset high
+for 10 ps at time zero and then low, as a pin held low does in silicon.
+
+Timing, routing, DRC, LVS, the grid, the bench, coverage and the mutants
+passed. The mutant check passed with 100% of 30 and 75% of 20 in control
+logic; its two survivors stand in ``signoff/pending``.
+
+PS2
+---
+
+Everything passed but ``crossings``, which could now read the netlist and
+found the rx FIFO's ``wr_cleared`` (the write side's answer to the read
+side's hold) crossing into clk_core through ``lsc_sync`` with no entry. It
+is listed with the other synchronized signals, and the host stream FIFOs'
+copies at the top too. Figures of PS2::
+
+    setup_slack_ns=0.021695 hold_slack_ns=0.008421 power_mw=19.805
+    die_area_um2=8787.4 core_area_um2=8346.3 cell_area_um2=6189.4
+    coverage: lines 99.5%, branches 98.5% by the design's own bench alone
+    drc: 15332 markers in 13 rules that stock blocks break too, not judged

@@ -9,54 +9,68 @@ compressed copy of each trace back to the host. It is built in ASAP7 at
 1.35 GHz as eight copies of one hardened partition (`lsc_port`) and a top
 (`lsc_top`) with 32 SRAM macros.
 
-![lsc_top after placement, run T8](runs/lsc_top_placed.png)
+![lsc_top after routing, run T16](runs/lsc_top_routed.png)
 
-The design is **not signed off**. Both levels are placed at full size with
-the real clock, and the partition also has its clock trees and routing, with
-a GDS. The top's clock trees and routing, and a whole sign-off run of each
-level, are the next work. Every figure below names the run that made it (see
-[runs/README.rst](runs/README.rst)). Runs P7 and T9 are the CI run of
-commit 2ed191c from a clean checkout.
+The design is **not signed off**. Both levels are routed to GDS at full
+size. The partition passes sign-off (run PS3, `SIGNOFF PASS`); the top's
+first whole sign-off run (TS1) and the misses that stand open are listed
+below and in [signoff/pending](signoff/pending). Every figure names the run
+that made it (see [runs/README.rst](runs/README.rst)).
+
+**RTL freeze:** the RTL is frozen at commit 90d32f4. Later RTL changes need
+a reason from a report, a review or a failing test, named in their commit
+and in the run record that asks for them.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | clk_core 740.7 ps (1.35 GHz) | 740.7 ps from the first run | all |
-| Placed setup, func, SS with 5% OCV, partition | WNS no worse than -37 ps (5%) | +51.2 ps | P7 |
-| Placed setup, func, SS with 5% OCV, top | WNS no worse than -37 ps (5%) | +34.4 ps | T9 |
-| Placed setup, shift | met | +1521.0 ps partition, +1061.1 ps top | P7, T9 |
-| Placed hold, func and shift, SS | met | +6.9 ps partition, +8.1 ps top (worst of both modes) | P7, T9 |
-| Cells per partition | about 35,000 | 31,598 synthesized, 35,113 placed | P7 |
-| Cells of the top's own logic | about 35,000 | 91,338 synthesized (2.6 times) | T9 |
-| Partition utilization at placement start | 68% | 68.4% (60.048 x 146.34 um) | P7 |
-| Top utilization at placement start | 62% | 62.3% (610.4 x 323.7 um) | T9 |
-| Channels between partitions | at most 12 um | 7.99 um | T9 |
-| SLVT share | at most 25% of cells | 2.5% partition, 17.9% top | P7, T9 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks | PS3 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, see below | TS1 |
+| Partition timing, sign-off, both modes, SS and FF | met | setup +21.7 ps, hold +8.4 ps | PS3 |
+| Top timing, func, SS (flow's extraction) | met | setup +15.9 ps, hold +17.1 ps | T16 |
+| Top hold, FF and shift | met | func FF -9.5 ps; shift -34.9 ps SS, -34.4 ps FF (rx lanes into the partitions) | T16 |
+| Global route overflow, router DRC | none | partition 0 and 0, top 0 and 0 | P11, T16 |
+| Cells per partition | about 35,000 | 31,598 synthesized, 37,207 routed | P11 |
+| Cells of the top's own logic | about 35,000 | 91,617 synthesized (2.6 times) | T16 |
+| Partition utilization at placement start | 68% | 67.9% of the core at the floorplan, 70.5% placed, 74.7% routed (60.048 x 146.34 um die) | P11 |
+| Top utilization at placement start | 62% | 62.0% at the floorplan, 63.7% placed, 65.0% routed (612.144 x 322.92 um die) | T16 |
+| Channels between partitions | at most 12 um | 8.208 um | T16 |
+| SLVT share | at most 25% of cells | 2.9% partition, 2.9% top (routed) | P11, T16 |
 | Throughput | 800 M records/s | 800.0 (bench `workload`) | bench |
-| Bench, 12 runs | pass | pass (sign-off `--only lock,design,bench`) | P7, T9 |
-| Mutants, partition | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 with the partition bench | sign-off `--only mutants` |
-| Partition routed, func, SS | setup and hold met, no overflow or router DRC | setup +22.9 ps, hold +27.4 ps (FF +8.6 ps), overflow 0, DRC 0 | P10 |
-| Capture insertion, skew, lane mismatch | 120 ps, 25 ps, +/-40 ps | SS 50.7 ps, 2.6 ps, -16.9 to -10.2 ps; FF 28.3 ps, 1.4 ps, -9.0 to -7.0 ps | P10 |
-| clk_core skew in a partition | 60 ps | 15.6 ps (43.8 ps early against late) | P10 |
-| clk_core skew across the hierarchy, insertion | 120 ps, 650 ps; clk_csr 765 ps | first trial at global route: skew at least 139 ps, insertion 671 ps, clk_csr 710 ps (top not routed: 352 tracks of overflow) | T11 |
-| Static IR drop | 0.5% partition, 1.5% top | not measured | |
+| Coverage, lines and branches | 90% | partition 100% and 100%, top 99.8% and 99.8% | coverage |
+| Mutants, partition | 85% of 30, 70% of 20 | 100% and 95% (one survivor, listed) | PS3 |
+| Capture insertion, skew, lane mismatch, partition | 120 ps, 25 ps, +/-40 ps | SS 50.7 ps, 2.6 ps, -16.9 to -10.2 ps; FF 28.3 ps, 1.4 ps, -9.0 to -7.0 ps | P11 |
+| clk_core skew in a partition | 60 ps | 15.6 ps | P11 |
+| clk_core skew across the hierarchy | 120 ps | 116.5 ps SS, 132.6 ps FF | T16 |
+| Insertion delay | clk_core 650 ps, clk_csr 765 ps | 609.2 ps and 664.3 ps | T16 |
+| Static IR drop | 0.5% partition, 1.5% top | 0.42% partition | PS3 |
+| Equivalence of each level's last netlist | proved | proved at both levels | CI |
+| Scan shift through every chain | exact | partition 5 chains, top 14 chains with its partitions | CI |
+| Control outputs after reset, four-state | none unknown | none unknown on both RTLs and the routed partition | CI |
 
 The top's own logic is well over its estimate. Most of it is storage that
 the function asks for (eight 8-entry reference queues of 160 bits, the
 16-report mismatch log, the bus and egress stages), and the top's height
-grew from the planned 280 um to 324 um to hold it at 62%. The
+grew from the planned 280 um to 323 um to hold it at 62%. The
 specification gives the breakdown.
 
 ## What is open
 
 Every open item stands in [signoff/pending](signoff/pending) with its
-figure and cause. The main ones: the top's routing and GDS (its first global
-route overflows in the distribution strip, run T11), a whole sign-off run of
-each level (DRC, LVS, power, IR, equivalence), the top's mutant check (its
-analysis outgrew this machine's memory), two partition mutants that no
-written rule reaches, and the benches' known gaps (scan mode, other core
-counts, the top's counter saturation).
+figure and cause. The main ones:
+
+- the top's whole sign-off run and its misses (run TS1);
+- hold of the rx lanes into the partitions in shift mode, where the
+  partitions' views ask for more hold than the tester's zero minimum gives,
+  and a few partition inputs at FF in func mode;
+- the clock insertion delays, which came out 41 ps (clk_core) and 101 ps
+  (clk_csr) short once the wires were extracted, and the skew across the
+  hierarchy at FF;
+- the top's mutant check, whose analysis outgrows this machine's memory;
+- one partition mutant that no written rule reaches, and the benches'
+  known gaps (scan mode, other core counts, the top's counter saturation).
 
 ## Using the repository
 
@@ -65,16 +79,27 @@ synthesis, layout, simulation and equivalence tools that
 [tools/README.rst](tools/README.rst) names with their versions,
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Verilator,
 Python 3 and GNU make. `build/` holds every result and is never committed.
+Where the `signoff` command cannot serve, a row of
+[signoff/pending](signoff/pending) starting with `tool:` says so and names
+the project's own check that stands in.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the checks that CI runs, ending in one summary line (28 minutes, run P7/T9) |
-| `make signoff-ci` | sign-off's lock, design and bench checks at both levels |
+| `make ci` | the test command: the checks that CI runs, ending in one summary line |
+| `make signoff` | every level rebuilt to GDS, sign-off at each level, then the project's own checks (outside CI) |
+| `make signoff-ci` | sign-off's lock, design, bench and coverage checks at both levels |
 | `make sim` | both benches in the simulator and in Verilator |
-| `make flow` | both levels from RTL through placement (about 4 minutes on 8 threads) |
-| `make route-port` | the partition's clock trees, routing, GDS and capture report (about 4 minutes) |
-| `make signoff-early` | sign-off's constraint checks on each level's netlist or placed DEF |
-| `make check-floorplan`, `make check-slack` | the project's own floorplan and placed-slack checks |
+| `make flow` | both levels from RTL through placement, with the partition routed for its views |
+| `make route-port`, `make route-top` | each level's clock trees, routing, final DEF and GDS |
+| `make port-views` | the routed partition's LEF, GDS and Liberty view per corner |
+| `make capture-port`, `make capture-top` | the capture report of the partition, and of all eight ports from the top's pins |
+| `make flat-timing`, `make clock-report` | timing and clocks across the hierarchy, flat, from sign-off's netlists and parasitics |
+| `make scan-port`, `make scan-top` | a pattern shifted through every chain of each level |
+| `make equivalence` | each level's last netlist proved equal to its RTL |
+| `make reset-four-state` | the four-state reset run of both levels |
+| `make utilization`, `make check-floorplan` | utilization, SLVT share and the floorplan rules |
+| `make check-slack`, `make check-slack-routed` | placed and routed slack against the pending list |
+| `make signoff-early` | sign-off's constraint checks on each level's placed DEF |
 | `make model`, `make model-test` | the Murphi models (outside CI), the reference model's self-checks |
 
 ## Documents
