@@ -117,3 +117,10 @@ check-capture-bad:
 	else \
 	  echo "the faulty capture arrivals failed the report, as they must"; \
 	fi
+
+# picture of the routed partition
+.PHONY: image-port
+image-port: build/lsc_port/final.done
+	$(route_orfs) run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(abspath flow/common/layout_image.tcl) \
+	  IMAGE_DEF=$(FLOW_BUILD)/lsc_port/final.def IMAGE_FILE=$(FLOW_BUILD)/lsc_port/final.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_lsc_port) \
+	  > build/lsc_port/final_image.log 2>&1 || { tail -30 build/lsc_port/final_image.log; exit 1; }

@@ -101,3 +101,10 @@ build/lsc_top/final.done: build/lsc_top/droute.done
 	$(call top_stage_report,final,6_final.odb,final_fast,REPORT_MODE=func CORNER=BC)
 	$(call top_stage_report,final,6_final.odb,final_fast_shift,REPORT_MODE=shift CORNER=BC)
 	touch $@
+
+# picture of the routed top
+.PHONY: image-top
+image-top: build/lsc_top/final.done
+	$(top_route_orfs) run OPENROAD_EXE=$(VIEW_EXE) RUN_SCRIPT=$(abspath flow/common/layout_image.tcl) \
+	  IMAGE_DEF=$(FLOW_BUILD)/lsc_top/final.def IMAGE_FILE=$(FLOW_BUILD)/lsc_top/final.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_lsc_top) \
+	  > build/lsc_top/final_image.log 2>&1 || { tail -30 build/lsc_top/final_image.log; exit 1; }
