@@ -83,7 +83,8 @@ puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
 # clk_csr, and launches no clk_core data.
 set divider_pins [get_pins -of_objects [get_cells -quiet {u_csr_clock/divided*}] -filter "name == CLK"]
 set top_arrivals [rise_arrivals clk_core [get_pins [lmap pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
-  expr {[get_property [get_cells -of_objects $pin] is_macro] || [string match "u_csr_clock/divided*" [get_full_name $pin]] ? [continue] : $pin}
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  expr {$master eq "lsc_port" || [string match fakeram* $master] || [string match "u_csr_clock/divided*" [get_full_name $pin]] ? [continue] : $pin}
 }]]]
 spread clk_core_divider [dict values [rise_arrivals clk_core $divider_pins]] $summary
 set port_arrivals [rise_arrivals clk_core [get_pins u_port*/clk_core]]
