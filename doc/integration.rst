@@ -193,39 +193,33 @@ held at 0.
 Hand-off views
 --------------
 
-The hand-off is one set of views a level. What exists today is written by
-the flow from the last placement. Nothing is routed yet, so the views that
-need routing do not exist.
+The hand-off is one set of views a level, gathered by ``make handoff`` into
+``build/handoff`` from the last routed layout of each level.
 
 =================================  ==================================================  ==========================
-View                               Contents                                            State
+View                               Contents                                            Source
 =================================  ==================================================  ==========================
-partition LEF                      abstract of ``lsc_port`` from its placed outline,   written by the flow, in
-                                   pins and blocked layers                             ``build/lsc_port/views``
-partition Liberty                  timing view of ``lsc_port`` at the slow, typical    written by the flow, in
-                                   and fast corners, one session a corner              ``build/lsc_port/views``,
-                                                                                       from placement parasitics
+partition LEF                      abstract of the routed ``lsc_port``, pins and       ``make port-views``
+                                   blocked layers
+partition Liberty                  timing view of the routed ``lsc_port`` at the       ``make port-views``, one
+                                   slow, typical and fast corners, with propagated     session a corner, from
+                                   clocks and extracted wires                          constraints without
+                                                                                       ``set_driving_cell``
+GDS                                the partition alone, and the top merged with the    ``make route-port``,
+                                   eight partitions (the SRAM models have no layout)   ``make route-top``
+netlist                            final netlist of each level, with scan chains       the same
+SPEF                               parasitics of each level from the flow's            the same
+                                   extraction
 SDC                                constraints of each level for ``func`` and          in the repository
                                    ``shift``, in one file a level
-pin order                          the south and north pin-order files of each level   in the repository
-netlist                            synthesized netlist of each level                   written by the flow; not
-                                                                                       final, scan chains are
-                                                                                       stitched only in layout
-top LEF and Liberty                abstract and timing views of the top                not built
-GDS                                the partition alone                                 written by ``make
-                                                                                       route-port``, not yet
-                                                                                       checked by DRC or LVS
-GDS                                the top, merged with the eight partitions and the   not built (the top is not
-                                   32 SRAM macros                                      routed)
-SPEF                               parasitics of each level at each corner             not built
-capture report                     per-lane capture timing at SS and FF, from the      written by ``make
-                                   routed partition, the same for all eight ports      capture-port`` (run P10)
+pin order                          the pin-order files of each level                   in the repository
+capture report                     per-lane capture timing of all eight ports from     ``make capture-top``
+                                   the top's pins, at SS and FF
 =================================  ==================================================  ==========================
 
-The top's placement reads the partition's LEF and its slow Liberty view in
-place of the partition, so those views are what the chip would see of a
-partition today. Their timing rests on placement parasitics and ideal
-clocks. The partition now has its clock trees and routing (run P10), but
-the views are still written from its placed database.
-A single hand-off target that gathers every view from the last routed
-database of each level is not in the Makefile yet.
+The top reads the partition's LEF, GDS and Liberty views in place of the
+partition, and its clock tree allows for the partition's own clk_core
+insertion that the views carry. No LEF or Liberty view of the top itself is
+written, since the chip places the top as its only block of this kind and
+reads the top's netlist and SPEF. Sign-off signs a level only with
+``SIGNOFF PASS``; the partition has it (run PS3) and the top does not yet.
