@@ -103,3 +103,12 @@ reason = "no writable register field lies above bit 8"
 what = "unread_input"
 names = ["s_axis_tdata[160]", "s_axis_tdata[161]", "s_axis_tdata[162]", "s_axis_tdata[163]", "s_axis_tdata[164]", "s_axis_tdata[165]", "s_axis_tdata[166]", "s_axis_tdata[167]", "s_axis_tdata[168]", "s_axis_tdata[169]", "s_axis_tdata[170]", "s_axis_tdata[171]", "s_axis_tdata[172]", "s_axis_tdata[173]", "s_axis_tdata[174]", "s_axis_tdata[175]", "s_axis_tdata[176]", "s_axis_tdata[177]", "s_axis_tdata[178]", "s_axis_tdata[179]", "s_axis_tdata[180]", "s_axis_tdata[181]", "s_axis_tdata[182]", "s_axis_tdata[183]", "s_axis_tdata[184]", "s_axis_tdata[185]", "s_axis_tdata[186]", "s_axis_tdata[187]", "s_axis_tdata[188]", "s_axis_tdata[189]", "s_axis_tdata[190]", "s_axis_tdata[191]", "s_axis_tdata[192]", "s_axis_tdata[193]", "s_axis_tdata[194]", "s_axis_tdata[195]", "s_axis_tdata[196]", "s_axis_tdata[197]", "s_axis_tdata[198]", "s_axis_tdata[199]", "s_axis_tdata[200]", "s_axis_tdata[201]", "s_axis_tdata[202]", "s_axis_tdata[203]", "s_axis_tdata[204]", "s_axis_tdata[205]", "s_axis_tdata[206]", "s_axis_tdata[207]", "s_axis_tdata[208]", "s_axis_tdata[209]", "s_axis_tdata[210]", "s_axis_tdata[211]", "s_axis_tdata[212]", "s_axis_tdata[213]", "s_axis_tdata[214]", "s_axis_tdata[215]", "s_axis_tdata[216]", "s_axis_tdata[217]", "s_axis_tdata[218]", "s_axis_tdata[219]", "s_axis_tdata[220]", "s_axis_tdata[221]", "s_axis_tdata[222]", "s_axis_tdata[223]", "s_axis_tdata[224]", "s_axis_tdata[225]", "s_axis_tdata[226]", "s_axis_tdata[227]", "s_axis_tdata[228]", "s_axis_tdata[229]", "s_axis_tdata[230]", "s_axis_tdata[231]", "s_axis_tdata[232]", "s_axis_tdata[233]", "s_axis_tdata[234]", "s_axis_tdata[235]", "s_axis_tdata[236]", "s_axis_tdata[237]", "s_axis_tdata[238]", "s_axis_tdata[239]", "s_axis_tdata[240]", "s_axis_tdata[241]", "s_axis_tdata[242]", "s_axis_tdata[243]", "s_axis_tdata[244]", "s_axis_tdata[245]", "s_axis_tdata[246]", "s_axis_tdata[247]", "s_axis_tdata[248]", "s_axis_tdata[249]", "s_axis_tdata[250]", "s_axis_tdata[251]", "s_axis_tdata[252]", "s_axis_tdata[253]", "s_axis_tdata[254]", "s_axis_tdata[255]"]
 reason = "a reference record fills TDATA[159:0] of its beat, and the bits above are ignored"
+
+# The rx scan chains start at the top's scan inputs and enter each partition
+# straight, so in func mode an asynchronous pin meets an rx clock there.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "scan inputs, held by the tester; in func mode scan_en is 0, so no flop takes its scan input and nothing crosses"
