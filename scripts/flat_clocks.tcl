@@ -41,6 +41,10 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
       set kind macro
     } elseif {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} {
       set kind clock_source
+    } elseif {[string match "*u_csr_clock?divided*" $name]} {
+      # The clk_csr divider's output reaches the clock only through the
+      # bypass mux, where clk_csr is defined, so the timer sees no clock on it.
+      set kind clock_source
     } elseif {[string match "*/u_trace_rx/capture_*" $name]} {
       set kind capture
     } else {
