@@ -175,6 +175,71 @@ The top's share is 21.5% here and 17.8% in the placed report, which counts
 its 23,561 taps among the cells. The target fails while the top has no
 final layout, as it must.
 
+Runs H2 and H3: the routed top
+------------------------------
+
+H2 and H3 ran on the outputs of the whole sign-off runs: the partition's of
+run PS3 and the top's of run TS1 (the routed top of run T16), each
+``layout/final.v`` with ``parasitics/SS.spef`` and ``FF.spef`` (``make -j 2
+flat-timing clock-report capture-top``, four sessions in 9 minutes). H3
+differs from H2 only in the clock report, which now counts the clk_csr
+divider as a clock source: its output reaches clk_csr only through the
+bypass mux, where clk_csr is defined, so the timer sees no clock on it, and
+in H2 it stood as the earliest clk_core register (304.7 ps at SS).
+
+==============  ==========  ==========  ==========  ==========
+Mode, corner    Setup WNS   Setup TNS   Hold WNS    Hold TNS
+==============  ==========  ==========  ==========  ==========
+func, SS        +23.5 ps    0           +17.2 ps    0
+shift, SS       +1033.6 ps  0           +0.1 ps     0
+func, FF        +89.6 ps    —           -1.4 ps     -2.2 ps
+shift, FF       +1314.1 ps  —           -16.6 ps    -569.5 ps
+==============  ==========  ==========  ==========  ==========
+
+The FF misses in func are three D pins of ``u_column6/u_queue``; in shift
+they are paths from the clk_csr registers of ``u_csr`` to its clk_core
+ones, which share clk_core through the bypass in that mode. The flow
+repaired hold with ``scan_mode`` held low, so it never saw them. The rx
+lanes, which the top alone misses in shift by 34.9 ps (run T16, through
+the partitions' views), meet hold flat: every rx group holds by 9.9 ps or
+more at FF. Flat, the capture flops' D checks fall away in shift, where
+``scan_en`` selects the scan input, while the partitions' views, written in
+func mode, keep them.
+
+Clocks at SS (H3), rising-edge arrival at each register clock pin:
+
+================================  =======  =======  =======  =======  ======
+Sinks                             Count    Mean     Min      Max      Skew
+================================  =======  =======  =======  =======  ======
+clk_core, each partition          8,076    610 -635 602.2    640.6    16.0
+clk_core, top registers           41,089   607.0    565.0    681.2    116.2
+clk_core, whole hierarchy         105,697  615.3    565.0    681.2    116.2
+clk_core, SRAMs and partitions    64       547.2    458.8    582.6    (apart)
+clk_csr                           191      672.3    665.5    680.9    15.4
+clk_host                          1,625    175.0    172.5    177.6    5.1
+rx clock, each port's capture     40       48.7     47.9     49.4     1.5
+================================  =======  =======  =======  =======  ======
+
+Setup at FF is reported and not judged. At FF the hierarchy's skew is
+95.7 ps. The skew across the hierarchy meets
+its 120 ps at both corners, and so does each partition's 60 ps. The mean
+insertions fall short of their aims of 650 and 765 ps by 34.7 and 92.7 ps,
+which the report prints and does not judge; they stand in the pending list.
+
+The capture report of all eight ports from the top's pins passes at both
+corners. The eight ports read alike, since the partitions are copies and
+each rx clock and lane runs straight from its pin:
+
+======  ==========  ========  =======================
+Corner  Insertion   Skew      Lane mismatch
+======  ==========  ========  =======================
+SS      50.8 ps     2.6 ps    -16.5 to -9.9 ps
+FF      28.4 ps     1.4 ps    -8.8 to -6.9 ps
+======  ==========  ========  =======================
+
+The per-lane table of every port and corner is ``build/hier/capture_top.rst``,
+which ``make handoff`` hands over.
+
 Faulty cases
 ------------
 
@@ -198,7 +263,5 @@ All four fail as they must.
 Not run
 -------
 
-Nothing here has run on the routed top, so no flat figure of the top, and
-no ``clk_core`` figure across the hierarchy, stands yet. The top's
-sign-off output folder is the default input, and the targets fail until it
-exists.
+Flat timing judges setup at SS only, as sign-off's corners do. The flat
+sessions have not run in shift at the typical corner.
