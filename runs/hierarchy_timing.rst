@@ -211,7 +211,7 @@ Clocks at SS (H3), rising-edge arrival at each register clock pin:
 ================================  =======  =======  =======  =======  ======
 Sinks                             Count    Mean     Min      Max      Skew
 ================================  =======  =======  =======  =======  ======
-clk_core, each partition          8,076    610 -635 602.2    640.6    16.0
+clk_core, each partition          8,076    610-635  602.2    640.6    16.0
 clk_core, top registers           41,089   607.0    565.0    681.2    116.2
 clk_core, whole hierarchy         105,697  615.3    565.0    681.2    116.2
 clk_core, SRAMs and partitions    64       547.2    458.8    582.6    (apart)
