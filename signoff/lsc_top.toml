@@ -51,10 +51,12 @@ files = ["tb/lsc_tb_pkg.sv", "tb/lsc_top_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=link_start", "+test=discards", "+test=log_lost"]
 
-# Scan is stitched after placement, and both test pins are low in use.
+# Scan is stitched after placement, and both test pins are low in use. The
+# top's clk_core chains end on the first partition's scan inputs, which the
+# partition does not read with scan_en low.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
