@@ -53,10 +53,10 @@ plusargs = ["+test=link_start", "+test=discards", "+test=log_lost"]
 
 # Scan is stitched after placement, and both test pins are low in use. The
 # top's clk_core chains end on the first partition's scan inputs, which the
-# partition does not read with scan_en low.
+# partition does not read with scan_en low, so those pins are held too.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "lsc_port/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
