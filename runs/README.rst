@@ -98,6 +98,11 @@ all five chains (four of 2,019 flops on clk_core, one of 1,506 on rx_clk)
 shift a pattern from ``scan_in`` to ``scan_out`` after exactly their length,
 and the check rejects a chain broken on purpose.
 
+``hierarchy_timing.rst`` also holds runs H2 and H3, the same scripts on
+the routed top of run T16 with the sign-off outputs of runs PS3 and TS1:
+flat timing, clocks across the hierarchy and the capture of all eight ports
+at SS and FF.
+
 ``hierarchy_timing.rst`` is the first run (H1) of the project's own
 scripts across the hierarchy: flat timing, clocks, capture of all eight
 ports from the top's pins, and utilization with the SLVT share. It ran on

@@ -1,0 +1,80 @@
+Top sign-off runs
+=================
+
+Run TS1 is the first whole sign-off run of lsc_top (``signoff run
+signoff/lsc_top.toml -j 4 --record``, version 1.6d). It judged the routed
+top of run T16 with the partition's views of run P11, which run PS3 signed
+off. It ran on 4 cores, beside other work, for more than two hours.
+
+Verdict by check
+----------------
+
+============  =======  ======================================================
+Check         Result   Items
+============  =======  ======================================================
+rebuilt       N/A      no [[rebuilt]] view is listed
+frozen        N/A      the configuration freezes nothing
+lock          PASS     2 of 2 items passed
+size          PASS     2 of 2 items passed
+antenna       N/A      the kit has no antenna rules
+design        PASS     14 of 14 items passed
+structure     FAIL     4 of 6 items passed
+placement     PASS     4 of 4 items passed
+crossings     FAIL     5 of 6 items passed
+equiv         FAIL     5 of 6 items passed
+grid          PASS     7 of 7 items passed
+rtl           FAIL     5 of 6 items passed
+coverage      PASS     3 of 3 items passed
+lvs           PASS     7 of 7 items passed
+bench         PASS     24 of 24 items passed
+electrical    FAIL     12 of 13 items passed
+parasitics    PASS     3 of 3 items passed
+slack         FAIL     38 of 42 items passed
+corners       PASS     11 of 11 items passed
+power         PASS     12 of 12 items passed
+macros        PASS     15 of 15 items passed
+============  =======  ======================================================
+
+The checks not in the table (clocks, sdc, constrained, exceptions, routing,
+ir, drc, gatesim, mutants, levels, record) had not ended when this record
+was written; the run's last lines go into ``runs/README.rst`` once it ends.
+
+Misses and what became of them
+------------------------------
+
+structure
+    The responses are OKAY only, so ``s_axil_bresp`` and ``s_axil_rresp``
+    are constant, and 127 inputs are unread: address bits [1:0] and byte
+    strobes (whole-word access), write data above bit 8 (no wider writable
+    field) and TDATA above bit 159 (a reference record fills the low 160
+    bits). All are rules of the interface, now listed under ``[[allow]]``
+    with their reasons. A later ``--only structure`` run passes (7 of 7).
+
+crossings
+    The rx chains' scan inputs enter each partition straight from the top's
+    scan pins, so in func mode an asynchronous pin meets an rx clock there.
+    With scan_en low no flop takes its scan input, and the entry is listed
+    as static. A later ``--only crossings`` run passes.
+
+equiv, rtl
+    The top's clk_core chains end on the first partition's scan inputs,
+    which the synthesized netlist and the RTL tie to the top's scan pins.
+    The partition does not read them with scan_en low (its own equivalence
+    shows it), so they are held at 0 with the test pins. A later ``--only
+    equiv,rtl`` run passes both (6 of 6 each).
+
+electrical
+    160 rx lane ports meet the partition's pins with no buffer at the top:
+    the lanes run straight to the partition, whose first cell behind each
+    pin is the lane's input buffer, matched to the capture tree's root. The
+    fix is a buffer of one cell type on every lane and on each rx clock at
+    the top, which keeps the lanes matched.
+
+slack
+    Hold misses in shift at SS, TT and FF on the rx lanes into the
+    partitions (up to 34.9 ps at SS, 160 to 224 endpoints): the partition's
+    Liberty view, written in func mode, keeps the capture flops' D hold
+    checks, which fall away in shift where scan_en selects the scan input.
+    Flat timing of the same layouts (run H2) finds every rx group holding
+    by 9.9 ps or more in shift at FF. The hold miss in func at FF is 1.3 ps
+    on two D pins of ``u_column6/u_queue``, which flat timing finds too.

@@ -12,10 +12,10 @@ compressed copy of each trace back to the host. It is built in ASAP7 at
 ![lsc_top after routing, run T16](runs/lsc_top_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS at full
-size. The partition passes sign-off (run PS3, `SIGNOFF PASS`); the top's
-first whole sign-off run (TS1) and the misses that stand open are listed
-below and in [signoff/pending](signoff/pending). Every figure names the run
-that made it (see [runs/README.rst](runs/README.rst)).
+size. The partition passes sign-off (run PS3, `SIGNOFF PASS`). The top's
+first whole sign-off run (TS1) fails, and its misses stand in
+[signoff/pending](signoff/pending) with their causes. Every figure names the
+run that made it (see [runs/README.rst](runs/README.rst)).
 
 **RTL freeze:** the RTL is frozen at commit 90d32f4. Later RTL changes need
 a reason from a report, a review or a failing test, named in their commit
@@ -27,7 +27,7 @@ and in the run record that asks for them.
 |---|---|---|---|
 | Clock | clk_core 740.7 ps (1.35 GHz) | 740.7 ps from the first run | all |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks | PS3 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, see below | TS1 |
+| Sign-off, top | SIGNOFF PASS | not passed: rx lane port buffers, hold in shift through the partitions' views, two hold endpoints at FF, the mutant analysis (memory); structure, crossings, equiv and rtl mended since | TS1 |
 | Partition timing, sign-off, both modes, SS and FF | met | setup +21.7 ps, hold +8.4 ps | PS3 |
 | Top timing, func, SS (flow's extraction) | met | setup +15.9 ps, hold +17.1 ps | T16 |
 | Top hold, FF and shift | met | func FF -9.5 ps; shift -34.9 ps SS, -34.4 ps FF (rx lanes into the partitions) | T16 |
@@ -43,8 +43,10 @@ and in the run record that asks for them.
 | Mutants, partition | 85% of 30, 70% of 20 | 100% and 95% (one survivor, listed) | PS3 |
 | Capture insertion, skew, lane mismatch, partition | 120 ps, 25 ps, +/-40 ps | SS 50.7 ps, 2.6 ps, -16.9 to -10.2 ps; FF 28.3 ps, 1.4 ps, -9.0 to -7.0 ps | P11 |
 | clk_core skew in a partition | 60 ps | 15.6 ps | P11 |
-| clk_core skew across the hierarchy | 120 ps | 116.5 ps SS, 132.6 ps FF | T16 |
-| Insertion delay | clk_core 650 ps, clk_csr 765 ps | 609.2 ps and 664.3 ps | T16 |
+| clk_core skew across the hierarchy, flat | 120 ps | 116.2 ps SS, 95.7 ps FF | H3 |
+| Insertion delay, flat, SS | clk_core 650 ps, clk_csr 765 ps | 615.3 ps and 672.3 ps | H3 |
+| Flat timing across the hierarchy | met | setup +23.5 ps and hold +17.2 ps in func at SS, hold +0.1 ps in shift at SS; hold -1.4 ps (func) and -16.6 ps (shift) at FF | H2 |
+| Capture, all eight ports from the top's pins | 120 ps, 25 ps, +/-40 ps | SS 50.8 ps, 2.6 ps, -16.5 to -9.9 ps; FF 28.4 ps, 1.4 ps, -8.8 to -6.9 ps | H2 |
 | Static IR drop | 0.5% partition, 1.5% top | 0.42% partition | PS3 |
 | Equivalence of each level's last netlist | proved | proved at both levels | CI |
 | Scan shift through every chain | exact | partition 5 chains, top 14 chains with its partitions | CI |
@@ -61,13 +63,14 @@ specification gives the breakdown.
 Every open item stands in [signoff/pending](signoff/pending) with its
 figure and cause. The main ones:
 
-- the top's whole sign-off run and its misses (run TS1);
-- hold of the rx lanes into the partitions in shift mode, where the
-  partitions' views ask for more hold than the tester's zero minimum gives,
-  and a few partition inputs at FF in func mode;
-- the clock insertion delays, which came out 41 ps (clk_core) and 101 ps
-  (clk_csr) short once the wires were extracted, and the skew across the
-  hierarchy at FF;
+- the top's sign-off misses (run TS1): no top-level buffer on the 160 rx
+  lanes, which run straight into the partitions; hold in shift on those
+  lanes, which the partitions' func-mode views keep and flat timing finds
+  met; and two hold endpoints at FF;
+- hold at FF in flat timing (1.4 ps in func, 16.6 ps in shift between the
+  clk_csr and clk_core registers, which share clk_core in shift);
+- the clock insertion delays, which came out 35 ps (clk_core) and 93 ps
+  (clk_csr) short once the wires were extracted;
 - the top's mutant check, whose analysis outgrows this machine's memory;
 - one partition mutant that no written rule reaches, and the benches'
   known gaps (scan mode, other core counts, the top's counter saturation).
