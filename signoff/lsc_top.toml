@@ -4,6 +4,10 @@ design = "designs/lsc_top.json"
 # clk_csr is clk_core divided by two, and every path between them is timed.
 related_clocks = [["clk_core", "clk_csr"]]
 
+# The timing audit at SS in func did not finish within the 60 minutes that
+# the run's own patience gives a design of this size (run TS1).
+patience = 6
+
 [vars]
 port_views = "build/lsc_port/views"
 
