@@ -33,11 +33,20 @@ slack         FAIL     38 of 42 items passed
 corners       PASS     11 of 11 items passed
 power         PASS     12 of 12 items passed
 macros        PASS     15 of 15 items passed
+gatesim       PASS     24 of 24 items passed
+ir            PASS     2 of 2 items passed
+sdc           ERROR    no verdict: the timing audit timed out
+exceptions    ERROR    no verdict: the timing audit timed out
+constrained   ERROR    no verdict: the timing audit timed out
+clocks        ERROR    no verdict: the timing audit timed out
 ============  =======  ======================================================
 
-The checks not in the table (clocks, sdc, constrained, exceptions, routing,
-ir, drc, gatesim, mutants, levels, record) had not ended when this record
-was written; the run's last lines go into ``runs/README.rst`` once it ends.
+The checks not in the table (routing, drc, mutants, levels and record) had
+not ended when this record was written, after two and a half hours; the
+DRC deck had run on 60 of its 410 windows, and the mutant analysis had
+been stopped once when the machine's free memory fell to 6 GB (one proof
+step at 19 GB). The next whole run of the top, with the mended lists and
+a higher patience, is the one to complete.
 
 Misses and what became of them
 ------------------------------
@@ -69,6 +78,15 @@ electrical
     pin is the lane's input buffer, matched to the capture tree's root. The
     fix is a buffer of one cell type on every lane and on each rx clock at
     the top, which keeps the lanes matched.
+
+sdc, exceptions, constrained, clocks
+    The timing audit at SS in func, which these four checks share, had not
+    finished after its time-out of 60 minutes (the run's own patience of 3
+    for a design of this size), and its log fills with STA-1010: clk_core
+    (740.7 ps) and clk_host (1000 ps) have no common period. No verdict
+    exists. The configuration now gives ``patience = 6``. The early run on
+    the placed top finds no unconstrained endpoint and no constraint that
+    matches nothing.
 
 slack
     Hold misses in shift at SS, TT and FF on the rx lanes into the
