@@ -68,7 +68,8 @@ Sign-off runs
 -------------
 
 Whole runs of the ``signoff`` command, recorded in ``signoff_port.rst``
-and ``signoff_top.rst``, with their figures in ``signoff.csv``.
+and ``signoff_top.rst``, with their figures in ``signoff.csv``, which
+``signoff run --record`` writes (only PS3's so far, since TS1 had not ended).
 
 =====  =====  ======================================  ==================================================
 Run    Level  Layout                                  Verdict

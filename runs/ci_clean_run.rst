@@ -54,3 +54,30 @@ d0815f7    10 of 10  the scan shift of the routed partition                 27 m
 
 In the last of them the longest steps were the early sign-off runs (712 s),
 the function checks (291 s) and the partition's mutants (280 s).
+
+Both levels routed
+------------------
+
+From commit e1f1077 on, CI runs two groups side by side: the function
+checks on 4 cores, and the layout on 8 through both levels' detailed
+routing and GDS. Then come scan shift at both levels, equivalence, the
+four-state reset run, the early sign-off, the floorplan rules, placed and
+routed slack against the pending list, and the hierarchy reports' faulty
+cases. Runs from clean checkouts, with an empty home folder and an empty
+``build/``:
+
+=========  ========  ================================================  ===========
+Commit     Steps     Result                                            Time
+=========  ========  ================================================  ===========
+4d69329    14 of 15  placed slack failed on the top (column 0's        44 min 38 s
+                     reset fanout, mended by the tree stage's repair;
+                     now in the pending list)
+203af37    15 of 15  every step passed                                 45 min 37 s
+=========  ========  ================================================  ===========
+
+In the run of 203af37 the longest steps were the top's clock trees,
+routing and final GDS (1,303 s), the function checks with coverage
+(1,054 s, beside the layout), the early sign-off runs (690 s), the
+partition's mutants (629 s, beside the layout) and the flow through the
+top's placement with the partition routed (330 s). The routed layouts of
+both levels came out the same as runs P11 and T16.
