@@ -90,7 +90,7 @@ the project's own check that stands in.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the checks that CI runs, ending in one summary line |
+| `make ci` | the test command: the checks that CI runs, ending in one summary line (about 46 minutes, two groups on 12 cores) |
 | `make signoff` | every level rebuilt to GDS, sign-off at each level, then the project's own checks (outside CI) |
 | `make signoff-ci` | sign-off's lock, design, bench and coverage checks at both levels |
 | `make sim` | both benches in the simulator and in Verilator |
