@@ -40,7 +40,7 @@ step scan            make scan-port scan-top check-scan-bad check-scan-top-bad
 step flat_timing     make flat-timing clock-report
 step utilization     make utilization check-floorplan
 step reset           make reset-four-state
-step equivalence     make eqcheck-port eqcheck-top
+step equivalence     make equivalence
 
 echo "steps failed:${failed_steps:- none}"
 echo "$passed passed, $failed failed"
