@@ -61,8 +61,9 @@ The partition run takes under a second in Verilator, and the three top runs
 1.1 to 4.1 seconds each. All four pass in both simulators, on seeds 1 and 2,
 and ``discards`` also on every odd seed up to 11.
 
-Before commit 90d32f4 every run of the top bench failed on even seeds, the
-new ones too: the bench then releases ``rst_host_n`` in the same instant as
+Before commit 90d32f4 the top bench's traffic runs (``workload``,
+``mismatch``, ``idle_core``, ``errors``) failed on even seeds, where the
+bench releases ``rst_host_n`` in the same instant as
 ``rst_core_n`` at power-up, which Gaillardia-LSC interface allows, and every
 core of every port came out of power-up out of step (OUT_OF_STEP read
 0x1FF). With that commit they pass.
