@@ -39,9 +39,10 @@ sdc           ERROR    no verdict: the timing audit timed out
 exceptions    ERROR    no verdict: the timing audit timed out
 constrained   ERROR    no verdict: the timing audit timed out
 clocks        ERROR    no verdict: the timing audit timed out
+routing       PASS     5 of 5 items passed
 ============  =======  ======================================================
 
-The checks not in the table (routing, drc, mutants, levels and record) had
+The checks not in the table (drc, mutants, levels and record) had
 not ended when this record was written, after two and a half hours; the
 DRC deck had run on 60 of its 410 windows, and the mutant analysis had
 been stopped once when the machine's free memory fell to 6 GB (one proof

@@ -27,7 +27,7 @@ and in the run record that asks for them.
 |---|---|---|---|
 | Clock | clk_core 740.7 ps (1.35 GHz) | 740.7 ps from the first run | all |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks | PS3 |
-| Sign-off, top | SIGNOFF PASS | not passed: rx lane port buffers, hold in shift through the partitions' views, two hold endpoints at FF, a timing audit without verdict after its time-out; structure, crossings, equiv and rtl mended since; routing, DRC and mutants not ended when recorded | TS1 |
+| Sign-off, top | SIGNOFF PASS | not passed: rx lane port buffers, hold in shift through the partitions' views, two hold endpoints at FF, a timing audit without verdict after its time-out; structure, crossings, equiv and rtl mended since; DRC and mutants not ended when recorded | TS1 |
 | Partition timing, sign-off, both modes, SS and FF | met | setup +21.7 ps, hold +8.4 ps | PS3 |
 | Top timing, func, SS (flow's extraction) | met | setup +15.9 ps, hold +17.1 ps | T16 |
 | Top hold, FF and shift | met | func FF -9.5 ps; shift -34.9 ps SS, -34.4 ps FF (rx lanes into the partitions) | T16 |
@@ -67,7 +67,7 @@ figure and cause. The main ones:
   lanes, which run straight into the partitions; hold in shift on those
   lanes, which the partitions' func-mode views keep and flat timing finds
   met; two hold endpoints at FF; and the timing audit (sdc, exceptions,
-  constrained, clocks), which timed out after 60 minutes; TS1's routing,
+  constrained, clocks), which timed out after 60 minutes; TS1's
   DRC and mutant checks had not ended when it was recorded;
 - hold at FF in flat timing (1.4 ps in func, 16.6 ps in shift between the
   clk_csr and clk_core registers, which share clk_core in shift);
