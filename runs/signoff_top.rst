@@ -39,7 +39,7 @@ sdc           ERROR    no verdict: the timing audit timed out
 exceptions    ERROR    no verdict: the timing audit timed out
 constrained   ERROR    no verdict: the timing audit timed out
 clocks        ERROR    no verdict: the timing audit timed out
-routing       PASS     5 of 5 items passed
+routing       PASS     6 of 6 items passed
 ============  =======  ======================================================
 
 The checks not in the table (drc, mutants, levels and record) had
