@@ -11,6 +11,11 @@ TOP_ROUTE_LOGS := $(FLOW_BUILD)/lsc_top/orfs/logs/asap7/lsc_top/base
 TOP_ROUTE_ORFS_REPORTS := $(FLOW_BUILD)/lsc_top/orfs/reports/asap7/lsc_top/base
 PORT_CLOCK_FILE := $(PORT_ABSTRACT)/clock_slow.txt
 
+# A stage report at one corner reads the flow's single library list, whose
+# partition view is the slow one; the FF reports name the fast view instead.
+TOP_FAST_REPORT_LIBS := $(abspath $(PORT_ABSTRACT))/lsc_port_fast.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+
 # The routed partition's clk_core figures from its pin, which the top's tree and reports
 # add to its pins' arrivals.
 port_clock_figure = $$(awk '$$1 == "$(1)" {print $$2}' $(PORT_CLOCK_FILE))
@@ -43,7 +48,7 @@ cts-top: build/lsc_top/cts.done
 grt-top: build/lsc_top/grt.done
 route-top: build/lsc_top/final.done
 final-top: build/lsc_top/final.done
-.PRECIOUS: build/lsc_top/cts.key build/lsc_top/cts.done build/lsc_top/grt.key build/lsc_top/grt.done build/lsc_top/droute.done build/lsc_top/final.done
+.PRECIOUS: build/lsc_top/cts.key build/lsc_top/cts.done build/lsc_top/grt.key build/lsc_top/grt.done build/lsc_top/droute.done build/lsc_top/eco.key build/lsc_top/final.done
 
 # clock trees
 build/lsc_top/cts.key: build/lsc_top/place.done build/lsc_port/abstract.done FORCE
@@ -90,16 +95,36 @@ build/lsc_top/droute.done: build/lsc_top/grt.done
 	$(call top_stage_report,route,5_route.odb,route,REPORT_MODE=func)
 	touch $@
 
-# Final report, DEF and GDS with the partitions' and SRAMs' layouts merged,
-# and the reports by mode and corner
-build/lsc_top/final.done: build/lsc_top/droute.done
-	$(top_route_orfs) do-finish do-gds > build/lsc_top/final.log 2>&1 || { tail -30 build/lsc_top/final.log; exit 1; }
+# ECO, then the final report, DEF and GDS with the partitions' and SRAMs'
+# layouts merged, and the reports by mode and corner
+# tools/route_top_eco.tcl times the routed top in func and shift at SS and FF
+# at once, repairs hold with a margin in all four and routes the new cells;
+# its database stands where the flow's fill step would leave one. A router
+# marker or wiring fault after it fails the stage.
+TOP_ECO_HOLD_MARGIN_PS := 10
+TOP_ECO_SETUP_MARGIN_PS := 5
+build/lsc_top/eco.key: build/lsc_top/droute.done FORCE
+	$(call content_key,tools/route_top_eco.tcl,$(TOP_ECO_HOLD_MARGIN_PS) $(TOP_ECO_SETUP_MARGIN_PS))
+
+build/lsc_top/final.done: build/lsc_top/droute.done build/lsc_top/eco.key
+	rm -f $(TOP_ROUTE_RESULTS)/6_* $(TOP_ROUTE_REPORTS)/eco/summary.txt
+	@mkdir -p $(TOP_ROUTE_REPORTS)/eco
+	$(top_route_orfs) run RUN_SCRIPT=$(abspath tools/route_top_eco.tcl) \
+	  ECO_INPUT=$(TOP_ROUTE_RESULTS)/5_route.odb ECO_OUTPUT=$(TOP_ROUTE_RESULTS)/6_1_fill.odb \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN_PS) \
+	  ECO_REPORT=$(TOP_ROUTE_REPORTS)/eco/summary.txt > build/lsc_top/eco.log 2>&1
+	@if [ ! -s $(TOP_ROUTE_REPORTS)/eco/summary.txt ] || [ ! -s $(TOP_ROUTE_RESULTS)/6_1_fill.odb ]; then \
+	  tail -30 build/lsc_top/eco.log; echo "the ECO stage ended without its database or summary"; exit 1; fi
+	@cat $(TOP_ROUTE_REPORTS)/eco/summary.txt
+	@awk '$$1 == "router_markers" || $$1 == "wiring_faults" { if ($$2 != "0") bad = 1 } END { exit bad }' \
+	  $(TOP_ROUTE_REPORTS)/eco/summary.txt || { echo "the ECO left router markers or wiring faults"; exit 1; }
+	$(top_route_orfs) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > build/lsc_top/final.log 2>&1 || { tail -30 build/lsc_top/final.log; exit 1; }
 	cp $(TOP_ROUTE_RESULTS)/6_final.def build/lsc_top/final.def
 	cp $(TOP_ROUTE_RESULTS)/6_final.gds build/lsc_top/final.gds
 	$(call top_stage_report,final,6_final.odb,final_func,REPORT_MODE=func)
 	$(call top_stage_report,final,6_final.odb,final_shift,REPORT_MODE=shift)
-	$(call top_stage_report,final,6_final.odb,final_fast,REPORT_MODE=func CORNER=BC)
-	$(call top_stage_report,final,6_final.odb,final_fast_shift,REPORT_MODE=shift CORNER=BC)
+	$(call top_stage_report,final,6_final.odb,final_fast,REPORT_MODE=func CORNER=BC ADDITIONAL_LIBS='$(TOP_FAST_REPORT_LIBS)')
+	$(call top_stage_report,final,6_final.odb,final_fast_shift,REPORT_MODE=shift CORNER=BC ADDITIONAL_LIBS='$(TOP_FAST_REPORT_LIBS)')
 	touch $@
 
 # picture of the routed top
