@@ -61,3 +61,20 @@ check-utilization-bad:
 	else \
 	  echo "the faulty layout failed the utilization check, as it must"; \
 	fi
+
+# The rx ports of the top each meet one buffer, inside their partition
+# (a stand-in for sign-off's port-buffer rule, which sees the hardened
+# partitions only through their views). The check must reject a layout with
+# an extra load on a lane and a lane that meets an inverter.
+PORT_BUFFERS_CASE := tests/cases/port_buffers_bad
+
+.PHONY: check-port-buffers check-port-buffers-bad
+check-port-buffers: check-port-buffers-bad
+	python3 scripts/check_port_buffers.py build/lsc_top/final.def build/lsc_port/final.def
+
+check-port-buffers-bad:
+	@if python3 scripts/check_port_buffers.py $(PORT_BUFFERS_CASE)/top.def $(PORT_BUFFERS_CASE)/port.def; then \
+	  echo "the faulty layouts passed the port-buffer check"; exit 1; \
+	else \
+	  echo "the faulty layouts failed the port-buffer check, as they must"; \
+	fi

@@ -47,7 +47,7 @@ layout_group() {
   step scan_top       make scan-top check-scan-top-bad
   step equivalence    make equivalence check-equivalence-bad
   step early          make signoff-early EARLY_lsc_port=build/lsc_port/placed.def EARLY_lsc_top=build/lsc_top/placed.def
-  step floorplan      make check-floorplan
+  step floorplan      make check-floorplan check-port-buffers
   step slack          make check-slack check-slack-routed
   step hierarchy      make check-hierarchy-bad
 }

@@ -38,7 +38,7 @@ step top_signoff     signoff run signoff/lsc_top.toml -j "${SIGNOFF_THREADS:-8}"
 step capture         make capture-port capture-top check-capture-bad
 step scan            make scan-port scan-top check-scan-bad check-scan-top-bad
 step flat_timing     make flat-timing clock-report
-step utilization     make utilization check-floorplan
+step utilization     make utilization check-floorplan check-port-buffers
 step reset           make reset-four-state
 step equivalence     make equivalence
 
