@@ -62,6 +62,9 @@ T13    leaves dealt across chains   clock trees         2.6       0.0       -272
 T14c   phase copy, M2 reserve 15%   global route        20.1      0.0       21.8      0         —    26,053      ``top_route.rst``
 T15    partitions on M5 tracks      routed              3.9       0.0       16.0      0         0    26,482      ``top_route.rst``
 T16    rx clock root buffer out     routed              15.9      0.0       17.1      0         0    26,453      ``top_route.rst``
+T17a   insertion aimed higher       global route        27.1      0.0       15.2      1         —    —           ``top_route.rst``
+T17a   insertion aimed higher       routed, failed      —         —         —         —         23   —           ``top_route.rst``
+T17    ECO: hold in both modes      routed              13.8      0.0       28.0      0         0    26,592      ``top_route.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Sign-off runs

@@ -287,6 +287,87 @@ mode are the top's column registers into partition inputs (ret_core,
 egr_ready), up to 9.5 ps, which the repair, seeing both corners with
 estimated wires and no hold margin, left. Both stand in the pending list.
 
+Run T17: ECO on the routed top
+------------------------------
+
+T17 adds a stage after detailed routing (``make route-top``, its ECO step
+in the tools' folder). It reads T16's routed database, extracts it, and
+times it in four scenes at once: func and shift, each at SS and FF, with
+the constraints as sign-off reads them in that mode. Hold is repaired with
+a margin of 10 ps in all four, setup is kept in func, and the new cells are
+placed, routed and extracted again in the same session, which takes a
+round back when it loses more than it gains. The rx lanes and clocks at the
+top stay as they are, so that the capture's matching from pin to flop does
+not change. In shift the lanes' hold is left out of the repair's scope
+for this session only (see the shift misses below). The clk_csr divider
+gets a BUFx8 of its own beside the trunk buffer that feeds it, since its
+clock pin hung at the end of a 100 um trunk wire and reached 70.2 ps of
+slew at TT in run TS2, over the 60 ps limit.
+
+The repair added 2,451 hold buffers and resized 385 cells in one round,
+which it kept, and the router left no marker (167,807 cells before, 170,259
+after, fillers aside; 26,592 um2 of cells against T16's 26,453). In the
+four-scene session, with the rx lanes out of the shift scope:
+
+=============  =======================  =======================
+Scene          Setup WNS, before/after  Hold WNS, before/after
+=============  =======================  =======================
+func, SS       +15.9 / +13.8 ps         +17.1 / +28.0 ps
+func, FF       +89.8 / +89.8 ps         +0.1 / +12.8 ps
+shift, SS      +1272.7 / +1271.9 ps     +4.1 / +28.0 ps
+shift, FF      +1456.2 / +1455.8 ps     -16.0 / +12.8 ps
+=============  =======================  =======================
+
+The final reports, one mode and corner a session with the rx lanes in:
+
+=================  ==========  =========  ==========  =========
+Mode, corner       Setup WNS   Setup TNS  Hold WNS    Hold TNS
+=================  ==========  =========  ==========  =========
+func, SS           +13.8 ps    0          +28.0 ps    0
+shift, SS          +1271.9 ps  0          -34.9 ps    -5485.3 ps
+func, FF           +89.8 ps    0          +12.8 ps    0
+shift, FF          +1455.8 ps  0          -26.5 ps    -4150.9 ps
+=================  ==========  =========  ==========  =========
+
+The divider's clock pin has 55.3 ps of slew at SS after its buffer. That
+buffer also brings clk_csr to 698.0 ps at SS (664.3 ps in T16); clk_core
+reaches the hierarchy at a mean of 602.3 ps with 116.5 ps of skew. The
+stage takes about 15 minutes with the final report and GDS.
+
+T16's FF report showed -9.5 ps of hold at the partitions' inputs (ret_core,
+egr_ready). That figure was the report's, not the layout's: a report at one
+corner takes the flow's single library list, which held the partitions'
+slow view, so the partitions asked their slow hold times at FF. The FF
+reports now name the fast view, and the same T16 layout holds there by
++0.1 ps, as the four-scene session and sign-off found (TS1 and TS2: -1.3 ps
+on two D pins inside the top, now mended).
+
+The shift misses on the rx lanes remain in the top's own reports. At the
+top the rx clocks reach no register of the top's own, so the shift budget
+of the lanes, a minimum input delay of 0, counts from the rx clock pin,
+while a flat run counts it from the mean arrival at the partitions' rx
+registers, as the port budgets are defined. Each partition's view asks a
+lane to hold about 26 ps after its clock reaches the partition's pin, so
+the top alone finds the lanes 34.9 ps short at SS. Flat timing, which sees
+the registers, finds them met. T16's record put this down to the views
+having no mode, which is wrong: the kit's scan flops keep an unconditioned
+hold check on D with scan_en high, so flat timing checks the lanes in shift
+too, and the views rightly keep those checks.
+
+Run T17a: insertion targets raised, not kept
+--------------------------------------------
+
+T17a aimed the tree at the plan's insertion plus the excess of the
+placement estimate over the extracted wires that T16 showed (692 ps for
+clk_core, 844 ps for clk_csr). At the tree stage the chain came to ten
+stages (241.6 ps) and the hierarchy's estimated mean to 707.7 ps, with
+clk_csr at 801.1 ps, since the divider moves in whole buffers. The global
+route then left one gcell edge one track over the layer reserve, and the
+detailed router ended with 23 markers in a knot below
+the SRAM row in column 5 (458 um, 195 um), which the router's new
+starts did not open. The targets went back to 650 and 765 ps, which route
+clean (T16, T17). The insertion delays stay in the pending list.
+
 Next steps
 ----------
 
