@@ -72,7 +72,7 @@ Sign-off runs
 
 Whole runs of the ``signoff`` command, recorded in ``signoff_port.rst``
 and ``signoff_top.rst``, with their figures in ``signoff.csv``, which
-``signoff run --record`` writes (only PS3's so far, since TS1 had not ended).
+``signoff run --record`` writes (PS3's and TS2's).
 
 =====  =====  ======================================  ==================================================
 Run    Level  Layout                                  Verdict
@@ -81,6 +81,7 @@ PS1    port   P10                                     FAIL: the written-back net
 PS2    port   P11                                     FAIL: crossings (one signal without an entry)
 PS3    port   P11                                     PASS
 TS1    top    T16, partition views of P11             see ``signoff_top.rst``
+TS2    top    T16, partition views of P11             FAIL: stale pending rows, levels; open: port buffers, hold, divider slew, mutants
 =====  =====  ======================================  ==================================================
 
 Pictures

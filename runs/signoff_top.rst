@@ -97,3 +97,100 @@ slack
     Flat timing of the same layouts (run H2) finds every rx group holding
     by 9.9 ps or more in shift at FF. The hold miss in func at FF is 1.3 ps
     on two D pins of ``u_column6/u_queue``, which flat timing finds too.
+
+Run TS2
+-------
+
+TS2 is the first whole sign-off run of lsc_top that ended (``signoff run
+signoff/lsc_top.toml -j 6 --record``, version 1.6d, 2 h 45 min, 27.6 GB at
+its peak). It judged the same layout as TS1 (T16, with the partition's
+views of P11) and the configuration mended after TS1, with ``patience =
+6``. Its figures are in ``signoff.csv``: setup +24.5 ps at SS, power
+66.2 mW, 1.495 m of wire.
+
+Verdict: **SIGNOFF FAIL**. 21 checks passed, drc among them. Failed: sdc,
+constrained, exceptions and levels. Open (every miss listed): electrical,
+slack, clocks and mutants.
+
+============  =======  ======================================================
+Check         Result   Items
+============  =======  ======================================================
+lock, size    PASS     2 of 2 and 2 of 2
+design        PASS     14 of 14
+structure     PASS     7 of 7
+equiv, rtl    PASS     6 of 6 each
+placement     PASS     4 of 4
+crossings     PASS     7 of 7
+bench         PASS     24 of 24
+grid          PASS     7 of 7
+coverage      PASS     3 of 3
+power         PASS     12 of 12
+electrical    OPEN     12 of 13: port_buffers (listed)
+parasitics    PASS     3 of 3
+corners       PASS     11 of 11
+slack         OPEN     38 of 42: hold in func at FF and in shift (listed)
+lvs           PASS     7 of 7
+gatesim       PASS     24 of 24
+macros        PASS     15 of 15
+ir            PASS     2 of 2
+routing       PASS     6 of 6
+exceptions    FAIL     3 of 4: the pending row of TS1 had nothing left to hold
+constrained   FAIL     19 of 20: the same
+clocks        OPEN     17 of 19: the divider's clock-pin slew at TT (listed)
+sdc           FAIL     29 of 30: the same as exceptions
+mutants       OPEN     1 of 2: 76.7% of 30 in the whole design (at least 85)
+drc           PASS     3 of 3, on 410 of the die's 2,046 windows
+levels        FAIL     0 of 1: no partition run had judged this GDS
+goals         PASS     1 of 1
+============  =======  ======================================================
+
+Misses and what became of them
+------------------------------
+
+sdc, exceptions, constrained
+    The timing audit ended this time (about 50 minutes at SS in func) and
+    every item of these checks passed, but the rows that TS1 had put in the
+    pending list for them matched nothing, which fails a check. The rows
+    are gone.
+
+levels
+    The top needs a passing run of the partition on the same GDS. The
+    partition's GDS had been streamed again after PS3, from the same
+    layout, and the stream's dates alone differ (924 bytes), so its hash
+    no longer matched PS3's. ``make signoff`` runs the partition and then
+    the top on one build, which keeps them together.
+
+clocks
+    The clk_csr divider's clock pin had 70.2 ps of slew at TT in both modes,
+    against 60 ps. It hangs on a clock trunk net whose buffers stand about
+    100 um away. T17's ECO stage gives it a BUFx8 of its own beside the
+    trunk buffer.
+
+slack
+    Setup is met at every corner (+24.5 ps at SS). The two FF hold misses
+    of TS1 (-1.3 ps, ``u_column6/u_queue``) stand again, and T17's ECO mends
+    them. The rx lanes' hold in shift (-34.9 ps at SS, -30.2 at TT, -26.5
+    at FF) comes from where the port budgets count: the rx clocks reach
+    no register of the top's own, so in shift the lanes' budget counts
+    from the rx clock pins instead of the partitions' registers. TS1's
+    record gave the partition views' lack of a mode as the cause, which is
+    wrong (see ``top_route.rst``, run T17). The row is now a tool row, and
+    flat timing stands in.
+
+electrical
+    The 160 rx lanes meet no buffer at the top, since the plan puts the
+    partitions at the die edge and each lane's buffer inside its partition.
+    The row is now a tool row, and ``make check-port-buffers`` stands in.
+
+mutants
+    The top's mutant analysis gave a verdict for the first time: 23 of 30
+    mutants in the whole design caught (76.7%, at least 85) and 19 of 20
+    in control logic (95.0%). Seven survivors in the first draw and one in
+    the second are listed with the row. Its step that tries survivors for
+    differences that no output uses was stopped at 19 GB by our memory
+    watch, which ends the proof steps when less than 7 GB is free, so that
+    step gave no answer.
+
+drc
+    The deck passed on 410 windows; the 273,432 markers in the 16 rules
+    that stock blocks also break were not judged.
