@@ -240,6 +240,33 @@ FF      28.4 ps     1.4 ps    -8.8 to -6.9 ps
 The per-lane table of every port and corner is ``build/hier/capture_top.rst``,
 which ``make handoff`` hands over.
 
+Run H4: the top after its ECO
+-----------------------------
+
+H4 times T17, the routed top after its ECO stage, flat with the partition
+of P11: the top's netlist and parasitics come from a sign-off run on T17
+(``--only parasitics,slack,electrical``), the partition's from PS3
+(``HIER_TOP_DIR`` and ``HIER_PORT_DIR``). Every session meets its checks:
+
+======  =====  ==========  ==========
+Corner  Mode   Setup WNS   Hold WNS
+======  =====  ==========  ==========
+SS      func   +15.1 ps    +27.1 ps
+SS      shift  +1032.9 ps  +27.1 ps
+FF      func   +89.6 ps    +8.4 ps
+FF      shift  +1313.7 ps  +8.4 ps
+======  =====  ==========  ==========
+
+The FF hold misses of H2 (-1.4 ps in func, -16.6 ps in shift) are gone, and
+the worst hold at FF is now inside the partitions (a compressor dictionary
+flop's scan input), as in the partition's own sign-off. clk_core reaches the
+hierarchy's 105,697 sinks at a mean of 608.4 ps with 116.3 ps of skew at SS
+(371.0 ps and 95.7 ps at FF), and clk_csr at 704.4 ps, 32 ps later than in
+H3 for the divider's new buffer. Each partition's skew stays at 16.0 ps.
+The capture of all eight ports is as in H2, since the ECO left the lanes
+alone: insertion 50.8 ps, skew 2.6 ps and mismatch -16.5 to -9.9 ps at SS,
+28.4 ps, 1.4 ps and -8.8 to -6.8 ps at FF.
+
 Faulty cases
 ------------
 
