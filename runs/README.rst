@@ -88,7 +88,7 @@ Pictures
 --------
 
 ``lsc_port_routed.png`` and ``lsc_top_routed.png`` show the routed layouts
-of runs P11 and T16 (make ``image-port`` and ``image-top``), with the
+of runs P11 and T17 (make ``image-port`` and ``image-top``), with the
 placement density underneath and the supply straps hidden.
 
 ``lsc_port_placed.png`` and ``lsc_top_placed.png`` show the placement
