@@ -194,3 +194,23 @@ mutants
 drc
     The deck passed on 410 windows; the 273,432 markers in the 16 rules
     that stock blocks also break were not judged.
+
+Runs on T17
+-----------
+
+T17 is T16 after its ECO stage. Runs of some checks judge it, each with
+``--only`` and its own output folder:
+
+=====  ==========================================  ==================================================
+Run    Checks                                      Result
+=====  ==========================================  ==================================================
+TE2    parasitics, slack, electrical               slack: every item but the rx lanes' shift hold
+                                                   (tool row); electrical: every item but the rx port
+                                                   buffers (tool row)
+=====  ==========================================  ==================================================
+
+TE2's slack at each corner, func mode: setup +15.2 ps at SS, +86.5 ps at TT
+and +89.8 ps at FF; hold +27.0 ps at SS, +21.2 ps at TT and +10.0 ps at FF.
+In shift, hold misses only on the 160 rx lanes (-34.9, -30.2 and -26.5 ps),
+which flat timing finds met (run H4). The FF hold row of TS2 matched
+nothing there and is gone.
