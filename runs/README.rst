@@ -80,6 +80,7 @@ Run    Level  Layout                                  Verdict
 PS1    port   P10                                     FAIL: the written-back netlist unreadable
 PS2    port   P11                                     FAIL: crossings (one signal without an entry)
 PS3    port   P11                                     PASS
+PS4    port   P11 streamed again                      PASS
 TS1    top    T16, partition views of P11             see ``signoff_top.rst``
 TS2    top    T16, partition views of P11             FAIL: stale pending rows, levels; open: port buffers, hold, divider slew, mutants
 =====  =====  ======================================  ==================================================

@@ -16,6 +16,7 @@ PS1    P10                                    21 min, 8 cores    FAIL: rtl, stru
 PS2    P11: names that Verilog accepts, top   73 min, 4 cores    FAIL: crossings (one crossing with no
        bench reset edge at time zero                             entry)
 PS3    PS2 with the crossing listed
+PS4    P11 streamed again (T17's build)      43 min, 6 cores    PASS, 27 checks
 =====  =====================================  =================  ============================================
 
 PS1
@@ -56,3 +57,15 @@ copies at the top too. Figures of PS2::
     die_area_um2=8787.4 core_area_um2=8346.3 cell_area_um2=6189.4
     coverage: lines 99.5%, branches 98.5% by the design's own bench alone
     drc: 15332 markers in 13 rules that stock blocks break too, not judged
+
+PS4
+---
+
+PS4 judges the partition of the build that made T17: the layout of P11,
+streamed again, whose GDS differs from PS3's only in the stream's dates.
+The top's check levels wants a passing partition run on the very GDS
+that the top uses, and TS2 had none. PS4 passes with the same figures as
+PS3 (setup +21.7 ps, hold +8.4 ps, 19.8 mW), mutants 100% of 30 and 75% of
+20 in control logic, and coverage 99.5% of lines and 98.5% of branches by
+the partition's bench alone. The top's levels check then passes on T17
+(run TE4).

@@ -207,6 +207,7 @@ Run    Checks                                      Result
 TE2    parasitics, slack, electrical               slack: every item but the rx lanes' shift hold
                                                    (tool row); electrical: every item but the rx port
                                                    buffers (tool row)
+TE4    levels                                      PASS, with the partition's run PS4 on the same GDS
 =====  ==========================================  ==================================================
 
 TE2's slack at each corner, func mode: setup +15.2 ps at SS, +86.5 ps at TT
