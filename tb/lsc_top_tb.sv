@@ -2023,6 +2023,21 @@ module lsc_top_tb;
     for (int i = 0; i < 5; i++) plan_mismatch((round + i) % PORTS, round % CORES, (round + 2 * i) % 6);
   endfunction
 
+  // Writes to every global word but LOG_POP, and to a port register, leave
+  // the log as it is.
+  task automatic writes_beside_log();
+    logic [31:0] held;
+    logic [31:0] kept;
+
+    axil_read(REG_LOG_STATUS, held);
+    if (held[4:0] == 0) fail("no reports in the log to keep through other writes");
+    for (logic [11:0] address = 12'h000; address <= 12'h0FC; address += 12'h4)
+      if (address != REG_LOG_POP) axil_write(address, address == REG_PORT_RESET ? 32'h0 : 32'hFFFF_FFFF, int'(random.below(3)));
+    axil_write(port_reg(0, REG_FIELD_MASK), 32'(model_mask[0]), int'(random.below(3)));
+    axil_read(REG_LOG_STATUS, kept);
+    if (kept != held) fail($sformatf("LOG_STATUS %h after writes to other registers, was %h", kept, held));
+  endtask
+
   task automatic test_mismatch();
     int due;
 
@@ -2044,6 +2059,7 @@ module lsc_top_tb;
     check_all_ports();
     due = reports_due();
     note($sformatf("%0d reports made", due));
+    writes_beside_log();
     read_log(due > 16 ? 16 : due, due > 16 ? due - 16 : 0);
     drop_reports();
 
