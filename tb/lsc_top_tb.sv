@@ -2073,6 +2073,7 @@ module lsc_top_tb;
     check_all_ports();
     read_log(reports_due(), -1, 1'b0);
     burst_of_mismatches();
+    reports_together();
   endtask
 
   // Twelve differences on one port compared back to back. A mismatch found
@@ -2106,6 +2107,53 @@ module lsc_top_tb;
     note($sformatf("port %0d: %0d of %0d back-to-back mismatches reported, %0d only counted", port, reports, mismatches,
                    mismatches - reports));
     read_log(reports_due(), -1, 1'b0);
+  endtask
+
+  // The pending references of each port in turn, in the order given.
+  function automatic void send_pending(int order [PORTS]);
+    beat_t beat;
+
+    foreach (order[i])
+      while (ref_pending[order[i]].count() > 0 && ref_pending[order[i]].at(0).ready <= $realtime) begin
+        beat.source = ref_pending[order[i]].take();
+        beat.data = {beat.source.upper, beat.source.reference};
+        beat.dest = 3'(order[i]);
+        ingress_queue.push_back(beat);
+      end
+  endfunction
+
+  // One mismatch on every port a round, with the references sent back to
+  // back in a chosen order of ports, so that the reports meet on the report
+  // chain. Rounds are far enough apart that each report slot is free, so
+  // every report must reach the log.
+  task automatic reports_together();
+    int order [PORTS];
+    int other;
+    int swap;
+
+    for (int round = 0; round < 8; round++) begin
+      host_enable = 1'b0;
+      for (int port = 0; port < PORTS; port++) plan_mismatch(port, (round + port) % CORES, (round + port) % 6);
+      for (int port = 0; port < PORTS; port++) while (!link_empty(port)) #10;
+      #20;
+
+      // far ends of both branches first, then the near ends first, then shuffled
+      order = '{7, 6, 5, 4, 0, 1, 2, 3};
+      if (round == 1) order = '{4, 5, 6, 7, 3, 2, 1, 0};
+      if (round >= 2)
+        for (int i = PORTS - 1; i > 0; i--) begin
+          other = int'(random.below(i + 1));
+          swap = order[i];
+          order[i] = order[other];
+          order[other] = swap;
+        end
+      send_pending(order);
+      while (ingress_queue.size() > 0) #1;
+      #200;
+      if (round % 2 == 1) read_log(reports_due(), -1);
+    end
+    host_enable = 1'b1;
+    check_all_ports();
   endtask
 
   // Flushed beats of port since a time.
