@@ -2122,34 +2122,42 @@ module lsc_top_tb;
       end
   endfunction
 
-  // One mismatch on every port a round, with the references sent back to
-  // back in a chosen order of ports, so that the reports meet on the report
-  // chain. Rounds are far enough apart that each report slot is free, so
-  // every report must reach the log.
+  // Reports of four ports at once on one branch. Twelve references for held
+  // records fill the queue of the port nearest the router on the other
+  // branch and the bus stages in front of it, so the router head waits, and
+  // the references of one mismatch on each port of this branch gather in the
+  // ingress FIFO, far end first. Once the held records come, the router sends
+  // them one a cycle, so they reach their columns together and the reports
+  // meet on the report chain. Each report slot is free, so every report must
+  // reach the log.
   task automatic reports_together();
+    int blocker;
+    int blocker_core;
     int order [PORTS];
-    int other;
-    int swap;
+    int far_port;
 
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 4; round++) begin
+      blocker = round % 2 == 0 ? 3 : 4;
+      blocker_core = int'(random.below(CORES));
+      note($sformatf("reports of four ports at once, behind the full queue of port %0d", blocker));
       host_enable = 1'b0;
-      for (int port = 0; port < PORTS; port++) plan_mismatch(port, (round + port) % CORES, (round + port) % 6);
-      for (int port = 0; port < PORTS; port++) while (!link_empty(port)) #10;
+      hold_core[blocker][blocker_core] = 1'b1;
+      queue_records(blocker, QUEUE_DEPTH + 4, blocker_core);
+      for (int i = 0; i < QUEUE_DEPTH + 4; i++) send_ref_ahead(blocker, blocker_core, i);
+      for (int i = 0; i < 4; i++) begin
+        far_port = blocker == 3 ? 7 - i : i;
+        order[i] = far_port;
+        plan_mismatch(far_port, int'(random.below(CORES)), int'(random.below(6)));
+      end
+      for (int i = 4; i < PORTS; i++) order[i] = blocker;
+      for (int i = 0; i < 4; i++) while (!link_empty(order[i])) #10;
       #20;
-
-      // far ends of both branches first, then the near ends first, then shuffled
-      order = '{7, 6, 5, 4, 0, 1, 2, 3};
-      if (round == 1) order = '{4, 5, 6, 7, 3, 2, 1, 0};
-      if (round >= 2)
-        for (int i = PORTS - 1; i > 0; i--) begin
-          other = int'(random.below(i + 1));
-          swap = order[i];
-          order[i] = order[other];
-          order[other] = swap;
-        end
+      while (ingress_queue.size() > 0) #1;
       send_pending(order);
       while (ingress_queue.size() > 0) #1;
-      #200;
+      #40;
+      hold_core[blocker][blocker_core] = 1'b0;
+      #400;
       if (round % 2 == 1) read_log(reports_due(), -1);
     end
     host_enable = 1'b1;
@@ -2537,6 +2545,30 @@ module lsc_top_tb;
     read_log(LOG_DEPTH, int'(status[31:16]));
   endtask
 
+  // Every slot of every port's reference queue. In round k each port holds
+  // back the records of one core with k references sent ahead for them, so
+  // the k oldest slots stay taken while the other cores' references pass
+  // through the slots above. Once released, the held core's records meet
+  // references that have waited since before they arrived.
+  task automatic test_queue_slots();
+    int held [PORTS];
+
+    for (int slots = 1; slots < QUEUE_DEPTH; slots++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        held[port] = (slots + port) % CORES;
+        hold_core[port][held[port]] = 1'b1;
+        queue_records(port, slots, held[port]);
+        for (int i = 0; i < slots; i++) send_ref_ahead(port, held[port], i);
+      end
+      while (ingress_queue.size() > 0) #1;
+      traffic(8'hFF, 40);
+      #(300.0 + random.below(100));
+      for (int port = 0; port < PORTS; port++) hold_core[port][held[port]] = 1'b0;
+      drain();
+    end
+    check_all_ports();
+  endtask
+
   // Each test runs in a process of its own, which keeps the compiled bench small.
   bit test_go = 1'b0;
   bit test_done = 1'b0;
@@ -2606,6 +2638,14 @@ module lsc_top_tb;
       default: ;
     endcase
     if (test_name inside {"link_start", "discards", "log_lost"}) test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "queue_slots") begin
+      test_queue_slots();
+      test_done = 1'b1;
+    end
   end
 
   // run
@@ -2712,7 +2752,7 @@ module lsc_top_tb;
 
     if (!(test_name inside {"workload", "reset_core", "reset_csr", "reset_host", "reset_port", "reset_min",
                             "errors", "mismatch", "idle_core", "egress", "registers", "link_start", "discards",
-                            "log_lost"}))
+                            "log_lost", "queue_slots"}))
       fail($sformatf("no test named %s", test_name));
     else begin
       test_go = 1'b1;
