@@ -2212,6 +2212,14 @@ module lsc_top_tb;
       end
     end
 
+    // Each core's first record carries pc 4 and a zero word, a sequential
+    // PC and a hit on entry 0 from the tables' reset values alone.
+    for (int core = 0; core < CORES; core++) begin
+      programs[port][core].pc = 48'd4;
+      link_queue[port * CORES + core].put(make_record(48'd4, 32'h0, random.next(), 6'(random.below(64)),
+                                                      4'(random.below(16)), 4'(core)));
+    end
+
     next_jump = 0;
     records = 0;
     for (int core = 0; core < CORES; core++)
