@@ -53,7 +53,7 @@ output_pct = [0.0, 30.0]
 top = "lsc_top_tb"
 files = ["tb/lsc_tb_pkg.sv", "tb/lsc_top_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=link_start", "+test=discards", "+test=log_lost", "+test=queue_slots"]
+plusargs = ["+test=link_start", "+test=discards", "+test=log_lost", "+test=queue_slots", "+test=slow_core"]
 
 # Scan is stitched after placement, and both test pins are low in use. The
 # top's clk_core chains end on the first partition's scan inputs, which the

@@ -184,14 +184,22 @@ module lsc_top_tb;
   initial begin
     longint unsigned edges;
     realtime next_edge;
+    real edge_period;
 
     clk_core = 1'b0;
     edges = 0;
     #0.05;
     core_start = $realtime;
+    edge_period = period_ns;
     forever begin
+      // a new period counts from the last edge
+      if (period_ns != edge_period) begin
+        core_start = $realtime;
+        edges = 0;
+        edge_period = period_ns;
+      end
       edges++;
-      next_edge = core_start + edges * period_ns / 2.0;
+      next_edge = core_start + edges * edge_period / 2.0;
       #(next_edge - $realtime);
       clk_core = ~clk_core;
     end
@@ -2577,6 +2585,22 @@ module lsc_top_tb;
     check_all_ports();
   endtask
 
+  // The rx FIFO's pointer round trip is about 13 ns in silicon, but under
+  // 5 ns in the zero-delay RTL at the nominal clk_core, so there a record
+  // never waits in the FIFO while the next one is written. After power-up we
+  // stretch clk_core to 2.1 ns, which gives the round trip its silicon
+  // length, and send every port's link at full rate.
+  localparam real SLOW_CORE_PERIOD = 2.1;
+
+  task automatic test_slow_core();
+    @(posedge clk_core);
+    note($sformatf("clk_core period %0.1f ns", SLOW_CORE_PERIOD));
+    period_ns = SLOW_CORE_PERIOD;
+    traffic(8'hFF, 160);
+    drain();
+    check_all_ports();
+  endtask
+
   // Each test runs in a process of its own, which keeps the compiled bench small.
   bit test_go = 1'b0;
   bit test_done = 1'b0;
@@ -2650,10 +2674,12 @@ module lsc_top_tb;
 
   initial begin
     wait (test_go);
-    if (test_name == "queue_slots") begin
-      test_queue_slots();
-      test_done = 1'b1;
-    end
+    case (test_name)
+      "queue_slots": test_queue_slots();
+      "slow_core": test_slow_core();
+      default: ;
+    endcase
+    if (test_name inside {"queue_slots", "slow_core"}) test_done = 1'b1;
   end
 
   // run
@@ -2760,7 +2786,7 @@ module lsc_top_tb;
 
     if (!(test_name inside {"workload", "reset_core", "reset_csr", "reset_host", "reset_port", "reset_min",
                             "errors", "mismatch", "idle_core", "egress", "registers", "link_start", "discards",
-                            "log_lost", "queue_slots"}))
+                            "log_lost", "queue_slots", "slow_core"}))
       fail($sformatf("no test named %s", test_name));
     else begin
       test_go = 1'b1;
