@@ -184,14 +184,22 @@ module lsc_top_tb;
   initial begin
     longint unsigned edges;
     realtime next_edge;
+    real edge_period;
 
     clk_core = 1'b0;
     edges = 0;
     #0.05;
     core_start = $realtime;
+    edge_period = period_ns;
     forever begin
+      // a new period counts from the last edge
+      if (period_ns != edge_period) begin
+        core_start = $realtime;
+        edges = 0;
+        edge_period = period_ns;
+      end
       edges++;
-      next_edge = core_start + edges * period_ns / 2.0;
+      next_edge = core_start + edges * edge_period / 2.0;
       #(next_edge - $realtime);
       clk_core = ~clk_core;
     end
@@ -2023,6 +2031,21 @@ module lsc_top_tb;
     for (int i = 0; i < 5; i++) plan_mismatch((round + i) % PORTS, round % CORES, (round + 2 * i) % 6);
   endfunction
 
+  // Writes to every global word but LOG_POP, and to a port register, leave
+  // the log as it is.
+  task automatic writes_beside_log();
+    logic [31:0] held;
+    logic [31:0] kept;
+
+    axil_read(REG_LOG_STATUS, held);
+    if (held[4:0] == 0) fail("no reports in the log to keep through other writes");
+    for (logic [11:0] address = 12'h000; address <= 12'h0FC; address += 12'h4)
+      if (address != REG_LOG_POP) axil_write(address, address == REG_PORT_RESET ? 32'h0 : 32'hFFFF_FFFF, int'(random.below(3)));
+    axil_write(port_reg(0, REG_FIELD_MASK), 32'(model_mask[0]), int'(random.below(3)));
+    axil_read(REG_LOG_STATUS, kept);
+    if (kept != held) fail($sformatf("LOG_STATUS %h after writes to other registers, was %h", kept, held));
+  endtask
+
   task automatic test_mismatch();
     int due;
 
@@ -2044,6 +2067,7 @@ module lsc_top_tb;
     check_all_ports();
     due = reports_due();
     note($sformatf("%0d reports made", due));
+    writes_beside_log();
     read_log(due > 16 ? 16 : due, due > 16 ? due - 16 : 0);
     drop_reports();
 
@@ -2057,6 +2081,7 @@ module lsc_top_tb;
     check_all_ports();
     read_log(reports_due(), -1, 1'b0);
     burst_of_mismatches();
+    reports_together();
   endtask
 
   // Twelve differences on one port compared back to back. A mismatch found
@@ -2090,6 +2115,61 @@ module lsc_top_tb;
     note($sformatf("port %0d: %0d of %0d back-to-back mismatches reported, %0d only counted", port, reports, mismatches,
                    mismatches - reports));
     read_log(reports_due(), -1, 1'b0);
+  endtask
+
+  // The pending references of each port in turn, in the order given.
+  function automatic void send_pending(int order [PORTS]);
+    beat_t beat;
+
+    foreach (order[i])
+      while (ref_pending[order[i]].count() > 0 && ref_pending[order[i]].at(0).ready <= $realtime) begin
+        beat.source = ref_pending[order[i]].take();
+        beat.data = {beat.source.upper, beat.source.reference};
+        beat.dest = 3'(order[i]);
+        ingress_queue.push_back(beat);
+      end
+  endfunction
+
+  // Reports of four ports at once on one branch. Twelve references for held
+  // records fill the queue of the port nearest the router on the other
+  // branch and the bus stages in front of it, so the router head waits, and
+  // the references of one mismatch on each port of this branch gather in the
+  // ingress FIFO, far end first. Once the held records come, the router sends
+  // them one a cycle, so they reach their columns together and the reports
+  // meet on the report chain. Each report slot is free, so every report must
+  // reach the log.
+  task automatic reports_together();
+    int blocker;
+    int blocker_core;
+    int order [PORTS];
+    int far_port;
+
+    for (int round = 0; round < 4; round++) begin
+      blocker = round % 2 == 0 ? 3 : 4;
+      blocker_core = int'(random.below(CORES));
+      note($sformatf("reports of four ports at once, behind the full queue of port %0d", blocker));
+      host_enable = 1'b0;
+      hold_core[blocker][blocker_core] = 1'b1;
+      queue_records(blocker, QUEUE_DEPTH + 4, blocker_core);
+      for (int i = 0; i < QUEUE_DEPTH + 4; i++) send_ref_ahead(blocker, blocker_core, i);
+      for (int i = 0; i < 4; i++) begin
+        far_port = blocker == 3 ? 7 - i : i;
+        order[i] = far_port;
+        plan_mismatch(far_port, int'(random.below(CORES)), int'(random.below(6)));
+      end
+      for (int i = 4; i < PORTS; i++) order[i] = blocker;
+      for (int i = 0; i < 4; i++) while (!link_empty(order[i])) #10;
+      #20;
+      while (ingress_queue.size() > 0) #1;
+      send_pending(order);
+      while (ingress_queue.size() > 0) #1;
+      #40;
+      hold_core[blocker][blocker_core] = 1'b0;
+      #400;
+      if (round % 2 == 1) read_log(reports_due(), -1);
+    end
+    host_enable = 1'b1;
+    check_all_ports();
   endtask
 
   // Flushed beats of port since a time.
@@ -2138,6 +2218,14 @@ module lsc_top_tb;
         for (int i = 0; i < 16; i++) words[core][length[core] + i] = words[core][length[core] - 16 + i];
         length[core] += 16;
       end
+    end
+
+    // Each core's first record carries pc 4 and a zero word, a sequential
+    // PC and a hit on entry 0 from the tables' reset values alone.
+    for (int core = 0; core < CORES; core++) begin
+      programs[port][core].pc = 48'd4;
+      link_queue[port * CORES + core].put(make_record(48'd4, 32'h0, random.next(), 6'(random.below(64)),
+                                                      4'(random.below(16)), 4'(core)));
     end
 
     next_jump = 0;
@@ -2473,6 +2561,46 @@ module lsc_top_tb;
     read_log(LOG_DEPTH, int'(status[31:16]));
   endtask
 
+  // Every slot of every port's reference queue. In round k each port holds
+  // back the records of one core with k references sent ahead for them, so
+  // the k oldest slots stay taken while the other cores' references pass
+  // through the slots above. Once released, the held core's records meet
+  // references that have waited since before they arrived.
+  task automatic test_queue_slots();
+    int held [PORTS];
+
+    for (int slots = 1; slots < QUEUE_DEPTH; slots++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        held[port] = (slots + port) % CORES;
+        hold_core[port][held[port]] = 1'b1;
+        queue_records(port, slots, held[port]);
+        for (int i = 0; i < slots; i++) send_ref_ahead(port, held[port], i);
+      end
+      while (ingress_queue.size() > 0) #1;
+      traffic(8'hFF, 40);
+      #(300.0 + random.below(100));
+      for (int port = 0; port < PORTS; port++) hold_core[port][held[port]] = 1'b0;
+      drain();
+    end
+    check_all_ports();
+  endtask
+
+  // The rx FIFO's pointer round trip is about 13 ns in silicon, but under
+  // 5 ns in the zero-delay RTL at the nominal clk_core, so there a record
+  // never waits in the FIFO while the next one is written. After power-up we
+  // stretch clk_core to 2.1 ns, which gives the round trip its silicon
+  // length, and send every port's link at full rate.
+  localparam real SLOW_CORE_PERIOD = 2.1;
+
+  task automatic test_slow_core();
+    @(posedge clk_core);
+    note($sformatf("clk_core period %0.1f ns", SLOW_CORE_PERIOD));
+    period_ns = SLOW_CORE_PERIOD;
+    traffic(8'hFF, 160);
+    drain();
+    check_all_ports();
+  endtask
+
   // Each test runs in a process of its own, which keeps the compiled bench small.
   bit test_go = 1'b0;
   bit test_done = 1'b0;
@@ -2542,6 +2670,16 @@ module lsc_top_tb;
       default: ;
     endcase
     if (test_name inside {"link_start", "discards", "log_lost"}) test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_go);
+    case (test_name)
+      "queue_slots": test_queue_slots();
+      "slow_core": test_slow_core();
+      default: ;
+    endcase
+    if (test_name inside {"queue_slots", "slow_core"}) test_done = 1'b1;
   end
 
   // run
@@ -2648,7 +2786,7 @@ module lsc_top_tb;
 
     if (!(test_name inside {"workload", "reset_core", "reset_csr", "reset_host", "reset_port", "reset_min",
                             "errors", "mismatch", "idle_core", "egress", "registers", "link_start", "discards",
-                            "log_lost"}))
+                            "log_lost", "queue_slots", "slow_core"}))
       fail($sformatf("no test named %s", test_name));
     else begin
       test_go = 1'b1;
