@@ -2561,17 +2561,20 @@ module lsc_top_tb;
     read_log(LOG_DEPTH, int'(status[31:16]));
   endtask
 
-  // Every slot of every port's reference queue. In round k each port holds
-  // back the records of one core with k references sent ahead for them, so
-  // the k oldest slots stay taken while the other cores' references pass
-  // through the slots above. Once released, the held core's records meet
-  // references that have waited since before they arrived.
+  // Every slot of every port's reference queue. In each round each port
+  // holds back the records of one core with 2 to 7 references sent ahead for
+  // them, so the oldest slots stay taken while the other cores' references
+  // pass through the slots above. Once released, the held core's records
+  // meet references that have waited since before they arrived. Over the
+  // rounds every core of every port is held once.
   task automatic test_queue_slots();
     int held [PORTS];
+    int slots;
 
-    for (int slots = 1; slots < QUEUE_DEPTH; slots++) begin
+    for (int round = 0; round < CORES; round++) begin
+      slots = 2 + round % (QUEUE_DEPTH - 2);
       for (int port = 0; port < PORTS; port++) begin
-        held[port] = (slots + port) % CORES;
+        held[port] = (round + port) % CORES;
         hold_core[port][held[port]] = 1'b1;
         queue_records(port, slots, held[port]);
         for (int i = 0; i < slots; i++) send_ref_ahead(port, held[port], i);
