@@ -15,7 +15,7 @@ SIM_PORT_FILES := $(SIM_RTL_PORT) $(SIM_MODELS) tb/lsc_tb_pkg.sv tb/lsc_port_tb.
 
 SIM_TOP_RUNS ?= test=workload test=reset_core test=reset_csr test=reset_host test=reset_port \
   test=reset_min test=errors test=mismatch test=idle_core test=egress test=registers test=reset_min,seed=2 \
-  test=link_start test=discards test=log_lost
+  test=link_start test=discards test=log_lost test=queue_slots test=slow_core
 SIM_PORT_RUNS ?= test=capture test=lock test=compress test=egress test=occupancy test=backlog test=saturation \
   test=search test=reset
 
