@@ -115,6 +115,9 @@ ports from the top's pins, and utilization with the SLVT share. It ran on
 the partition's final layout (P10) and a stand-in top written from the
 placement of T9, which has no clock tree.
 
+``mutants_top.rst`` lists the top's mutant survivors of TS2 and the bench run
+that now catches each.
+
 ``mutants.rst`` is the partition's mutant check after the bench's reset run
 and its check of ``win_core`` between window writes: 100% of the all draw
 and 95% of the control draw, with mutant 93 the one survivor.

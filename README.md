@@ -42,6 +42,7 @@ and in the run record that asks for them.
 | Throughput | 800 M records/s | 800.0 (bench `workload`) | bench |
 | Coverage, lines and branches | 90% | partition 100% and 100%, top 99.8% and 99.8% | coverage |
 | Mutants, partition | 85% of 30, 70% of 20 | 100% and 95% (one survivor, listed) | PS3 |
+| Mutants, top | 85% of 30, 70% of 20 | 76.7% and 95.0%; each of the eight survivors now fails a bench run on its mutant, not yet measured in sign-off | TS2 |
 | Capture insertion, skew, lane mismatch, partition | 120 ps, 25 ps, +/-40 ps | SS 50.7 ps, 2.6 ps, -16.9 to -10.2 ps; FF 28.3 ps, 1.4 ps, -9.0 to -7.0 ps | P11 |
 | clk_core skew in a partition | 60 ps | 15.6 ps | P11 |
 | clk_core skew across the hierarchy, flat | 120 ps | 116.3 ps SS, 95.7 ps FF | H4 |
@@ -72,8 +73,9 @@ figure and cause. The main ones:
   their buffer inside the partitions (`make check-port-buffers`), and in
   shift the rx lanes' budget counts from the clock pins, since the top has
   no rx register of its own (`make flat-timing` finds them met);
-- the top's mutants: 23 of 30 caught in the whole design (85% asked),
-  with eight survivors listed;
+- the top's mutants: 23 of 30 caught in the whole design (85% asked);
+  each of the eight survivors now fails a bench run on a copy of the RTL
+  with its mutation, but the check has not run again with the new bench;
 - the clock insertion delays, 42 ps (clk_core) and 61 ps (clk_csr) short
   once the wires are extracted;
 - one partition mutant that no written rule reaches, and the benches'
