@@ -208,6 +208,8 @@ TE2    parasitics, slack, electrical               slack: every item but the rx 
                                                    (tool row); electrical: every item but the rx port
                                                    buffers (tool row)
 TE4    levels                                      PASS, with the partition's run PS4 on the same GDS
+TE3    clocks, sdc, exceptions, constrained        every item passes; clocks failed only on TS2's row
+                                                   for the divider's slew, which matched nothing
 =====  ==========================================  ==================================================
 
 TE2's slack at each corner, func mode: setup +15.2 ps at SS, +86.5 ps at TT
@@ -215,3 +217,8 @@ and +89.8 ps at FF; hold +27.0 ps at SS, +21.2 ps at TT and +10.0 ps at FF.
 In shift, hold misses only on the 160 rx lanes (-34.9, -30.2 and -26.5 ps),
 which flat timing finds met (run H4). The FF hold row of TS2 matched
 nothing there and is gone.
+
+In TE3 (2 hours at three cores, most of it in the timing audit of both
+modes) the worst clock-pin slew at TT is 49.5 ps, against TS2's 70.2 ps at
+the divider, so the row for it is gone. The audit finds every exception
+matched and commented and every endpoint constrained.

@@ -28,7 +28,7 @@ and in the run record that asks for them.
 |---|---|---|---|
 | Clock | clk_core 740.7 ps (1.35 GHz) | 740.7 ps from the first run | all |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks | PS3 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass, drc among them; sdc, exceptions and constrained fail only on stale pending rows (removed), levels on a restreamed partition GDS; open: rx port buffers and rx lanes' shift hold (tool rows), two FF hold endpoints and the divider's clock slew (mended in T17), mutants 76.7% of 30 | TS2 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass, drc among them; sdc, exceptions and constrained fail only on stale pending rows (removed), levels on a restreamed partition GDS; open: rx port buffers and rx lanes' shift hold (tool rows), two FF hold endpoints and the divider's clock slew (mended in T17: TE2, TE3), mutants 76.7% of 30 | TS2 |
 | Partition timing, sign-off, both modes, SS and FF | met | setup +21.7 ps, hold +8.4 ps | PS3 |
 | Top timing, func, SS (flow's extraction) | met | setup +13.8 ps, hold +28.0 ps | T17 |
 | Top hold, FF and shift | met | func FF +12.8 ps; shift -34.9 ps SS, -26.5 ps FF on the rx lanes only, whose budget the top alone counts from the clock pins (flat timing finds them met) | T17 |
