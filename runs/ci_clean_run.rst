@@ -73,6 +73,8 @@ Commit     Steps     Result                                            Time
                      reset fanout, mended by the tree stage's repair;
                      now in the pending list)
 203af37    15 of 15  every step passed                                 45 min 37 s
+f13d98b    15 of 15  every step passed, with the top's ECO stage and   57 min 13 s
+                     the port-buffer check
 =========  ========  ================================================  ===========
 
 In the run of 203af37 the longest steps were the top's clock trees,
@@ -81,3 +83,17 @@ routing and final GDS (1,303 s), the function checks with coverage
 partition's mutants (629 s, beside the layout) and the flow through the
 top's placement with the partition routed (330 s). The routed layouts of
 both levels came out the same as runs P11 and T16.
+
+The run of f13d98b shared the machine with two sign-off runs and a flat
+timing session (a load of about 24 on 15 cores). Its longest steps were the
+top's clock trees, routing, ECO and final GDS (1,845 s), the function checks
+with coverage (1,445 s, beside the layout), the early sign-off runs (677 s)
+and the flow through the top's placement (613 s). The commits after it
+change the top bench and add its two runs, records and pending rows; the
+function group (``make signoff-ci``, the partition's mutants, its bench and
+the model's self-checks) was run again on them alone, from a clean
+checkout of a3a768b: ``make signoff-ci`` passed in 1,155 s, the
+partition's mutants in 524 s, its four-state bench and the model's
+self-checks in seconds, and the new
+runs ``queue_slots`` and ``slow_core`` pass in Verilator and in the
+four-state simulator (``make sim-top``, ``make sim-top-poppy``).

@@ -95,7 +95,7 @@ rx ports' buffers, and `make flat-timing` for the rx lanes' hold in shift.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the checks that CI runs, ending in one summary line (about 46 minutes, two groups on 12 cores) |
+| `make ci` | the test command: the checks that CI runs, ending in one summary line (about 57 minutes, two groups on 12 cores) |
 | `make signoff` | every level rebuilt to GDS, sign-off at each level, then the project's own checks (outside CI) |
 | `make signoff-ci` | sign-off's lock, design, bench and coverage checks at both levels |
 | `make sim` | both benches in the simulator and in Verilator |
