@@ -70,6 +70,23 @@ set cells_before [llength [$block getInsts]]
 remove_fillers
 set fill_before [expr {$cells_before - [llength [$block getInsts]]}]
 
+# clk_csr divider: the tree stage hangs its clock pin on a trunk net whose
+# buffers stand about 100 um away, and its clock pin's slew was 70.2 ps at
+# TT in run TS2 (limit 60). A buffer beside the trunk buffer drives that
+# wire alone.
+set divider_clock [get_pins {u_csr_clock/divided$_DFF_P_/CLK}]
+set trunk_driver [[[[$block findInst {u_csr_clock/divided$_DFF_P_}] findITerm CLK] getNet] getFirstOutput]
+set trunk_at [[$trunk_driver getInst] getLocation]
+global_route -start_incremental
+set divider_buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $divider_clock \
+  -location [list [ord::dbu_to_microns [lindex $trunk_at 0]] [ord::dbu_to_microns [lindex $trunk_at 1]]] \
+  -buffer_name clk_csr_divider_buffer -net_name clk_csr_divider_clock]
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+set_dont_touch $divider_buffer
+puts [format "clk_csr divider clock pin behind %s" [get_full_name $divider_buffer]]
+
 repair_routed_timing \
   -hold_margin $::env(ECO_HOLD_MARGIN) \
   -setup_margin $::env(ECO_SETUP_MARGIN) \
@@ -98,6 +115,8 @@ puts $summary [join $before "\n"]
 puts $summary [join $after "\n"]
 puts $summary [format "cells_before %d" [expr {$cells_before - $fill_before}]]
 puts $summary [format "cells_after %d" $cells_repaired]
+set_scene slow
+puts $summary [format "divider_clock_slew_ss_ps %.1f" [get_property $divider_clock slew_max]]
 puts $summary [format "router_markers %s" $markers]
 puts $summary [format "wiring_faults %s" $wiring]
 close $summary
