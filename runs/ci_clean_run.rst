@@ -97,3 +97,11 @@ partition's mutants in 524 s, its four-state bench and the model's
 self-checks in seconds, and the new
 runs ``queue_slots`` and ``slow_core`` pass in Verilator and in the
 four-state simulator (``make sim-top``, ``make sim-top-poppy``).
+
+Commit ab2fc79 adds the divider's buffer to the ECO stage, which the run of
+f13d98b did not yet have. T17 is that stage's layout, made by ``make
+route-top`` from the same script, and the layout group's later steps ran on
+it (not from a clean checkout): ``make scan-top check-scan-top-bad`` (143 s),
+``make equivalence check-equivalence-bad`` (159 s), ``make check-slack
+check-slack-routed``, ``make check-floorplan check-port-buffers`` and ``make
+check-hierarchy-bad``, all passing.
