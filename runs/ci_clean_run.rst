@@ -96,7 +96,7 @@ checkout of a3a768b: ``make signoff-ci`` passed in 1,155 s, the
 partition's mutants in 524 s, its four-state bench and the model's
 self-checks in seconds, and the new
 runs ``queue_slots`` and ``slow_core`` pass in Verilator and in the
-four-state simulator (``make sim-top``, ``make sim-top-poppy``).
+four-state simulator.
 
 Commit ab2fc79 adds the divider's buffer to the ECO stage, which the run of
 f13d98b did not yet have. T17 is that stage's layout, made by ``make
