@@ -146,3 +146,12 @@ if {$mode eq "shift"} {
   set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rx_clk]
 }
+
+# rx lanes in shift
+# The lanes' only loads, the capture flops, take their scan input while
+# scan_en is high, so we leave out the lanes' hold in shift. The scan shift
+# bench moves every lane at each rx_clk edge and still shifts every chain
+# exactly.
+if {$mode eq "shift"} {
+  set_false_path -hold -from [get_ports rx_data*]
+}

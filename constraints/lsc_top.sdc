@@ -282,3 +282,12 @@ if {$mode eq "shift"} {
   set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
 }
+
+# rx lanes in shift
+# The lanes' only loads, the partitions' capture flops, take their scan input
+# while scan_en is high, so we leave out the lanes' hold in shift. The scan
+# shift bench moves every lane at each edge of its rx clock and still shifts
+# every chain exactly.
+if {$mode eq "shift"} {
+  set_false_path -hold -from [get_ports rx*_data*]
+}
