@@ -118,12 +118,30 @@ module lsc_column
   logic             bank_clear;
   logic             comparator_clear;
 
-  // The core reset is registered once here, so that its tree from the
-  // synchronizer drives eight registers instead of every column's logic.
-  logic column_rst_n;
+  // The core reset is registered here, once for the column's own registers
+  // and once for each unit, all in the same cycle. Each unit's copy then
+  // sits beside the unit, where one register for the whole column had to
+  // reach from the partition row to the north strip through slew buffers
+  // (placed setup -202.3 ps, run T16). The keep attribute stops synthesis
+  // merging the copies.
+  (* keep *) logic column_rst_n;
+  (* keep *) logic stage_rst_n;
+  (* keep *) logic queue_rst_n;
+  (* keep *) logic bank_rst_n;
+  (* keep *) logic comparator_rst_n;
+  (* keep *) logic egress_rst_n;
+  (* keep *) logic report_rst_n;
+  (* keep *) logic counters_rst_n;
 
   always_ff @(posedge clk_core) begin
     column_rst_n <= rst_n;
+    stage_rst_n <= rst_n;
+    queue_rst_n <= rst_n;
+    bank_rst_n <= rst_n;
+    comparator_rst_n <= rst_n;
+    egress_rst_n <= rst_n;
+    report_rst_n <= rst_n;
+    counters_rst_n <= rst_n;
   end
 
   // port reset drain
@@ -164,7 +182,7 @@ module lsc_column
     .PORT(PORT)
   ) u_ref_stage (
     .clk           (clk_core),
-    .rst_n         (column_rst_n),
+    .rst_n         (stage_rst_n),
     .test_enable   (test_enable),
     .port_hold     (stage_hold),
     .core_enable   (cfg_core_enable),
@@ -189,7 +207,7 @@ module lsc_column
 
   lsc_ref_queue u_queue (
     .clk               (clk_core),
-    .rst_n             (column_rst_n),
+    .rst_n             (queue_rst_n),
     .test_enable       (test_enable),
     .clear             (queue_clear),
     .write             (queue_write),
@@ -205,7 +223,7 @@ module lsc_column
   // window
   lsc_window_bank u_bank (
     .clk         (clk_core),
-    .rst_n       (column_rst_n),
+    .rst_n       (bank_rst_n),
     .test_enable (test_enable),
     .clear       (bank_clear),
     .write_valid (win_valid),
@@ -223,7 +241,7 @@ module lsc_column
     .PORT(PORT)
   ) u_comparator (
     .clk               (clk_core),
-    .rst_n             (column_rst_n),
+    .rst_n             (comparator_rst_n),
     .test_enable       (test_enable),
     .clear             (comparator_clear),
     .field_mask        (cfg_field_mask),
@@ -253,7 +271,7 @@ module lsc_column
     .PORT(PORT)
   ) u_egress_merge (
     .clk        (clk_core),
-    .rst_n      (column_rst_n),
+    .rst_n      (egress_rst_n),
     .test_enable (test_enable),
     .local_valid(port_egr_valid),
     .local_ready(port_egr_ready),
@@ -273,7 +291,7 @@ module lsc_column
 
   lsc_report_stage u_report_stage (
     .clk        (clk_core),
-    .rst_n      (column_rst_n),
+    .rst_n      (report_rst_n),
     .test_enable (test_enable),
     .local_valid(report_valid),
     .local_data (report_data),
@@ -289,7 +307,7 @@ module lsc_column
   // status and counters
   lsc_column_counters u_counters (
     .clk            (clk_core),
-    .rst_n          (column_rst_n),
+    .rst_n          (counters_rst_n),
     .cfg_port_reset (cfg_port_reset),
     .sts_locked     (sts_locked),
     .sts_out_of_step(sts_out_of_step),
