@@ -34,3 +34,10 @@ name = "*"
 modes = ["func"]
 period_ns = 0.7407
 uncertainty_ns = [0.008, 0.0222]
+
+# Die area at the starting utilization of 68%, held from the RTL freeze
+# (8,787 um2, within 3%).
+[[goal]]
+figure = "die_area_um2"
+min = 8520.0
+max = 9050.0

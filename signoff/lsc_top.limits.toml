@@ -103,3 +103,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_mrecords_per_s"
 min = 800.0
+
+# Die area at the starting utilization of 62%, held from the RTL freeze
+# (197,700 um2, within 3%).
+[[goal]]
+figure = "die_area_um2"
+min = 191700.0
+max = 203600.0
