@@ -11,7 +11,8 @@ TARGETS = {
 }
 SLVT_LIMIT_PCT = 25.0
 MAX_CHANNEL_UM = 12.0
-PARTITION_ROW_GAP_UM = 3.0
+ASPECT_RATIO = (2.09, 2.31)
+PARTITION_ROW_GAP_UM = 5.13
 MACRO_KEEPOUT_UM = 1.0
 CAPTURE_FLOPS = 40
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -246,6 +247,18 @@ def check_fence(design, macros):
     print("capture fence: %d flops and %d other cells in %.1f x %.1f um" % (len(flops), len(members) - len(flops), box[2] - box[0], box[3] - box[1]))
 
 
+def check_outline(design):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    if height <= 0:
+        fail("die has no height")
+        return
+    ratio = width / height
+    print("die %.3f x %.3f um, aspect ratio %.3f:1" % (width, height, ratio))
+    if not ASPECT_RATIO[0] <= ratio <= ASPECT_RATIO[1]:
+        fail("aspect ratio %.3f:1 is outside %.2f to %.2f" % (ratio, ASPECT_RATIO[0], ASPECT_RATIO[1]))
+
+
 def check_macros(design, macros):
     die = design["die"]
     blocks = {n: c for n, c in design["components"].items() if macros[c["master"]]["class"] == "BLOCK"}
@@ -459,6 +472,7 @@ def main(argv):
         check_fence(placed, macros)
         check_keepouts(placed, macros, {})
     else:
+        check_outline(floorplan)
         outlines = check_macros(placed, macros)
         check_keepouts(placed, macros, outlines)
 

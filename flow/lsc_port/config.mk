@@ -9,9 +9,11 @@ export SDC_FILE = $(FLOW_SDC_lsc_port)
 LEVEL_DIR = $(FLOW_ROOT)/flow/lsc_port
 
 # outline
-# The die is 60 um wide, one column of the top less its channel. Its height
-# follows from the netlist at 68% utilization with the scan flops in.
-export PARTITION_WIDTH = 60.048
+# The die is 65.2 um wide, one column of the top less its channel, so that
+# the top comes out near 2.2:1. Its height follows from the netlist at 68%
+# utilization with the scan flops in. The width is a multiple of 0.432 um,
+# which keeps every partition's origin on the top's sites and M5 tracks.
+export PARTITION_WIDTH = 65.232
 export PARTITION_UTILIZATION = 0.68
 -include $(FLOW_ROOT)/build/lsc_port/outline.mk
 

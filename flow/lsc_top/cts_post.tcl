@@ -12,29 +12,38 @@ set_case_analysis 0 [get_ports scan_mode]
 set_propagated_clock [all_clocks]
 
 # rx clocks
-# Each rx clock pin feeds one partition's rx_clk pin, where the capture tree
-# starts, matched to the lanes, which come straight from their own pins. The
-# tree builder put a root buffer on each, which delayed the clock against
-# the lanes by some 40 ps at SS (run T15), so we take it out again.
+# Each rx clock pin runs through its port buffer to one partition's rx_clk
+# pin, where the capture tree starts, matched to the lanes, which pass the
+# same buffer. The tree builder put a root buffer on each, which delayed the
+# clock against the lanes by some 40 ps at SS (run T15), so any buffer that
+# it added on either side of the port buffer comes out again.
 set block [ord::get_db_block]
+proc take_out_buffer {load_term wanted_net label} {
+  set net [$load_term getNet]
+  if {$net eq $wanted_net} {
+    return 0
+  }
+  set buffer [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]] || [[$buffer findITerm A] getNet] ne $wanted_net
+      || [llength [$net getITerms]] != 2} {
+    error "$label: [$net getName] is not one buffer from [$wanted_net getName]"
+  }
+  odb::dbITerm_disconnect $load_term
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  odb::dbITerm_connect $load_term $wanted_net
+  return 1
+}
 for {set port 0} {$port < 8} {incr port} {
   set pin_net [[$block findBTerm rx${port}_clk] getNet]
-  set clock_term [[$block findInst u_port$port] findITerm rx_clk]
-  set clock_net [$clock_term getNet]
-  if {$clock_net eq $pin_net} {
-    continue
+  set port_buffer [$block findInst port_buffer_rx${port}_clk]
+  set inner_net [$block findNet rx${port}_clk_partition]
+  if {$port_buffer eq "NULL" || $inner_net eq "NULL"} {
+    error "rx clock $port: no port buffer"
   }
-  set driver [$clock_net getFirstOutput]
-  set buffer [$driver getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]] || [[$buffer findITerm A] getNet] ne $pin_net
-      || [llength [$clock_net getITerms]] != 2} {
-    error "rx clock $port: [$clock_net getName] is not one buffer from the pin to the partition"
-  }
-  odb::dbITerm_disconnect $clock_term
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $clock_net
-  odb::dbITerm_connect $clock_term $pin_net
-  puts "rx clock $port: root buffer taken out"
+  set taken [take_out_buffer [$port_buffer findITerm A] $pin_net "rx clock $port"]
+  incr taken [take_out_buffer [[$block findInst u_port$port] findITerm rx_clk] $inner_net "rx clock $port"]
+  puts "rx clock $port: $taken buffers of the tree builder taken out"
 }
 
 # scan chains by leaf
@@ -48,28 +57,7 @@ foreach chain {12 13} {
   reorder_chains [list [[$block findBTerm "scan_out\[$chain\]"] getNet]]
 }
 
-# rising arrival of clk_core at a pin, midway between early and late, at SS
-proc clock_arrival_at {pin} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-  set at [string first "(clk_core ^) r " $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + 15}] end] %f:%f early late] != 2} {
-    error "no clk_core arrival at [get_full_name $pin]"
-  }
-  expr {($early + $late) / 2}
-}
-
-# clk_core insertion over every sink across the hierarchy
-# A partition's sinks count at its pin's arrival plus its own mean insertion.
-proc clock_insertion_mean {} {
-  set top_sinks [llength [all_registers -rise_clock clk_core -edge_triggered -clock_pins]]
-  set total [expr {$top_sinks * [mean_clock_arrival clk_core slow]}]
-  set count $top_sinks
-  foreach pin [get_pins u_port*/clk_core] {
-    set total [expr {$total + $::env(PORT_CLOCK_SINKS) * ([clock_arrival_at $pin] + $::env(PORT_CLOCK_INSERTION_PS))}]
-    incr count $::env(PORT_CLOCK_SINKS)
-  }
-  expr {$total / $count}
-}
+source $::env(FLOW_ROOT)/flow/lsc_top/clock_insertion.tcl
 
 # SRAM clocks
 # Hold into the SRAMs is met by their clock arrival, not by buffers on their

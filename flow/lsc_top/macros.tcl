@@ -1,6 +1,6 @@
 # Partitions and SRAMs
 #
-# The partitions stand in one row at the south edge, all R0. Each port's four
+# The partitions stand in one row above the port buffers, all R0. Each port's four
 # SRAMs stand in the SRAM row of its column, in two banks. Each bank is a
 # wide and a narrow macro facing each other across a channel, so its
 # 160-bit record is wired within that channel. The pins are all on the
@@ -20,7 +20,7 @@ proc place_fixed {name x y orientation} {
 
 # partitions
 for {set port 0} {$port < 8} {incr port} {
-  place_fixed u_port$port [column_x [port_column $port]] $edge_y R0
+  place_fixed u_port$port [column_x [port_column $port]] $partition_y R0
 }
 
 # SRAMs

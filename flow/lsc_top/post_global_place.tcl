@@ -1,3 +1,3 @@
-# After global placement: lane port buffers out, then the scan chains
-source $::env(FLOW_ROOT)/flow/lsc_top/lane_buffers.tcl
+# After global placement: trace port buffers, then the scan chains
+source $::env(FLOW_ROOT)/flow/lsc_top/port_buffers.tcl
 source $::env(FLOW_ROOT)/flow/lsc_top/scan_chains.tcl
