@@ -154,9 +154,11 @@ check-floorplan-top: build/lsc_top/place.done
 
 # The check must reject a floorplan with known faults.
 check-floorplan-bad:
+	@mkdir -p build
 	@if python3 scripts/check_floorplan.py lsc_top $(FLOORPLAN_CASE)/floorplan.def $(FLOORPLAN_CASE)/placed.def \
-	  $(FLOORPLAN_CASE)/config.mk $(FLOORPLAN_CASE)/cells.lef; then \
+	  $(FLOORPLAN_CASE)/config.mk $(FLOORPLAN_CASE)/cells.lef > build/check_floorplan_bad.log; then \
 	  echo "the faulty floorplan passed the check"; exit 1; \
 	else \
 	  echo "the faulty floorplan failed the check, as it must"; \
 	fi
+	@grep -q "^FAIL: aspect ratio" build/check_floorplan_bad.log || { echo "the faulty floorplan's 1:1 outline was not failed"; exit 1; }

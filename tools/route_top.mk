@@ -104,12 +104,12 @@ build/lsc_top/droute.done: build/lsc_top/grt.done
 TOP_ECO_HOLD_MARGIN_PS := 10
 TOP_ECO_SETUP_MARGIN_PS := 5
 build/lsc_top/eco.key: build/lsc_top/droute.done FORCE
-	$(call content_key,tools/route_top_eco.tcl,$(TOP_ECO_HOLD_MARGIN_PS) $(TOP_ECO_SETUP_MARGIN_PS))
+	$(call content_key,tools/route_top_eco.tcl flow/lsc_top/clock_insertion.tcl flow/lsc_top/route_config.mk,$(TOP_ECO_HOLD_MARGIN_PS) $(TOP_ECO_SETUP_MARGIN_PS))
 
 build/lsc_top/final.done: build/lsc_top/droute.done build/lsc_top/eco.key
 	rm -f $(TOP_ROUTE_RESULTS)/6_* $(TOP_ROUTE_REPORTS)/eco/summary.txt
 	@mkdir -p $(TOP_ROUTE_REPORTS)/eco
-	$(top_route_orfs) run RUN_SCRIPT=$(abspath tools/route_top_eco.tcl) \
+	$(top_route_orfs) run RUN_SCRIPT=$(abspath tools/route_top_eco.tcl) $(PORT_CLOCK_FIGURES) \
 	  ECO_INPUT=$(TOP_ROUTE_RESULTS)/5_route.odb ECO_OUTPUT=$(TOP_ROUTE_RESULTS)/6_1_fill.odb \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN_PS) \
 	  ECO_REPORT=$(TOP_ROUTE_REPORTS)/eco/summary.txt > build/lsc_top/eco.log 2>&1

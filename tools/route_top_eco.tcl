@@ -9,7 +9,9 @@
 # after the repair.
 #
 # Inputs (environment): ECO_INPUT and ECO_OUTPUT (databases),
-# ECO_HOLD_MARGIN and ECO_SETUP_MARGIN (ps), ECO_REPORT (summary file).
+# ECO_HOLD_MARGIN and ECO_SETUP_MARGIN (ps), ECO_REPORT (summary file), the
+# insertion targets of flow/lsc_top/route_config.mk and the partition's
+# clock figures (PORT_CLOCK_SINKS, PORT_CLOCK_INSERTION_PS).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -58,12 +60,14 @@ proc scene_slacks {label} {
 set before [scene_slacks before]
 puts [join $before "\n"]
 
-# trace lanes and rx clocks at the top stay untouched
-set kept [get_nets -quiet {rx*_data* rx*_clk}]
-if {[llength $kept] != 168} {
-  error "expected 168 rx lane and clock nets at the top, found [llength $kept]"
+# trace lanes, rx clocks and stop pins at the top stay untouched: each
+# port net and the net from its port buffer to the partition
+set kept [get_nets -quiet {rx*_data* rx*_clk rx*_clk_partition rx*_stop*}]
+if {[llength $kept] != 480} {
+  error "expected 480 trace nets at the top (240 pins, each with its port buffer), found [llength $kept]"
 }
 set_dont_touch $kept
+set_dont_touch [get_cells port_buffer_*]
 
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
@@ -86,6 +90,61 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 set_dont_touch $divider_buffer
 puts [format "clk_csr divider clock pin behind %s" [get_full_name $divider_buffer]]
+
+# clock insertion
+# The tree stage sizes the clk_core chain on placement estimates, which
+# came out some 45 ps short once extracted (run H4). Whole stages go on at
+# the head of that chain, and then after the clk_csr bypass gate, until
+# each mean insertion at SS is nearest its target. Both add the same delay
+# to every sink of their clock, so skew does not change.
+source $::env(FLOW_ROOT)/flow/lsc_top/clock_insertion.tcl
+proc trim_insertion {label net_name location target measure} {
+  set stages {}
+  set value [$measure]
+  set start $value
+  while {$value < $target && [llength $stages] < 8} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net_name -location $location \
+      -buffer_name ${label}_trim -net_name ${label}_trim_net]
+    set previous $value
+    set value [$measure]
+    if {$value - $target > $target - $previous} {
+      remove_buffers [list [get_full_name $buffer]]
+      set value $previous
+      break
+    }
+    lappend stages $buffer
+  }
+  foreach buffer $stages {
+    set_dont_touch $buffer
+  }
+  puts [format "%s insertion %.1f ps before the trim, %.1f after %d stages, %.1f wanted" \
+    $label $start $value [llength $stages] $target]
+  return [list $start $value [llength $stages]]
+}
+proc csr_insertion_mean {} {
+  mean_clock_arrival clk_csr slow
+}
+set core_pin_net [[$block findBTerm clk_core] getNet]
+set chain_head [[lindex [$core_pin_net getITerms] 0] getInst]
+set chain_at [$chain_head getLocation]
+set bypass_net [[[$block findInst u_csr_clock/u_bypass/u_mux] findITerm Y] getNet]
+set bypass_at [[$block findInst u_csr_clock/u_bypass/u_mux] getLocation]
+global_route -start_incremental
+set core_trim [trim_insertion clk_core [$core_pin_net getName] \
+  [list [ord::dbu_to_microns [lindex $chain_at 0]] [ord::dbu_to_microns [lindex $chain_at 1]]] \
+  $::env(CLOCK_INSERTION_PS) clock_insertion_mean]
+set csr_trim [trim_insertion clk_csr [$bypass_net getName] \
+  [list [ord::dbu_to_microns [lindex $bypass_at 0]] [ord::dbu_to_microns [lindex $bypass_at 1]]] \
+  $::env(CSR_CLOCK_INSERTION_PS) csr_insertion_mean]
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+set core_routed [clock_insertion_mean]
+set csr_routed [csr_insertion_mean]
+puts [format "clock insertion once routed: clk_core %.1f ps, clk_csr %.1f ps" $core_routed $csr_routed]
 
 repair_routed_timing \
   -hold_margin $::env(ECO_HOLD_MARGIN) \
@@ -117,6 +176,12 @@ puts $summary [format "cells_before %d" [expr {$cells_before - $fill_before}]]
 puts $summary [format "cells_after %d" $cells_repaired]
 set_scene slow
 puts $summary [format "divider_clock_slew_ss_ps %.1f" [get_property $divider_clock slew_max]]
+puts $summary [format "clk_core_trim_stages %d" [lindex $core_trim 2]]
+puts $summary [format "clk_core_insertion_before_trim_ps %.1f" [lindex $core_trim 0]]
+puts $summary [format "clk_csr_trim_stages %d" [lindex $csr_trim 2]]
+puts $summary [format "clk_csr_insertion_before_trim_ps %.1f" [lindex $csr_trim 0]]
+puts $summary [format "clk_core_insertion_after_ps %.1f" [clock_insertion_mean]]
+puts $summary [format "clk_csr_insertion_after_ps %.1f" [csr_insertion_mean]]
 puts $summary [format "router_markers %s" $markers]
 puts $summary [format "wiring_faults %s" $wiring]
 close $summary
