@@ -3,6 +3,7 @@
 #   make model        both Murphi models (outside CI; needs the rumur package)
 #   make cases        regenerate tests/cases from the Python model
 #   make model-test   the Python model's self-checks, and tests/cases up to date
+#   make model-sizes  the self-checks at the smallest and largest CORES
 
 MODEL_DIR := $(BUILD)/model
 MODEL_THREADS ?= 4
@@ -10,7 +11,7 @@ MODEL_TIMEOUT ?= 300
 MURPHI_MODELS := link_flow window_pipeline
 PYTHON ?= python3
 
-.PHONY: model cases model-test
+.PHONY: model cases model-test model-sizes
 
 model: $(foreach m,$(MURPHI_MODELS),$(MODEL_DIR)/$(m).verifier)
 	@failed=0; \
@@ -44,3 +45,11 @@ model-test:
 	@for f in $(MODEL_DIR)/cases/*; do \
 	  cmp -s $$f tests/cases/$${f##*/} || { echo "tests/cases/$${f##*/} is not what make cases writes"; exit 1; }; \
 	done; echo "tests/cases up to date"
+
+MODEL_SIZES ?= 2 10
+
+model-sizes:
+	@for cores in $(MODEL_SIZES); do \
+	  echo "reference model at CORES = $$cores"; \
+	  (cd model && LSC_CORES=$$cores $(PYTHON) -m unittest test_lsc) || exit 1; \
+	done

@@ -2,8 +2,8 @@
 
 from collections import deque
 
-from lsc_record import (CORES, WINDOW, HIGH_WATER, QUEUE_DEPTH, LOG_DEPTH,
-                        IDLE_BEATS, IDLE_WORD, Record, differing_fields)
+from lsc_record import (CORES, QUEUE_DEPTH, LOG_DEPTH, IDLE_BEATS, IDLE_WORD,
+                        Record, differing_fields, window_size)
 from lsc_trace import Compressor
 
 # FIRST_ERROR causes
@@ -102,6 +102,7 @@ class Port:
     def __init__(self, number=0, log=None, cores=CORES):
         self.number = number
         self.cores = cores
+        self.window, self.high_water = window_size(cores)
         self.log = log if log is not None else MismatchLog()
         self.core_enable = (1 << cores) - 1
         self.field_mask = 0
@@ -126,7 +127,7 @@ class Port:
         if not self.receiver.locked:
             return (1 << self.cores) - 1
         return sum(1 << c for c in range(self.cores)
-                   if self.counts[c] >= HIGH_WATER)
+                   if self.counts[c] >= self.high_water)
 
     def _count(self, name):
         self.counters[name] = saturate(self.counters[name] + 1)
@@ -165,7 +166,7 @@ class Port:
         if self.out_of_step[core]:
             self._count("rec_drops")
             return False
-        if self.counts[core] == WINDOW:
+        if self.counts[core] == self.window:
             self._count("rec_drops")
             self._error(OVERFLOW, core)
             self.out_of_step[core] = True

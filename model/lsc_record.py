@@ -3,8 +3,17 @@
 from dataclasses import dataclass, replace
 
 CORES = 8
-WINDOW = 512 // CORES
-HIGH_WATER = WINDOW - 12
+WINDOW_ENTRIES = 512
+STOP_MARGIN = 12
+
+
+def window_size(cores):
+    """WINDOW and HIGH_WATER for a port of the given number of cores."""
+    window = WINDOW_ENTRIES // cores
+    return window, window - STOP_MARGIN
+
+
+WINDOW, HIGH_WATER = window_size(CORES)
 QUEUE_DEPTH = 8
 LOG_DEPTH = 16
 RX_FIFO_DEPTH = 8

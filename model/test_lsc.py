@@ -1,11 +1,12 @@
 """Self-checks of the reference model."""
 
+import os
 import random
 import unittest
 
-from lsc_record import (WINDOW, HIGH_WATER, QUEUE_DEPTH, LOG_DEPTH, IDLE_BEATS,
-                        IDLE_WORD, PARITY, Record, make_record,
-                        differing_fields)
+import lsc_record
+from lsc_record import (QUEUE_DEPTH, LOG_DEPTH, IDLE_BEATS, IDLE_WORD, PARITY,
+                        Record, make_record, differing_fields, window_size)
 from lsc_trace import (PAYLOAD_BITS, CODE_DELTA, CODE_FULL, CODE_SEQUENTIAL,
                        Beat, Compressor, Decoder, Gap, Packer, decode,
                        signed_delta)
@@ -13,10 +14,15 @@ from lsc_port import (FRAMING, PARITY_ERROR, CORE_RANGE, OVERFLOW,
                       REFERENCE_OUT_OF_STEP, Port, Receiver)
 import lsc_cases
 
+# The port checks run at the size that LSC_CORES gives (2 to 10).
+CORES = int(os.environ.get("LSC_CORES", lsc_record.CORES))
+WINDOW, HIGH_WATER = window_size(CORES)
+ALL_CORES = (1 << CORES) - 1
+
 
 def random_record(rng, core=None, pc=None, insns=None):
     return make_record(
-        core=rng.randrange(8) if core is None else core,
+        core=rng.randrange(CORES) if core is None else core,
         pc=rng.getrandbits(48) if pc is None else pc,
         insn=rng.choice(insns) if insns else rng.getrandbits(32),
         wdata=rng.getrandbits(64), rd=rng.randrange(64),
@@ -193,11 +199,11 @@ class RoundTripTest(unittest.TestCase):
         expected = []
         sent = 0
         dropped = 0
-        last_pc = [rng.getrandbits(48) for _ in range(8)]
+        last_pc = [rng.getrandbits(48) for _ in range(CORES)]
         insns = [rng.getrandbits(32) for _ in range(24)]
 
         for _ in range(400):
-            core = rng.randrange(8)
+            core = rng.randrange(CORES)
             step = rng.random()
             if step < 0.6:
                 pc = last_pc[core] + 4
@@ -223,7 +229,7 @@ class RoundTripTest(unittest.TestCase):
                 compressor.flush()
                 compressor.restart()
                 dropped = 0
-                last_pc = [0] * 8
+                last_pc = [0] * CORES
             sent += 1
         compressor.flush()
 
@@ -269,19 +275,19 @@ class ReceiverTest(unittest.TestCase):
         return [event for event in map(receiver.word, words) if event]
 
     def test_lock_after_two_idle_records(self):
-        receiver = Receiver()
-        record = make_record(core=2, pc=0x80, insn=5)
+        receiver = Receiver(CORES)
+        record = make_record(core=1, pc=0x80, insn=5)
         events = self.feed(receiver, [0x1234] + lock_words() + record.beats())
         self.assertEqual(events, [("lock",), ("record", record)])
 
     def test_one_idle_record_is_not_enough(self):
-        receiver = Receiver()
-        record = make_record(core=2, pc=0x80, insn=5)
+        receiver = Receiver(CORES)
+        record = make_record(core=1, pc=0x80, insn=5)
         events = self.feed(receiver, list(IDLE_BEATS) + record.beats() * 3)
         self.assertEqual(events, [])
 
     def test_idle_records_are_skipped(self):
-        receiver = Receiver()
+        receiver = Receiver(CORES)
         record = make_record(core=1, pc=0x80, insn=5)
         events = self.feed(receiver, lock_words() + list(IDLE_BEATS)
                            + record.beats())
@@ -290,11 +296,11 @@ class ReceiverTest(unittest.TestCase):
     def test_errors_drop_lock(self):
         good = make_record(core=1, pc=0x80, insn=5)
         bad_parity = Record.unpack(good.pack() ^ 1 << 100)
-        high_core = make_record(core=9, pc=0x80, insn=5)
+        high_core = make_record(core=CORES, pc=0x80, insn=5)
         framing = Record.unpack(IDLE_WORD ^ 1 << 50)
         for bad, kind in ((bad_parity, PARITY_ERROR), (high_core, CORE_RANGE),
                           (framing, FRAMING)):
-            receiver = Receiver()
+            receiver = Receiver(CORES)
             events = self.feed(receiver, lock_words() + bad.beats()
                                + good.beats() + lock_words() + good.beats())
             self.assertEqual(events, [("lock",), ("error", kind, bad.pack()),
@@ -302,7 +308,7 @@ class ReceiverTest(unittest.TestCase):
 
     def test_beat_slip_shows_by_next_idle(self):
         # the misframed record itself may pass every check
-        receiver = Receiver()
+        receiver = Receiver(CORES)
         good = make_record(core=1, pc=0x80, insn=5)
         words = lock_words() + good.beats()[:3] + list(IDLE_BEATS) * 3
         events = self.feed(receiver, words)
@@ -314,7 +320,7 @@ class ReceiverTest(unittest.TestCase):
 class PortTest(unittest.TestCase):
 
     def test_match_and_mismatch(self):
-        port = Port()
+        port = Port(cores=CORES)
         record = make_record(core=0, pc=0x40, insn=1)
         other = make_record(core=0, pc=0x40, insn=2)
         port.admit(record)
@@ -328,7 +334,7 @@ class PortTest(unittest.TestCase):
         self.assertEqual(port.counts[0], 0)
 
     def test_cores_overtake(self):
-        port = Port()
+        port = Port(cores=CORES)
         first = make_record(core=0, pc=0x40, insn=1)
         second = make_record(core=1, pc=0x80, insn=1)
         port.reference(first)
@@ -340,26 +346,27 @@ class PortTest(unittest.TestCase):
         self.assertEqual([result[0] for result in port.results], [1, 0])
 
     def test_stop_and_overflow(self):
-        port = Port()
+        port = Port(cores=CORES)
         port.receiver.locked = True
-        record = make_record(core=3, pc=0x40, insn=1)
+        core = min(3, CORES - 1)
+        record = make_record(core=core, pc=0x40, insn=1)
         for _ in range(HIGH_WATER - 1):
             port.admit(record)
         self.assertEqual(port.stops(), 0)
         port.admit(record)
-        self.assertEqual(port.stops(), 1 << 3)
+        self.assertEqual(port.stops(), 1 << core)
         for _ in range(WINDOW - HIGH_WATER):
             self.assertTrue(port.admit(record))
         self.assertFalse(port.admit(record))
         registers = port.registers()
-        self.assertEqual(registers["OUT_OF_STEP"], 1 << 3)
-        self.assertEqual(registers["FIRST_ERROR"], 1 | OVERFLOW << 1 | 3 << 8)
+        self.assertEqual(registers["OUT_OF_STEP"], 1 << core)
+        self.assertEqual(registers["FIRST_ERROR"], 1 | OVERFLOW << 1 | core << 8)
         self.assertFalse(port.admit(record))
         self.assertEqual(registers["REC_DROPS"], 1)
         self.assertEqual(port.registers()["REC_DROPS"], 2)
 
     def test_queued_reference_of_out_of_step_core_is_discarded(self):
-        port = Port()
+        port = Port(cores=CORES)
         record = make_record(core=0, pc=0x40, insn=1)
         for _ in range(WINDOW):
             port.admit(record)
@@ -371,14 +378,14 @@ class PortTest(unittest.TestCase):
                          1 | REFERENCE_OUT_OF_STEP << 1 | 1 << 8)
 
     def test_queue_full(self):
-        port = Port()
+        port = Port(cores=CORES)
         record = make_record(core=0, pc=0x40, insn=1)
         for _ in range(QUEUE_DEPTH):
             self.assertTrue(port.reference(record))
         self.assertFalse(port.reference(record))
 
     def test_log_full(self):
-        port = Port()
+        port = Port(cores=CORES)
         record = make_record(core=0, pc=0x40, insn=1)
         other = make_record(core=0, pc=0x44, insn=1)
         for _ in range(LOG_DEPTH + 2):
@@ -390,13 +397,13 @@ class PortTest(unittest.TestCase):
         self.assertEqual(port.registers()["MISMATCHES"], LOG_DEPTH + 2)
 
     def test_lock_loss_marks_every_core(self):
-        port = Port()
+        port = Port(cores=CORES)
         for word in lock_words():
             port.rx_word(word)
         for word in make_record(core=12, pc=0, insn=0).beats():
             port.rx_word(word)
         registers = port.registers()
-        self.assertEqual(registers["OUT_OF_STEP"], 0xFF)
+        self.assertEqual(registers["OUT_OF_STEP"], ALL_CORES)
         self.assertEqual(registers["LOCK_LOSSES"], 1)
 
 
