@@ -62,19 +62,27 @@ check-utilization-bad:
 	  echo "the faulty layout failed the utilization check, as it must"; \
 	fi
 
-# The rx ports of the top each meet one buffer, inside their partition
-# (a stand-in for sign-off's port-buffer rule, which sees the hardened
-# partitions only through their views). The check must reject a layout with
-# an extra load on a lane and a lane that meets an inverter.
+# The trace pins of the top each meet one port buffer, wired only from the
+# pin to its partition, in one matched row straight above the pins. Sign-off's
+# own electrical check judges the buffers themselves. The faulty case must fail
+# on exactly the FAIL lines written with it.
 PORT_BUFFERS_CASE := tests/cases/port_buffers_bad
 
 .PHONY: check-port-buffers check-port-buffers-bad
 check-port-buffers: check-port-buffers-bad
-	python3 scripts/check_port_buffers.py build/lsc_top/final.def build/lsc_port/final.def
+	python3 scripts/check_port_buffers.py build/lsc_top/final.def build/lsc_port/views/lsc_port.lef \
+	  build/lsc_port/final.def $(CELL_LEFS)
 
 check-port-buffers-bad:
-	@if python3 scripts/check_port_buffers.py $(PORT_BUFFERS_CASE)/top.def $(PORT_BUFFERS_CASE)/port.def; then \
+	@output=$$(python3 scripts/check_port_buffers.py $(PORT_BUFFERS_CASE)/top.def $(PORT_BUFFERS_CASE)/port.lef \
+	  $(PORT_BUFFERS_CASE)/port.def $(PORT_BUFFERS_CASE)/cells.lef); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 0 ]; then \
 	  echo "the faulty layouts passed the port-buffer check"; exit 1; \
-	else \
-	  echo "the faulty layouts failed the port-buffer check, as they must"; \
-	fi
+	fi; \
+	missing=$$(echo "$$output" | grep '^FAIL ' | grep -vxF -f - $(PORT_BUFFERS_CASE)/expected_failures.txt | grep '^FAIL '); \
+	extra=$$(echo "$$output" | grep '^FAIL ' | grep -vxF -f $(PORT_BUFFERS_CASE)/expected_failures.txt); \
+	if [ -n "$$missing$$extra" ]; then \
+	  echo "expected but not raised:"; echo "$$missing"; echo "raised but not expected:"; echo "$$extra"; exit 1; \
+	fi; \
+	echo "the faulty layouts failed the port-buffer check on each expected line, as they must"

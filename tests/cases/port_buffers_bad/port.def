@@ -2,6 +2,7 @@
 VERSION 5.8 ;
 DESIGN lsc_port ;
 UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 65232 134460 ) ;
 COMPONENTS 21 ;
     - capture_lane_buffer_0 BUFx6f_ASAP7_75t_L + PLACED ( 0 0 ) N ;
     - capture_lane_buffer_1 BUFx6f_ASAP7_75t_L + PLACED ( 0 0 ) N ;
@@ -25,6 +26,8 @@ COMPONENTS 21 ;
     - capture_lane_buffer_19 BUFx6f_ASAP7_75t_L + PLACED ( 0 0 ) N ;
     - capture_root_buffer BUFx4_ASAP7_75t_L + PLACED ( 0 0 ) N ;
 END COMPONENTS
+PINS 0 ;
+END PINS
 NETS 21 ;
     - rx_data[0] ( PIN rx_data[0] ) ( capture_lane_buffer_0 A ) + USE SIGNAL ;
     - rx_data[1] ( PIN rx_data[1] ) ( capture_lane_buffer_1 A ) + USE SIGNAL ;
