@@ -11,6 +11,7 @@ HIER_SDC ?= constraints/lsc_top.sdc
 HIER_THREADS ?= 1
 HIER_SESSIONS := SS_func SS_shift FF_func FF_shift
 CAPTURE_TOP_REPORT ?= $(HIER_BUILD)/capture_top.rst
+CAPTURE_TOP_WORST ?= $(HIER_BUILD)/capture_worst.rst
 
 # fast corner libraries, as the slow ones of tools/flow.mk
 HIER_FAST_LIBS := $(foreach vt,LVT RVT SLVT,\
@@ -53,8 +54,36 @@ clock-report: $(call hier_session,SS_func) $(call hier_session,FF_func)
 	  SS=$(HIER_BUILD)/flat/SS_func FF=$(HIER_BUILD)/flat/FF_func
 
 capture-top: $(call hier_session,SS_func) $(call hier_session,FF_func)
-	python3 scripts/capture_report.py --table $(CAPTURE_TOP_REPORT) \
+	python3 scripts/capture_report.py --slack --table $(CAPTURE_TOP_REPORT) --worst $(CAPTURE_TOP_WORST) \
 	  $(foreach corner,SS FF,$(foreach port,0 1 2 3 4 5 6 7,$(corner)/u_port$(port)=$(HIER_BUILD)/flat/$(corner)_func/capture_u_port$(port).tsv))
+
+# Lanes behind the top's port buffers: the arrivals of a small netlist with
+# four faulty lanes among sixteen good ones. The report must fail on those
+# four alone.
+CAPTURE_BUFFERS_CASE := tests/cases/capture_buffers_bad
+CAPTURE_BUFFERS_OUT := $(HIER_BUILD)/capture_buffers
+CAPTURE_BUFFERS_LIBS := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+.PHONY: check-capture-buffers-bad
+check-hierarchy-bad: check-capture-buffers-bad
+check-capture-buffers-bad:
+	@mkdir -p $(CAPTURE_BUFFERS_OUT)
+	python3 $(CAPTURE_BUFFERS_CASE)/netlist.py > $(CAPTURE_BUFFERS_OUT)/netlist.v
+	CAPTURE_LIBS="$(CAPTURE_BUFFERS_LIBS)" CAPTURE_NETLIST=$(CAPTURE_BUFFERS_OUT)/netlist.v CAPTURE_TOP=lsc_top \
+	CAPTURE_SDC=$(CAPTURE_BUFFERS_CASE)/constraints.sdc CAPTURE_INSTANCE=u_port0 CAPTURE_PINS=rx0 \
+	CAPTURE_ARRIVALS=$(CAPTURE_BUFFERS_OUT)/capture_u_port0.tsv \
+	$(PNR_EXE) -exit -no_splash -threads 1 -log $(CAPTURE_BUFFERS_OUT)/session.log scripts/capture_netlist.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(CAPTURE_BUFFERS_OUT)/session.log; exit 1; }
+	@python3 scripts/capture_report.py --slack SS/u_port0=$(CAPTURE_BUFFERS_OUT)/capture_u_port0.tsv > $(CAPTURE_BUFFERS_OUT)/report.txt; \
+	  lanes=$$(sed -n 's/^MISS .* lane \([0-9]*\) .*/\1/p' $(CAPTURE_BUFFERS_OUT)/report.txt | sort -nu | tr '\n' ' '); \
+	  if ! grep -q "^capture: FAIL" $(CAPTURE_BUFFERS_OUT)/report.txt; then \
+	    cat $(CAPTURE_BUFFERS_OUT)/report.txt; echo "the faulty lanes behind port buffers passed the capture report"; exit 1; \
+	  elif [ "$$lanes" != "3 5 6 9 " ]; then \
+	    echo "the capture report failed lanes $$(echo $$lanes) behind port buffers, not 3 5 6 9"; exit 1; \
+	  else \
+	    echo "the faulty lanes behind port buffers failed the capture report, as they must (lanes $$(echo $$lanes))"; \
+	  fi
 
 # Stand-in for the top before it is routed: the netlist of its placed
 # database and the placement's wire estimates, in sign-off's folder layout.
