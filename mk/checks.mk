@@ -55,6 +55,31 @@ check-capture-top-bad:
 	  echo "the faulty capture arrivals of the top failed the report, as they must"; \
 	fi
 
+# With slacks and lane tracing, the report must also reject a port over the
+# insertion budget and a lane without a hold check.
+CAPTURE_TRACED_CASE := tests/cases/capture_traced_bad
+
+.PHONY: check-capture-traced-bad
+check-capture-traced-bad:
+	@python3 scripts/capture_report.py --slack $(foreach port,0 1 2 3 4 5 6 7,SS/u_port$(port)=$(CAPTURE_TRACED_CASE)/capture_u_port$(port).tsv) \
+	  > $(BUILD)/capture_traced_bad.txt; \
+	  if ! grep -q "^capture: FAIL" $(BUILD)/capture_traced_bad.txt; then \
+	    echo "the faulty traced arrivals of the top passed the report"; exit 1; \
+	  elif [ "$$(grep -c '^MISS' $(BUILD)/capture_traced_bad.txt)" != 2 ] \
+	    || ! grep -q "^MISS SS, u_port4 insertion" $(BUILD)/capture_traced_bad.txt \
+	    || ! grep -q "^MISS SS, u_port6 lane 11 rise: no hold check" $(BUILD)/capture_traced_bad.txt; then \
+	    grep "^MISS" $(BUILD)/capture_traced_bad.txt; echo "the report missed the port 4 insertion or the port 6 hold check"; exit 1; \
+	  else \
+	    echo "the faulty traced arrivals of the top failed the report, as they must"; \
+	  fi
+
+check-utilization-bad:
+	@if python3 scripts/check_floorplan.py --utilization lsc_port/placed=$(UTILIZATION_CASE)/placed.def $(UTILIZATION_CASE)/cells.lef; then \
+	  echo "the faulty layout passed the utilization check"; exit 1; \
+	else \
+	  echo "the faulty layout failed the utilization check, as it must"; \
+	fi
+
 check-utilization-bad:
 	@if python3 scripts/check_floorplan.py --utilization lsc_port/placed=$(UTILIZATION_CASE)/placed.def $(UTILIZATION_CASE)/cells.lef; then \
 	  echo "the faulty layout passed the utilization check"; exit 1; \
@@ -86,3 +111,20 @@ check-port-buffers-bad:
 	  echo "expected but not raised:"; echo "$$missing"; echo "raised but not expected:"; echo "$$extra"; exit 1; \
 	fi; \
 	echo "the faulty layouts failed the port-buffer check on each expected line, as they must"
+
+# The view check must report each fault of a block's faulty views, and no
+# other.
+VIEWS_CASE := tests/cases/views_bad
+
+.PHONY: check-views-bad
+check-views-bad:
+	@python3 $(VIEWS_CASE)/views.py $(BUILD)/views_bad
+	@python3 scripts/check_views.py lsc_block --def $(VIEWS_CASE)/layout.def --lef $(VIEWS_CASE)/block.lef \
+	  --netlist $(VIEWS_CASE)/block.v \
+	  $(foreach corner,SS:slow TT:typical FF:fast,--lib $(firstword $(subst :, ,$(corner)))=$(BUILD)/views_bad/lsc_block_$(lastword $(subst :, ,$(corner))).lib \
+	    --spef $(firstword $(subst :, ,$(corner)))=$(BUILD)/views_bad/lsc_block_$(lastword $(subst :, ,$(corner))).spef) \
+	  > $(BUILD)/views_bad/report.txt; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "the faulty views passed the view check"; exit 1; fi; \
+	  if ! grep "^MISS" $(BUILD)/views_bad/report.txt | diff - $(VIEWS_CASE)/expected_misses; then \
+	    echo "the view check did not report the faulty views' misses as listed"; exit 1; fi; \
+	  echo "the faulty views failed the view check with each listed miss, as they must"

@@ -1,6 +1,8 @@
-# Arrivals at the 40 capture flops, from the rx pins, for the capture report
+# Arrivals and slacks at the 40 capture flops, from the rx pins, for the
+# capture report
 # Each time is midway between early and late and counts from the arrival at
-# the port itself, so the constraints' delays cancel out.
+# the port itself, so the constraints' delays cancel out. Each slack is the
+# worst of all paths into the flop's data pin, from either edge.
 
 # report_arrival gives a line for each clock edge: "(rx_clk ^) r 1.0:2.0 f 1.1:2.1".
 proc arrival_mid {pin tag transition} {
@@ -16,6 +18,38 @@ proc arrival_mid {pin tag transition} {
   error "capture arrivals: no arrival ($tag) $transition at [get_full_name $pin]"
 }
 
+# Cells of a fanin cone outside the partition, as NAME:MASTER, and the
+# cone's start points. At the top these are the port buffers, if any. A net
+# stands for its driver, and its loads are no start points.
+proc fanin_outside {sink instance {net 0}} {
+  set cells {}
+  foreach cell [get_fanin -to $sink -flat -only_cells] {
+    set name [get_full_name $cell]
+    if {$instance ne "" && $name ne "" && [string first $instance $name] != 0} {
+      lappend cells $name:[get_property $cell ref_name]
+    }
+  }
+  set loads {}
+  if {$net} {
+    set loads [lmap pin [get_pins -of_objects $sink] {get_full_name $pin}]
+  }
+  set starts {}
+  foreach start [get_fanin -to $sink -flat -startpoints_only] {
+    if {[get_full_name $start] ni $loads} {
+      lappend starts [get_full_name $start]
+    }
+  }
+  return [list [expr {[llength $cells] ? [join [lsort $cells] ,] : "-"}] [join [lsort $starts] ,]]
+}
+
+proc slack_of {pin property} {
+  set slack [get_property $pin $property]
+  if {$slack eq "" || ![string is double $slack] || abs($slack) > 1e20} {
+    return "unconstrained"
+  }
+  return [format %.1f $slack]
+}
+
 # At the top, CAPTURE_INSTANCE names the partition and CAPTURE_PINS the
 # port's pins (rx3 for rx3_clk and rx3_data).
 set instance ""
@@ -28,7 +62,8 @@ if {[info exists ::env(CAPTURE_PINS)] && $::env(CAPTURE_PINS) ne ""} {
 }
 
 set stream [open $::env(CAPTURE_ARRIVALS) w]
-puts $stream "lane\tedge\tflop\tclock_ps\tdata_rise_ps\tdata_fall_ps"
+puts $stream [join {lane edge flop clock_ps data_rise_ps data_fall_ps setup_slack_ps hold_slack_ps
+  lane_cells lane_starts clock_cells clock_starts} "\t"]
 set clock_port [get_ports ${pins}_clk]
 foreach edge {rise fall} {
   set tag [expr {$edge eq "rise" ? "${pins}_clk ^" : "${pins}_clk v"}]
@@ -48,7 +83,12 @@ foreach edge {rise fall} {
     foreach transition {r f} {
       lappend data [expr {[arrival_mid $data_pin $tag $transition] - [arrival_mid $lane_port $tag $transition]}]
     }
-    puts $stream [format "%d\t%s\t%s\t%.1f\t%.1f\t%.1f" $lane $edge [get_full_name $flop] $clock {*}$data]
+    set row [list $lane $edge [get_full_name $flop] [format %.1f $clock] {*}[lmap value $data {format %.1f $value}]]
+    lappend row [slack_of $data_pin slack_max] [slack_of $data_pin slack_min]
+    # A clock pin is a start point itself, so the clock's cone is walked
+    # back from the net that drives it.
+    lappend row {*}[fanin_outside $data_pin $instance] {*}[fanin_outside [get_nets -of_objects $clock_pin] $instance 1]
+    puts $stream [join $row "\t"]
   }
 }
 close $stream

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Per-lane capture report of one partition against the capture budget."""
 
+import re
 import sys
 
 # capture budget of the specification, in ps
@@ -8,68 +9,124 @@ INSERTION_LIMIT = 120.0
 SKEW_LIMIT = 25.0
 MISMATCH_LIMIT = 40.0
 LANES = 20
-USAGE = "usage: capture_report.py [--table REPORT.rst] CORNER[/INSTANCE]=ARRIVALS.tsv ..."
+EDGES = ("rise", "fall")
+USAGE = ("usage: capture_report.py [--slack] [--table REPORT.rst] [--worst EXCERPT.rst] "
+         "CORNER[/INSTANCE]=ARRIVALS.tsv ...")
 COLUMNS = ["lane", "edge", "flop", "clock_ps", "data_rise_ps", "data_fall_ps"]
+# Sessions from the lane tracing on also give the slacks at the data pin and
+# the cells and start points of the lane's and the clock's fanin cones.
+TRACED_COLUMNS = COLUMNS + ["setup_slack_ps", "hold_slack_ps", "lane_cells", "lane_starts",
+                            "clock_cells", "clock_starts"]
 
 
 def read_arrivals(path):
     with open(path) as stream:
         lines = [line.rstrip("\n") for line in stream if line.strip()]
-    if not lines or lines[0].split("\t") != COLUMNS:
-        raise ValueError(f"{path}: header is not {' '.join(COLUMNS)}")
+    header = lines[0].split("\t") if lines else []
+    if header not in (COLUMNS, TRACED_COLUMNS):
+        raise ValueError(f"{path}: header is neither {' '.join(COLUMNS)} nor {' '.join(TRACED_COLUMNS)}")
+    traced = header == TRACED_COLUMNS
     flops = {}
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split("\t")
-        if len(fields) != len(COLUMNS):
-            raise ValueError(f"{path}:{number}: {len(fields)} fields, expected {len(COLUMNS)}")
+        if len(fields) != len(header):
+            raise ValueError(f"{path}:{number}: {len(fields)} fields, expected {len(header)}")
         lane = int(fields[0])
         edge = fields[1]
-        if edge not in ("rise", "fall") or not 0 <= lane < LANES:
+        if edge not in EDGES or not 0 <= lane < LANES:
             raise ValueError(f"{path}:{number}: no capture flop lane {lane} edge {edge}")
         if (lane, edge) in flops:
             raise ValueError(f"{path}:{number}: lane {lane} {edge} given twice")
-        clock, data_rise, data_fall = (float(value) for value in fields[3:])
-        flops[(lane, edge)] = (clock, data_rise, data_fall)
-    missing = [f"{lane} {edge}" for lane in range(LANES) for edge in ("rise", "fall") if (lane, edge) not in flops]
+        record = dict(zip(("clock", "data_rise", "data_fall"), (float(value) for value in fields[3:6])))
+        if traced:
+            for name, value in zip(("setup", "hold"), fields[6:8]):
+                record[name] = None if value == "unconstrained" else float(value)
+            for name, value in zip(("lane_cells", "lane_starts", "clock_cells", "clock_starts"), fields[8:12]):
+                record[name] = [] if value == "-" else value.split(",")
+        flops[(lane, edge)] = record
+    missing = [f"{lane} {edge}" for lane in range(LANES) for edge in EDGES if (lane, edge) not in flops]
     if missing:
         raise ValueError(f"{path}: no arrivals for lanes {', '.join(missing)}")
-    return flops
+    return traced, flops
 
 
-def judge(corner, flops):
+def mismatches(record):
+    return record["data_rise"] - record["clock"], record["data_fall"] - record["clock"]
+
+
+# A lane or clock reaches its partition pin through at most one buffer of
+# the top, and its cone starts at its own pin alone.
+def judge_tracing(corner, instance, flops):
     misses = []
-    clocks = [clock for clock, _, _ in flops.values()]
+    port = re.search(r"(\d+)$", instance)
+    pins = f"rx{port.group(1)}" if port else "rx"
+    for (lane, edge), record in sorted(flops.items()):
+        where = f"{corner} lane {lane} {edge}"
+        for kind, cells, starts, pin in (("lane", record["lane_cells"], record["lane_starts"], f"{pins}_data[{lane}]"),
+                                         ("clock", record["clock_cells"], record["clock_starts"], f"{pins}_clk")):
+            if starts != [pin]:
+                misses.append(f"{where}: {kind} cone starts at {', '.join(starts) or 'nothing'}, not {pin}")
+            if len(cells) > 1:
+                misses.append(f"{where}: {kind} passes {len(cells)} cells of the top: {', '.join(cells)}")
+            for cell in cells:
+                master = cell.rpartition(":")[2]
+                if not master.startswith("BUF"):
+                    misses.append(f"{where}: {kind} passes {cell}, which is no buffer")
+        for name in ("setup", "hold"):
+            if record[name] is None:
+                misses.append(f"{where}: no {name} check at the capture flop")
+    return misses
+
+
+def judge(corner, flops, traced):
+    misses = []
+    clocks = [record["clock"] for record in flops.values()]
     insertion = max(clocks)
     skew = max(clocks) - min(clocks)
-    corner = corner.replace("/", ", ")
-    print(f"corner {corner}: insertion {insertion:.1f} ps (limit {INSERTION_LIMIT:.0f}), "
+    label = corner.replace("/", ", ")
+    print(f"corner {label}: insertion {insertion:.1f} ps (limit {INSERTION_LIMIT:.0f}), "
           f"skew {skew:.1f} ps (limit {SKEW_LIMIT:.0f})")
     if insertion > INSERTION_LIMIT:
-        misses.append(f"{corner} insertion {insertion:.1f} ps")
+        misses.append(f"{label} insertion {insertion:.1f} ps")
     if skew > SKEW_LIMIT:
-        misses.append(f"{corner} skew {skew:.1f} ps")
+        misses.append(f"{label} skew {skew:.1f} ps")
 
     # Mismatch is data arrival less clock arrival at the same flop, for a
     # rising and a falling data edge, so a late lane reads positive.
     print(f"{'lane':>4}  {'clock rise':>10}  {'clock fall':>10}  {'data':>11}  {'mismatch':>15}")
-    worst = 0.0
+    worst = None
     for lane in range(LANES):
-        mismatches = []
-        for edge in ("rise", "fall"):
-            clock, data_rise, data_fall = flops[(lane, edge)]
-            mismatches += [data_rise - clock, data_fall - clock]
-        low = min(mismatches)
-        high = max(mismatches)
-        data = [value for edge in ("rise", "fall") for value in flops[(lane, edge)][1:]]
-        print(f"{lane:>4}  {flops[(lane, 'rise')][0]:>10.1f}  {flops[(lane, 'fall')][0]:>10.1f}  "
+        values = [(value, edge) for edge in EDGES for value in mismatches(flops[(lane, edge)])]
+        low = min(value for value, _ in values)
+        high = max(value for value, _ in values)
+        data = [flops[(lane, edge)][name] for edge in EDGES for name in ("data_rise", "data_fall")]
+        print(f"{lane:>4}  {flops[(lane, 'rise')]['clock']:>10.1f}  {flops[(lane, 'fall')]['clock']:>10.1f}  "
               f"{min(data):>5.1f}-{max(data):<5.1f}  {low:>+7.1f} {high:>+7.1f}")
+        for value, edge in values:
+            if worst is None or abs(value) > abs(worst[0]):
+                worst = (value, lane, edge)
         for value in (low, high):
-            if abs(value) > abs(worst):
-                worst = value
             if abs(value) > MISMATCH_LIMIT:
-                misses.append(f"{corner} lane {lane} mismatch {value:+.1f} ps")
-    print(f"corner {corner}: worst mismatch {worst:+.1f} ps (limit +/-{MISMATCH_LIMIT:.0f})")
-    return misses, (insertion, skew, worst)
+                misses.append(f"{label} lane {lane} mismatch {value:+.1f} ps")
+    print(f"corner {label}: worst mismatch {worst[0]:+.1f} ps, lane {worst[1]} {worst[2]} "
+          f"(limit +/-{MISMATCH_LIMIT:.0f})")
+    figures = {"insertion": insertion, "skew": skew, "worst": worst}
+    if traced:
+        corner_name, _, instance = corner.partition("/")
+        misses += judge_tracing(label, instance, flops)
+        for name in ("setup", "hold"):
+            slacks = [record[name] for record in flops.values() if record[name] is not None]
+            figures[name] = min(slacks) if slacks else None
+        top_cells = sorted({cell.partition(":")[0] for record in flops.values()
+                            for cell in record["lane_cells"] + record["clock_cells"]})
+        figures["buffers"] = len(top_cells)
+        print(f"corner {label}: worst setup slack {format_slack(figures['setup'])} ps, "
+              f"worst hold slack {format_slack(figures['hold'])} ps, {len(top_cells)} buffers of the top")
+    return misses, figures
+
+
+def format_slack(value):
+    return "-" if value is None else f"{value:+.1f}"
 
 
 def rst_table(header, rows):
@@ -82,42 +139,68 @@ def rst_table(header, rows):
     return lines
 
 
-# Every lane of every instance with its clock arrival and both mismatches
-# at each corner, then one line per instance and corner.
-def write_table(path, arrivals, results, misses):
-    corners = list(dict.fromkeys(corner for corner, _ in arrivals))
-    instances = list(dict.fromkeys(instance for _, instance in arrivals))
-    header = ["instance", "lane", "edge"]
-    for corner in corners:
-        header += [f"{corner} clock", f"{corner} mismatch r", f"{corner} mismatch f"]
-    rows = []
-    for instance in instances:
-        for lane in range(LANES):
-            for edge in ("rise", "fall"):
-                row = [instance or "-", lane, edge]
-                for corner in corners:
-                    flops = arrivals.get((corner, instance))
-                    if flops is None:
-                        row += ["-", "-", "-"]
-                        continue
-                    clock, data_rise, data_fall = flops[(lane, edge)]
-                    row += [f"{clock:.1f}", f"{data_rise - clock:+.1f}", f"{data_fall - clock:+.1f}"]
-                rows.append(row)
-    summary = []
-    for (corner, instance), (insertion, skew, worst) in results.items():
-        summary.append([instance or "-", corner, f"{insertion:.1f}", f"{skew:.1f}", f"{worst:+.1f}"])
+def top_cells(cells):
+    return " ".join(cell.partition(":")[0] for cell in cells) or "none"
 
+
+def summary_rows(results, traced):
+    rows = []
+    for (corner, instance), figures in results.items():
+        value, lane, edge = figures["worst"]
+        row = [instance or "-", corner, f"{figures['insertion']:.1f}", f"{figures['skew']:.1f}",
+               f"{value:+.1f}", f"{lane} {edge}"]
+        if traced:
+            row += [format_slack(figures["setup"]), format_slack(figures["hold"]), figures["buffers"]]
+        rows.append(row)
+    header = ["port", "corner", "insertion", "skew", "worst mismatch", "lane"]
+    if traced:
+        header += ["worst setup", "worst hold", "top buffers"]
+    return header, rows
+
+
+# The summary by port and corner, then every lane and edge of every port at
+# each corner.
+def write_table(path, arrivals, results, misses, traced):
+    corners = list(dict.fromkeys(corner for corner, _ in arrivals))
     title = "Capture timing by lane"
     lines = [title, "=" * len(title), ""]
     lines.append(f"Limits: insertion {INSERTION_LIMIT:.0f} ps, skew {SKEW_LIMIT:.0f} ps and mismatch "
-                 f"+/-{MISMATCH_LIMIT:.0f} ps. Times are in ps, midway between early and late. The clock column is the "
-                 "arrival at the flop from the clock pin, and each data column is the mismatch of a rising (r) or "
-                 "falling (f) data edge, data arrival from its lane pin less that clock arrival.")
+                 f"+/-{MISMATCH_LIMIT:.0f} ps. Times are in ps, midway between early and late. The clock column is "
+                 "the arrival at the capture flop from the port's clock pin. Data is the arrival at the flop's data "
+                 "pin from the lane's pin, for a rising (r) and a falling (f) data edge, and each mismatch is that "
+                 "data arrival less the clock arrival, so a late lane reads positive. Insertion is the latest clock "
+                 "arrival of the port and skew its spread over the 40 flops.")
+    if traced:
+        lines.append("")
+        lines.append("Setup and hold are the worst slacks of all paths into the flop's data pin, from either clock "
+                     "edge, with the constraints' budgets. The last column names the cells of the top that the lane "
+                     "passes before its partition pin.")
     lines.append("")
-    lines += rst_table(["instance", "corner", "insertion", "skew", "worst mismatch"], summary)
-    lines.append("")
+    header, rows = summary_rows(results, traced)
     lines += rst_table(header, rows)
     lines.append("")
+    for corner in corners:
+        heading = f"Lanes at {corner}"
+        lines += [heading, "-" * len(heading), ""]
+        header = ["port", "lane", "edge", "clock", "data r", "data f", "mismatch r", "mismatch f"]
+        if traced:
+            header += ["setup", "hold", "top cells"]
+        rows = []
+        for (row_corner, instance), flops in arrivals.items():
+            if row_corner != corner:
+                continue
+            for lane in range(LANES):
+                for edge in EDGES:
+                    record = flops[(lane, edge)]
+                    rise, fall = mismatches(record)
+                    row = [instance or "-", lane, edge, f"{record['clock']:.1f}", f"{record['data_rise']:.1f}",
+                           f"{record['data_fall']:.1f}", f"{rise:+.1f}", f"{fall:+.1f}"]
+                    if traced:
+                        row += [format_slack(record["setup"]), format_slack(record["hold"]),
+                                top_cells(record["lane_cells"])]
+                    rows.append(row)
+        lines += rst_table(header, rows)
+        lines.append("")
     if misses:
         lines += [f"* MISS {miss}" for miss in misses]
         lines.append("")
@@ -126,34 +209,75 @@ def write_table(path, arrivals, results, misses):
         stream.write("\n".join(lines) + "\n")
 
 
+# the worst lane of each port and corner, with its flop's figures
+def write_worst(path, arrivals, results, traced):
+    header = ["port", "corner", "lane", "edge", "clock", "data r", "data f", "mismatch", "insertion", "skew"]
+    if traced:
+        header += ["setup", "hold"]
+    rows = []
+    for key, figures in results.items():
+        value, lane, edge = figures["worst"]
+        record = arrivals[key][(lane, edge)]
+        row = [key[1] or "-", key[0], lane, edge, f"{record['clock']:.1f}", f"{record['data_rise']:.1f}",
+               f"{record['data_fall']:.1f}", f"{value:+.1f}", f"{figures['insertion']:.1f}", f"{figures['skew']:.1f}"]
+        if traced:
+            row += [format_slack(record["setup"]), format_slack(record["hold"])]
+        rows.append(row)
+    with open(path, "w") as stream:
+        stream.write("\n".join(rst_table(header, rows)) + "\n")
+
+
 def main(arguments):
     table = None
-    if arguments[:1] == ["--table"] and len(arguments) > 1:
-        table = arguments[1]
-        arguments = arguments[2:]
+    worst = None
+    need_slack = False
+    while arguments and arguments[0].startswith("--"):
+        option = arguments.pop(0)
+        if option == "--slack":
+            need_slack = True
+        elif option in ("--table", "--worst") and arguments:
+            if option == "--table":
+                table = arguments.pop(0)
+            else:
+                worst = arguments.pop(0)
+        else:
+            print(USAGE, file=sys.stderr)
+            return 1
     if not arguments or any("=" not in argument for argument in arguments):
         print(USAGE, file=sys.stderr)
         return 1
     misses = []
     arrivals = {}
     results = {}
+    kinds = set()
     for argument in arguments:
         corner, path = argument.split("=", 1)
         try:
-            flops = read_arrivals(path)
+            traced, flops = read_arrivals(path)
         except (OSError, ValueError) as error:
             print(f"capture report: {error}", file=sys.stderr)
             return 1
-        found, figures = judge(corner, flops)
+        if need_slack and not traced:
+            print(f"capture report: {path} has no slacks or lane tracing", file=sys.stderr)
+            return 1
+        kinds.add(traced)
+        found, figures = judge(corner, flops, traced)
         misses += found
         corner, _, instance = corner.partition("/")
         arrivals[(corner, instance)] = flops
         results[(corner, instance)] = figures
+    if len(kinds) > 1:
+        print("capture report: some arrivals have slacks and lane tracing and some not", file=sys.stderr)
+        return 1
+    traced = kinds.pop()
     for miss in misses:
         print(f"MISS {miss}")
     if table:
-        write_table(table, arrivals, results, misses)
+        write_table(table, arrivals, results, misses, traced)
         print(f"capture table: {table}")
+    if worst:
+        write_worst(worst, arrivals, results, traced)
+        print(f"worst lanes: {worst}")
     print("capture: " + ("FAIL" if misses else "PASS"))
     return 1 if misses else 0
 
