@@ -90,6 +90,7 @@ class Netlist:
         self.loads = {}
         self.aliases = {}
         self.outputs = set()
+        self.inputs = set()
         self.widths = {}
         statement = []
         for item in tokens(self.text):
@@ -135,6 +136,8 @@ class Netlist:
             if value == ",":
                 continue
             self.widths[value] = 1 if width is None else abs(width[0] - width[1]) + 1
+            if direction == "input":
+                self.inputs.add(value)
             if direction != "output":
                 continue
             if width is None:
@@ -353,6 +356,77 @@ def check_plan(netlist, chains):
             raise CheckError(f"chain {number}: runs through {route}, the interface gives {plan}")
 
 
+# rx lanes
+# Shift mode leaves out the lanes' hold, since their only loads are capture
+# flops, which take their scan input there. So through buffers and inverters
+# a lane must reach the D pins of scan flops, or at the top a partition's
+# lane pin, and nothing else.
+LANE_PORT = re.compile(r"^rx\d*_data$")
+
+
+def lane_loads(netlist, models, blocks, net, seen):
+    if net in seen:
+        return []
+    seen.add(net)
+    found = []
+    for alias in netlist.aliases.get(net, []):
+        found += lane_loads(netlist, models, blocks, alias, seen)
+    for name, pin in netlist.loads.get(net, []):
+        master = netlist.instances[name]["master"]
+        if is_scan_flop(master) and pin == "D":
+            found.append(("flop", name))
+            continue
+        if master in blocks and re.fullmatch(r"rx_data\[\d+\]", pin):
+            found.append(("block", f"{name}/{pin}"))
+            continue
+        directions = dict(models.get(model_name(master), []))
+        if directions.get(pin) == "output":
+            continue
+        if not (is_buffer(master) or is_inverter(master)) or directions.get(pin) != "input":
+            found.append(("other", f"{name.lstrip(chr(92))}/{pin}"))
+            continue
+        for out_pin, direction in directions.items():
+            out_net = netlist.instances[name]["pins"].get(out_pin)
+            if direction == "output" and out_net is not None:
+                found += lane_loads(netlist, models, blocks, out_net, seen)
+    return found
+
+
+def trace_lanes(netlist, models, blocks):
+    """Each lane bit with the scan flops whose D pins it reaches, and each
+    lane that reaches anything else. At the top, lane rx<p>_data[k] must
+    reach u_port<p>/rx_data[k] alone."""
+    lanes = {}
+    faults = {}
+    for port in sorted(name for name in netlist.inputs if LANE_PORT.match(name)):
+        for bit in range(netlist.widths[port]):
+            net = f"{port}[{bit}]" if netlist.widths[port] > 1 else port
+            loads = lane_loads(netlist, models, blocks, net, set())
+            flops = sorted(target for kind, target in loads if kind == "flop")
+            pins = sorted(target for kind, target in loads if kind == "block")
+            others = sorted(target for kind, target in loads if kind == "other")
+            lanes[net] = flops
+            match = re.fullmatch(r"rx(\d+)_data\[(\d+)\]", net)
+            plan = [f"u_port{match.group(1)}/rx_data[{match.group(2)}]"] if match else []
+            if others:
+                faults[net] = f"reaches {others[0]}, which is no capture flop's D pin"
+            elif blocks and (flops or pins != plan):
+                faults[net] = f"reaches {', '.join(pins + flops) or 'nothing'}, the interface gives {plan}"
+            elif not blocks and not flops:
+                faults[net] = "reaches no capture flop"
+    return lanes, faults
+
+
+def report_lanes(netlist, lanes, faults):
+    flops = {flop for loads in lanes.values() for flop in loads}
+    if flops:
+        print(f"{netlist.module}: {len(lanes)} lanes on the D pins of {len(flops)} scan flops")
+    else:
+        print(f"{netlist.module}: {len(lanes)} lanes, each on its own partition's lane pin")
+    for lane, fault in sorted(faults.items()):
+        print(f"{netlist.module}: lane {lane} {fault}")
+
+
 # faulty cases
 def read_case(path):
     edits = []
@@ -363,6 +437,13 @@ def read_case(path):
                 continue
             if len(words) == 7 and words[0] == "chain" and words[2] == "flop" and words[4] == "tie":
                 edits.append({"chain": int(words[1]), "flop": int(words[3]), "pin": words[5], "value": words[6]})
+            elif len(words) == 7 and words[0] == "lane" and words[2] == "flop" and words[4] == "tie":
+                edits.append({"lane": words[1], "flop": int(words[3]), "pin": words[5], "value": words[6]})
+            elif len(words) == 9 and words[0] == "lane" and words[2:4] == ["drives", "chain"] and words[5] == "flop" \
+                    and words[7] == "pin":
+                edits.append({"chain": int(words[4]), "flop": int(words[6]), "pin": words[8], "net": words[1]})
+            elif len(words) == 3 and words[0] == "lane" and words[2] == "held":
+                edits.append({"lane": words[1], "held": True})
             elif len(words) == 4 and words[0] == "chain" and words[2] == "length":
                 edits.append({"chain": int(words[1]), "length": int(words[3])})
             else:
@@ -372,30 +453,72 @@ def read_case(path):
     return edits
 
 
-def apply_case(netlist, chains, edits):
-    """The netlist text with the case's pin ties, and the chains with its length changes."""
+def apply_case(netlist, chains, lanes, edits):
+    """The netlist text with the case's pins tied or put on a lane, the
+    chains with its length changes, the lanes that the bench holds still (a
+    mask for each lane port), and the chains and lanes that the case
+    touches."""
     replacements = []
+    edited = set()
+    held = {}
     for edit in edits:
-        chain = chains[edit["chain"]]
+        if "held" in edit:
+            lane = edit["lane"]
+            match = re.fullmatch(r"(\w+)\[(\d+)\]", lane)
+            if lane not in lanes or not match:
+                raise CheckError(f"case: no lane {lane}")
+            port, bit = match.group(1), int(match.group(2))
+            held[port] = held.get(port, 0) | 1 << bit
+            edited.add(port)
+            print(f"case: the bench holds lane {lane} still")
+            continue
         if "length" in edit:
+            chain = chains[edit["chain"]]
             chain["length"] += edit["length"]
+            edited.add(edit["chain"])
             print(f"case: chain {edit['chain']} expected {chain['length']} flops long")
             continue
-        if not 1 <= edit["flop"] <= len(chain["flops"]):
-            raise CheckError(f"case: chain {edit['chain']} has no flop {edit['flop']}")
-        name = chain["flops"][edit["flop"] - 1]
+        if "lane" in edit:
+            lane = edit["lane"]
+            if lane not in lanes:
+                raise CheckError(f"case: no lane {lane}, only {', '.join(sorted(lanes)[:3])} and more")
+            if not 1 <= edit["flop"] <= len(lanes[lane]):
+                raise CheckError(f"case: lane {lane} reaches no flop {edit['flop']} of this level")
+            name = lanes[lane][edit["flop"] - 1]
+            number = [chain["chain"] for chain in chains if name in chain["flops"]][0]
+            where = f"lane {lane} flop {edit['flop']}, on chain {number}"
+        else:
+            chain = chains[edit["chain"]]
+            if not 1 <= edit["flop"] <= len(chain["flops"]):
+                raise CheckError(f"case: chain {edit['chain']} has no flop {edit['flop']}")
+            name = chain["flops"][edit["flop"] - 1]
+            number = edit["chain"]
+            where = f"chain {number} flop {edit['flop']}"
+        if "net" in edit:
+            if edit["net"] not in lanes:
+                raise CheckError(f"case: no lane {edit['net']}")
+            net = edit["net"]
+            edited.add(net)
+        else:
+            net = f"1'b{edit['value']}"
         instance = netlist.instances[name]
         text = netlist.text[instance["start"]:instance["end"]]
         pattern = re.compile(r"\.%s\s*\([^)]*\)" % re.escape(edit["pin"]))
         if len(pattern.findall(text)) != 1:
             raise CheckError(f"case: {name} has no pin {edit['pin']}")
-        text = pattern.sub(f".{edit['pin']}(1'b{edit['value']})", text)
+        text = pattern.sub(f".{edit['pin']}({net})", text)
         replacements.append((instance["start"], instance["end"], text))
-        print(f"case: chain {edit['chain']} flop {edit['flop']} ({name.lstrip(chr(92))}) has {edit['pin']} tied to {edit['value']}")
+        edited.add(number)
+        print(f"case: {where} ({name.lstrip(chr(92))}) has {edit['pin']} on {net}")
     text = netlist.text
     for start, end, replacement in sorted(replacements, reverse=True):
         text = text[:start] + replacement + text[end:]
-    return text
+    return text, held, verdict_order(edited)
+
+
+def verdict_order(items):
+    """Chains by number, then lane ports by name, as the verdict files list them."""
+    return sorted(items, key=lambda item: (isinstance(item, str), item))
 
 
 # cell wrappers
@@ -475,20 +598,31 @@ def prepare(arguments):
         netlists.append(block)
         print(f"{block.module}: {block_flops} scan flops on {len(block_chains)} chains of "
               f"{', '.join(str(chain['length']) for chain in block_chains)} flops")
+        block_lanes, block_faults = trace_lanes(block, models, {})
+        report_lanes(block, block_lanes, block_faults)
     netlist = Netlist(arguments.netlist)
     netlists.append(netlist)
     chains, scan_flops = trace_level(netlist, models, blocks)
     check_plan(netlist, chains)
+    lanes, faults = trace_lanes(netlist, models, blocks)
 
     text = netlist.text
     edited = []
+    held = {}
     if arguments.case:
         edits = read_case(os.path.join(arguments.case, "edits.txt"))
-        text = apply_case(netlist, chains, edits)
-        edited = sorted({edit["chain"] for edit in edits})
+        text, held, edited = apply_case(netlist, chains, lanes, edits)
     netlist_copy = os.path.join(arguments.out, "netlist.v")
     with open(netlist_copy, "w") as stream:
         stream.write(text)
+
+    # The lanes as simulated, after the case's edits.
+    if text != netlist.text:
+        lanes, faults = trace_lanes(Netlist(netlist_copy), models, blocks)
+    report_lanes(netlist, lanes, faults)
+    lane_faults = dict(faults)
+    if arguments.block:
+        lane_faults.update({f"{block.module}/{lane}": fault for lane, fault in block_faults.items()})
     sources = [os.path.abspath(netlist_copy)]
     if arguments.block:
         block_copy = os.path.join(arguments.out, "block.v")
@@ -510,10 +644,14 @@ def prepare(arguments):
         for chain in chains:
             stream.write(f"+length{chain['chain']}={chain['length']}\n+parity{chain['chain']}={chain['parity']}\n")
         stream.write(f"+cycles={cycles}\n")
+        for port, mask in sorted(held.items()):
+            stream.write(f"+held_{port}={mask:x}\n")
 
     summary = {"netlist": os.path.abspath(arguments.origin or arguments.netlist),
                "block": os.path.abspath(arguments.block) if arguments.block else None,
                "cycles": cycles, "edited": edited,
+               "lane_ports": sorted({lane.split("[")[0] for lane in lanes}),
+               "lane_faults": lane_faults,
                "chains": [{key: value for key, value in chain.items() if key != "flops"} for chain in chains]}
     with open(os.path.join(arguments.out, "chains.json"), "w") as stream:
         json.dump(summary, stream, indent=2)
@@ -536,12 +674,16 @@ def judge(arguments):
     status = int(open(status_path).read().strip())
     lines = open(log_path).read().splitlines()
     results = {}
+    lane_results = {}
     for line in lines:
         match = re.match(r"^CHAIN (\d+) length (\d+) parity (\d) (PASS|FAIL)", line)
         if match:
             chain, length, parity, verdict = match.groups()
             results[int(chain)] = (int(length), int(parity), verdict)
-        if line.startswith("CHAIN "):
+        match = re.match(r"^LANES (\w+) \d+ lanes, \d+ edges .* (PASS|FAIL)$", line)
+        if match:
+            lane_results[match.group(1)] = match.group(2)
+        if line.startswith(("CHAIN ", "LANES ")):
             print(line)
     failed = []
     for chain in summary["chains"]:
@@ -554,17 +696,26 @@ def judge(arguments):
                              f"the trace gave {chain['length']} and {chain['parity']}")
         if verdict == "FAIL":
             failed.append(number)
+    for port in summary["lane_ports"]:
+        if port not in lane_results:
+            raise CheckError(f"lanes {port}: no result in {log_path} (simulator status {status})")
+        if lane_results[port] == "FAIL":
+            failed.append(port)
     passed = "SCAN PASS" in lines
     if (not failed) != passed or (status == 0) != passed:
         raise CheckError(f"bench verdict, chain results and simulator status {status} disagree")
+    for lane, fault in sorted(summary["lane_faults"].items()):
+        print(f"lane {lane} {fault}")
+    failed = verdict_order(failed + list(summary["lane_faults"]))
     with open(os.path.join(arguments.out, "failed.txt"), "w") as stream:
-        stream.write(" ".join(str(chain) for chain in failed) + "\n")
+        stream.write(" ".join(str(item) for item in failed) + "\n")
     with open(os.path.join(arguments.out, "edited.txt"), "w") as stream:
-        stream.write(" ".join(str(chain) for chain in summary["edited"]) + "\n")
+        stream.write(" ".join(str(item) for item in summary["edited"]) + "\n")
     if failed:
-        print(f"scan shift FAIL: chains {' '.join(str(chain) for chain in failed)}")
+        print(f"scan shift FAIL: chains and lanes {' '.join(str(item) for item in failed)}")
         return 1
-    print(f"scan shift PASS: {len(results)} chains, {summary['cycles']} shift cycles")
+    print(f"scan shift PASS: {len(results)} chains, {summary['cycles']} shift cycles, "
+          f"lanes {' '.join(summary['lane_ports'])} moving at every edge of their rx clock")
     return 0
 
 

@@ -3,6 +3,7 @@
 module lsc_port_scan_tb;
 
   localparam int CHAINS = 5;
+  localparam int LANES = 20;
   localparam int MAX_CYCLES = 4096;
 
   // One tester cycle is 10 ns. scan_in changes and scan_out is strobed at
@@ -17,10 +18,11 @@ module lsc_port_scan_tb;
   logic rx_clk = 1'b0;
   logic [4:0] scan_in = '0;
   wire [4:0] scan_out;
+  logic [LANES-1:0] rx_data = '0;
 
   lsc_port dut (
     .rx_clk         (rx_clk),
-    .rx_data        ('0),
+    .rx_data        (rx_data),
     .clk_core       (clk_core),
     .rst_core_n     (1'b1),
     .cfg_port_reset (1'b0),
@@ -65,6 +67,41 @@ module lsc_port_scan_tb;
       end
     end
   end
+
+  // The lanes take a new random word in the same time step as every rx_clk
+  // edge, since the capture flops must ignore them in shift however they
+  // move. A faulty case holds some lanes still (+held_rx_data=MASK).
+  logic [LANES-1:0] held = '0;
+  int lane_edges;
+  int lane_changes [LANES];
+
+  initial begin
+    if ($value$plusargs("held_rx_data=%h", held)) begin
+      $display("lanes held still: %h", held);
+    end
+  end
+
+  always @(rx_clk) begin
+    logic [LANES-1:0] word;
+    word = (LANES'($urandom) & ~held) | (rx_data & held);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_changes[lane] += int'(word[lane] != rx_data[lane]);
+    end
+    rx_data = word;
+    lane_edges++;
+  end
+
+  // Every rx_clk pulse of the shift must have moved the lanes, and each lane
+  // in a quarter of those edges at least.
+  task automatic judge_lanes(output bit pass);
+    int fewest = lane_edges;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fewest = lane_changes[lane] < fewest ? lane_changes[lane] : fewest;
+    end
+    pass = lane_edges == 2 * cycles && fewest >= lane_edges / 4;
+    $display("LANES rx_data %0d lanes, %0d edges of rx_clk, fewest changes %0d %s",
+             LANES, lane_edges, fewest, pass ? "PASS" : "FAIL");
+  endtask
 
   // One tester on each shift clock; chains 0 to 3 on clk_core, 4 on rx_clk.
   task automatic shift(input int first, input int last, ref logic clock, input realtime offset);
@@ -129,6 +166,8 @@ module lsc_port_scan_tb;
       judge(chain, pass);
       all_pass &= pass;
     end
+    judge_lanes(pass);
+    all_pass &= pass;
     if (all_pass) begin
       $display("SCAN PASS");
     end else begin

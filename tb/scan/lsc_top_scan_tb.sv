@@ -4,6 +4,8 @@ module lsc_top_scan_tb;
 
   localparam int CHAINS = 14;
   localparam int CLOCKS = 10;
+  localparam int PORTS = 8;
+  localparam int LANES = 20;
   localparam int MAX_CYCLES = 32768;
 
   // One tester cycle is 10 ns, as at the partition: scan_in changes and
@@ -18,6 +20,7 @@ module lsc_top_scan_tb;
   logic [CLOCKS-1:0] shift_clock = '0;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
+  logic [LANES-1:0] rx_data [PORTS] = '{default: '0};
 
   lsc_top dut (
     .clk_core      (shift_clock[0]),
@@ -27,28 +30,28 @@ module lsc_top_scan_tb;
     .rst_csr_n     (1'b1),
     .rst_host_n    (1'b1),
     .rx0_clk       (shift_clock[2]),
-    .rx0_data      ('0),
+    .rx0_data      (rx_data[0]),
     .rx0_stop      (),
     .rx1_clk       (shift_clock[3]),
-    .rx1_data      ('0),
+    .rx1_data      (rx_data[1]),
     .rx1_stop      (),
     .rx2_clk       (shift_clock[4]),
-    .rx2_data      ('0),
+    .rx2_data      (rx_data[2]),
     .rx2_stop      (),
     .rx3_clk       (shift_clock[5]),
-    .rx3_data      ('0),
+    .rx3_data      (rx_data[3]),
     .rx3_stop      (),
     .rx4_clk       (shift_clock[6]),
-    .rx4_data      ('0),
+    .rx4_data      (rx_data[4]),
     .rx4_stop      (),
     .rx5_clk       (shift_clock[7]),
-    .rx5_data      ('0),
+    .rx5_data      (rx_data[5]),
     .rx5_stop      (),
     .rx6_clk       (shift_clock[8]),
-    .rx6_data      ('0),
+    .rx6_data      (rx_data[6]),
     .rx6_stop      (),
     .rx7_clk       (shift_clock[9]),
-    .rx7_data      ('0),
+    .rx7_data      (rx_data[7]),
     .rx7_stop      (),
     .s_axis_tdata  ('0),
     .s_axis_tdest  ('0),
@@ -124,6 +127,44 @@ module lsc_top_scan_tb;
       end
     end
   end
+
+  // Each port's lanes take a new random word in the same time step as every
+  // edge of its rx clock, since the capture flops must ignore them in shift
+  // however they move. A faulty case holds some lanes still
+  // (+held_rx<p>_data=MASK).
+  logic [LANES-1:0] held [PORTS] = '{default: '0};
+  int lane_edges [PORTS];
+  int lane_changes [PORTS][LANES];
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_lanes
+    initial begin
+      if ($value$plusargs($sformatf("held_rx%0d_data=%%h", port), held[port])) begin
+        $display("rx%0d lanes held still: %h", port, held[port]);
+      end
+    end
+
+    always @(shift_clock[port + 2]) begin
+      logic [LANES-1:0] word;
+      word = (LANES'($urandom) & ~held[port]) | (rx_data[port] & held[port]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_changes[port][lane] += int'(word[lane] != rx_data[port][lane]);
+      end
+      rx_data[port] = word;
+      lane_edges[port]++;
+    end
+  end
+
+  // Every pulse of a port's rx clock must have moved its lanes, and each lane
+  // in a quarter of those edges at least.
+  task automatic judge_lanes(int port, output bit pass);
+    int fewest = lane_edges[port];
+    for (int lane = 0; lane < LANES; lane++) begin
+      fewest = lane_changes[port][lane] < fewest ? lane_changes[port][lane] : fewest;
+    end
+    pass = lane_edges[port] == 2 * cycles && fewest >= lane_edges[port] / 4;
+    $display("LANES rx%0d_data %0d lanes, %0d edges of rx%0d_clk, fewest changes %0d %s",
+             port, LANES, lane_edges[port], port, fewest, pass ? "PASS" : "FAIL");
+  endtask
 
   task automatic shift(input int clock);
     #(TESTER_STEP * clock);
@@ -202,6 +243,10 @@ module lsc_top_scan_tb;
     wait fork;
     for (int chain = 0; chain < CHAINS; chain++) begin
       judge(chain, pass);
+      all_pass &= pass;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      judge_lanes(port, pass);
       all_pass &= pass;
     end
     if (all_pass) begin
