@@ -9,6 +9,7 @@ SCAN_BENCH := tb/scan/lsc_port_scan_tb.sv
 SCAN_THREADS ?= 4
 SCAN_SEED ?= 1
 SCAN_CASE := tests/cases/scan_bad
+SCAN_CAPTURE_CASE := tests/cases/scan_capture_bad
 
 # The top's netlist may be a layout database, whose Verilog is written first.
 # A netlist given on the command line replaces the final one as the target's
@@ -31,13 +32,14 @@ define scan_shift
 	  echo "simulation $$(( $$(date +%s) - start )) s, status $$(cat sim.status)"; }
 endef
 
-# A faulty case must fail the check on exactly the chains that it edits.
+# A faulty case must fail the check on exactly the chains and lane ports
+# that it edits.
 define scan_expect_failure
 	@status=0; python3 scripts/scan_shift.py judge --out $(1) || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "the faulty scan case did not fail the check (status $$status)"; exit 1; fi; \
 	  if ! cmp -s $(1)/failed.txt $(1)/edited.txt; then \
-	    echo "chains failed: $$(cat $(1)/failed.txt), chains edited: $$(cat $(1)/edited.txt)"; exit 1; fi; \
-	  echo "the faulty scan case failed the check on chains $$(cat $(1)/failed.txt), as it must"
+	    echo "failed: $$(cat $(1)/failed.txt), edited: $$(cat $(1)/edited.txt)"; exit 1; fi; \
+	  echo "the faulty scan case failed the check on $$(cat $(1)/failed.txt), as it must"
 endef
 
 define scan_top_input
@@ -52,7 +54,7 @@ define scan_top_input
 	esac
 endef
 
-.PHONY: scan-port check-scan-bad scan-top check-scan-top-bad
+.PHONY: scan-port check-scan-bad check-scan-capture-bad scan-top check-scan-top-bad
 
 scan-port: build/lsc_port/final.done
 	@test -f $(SCAN_NETLIST) || { echo "no routed netlist $(SCAN_NETLIST)"; exit 1; }
@@ -63,6 +65,12 @@ check-scan-bad: build/lsc_port/final.done
 	@test -f $(SCAN_NETLIST) || { echo "no routed netlist $(SCAN_NETLIST)"; exit 1; }
 	$(call scan_shift,$(SCAN_DIR)/bad,$(SCAN_NETLIST),$(SCAN_BENCH),lsc_port_scan_tb,--case $(SCAN_CASE))
 	$(call scan_expect_failure,$(SCAN_DIR)/bad)
+
+# A capture flop that takes its moving lane in shift, and a lane held still.
+check-scan-capture-bad: build/lsc_port/final.done
+	@test -f $(SCAN_NETLIST) || { echo "no routed netlist $(SCAN_NETLIST)"; exit 1; }
+	$(call scan_shift,$(SCAN_DIR)/capture_bad,$(SCAN_NETLIST),$(SCAN_BENCH),lsc_port_scan_tb,--case $(SCAN_CAPTURE_CASE))
+	$(call scan_expect_failure,$(SCAN_DIR)/capture_bad)
 
 scan-top: $(SCAN_TOP_DONE)
 	$(call scan_top_input,$(SCAN_TOP_DIR)/top)
