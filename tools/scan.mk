@@ -66,7 +66,8 @@ check-scan-bad: build/lsc_port/final.done
 	$(call scan_shift,$(SCAN_DIR)/bad,$(SCAN_NETLIST),$(SCAN_BENCH),lsc_port_scan_tb,--case $(SCAN_CASE))
 	$(call scan_expect_failure,$(SCAN_DIR)/bad)
 
-# A capture flop that takes its moving lane in shift, and a lane held still.
+# A capture flop that takes its moving lane in shift, a lane on a shift
+# enable and a lane held still.
 check-scan-capture-bad: build/lsc_port/final.done
 	@test -f $(SCAN_NETLIST) || { echo "no routed netlist $(SCAN_NETLIST)"; exit 1; }
 	$(call scan_shift,$(SCAN_DIR)/capture_bad,$(SCAN_NETLIST),$(SCAN_BENCH),lsc_port_scan_tb,--case $(SCAN_CAPTURE_CASE))
