@@ -37,16 +37,6 @@ foreach mode {func shift} {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
-
-# Repair scope, in this session only: in shift the rx lanes' budget counts
-# from the rx clock pins, since the top sees none of the partitions' rx
-# registers, and the lanes then miss the hold that the partitions' views ask
-# by up to 35 ps; flat timing, which counts from those registers, finds them
-# met (signoff/pending, lsc_top:slack:hold/shift/*). The lanes are kept as
-# they are below, so a repair round could not mend them, and would be judged
-# by them.
-set_mode shift
-set_false_path -hold -from [get_ports rx*_data*]
 set_mode func
 
 proc scene_slacks {label} {
@@ -85,9 +75,6 @@ global_route -start_incremental
 set divider_buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $divider_clock \
   -location [list [ord::dbu_to_microns [lindex $trunk_at 0]] [ord::dbu_to_microns [lindex $trunk_at 1]]] \
   -buffer_name clk_csr_divider_buffer -net_name clk_csr_divider_clock]
-detailed_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 set_dont_touch $divider_buffer
 puts [format "clk_csr divider clock pin behind %s" [get_full_name $divider_buffer]]
 
@@ -129,9 +116,8 @@ set chain_head [[lindex [$core_pin_net getITerms] 0] getInst]
 set chain_at [$chain_head getLocation]
 set bypass_net [[[$block findInst u_csr_clock/u_bypass/u_mux] findITerm Y] getNet]
 set bypass_at [[$block findInst u_csr_clock/u_bypass/u_mux] getLocation]
-global_route -start_incremental
 set core_trim [trim_insertion clk_core [$core_pin_net getName] \
-  [list [ord::dbu_to_microns [lindex $chain_at 0]] [ord::dbu_to_microns [lindex $chain_at 1]]] \
+  [list [ord::dbu_to_microns [lindex $chain_at 0]] [expr {[ord::dbu_to_microns [lindex $chain_at 1]] - 8.0}]] \
   $::env(CLOCK_INSERTION_PS) clock_insertion_mean]
 set csr_trim [trim_insertion clk_csr [$bypass_net getName] \
   [list [ord::dbu_to_microns [lindex $bypass_at 0]] [ord::dbu_to_microns [lindex $bypass_at 1]]] \
@@ -139,12 +125,15 @@ set csr_trim [trim_insertion clk_csr [$bypass_net getName] \
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-set core_routed [clock_insertion_mean]
-set csr_routed [csr_insertion_mean]
-puts [format "clock insertion once routed: clk_core %.1f ps, clk_csr %.1f ps" $core_routed $csr_routed]
+set trim_markers [finish_route]
+if {$trim_markers == 0} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  puts [format "clock insertion once routed: clk_core %.1f ps, clk_csr %.1f ps" [clock_insertion_mean] [csr_insertion_mean]]
+} else {
+  puts "clock insertion: $trim_markers router markers after the trim, left to the repair's routing"
+}
 
 repair_routed_timing \
   -hold_margin $::env(ECO_HOLD_MARGIN) \
