@@ -107,8 +107,6 @@ module lsc_csr
   logic [9:0]                  read_word;
   logic [9:0]                  core_read_word;
   logic                        read_global;
-  logic                        read_port_block;
-  logic [2:0]                  read_port;
   logic [31:0]                 global_value;
   logic [PORTS-1:0][31:0]      port_value;
   logic [31:0]                 global_word;
@@ -223,10 +221,24 @@ module lsc_csr
     core_read_word <= read_word;
   end
 
+  // Each port takes its own copy of the word select and of its block hit,
+  // in the same cycle as core_read_word, so that the select fans out beside
+  // the port's counters rather than from the north strip (placed setup
+  // -125.9 ps, run T18). The keep attribute stops synthesis merging the
+  // copies.
+  (* keep *) logic [PORTS-1:0][3:0] port_read_select;
+  (* keep *) logic [PORTS-1:0]      port_read_hit;
+
+  always_ff @(posedge clk_core) begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_read_select[p] <= read_word[3:0];
+      port_read_hit[p] <= read_word[9:8] == 2'd0 && read_word[7] != read_word[6]
+        && {read_word[7], read_word[5:4]} == 3'(p);
+    end
+  end
+
   // read decode
   assign read_global = core_read_word[9:6] == 4'd0;
-  assign read_port_block = core_read_word[9:8] == 2'd0 && core_read_word[7] != core_read_word[6];
-  assign read_port = {core_read_word[7], core_read_word[5:4]};
 
   // global words
   always_comb begin
@@ -256,7 +268,7 @@ module lsc_csr
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       port_value[p] = '0;
-      case (core_read_word[3:0])
+      case (port_read_select[p])
         4'h0: port_value[p][CORES-1:0] = core_enable[p];
         4'h1: port_value[p][4:0] = field_mask[p];
         4'h2: port_value[p][CORES-1:0] = sts_out_of_step[p];
@@ -283,7 +295,7 @@ module lsc_csr
       global_word <= '0;
     end
     for (int p = 0; p < PORTS; p++) begin
-      if (read_port_block && read_port == 3'(p)) begin
+      if (port_read_hit[p]) begin
         port_word[p] <= port_value[p];
       end else begin
         port_word[p] <= '0;
