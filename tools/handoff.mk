@@ -72,7 +72,7 @@ HANDOFF_COMPARE := $(HANDOFF_VIEWS)/compare
 compare_corner = $(if $(filter slow,$(1)),SS,FF)
 
 .PHONY: handoff-compare
-.PRECIOUS: $(HANDOFF_COMPARE)/%.tsv
+.SECONDARY: $(foreach corner,slow fast,$(HANDOFF_COMPARE)/flat_$(corner).tsv $(HANDOFF_COMPARE)/view_$(corner).tsv)
 handoff-compare: $(HANDOFF_COMPARE)/compare_slow.rst $(HANDOFF_COMPARE)/compare_fast.rst
 
 $(HANDOFF_COMPARE)/wrapper.v: $(call orfs_results,lsc_top)/6_final.v scripts/handoff_compare.py
