@@ -16,6 +16,8 @@ module lsc_port_tb;
   localparam int SATURATION_RECORDS = GAP_LIMIT + 20;
   localparam int SEARCH_RECORDS = 6;
   localparam int RESET_ROUNDS = 32;
+  localparam int FULL_CORE = 1;
+  localparam int FULL_TRIALS = 8;
   localparam real CORE_RESET_NS = 32.0;
   localparam logic [CORES-1:0] ALL_CORES = '1;
 
@@ -183,10 +185,25 @@ module lsc_port_tb;
     link_is_record = link_words[0].record;
     link_slip = link_words[0].slip;
     void'(link_words.pop_front());
+    if (trial_open && link_is_record && link_word === trial_record) begin
+      trial_start = $realtime;
+      trial_start_edge = core_cycle;
+    end
   endfunction
+
+  // one record sent at a full window, with a retire of its core near its pop
+  bit trial_open = 1'b0;
+  logic [159:0] trial_record;
+  realtime trial_start = 0.0;
+  longint unsigned trial_start_edge = 0;
+  longint unsigned trial_retire_edge = 0;
+  longint unsigned trial_outcome_edge = 0;
+  bit trial_admitted = 1'b0;
+  bit trial_dropped = 1'b0;
 
   // A record on the link: expected in the window if it will be admitted.
   function automatic void record_sent(logic [159:0] record);
+    if (trial_open && record === trial_record) return;
     if (!admit_all) return;
     expected_writes.put(record);
     trace.sent(record, 1'b0, $realtime);
@@ -224,6 +241,13 @@ module lsc_port_tb;
     logic [159:0] expected;
 
     writes_seen++;
+    if (trial_open && record === trial_record) begin
+      trial_admitted = 1'b1;
+      trial_outcome_edge = core_cycle;
+      trace.sent(record, 1'b0, $realtime);
+      if (core < CORES) count[core]++;
+      return;
+    end
     if (expected_writes.count() == 0) begin
       fail($sformatf("window write of a record not expected: %s", record_text(record)));
       return;
@@ -297,6 +321,7 @@ module lsc_port_tb;
     bit ready;
 
     core_cycle++;
+    if (trial_open && ret_valid === 1'b1 && ret_core == 4'(FULL_CORE)) trial_retire_edge = core_cycle;
     if (monitors_on && rst_core_n && !cfg_port_reset) begin
       if (win_valid === 1'b0 && win_core !== held_core)
         fail($sformatf("win_core changed to %0d with win_valid low, %0d expected", win_core, held_core));
@@ -318,7 +343,13 @@ module lsc_port_tb;
         if (count[ret_core] == HIGH_WATER - 1) below_mark_cycle[ret_core] = core_cycle;
       end
       if (egr_valid === 1'b1) take_beat(egr_data, egr_last);
-      if (sts_rec_drop === 1'b1) rec_drops++;
+      if (sts_rec_drop === 1'b1) begin
+        rec_drops++;
+        if (trial_open) begin
+          trial_dropped = 1'b1;
+          trial_outcome_edge = core_cycle;
+        end
+      end
       if (sts_trace_drop === 1'b1) trace_drops++;
       if (sts_lock_loss === 1'b1) lock_losses++;
       if (sts_error_valid === 1'b1) begin
@@ -761,6 +792,95 @@ module lsc_port_tb;
     check_all_written();
   endtask
 
+  // A retire in the cycle of the pop that meets a full window. The retire is
+  // taken into the partition's input register at the edge where the bench
+  // samples it, and reaches the count at the next. The admission of a pop
+  // shows on win_valid or sts_rec_drop from the edge where the count takes
+  // it, so the two meet when the outcome is sampled two edges after the
+  // retire. The count is the one before that retire: the record is dropped
+  // as an overflow. A retire one edge earlier frees the entry in time.
+  // Each trial aims the retire at a distance from the outcome, two or three
+  // edges mostly, from where the last trial's outcome fell.
+  task automatic test_full_window();
+    int targets [FULL_TRIALS] = '{3, 2, 3, 2, 4, 1, 3, 2};
+    int edges;
+    int outcome_after_start;
+    int retire_lag;
+    int met;
+    int freed;
+    int delta;
+
+    met = 0;
+    freed = 0;
+    outcome_after_start = 22;
+    retire_lag = 2;
+    hold_retire[FULL_CORE] = 1'b1;
+    foreach (targets[trial]) begin
+      // fill the core's window
+      admit_all = 1'b1;
+      for (int i = count[FULL_CORE]; i < WINDOW; i++) push_word(programs_record(FULL_CORE), 1'b1, 1'b0, 1'b0);
+      wait_link_empty();
+      if (count[FULL_CORE] != WINDOW) fail($sformatf("window of core %0d holds %0d, %0d expected", FULL_CORE, count[FULL_CORE], WINDOW));
+
+      // one more record, and one retire a set number of edges after it starts
+      edges = outcome_after_start - targets[trial] - retire_lag;
+      trial_record = programs_record(FULL_CORE);
+      trial_admitted = 1'b0;
+      trial_dropped = 1'b0;
+      trial_start = 0.0;
+      trial_retire_edge = 0;
+      trial_outcome_edge = 0;
+      trial_open = 1'b1;
+      push_word(trial_record, 1'b1, 1'b0, 1'b0);
+      wait (trial_start > 0.0);
+      repeat (edges) @(posedge clk_core);
+      #(DRIVE_DELAY / 2);
+      release_one[FULL_CORE] = 1'b1;
+      wait_link_empty();
+      repeat (20) @(posedge clk_core);
+      trial_open = 1'b0;
+
+      if (trial_admitted == trial_dropped || trial_retire_edge == 0) begin
+        fail($sformatf("trial %0d: admitted %0d dropped %0d, retire at edge %0d", trial, trial_admitted, trial_dropped,
+                       trial_retire_edge));
+        continue;
+      end
+      delta = int'(trial_outcome_edge) - int'(trial_retire_edge);
+      outcome_after_start = int'(trial_outcome_edge - trial_start_edge);
+      retire_lag = int'(trial_retire_edge - trial_start_edge) - edges;
+      note($sformatf("trial %0d: outcome sampled %0d edges after the retire: %s", trial, delta,
+                     trial_admitted ? "admitted" : "dropped"));
+      if (delta == 2) met++;
+      if (delta == 3) freed++;
+      if (delta >= 3 && !trial_admitted)
+        fail($sformatf("record dropped at a full window with a retire %0d edges before its outcome", delta));
+      if (delta <= 2 && trial_admitted)
+        fail($sformatf("record admitted at a full window with a retire only %0d edges before its outcome", delta));
+
+      // an overflow marks the core out of step, and the port reset clears it
+      if (trial_dropped) begin
+        if (last_cause != 3'd1 || last_core != 4'(FULL_CORE))
+          fail($sformatf("overflow with a retire in its cycle reported as cause %0d core %0d", last_cause, last_core));
+        if (sts_out_of_step !== ALL_CORES'(1) << FULL_CORE) fail($sformatf("out of step %b after the overflow", sts_out_of_step));
+        @(posedge clk_core);
+        #(DRIVE_DELAY);
+        cfg_port_reset = 1'b1;
+        retire_queue.delete();
+        repeat (16) @(posedge clk_core);
+        #(DRIVE_DELAY);
+        cfg_port_reset = 1'b0;
+        trace.reset_event($realtime);
+        for (int core = 0; core < CORES; core++) count[core] = 0;
+        wait_lock();
+      end
+    end
+    note($sformatf("%0d retires met the pop at a full window, %0d came one edge before it", met, freed));
+    if (met == 0) fail("no retire reached the count in the cycle of the pop that met the full window");
+    if (freed == 0) fail("no retire reached the count one cycle before the pop");
+    hold_retire[FULL_CORE] = 1'b0;
+    check_all_written();
+  endtask
+
   lsc_program spare_programs [CORES];
 
   function automatic logic [159:0] programs_record(int core);
@@ -826,6 +946,7 @@ module lsc_port_tb;
       "saturation": test_saturation();
       "search": test_search();
       "reset": test_reset();
+      "full_window": test_full_window();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

@@ -7,12 +7,17 @@ module lsc_top_tb;
   import lsc_tb_pkg::*;
 
   localparam real RX_PERIOD = 2.5;
+  localparam real RX_DUTY_LOW = 0.45;
+  localparam real RX_DUTY_HIGH = 0.55;
   localparam real HOST_PERIOD = 1.0;
   localparam real STOP_GRACE_NS = 10.0;
   localparam int BURST = 16;
   localparam int MAX_ERRORS = 25;
   localparam int LATE_PORT = 7;
   localparam int LOST_ROUNDS = 38;
+  localparam int SLOT_BURST = 7;
+  localparam int unsigned COUNTER_LIMIT = 65535;
+  localparam int SLOT_SPACING = 3;
 
   // Inputs change 50 ps after the clock edge that launches them, so that no
   // flop on a clock derived inside the design sees them early.
@@ -321,6 +326,10 @@ module lsc_top_tb;
     end
     $display("%t ns %0d records sent, %0d decoded from the trace, %0d gap items, %0d restart beats, %0d stop deadlines checked",
              $realtime, sent, decoded, gaps, restarts, stop_checks_done);
+    $display("%t ns rx clocks high for %0.3f to %0.3f ns of %0.1f ns", $realtime, rx_high_min, rx_high_max, RX_PERIOD);
+    if (rx_high_min > RX_DUTY_LOW * RX_PERIOD + 0.0004 || rx_high_max < RX_DUTY_HIGH * RX_PERIOD - 0.0004)
+      fail($sformatf("rx clocks ran high for %0.3f to %0.3f ns only, the duty limits were not both driven", rx_high_min,
+                     rx_high_max));
     if (errors == 0) $display("%t ns test %s seed %0d: no errors", $realtime, test_name, seed);
     else $display("%t ns test %s seed %0d: %0d errors", $realtime, test_name, seed, errors);
     finished = 1'b1;
@@ -515,18 +524,56 @@ module lsc_top_tb;
   // Every queue is read and written in functions, and wide values pass
   // through module variables: Verilator 5.046 loses wide queue elements read
   // inside a timed task or handed out of a function through an argument.
+  // Each port's rx clock has a duty of its own, 45% to 55% across the
+  // ports, with the limits on two of them.
+  function automatic int rx_high_ps(int port);
+    return int'(1000 * RX_PERIOD * (RX_DUTY_LOW + (RX_DUTY_HIGH - RX_DUTY_LOW) * real'((port + seed) % PORTS) / (PORTS - 1)));
+  endfunction
+
+  // Each half of a beat is centred on its edge, with every phase a whole
+  // number of picoseconds.
   task automatic send_beat(int port, logic [39:0] beat, output realtime fall);
+    int high_ps;
+    int low_ps;
+
+    high_ps = rx_high_ps(port);
+    low_ps = int'(RX_PERIOD * 1000) - high_ps;
     while (!rx_run[port]) #(RX_PERIOD);
     rx_data[port] = beat[19:0];
-    #(RX_PERIOD / 4);
+    #(0.001 * (low_ps / 2));
     rx_clk[port] = 1'b1;
-    #(RX_PERIOD / 4);
+    #(0.001 * (high_ps / 2));
     rx_data[port] = beat[39:20];
-    #(RX_PERIOD / 4);
+    #(0.001 * (high_ps - high_ps / 2));
     rx_clk[port] = 1'b0;
     fall = $realtime;
-    #(RX_PERIOD / 4);
+    #(0.001 * (low_ps - low_ps / 2));
   endtask
+
+  // rx clock duty at the pins: every high phase within 45 to 55% of the
+  // period, and a low phase no shorter (a stopped clock only stretches it)
+  real rx_high_min = RX_PERIOD;
+  real rx_high_max = 0.0;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_duty_monitor
+    realtime rise = -1.0;
+    realtime fall_seen = 0.0;
+
+    always @(rx_clk[p]) begin
+      if (rx_clk[p] === 1'b1) begin
+        if (rise >= 0.0 && $realtime - fall_seen < RX_DUTY_LOW * RX_PERIOD - 0.0004)
+          fail($sformatf("rx%0d_clk low for %0.3f ns", p, $realtime - fall_seen));
+        rise = $realtime;
+      end else if (rx_clk[p] === 1'b0 && rise >= 0.0) begin
+        fall_seen = $realtime;
+        if (fall_seen - rise < RX_DUTY_LOW * RX_PERIOD - 0.0004 || fall_seen - rise > RX_DUTY_HIGH * RX_PERIOD + 0.0004)
+          fail($sformatf("rx%0d_clk high for %0.3f ns, outside %0.0f to %0.0f%% of %0.1f ns", p, fall_seen - rise,
+                         100 * RX_DUTY_LOW, 100 * RX_DUTY_HIGH, RX_PERIOD));
+        if (fall_seen - rise < rx_high_min) rx_high_min = fall_seen - rise;
+        if (fall_seen - rise > rx_high_max) rx_high_max = fall_seen - rise;
+      end
+    end
+  end
 
   function automatic int pick_core(int port);
     int core;
@@ -706,6 +753,9 @@ module lsc_top_tb;
     ingress_queue.push_back(beat);
   endfunction
 
+  // clk_host edge of each port's last accepted reference
+  realtime accept_time [PORTS];
+
   // outcome of one accepted reference
   function automatic void ref_accepted(beat_t beat);
     int port;
@@ -715,6 +765,7 @@ module lsc_top_tb;
 
     port = beat.source.port;
     core = beat.source.core;
+    accept_time[port] = $realtime;
     if (port_reset_active[port]) refs_in_port_reset[port]++;
     if (in_reset_window[port] || core_reset_window) return;
     if (!model_ready[port]) begin
@@ -1236,13 +1287,13 @@ module lsc_top_tb;
 
     if (counts_uncertain[port]) return;
     expect_reg(port_reg(port, REG_COMPARES), exp_compares[port], $sformatf("port %0d COMPARES", port));
-    expect_reg(port_reg(port, REG_MISMATCHES), exp_mismatches[port], $sformatf("port %0d MISMATCHES", port));
-    expect_reg(port_reg(port, REG_REC_DROPS), exp_rec_drops[port], $sformatf("port %0d REC_DROPS", port));
+    expect_reg(port_reg(port, REG_MISMATCHES), saturated(exp_mismatches[port]), $sformatf("port %0d MISMATCHES", port));
+    expect_reg(port_reg(port, REG_REC_DROPS), saturated(exp_rec_drops[port]), $sformatf("port %0d REC_DROPS", port));
     axil_read(port_reg(port, REG_REF_DISCARDS), value);
-    if (value < exp_ref_discards[port] || value > exp_ref_discards[port] + exp_ref_discards_extra[port])
-      fail($sformatf("port %0d REF_DISCARDS reads %0d, expected %0d to %0d", port, value, exp_ref_discards[port],
-                     exp_ref_discards[port] + exp_ref_discards_extra[port]));
-    expect_reg(port_reg(port, REG_LOCK_LOSSES), exp_lock_losses[port], $sformatf("port %0d LOCK_LOSSES", port));
+    if (value < saturated(exp_ref_discards[port]) || value > saturated(exp_ref_discards[port] + exp_ref_discards_extra[port]))
+      fail($sformatf("port %0d REF_DISCARDS reads %0d, expected %0d to %0d", port, value, saturated(exp_ref_discards[port]),
+                     saturated(exp_ref_discards[port] + exp_ref_discards_extra[port])));
+    expect_reg(port_reg(port, REG_LOCK_LOSSES), saturated(exp_lock_losses[port]), $sformatf("port %0d LOCK_LOSSES", port));
     expect_reg(port_reg(port, REG_FIRST_ERROR), 32'(exp_first_error[port]), $sformatf("port %0d FIRST_ERROR", port));
     axil_read(port_reg(port, REG_OUT_OF_STEP), value);
     for (int core = 0; core < CORES; core++)
@@ -1258,6 +1309,10 @@ module lsc_top_tb;
     if (value != 0 && tready_percent == 100 && !tready_hold_low && test_name != "egress")
       fail($sformatf("port %0d dropped %0d trace records with the egress always ready", port, value));
   endtask
+
+  function automatic int unsigned saturated(int unsigned count);
+    return count > COUNTER_LIMIT ? COUNTER_LIMIT : count;
+  endfunction
 
   task automatic check_all_ports();
     for (int port = 0; port < PORTS; port++) check_port(port);
@@ -1435,6 +1490,9 @@ module lsc_top_tb;
   // rst_csr_n ends at least 16 ns after rst_core_n, so that it lasts its
   // minimum with clk_csr running. A late rst_host_n acts as a host reset.
   task automatic power_up(bit csr_held, int host_order, bit csr_shortest);
+    real host_delay;
+    real csr_delay;
+
     // Each reset falls just after time zero, so that the synchronizers'
     // asynchronous clears act before the first clock edge from any start
     // state, as they do in silicon with the pin held low.
@@ -1454,16 +1512,25 @@ module lsc_top_tb;
     end
     rst_core_n = 1'b1;
     if (host_order == HOST_WITH_CORE) rst_host_n = 1'b1;
-    fork
-      if (host_order == HOST_LATE) begin
-        #(20.0 + random.below(10));
-        rst_host_n = 1'b1;
-      end
-      if (!csr_held) begin
-        #(csr_shortest ? 16.0 : 20.0 + random.below(10));
+
+    // the later releases, in time order
+    host_delay = host_order == HOST_LATE ? 20.0 + random.below(10) : -1.0;
+    csr_delay = csr_held ? -1.0 : csr_shortest ? 16.0 : 20.0 + random.below(10);
+    if (host_delay >= 0.0 && (csr_delay < 0.0 || host_delay <= csr_delay)) begin
+      #(host_delay);
+      rst_host_n = 1'b1;
+      if (csr_delay >= 0.0) begin
+        #(csr_delay - host_delay);
         rst_csr_n = 1'b1;
       end
-    join
+    end else if (csr_delay >= 0.0) begin
+      #(csr_delay);
+      rst_csr_n = 1'b1;
+      if (host_delay >= 0.0) begin
+        #(host_delay - csr_delay);
+        rst_host_n = 1'b1;
+      end
+    end
     for (int port = 0; port < PORTS; port++) begin
       clear_port_model(port);
       in_reset_window[port] = 1'b0;
@@ -1925,6 +1992,8 @@ module lsc_top_tb;
 
   task automatic test_errors();
     int queued_core;
+    int disabled_core;
+    int overflow_core;
 
     // no references on the ports that lose their lock
     for (int core = 0; core < CORES; core++) begin
@@ -1940,15 +2009,17 @@ module lsc_top_tb;
     queue_records(4, 3, queued_core);
     for (int i = 0; i < 3; i++) send_ref_ahead(4, queued_core, i);
 
-    // port 1: core 2 disabled
-    set_core_enable(1, ALL_CORES & ~(CORES'(1) << 2));
+    // port 1: one core disabled
+    disabled_core = 2 % CORES;
+    set_core_enable(1, ALL_CORES & ~(CORES'(1) << disabled_core));
 
-    // port 3: core 5 overflows its window, the link ignoring its stop
-    ignore_stop[3][5] = 1'b1;
-    hold_refs[3][5] = 1'b1;
+    // port 3: one core overflows its window, the link ignoring its stop
+    overflow_core = 5 % CORES;
+    ignore_stop[3][overflow_core] = 1'b1;
+    hold_refs[3][overflow_core] = 1'b1;
     traffic(8'hFF, 40);
-    queue_records(1, 6, 2);
-    queue_records(3, WINDOW + 2, 5);
+    queue_records(1, 6, disabled_core);
+    queue_records(3, WINDOW + 2, overflow_core);
 
     // port 0: every core overflows its window before the port loses its lock
     for (int core = 0; core < CORES; core++) begin
@@ -1971,17 +2042,17 @@ module lsc_top_tb;
 
     // port 2: references with core ids 8 to 15; ports 1 and 3: disabled and out of step
     for (int i = 0; i < 3; i++) send_bad_ref(2, 4'(CORES + random.below(16 - CORES)));
-    send_bad_ref(1, 4'd2);
-    send_bad_ref(1, 4'd2);
-    while (queued(3, 5) > 0) #1;
+    send_bad_ref(1, 4'(disabled_core));
+    send_bad_ref(1, 4'(disabled_core));
+    while (queued(3, overflow_core) > 0) #1;
     #60;
-    send_bad_ref(3, 4'd5);
+    send_bad_ref(3, 4'(overflow_core));
     traffic(8'hFF, 20);
     drain();
     check_all_ports();
 
     // every port clean again after its reset
-    ignore_stop[3][5] = 1'b0;
+    ignore_stop[3][overflow_core] = 1'b0;
     for (int core = 0; core < CORES; core++) ignore_stop[0][core] = 1'b0;
     drop_refs(0);
     hold_core[4][queued_core] = 1'b0;
@@ -2055,7 +2126,7 @@ module lsc_top_tb;
     set_field_mask(5, 5'b10000);
 
     // a masked difference whose parity differs
-    plan_mismatch(3, 2, 6);
+    plan_mismatch(3, 2 % CORES, 6);
 
     // Mismatches on five ports at once, a round every 250 ns, more than the log holds.
     for (int round = 0; round < 5; round++) begin
@@ -2073,15 +2144,85 @@ module lsc_top_tb;
 
     // a second round into the emptied log, with two of one port close together
     mismatch_round(1);
-    plan_mismatch(6, 3, 8);
-    plan_mismatch(6, 3, 2);
-    plan_mismatch(2, 4, 7);
+    plan_mismatch(6, 3 % CORES, 8);
+    plan_mismatch(6, 3 % CORES, 2);
+    plan_mismatch(2, 4 % CORES, 7);
     traffic(8'hFF, 10);
     drain();
     check_all_ports();
     read_log(reports_due(), -1, 1'b0);
     burst_of_mismatches();
     reports_together();
+    read_log(reports_due(), -1, 1'b0);
+    drop_reports();
+    slot_drops(4, 3);
+    slot_drops(0, 4);
+  endtask
+
+  // Mismatches in back-to-back compares on one port, while the report chain
+  // is otherwise idle. The references of seven planned mismatches gather in
+  // the ingress FIFO behind the full queue of the blocker, on the other
+  // branch, while their records wait in the window. Once the blocker's
+  // records come, the router sends them one a cycle and each is compared in
+  // the cycle after the one before. The report slot takes the first, and is
+  // free again for the third compare after the one that filled it, so
+  // exactly the first, fourth and seventh are reported.
+  // Of the burst's reports, from index first on, the slot keeps the first
+  // and every third after it, each one sure to reach the log.
+  function automatic void keep_slot_reports(int port, int first);
+    report_t report;
+    report_t kept [$];
+
+    for (int i = 0; i < exp_reports[port].count(); i++) begin
+      report = exp_reports[port].at(i);
+      if (i >= first) report.optional_entry = 1'b0;
+      if (i < first || (i - first) % SLOT_SPACING == 0) kept.push_back(report);
+    end
+    exp_reports[port].clear();
+    foreach (kept[i]) exp_reports[port].put(kept[i]);
+  endfunction
+
+  task automatic slot_drops(int port, int blocker);
+    int blocker_core;
+    int first;
+    int mismatches_before;
+    logic [31:0] status;
+
+    note($sformatf("port %0d: %0d mismatches compared back to back behind the full queue of port %0d", port, SLOT_BURST,
+                   blocker));
+    axil_read(REG_LOG_STATUS, status);
+    if (status[4:0] != 0) fail($sformatf("LOG_STATUS holds %0d reports before the burst", status[4:0]));
+    mismatches_before = int'(exp_mismatches[port]);
+    host_enable = 1'b0;
+    for (int core = 0; core < CORES; core++) hold_refs[port][core] = 1'b1;
+    for (int i = 0; i < SLOT_BURST; i++) plan_mismatch(port, i % CORES, i % 6);
+    while (!link_empty(port)) #10;
+    #100;
+
+    // The blocker's queue, its column's skid register, its branch stage and
+    // the router head take eleven, which leaves seven places in the FIFO.
+    blocker_core = int'(random.below(CORES));
+    hold_core[blocker][blocker_core] = 1'b1;
+    queue_records(blocker, QUEUE_DEPTH + 3, blocker_core);
+    for (int i = 0; i < QUEUE_DEPTH + 3; i++) send_ref_ahead(blocker, blocker_core, i);
+    while (ingress_queue.size() > 0) #1;
+    #40;
+    first = exp_reports[port].count();
+    for (int core = 0; core < CORES; core++) hold_refs[port][core] = 1'b0;
+    send_pending('{port, port, port, port, port, port, port, port});
+    while (ingress_queue.size() > 0) #1;
+    #40;
+    hold_core[blocker][blocker_core] = 1'b0;
+    host_enable = 1'b1;
+    drain();
+
+    if (int'(exp_mismatches[port]) - mismatches_before != SLOT_BURST || exp_reports[port].count() - first != SLOT_BURST)
+      fail($sformatf("port %0d: %0d mismatches compared, %0d planned", port, int'(exp_mismatches[port]) - mismatches_before,
+                     SLOT_BURST));
+    keep_slot_reports(port, first);
+    check_all_ports();
+    read_log((SLOT_BURST + SLOT_SPACING - 1) / SLOT_SPACING, -1);
+    drop_reports();
   endtask
 
   // Twelve differences on one port compared back to back. A mismatch found
@@ -2604,6 +2745,251 @@ module lsc_top_tb;
     check_all_ports();
   endtask
 
+  // Retire latency, seen at the pins on every retire. One core of each port
+  // in turn holds exactly HIGH_WATER records with its stop high, and the host
+  // sends the reference of its oldest record: the retire takes the count
+  // below the mark, so stop falls, and the latency runs from the clk_host
+  // edge that accepted the reference to that fall. One more record then
+  // takes the count back to the mark before the next reference.
+  localparam int LATENCY_ROUNDS = 6;
+  localparam int REFERENCE_TO_COMPARE = 8;
+  localparam int COMPARE_TO_COUNT = 4;
+
+  // clk_core cycles from the clk_host edge that accepts a reference to the
+  // count's edge, one more for each column past port 3 or port 4
+  function automatic int retire_limit(int port);
+    return REFERENCE_TO_COMPARE + COMPARE_TO_COUNT + (port < PORTS / 2 ? PORTS / 2 - 1 - port : port - PORTS / 2);
+  endfunction
+
+  // Oldest pending reference of port and core onto the ingress, if any.
+  function automatic bit send_oldest_ref(int port, int core);
+    beat_t beat;
+
+    for (int i = 0; i < ref_pending[port].count(); i++)
+      if (ref_pending[port].at(i).core == core) begin
+        beat.source = ref_pending[port].at(i);
+        beat.data = {beat.source.upper, beat.source.reference};
+        beat.dest = 3'(port);
+        ref_pending[port].remove(i);
+        ingress_queue.push_back(beat);
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  real retire_worst_ns = 0.0;
+
+  task automatic test_retire_latency();
+    int core;
+    realtime accepted;
+    realtime give_up;
+    real latency;
+
+    host_enable = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      core = int'(random.below(CORES));
+      note($sformatf("port %0d core %0d held at the high-water mark", port, core));
+      hold_refs[port][core] = 1'b1;
+      queue_records(port, HIGH_WATER, core);
+      give_up = $realtime + 3000.0;
+      while ((rx_stop[port][core] !== 1'b1 || queued(port, core) > 0) && $realtime < give_up) #1;
+      #60;
+      if (rx_stop[port][core] !== 1'b1) fail($sformatf("port %0d core %0d: stop low with %0d records held", port, core, HIGH_WATER));
+      for (int round = 0; round < LATENCY_ROUNDS; round++) begin
+        #(random.below(5));
+        while (ingress_queue.size() > 0 || s_axis_tvalid) #1;
+        accept_time[port] = 0.0;
+        if (!send_oldest_ref(port, core)) fail($sformatf("port %0d core %0d: no reference left to send", port, core));
+        give_up = $realtime + 200.0;
+        while (accept_time[port] == 0.0 && $realtime < give_up) #0.01;
+        accepted = accept_time[port];
+        while (rx_stop[port][core] !== 1'b0 && $realtime < give_up) #0.01;
+        latency = $realtime - accepted;
+        if (latency > retire_worst_ns) retire_worst_ns = latency;
+        note($sformatf("port %0d core %0d: stop fell %0.3f ns after the reference was accepted", port, core, latency));
+        if (rx_stop[port][core] !== 1'b0) fail($sformatf("port %0d core %0d: stop still high 200 ns after the reference", port, core));
+        else if (latency > retire_limit(port) * period_ns + 0.005)
+          fail($sformatf("port %0d core %0d: stop fell %0.3f ns after the reference was accepted, %0d clk_core cycles allowed",
+                         port, core, latency, retire_limit(port)));
+
+        // back to the mark
+        queue_records(port, 1, core);
+        while ((rx_stop[port][core] !== 1'b1 || queued(port, core) > 0) && $realtime < give_up + 300.0) #1;
+        #40;
+      end
+      hold_refs[port][core] = 1'b0;
+      drain();
+    end
+    $display("FIGURE retire_latency_ns %0.3f", retire_worst_ns);
+    check_all_ports();
+  endtask
+
+  // Scan mode with the functional clocks running. clk_csr must follow
+  // clk_core through the bypass, also while rst_core_n stops the divider,
+  // and each reset pin must reach its logic around its synchronizer: the
+  // register port's ready returns exactly two clk_csr edges sooner after
+  // rst_csr_n than in functional mode, and s_axis_tready at least two
+  // clk_host edges sooner after rst_host_n. The bench then leaves scan mode,
+  // resets the block as at power-up and runs traffic.
+  localparam int SCAN_CYCLES = 64;
+
+  int csr_rise_count = 0;
+
+  always @(posedge clk_csr) csr_rise_count++;
+
+  int csr_follow_errors = 0;
+  bit csr_follow_on = 1'b0;
+
+  always @(clk_core) begin
+    #0.01;
+    if (csr_follow_on && clk_csr !== clk_core) begin
+      csr_follow_errors++;
+      if (csr_follow_errors <= 3) fail($sformatf("scan mode: clk_csr %b with clk_core %b", clk_csr, clk_core));
+    end
+  end
+
+  task automatic csr_release_edges(output int edges);
+    @(posedge clk_csr);
+    #(DRIVE_DELAY);
+    rst_csr_n = 1'b0;
+    #16.0;
+    @(posedge clk_csr);
+    #(DRIVE_DELAY);
+    rst_csr_n = 1'b1;
+    #(DRIVE_DELAY);
+    edges = 0;
+    while (s_axil_arready !== 1'b1 && edges < 40) begin
+      @(posedge clk_csr);
+      #(DRIVE_DELAY);
+      edges++;
+    end
+  endtask
+
+  task automatic host_release_edges(output int edges);
+    @(posedge clk_host);
+    #(DRIVE_DELAY);
+    rst_host_n = 1'b0;
+    #16.0;
+    @(posedge clk_host);
+    #(DRIVE_DELAY);
+    rst_host_n = 1'b1;
+    #(DRIVE_DELAY);
+    edges = 0;
+    while (s_axis_tready !== 1'b1 && edges < 40) begin
+      @(posedge clk_host);
+      #(DRIVE_DELAY);
+      edges++;
+    end
+  endtask
+
+  task automatic test_scan_mode();
+    int csr_func;
+    int csr_scan;
+    int host_func;
+    int host_scan;
+    int csr_rises;
+
+    traffic(8'hFF, 20);
+    drain();
+    check_all_ports();
+
+    // release latencies in functional mode, with the monitors off from here
+    monitors_on = 1'b0;
+    host_enable = 1'b0;
+    csr_release_edges(csr_func);
+    host_release_edges(host_func);
+
+    // scan mode, shift off
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+    scan_mode = 1'b1;
+    note("scan_mode high");
+    repeat (4) @(posedge clk_core);
+    csr_follow_on = 1'b1;
+    repeat (SCAN_CYCLES) @(posedge clk_core);
+
+    // the bypass holds through a core reset, which stops the divider
+    csr_rises = csr_rise_count;
+    rst_core_n = 1'b0;
+    #32.0;
+    rst_core_n = 1'b1;
+    csr_rises = csr_rise_count - csr_rises;
+    if (csr_rises < 40) fail($sformatf("scan mode: clk_csr rose %0d times in 32 ns of rst_core_n", csr_rises));
+    repeat (SCAN_CYCLES) @(posedge clk_core);
+
+    csr_release_edges(csr_scan);
+    host_release_edges(host_scan);
+    csr_follow_on = 1'b0;
+    note($sformatf("ready %0d clk_csr edges after rst_csr_n, %0d in scan mode; s_axis_tready %0d clk_host edges after rst_host_n, %0d in scan mode",
+                   csr_func, csr_scan, host_func, host_scan));
+    if (csr_scan != csr_func - 2)
+      fail($sformatf("scan mode: register port ready %0d clk_csr edges after rst_csr_n, %0d in functional mode", csr_scan, csr_func));
+    if (host_scan > host_func - 2)
+      fail($sformatf("scan mode: s_axis_tready %0d clk_host edges after rst_host_n, %0d in functional mode", host_scan, host_func));
+
+    // functional mode again, from a reset
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+    scan_mode = 1'b0;
+    note("scan_mode low");
+    ingress_clear();
+    for (int port = 0; port < PORTS; port++) begin
+      begin_port_reset(port);
+      receiver_reset_time[port] = $realtime;
+    end
+    power_up(1'b0, HOST_WITH_CORE, 1'b0);
+    wait_all_locked();
+    traffic(8'hFF, 40);
+    drain();
+    check_all_ports();
+  endtask
+
+  initial begin
+    wait (test_go);
+    if (test_name == "scan_mode") begin
+      test_scan_mode();
+      test_done = 1'b1;
+    end
+  end
+
+  // REF_DISCARDS to its saturation. References with a core out of range
+  // stream in at one a clk_host cycle, the fastest way to move any 16-bit
+  // counter: the count is exact one short of the limit and stays at 65535
+  // past it, while the other counters and COMPARES keep their values.
+  localparam int LIMIT_PORT = 5;
+
+  function automatic void send_range_refs(int port, int count);
+    for (int i = 0; i < count; i++) send_bad_ref(port, 4'(CORES + i % (16 - CORES)));
+  endfunction
+
+  task automatic wait_ingress_empty();
+    while (ingress_queue.size() > 0 || s_axis_tvalid) #100;
+    #200;
+  endtask
+
+  task automatic test_counter_limits();
+    traffic(8'hFF, 10);
+    drain();
+    send_range_refs(LIMIT_PORT, COUNTER_LIMIT - 1);
+    wait_ingress_empty();
+    check_all_ports();
+    expect_reg(port_reg(LIMIT_PORT, REG_REF_DISCARDS), COUNTER_LIMIT - 1, "REF_DISCARDS one short of its limit");
+    send_range_refs(LIMIT_PORT, 12);
+    wait_ingress_empty();
+    expect_reg(port_reg(LIMIT_PORT, REG_REF_DISCARDS), COUNTER_LIMIT, "REF_DISCARDS past its limit");
+    traffic(8'hFF, 10);
+    drain();
+    check_all_ports();
+  endtask
+
+  initial begin
+    wait (test_go);
+    if (test_name == "counter_limits") begin
+      test_counter_limits();
+      test_done = 1'b1;
+    end
+  end
+
   // Each test runs in a process of its own, which keeps the compiled bench small.
   bit test_go = 1'b0;
   bit test_done = 1'b0;
@@ -2680,10 +3066,31 @@ module lsc_top_tb;
     case (test_name)
       "queue_slots": test_queue_slots();
       "slow_core": test_slow_core();
+      "retire_latency": test_retire_latency();
       default: ;
     endcase
-    if (test_name inside {"queue_slots", "slow_core"}) test_done = 1'b1;
+    if (test_name inside {"queue_slots", "slow_core", "retire_latency"}) test_done = 1'b1;
   end
+
+  // The link drivers start from a process of their own, which keeps the
+  // main one small enough for Verilator to split it correctly.
+  bit links_go = 1'b0;
+
+  initial begin
+    wait (links_go);
+    for (int port = 0; port < PORTS; port++) begin
+      automatic int index = port;
+      fork
+        link_driver(index);
+      join_none
+    end
+  end
+
+  function automatic bit known_test(string name);
+    return name inside {"workload", "reset_core", "reset_csr", "reset_host", "reset_port", "reset_min", "errors",
+                        "mismatch", "idle_core", "egress", "registers", "link_start", "discards", "log_lost",
+                        "queue_slots", "slow_core", "retire_latency", "scan_mode", "counter_limits"};
+  endfunction
 
   // run
   initial begin
@@ -2696,7 +3103,7 @@ module lsc_top_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     random = new(seed);
-    limit_ns = 40000.0;
+    limit_ns = test_name == "counter_limits" ? 100000.0 : 40000.0;
 
     // quiet pins
     rst_core_n = 1'b0;
@@ -2758,12 +3165,7 @@ module lsc_top_tb;
     note($sformatf("test %s seed %0d clk_core %0.4f ns", test_name, seed, period_ns));
 
     // bench processes
-    for (int port = 0; port < PORTS; port++) begin
-      automatic int index = port;
-      fork
-        link_driver(index);
-      join_none
-    end
+    links_go = 1'b1;
     fork
       ingress_master();
       egress_slave();
@@ -2787,9 +3189,7 @@ module lsc_top_tb;
       wait_all_locked();
     end
 
-    if (!(test_name inside {"workload", "reset_core", "reset_csr", "reset_host", "reset_port", "reset_min",
-                            "errors", "mismatch", "idle_core", "egress", "registers", "link_start", "discards",
-                            "log_lost", "queue_slots", "slow_core"}))
+    if (!known_test(test_name))
       fail($sformatf("no test named %s", test_name));
     else begin
       test_go = 1'b1;
