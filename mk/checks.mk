@@ -80,13 +80,6 @@ check-utilization-bad:
 	  echo "the faulty layout failed the utilization check, as it must"; \
 	fi
 
-check-utilization-bad:
-	@if python3 scripts/check_floorplan.py --utilization lsc_port/placed=$(UTILIZATION_CASE)/placed.def $(UTILIZATION_CASE)/cells.lef; then \
-	  echo "the faulty layout passed the utilization check"; exit 1; \
-	else \
-	  echo "the faulty layout failed the utilization check, as it must"; \
-	fi
-
 # The trace pins of the top each meet one port buffer, wired only from the
 # pin to its partition, in one matched row straight above the pins. Sign-off's
 # own electrical check judges the buffers themselves. The faulty case must fail
