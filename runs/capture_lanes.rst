@@ -1,0 +1,78 @@
+Capture timing by lane, all eight ports
+=======================================
+
+Each trace port captures its 20 DDR lanes in the partition, on a rising-edge
+and a falling-edge flop for each lane, clocked from the port's forwarded
+clock pin. The capture report times every lane and edge of all eight ports
+from the top's pins, in flat sessions that link the top's final netlist
+with the partition's at SS and at FF in func mode (``make capture-top``, in
+the tools' hierarchy include). For each flop it gives the data arrival from
+the lane's pin, the clock arrival from the port's clock pin, their
+mismatch, and the worst setup and hold slack into the flop's data pin. For
+each port it gives the insertion (latest clock arrival) and the skew over
+its 40 flops. Limits are a mismatch within +/-40 ps, an insertion of at
+most 120 ps and a skew of at most 25 ps.
+
+The sessions also trace each lane and the clock back from the flop. A
+lane's fanin must start at its own pin and nowhere else, and it may pass at
+most one cell of the top, a buffer (the port buffers that the top's next
+layout places on every rx lane and clock). The report fails on a miss of
+either kind as well as on the budget.
+
+Run on T17
+----------
+
+The sessions read the top's sign-off netlist and parasitics of T17 (TE2)
+and the partition's of PS3, as run H4 did, with the constraints of commit
+40e7ad5. T17 has no port buffers yet, so every lane and clock reaches its
+partition pin straight. The table below is the worst lane of each port and
+corner, as ``scripts/capture_report.py --worst`` writes it (times in ps,
+midway between early and late; data r and f are the rising and falling
+data edges, mismatch the larger of the two less the clock arrival):
+
+=======  ======  ====  ====  =====  ======  ======  ========  =========  ====  =====  ======
+port     corner  lane  edge  clock  data r  data f  mismatch  insertion  skew  setup  hold
+=======  ======  ====  ====  =====  ======  ======  ========  =========  ====  =====  ======
+u_port0  SS      1     fall  50.7   34.2    38.3    -16.5     50.8       2.6   +83.0  +248.6
+u_port1  SS      1     fall  50.7   34.2    38.3    -16.5     50.8       2.6   +83.0  +248.6
+u_port2  SS      1     fall  50.7   34.2    38.3    -16.5     50.8       2.6   +83.0  +248.6
+u_port3  SS      1     fall  50.7   34.2    38.3    -16.5     50.8       2.6   +83.0  +248.6
+u_port4  SS      1     fall  50.7   34.2    38.3    -16.5     50.8       2.6   +83.0  +248.6
+u_port5  SS      1     fall  50.7   34.2    38.3    -16.5     50.8       2.6   +83.0  +248.6
+u_port6  SS      1     fall  50.7   34.2    38.3    -16.5     50.8       2.6   +83.0  +248.6
+u_port7  SS      1     fall  50.8   34.3    38.4    -16.5     50.9       2.6   +83.0  +248.6
+u_port0  FF      0     rise  28.4   19.7    20.3    -8.7      28.4       1.4   +93.2  +273.8
+u_port1  FF      0     rise  28.4   19.7    20.3    -8.7      28.4       1.4   +93.2  +273.8
+u_port2  FF      0     rise  28.4   19.7    20.3    -8.7      28.4       1.4   +93.2  +273.8
+u_port3  FF      0     rise  28.4   19.7    20.3    -8.7      28.4       1.4   +93.2  +273.8
+u_port4  FF      0     rise  28.4   19.7    20.3    -8.7      28.4       1.4   +93.2  +273.8
+u_port5  FF      0     rise  28.4   19.7    20.3    -8.7      28.4       1.4   +93.2  +273.8
+u_port6  FF      0     rise  28.4   19.7    20.3    -8.7      28.4       1.4   +93.2  +273.8
+u_port7  FF      1     rise  28.4   19.6    20.2    -8.8      28.4       1.3   +93.3  +273.7
+=======  ======  ====  ====  =====  ======  ======  ========  =========  ====  =====  ======
+
+Every port passes at both corners: the worst mismatch is -16.5 ps at SS and
+-8.8 ps at FF, insertion 50.9 ps and 28.4 ps, skew 2.6 ps and 1.4 ps. The
+worst setup slack of any capture flop is +82.2 ps at SS and +89.6 ps at FF,
+the worst hold slack +248.6 ps and +268.8 ps. These equal H4's figures.
+The whole report, with every lane and edge, goes with the hand-off
+(``capture/capture_top.rst``).
+
+Faulty cases
+------------
+
+==============================  ==============================================  ==========================
+Target                          Case                                            Must report
+==============================  ==============================================  ==========================
+``check-capture-top-bad``       H1's arrivals at SS, one flop clocked late and  port 5's skew and two
+                                one lane late                                   mismatches
+``check-capture-traced-bad``    T17's traced arrivals at SS, port 4 all 80 ps   port 4's insertion and
+                                later, one flop without a hold check            that flop, nothing else
+``check-capture-buffers-bad``   a small netlist of port 0 behind BUFx6f port    lanes 3, 5, 6 and 9 alone
+                                buffers, lane 3 through two, lanes 5 and 6
+                                crossed, lane 9 through an inverter
+==============================  ==============================================  ==========================
+
+The last case runs the same arrival script in a session of its own, so it
+shows that sixteen lanes behind one buffer each pass and that the tracing
+finds each fault through the buffers.

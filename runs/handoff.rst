@@ -1,0 +1,141 @@
+Hand-off of both levels
+=======================
+
+The hand-off folder holds what chip integration needs of each level: the
+layout, its abstract, the final netlist, timing views and parasitics at SS,
+TT and FF, the constraints of each sign-off mode and the pin order, with the
+per-lane capture report of all eight ports. ``make handoff`` gathers them
+from the last routed layouts into ``build/handoff`` and writes
+``manifest.tsv``, which gives each file's size, checksum, and the run and
+commit that made it (``scripts/handoff_manifest.py``). It builds no layout,
+but runs the view sessions and ``make capture-top`` where their inputs
+have changed.
+The runs that made the layouts are named on the command line, since the
+build folder does not record them::
+
+    make handoff HANDOFF_RUN_lsc_port=P11@ab2fc79 HANDOFF_RUN_lsc_top=T17@ab2fc79
+
+Views
+-----
+
+============  ==============================================  ==============================================
+View          Partition (``lsc_port``)                        Top (``lsc_top``)
+============  ==============================================  ==============================================
+GDS           the routed layout                               the routed layout, partitions merged
+LEF           the partition's views                           written by make handoff, at SS
+Netlist       the final netlist of the layout                 the final netlist of the layout
+Liberty       the partition's views, one corner a session     written by make handoff, one corner a session
+SPEF          the partition's views, one per corner           extracted by make handoff, one per corner
+SDC           func and shift, written by make handoff         func and shift, written by make handoff
+Pin order     ``flow/lsc_port/pin_order.cfg``                 ``flow/lsc_top/pin_order.cfg``
+============  ==============================================  ==============================================
+
+The top's views are written from its final database as the partition's
+are. Each corner takes a session of its own with that corner's cell
+libraries and the partition's view of the same corner, since a session
+with several corners loaded gives every view the slow clock-to-output. The
+layout is extracted, its SPEF written and read back, and the constraints
+are read without ``set_driving_cell``, which would count the clock pins'
+driver into every arc, with propagated clocks, before the timing view is
+written. The SS session also writes the LEF.
+
+The constraints of each mode are written as sign-off reads them, one
+session a mode: the level's SDC with ``SIGNOFF_MODE`` set to the mode, read
+once before the SS parasitics and once after them with the tree counted as
+built, so that the port budgets carry the reference pins of the mean clock
+arrival, then written out in full. The reference pins are those of SS.
+Times are in ps and capacitance in fF, the units of the libraries.
+
+View check
+----------
+
+``scripts/check_views.py`` checks each level's copies in the hand-off
+folder against the DEF of the layout they came from, and fails on any
+mismatch:
+
+* the LEF's size equals the die, and the LEF, the netlist's module, each
+  SPEF and each timing view have the layout's signal pins, with the same
+  directions;
+* each timing view is at its corner's voltage and temperature, and its
+  clock pins are the pins whose nets the layout marks as clock nets;
+* every clock input has an arc, every check and clock-to-output arc starts
+  at a clock pin, the three views hold the same arcs, and each delay arc is
+  slowest at SS and fastest at FF.
+
+``make check-views-bad`` runs it on a small block whose views hold one fault
+of each kind (``tests/cases/views_bad``), and passes only if the check
+reports exactly the listed misses. The GDS and the mode constraints are not
+checked by it. The GDS goes with its checksum only.
+
+On T17 both levels pass. The partition's views (P11) have 505 signal pins
+on a 60.048 x 146.34 um die, clock pins ``clk_core`` and ``rx_clk``, and 136
+check and 458 delay arcs at each corner. The top's have 905 signal pins on
+612.144 x 322.92 um, eleven clock pins (``clk_core``, ``clk_csr``,
+``clk_host`` and the eight rx clocks), and 1,128 check and 397 delay arcs.
+
+The top's view against flat timing
+----------------------------------
+
+``make handoff-compare`` times ten boundary paths of the top twice at each
+corner: flat, with both levels' final netlists and the SPEFs of the
+hand-off (each partition copy read with its own path), and through the
+top's timing view alone, instanced once in a module with the top's ports.
+Both sessions take the same plain constraints: the clocks on their pins
+(``clk_core``, ``clk_host``, ``rx0_clk`` and ``rx7_clk``) with propagated
+latency, zero input and output delays on the chosen pins, the constraints'
+driving cell and load, and their 5% derates. The chosen pins are four rx
+lanes at the corners of the lane range (both clock edges), two host stream
+inputs, two stop outputs on ``clk_core`` and two host stream outputs. The
+slacks themselves mean nothing beyond the comparison, since no budget is
+set. At SS:
+
+=============  ==========  ==========  ==========  =========  =========  ==========
+pin            setup flat  setup view  difference  hold flat  hold view  difference
+=============  ==========  ==========  ==========  =========  =========  ==========
+rx0_data[0]    +1233.3     +1233.2     -0.1        -43.6      -43.7      -0.1
+rx0_data[19]   +1233.4     +1233.3     -0.1        -43.7      -43.8      -0.1
+rx7_data[0]    +1233.3     +1233.2     -0.1        -43.6      -43.7      -0.1
+rx7_data[19]   +1233.4     +1233.3     -0.1        -43.7      -43.8      -0.1
+s_axis_tvalid  +843.6      +843.2      -0.4        -35.8      -35.6      +0.2
+m_axis_tready  +854.8      +854.5      -0.3        -89.2      -89.0      +0.2
+rx0_stop[0]    -142.5      -145.0      -2.5        +769.8     +770.4     +0.6
+rx7_stop[0]    -164.0      -165.4      -1.4        +788.4     +788.4     +0.0
+m_axis_tvalid  +575.7      +575.4      -0.3        +364.9     +364.8     -0.1
+s_axis_tready  -952.0      -952.7      -0.7        +390.8     +390.7     -0.1
+=============  ==========  ==========  ==========  =========  =========  ==========
+
+At FF:
+
+=============  ==========  ==========  ==========  =========  =========  ==========
+pin            setup flat  setup view  difference  hold flat  hold view  difference
+=============  ==========  ==========  ==========  =========  =========  ==========
+rx0_data[0]    +1240.6     +1240.6     +0.0        -23.4      -23.4      +0.0
+rx0_data[19]   +1240.7     +1240.6     -0.1        -23.4      -23.4      +0.0
+rx7_data[0]    +1240.6     +1240.6     +0.0        -23.4      -23.4      +0.0
+rx7_data[19]   +1240.7     +1240.6     -0.1        -23.4      -23.4      +0.0
+s_axis_tvalid  +915.8      +915.2      -0.6        -32.0      -31.6      +0.4
+m_axis_tready  +928.6      +928.3      -0.3        -65.9      -65.8      +0.1
+rx0_stop[0]    +207.7      +205.4      -2.3        +463.5     +464.5     +1.0
+rx7_stop[0]    +170.7      +169.8      -0.9        +495.1     +495.1     +0.0
+m_axis_tvalid  +760.8      +760.6      -0.2        +207.0     +207.0     +0.0
+s_axis_tready  -549.8      -549.9      -0.1        +226.0     +225.9     -0.1
+=============  ==========  ==========  ==========  =========  =========  ==========
+
+The view agrees with flat timing within 2.5 ps on every path. It carries no
+derate of its own: without the derates on the view's arcs, its output
+slacks read 20 to 45 ps better than flat timing at SS, since the whole path
+from the clock pin through the tree is then taken at nominal delay. A chip
+that instances the view must derate it as it derates a cell. While writing
+each view the timer warns that path exceptions given with ``-through`` or
+``-to`` are left out, so the view is tighter than the constraints on those
+paths: the resets' bound through the synchronizers' bypass inputs, the
+resets to the outputs, and the bound on scan exits 0 to 3.
+
+Run on T17
+----------
+
+The views and the comparison were made from T17 and the partition of P11,
+both from the sources of commit ab2fc79, with ``make handoff`` at commit
+40e7ad5. The capture report came from flat sessions on the sign-off
+outputs TE2 and PS3 (``runs/capture_lanes.rst``). The manifest names each
+file's run and commit.
