@@ -22,9 +22,10 @@ inverters that repair put on its links. The traced lengths equal those that
 the stitch step printed at placement.
 
 The bench (``tb/scan/lsc_port_scan_tb.sv``) holds ``scan_mode``,
-``scan_en`` and ``rst_core_n`` high and drives each chain from a tester of
-its own, on ``clk_core`` for chains 0 to 3 and ``rx_clk`` for chain 4, both
-at 100 MHz and 3.7 ns apart. Each tester cycle applies ``scan_in`` and
+``scan_en`` and ``rst_core_n`` high, moves the rx lanes as `Moving rx
+lanes`_ describes, and drives each chain from a tester of its own, on
+``clk_core`` for chains 0 to 3 and ``rx_clk`` for chain 4, both at 100 MHz
+and 3.7 ns apart. Each tester cycle applies ``scan_in`` and
 strobes ``scan_out`` at its start, and pulses the clock high from 2.5 to
 7.5 ns, as a tester does with a return-to-zero clock. The falling-edge flops
 at the head of the rx chain then take their bit in the same cycle as a
@@ -104,13 +105,13 @@ top alone. The 32 SRAMs are stubs whose pins are all inputs, so their outputs
 stay unknown. None of them is on a chain.
 
 The bench (``tb/scan/lsc_top_scan_tb.sv``) holds ``scan_mode``, ``scan_en``
-and the three reset pins high and ties every functional input to 0. Each of
-the ten clock pins has its own tester at 100 MHz, with the cycle and strobe
-of the partition's bench, and each tester starts 0.7 ns after the one
-before. Chains 0 to 3 and 12 shift on ``clk_core`` (chain 12 through the
-``clk_csr`` bypass), chain 13 on ``clk_host`` and chain 4 + p on
-``rx<p>_clk``. The pattern is 26,679 bits long (the longest chain and 256
-more).
+and the three reset pins high and ties every functional input to 0 but the
+rx lanes, which move as at the partition. Each of the ten clock pins has its
+own tester at 100 MHz, with the cycle and strobe of the partition's bench,
+and each tester starts 0.7 ns after the one before. Chains 0 to 3 and 12
+shift on ``clk_core`` (chain 12 through the ``clk_csr`` bypass), chain 13
+on ``clk_host`` and chain 4 + p on ``rx<p>_clk``. The pattern is 26,679
+bits long (the longest chain and 256 more).
 
 The target takes the top's final netlist once ``build/lsc_top/final.done``
 exists. ``SCAN_TOP_NETLIST`` points it at another netlist, Verilog or a
@@ -178,13 +179,96 @@ and chain 9 is expected one flop shorter than it is. The target passed in
 Here the cut flops load known functional values, so chains 1 and 13 turn
 known early and then carry the wrong bits.
 
+Moving rx lanes
+---------------
+
+Both levels' constraints leave out the hold of the rx lanes in shift
+(``rx_data`` at the partition, ``rx<p>_data`` at the top). A lane's only
+loads are capture flops, and a scan flop takes its scan input while
+``scan_en`` is high. In the kit's netlists of SDFHx1 and SDFLx1, D's
+pull-down is in series with a transistor gated by the inverted enable, and
+D's pull-up is bridged by one, so with ``scan_en`` high D decides nothing.
+Their Liberty still keeps an unconditioned hold check on D. The shift check
+backs the exception in two ways.
+
+The trace follows each lane through buffers and inverters. At the
+partition a lane must reach the D pins of scan flops and nothing else, and
+all 20 do, each on its two capture flops (40 in all, every one on chain 4).
+At the top, bit k of ``rx<p>_data`` must reach ``rx_data[k]`` of
+``u_port<p>`` alone, and all 160 bits do.
+
+Both benches give every lane a new random value in the same time step as
+each edge of its port's rx clock, rising and falling, for the whole shift.
+The lanes thus move right where a capture flop that took D would sample
+them, and every chain must still shift exactly. For each port the bench
+counts the clock edges and each lane's changes, and it fails the port
+(``LANES ... FAIL``) unless the lanes moved at all 2 x cycles edges and
+each lane changed at a quarter of them or more. Random values change at
+about half. A log without a ``LANES`` line for every lane port fails the
+check as unable to run.
+
+We ran both levels on the netlists of T17: the partition's routed
+netlist (sha256 ec59c4c3bcce, as in the placed top's run) and the top's
+final database after its ECO (sha256 33895bd9930f), each from the build of
+that run::
+
+  make scan-port check-scan-bad check-scan-capture-bad SCAN_SEED=1   # and 2
+  make scan-top SCAN_TOP_NETLIST=<T17 top>/6_final.odb \
+    SCAN_TOP_PORT_NETLIST=<T17 partition>/6_final.v SCAN_SEED=1       # and 2
+  make check-scan-top-bad SCAN_TOP_NETLIST=... SCAN_TOP_PORT_NETLIST=...   # seed 1
+
+=========  ====  =============  ======  ============  ===============================
+Level      Seed  Chains         Lanes   Edges a port  Fewest changes of a lane
+=========  ====  =============  ======  ============  ===============================
+partition  1     5 of 5 pass    20      4,550         2,225
+partition  2     5 of 5 pass    20      4,550         2,218
+top        1     14 of 14 pass  8 x 20  53,376        26,388 to 26,621 over the ports
+top        2     14 of 14 pass  8 x 20  53,376        26,347 to 26,518 over the ports
+=========  ====  =============  ======  ============  ===============================
+
+On the final top, chains 0 to 3 hold 26,425, 26,423, 26,415 and 26,432
+flops (10,273, 10,271, 10,263 and 10,280 of them the top's), with 22, 36,
+58 and 46 link inverters and parities odd, odd, odd and even. The rx chains
+and chains 12 and 13 are as on the placed top. All 42,899 scan flops of the
+top are on a chain, and each chain's first known bit arrives in exactly the
+cycle that the trace predicts. With the lanes moving, ``make
+check-scan-bad`` and ``make check-scan-top-bad`` still fail on exactly
+their chains (2 and 4, and 1, 9 and 13). The three partition targets took
+17 s together and ``make scan-top`` 78 s, of which the simulation took 57
+to 79 s on 4 threads.
+
+``make check-scan-capture-bad`` applies
+``tests/cases/scan_capture_bad/edits.txt`` to a copy of the partition's
+netlist. It holds three faults. The first capture flop of lane 3
+(``u_trace_rx/capture_fall[3]``) gets its shift enable tied low, so it
+takes its moving lane in shift. Lane 5 also drives the shift enable of the
+10th flop of chain 2 (``u_compressor/beat_data[55]``). The bench holds lane
+11 still. The target passes only when the check fails on exactly chain 4,
+chain 2, the lane port and lane 5, as it did on both seeds (seed 1)::
+
+  lsc_port: lane rx_data[5] reaches u_compressor/beat_data[55]$_DFFE_PP_/SE, which is no capture flop's D pin
+  CHAIN 2 length 2019 parity 1 FAIL, 104 of 256 bits wrong, first known bit at cycle 2022
+  CHAIN 4 length 1506 parity 0 FAIL, 395 of 769 bits wrong, first known bit at cycle 1489
+  LANES rx_data 20 lanes, 4550 edges of rx_clk, fewest changes 0 FAIL
+  scan shift FAIL: chains and lanes 2 4 rx_data rx_data[5]
+  the faulty scan case failed the check on 2 4 rx_data rx_data[5], as it must
+
+A capture flop that takes D would cut chain 4 with still lanes as well,
+since it then loads the lane in place of its scan input, so this fault shows
+that the check reaches the capture flops. The lane on a shift enable shows
+the trace, and the held lane the count of lane changes.
+
 What was not checked
 --------------------
 
 The runs shift only. Capture cycles and shift timing (the cells have no
 delay here) are not covered, and a two-state run in Verilator was not made.
-The top ran on its placed netlist, before the clock trees and the scan
-reorder of the later stages, so ``make scan-top`` must run again on the
-final netlist. The trace does not check which clock reaches each flop, so a
+The top's table under `Top with its partitions`_ comes from its placed
+netlist, and its run on the final netlist of T17 is under `Moving rx
+lanes`_. The trace does not check which clock reaches each flop, so a
 chain on the wrong clock would still pass the shift, and the chain plan has
-no faulty case of its own.
+no faulty case of its own. The lanes move in the same time step as their
+clock edge, with cells of no delay, so the runs show that D is not taken in
+shift but not the hold window itself, which rests on the cells' netlists.
+At the top the lane trace and the lane count have no faulty case of their
+own, and share their code with the partition's.
