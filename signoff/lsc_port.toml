@@ -75,7 +75,7 @@ top = "lsc_port_tb"
 files = ["tb/lsc_tb_pkg.sv", "tb/lsc_port_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=capture", "+test=lock", "+test=compress", "+test=egress", "+test=occupancy", "+test=backlog",
-            "+test=saturation", "+test=search", "+test=reset"]
+            "+test=saturation", "+test=search", "+test=reset", "+test=full_window"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
