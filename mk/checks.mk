@@ -121,3 +121,27 @@ check-views-bad:
 	  if ! grep "^MISS" $(BUILD)/views_bad/report.txt | diff - $(VIEWS_CASE)/expected_misses; then \
 	    echo "the view check did not report the faulty views' misses as listed"; exit 1; fi; \
 	  echo "the faulty views failed the view check with each listed miss, as they must"
+
+# Global-route demand against the tracks of the top's distribution strip at
+# each column boundary and of the channels halfway up the partition row. The
+# faulty case holds one strip cut over the limit beside cuts exactly at it,
+# and must fail on that cut alone.
+ROUTE_CAPACITY_CASE := tests/cases/route_capacity_bad
+ROUTE_CAPACITY_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+.PHONY: route-capacity route-capacity-bad
+route-capacity: route-capacity-bad
+	python3 scripts/route_capacity.py $(BUILD)/lsc_top/orfs/results/asap7/lsc_top/base/route.guide \
+	  $(BUILD)/lsc_top/floorplan.def $(ROUTE_CAPACITY_LEFS) $(BUILD)/lsc_port/views/lsc_port.lef $(SRAM_LEFS)
+
+route-capacity-bad:
+	@output=$$(python3 scripts/route_capacity.py $(ROUTE_CAPACITY_CASE)/route.guide $(ROUTE_CAPACITY_CASE)/floorplan.def \
+	  $(ROUTE_CAPACITY_LEFS) $(ROUTE_CAPACITY_CASE)/port.lef $(SRAM_LEFS)); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 0 ]; then \
+	  echo "the faulty guides passed the route capacity check"; exit 1; \
+	fi; \
+	if ! echo "$$output" | grep '^FAIL' | diff - $(ROUTE_CAPACITY_CASE)/expected_failures.txt; then \
+	  echo "the route capacity check did not fail on exactly the listed cut"; exit 1; \
+	fi; \
+	echo "the faulty guides failed the route capacity check on the listed cut, as they must"
