@@ -5,8 +5,9 @@ The benches had seven known gaps, each a ``bench-`` row of the pending list.
 This record gives the runs that now reach them, the bad inputs on which each
 new check was seen to fail, and what is still out of reach.
 
-All runs below are on the RTL as committed, in Verilator with the flags of
-``make sim`` (4 threads), seed 1, ``clk_core`` at 740.7 ps. Times are wall
+All runs below are on the RTL of commit e12604e, in Verilator with the flags
+of ``make sim`` (4 threads), seed 1, ``clk_core`` at 740.7 ps, through
+``make sim``, ``make sim-limits`` and ``make -k bench-sizes``. Times are wall
 clock on the shared machine.
 
 Runs
@@ -15,12 +16,12 @@ Runs
 ===========================  ==================================================  =======  =========
 Row                          Run                                                 Result   Time
 ===========================  ==================================================  =======  =========
-bench-core-sizes             ``make bench-sizes``: model self-checks, both       see      see
-                             benches at ``CORES`` = 2 and 10, both simulators    below    below
-bench-counter-limits         top ``counter_limits``                              pass     29.5 s
+bench-core-sizes             ``make -k bench-sizes``: model self-checks, both    3 fail   3 min 37 s
+                             benches at ``CORES`` = 2 and 10, both simulators
+bench-counter-limits         top ``counter_limits``                              pass     30.1 s
 bench-rx-duty                every top run; duty 45 to 55% across the ports,     pass     all runs
                              rx clocks high for 1.125 to 1.375 ns
-bench-retire-latency         top ``retire_latency``, 48 retires, worst 10.730    pass     4.9 s
+bench-retire-latency         top ``retire_latency``, 48 retires, worst 10.730    pass     4.8 s
                              ns (port 0, allowed 15 cycles, 11.11 ns)
 bench-report-slot            top ``mismatch``: 7 back-to-back mismatches on      pass     6.4 s
                              ports 4 and 0, exactly 3 reports each
@@ -31,8 +32,9 @@ bench-scan-mode              top ``scan_mode``: ready 2 ``clk_csr`` edges after 
                              ``s_axis_tready`` 7 and 3 ``clk_host`` edges
 ===========================  ==================================================  =======  =========
 
-Every other top and partition run still passes with the new stimulus (top 20
-runs in 76.6 s, partition 10 runs in 5.7 s). In the four-state simulator
+Every other top and partition run still passes with the new stimulus (top 19
+runs of ``make sim`` in 45.6 s, partition 10 runs in 5.8 s, ``counter_limits``
+in 30.1 s). In the four-state simulator
 ``workload``, ``mismatch``, ``retire_latency`` and ``scan_mode`` pass in 5.8 s,
 and ``full_window`` and ``occupancy`` in 0.3 s.
 
@@ -41,6 +43,17 @@ stages and is met with no cycle to spare. Ports 3 and 4 reached 8.89 ns
 against 12 cycles (8.888 ns), when the accepting ``clk_host`` edge fell just
 after a ``clk_core`` edge. The bench allows 5 ps for the clock generator's
 rounding to whole picoseconds.
+
+At 10 cores every run passes in both simulators, and the model's
+self-checks pass at 2 and 10. At 2 cores the six top runs pass in Verilator,
+and three partition runs fail on the bench itself, not on the RTL: the
+partition bench still names fixed cores. ``capture`` sets single bits of the
+core field, so cores 2, 4 and 8 drop the lock as out of range (237 records
+never reach the window), ``occupancy`` fills core 2 and disables core 3, and
+``compress`` sees a flush 19 cycles after its last record where 30 to 80 are
+required. The four-state runs at 2 cores did not start, since the target
+stops at the first size that fails. These runs stay in the target as misses
+until the partition bench picks its cores from ``CORES``.
 
 Bad inputs
 ----------
