@@ -149,9 +149,11 @@ if {$mode eq "shift"} {
 
 # rx lanes in shift
 # The lanes' only loads, the capture flops, take their scan input while
-# scan_en is high, so we leave out the lanes' hold in shift. The scan shift
-# bench moves every lane at each rx_clk edge and still shifts every chain
-# exactly.
+# scan_en is high, so in shift the lanes carry nothing that a flop takes.
+# We treat them there as asynchronous, like the resets: bound to one shift
+# period, with hold left out. The scan shift bench moves every lane at each
+# edge of rx_clk and still shifts every chain exactly.
 if {$mode eq "shift"} {
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports rx_data*]
   set_false_path -hold -from [get_ports rx_data*]
 }
