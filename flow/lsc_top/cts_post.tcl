@@ -114,28 +114,32 @@ set divider [get_cells {u_csr_clock/divided$_DFF_P_}]
 set divider_clock [[[ord::get_db_block] findInst [get_full_name $divider]] findITerm CLK]
 set chain_delay [expr {$::env(CLOCK_INSERTION_PS) - [clock_insertion_mean]}]
 set csr_target [expr {$::env(CSR_CLOCK_INSERTION_PS) - $chain_delay}]
-set moves 0
-set arrival [mean_clock_arrival clk_csr slow]
-while {$arrival > $csr_target && $moves < 12} {
-  set leaf [$divider_clock getNet]
-  set driver [$leaf getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    break
-  }
-  odb::dbITerm_disconnect $divider_clock
-  odb::dbITerm_connect $divider_clock [[[$driver getInst] findITerm A] getNet]
-  set previous_arrival $arrival
+proc hang_divider {divider_clock target step_back} {
+  set moves 0
   set arrival [mean_clock_arrival clk_csr slow]
-  incr moves
-
-  # one step back where that lands nearer the target
-  if {$arrival < $csr_target && $csr_target - $arrival > $previous_arrival - $csr_target} {
+  while {$arrival > $target && $moves < 12} {
+    set leaf [$divider_clock getNet]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
     odb::dbITerm_disconnect $divider_clock
-    odb::dbITerm_connect $divider_clock $leaf
-    incr moves -1
-    break
+    odb::dbITerm_connect $divider_clock [[[$driver getInst] findITerm A] getNet]
+    set previous_arrival $arrival
+    set arrival [mean_clock_arrival clk_csr slow]
+    incr moves
+
+    # one step back where that lands nearer the target
+    if {$step_back && $arrival < $target && $target - $arrival > $previous_arrival - $target} {
+      odb::dbITerm_disconnect $divider_clock
+      odb::dbITerm_connect $divider_clock $leaf
+      incr moves -1
+      break
+    }
   }
+  return $moves
 }
+set moves [hang_divider $divider_clock $csr_target 1]
 puts [format "clk_csr insertion %.1f ps ahead of the chain, %.1f wanted, divider moved up %d buffers" \
   [mean_clock_arrival clk_csr slow] $csr_target $moves]
 
@@ -143,7 +147,8 @@ puts [format "clk_csr insertion %.1f ps ahead of the chain, %.1f wanted, divider
 # The tree builder makes the shortest tree it can, so the rest of the
 # insertion is one chain of buffers between the pin and the tree's root,
 # which delays every clk_core sink alike and the clk_csr divider with them.
-# It is sized last, once the divider hangs where it stays.
+# It is sized last, once the divider hangs where it stays, and it stands
+# 12 um below the core's edge, clear of the north pins' access.
 set pin_net [[$block findBTerm clk_core] getNet]
 set root [lindex [$pin_net getITerms] 0]
 set root_pin [get_pins [[$root getInst] getName]/[[$root getMTerm] getName]]
@@ -152,7 +157,7 @@ set target $::env(CLOCK_INSERTION_PS)
 puts [format "clk_core insertion %.1f ps before the chain, %.1f wanted" $mean $target]
 set pin_box [[$block findBTerm clk_core] getBBox]
 set chain_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set chain_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 4.0}]
+set chain_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 12.0}]
 set start [clock_arrival_at $root_pin]
 set stages 0
 while {[clock_arrival_at $root_pin] - $start < $target - $mean && $stages < 60} {
@@ -163,7 +168,12 @@ while {[clock_arrival_at $root_pin] - $start < $target - $mean && $stages < 60} 
 }
 puts [format "clk_core insertion chain: %d stages, %.1f ps" $stages [expr {[clock_arrival_at $root_pin] - $start}]]
 
-puts [format "clk_csr insertion %.1f ps after the chain" [mean_clock_arrival clk_csr slow]]
+# Where the tree alone brings clk_csr too late, the divider climbs on into
+# the chain until its registers are no later than their insertion. The ECO
+# stage adds what extraction then leaves short, after the bypass gate.
+set moves [hang_divider $divider_clock $::env(CSR_CLOCK_INSERTION_PS) 0]
+puts [format "clk_csr insertion %.1f ps after the chain, divider moved up %d more buffers" \
+  [mean_clock_arrival clk_csr slow] $moves]
 
 # The port budgets follow the tree's mean arrival.
 read_sdc $::env(ROUTE_SDC_FILE)
