@@ -71,13 +71,22 @@ set fill_before [expr {$cells_before - [llength [$block getInsts]]}]
 set divider_clock [get_pins {u_csr_clock/divided$_DFF_P_/CLK}]
 set trunk_driver [[[[$block findInst {u_csr_clock/divided$_DFF_P_}] findITerm CLK] getNet] getFirstOutput]
 set trunk_at [[$trunk_driver getInst] getLocation]
+set clear_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 12.0}]
+
+# The cells that stand keep their places while the new clock cells are
+# legalised: in run T18 the placer shifted cells under the north pins, and
+# two of their pin nets were left open there (more nets than tracks).
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 global_route -start_incremental
 set divider_buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $divider_clock \
-  -location [list [ord::dbu_to_microns [lindex $trunk_at 0]] [ord::dbu_to_microns [lindex $trunk_at 1]]] \
+  -location [list [ord::dbu_to_microns [lindex $trunk_at 0]] [expr {min([ord::dbu_to_microns [lindex $trunk_at 1]], $clear_y)}]] \
   -buffer_name clk_csr_divider_buffer -net_name clk_csr_divider_clock]
-detailed_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 set_dont_touch $divider_buffer
 puts [format "clk_csr divider clock pin behind %s" [get_full_name $divider_buffer]]
 
@@ -119,22 +128,27 @@ set chain_head [[lindex [$core_pin_net getITerms] 0] getInst]
 set chain_at [$chain_head getLocation]
 set bypass_net [[[$block findInst u_csr_clock/u_bypass/u_mux] findITerm Y] getNet]
 set bypass_at [[$block findInst u_csr_clock/u_bypass/u_mux] getLocation]
-global_route -start_incremental
 set core_trim [trim_insertion clk_core [$core_pin_net getName] \
-  [list [ord::dbu_to_microns [lindex $chain_at 0]] [ord::dbu_to_microns [lindex $chain_at 1]]] \
+  [list [ord::dbu_to_microns [lindex $chain_at 0]] [expr {min([ord::dbu_to_microns [lindex $chain_at 1]], $clear_y)}]] \
   $::env(CLOCK_INSERTION_PS) clock_insertion_mean]
 set csr_trim [trim_insertion clk_csr [$bypass_net getName] \
-  [list [ord::dbu_to_microns [lindex $bypass_at 0]] [ord::dbu_to_microns [lindex $bypass_at 1]]] \
+  [list [ord::dbu_to_microns [lindex $bypass_at 0]] [expr {min([ord::dbu_to_microns [lindex $bypass_at 1]], $clear_y)}]] \
   $::env(CSR_CLOCK_INSERTION_PS) csr_insertion_mean]
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-set core_routed [clock_insertion_mean]
-set csr_routed [csr_insertion_mean]
-puts [format "clock insertion once routed: clk_core %.1f ps, clk_csr %.1f ps" $core_routed $csr_routed]
+set trim_markers [finish_route]
+if {$trim_markers == 0} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  puts [format "clock insertion once routed: clk_core %.1f ps, clk_csr %.1f ps" [clock_insertion_mean] [csr_insertion_mean]]
+} else {
+  puts "clock insertion: $trim_markers router markers after the trim, left to the repair's routing"
+}
 
 repair_routed_timing \
   -hold_margin $::env(ECO_HOLD_MARGIN) \
