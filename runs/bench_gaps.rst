@@ -23,11 +23,11 @@ bench-rx-duty                every top run; duty 45 to 55% across the ports,    
                              rx clocks high for 1.125 to 1.375 ns
 bench-retire-latency         top ``retire_latency``, 48 retires, worst 10.730    pass     4.8 s
                              ns (port 0, allowed 15 cycles, 11.11 ns)
-bench-report-slot            top ``mismatch``: 7 back-to-back mismatches on      pass     6.4 s
+bench-report-slot            top ``mismatch``: 7 back-to-back mismatches on      pass     6.3 s
                              ports 4 and 0, exactly 3 reports each
 bench-full-window-retire     partition ``full_window``: 5 retires met the pop,   pass     0.1 s
                              1 came one edge before it
-bench-scan-mode              top ``scan_mode``: ready 2 ``clk_csr`` edges after  pass     1.4 s
+bench-scan-mode              top ``scan_mode``: ready 2 ``clk_csr`` edges after  pass     1.1 s
                              ``rst_csr_n`` in functional mode, 0 in scan mode;
                              ``s_axis_tready`` 7 and 3 ``clk_host`` edges
 ===========================  ==================================================  =======  =========
