@@ -42,11 +42,13 @@ check-flat-timing-bad:
 	fi
 
 check-clock-bad:
-	@if python3 scripts/clock_report.py SS=$(CLOCK_CASE)/SS FF=$(CLOCK_CASE)/FF; then \
+	@mkdir -p build
+	@if python3 scripts/clock_report.py SS=$(CLOCK_CASE)/SS FF=$(CLOCK_CASE)/FF > build/check_clock_bad.log; then \
 	  echo "the faulty clock sinks passed the clock report"; exit 1; \
 	else \
 	  echo "the faulty clock sinks failed the clock report, as they must"; \
 	fi
+	@grep -q "^MISS SS clk_csr insertion 720.0 ps is outside" build/check_clock_bad.log || { echo "the faulty clk_csr insertion was not failed"; exit 1; }
 
 check-capture-top-bad:
 	@if python3 scripts/capture_report.py $(foreach port,0 1 2 3 4 5 6 7,SS/u_port$(port)=$(CAPTURE_TOP_CASE)/capture_u_port$(port).tsv); then \

@@ -13,10 +13,10 @@ KINDS = {"register", "capture", "macro", "clock_source"}
 PARTITION_SKEW_LIMIT = 60.0
 HIERARCHY_SKEW_LIMIT = 120.0
 
-# Insertion that the trees are built to, as a mean over the sinks at SS.
-# The specification gives no tolerance, so the difference is shown and not
-# judged.
+# Insertion that the trees are built to, as a mean over the sinks at SS,
+# each within 3% of its value
 INSERTION_AIMS = {"clk_core": 650.0, "clk_csr": 765.0}
+INSERTION_TOLERANCE = 0.03
 AIM_CORNER = "SS"
 
 
@@ -74,8 +74,18 @@ def row(name, values, limit=None, aim=None):
     if limit is not None:
         text += f"  limit {limit:.0f}"
     if aim is not None:
-        text += f"  aim {aim:.0f}, {mean - aim:+.1f} (not judged)"
+        text += f"  aim {aim:.0f} +/-{aim * INSERTION_TOLERANCE:.1f}, {mean - aim:+.1f}"
     return text
+
+
+def insertion_miss(corner, clock, values):
+    aim = INSERTION_AIMS[clock]
+    if corner != AIM_CORNER or not values:
+        return []
+    mean = statistics.mean(values)
+    if abs(mean - aim) > aim * INSERTION_TOLERANCE:
+        return [f"{corner} {clock} insertion {mean:.1f} ps is outside {aim:.0f} +/-{aim * INSERTION_TOLERANCE:.1f} ps"]
+    return []
 
 
 def judge(corner, folder, lines):
@@ -111,6 +121,7 @@ def judge(corner, folder, lines):
         misses.append(f"{corner}: no clk_core registers at the top")
     elif max(hierarchy) - min(hierarchy) > HIERARCHY_SKEW_LIMIT:
         misses.append(f"{corner} clk_core skew across the hierarchy {max(hierarchy) - min(hierarchy):.1f} ps")
+    misses += insertion_miss(corner, "clk_core", hierarchy)
     lines.append(row("clk_core macros", arrivals("clk_core", kinds=("macro",))))
     lines.append(row("clk_core clock sources", arrivals("clk_core", kinds=("clock_source",))))
 
@@ -120,6 +131,7 @@ def judge(corner, folder, lines):
     lines.append(row("clk_csr", values, aim=aim))
     if not values:
         misses.append(f"{corner}: no clk_csr registers")
+    misses += insertion_miss(corner, "clk_csr", values)
     lines.append(row("clk_host", arrivals("clk_host")))
 
     # rx clocks, with each port's capture flops apart
