@@ -258,6 +258,194 @@ status of every covering run is given below the table.
      - ``reset_port`` (a port reset behind the full queue of a port nearer
        the router on the same branch)
 
+Floorplan at 2.2:1
+------------------
+
+The floorplan at 2.2:1 (658.8 x 300.0 um, eight partitions of 65.232 x
+134.46 um and a port buffer row below them) was reviewed in the same way,
+from the statement of work and from Gaillardia-LSC specification, sections
+Floorplan and Clock structure with Capture budget and clk_core skew. The
+review worked every case below by hand. Cell and macro sizes come from the
+ASAP7 library views, and the delays are estimates from its LVT timing tables
+at SS and FF with the platform's clock-wire RC (51 ohm and 0.145 fF a
+micron). Nothing was simulated or laid out for the review. The layout runs
+were set against the cases only after every case was settled. Run T18 is
+the first of this floorplan and T19 follows with the same floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 46 30
+
+   * - No.
+     - Case
+     - Finding
+     - Covered by
+   * - 21
+     - The partition's north edge carries about 480 pins on M5 at every
+       second track (96 nm) of its 65.232 um.
+     - Holds. The edge has 679 places, so the pins take 71% of them and
+       leave 199 places (19.1 um) for the partition's M5 straps where they
+       reach the edge.
+     - None yet. No record of P12, T18 or T19 gives the pins' places or a
+       detailed route of them.
+   * - 22
+     - The partition's south edge carries 30 pins a port (20 lanes,
+       ``rx_clk`` and 9 stop bits), and each passes one BUFx6f placed
+       straight above its pin in one row.
+     - Fails at a packed pitch. The pins take 30 of the 679 places, but a
+       BUFx6f is 0.54 um wide, so the 30 buffers take 16.2 um of the row
+       and each stands over its pin only if the pins are at least six places
+       (0.576 um) apart, 17.3 um a port. Packed at every second track, as
+       the host pins are, the 30 pins span 2.8 um and at most six buffers
+       can stand over their pins. The specification gives no pitch for the
+       trace pins and must give one of at least 0.576 um.
+     - None yet. No record of T18 or T19 gives the trace pins' pitch or the
+       buffers' places.
+   * - 23
+     - The top's south edge carries 8 x 30 trace pins under their
+       partitions and about 525 host pins in the host column.
+     - Holds. The host column's 65.232 um gives 679 places, of which the
+       host group takes 77%. The whole edge of 658.8 um gives 6,862 places
+       for about 765 pins.
+     - T18 (record Route capacity) confirms that the host streams stay in
+       their column. Every net that crosses the partition row at mid-height
+       does so there (294 on M3, 219 on M5, 187 on M7), under a fifth of
+       the column's tracks. No record gives the pins' places.
+   * - 24
+     - The top's north edge carries the register port, ``clk_core``,
+       ``clk_csr``, the resets and the test pins.
+     - Holds. With 32-bit data the AXI4-Lite port has about 110 pins, and
+       with the clocks, resets and scan pins the edge needs fewer than 200
+       of its 6,862 places.
+     - None yet. No record gives the north pins.
+   * - 25
+     - The distribution strip (36.45 um) carries about 430 bus wires on M4
+       (48 nm) and M6 (64 nm) at 70% usable.
+     - Holds. The strip has 759 M4 and 569 M6 tracks, 930 usable. The
+       egress chain (256 data, 3 dest, last and valid bits) and the
+       reference bus (160 record, 3 port and valid bits) with their two
+       ready wires are 427 wires at a column boundary, 46% of the usable
+       tracks and 32% of all. The plan's 22 um strip (560 usable) gives
+       77%, as the specification says.
+     - T18 (record Route capacity) confirms that the buses fit, and shows
+       the top's own wiring doubling the demand. The worst cut (P2 to P3)
+       carries 517 nets on M4 and 329 on M6. Its 62.6% is taken over 826
+       M4 tracks, because the check's strip runs up to the macros' bottom
+       (39.69 um). Over the specification's 759 tracks the same 517 nets
+       are 68.1%, and the 534 at the gcell edge west of the boundary are
+       70.4%, over the limit. The margin therefore rests on the 3.24 um of
+       SRAM row below the macros, which the specification's strip, and its
+       quote of 62.6% as a share of that strip, leave out.
+   * - 26
+     - The channels between partitions (8.21 um) against the plain-channel
+       limit of 12 um, and the width of the nine columns.
+     - Holds. A channel is 152 sites (8.208 um) and a partition 151 steps
+       of 0.432 um, the common pitch of sites and M5 tracks, so a column is
+       73.44 um and every partition's origin is a multiple of 0.432 um.
+       3.024 + 4 x 73.44 + 65.232 + 4 x 73.44 + 3.024 gives 658.8 um, and
+       the host column lies at 296.784 to 362.016 um, centred on the die.
+     - T18 (record Route capacity) confirms it. Its DEF has channels of
+       8.208 um and the host column at 296.784 to 362.016 um, and no net
+       crosses any channel at mid-row.
+   * - 27
+     - Each port's capture. The lanes and ``rx_clk`` pass the port buffer
+       row, the clock then a root buffer and one leaf buffer for each half
+       of the lanes, and the 40 capture flops sit in a fence at the rx pins.
+       The limits are 120 ps insertion, 25 ps skew and +/-40 ps mismatch.
+     - Holds on the estimates. With an LVT BUFx6f at each stage, a 30 ps
+       slew at the pin and 20 flops on each leaf, the clock takes 24 + 22
+       + 31 = 78 ps at SS and 43 ps at FF from the top's pin, which leaves
+       42 ps of the insertion limit. The clock pin sits between
+       ``rx{p}_data[9:0]`` and ``rx{p}_data[19:10]``, so the two leaves
+       serve mirrored halves and their skew is a few ps. The port buffers
+       of lanes and clock cancel, so each lane's delay must equal the root
+       and leaf, about 54 ps at SS and 28 ps at FF. The 40 scan flops
+       (1.35 um each) fill about five rows of a fence as wide as the 21 rx
+       pins at 0.576 um. The window leaves 300 - 75 - 40 = 185 ps for setup
+       and 300 - 8 - 40 = 252 ps for hold.
+     - None on this floorplan yet. On T17, which had no port buffers, the
+       capture report gave 50.9 ps insertion, 2.6 ps skew and -16.5 ps
+       mismatch at SS (record Capture timing by lane), close to the 54 ps
+       estimated here for root and leaf.
+   * - 28
+     - Each SRAM column holds two 256x128 macros (16.72 um), two 256x32
+       macros (8.36 um) and two lanes of 10.64 um in 73.44 um.
+     - Holds. The row takes 71.44 um from 1 um inside the column, which
+       leaves 1 um at its other end and 2 um between neighbouring columns.
+       Bank A's 256x32 and bank B's 256x128 abut on edges without signal
+       pins, and their M4 supply pins stop 48 nm inside each edge and meet
+       the same net across it. The 84 um macros, 3.24 um into the 89.91 um
+       row, end 2.67 um below the north strip, and the orientations (MY,
+       R0, MY, R0) turn every pin edge to a lane.
+     - T18 (record Route capacity) puts the macros' bottom at 179.280 um,
+       3.24 um into the SRAM row as specified. No detailed route of this
+       floorplan is recorded.
+   * - 29
+     - The ``clk_core`` trunk from the north pin reaches every sink at a
+       mean of 650 ps.
+     - Holds. The trunk runs 142 um down to the middle of the strip and
+       294 um along it, about 454 um to P0's pin, and the partition's far
+       corner lies some 167 um beyond. With a BUFx12f every 60 um a stage
+       takes about 39 ps at SS (24 ps of cell and 15 ps of wire), so P0's
+       pin is reached at about 300 ps and its farthest sinks under 500 ps
+       with a four-level partition tree. The nearer taps are padded to
+       match, and 650 ps leaves room for that.
+     - None on this floorplan yet. On the previous floorplan the tree
+       builder's own tree reached 434.5 ps over the hierarchy and a delay
+       chain made up the rest (T10, record Top clock trees and routing).
+   * - 30
+     - The ``clk_core`` skew is at most 60 ps in a partition and 120 ps
+       across the hierarchy, at every corner.
+     - Holds at SS. At FF it holds only with the trunk on M6 or M7, or
+       with room left at SS. The macro clocks lead the column registers by
+       about 50 ps, so every register sink must arrive within 70 ps after
+       those registers, of which a partition may use 60 ps by itself. The
+       padding of the near taps is cells, which at FF keep 0.54 of their SS
+       delay, while the wire of the far taps does not shrink, so the far
+       taps fall behind by about half their extra wire delay. P0's 113 ps
+       of trunk wire on the clock-wire RC opens about 51 ps at FF beyond
+       the balance at SS, and on M7 (12.5 ohm a micron) about 13 ps. The
+       specification must name the trunk's layers.
+     - None on this floorplan yet. On the previous floorplan T16 gave
+       116.5 ps at SS and 132.6 ps at FF, over the limit at FF as this case
+       warns (record Top clock trees and routing).
+   * - 31
+     - The ``clk_csr`` divider sits beside the ``clk_core`` pin, its output
+       passes the bypass multiplexer and its own tree reaches the register
+       block at 765 ps, each insertion within 3%.
+     - Fails unless the specification says where the divider takes its
+       clock. The divider's flip-flop is a ``clk_core`` sink. Clocked from a
+       tap balanced at 650 ps, its clock to output (72 ps at SS for a
+       DFFHQNx1), the multiplexer (about 25 ps) and one tree level (about
+       30 ps) give about 777 ps, within 742.1 to 787.9 ps. Clocked beside
+       the pin at some 20 to 30 ps, it is about 620 ps ahead of the mean,
+       far beyond the 120 ps of skew, and the ``clk_csr`` tree needs about
+       620 ps of delay cells. Either the divider takes a balanced tap, or
+       the specification excludes it from the skew with its reason. Within
+       both tolerances the offset between the domains ranges from 72.6 to
+       157.4 ps, so settings keep 583.3 ps for setup and status paths must
+       hold for up to 165.4 ps, not the 115 ps that the specification
+       counts.
+     - None on this floorplan yet. The previous floorplan's runs clock the
+       divider early on purpose (466.7 ps in T14c) and report it apart from
+       the skew, which the Clock structure section does not say (record Top
+       clock trees and routing).
+   * - 32
+     - The outline against an aspect ratio of 2.09 to 2.31, the die-area
+       goals (partition 8,520 to 9,050 um2, top 191,700 to 203,600 um2)
+       and utilizations of 68% and 62%.
+     - Holds. The height is 1,111 rows of 0.27 um (299.97 um, which the
+       specification rounds to 300.0). The die is 197,620 um2 at 2.196:1,
+       and the partition 8,771 um2. The top's core (652.8 x 294.0 um,
+       191,900 um2) holds 70,169 um2 of partitions and 28,090 um2 of SRAMs,
+       51.2%, so 62% leaves 20,700 um2 for the top's own cells. Neither
+       utilization can be checked from these sections, which give no cell
+       area.
+     - T18, as the specification's section Utilization, area and threshold
+       voltage quotes it, gives 658.8 x 300.0 um and 62% with 20,700 um2
+       of cells at placement start, and P12 the partition's 68%. Neither
+       run has a record of its own yet.
+
 Status of the covering runs
 ---------------------------
 
@@ -277,6 +465,18 @@ window.
 
 Of the layout runs, both levels meet the functional clock after placement
 (P7 by 51.2 ps, T9 by 34.4 ps) and the shift clock by over a nanosecond, with
-no unconstrained endpoint. The rows that name clock reports, global-route
-congestion or the IR run are not covered yet, since no clock tree, routing,
-parasitic extraction, IR analysis, DRC or LVS has been run at either level.
+no unconstrained endpoint. The rows that name clock reports or the IR run
+are not covered yet, since no clock tree, parasitic extraction, IR analysis,
+DRC or LVS has been run at either level.
+
+Row 10's strip is now the 36.5 um strip of the floorplan at 2.2:1, and its
+global-route congestion is covered by run T18 (record Route capacity). Its
+worst column boundary takes 62.6% of the M4 tracks of the check's strip,
+which on the specification's narrower strip would be 68.1%, or 70.4% at the
+gcell edge west of the boundary (row 25). Of the floorplan's rows, T18
+covers row 26 in full and rows 23, 25 and 28 in part, and gives the outline
+of row 32 as the specification quotes it. No record of run T19 exists yet,
+and no run of this floorplan has a recorded pin placement, clock report,
+capture report or detailed route, so rows 21, 22, 24, 27, 29, 30 and 31 are
+not covered. Rows 22, 30 and 31 need a change before they can hold: a pitch
+for the trace pins, the trunk's layers, and a rule for the divider's clock.
