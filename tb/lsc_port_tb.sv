@@ -13,10 +13,13 @@ module lsc_port_tb;
   localparam int POP_SPACING = 4;
   localparam int BACKLOG_SLOWDOWN = 4;
   localparam int GAP_LIMIT = 65535;
-  localparam int SATURATION_RECORDS = GAP_LIMIT + 20;
+  localparam int SATURATION_RECORDS = GAP_LIMIT + 100;
   localparam int SEARCH_RECORDS = 6;
   localparam int RESET_ROUNDS = 32;
   localparam int FULL_CORE = 1;
+  localparam int WRAP_CORE = 2 % CORES;
+  localparam int FILL_CORE = 2 % CORES;
+  localparam int DISABLED_CORE = 3 % CORES;
   localparam int FULL_TRIALS = 8;
   localparam real CORE_RESET_NS = 32.0;
   localparam logic [CORES-1:0] ALL_CORES = '1;
@@ -426,10 +429,15 @@ module lsc_port_tb;
   // tests
   task automatic test_capture();
     logic [159:0] word;
+    int missing_cores [$];
 
     // one bit at a time through every lane on both edges
     for (int bit_index = 0; bit_index < 160; bit_index++) begin
       if (bit_index == VALID_BIT || bit_index == PARITY_BIT) continue;
+      if (bit_index >= CORE_LSB && bit_index < CORE_LSB + 4 && 1 << (bit_index - CORE_LSB) >= CORES) begin
+        missing_cores.push_back(bit_index);
+        continue;
+      end
       word = '0;
       word[bit_index] = 1'b1;
       word[VALID_BIT] = 1'b1;
@@ -437,6 +445,37 @@ module lsc_port_tb;
     end
     queue_random(80);
     wait_link_empty();
+    check_all_written();
+
+    // A core bit that names no core at this size gives an out-of-range
+    // record, so we expect the lock to drop on it. A lane that lost the bit
+    // would deliver a record of core 0, which no write expects.
+    foreach (missing_cores[i]) begin
+      word = '0;
+      word[missing_cores[i]] = 1'b1;
+      word[VALID_BIT] = 1'b1;
+      push_word(with_parity(word), 1'b0, 1'b0, 1'b0);
+      repeat (2) push_word(IDLE_RECORD, 1'b0);
+      wait_link_empty();
+      if (lock_losses != i + 1 || last_cause != 3'd3 || sts_out_of_step !== ALL_CORES)
+        fail($sformatf("record of core %0d: %0d losses of lock, cause %0d, out of step %b", 1 << (missing_cores[i] - CORE_LSB),
+                       lock_losses, last_cause, sts_out_of_step));
+
+      // the port reset clears the marks
+      @(posedge clk_core);
+      #(DRIVE_DELAY);
+      cfg_port_reset = 1'b1;
+      repeat (16) @(posedge clk_core);
+      #(DRIVE_DELAY);
+      cfg_port_reset = 1'b0;
+      trace.reset_event($realtime);
+      for (int core = 0; core < CORES; core++) count[core] = 0;
+      wait_lock();
+      queue_random(6);
+      wait_link_empty();
+    end
+    if (missing_cores.size() > 0)
+      note($sformatf("%0d core bits name no core and dropped the lock", missing_cores.size()));
     check_all_written();
   endtask
 
@@ -520,7 +559,7 @@ module lsc_port_tb;
       push_word(word, 1'b1);
     end
     // PC arithmetic modulo 2^48: sequential and delta across the wrap, then a full PC
-    foreach (wrap_pcs[i]) push_word(make_record(wrap_pcs[i], 32'h13, random.next(), 6'd5, 4'd0, 4'd2), 1'b1);
+    foreach (wrap_pcs[i]) push_word(make_record(wrap_pcs[i], 32'h13, random.next(), 6'd5, 4'd0, 4'(WRAP_CORE)), 1'b1);
     queue_random(60);
     wait_link_empty();
 
@@ -586,7 +625,7 @@ module lsc_port_tb;
     int core;
 
     // one core's records stay in the window until its stop rises
-    core = 2;
+    core = FILL_CORE;
     hold_retire[core] = 1'b1;
     queue_random(HIGH_WATER + 6, core);
     for (int i = 0; i < 4000 && rx_stop[core] !== 1'b1; i++) @(posedge clk_core);
@@ -620,6 +659,10 @@ module lsc_port_tb;
     hold_retire[core] = 1'b0;
     wait_link_empty();
 
+    // The held retires leave one a cycle, which at 2 cores outlasts the wait
+    // above, so we let the window empty before the overflow fills it.
+    for (int i = 0; i < 2 * WINDOW && count[core] > 0; i++) @(posedge clk_core);
+
     // overflow: the link ignores stop
     hold_retire[core] = 1'b1;
     admit_all = 1'b1;
@@ -636,11 +679,11 @@ module lsc_port_tb;
     // a disabled core
     @(posedge clk_core);
     #(DRIVE_DELAY);
-    cfg_core_enable = ALL_CORES & ~(ALL_CORES'(1) << 3);
+    cfg_core_enable = ALL_CORES & ~(ALL_CORES'(1) << DISABLED_CORE);
     #20;
-    push_word(programs_record(3), 1'b1);
+    push_word(programs_record(DISABLED_CORE), 1'b1);
     wait_link_empty();
-    if (rec_drops != 3 || last_cause != 3'd2 || last_core != 4'd3)
+    if (rec_drops != 3 || last_cause != 3'd2 || last_core != 4'(DISABLED_CORE))
       fail($sformatf("disabled core: %0d drops, cause %0d core %0d", rec_drops, last_cause, last_core));
     admit_all = 1'b1;
     check_all_written();
@@ -705,8 +748,12 @@ module lsc_port_tb;
 
   // The gap count saturates: more than 65535 records dropped in a row give
   // a gap of 65535, and the count starts again from zero after the record
-  // that carries it.
+  // that carries it. Just after the first drops a short record may still fit
+  // the part-filled beat and end the run with a small gap, so we send 100
+  // records beyond the limit and count the runs that went past it.
   task automatic test_saturation();
+    int unsigned saturated_total;
+
     drain_percent = 0;
     queue_random(SATURATION_RECORDS);
     wait_link_empty(SATURATION_RECORDS * 11);
@@ -714,7 +761,10 @@ module lsc_port_tb;
     queue_random(4);
     wait_link_empty();
     #200;
-    if (trace.gap_total != GAP_LIMIT) fail($sformatf("gap items give %0d records after %0d dropped", trace.gap_total, trace_drops));
+    if (trace.saturated_gaps != 1)
+      fail($sformatf("%0d gaps of %0d after more drops, gap items give %0d records after %0d dropped", trace.saturated_gaps,
+                     GAP_LIMIT, trace.gap_total, trace_drops));
+    saturated_total = trace.gap_total;
     drain_percent = 0;
     queue_random(40);
     wait_link_empty();
@@ -722,7 +772,7 @@ module lsc_port_tb;
     queue_random(4);
     wait_link_empty();
     #200;
-    if (trace.gap_total <= GAP_LIMIT) fail("no gap item after the saturated one");
+    if (trace.gap_total <= saturated_total) fail("no gap item after the saturated one");
     check_all_written();
   endtask
 

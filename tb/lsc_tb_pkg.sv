@@ -463,6 +463,7 @@ package lsc_tb_pkg;
     int unsigned decoded;
     int unsigned lost_to_reset;
     int unsigned dropped_in_gaps;
+    int unsigned saturated_gaps;
     bit restart_due;
     realtime restart_due_since;
 
@@ -473,6 +474,7 @@ package lsc_tb_pkg;
       decoded = 0;
       lost_to_reset = 0;
       dropped_in_gaps = 0;
+      saturated_gaps = 0;
       restart_due = 1'b1;
       restart_due_since = 0;
     endfunction
@@ -539,6 +541,7 @@ package lsc_tb_pkg;
           if (skipped != int'(gap_credit) && !(gap_credit == GAP_LIMIT && skipped > GAP_LIMIT))
             errors.push_back($sformatf("port %0d: %0d records missing from the trace before %s, gap items gave %0d",
                                        port, skipped, record_text(item.record), gap_credit));
+          if (gap_credit == GAP_LIMIT && skipped > GAP_LIMIT) saturated_gaps++;
           dropped_in_gaps += skipped;
           gap_credit = 0;
           void'(expected.pop_front());
