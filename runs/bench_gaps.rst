@@ -7,7 +7,7 @@ new check was seen to fail, and what is still out of reach.
 
 All runs below are on the RTL of commit e12604e, in Verilator with the flags
 of ``make sim`` (4 threads), seed 1, ``clk_core`` at 740.7 ps, through
-``make sim``, ``make sim-limits`` and ``make -k bench-sizes``. Times are wall
+``make sim``, ``make sim-limits`` and ``make bench-sizes``. Times are wall
 clock on the shared machine.
 
 Runs
@@ -16,7 +16,7 @@ Runs
 ===========================  ==================================================  =======  =========
 Row                          Run                                                 Result   Time
 ===========================  ==================================================  =======  =========
-bench-core-sizes             ``make -k bench-sizes``: model self-checks, both    3 fail   3 min 37 s
+bench-core-sizes             ``make bench-sizes``: model self-checks, both       pass     3 min 56 s
                              benches at ``CORES`` = 2 and 10, both simulators
 bench-counter-limits         top ``counter_limits``                              pass     30.1 s
 bench-rx-duty                every top run; duty 45 to 55% across the ports,     pass     all runs
@@ -44,16 +44,35 @@ against 12 cycles (8.888 ns), when the accepting ``clk_host`` edge fell just
 after a ``clk_core`` edge. The bench allows 5 ps for the clock generator's
 rounding to whole picoseconds.
 
-At 10 cores every run passes in both simulators, and the model's
-self-checks pass at 2 and 10. At 2 cores the six top runs pass in Verilator,
-and three partition runs fail on the bench itself, not on the RTL: the
-partition bench still names fixed cores. ``capture`` sets single bits of the
-core field, so cores 2, 4 and 8 drop the lock as out of range (237 records
-never reach the window), ``occupancy`` fills core 2 and disables core 3, and
-``compress`` sees a flush 19 cycles after its last record where 30 to 80 are
-required. The four-state runs at 2 cores did not start, since the target
-stops at the first size that fails. These runs stay in the target as misses
-until the partition bench picks its cores from ``CORES``.
+At 2 and 10 cores every run of ``make bench-sizes`` passes in both
+simulators, after the model's self-checks at both sizes. The time is for an
+empty build folder and is mostly the four Verilator builds. The partition
+bench takes its cores from ``CORES``. Where a run named cores 2 and 3 (the
+wrap records of ``compress``, the filled and the disabled core of
+``occupancy``), it now takes them modulo ``CORES``, which leaves them as they
+were at 9 and 10 cores and gives cores 0 and 1 at 2. ``capture`` still sets
+each bit of the core field on its own. A bit whose core does not exist at the
+size (cores 2, 4 and 8 at 2 cores) goes alone and must drop the lock with
+cause 3, and a port reset and a relock follow it. At 2 cores the held retires
+of ``occupancy`` outlast the 100 ns wait before its overflow, so the bench now
+waits for the window to empty first.
+
+``saturation`` failed on the bench at 10 cores, and at 9 with seed 6. Just
+after the first drops a short record can still fit the part-filled beat, as
+the interface allows, so the run of drops ended early with a small gap item
+(1 to 13 records) and the gap items no longer added up to 65535. The run now
+sends 100 records beyond the limit instead of 20 and requires exactly one gap
+of 65535 after more than 65535 drops. The scoreboard still matches every gap
+item against the records missing before its record.
+
+At 9 cores ``capture``, ``compress`` and ``occupancy`` give the same window
+writes, beats and decoded records as before, in both simulators. All ten
+partition runs pass at 2, 9 and 10 cores in both simulators with seed 1
+(``make sim-port`` in 5.8 s and its four-state runs in 2.9 s at 9 cores).
+``full_window`` and ``saturation``, which ``make bench-sizes`` leaves out,
+were run at 2 and 10 cores through the same target. In Verilator the other
+nine runs also pass with seeds 2 to 5, and ``saturation`` with seeds 2 to 6,
+at each of the three sizes.
 
 Bad inputs
 ----------
@@ -76,6 +95,11 @@ admission lets a same-cycle retire make room           ``full_window``      reco
 reset synchronizers without their scan bypass          ``scan_mode``        register port ready 2 ``clk_csr`` edges after
                                                                             ``rst_csr_n``, 2 in functional mode
 ``clk_csr`` multiplexer held in functional mode        ``scan_mode``        clk_csr 0 with clk_core 1
+core range checked on three bits, at 2 cores           ``capture``          record of core 8: 2 losses of lock, cause 3,
+                                                                            out of step 00
+gap count wraps instead of saturating                  ``saturation``       65629 records missing before a record whose
+                                                                            gap items gave 93, then 0 gaps of 65535 after
+                                                                            more drops
 REF_DISCARDS wraps instead of saturating               ``counter_limits``   REF_DISCARDS past its limit reads 0000000a,
                                                                             expected 0000ffff
 old reference model, 8-core window at every size       ``model-sizes``      two port self-checks fail at 2 cores (stop and
