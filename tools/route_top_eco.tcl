@@ -66,12 +66,16 @@ set fill_before [expr {$cells_before - [llength [$block getInsts]]}]
 
 # clk_csr divider: the tree stage hangs its clock pin on a trunk net whose
 # buffers stand about 100 um away, and its clock pin's slew was 70.2 ps at
-# TT in run TS2 (limit 60). A buffer beside the trunk buffer drives that
-# wire alone.
+# TT in run TS2 (limit 60). A buffer halfway along drives the rest of that
+# wire alone; beside the trunk buffer it still left 75.9 ps at SS (run T19).
 set divider_clock [get_pins {u_csr_clock/divided$_DFF_P_/CLK}]
-set trunk_driver [[[[$block findInst {u_csr_clock/divided$_DFF_P_}] findITerm CLK] getNet] getFirstOutput]
+set divider_inst [$block findInst {u_csr_clock/divided$_DFF_P_}]
+set trunk_driver [[[$divider_inst findITerm CLK] getNet] getFirstOutput]
 set trunk_at [[$trunk_driver getInst] getLocation]
+set divider_at [$divider_inst getLocation]
 set clear_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 12.0}]
+set halfway_x [ord::dbu_to_microns [expr {([lindex $trunk_at 0] + [lindex $divider_at 0]) / 2}]]
+set halfway_y [ord::dbu_to_microns [expr {([lindex $trunk_at 1] + [lindex $divider_at 1]) / 2}]]
 
 # The cells that stand keep their places while the new clock cells are
 # legalised: in run T18 the placer shifted cells under the north pins, and
@@ -85,10 +89,31 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set divider_buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $divider_clock \
-  -location [list [ord::dbu_to_microns [lindex $trunk_at 0]] [expr {min([ord::dbu_to_microns [lindex $trunk_at 1]], $clear_y)}]] \
+  -location [list $halfway_x [expr {min($halfway_y, $clear_y)}]] \
   -buffer_name clk_csr_divider_buffer -net_name clk_csr_divider_clock]
 set_dont_touch $divider_buffer
 puts [format "clk_csr divider clock pin behind %s" [get_full_name $divider_buffer]]
+
+# The divider buffer is routed and extracted before the insertion is
+# measured: its wire delays clk_csr by some 14 ps (run T19).
+proc route_new_cells {label locked spef} {
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  set markers [finish_route]
+  if {$markers == 0} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+  } else {
+    puts "$label: $markers router markers, left to the repair's routing"
+  }
+  return $markers
+}
+route_new_cells "divider buffer" $locked $spef
 
 # clock insertion
 # The tree stage sizes the clk_core chain on placement estimates, which
@@ -128,26 +153,22 @@ set chain_head [[lindex [$core_pin_net getITerms] 0] getInst]
 set chain_at [$chain_head getLocation]
 set bypass_net [[[$block findInst u_csr_clock/u_bypass/u_mux] findITerm Y] getNet]
 set bypass_at [[$block findInst u_csr_clock/u_bypass/u_mux] getLocation]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
 set core_trim [trim_insertion clk_core [$core_pin_net getName] \
   [list [ord::dbu_to_microns [lindex $chain_at 0]] [expr {min([ord::dbu_to_microns [lindex $chain_at 1]], $clear_y)}]] \
   $::env(CLOCK_INSERTION_PS) clock_insertion_mean]
 set csr_trim [trim_insertion clk_csr [$bypass_net getName] \
   [list [ord::dbu_to_microns [lindex $bypass_at 0]] [expr {min([ord::dbu_to_microns [lindex $bypass_at 1]], $clear_y)}]] \
   $::env(CSR_CLOCK_INSERTION_PS) csr_insertion_mean]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-set trim_markers [finish_route]
-if {$trim_markers == 0} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+if {[route_new_cells "insertion trim" $locked $spef] == 0} {
   puts [format "clock insertion once routed: clk_core %.1f ps, clk_csr %.1f ps" [clock_insertion_mean] [csr_insertion_mean]]
-} else {
-  puts "clock insertion: $trim_markers router markers after the trim, left to the repair's routing"
 }
 
 repair_routed_timing \
