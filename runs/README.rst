@@ -35,6 +35,9 @@ P9     repair at SS and FF          global route        -4.3      -4.3      27.2
 P9     repair at SS and FF          routed              22.5      0.0       27.6      0         0    6,253       ``port_route.rst``
 P10    scan exit buffers            routed              22.9      0.0       27.4      0         0    6,236       ``port_route.rst``
 P11    names Verilog accepts        routed              22.9      0.0       27.4      0         0    6,236       ``signoff_port.rst``
+P12    65.232 um wide, 2.2:1 top    placement           49.4      0.0       7.4       —         —    5,893       ``top_route.rst``
+P12    65.232 um wide, 2.2:1 top    routed              11.7      0.0       15.2      0         0    6,303       ``top_route.rst``
+P13    lanes asynchronous in shift  routed              11.7      0.0       15.2      0         0    6,303       ``top_route.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Top (lsc_top)
@@ -65,6 +68,12 @@ T16    rx clock root buffer out     routed              15.9      0.0       17.1
 T17a   insertion aimed higher       global route        27.1      0.0       15.2      1         —    —           ``top_route.rst``
 T17a   insertion aimed higher       routed, failed      —         —         —         —         23   —           ``top_route.rst``
 T17    ECO: hold in both modes      routed              13.8      0.0       28.0      0         0    26,592      ``top_route.rst``
+T18    outline 2.2:1, port buffers  placement           -125.9    -323.7    20.2      —         —    24,254      ``top_route.rst``
+T18    outline 2.2:1, port buffers  routed              8.0       0.0       11.0      0         0    26,746      ``top_route.rst``
+T18    outline 2.2:1, port buffers  ECO, failed         —         —         —         —         1    —           ``top_route.rst``
+T19    CSR select, tree wires 60um  placement           -8.6      -11.9     24.4      —         —    24,231      ``top_route.rst``
+T19    CSR select, tree wires 60um  routed, ECO         7.8       0.0       31.0      0         0    26,465      ``top_route.rst``
+T20    ECO: divider buffer halfway  routed, ECO         7.9       0.0       31.0      0         0    26,454      ``top_route.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Sign-off runs

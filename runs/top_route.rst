@@ -368,6 +368,64 @@ the SRAM row in column 5 (458 um, 195 um), which the router's new
 starts did not open. The targets went back to 650 and 765 ps, which route
 clean (T16, T17). The insertion delays stay in the pending list.
 
+Runs T18 to T20: the outline at 2.2:1
+-------------------------------------
+
+T18 derives the floorplan again for an outline of about 2.2:1. The
+partition is 65.232 um wide (151 steps of 0.432 um, so that every origin
+stays on the sites and the M5 tracks), and its height at 68% comes to
+134.46 um (P12). The top's columns widen with it, the partitions stand
+8 rows above the core edge, and the lower 4 of those rows hold one BUFx6f
+on each of the 240 trace pins, straight above its pin
+(``flow/lsc_top/port_buffers.tcl``). The outline step gives 658.8 x
+299.97 um (2.196:1) with a distribution strip of 36.45 um. The same runs
+carry the column reset registered once per unit, beside the unit (RTL,
+from T16's placed miss of -202.3 ps), and the rx lanes' shift exception in
+the constraints.
+
+T18's placed top missed setup by 125.9 ps on a new path: the CSR's read
+select ran from the north strip out to the far columns' counters and back
+(``core_read_word`` to ``port_word``). The tree stage left the east
+partitions' ``clk_core`` pins 110 ps late: the tree builder drove them
+through a 150 um branch with 310 ps of slew. The routed top had no
+overflow and no router marker, but the ECO stage failed: the legaliser
+shifted cells under the north pins when the clock cells went in, and the
+router left ``s_axil_araddr[2]`` open there.
+
+T19 registers the port words' select beside each port (RTL), bounds tree
+wires to 60 um (``-distance_between_buffers``), lets the clk_csr divider
+climb into the insertion chain where the tree alone leaves clk_csr late,
+moves the chain 12 um below the core edge, and locks standing cells while
+the ECO's clock cells are legalised. T20 reruns only the ECO stage, with
+the divider's buffer halfway along its 117 um wire (75.9 ps of slew at SS
+in T19) and routed before the insertion trim measures.
+
+=================  ==========  =========  ==========  ===============  ===================
+Stage              Setup       Hold       Overflow    Hierarchy skew   Insertion, SS
+=================  ==========  =========  ==========  ===============  ===================
+T18 placed         -125.9 ps   +20.2 ps   —           —                —
+T18 tree           +2.2 ps     +17.3 ps   —           158.2 ps         662.6 / 819.2 ps
+T18 routed         +8.0 ps     +11.0 ps   0           154.8 ps         630.9 / 723.6 ps
+T19 placed         -8.6 ps     +24.4 ps   —           —                —
+T19 tree           +10.1 ps    +14.2 ps   —           78.4 ps          657.7 / 751.6 ps
+T19 global route   +8.3 ps     +21.6 ps   0           70.0 ps          690.6 / 752.3 ps
+T19 routed         -0.6 ps     +21.6 ps   0, 0 DRC    50.9 ps          637.1 / 695.7 ps
+T19 ECO            +7.8 ps     +31.0 ps   0 markers   —                659.0 / 781.2 ps
+T20 ECO            +7.9 ps     +31.0 ps   0 markers   —                660.4 / 764.1 ps
+=================  ==========  =========  ==========  ===============  ===================
+
+Timing is at SS in func with the flow's extraction; insertion is clk_core
+over the hierarchy and clk_csr, as the stage reports and the ECO stage
+measure them. In T20 hold is +12.5 ps at FF in both modes, and in shift
+the rx lanes, now bounded as asynchronous, no longer miss. The ECO stage
+adds one BUFx4 at the head of the clk_core chain (636.1 to 660.4 ps) and
+one after the clk_csr bypass gate (748.0 to 764.1 ps), 1,340 hold buffers,
+and leaves 23.5 ps of slew on the divider's clock pin. The router ended
+T20 with no marker. T18's global route takes at most 62.6% of the strip's
+M4 tracks at a column boundary (``route_capacity.rst``). The
+whole flow from RTL to the routed top took 25.5 minutes (T18), and the ECO
+stage alone about 13 minutes.
+
 Next steps
 ----------
 
