@@ -6,47 +6,58 @@ host-interface chip, which carries one of it. Its eight trace ports take the
 retire records of 64 emulated cores from the link PHY column, and the host
 streaming fabric supplies the reference records and takes back a compressed
 trace. Each port tracks nine cores, so the block has room for 72. It is a
-hard block of 610.4 x 324.0 um with every wide interface on its south edge.
-That outline is the one of the latest placement and may still change with
-the design.
+hard block of 658.8 x 300.24 um (runs T18 to T20) with every wide interface
+on its south edge.
 
 The pins, registers and formats are in Gaillardia-LSC interface. These notes
-say what the chip around the block must provide and what it gets.
+say what the chip around the block must provide and what it gets, and name
+the run behind each figure (see ``runs/README.rst``).
 
 
-Pins
-----
+Outline and pins
+----------------
 
-==============  =====================================  =====================  =============  =============================
-Group           Pins                                   Edge                   Clock          Budget at the pins
-==============  =====================================  =====================  =============  =============================
-trace port p    ``rx{p}_clk``, ``rx{p}_data[19:0]``    south, in the PHY      ``rx{p}_clk``  valid 300 ps before and after
-                                                       column's order                        each clock edge
-stop p          ``rx{p}_stop[8:0]``                    south, beside port p   ``clk_core``   output delay 300 ps
-host ingress    ``s_axis_*``                           south, host group      ``clk_host``   400 ps in and out
-                                                       between ports 3 and 4
-host egress     ``m_axis_*``                           south, host group      ``clk_host``   400 ps in and out
-host clock      ``clk_host``                           south, host group
-core clock      ``clk_core``                           north
-register clock  ``clk_csr`` (output)                   north
-register port   ``s_axil_*``                           north                  ``clk_csr``    750 ps in and out, from the
-                                                                                             ``clk_csr`` pin
-resets          ``rst_core_n``, ``rst_csr_n``,         north                  asynchronous
+The block is built in horizontal rows, south to north: the port buffer row,
+the partition row, the distribution strip, the SRAM row and the north strip
+(Gaillardia-LSC specification, section Floorplan). The partition row holds
+the eight port partitions, each 65.232 x 134.460 um (runs P12 and P13), 5.13 um
+above the south edge, with the host column between ports 3 and 4 at 296.784
+to 362.016 um. Every signal pin is on M5 at the die edge. The block routes its
+signals on M1 to M7 and its power mesh on M8 and M9, so chip signals route
+around it.
+
+==============  =====================================  ==========================  =============
+Group           Pins                                   Edge                        Clock
+==============  =====================================  ==========================  =============
+trace port p    ``rx{p}_clk``, ``rx{p}_data[19:0]``    south, below partition p    ``rx{p}_clk``
+stop p          ``rx{p}_stop[8:0]``                    south, beside port p        ``clk_core``
+host ingress    ``s_axis_*``                           south, host column          ``clk_host``
+host egress     ``m_axis_*``                           south, host column          ``clk_host``
+host clock      ``clk_host``                           south, host column
+core clock      ``clk_core``                           north, middle of the die
+register clock  ``clk_csr`` (output)                   north, beside ``clk_core``
+register port   ``s_axil_*``                           north                       ``clk_csr``
+resets          ``rst_core_n``, ``rst_csr_n``,         north                       asynchronous
                 ``rst_host_n``
-test            ``scan_mode``, ``scan_en``,            north                  shift clocks   30% of the 10 ns shift period
-                ``scan_in[13:0]``, ``scan_out[13:0]``                                        each way
-==============  =====================================  =====================  =============  =============================
+test            ``scan_mode``, ``scan_en``,            north                       shift clocks
+                ``scan_in[13:0]``, ``scan_out[13:0]``
+==============  =====================================  ==========================  =============
 
 The south edge runs, west to east, ports 0 to 3, the host group, then ports 4
-to 7, and the order within a port is given in Gaillardia-LSC specification,
-section Floorplan. The pin-order files in the hand-off follow it. The block's
-constraints assume that each input is driven by a ``BUFx4_ASAP7_75t_L`` and
-that each output drives 5 fF.
+to 7. Each port's 30 pins stand at a pitch of 0.96 um straight below its
+partition's pins, and the host group's 524 pins fill the host column at
+every second or third M5 track. The north pins stand at 0.96 um with
+``clk_core`` at the middle of the die. The pin-order file
+(``flow/lsc_top/pin_order.cfg``) gives the order, and the table below gives
+each pin's place in the final layout of run T20. ``scripts/pin_table.py``
+writes it from a final DEF, and it is written again with each new layout::
 
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh, so chip
-signals route around it. Its static IR budget of 2% per rail covers the drop
-from its M9 straps to its cells. The chip's drop down to those straps adds to
-it.
+    python3 scripts/pin_table.py --run T20 --out doc/pin_table.rst build/lsc_top/final.def
+
+.. include:: pin_table.rst
+
+The block's constraints assume that each input is driven by a
+``BUFx4_ASAP7_75t_L`` and that each output drives 5 fF.
 
 
 Clocks
@@ -55,15 +66,14 @@ Clocks
 =============  ===========  ================================================================
 Clock          Direction    What the chip provides or gets
 =============  ===========  ================================================================
-``clk_core``   in           1.35 GHz from the chip clock generator. The mean insertion
-                            inside the block is 650 ps at SS, so the chip balances its own
-                            ``clk_core`` sinks against the pin plus 650 ps.
+``clk_core``   in           1.35 GHz from the chip clock generator.
 ``clk_csr``    out          ``clk_core`` divided by two, rising on a rising edge of
                             ``clk_core``. The pin is driven from the leaf level of the
-                            register clock tree and toggles about 765 ps after the
-                            ``clk_core`` pin at SS. It stops low shortly after
-                            ``rst_core_n`` falls and restarts shortly after it rises, so
-                            at power-up it is undefined until ``rst_core_n`` has acted.
+                            register clock tree, so it toggles with the block's ``clk_csr``
+                            registers, about 765 ps after the ``clk_core`` pin at SS. It
+                            stops low shortly after ``rst_core_n`` falls and restarts
+                            shortly after it rises, so at power-up it is undefined until
+                            ``rst_core_n`` has acted.
 ``clk_host``   in           1.0 GHz from the host streaming fabric, asynchronous.
 ``rx{p}_clk``  in           400 MHz forwarded by the link PHY with port p's data, duty
                             50 +/- 5%, asynchronous to every other clock.
@@ -72,6 +82,79 @@ Clock          Direction    What the chip provides or gets
 The register fabric must be clocked from the ``clk_csr`` pin. Its 750 ps
 budgets count from that pin, so any clock tree that the chip builds from the
 pin to the fabric's registers comes out of the fabric's share.
+
+Insertion and skew
+^^^^^^^^^^^^^^^^^^
+
+The block's trees are built to fixed insertions rather than below a limit,
+so that the chip can balance against them. ``clk_core`` reaches the mean of
+all its sinks across the hierarchy 650 ps after its pin at SS, and the
+``clk_csr`` registers 765 ps after the ``clk_core`` pin, each within 3%. The
+chip balances its own ``clk_core`` sinks against the pin plus 650 ps. The
+``clk_csr`` registers, and with them the ``clk_csr`` pin, sit 115 ps after
+the ``clk_core`` registers.
+
+.. H5: clk_core mean, skew SS/FF, clk_csr mean
+
+======================  ====================  ===============  ===============  ====================
+Run                     ``clk_core`` mean,    ``clk_core``     ``clk_core``     ``clk_csr`` mean,
+                        SS                    skew, SS         skew, FF         SS
+======================  ====================  ===============  ===============  ====================
+limit                   650 ps, 630.5 to      120 ps           120 ps           765 ps, 742.1 to
+                        669.5 ps                                                787.9 ps
+T20, flow's extraction  660.4 ps              50.9 ps          85.5 ps          764.1 ps
+H5, flat                to be entered         to be entered    to be entered    to be entered
+======================  ====================  ===============  ===============  ====================
+
+The skew is that across the hierarchy, with each partition's sinks at its
+pin's arrival plus its own tree. The T20 means are the ECO stage's measure
+after its trim, which put one buffer at the head of the ``clk_core`` chain
+(636.1 to 660.4 ps) and one after the ``clk_csr`` bypass gate (748.0 to
+764.1 ps) (``runs/top_route.rst``). The skews are those of T20's final stage
+reports. At SS the skew is the 50.9 ps that T19 had once routed, since the
+trim delays every sink alike. At FF the same reports give means of 427.6 ps
+for ``clk_core`` and 441.6 ps for ``clk_csr``, and ``clk_host`` reaches its
+registers at 221.5 ps (SS) and 130.5 ps (FF) with no target of its own.
+
+Run H5 is to time the hierarchy flat, from sign-off's netlists and
+parasitics (``make clock-report``), and its figures are the ones that the
+chip balances against once they are entered. On T17 the flat report (run H4)
+and the flow's own reports were 6.1 ps apart on the ``clk_core`` mean and
+0.2 ps on the skew.
+
+
+Port budgets
+------------
+
+Each budget counts from one reference edge. The rx lanes and the register
+port count from a clock pin. The other ports count from their clock's mean
+arrival at the block's registers, which is the pin plus the insertion above,
+so the chip times them against its own balanced sinks.
+
+==========================  ============================  ===================================  ===============================
+Ports                       Reference                     func                                 shift
+==========================  ============================  ===================================  ===============================
+``rx{p}_data``              ``rx{p}_clk`` pin, both       valid 300 ps before and after each   asynchronous, at most 10 ns,
+                            edges                         edge (input delay 300 min, 950 max)  no hold
+``rx{p}_stop``              ``clk_core``, mean arrival    output delay 300 ps                  30% of the period each way
+``s_axis_*``, ``m_axis_*``  ``clk_host``, mean arrival    400 ps in and out                    30% of the period each way
+``s_axil_*``                ``clk_csr`` pin               750 ps in and out                    30% of the period each way
+``scan_in``, ``scan_out``   the chain's clock, mean       30% of that clock's period each way  30% of the period each way
+                            arrival
+``rst_*_n``                 none in func, ``clk_core``    at most 740.7 ps, no hold            30% of the period in, at most
+                            mean arrival in shift                                              10 ns, no hold
+``scan_mode``, ``scan_en``                                held at 0                            held at 1
+==========================  ============================  ===================================  ===============================
+
+Minimum delays are 0 ps except on the rx lanes in func. In shift every
+clock pin is a 10 ns shift clock, so 30% is 3 ns each way. In func the scan
+pins carry nothing, since no flop takes its scan input with ``scan_en`` low,
+but their budgets stand at 30% of their chain's clock (222.2 ps on
+``clk_core``, 444.4 ps on ``clk_csr``, 750 ps on an rx clock and 300 ps on
+``clk_host``). Two groups are bounded instead. ``scan_in[4]`` to ``scan_in[11]`` are bounded
+to 2.5 ns, one rx clock period, and ``scan_out[0]`` to ``scan_out[3]``,
+which leave port 7 at the east end of the partition row, to 740.7 ps from
+the clock pin with no outside delay.
 
 
 Link PHY
@@ -101,6 +184,47 @@ The link PHY sits next to the south edge and must meet these obligations.
 
 At full rate the link carries one record every 10 ns a port, 800 M records/s
 in all.
+
+Capture
+^^^^^^^
+
+Each port captures its 20 lanes inside its partition, on a rising-edge and a
+falling-edge flop for each lane, clocked from the port's ``rx{p}_clk`` pin.
+The 40 flops have a clock tree of their own, a root buffer and one leaf
+buffer for each half of the lanes, and each lane runs through an input buffer
+and a delay built from the same cell types, so the data-to-clock mismatch
+tracks across corners. The budget below holds from the block's pins to the
+capture flops.
+
+====================================================  =============  ==================
+Item                                                  Limit          Corners
+====================================================  =============  ==================
+insertion, ``rx{p}_clk`` pin to the 40 capture flops  120 ps         SS and FF
+skew among the 40 capture flops                       25 ps          SS and FF
+data-to-clock mismatch, pin to flop, every lane       +/-40 ps       SS and FF
+====================================================  =============  ==================
+
+The data is valid 300 ps on each side of an edge. With 75 ps of setup
+uncertainty and 40 ps of mismatch, 185 ps remain for the flop's setup time.
+With 8 ps of hold uncertainty and the same mismatch, 252 ps remain for its
+hold time.
+
+At the top every trace pin (the 20 lanes, the rx clock and the 9 stop bits
+of each port, 240 pins) passes one ``BUFx6f_ASAP7_75t_L`` in the port buffer
+row, 3.24 um above the south edge. Each buffer stands straight above its pin
+and below the partition pin that it feeds, fixed and in one orientation. The
+lanes and their clock thus see the same cell and the same wire length, and
+the capture sees the same delay on both
+(``flow/lsc_top/port_buffers.tcl``, from run T18 on).
+
+.. H5: capture insertion, skew, mismatch SS/FF
+
+The capture report of all eight ports from the top's pins (``make
+capture-top``) last ran on T17, which had no port buffers yet
+(``runs/capture_lanes.rst``). Every port passed at both corners. The worst
+mismatch was -16.5 ps at SS and -8.8 ps at FF, the insertion 50.9 ps and
+28.4 ps and the skew 2.6 ps and 1.4 ps. It has not run on T18 to T20, so
+the port buffers' share of the matching is not yet measured.
 
 
 Host
@@ -151,12 +275,12 @@ Register port
 -------------
 
 The register port is AXI4-Lite with 12-bit byte addresses and 32-bit data, on
-``clk_csr``, with one read and one write open at a time. Its budgets are 750 ps
-in and out, counted from the ``clk_csr`` pin. During ``rst_core_n`` the clock
-is stopped and the port answers nothing, and during ``rst_csr_n`` its ready
-signals are low. A transfer that the port accepted before either reset
-completes normally, at the latest once ``clk_csr`` runs again. The register
-map is in Gaillardia-LSC interface, section Register port.
+``clk_csr``, with one read and one write open at a time. During
+``rst_core_n`` the clock is stopped and the port answers nothing, and during
+``rst_csr_n`` its ready signals are low. A transfer that the port accepted
+before either reset completes normally, at the latest once ``clk_csr`` runs
+again. The register map is in Gaillardia-LSC interface, section Register
+port.
 
 
 Resets
@@ -164,11 +288,28 @@ Resets
 
 The three reset pins are active low, asserted asynchronously, and may be
 asserted alone, together or in any order. Each must stay low for at least its
-minimum length, given in Gaillardia-LSC interface, section Clocks and resets,
-with every clock that it clears running. The block releases each one through
-its own synchronizers. Each interface closes a few cycles after its reset
-falls and accepts a transfer a few cycles after it rises, and the same
-section gives these latencies.
+minimum length with every clock that it clears running at its nominal
+frequency. The block releases each one through its own synchronizers.
+
+==================  ==================  ================================================================
+Reset               Minimum             Clears
+==================  ==================  ================================================================
+``rst_core_n``      32 ns               All ``clk_core`` logic of the top and the ports, every rx domain,
+                                        the ``clk_csr`` divider and both halves of the host stream FIFOs.
+                                        Register settings keep their values.
+``rst_csr_n``       16 ns               The ``clk_csr`` registers, whose settings return to their reset
+                                        values. Traffic goes on.
+``rst_host_n``      16 ns               All ``clk_host`` logic, both halves of the host stream FIFOs and
+                                        the egress output stage. Every core of every port is marked out
+                                        of step and every compressor restarts.
+PORT_RESET[p]       8 ``clk_csr``       Port p's partition, window pointers, reference queue, comparator
+                    cycles              and counters. Its references are discarded until it is ready.
+==================  ==================  ================================================================
+
+Each interface closes a few cycles after its reset falls and accepts a
+transfer a few cycles after it rises. Gaillardia-LSC interface, section
+Clocks and resets, gives these latencies, and the specification derives the
+minimum lengths from the longest chain of stages that each reset passes.
 
 At power-up the chip releases ``rst_host_n`` before or with ``rst_core_n``.
 ``clk_csr`` starts only after ``rst_core_n`` rises, so ``rst_csr_n`` stays
@@ -177,49 +318,155 @@ host reset alone, which marks every core out of step and needs a port reset
 of every port.
 
 
-Scan
-----
+Shift mode
+----------
 
-In test mode ``scan_mode`` is 1 and ``scan_en`` is 1 while shifting. Every
-clock pin, each ``rx{p}_clk`` included, must then be driven as a 100 MHz shift
-clock, so the chip's test logic must reach the forwarded clock pins as well as
-``clk_core`` and ``clk_host``. ``clk_csr`` is ``clk_core`` through the bypass
-multiplexer, and the reset synchronizers pass the reset pins through. There
-are 14 chains, each within one clock domain, and their order is in
-Gaillardia-LSC interface, section Test. In functional mode both test inputs are
-held at 0.
+In shift ``scan_mode`` and ``scan_en`` are 1 and every reset pin is held
+high. Every clock pin, each ``rx{p}_clk`` included, must then be driven as a
+100 MHz shift clock, so the chip's test logic must reach the forwarded clock
+pins as well as ``clk_core`` and ``clk_host``. ``clk_csr`` is ``clk_core``
+through the bypass multiplexer, so the ``clk_csr`` pin then follows
+``clk_core``, and the reset synchronizers pass the reset pins through. The
+tester applies each ``scan_in`` bit before the rising edge of its shift clock
+in each 10 ns cycle. In functional mode both test inputs are held at 0.
+
+There are 14 chains at the top, each within one clock domain. Every scan
+flop of the kit inverts and repair puts inverters on some links, so each
+chain's length and parity come from the final netlist. The table gives the
+scan report of ``make scan-top`` on the final netlists of T20 (sha256
+29c9de7df51e) and of the partition of P13 (sha256 87f9a18c1ec5), in which
+every chain shifts a random pattern exactly. An odd parity means that a chain
+delivers its bits inverted.
+
+=======  ================  ========================================  ======  ======
+Chains   Shift clock       Route                                     Flops   Parity
+=======  ================  ========================================  ======  ======
+0        ``clk_core``      10,297 of the top, then ports 0 to 7      26,449  odd
+1        ``clk_core``      10,290 of the top, then ports 0 to 7      26,442  even
+2        ``clk_core``      10,295 of the top, then ports 0 to 7      26,447  odd
+3        ``clk_core``      10,285 of the top, then ports 0 to 7      26,437  odd
+4 to 11  ``rx0_clk`` to    the rx chain of ports 0 to 7              1,506   even
+         ``rx7_clk``
+12       ``clk_core``      the ``clk_csr`` registers, through the    189     odd
+                           bypass
+13       ``clk_host``      the ``clk_host`` registers                1,623   odd
+=======  ================  ========================================  ======  ======
+
+Each partition adds 2,019 flops to each of chains 0 to 3. Chain 12's flops
+belong to ``clk_csr`` in functional mode.
+
+The rx lanes carry nothing in shift. Their only loads, the capture flops,
+take their scan input while ``scan_en`` is high, so the constraints treat the
+lanes there as asynchronous, bounded to one shift period with hold left out.
+The chip's test logic may therefore leave the lanes to the link PHY or drive
+them at any time in a shift cycle. The scan shift bench moves every lane at
+each edge of its rx clock, and every chain still shifts exactly, on T17
+(``runs/scan_shift.rst``) and in T20's scan report.
+
+
+Power
+-----
+
+The top's mesh is on M8 and M9 and comes down through the top's M5 to M7
+straps to the partitions' M6 straps and the SRAMs' M4 supply pins. Each
+partition has its own grid of M1 and M2 rails and M5 and M6 straps. The
+block's supply pins are its M9 straps, one pin shape on each
+(``flow/lsc_top/pdn.tcl``). In the final layout of T20 the straps stand as
+follows, each strap's place being its centre line:
+
+=====  ==========  ======  =======  =======  ===========================  ===========================
+Layer  Direction   Width   Gap in   Pitch    VSS                          VDD
+                           a pair
+=====  ==========  ======  =======  =======  ===========================  ===========================
+M8     horizontal  1.6 um  1.6 um   21.6 um  14 straps, y 4.970 to        14 straps, y 8.170 to
+                                             285.770 um                   288.970 um
+M9     vertical    1.6 um  1.6 um   21.6 um  31 straps, x 5.024 to        30 straps, x 8.224 to
+                                             653.024 um                   634.624 um
+=====  ==========  ======  =======  =======  ===========================  ===========================
+
+The first strap of each layer stands 2.0 um in from the core's edge, and the
+M9 straps run the height of the core (y 2.961 to 297.279 um).
+
+Static IR drop is held to 2% per rail in all. Because the drops of the two
+levels add, a partition takes 0.5% and the top 1.5%. Both sign-off figures
+below come from layouts before the outline at 2.2:1, the partition of P11
+and the top of T16, at the typical corner (0.7 V) and the workload run's
+power.
+
+.. PS5/TS3: IR
+
+=====================  ============  =================  ======
+Level                  Run           Static drop        Limit
+=====================  ============  =================  ======
+partition              PS3           0.42%              0.5%
+top, VDD               TS2           1.28% (8.98 mV)    1.5%
+top, VSS               TS2           1.36% (9.50 mV)    1.5%
+both levels, VDD                     1.70%              2%
+both levels, VSS                     1.78%              2%
+=====================  ============  =================  ======
+
+The block's 2% ends at its M9 straps. ``signoff/lsc_top.toml`` names no
+power sources, so sign-off feeds each net over all of its M9 pin shapes at
+once and takes every strap as held at the supply along its whole length (in
+TS2, 28 shapes a net). The chip's grid must deliver that. It lands on every
+M9 strap of both nets, with bumps or its own top metal along each strap, and
+its own drop down to the straps comes on top of the block's 2%. A chip that
+feeds fewer straps, or a strap only at its ends, adds a drop along M9 that
+the block's figures do not hold. The block drew 66.2 mW in sign-off's
+workload run (TS2), about 95 mA at 0.7 V.
 
 
 Hand-off views
 --------------
 
 The hand-off is one set of views a level, gathered by ``make handoff`` into
-``build/handoff`` from the last routed layout of each level.
+``build/handoff`` from the last routed layout of each level, with a manifest
+that gives each file's size, checksum, run and commit
+(``runs/handoff.rst``).
 
-=================================  ==================================================  ==========================
-View                               Contents                                            Source
-=================================  ==================================================  ==========================
-partition LEF                      abstract of the routed ``lsc_port``, pins and       ``make port-views``
-                                   blocked layers
-partition Liberty                  timing view of the routed ``lsc_port`` at the       ``make port-views``, one
-                                   slow, typical and fast corners, with propagated     session a corner, from
-                                   clocks and extracted wires                          constraints without
-                                                                                       ``set_driving_cell``
-GDS                                the partition alone, and the top merged with the    ``make route-port``,
-                                   eight partitions (the SRAM models have no layout)   ``make route-top``
-netlist                            final netlist of each level, with scan chains       the same
-SPEF                               parasitics of each level from the flow's            the same
-                                   extraction
-SDC                                constraints of each level for ``func`` and          in the repository
-                                   ``shift``, in one file a level
-pin order                          the pin-order files of each level                   in the repository
-capture report                     per-lane capture timing of all eight ports from     ``make capture-top``
-                                   the top's pins, at SS and FF
-=================================  ==================================================  ==========================
+============  ==============================================  ==============================================
+View          Partition (``lsc_port``)                        Top (``lsc_top``)
+============  ==============================================  ==============================================
+GDS           the routed layout                               the routed layout, partitions merged (the
+                                                              SRAM models have no layout)
+LEF           the partition's views                           written by ``make handoff``, at SS
+Netlist       the final netlist of the layout, with scan      the final netlist of the layout, with scan
+              chains                                          chains
+Liberty       the partition's views, one corner a session     written by ``make handoff``, one corner a
+                                                              session
+SPEF          the partition's views, one per corner           extracted by ``make handoff``, one per corner
+SDC           ``func`` and ``shift``, written by              ``func`` and ``shift``, written by
+              ``make handoff``                                ``make handoff``
+Pin order     ``flow/lsc_port/pin_order.cfg``                 ``flow/lsc_top/pin_order.cfg``
+Capture                                                       per-lane capture timing of all eight ports
+report                                                        from the top's pins, at SS and FF
+============  ==============================================  ==============================================
 
-The top reads the partition's LEF, GDS and Liberty views in place of the
-partition, and its clock tree allows for the partition's own clk_core
-insertion that the views carry. No LEF or Liberty view of the top itself is
-written, since the chip places the top as its only block of this kind and
-reads the top's netlist and SPEF. Sign-off signs a level only with
-``SIGNOFF PASS``; the partition has it (run PS3) and the top does not yet.
+Each Liberty view is written from the final database with extracted wires
+and propagated clocks, so the top's view carries the whole ``clk_core``
+insertion in its arcs, the partitions' trees included. The constraints are
+read without ``set_driving_cell``, which would count the clock pins' driver
+into every arc. The views carry no derate of their own, so a chip that
+instances the top's view must derate it as it derates a cell. The view also
+leaves out the path exceptions given with ``-through`` or ``-to``, which
+makes it tighter than the constraints on the resets' bound, the resets to
+the outputs and the bound on scan exits 0 to 3.
+
+The last hand-off was made from T17 and the partition of P11, both from the
+sources of commit ab2fc79. On it these were run:
+
+* the view check (``scripts/check_views.py``), which holds each level's LEF,
+  netlist, SPEF and timing views to the DEF that they came from. It passed at
+  both levels, the top's views with 905 signal pins and eleven clock pins.
+* ``make handoff-compare``, which times ten boundary paths flat and through
+  the top's view alone. The two agreed within 2.5 ps at SS and FF.
+* the capture report of all eight ports, from the sign-off outputs of T17
+  and PS3.
+
+The GDS goes with its checksum only, and the view check reads neither it
+nor the mode constraints. ``make handoff`` has not run on the layouts of
+T18 to T20 and P12 and P13, so no view of the current outline has been
+written or checked. Neither level of the current outline is signed off. The
+partition passed on the layout of P11 (runs PS3 and PS4), and the top's
+last whole run (TS2, on T16) failed. Runs PS5 and TS3 are to judge the
+current layouts, and sign-off signs a level only with ``SIGNOFF PASS``.
