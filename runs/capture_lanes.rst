@@ -76,3 +76,39 @@ Target                          Case                                            
 The last case runs the same arrival script in a session of its own, so it
 shows that sixteen lanes behind one buffer each pass and that the tracing
 finds each fault through the buffers.
+
+Run on T20 (H5)
+---------------
+
+The sessions read the top's sign-off netlist and parasitics of T20 and the
+partition's of PS5, as run H5 did. Every lane, rx clock and stop pin now
+passes one BUFx6f port buffer in the row below the partitions, and the
+trace finds each lane and each clock through exactly that buffer. The
+report passes for all eight ports:
+
+=======  ======  ====  ====  =====  ======  ======  ========  =========  ====  =====  ======
+port     corner  lane  edge  clock  data r  data f  mismatch  insertion  skew  setup  hold
+=======  ======  ====  ====  =====  ======  ======  ========  =========  ====  =====  ======
+u_port0  SS      1     fall  68.2   49.7    55.7    -18.5     68.2       3.9   +80.7  +244.5
+u_port1  SS      1     fall  68.2   49.7    55.7    -18.5     68.2       3.9   +80.7  +244.5
+u_port2  SS      1     fall  68.2   49.7    55.7    -18.5     68.2       3.9   +80.7  +244.5
+u_port3  SS      1     fall  68.2   49.7    55.7    -18.5     68.2       3.9   +80.7  +244.5
+u_port4  SS      1     fall  68.2   49.7    55.7    -18.5     68.2       3.9   +80.7  +244.5
+u_port5  SS      1     fall  68.2   49.7    55.7    -18.5     68.2       3.9   +80.7  +244.5
+u_port6  SS      1     fall  68.2   49.7    55.7    -18.5     68.2       3.9   +80.7  +244.5
+u_port7  SS      1     fall  68.2   49.7    55.7    -18.5     68.2       3.9   +80.7  +244.5
+u_port0  FF      2     fall  37.6   28.5    29.4    -9.1      37.6       1.2   +89.6  +267.1
+u_port1  FF      2     fall  37.6   28.5    29.4    -9.1      37.6       1.2   +89.6  +267.1
+u_port2  FF      2     fall  37.6   28.5    29.4    -9.1      37.6       1.2   +89.6  +267.1
+u_port3  FF      2     fall  37.6   28.5    29.4    -9.1      37.6       1.2   +89.6  +267.1
+u_port4  FF      2     fall  37.6   28.5    29.4    -9.1      37.6       1.2   +89.6  +267.1
+u_port5  FF      2     fall  37.6   28.5    29.4    -9.1      37.6       1.2   +89.6  +267.1
+u_port6  FF      2     fall  37.6   28.5    29.4    -9.1      37.6       1.2   +89.6  +267.1
+u_port7  FF      2     fall  37.6   28.5    29.4    -9.1      37.6       1.2   +89.6  +267.1
+=======  ======  ====  ====  =====  ======  ======  ========  =========  ====  =====  ======
+
+The port buffers add about 17 ps at SS (9 ps at FF) to the clock and to
+every lane alike, so the insertion rises from 50.8 to 68.2 ps at SS while
+the worst mismatch moves only from -16.5 to -18.5 ps. All eight ports
+agree to 0.1 ps, since their buffers and wires are copies.
+

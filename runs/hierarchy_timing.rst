@@ -267,6 +267,52 @@ The capture of all eight ports is as in H2, since the ECO left the lanes
 alone: insertion 50.8 ps, skew 2.6 ps and mismatch -16.5 to -9.9 ps at SS,
 28.4 ps, 1.4 ps and -8.8 to -6.8 ps at FF.
 
+Run H5: the top at 2.2:1
+------------------------
+
+H5 times T20, the routed top of the 2.2:1 outline after its ECO stage,
+flat with the partition of P13: the top's netlist and parasitics come from
+a sign-off run on T20 (``--only parasitics``), the partition's from PS5.
+Every session meets its checks, and the clock report and the capture of
+all eight ports pass (``make flat-timing clock-report capture-top``, 4.5
+minutes on 4 sessions).
+
+======  =====  ==========  ==========
+Corner  Mode   Setup WNS   Hold WNS
+======  =====  ==========  ==========
+SS      func   +18.0 ps    +25.4 ps
+SS      shift  +1065.7 ps  +25.4 ps
+FF      func   +88.2 ps    +6.8 ps
+FF      shift  +1325.6 ps  +6.8 ps
+======  =====  ==========  ==========
+
+The worst hold at FF is still inside the partitions, on a compressor
+dictionary flop's scan input (+5.2 ps in PS5 alone). The clocks:
+
+================================  ===========  ===========  =============
+Figure                            H4 (T17)     H5 (T20)     Limit
+================================  ===========  ===========  =============
+clk_core mean, hierarchy, SS      608.4 ps     666.9 ps     650 +/-19.5
+clk_core skew, hierarchy, SS      116.3 ps     51.4 ps      120 ps
+clk_core skew, hierarchy, FF      95.7 ps      40.9 ps      120 ps
+clk_core skew in a partition      16.0 ps      13.0 ps      60 ps
+clk_csr mean, SS                  704.4 ps     762.5 ps     765 +/-22.9
+capture insertion, SS / FF        50.8 / 28.4  68.2 / 37.6  120 ps
+capture skew, SS / FF             2.6 / 1.4    3.9 / 1.2    25 ps
+lane mismatch, worst, SS / FF     -16.5 / -8.8 -18.5 / -9.1 +/-40 ps
+================================  ===========  ===========  =============
+
+The skew across the hierarchy fell by more than half once the tree's
+wires were bounded to 60 um (T19): the partitions' flops now span 659.9 to
+682.7 ps in mean, the top's registers 645.6 to 697.0 ps. The insertion
+trim of the ECO stage put clk_core 16.9 ps over its aim, 2.6 ps inside the
+tolerance: the stage measures on the flow's extraction, which reads
+6.5 ps shorter than sign-off's parasitics here (660.4 ps against 666.9 ps;
+602.3 against 608.4 ps in T17), and a whole stage is about 24 ps, so the
+nearer of the two choices was the later one. The port buffers add about
+17 ps to the capture's insertion at SS and the same to the lanes, which
+stay matched (``capture_lanes.rst``).
+
 Faulty cases
 ------------
 
@@ -278,8 +324,9 @@ Case                             Misses that the report must find
 ===============================  ============================================================
 ``flat_timing_bad``              setup -18.3 ps at SS in func, hold -4.2 ps at FF in shift,
                                  and an SS shift summary without its hold TNS
-``clock_bad``                    clk_core skew of 72 ps inside ``u_port1`` at SS, 140 ps across
-                                 the hierarchy at FF, and no timer's skew for clk_core at FF
+``clock_bad``                    clk_core skew of 72 ps inside ``u_port1`` at SS, clk_csr at
+                                 720 ps at SS (outside 765 +/-3%), 140 ps across the
+                                 hierarchy at FF, and no timer's skew for clk_core at FF
 ``capture_top_bad``              H1's arrivals at SS with port 5's lane 9 clocked 30 ps late
                                  and port 2's lane 14 data 60 ps late
 ``utilization_bad``              a partition with two of its four logic cells in SLVT

@@ -17,6 +17,8 @@ PS2    P11: names that Verilog accepts, top   73 min, 4 cores    FAIL: crossings
        bench reset edge at time zero                             entry)
 PS3    PS2 with the crossing listed
 PS4    P11 streamed again (T17's build)      43 min, 6 cores    PASS, 27 checks
+PS5    P13: 65.232 um wide, lanes             26 min, 6 cores    PASS, 27 checks
+       asynchronous in shift
 =====  =====================================  =================  ============================================
 
 PS1
@@ -69,3 +71,35 @@ PS3 (setup +21.7 ps, hold +8.4 ps, 19.8 mW), mutants 100% of 30 and 75% of
 20 in control logic, and coverage 99.5% of lines and 98.5% of branches by
 the partition's bench alone. The top's levels check then passes on T17
 (run TE4).
+
+PS5
+---
+
+PS5 judges the partition of runs T19 and T20, P13: 65.232 x 134.460 um
+for the top's outline of 2.2:1, with the rx lanes bounded as asynchronous
+in shift (``signoff run signoff/lsc_port.toml -j 6 --record``, 26 minutes).
+Its GDS is the one that T20 merges. Every check passes, and the figures
+went to ``signoff.csv``.
+
+=========================  ================  ================
+Figure                     PS3 (P11)         PS5 (P13)
+=========================  ================  ================
+die                        60.048 x 146.34   65.232 x 134.46
+die area                   8,787.4 um2       8,771.1 um2
+cell area                  6,189.4 um2       6,260.2 um2
+setup, SS                  +21.7 ps          +11.5 ps
+hold, worst corner         +8.4 ps           +5.2 ps
+hold, SS                   —                 +16.5 ps
+IR drop, VDD and VSS       0.42%             0.41% and 0.39%
+power                      19.8 mW           20.0 mW
+exceptions, endpoints      10, 574           12, 654
+mutants, all and control   100% and 95%      100% and 95%
+=========================  ================  ================
+
+The worst setup path is the scan input of the capture chain into the first
+falling-edge capture flop; the worst hold at SS is ``ret_core[2]`` into
+its input register. The two new exceptions are the rx lanes' bound and
+their hold in shift, which the constrained, sdc and exceptions checks
+accept. The mutant draw is the same as PS3's, with mutant 93 the one
+survivor in control logic.
+
