@@ -94,8 +94,6 @@ chip balances its own ``clk_core`` sinks against the pin plus 650 ps. The
 ``clk_csr`` registers, and with them the ``clk_csr`` pin, sit 115 ps after
 the ``clk_core`` registers.
 
-.. H5: clk_core mean, skew SS/FF, clk_csr mean
-
 ======================  ====================  ===============  ===============  ====================
 Run                     ``clk_core`` mean,    ``clk_core``     ``clk_core``     ``clk_csr`` mean,
                         SS                    skew, SS         skew, FF         SS
@@ -103,7 +101,7 @@ Run                     ``clk_core`` mean,    ``clk_core``     ``clk_core``     
 limit                   650 ps, 630.5 to      120 ps           120 ps           765 ps, 742.1 to
                         669.5 ps                                                787.9 ps
 T20, flow's extraction  660.4 ps              50.9 ps          85.5 ps          764.1 ps
-H5, flat                to be entered         to be entered    to be entered    to be entered
+H5, flat                666.9 ps              51.4 ps          40.9 ps          762.5 ps
 ======================  ====================  ===============  ===============  ====================
 
 The skew is that across the hierarchy, with each partition's sinks at its
@@ -116,11 +114,11 @@ trim delays every sink alike. At FF the same reports give means of 427.6 ps
 for ``clk_core`` and 441.6 ps for ``clk_csr``, and ``clk_host`` reaches its
 registers at 221.5 ps (SS) and 130.5 ps (FF) with no target of its own.
 
-Run H5 is to time the hierarchy flat, from sign-off's netlists and
-parasitics (``make clock-report``), and its figures are the ones that the
-chip balances against once they are entered. On T17 the flat report (run H4)
-and the flow's own reports were 6.1 ps apart on the ``clk_core`` mean and
-0.2 ps on the skew.
+Run H5 times the hierarchy flat, from sign-off's netlists and parasitics of
+T20 and PS5 (``make clock-report``), and its figures are the ones that the
+chip balances against. The flat ``clk_core`` mean reads 6.5 ps above the
+flow's own, 2.6 ps inside its tolerance, and each partition's skew is
+13.0 ps (``runs/hierarchy_timing.rst``).
 
 
 Port budgets
@@ -217,14 +215,11 @@ lanes and their clock thus see the same cell and the same wire length, and
 the capture sees the same delay on both
 (``flow/lsc_top/port_buffers.tcl``, from run T18 on).
 
-.. H5: capture insertion, skew, mismatch SS/FF
-
 The capture report of all eight ports from the top's pins (``make
-capture-top``) last ran on T17, which had no port buffers yet
-(``runs/capture_lanes.rst``). Every port passed at both corners. The worst
-mismatch was -16.5 ps at SS and -8.8 ps at FF, the insertion 50.9 ps and
-28.4 ps and the skew 2.6 ps and 1.4 ps. It has not run on T18 to T20, so
-the port buffers' share of the matching is not yet measured.
+capture-top``, run H5 on T20) passes at both corners through the port
+buffers: insertion 68.2 ps and 37.6 ps, skew 3.9 ps and 1.2 ps, and the
+worst mismatch -18.5 ps and -9.1 ps at SS and FF, against 120 ps, 25 ps and
++/-40 ps (``runs/capture_lanes.rst``).
 
 
 Host
