@@ -98,11 +98,13 @@ Pictures
 --------
 
 ``lsc_port_routed.png`` and ``lsc_top_routed.png`` show the routed layouts
-of runs P11 and T17 (make ``image-port`` and ``image-top``), with the
-placement density underneath and the supply straps hidden.
+of runs P13 and T20 (make ``image-port`` and ``image-top``), with the
+placement density underneath and the supply straps hidden. The port
+buffer row is the band of cells along the top's south edge, below the
+partitions.
 
 ``lsc_port_placed.png`` and ``lsc_top_placed.png`` show the placement
-density of runs P6 and T8, with the supply straps hidden. The partition's
+density of runs P13 and T19, with the supply straps hidden. The partition's
 capture fence is the outlined box above the south pins.
 
 Other records
