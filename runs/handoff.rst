@@ -139,3 +139,16 @@ both from the sources of commit ab2fc79, with ``make handoff`` at commit
 40e7ad5. The capture report came from flat sessions on the sign-off
 outputs TE2 and PS3 (``runs/capture_lanes.rst``). The manifest names each
 file's run and commit.
+
+Run on T20
+----------
+
+``make handoff`` ran again on the layouts of the 2.2:1 outline, T20 (from
+commit 2c24e2c) and its partition P13 (commit ff7f5e4), in 18.5 minutes
+with the flat sessions for the capture report. Both levels' views pass
+their check against the layout: the partition 65.232 x 134.460 um with 505
+pins, and the top 658.800 x 300.240 um with 905 pins and 11 clock pins,
+with the same arcs at SS, TT and FF. The manifest lists 26 files. The
+capture report in the hand-off folder is that of run H5. The comparison
+of the top's view with flat timing (``make handoff-compare``) has not run
+again on T20.
