@@ -94,6 +94,57 @@ set divider_buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $div
 set_dont_touch $divider_buffer
 puts [format "clk_csr divider clock pin behind %s" [get_full_name $divider_buffer]]
 
+# ports without a buffer
+# Sign-off asks for a buffer or a register between every port that switches
+# and its logic. Placement buffers the ports, but a repair may take such a
+# buffer out again: in run T20 s_axil_wvalid met an AND gate straight from
+# its pin. A port that meets a gate other than a buffer or a register gets a
+# buffer here, beside its pin, and every port's buffer is then kept from the
+# repair. The trace pins have theirs already, and the clock pins start their
+# trees.
+set core_box [$block getCoreArea]
+set clock_ports {}
+foreach port [get_ports {clk_core clk_host clk_csr rx*_clk}] {
+  lappend clock_ports [get_full_name $port]
+}
+set port_buffer_count 0
+set added_port_buffers {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[string match rx*_data* $name] || [string match rx*_stop* $name] || [lsearch -exact $clock_ports $name] >= 0
+      || [[$block findBTerm $name] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [get_nets -of_objects $port]
+  set gates 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
+    if {[llength $cell] == 0} {
+      continue
+    }
+    if {[get_property $cell is_buffer]} {
+      set_dont_touch [get_cells -of_objects $pin]
+      incr port_buffer_count
+    } elseif {![get_property $cell is_sequential] && ![string match fakeram* [get_name $cell]] && [get_name $cell] ne "lsc_port"} {
+      incr gates
+    }
+  }
+  if {$gates == 0} {
+    continue
+  }
+  set box [[$block findBTerm $name] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin]), [$core_box xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin]), [$core_box yMax])}]
+  set base [string map {[ _ ] {}} $name]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name $net] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name port_buffer_$base -net_name ${base}_buffered]
+  set_dont_touch $buffer
+  lappend added_port_buffers [get_full_name $buffer]
+  incr port_buffer_count
+}
+puts "port buffers: $port_buffer_count buffers at ports kept, [llength $added_port_buffers] added: $added_port_buffers"
+
 # The divider buffer is routed and extracted before the insertion is
 # measured: its wire delays clk_csr by some 14 ps (run T19).
 proc route_new_cells {label locked spef} {
@@ -207,6 +258,7 @@ puts $summary [format "clk_csr_trim_stages %d" [lindex $csr_trim 2]]
 puts $summary [format "clk_csr_insertion_before_trim_ps %.1f" [lindex $csr_trim 0]]
 puts $summary [format "clk_core_insertion_after_ps %.1f" [clock_insertion_mean]]
 puts $summary [format "clk_csr_insertion_after_ps %.1f" [csr_insertion_mean]]
+puts $summary [format "port_buffers_added %d" [llength $added_port_buffers]]
 puts $summary [format "router_markers %s" $markers]
 puts $summary [format "wiring_faults %s" $wiring]
 close $summary
