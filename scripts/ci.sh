@@ -39,33 +39,20 @@ function_group() {
 # layout: both levels at full size through detailed routing and GDS, the
 # project's checks on them (the four-state reset run takes the routed
 # partition too), equivalence of each level's last netlist with its RTL,
-# and the constraints on each placed layout. The partition's checks run
-# beside the top's layout, and the top's checks beside each other.
-port_checks() {
-  step scan_port      make scan-port check-scan-bad check-scan-capture-bad
-  step reset          make reset-four-state check-reset-four-state-bad
-}
-
-top_checks() {
-  step floorplan      make check-floorplan check-port-buffers route-capacity
-  step slack          make check-slack check-slack-routed
-  step hierarchy      make check-hierarchy-bad check-capture-traced-bad check-views-bad
-  step early          make signoff-early EARLY_lsc_port=build/lsc_port/placed.def EARLY_lsc_top=build/lsc_top/placed.def
-}
-
+# and the constraints on each placed layout. The steps run one after the
+# other: two make runs side by side would both renew the stages' keys.
 layout_group() {
   step flow           make flow PNR_THREADS=8
   step route_port     make route-port check-capture-bad PNR_THREADS=8
-  port_checks &
-  local port_pid=$!
+  step scan_port      make scan-port check-scan-bad check-scan-capture-bad
+  step reset          make reset-four-state check-reset-four-state-bad
   step route_top      make route-top PNR_THREADS=8
-  wait "$port_pid"
-  step scan_top       make scan-top check-scan-top-bad &
-  local scan_pid=$!
-  step equivalence    make equivalence check-equivalence-bad &
-  local equivalence_pid=$!
-  top_checks
-  wait "$scan_pid" "$equivalence_pid"
+  step scan_top       make scan-top check-scan-top-bad
+  step equivalence    make equivalence check-equivalence-bad
+  step early          make signoff-early EARLY_lsc_port=build/lsc_port/placed.def EARLY_lsc_top=build/lsc_top/placed.def
+  step floorplan      make check-floorplan check-port-buffers route-capacity
+  step slack          make check-slack check-slack-routed
+  step hierarchy      make check-hierarchy-bad check-capture-traced-bad check-views-bad
 }
 
 function_group &
