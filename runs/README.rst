@@ -81,7 +81,7 @@ Sign-off runs
 
 Whole runs of the ``signoff`` command, recorded in ``signoff_port.rst``
 and ``signoff_top.rst``, with their figures in ``signoff.csv``, which
-``signoff run --record`` writes (PS3's and TS2's).
+``signoff run --record`` writes (PS5's and TS3's).
 
 =====  =====  ======================================  ==================================================
 Run    Level  Layout                                  Verdict
@@ -92,6 +92,8 @@ PS3    port   P11                                     PASS
 PS4    port   P11 streamed again                      PASS
 TS1    top    T16, partition views of P11             see ``signoff_top.rst``
 TS2    top    T16, partition views of P11             FAIL: stale pending rows, levels; open: port buffers, hold, divider slew, mutants
+PS5    port   P13                                     PASS
+TS3    top    T20, partition views of P13             FAIL: the mutants' pending row alone; open: one port buffer (s_axil_wvalid)
 =====  =====  ======================================  ==================================================
 
 Pictures

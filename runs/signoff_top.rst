@@ -222,3 +222,94 @@ In TE3 (2 hours at three cores, most of it in the timing audit of both
 modes) the worst clock-pin slew at TT is 49.5 ps, against TS2's 70.2 ps at
 the divider, so the row for it is gone. The audit finds every exception
 matched and commented and every endpoint constrained.
+
+Run TS3: the top at 2.2:1
+-------------------------
+
+TS3 is the whole sign-off run of the top on T20, the routed top of the
+2.2:1 outline after its ECO stage, with the partition's views of P13,
+which PS5 signed off on the same GDS (``signoff run signoff/lsc_top.toml
+-j 6 --record``, 2 h 33 min). Its figures are in ``signoff.csv``.
+
+Verdict: **SIGNOFF FAIL**. 27 checks passed. Failed: mutants, on its
+pending row alone, since nothing under it failed any more. Open:
+electrical, on one port buffer.
+
+============  =======  ======================================================
+Check         Result   Items
+============  =======  ======================================================
+lock, size    PASS     2 of 2 and 2 of 2
+design        PASS     14 of 14
+structure     PASS     7 of 7
+equiv, rtl    PASS     6 of 6 each
+placement     PASS     4 of 4
+crossings     PASS     7 of 7
+bench         PASS     24 of 24
+grid          PASS     7 of 7
+coverage      PASS     3 of 3
+power         PASS     12 of 12: 228.1 mW at TT on the workload run, the
+                       partitions counted at 19.97 mW each
+electrical    OPEN     12 of 13: ``s_axil_wvalid`` meets a gate with no
+                       buffer (listed by the old port-buffer row)
+parasitics    PASS     3 of 3
+corners       PASS     11 of 11
+slack         PASS     42 of 42: setup +19.4 ps at SS, hold +12.3 ps at
+                       the worst corner, in func and shift
+lvs           PASS     7 of 7
+gatesim       PASS     24 of 24
+macros        PASS     15 of 15
+ir            PASS     2 of 2: VDD 1.08% (7.54 mV), VSS 1.06% (7.41 mV)
+routing       PASS     6 of 6
+exceptions    PASS     3 of 3
+constrained   PASS     19 of 19
+clocks        PASS     19 of 19: worst clock-pin slew 41.2 ps at TT
+sdc           PASS     29 of 29
+mutants       FAIL     2 of 3: 29 of 30 caught (96.7%) and 20 of 20 in
+                       control logic; the pending row had nothing to hold
+drc           PASS     3 of 3
+levels        PASS     1 of 1: PS5 passed on the same partition GDS
+goals         PASS     3 of 3: die area 197,800 um2, 800 M records/s
+============  =======  ======================================================
+
+Before and after:
+
+==========================  =====================  =====================
+Figure                      TS2 (T16)              TS3 (T20)
+==========================  =====================  =====================
+die                         612.1 x 322.9 um       658.8 x 300.2 um
+setup, SS                   +24.5 ps               +19.4 ps
+hold, worst                 -34.9 ps (rx lanes,    +12.3 ps
+                            shift)
+rx lane port buffers        160 ports without      0 (one host input
+                                                   without)
+mutants, all and control    76.7% and 95.0%        96.7% and 100%
+IR drop, VDD and VSS        1.28% and 1.36%        1.08% and 1.06%
+clk_csr divider pin slew    70.2 ps at TT          below 41.2 ps
+==========================  =====================  =====================
+
+Misses and what became of them
+------------------------------
+
+electrical
+    The trace pins all meet their port buffer now. One host input,
+    ``s_axil_wvalid``, met an AND gate straight from its pin: a repair
+    had taken out placement's buffer on it (T17 had one, ``max_length``).
+    The ECO stage of commit e376769 gives every port that meets a gate
+    other than a buffer or a register a buffer beside its pin and keeps
+    all port buffers from the repair; run T21 carries it.
+
+mutants
+    Both draws pass: 29 of 30 in the whole design (85% asked) and 20 of 20
+    in control logic. The survivor, mutant 9 (``u_column6.bank_rst_n``
+    stuck at 1), leaves the bank's own reset off while the bank is still
+    cleared through ``bank_clear``, one cycle later, from the same column
+    reset; it is listed as a likely equivalent. Sign-off's proofs of
+    survivors did not run: our memory watch stopped the proof step at
+    15 GB while the hand-off views ran beside the sign-off. The row
+    ``lsc_top:mutants`` had nothing left to hold and is gone.
+
+The pending rows of the rx lanes' shift hold and of the port buffers are
+gone too: slack passes every item, and the buffers are in the layout.
+The IR figures add to the partition's (PS5: 0.41% and 0.39%) for 1.49%
+on VDD and 1.45% on VSS across both levels, against 2%.
+
