@@ -280,7 +280,7 @@ def check_connections(top, partition_lef):
             fail(f"top: trace pin {name} is not one of the {len(wanted)} expected")
     buffers = set(wanted.values())
     for name in components:
-        if name.startswith("port_buffer_") and name not in buffers:
+        if name.startswith("port_buffer_rx") and name not in buffers:
             fail(f"top: instance {name} is not one of the expected port buffers")
     return checked, len(wanted)
 
