@@ -74,6 +74,7 @@ T18    outline 2.2:1, port buffers  ECO, failed         —         —         
 T19    CSR select, tree wires 60um  placement           -8.6      -11.9     24.4      —         —    24,231      ``top_route.rst``
 T19    CSR select, tree wires 60um  routed, ECO         7.8       0.0       31.0      0         0    26,465      ``top_route.rst``
 T20    ECO: divider buffer halfway  routed, ECO         7.9       0.0       31.0      0         0    26,454      ``top_route.rst``
+T21    ECO: host port buffers       routed, ECO         7.0       0.0       31.0      0         0    26,460      ``top_route.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Sign-off runs

@@ -272,3 +272,17 @@ clock edge, with cells of no delay, so the runs show that D is not taken in
 shift but not the hold window itself, which rests on the cells' netlists.
 At the top the lane trace and the lane count have no faulty case of their
 own, and share their code with the partition's.
+
+Runs on the 2.2:1 outline
+-------------------------
+
+``make scan-top check-scan-top-bad`` passed on T20's netlist with the
+partition of P13: all 14 chains (chains 0 to 3 of 26,437 to 26,449 flops
+through the eight partitions, 4 to 11 of 1,506 on the rx clocks, 12 of 189
+and 13 of 1,623) shifted exactly in 26,705 cycles, with every rx lane of
+every port moving at each edge of its clock (at least 26,475 changes of
+53,410 edges), and the faulty case failed on chains 1, 9 and 13 as it
+must. The CI dry run of commit b57f27a passed the same step on T21 from a
+clean checkout (165 s), and ``make scan-port`` with its faulty cases on
+P13 (739 s on a loaded machine).
+

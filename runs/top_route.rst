@@ -426,6 +426,20 @@ M4 tracks at a column boundary (``route_capacity.rst``). The
 whole flow from RTL to the routed top took 25.5 minutes (T18), and the ECO
 stage alone about 13 minutes.
 
+Run T21: port buffers on host ports
+-----------------------------------
+
+TS3 found one host input, ``s_axil_wvalid``, meeting an AND gate straight
+from its pin: a repair had taken out placement's buffer on it. T21 reruns
+the ECO stage of T20 with a step that gives each port whose net reaches a
+gate other than a buffer or a register a BUFx4 beside its pin, and keeps
+every buffer at a port from the repair (commit e376769). It added five:
+``s_axil_wvalid`` and the four constant response bits (``s_axil_bresp``,
+``s_axil_rresp``). The rest is T20's: the same trims (660.4 and 764.1 ps
+by the stage's measure), 23.5 ps of slew on the divider's clock pin, no
+router marker, setup +7.0 ps and hold +31.0 ps at SS, hold +12.5 ps at FF
+in both modes (flow's extraction).
+
 Next steps
 ----------
 
