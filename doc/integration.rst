@@ -383,32 +383,33 @@ The first strap of each layer stands 2.0 um in from the core's edge, and the
 M9 straps run the height of the core (y 2.961 to 297.279 um).
 
 Static IR drop is held to 2% per rail in all. Because the drops of the two
-levels add, a partition takes 0.5% and the top 1.5%. Both sign-off figures
-below come from layouts before the outline at 2.2:1, the partition of P11
-and the top of T16, at the typical corner (0.7 V) and the workload run's
+levels add, a partition takes 0.5% and the top 1.5%. The figures come from
+the sign-off runs of the 2.2:1 layouts, the partition of P13 (PS5) and the
+top of T20 (TS3), at the typical corner (0.7 V) and the workload run's
 power.
-
-.. PS5/TS3: IR
 
 =====================  ============  =================  ======
 Level                  Run           Static drop        Limit
 =====================  ============  =================  ======
-partition              PS3           0.42%              0.5%
-top, VDD               TS2           1.28% (8.98 mV)    1.5%
-top, VSS               TS2           1.36% (9.50 mV)    1.5%
-both levels, VDD                     1.70%              2%
-both levels, VSS                     1.78%              2%
+partition, VDD         PS5           0.41% (2.88 mV)    0.5%
+partition, VSS         PS5           0.39% (2.74 mV)    0.5%
+top, VDD               TS3           1.08% (7.54 mV)    1.5%
+top, VSS               TS3           1.06% (7.41 mV)    1.5%
+both levels, VDD                     1.49%              2%
+both levels, VSS                     1.45%              2%
 =====================  ============  =================  ======
 
 The block's 2% ends at its M9 straps. ``signoff/lsc_top.toml`` names no
 power sources, so sign-off feeds each net over all of its M9 pin shapes at
 once and takes every strap as held at the supply along its whole length (in
-TS2, 28 shapes a net). The chip's grid must deliver that. It lands on every
+TS3, 30 shapes on VDD and 31 on VSS). The chip's grid must deliver that.
+It lands on every
 M9 strap of both nets, with bumps or its own top metal along each strap, and
 its own drop down to the straps comes on top of the block's 2%. A chip that
 feeds fewer straps, or a strap only at its ends, adds a drop along M9 that
-the block's figures do not hold. The block drew 66.2 mW in sign-off's
-workload run (TS2), about 95 mA at 0.7 V.
+the block's figures do not hold. The block drew 228.1 mW in sign-off's
+workload run at TT (TS3, the eight partitions at 20.0 mW each), about
+326 mA at 0.7 V.
 
 
 Hand-off views
@@ -447,21 +448,23 @@ leaves out the path exceptions given with ``-through`` or ``-to``, which
 makes it tighter than the constraints on the resets' bound, the resets to
 the outputs and the bound on scan exits 0 to 3.
 
-The last hand-off was made from T17 and the partition of P11, both from the
-sources of commit ab2fc79. On it these were run:
+The hand-off of the current outline was made from T20 and the partition
+of P13 (``make handoff``, runs/handoff.rst). On it these were run:
 
 * the view check (``scripts/check_views.py``), which holds each level's LEF,
   netlist, SPEF and timing views to the DEF that they came from. It passed at
-  both levels, the top's views with 905 signal pins and eleven clock pins.
-* ``make handoff-compare``, which times ten boundary paths flat and through
-  the top's view alone. The two agreed within 2.5 ps at SS and FF.
-* the capture report of all eight ports, from the sign-off outputs of T17
-  and PS3.
+  both levels: the partition 65.232 x 134.460 um with 505 pins, the top
+  658.800 x 300.240 um with 905 signal pins and eleven clock pins, each with
+  the same arcs at SS, TT and FF.
+* the capture report of all eight ports, from the sign-off outputs of T20
+  and PS5 (run H5).
 
-The GDS goes with its checksum only, and the view check reads neither it
-nor the mode constraints. ``make handoff`` has not run on the layouts of
-T18 to T20 and P12 and P13, so no view of the current outline has been
-written or checked. Neither level of the current outline is signed off. The
-partition passed on the layout of P11 (runs PS3 and PS4), and the top's
-last whole run (TS2, on T16) failed. Runs PS5 and TS3 are to judge the
-current layouts, and sign-off signs a level only with ``SIGNOFF PASS``.
+``make handoff-compare``, which times ten boundary paths flat and through
+the top's view alone, last ran on T17, where the two agreed within 2.5 ps at
+SS and FF; it has not run on T20. The GDS goes with its checksum only, and
+the view check reads neither it nor the mode constraints. T21 differs from
+T20 by five buffers on host ports, and no hand-off has been written from it
+yet. The partition is signed off on P13 (PS5, ``SIGNOFF PASS``). The top's
+whole run on T20 (TS3) failed only on the mutant check's stale pending row
+and on one port without a buffer, which T21 mends; sign-off signs a level
+only with ``SIGNOFF PASS``.
