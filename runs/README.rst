@@ -95,6 +95,7 @@ TS1    top    T16, partition views of P11             see ``signoff_top.rst``
 TS2    top    T16, partition views of P11             FAIL: stale pending rows, levels; open: port buffers, hold, divider slew, mutants
 PS5    port   P13                                     PASS
 TS3    top    T20, partition views of P13             FAIL: the mutants' pending row alone; open: one port buffer (s_axil_wvalid)
+TE6    top    T21 (--only electrical, slack, ...)     electrical, slack, parasitics, lvs, levels PASS; goals no verdict (partial run)
 =====  =====  ======================================  ==================================================
 
 Pictures

@@ -313,3 +313,16 @@ gone too: slack passes every item, and the buffers are in the layout.
 The IR figures add to the partition's (PS5: 0.41% and 0.39%) for 1.49%
 on VDD and 1.45% on VSS across both levels, against 2%.
 
+Run TE6: T21's checks
+---------------------
+
+TE6 runs the checks that T21's five new port buffers can move
+(``signoff run signoff/lsc_top.toml --only
+electrical,slack,parasitics,levels,goals,lvs -j 4 --out
+build/signoff/TE6``, 30 minutes). Electrical passes all 13 items, the port
+buffers among them, slack all 42 (setup +19.1 ps at SS, hold +12.3 ps at
+the worst corner), and parasitics, lvs and levels pass. Goals gave no
+verdict, since its figures (die area, throughput) come from checks that a
+run of these checks alone does not make; TS3 passed them on the same
+outline. The other checks have not run on T21.
+
