@@ -105,3 +105,26 @@ it (not from a clean checkout): ``make scan-top check-scan-top-bad`` (143 s),
 ``make equivalence check-equivalence-bad`` (159 s), ``make check-slack
 check-slack-routed``, ``make check-floorplan check-port-buffers`` and ``make
 check-hierarchy-bad``, all passing.
+
+Run of 00c2710 (the 2.2:1 outline)
+----------------------------------
+
+A clean checkout of commit 00c2710, run as CI runs it (``.ci/run`` with an
+empty home), passed all 17 steps in 61 min 27 s, on a machine that also ran
+a sign-off run of the top's timing checks (TE6). The layout group builds
+both levels of the 2.2:1 outline from RTL and runs its steps one after the
+other; the function group, beside it, now adds ``make bench-sizes``
+(242 s) and the counter-limit run (95 s). The longest steps were the top's
+clock trees, routing, ECO and final GDS (1,416 s), the early sign-off runs
+(857 s), the partition's scan shift with its three faulty cases (815 s),
+the partition's mutants (520 s) and the function checks (397 s). The top's
+scan shift took 188 s and equivalence 133 s.
+
+Two earlier dry runs of this session failed and were mended. In the first,
+the partition's checks ran beside the top's layout, and the two make runs
+renewed the partition's stage keys at once, so the top's run took them for
+changed inputs; the layout steps run one after the other again. In the
+second (b57f27a, 16 of 17 in 59 min), the port-buffer check took the ECO
+stage's new buffers on host ports for stray trace-pin buffers; it now
+counts only the rx pins' buffers as its own. The commits after 00c2710
+change records, documents and the README only.
