@@ -103,7 +103,7 @@ the project's own check that stands in. No such row stands now.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the checks that CI runs, ending in one summary line (two groups side by side, on 12 cores) |
+| `make ci` | the test command: the checks that CI runs, ending in one summary line (two groups side by side on 12 cores, about 61 minutes on a loaded machine) |
 | `make signoff` | every level rebuilt to GDS, sign-off at each level, then the project's own checks (outside CI) |
 | `make signoff-ci` | sign-off's lock, design, bench and coverage checks at both levels |
 | `make sim` | both benches in the simulator and in Verilator |
