@@ -112,3 +112,10 @@ every lane alike, so the insertion rises from 50.8 to 68.2 ps at SS while
 the worst mismatch moves only from -16.5 to -18.5 ps. All eight ports
 agree to 0.1 ps, since their buffers and wires are copies.
 
+Run on T21 (H6)
+---------------
+
+On T21, the top's final layout, with the partition of PS5 (run H6), the
+worst lane of each port and corner gives the figures of the T20 table above
+to the 0.1 ps, and the report passes for all eight ports. This is the report in the
+hand-off folder (``capture/capture_top.rst``, ``make handoff`` on T21).

@@ -87,21 +87,21 @@ driving cell and load, and their 5% derates. The chosen pins are four rx
 lanes at the corners of the lane range (both clock edges), two host stream
 inputs, two stop outputs on ``clk_core`` and two host stream outputs. The
 slacks themselves mean nothing beyond the comparison, since no budget is
-set. At SS:
+set. On T21 (with the partition of P13), at SS:
 
 =============  ==========  ==========  ==========  =========  =========  ==========
 pin            setup flat  setup view  difference  hold flat  hold view  difference
 =============  ==========  ==========  ==========  =========  =========  ==========
-rx0_data[0]    +1233.3     +1233.2     -0.1        -43.6      -43.7      -0.1
-rx0_data[19]   +1233.4     +1233.3     -0.1        -43.7      -43.8      -0.1
-rx7_data[0]    +1233.3     +1233.2     -0.1        -43.6      -43.7      -0.1
-rx7_data[19]   +1233.4     +1233.3     -0.1        -43.7      -43.8      -0.1
-s_axis_tvalid  +843.6      +843.2      -0.4        -35.8      -35.6      +0.2
-m_axis_tready  +854.8      +854.5      -0.3        -89.2      -89.0      +0.2
-rx0_stop[0]    -142.5      -145.0      -2.5        +769.8     +770.4     +0.6
-rx7_stop[0]    -164.0      -165.4      -1.4        +788.4     +788.4     +0.0
-m_axis_tvalid  +575.7      +575.4      -0.3        +364.9     +364.8     -0.1
-s_axis_tready  -952.0      -952.7      -0.7        +390.8     +390.7     -0.1
+rx0_data[0]    +1231.0     +1230.9     -0.1        -47.7      -47.8      -0.1
+rx0_data[19]   +1230.7     +1230.7     +0.0        -47.4      -47.4      +0.0
+rx7_data[0]    +1231.0     +1230.9     -0.1        -47.7      -47.8      -0.1
+rx7_data[19]   +1230.8     +1230.7     -0.1        -47.4      -47.5      -0.1
+s_axis_tvalid  +904.1      +904.6      +0.5        -78.7      -79.3      -0.6
+m_axis_tready  +938.6      +937.9      -0.7        -121.9     -121.7     +0.2
+rx0_stop[0]    -167.4      -169.8      -2.4        +791.8     +792.5     +0.7
+rx7_stop[0]    -167.6      -170.1      -2.5        +792.6     +793.3     +0.7
+m_axis_tvalid  +574.5      +573.2      -1.3        +367.2     +367.9     +0.7
+s_axis_tready  -1039.6     -1040.1     -0.5        +406.0     +406.9     +0.9
 =============  ==========  ==========  ==========  =========  =========  ==========
 
 At FF:
@@ -109,19 +109,20 @@ At FF:
 =============  ==========  ==========  ==========  =========  =========  ==========
 pin            setup flat  setup view  difference  hold flat  hold view  difference
 =============  ==========  ==========  ==========  =========  =========  ==========
-rx0_data[0]    +1240.6     +1240.6     +0.0        -23.4      -23.4      +0.0
-rx0_data[19]   +1240.7     +1240.6     -0.1        -23.4      -23.4      +0.0
-rx7_data[0]    +1240.6     +1240.6     +0.0        -23.4      -23.4      +0.0
-rx7_data[19]   +1240.7     +1240.6     -0.1        -23.4      -23.4      +0.0
-s_axis_tvalid  +915.8      +915.2      -0.6        -32.0      -31.6      +0.4
-m_axis_tready  +928.6      +928.3      -0.3        -65.9      -65.8      +0.1
-rx0_stop[0]    +207.7      +205.4      -2.3        +463.5     +464.5     +1.0
-rx7_stop[0]    +170.7      +169.8      -0.9        +495.1     +495.1     +0.0
-m_axis_tvalid  +760.8      +760.6      -0.2        +207.0     +207.0     +0.0
-s_axis_tready  -549.8      -549.9      -0.1        +226.0     +225.9     -0.1
+rx0_data[0]    +1239.6     +1239.6     +0.0        -25.0      -25.1      -0.1
+rx0_data[19]   +1239.3     +1239.3     +0.0        -24.6      -24.7      -0.1
+rx7_data[0]    +1239.6     +1239.6     +0.0        -25.1      -25.1      +0.0
+rx7_data[19]   +1239.3     +1239.3     +0.0        -24.7      -24.7      +0.0
+s_axis_tvalid  +944.7      +945.1      +0.4        -47.1      -47.8      -0.7
+m_axis_tready  +970.2      +969.6      -0.6        -79.4      -79.6      -0.2
+rx0_stop[0]    +207.7      +205.5      -2.2        +464.6     +465.4     +0.8
+rx7_stop[0]    +208.1      +205.9      -2.2        +464.8     +465.6     +0.8
+m_axis_tvalid  +761.2      +759.9      -1.3        +207.4     +208.0     +0.6
+s_axis_tready  -602.0      -602.2      -0.2        +233.3     +234.0     +0.7
 =============  ==========  ==========  ==========  =========  =========  ==========
 
-The view agrees with flat timing within 2.5 ps on every path. It carries no
+The view agrees with flat timing within 2.5 ps on every path, as it did on
+T17. It carries no
 derate of its own: without the derates on the view's arcs, its output
 slacks read 20 to 45 ps better than flat timing at SS, since the whole path
 from the clock pin through the tree is then taken at nominal delay. A chip
@@ -152,3 +153,18 @@ with the same arcs at SS, TT and FF. The manifest lists 26 files. The
 capture report in the hand-off folder is that of run H5. The comparison
 of the top's view with flat timing (``make handoff-compare``) has not run
 again on T20.
+
+Run on T21
+----------
+
+``make handoff`` ran on T21 (from commit e376769), the top's final layout,
+whose ECO stage also buffers the host ports that meet a gate, and on its
+partition P13 (commit ff7f5e4), at commit 57069e6, in 11.6 minutes; the
+flat sessions of the capture report were those of run H6. Both levels'
+views pass their check: the partition 65.232 x 134.460 um with 505 signal
+pins, clock pins ``clk_core`` and ``rx_clk``, and 136 check and 458 delay
+arcs at each corner; the top 658.800 x 300.240 um with 905 signal pins,
+the eleven clock pins, and 1,128 check and 397 delay arcs at SS, TT and
+FF. The manifest lists 26 files. The capture report passes for all eight
+ports. ``make handoff-compare`` then ran on the T21 views (41 s); its
+tables are those above.

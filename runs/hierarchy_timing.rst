@@ -313,6 +313,24 @@ nearer of the two choices was the later one. The port buffers add about
 17 ps to the capture's insertion at SS and the same to the lanes, which
 stay matched (``capture_lanes.rst``).
 
+Run H6: the final top
+---------------------
+
+H6 times T21, the top's final layout, flat with the partition of P13. T21
+differs from T20 only by five host port buffers, which the ECO stage adds
+on ports that meet a gate. The top's netlist and parasitics come from a
+sign-off run on T21 (TE6), the partition's from PS5, with the constraints
+of commit 57069e6 (``make flat-timing clock-report capture-top
+HIER_TOP_DIR=build/signoff/TE6``, 5.2 minutes on 4 sessions). Every
+session meets its checks, and the clock report and the capture of all
+eight ports pass. Every figure of the two tables above is as in H5 to the
+0.1 ps: setup +18.0 ps at SS, hold +25.4 ps at SS and +6.8 ps at FF in
+both modes; clk_core 666.9 ps across the hierarchy with 51.4 ps of skew at
+SS and 40.9 ps at FF, 12.9 to 13.0 ps in each partition; clk_csr 762.5 ps;
+capture insertion 68.2 and 37.6 ps, skew 3.9 and 1.2 ps, worst mismatch
+-18.5 and -9.1 ps at SS and FF. The host port buffers sit on paths that
+have room, and none is on a clock.
+
 Faulty cases
 ------------
 
