@@ -19,6 +19,10 @@ PS3    PS2 with the crossing listed
 PS4    P11 streamed again (T17's build)      43 min, 6 cores    PASS, 27 checks
 PS5    P13: 65.232 um wide, lanes             26 min, 6 cores    PASS, 27 checks
        asynchronous in shift
+PS6    P13 rebuilt by make signoff from a     32 min, 6 cores    PASS, 28 checks
+       clean checkout of 57069e6
+PR1    P13, with the release bars             50 min, 4 cores    PASS, 28 checks
+       (``--release``)
 =====  =====================================  =================  ============================================
 
 PS1
@@ -103,3 +107,46 @@ their hold in shift, which the constrained, sdc and exceptions checks
 accept. The mutant draw is the same as PS3's, with mutant 93 the one
 survivor in control logic.
 
+PS6 and PR1
+-----------
+
+PS6 is the partition's step of ``make signoff`` from a clean checkout of
+commit 57069e6 (``runs/signoff_top.rst`` has the whole run). The flow
+rebuilt the partition from its RTL in 3.5 minutes, and its final DEF and
+its three timing views are byte for byte those of P13, so PS6 judges P13
+again, on a GDS streamed anew. Every check passes, 28 of them: the
+``record`` check, new since PS5, compares the run's figures with PS5's row
+in ``signoff.csv`` and finds them equal (setup +11.5 ps, hold +5.2 ps,
+20.0 mW, 8,771.1 um2).
+
+PR1 is the same layout judged with the release bars (``signoff run
+signoff/lsc_port.toml --release -j 4 --out build/signoff/PR1``, on P13's
+build at commit 57069e6, beside the top's layout). At a release only the
+partition's own bench counts for coverage and mutants, not the top bench
+that reaches the partitions through the level above. PR1 passes every
+check, 28 of them:
+
+=========================  =====================  =====================  =========
+Figure                     PS6 (both benches)     PR1 (own bench alone)  Bar
+=========================  =====================  =====================  =========
+lines covered              100%                   99.5%                  90%
+branches covered           100%                   98.5%                  90%
+mutants, all               100% of 30             100% of 30             85%
+mutants, control           95% of 20              75% of 20              70%
+=========================  =====================  =====================  =========
+
+With its own bench alone, the partition leaves five mutants of control
+logic alive: 93 (the one survivor of both benches, in ``signoff/pending``),
+and 97, 98, 107 and 108, which the top bench catches:
+
+* 97 and 107: the compressor's ``drop_saturated`` flag, held or inverted
+  (``rtl/lsc_compressor.sv`` lines 327 and 331);
+* 98: the occupancy's ``win_core`` written when ``admit`` is low
+  (``rtl/lsc_occupancy.sv`` line 134);
+* 108: ``pop`` taken with ``fifo_ready`` held at 1 (``rtl/lsc_port.sv``
+  line 167).
+
+The partition's bench wants tests of its own for these four: a drop
+counter held at its saturation while drops go on, a window write under a
+refused admit, and a pop against a FIFO that is not ready. They have not
+been written; the release bars pass without them.
