@@ -136,3 +136,8 @@ that now catches each.
 ``mutants.rst`` is the partition's mutant check after the bench's reset run
 and its check of ``win_core`` between window writes: 100% of the all draw
 and 95% of the control draw, with mutant 93 the one survivor.
+
+``mutants_port_release.rst`` covers the four control mutants that survive
+the partition's release bars (PR1) but not its sign-off runs. The partition
+bench catches each of them in both simulators. No run of the top bench,
+the only one that counts at a release, catches any of them.
