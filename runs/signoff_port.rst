@@ -122,12 +122,13 @@ in ``signoff.csv`` and finds them equal (setup +11.5 ps, hold +5.2 ps,
 PR1 is the same layout judged with the release bars (``signoff run
 signoff/lsc_port.toml --release -j 4 --out build/signoff/PR1``, on P13's
 build at commit 57069e6, beside the top's layout). At a release only the
-partition's own bench counts for coverage and mutants, not the top bench
-that reaches the partitions through the level above. PR1 passes every
-check, 28 of them:
+bench named in ``designs/lsc_port.json`` counts for coverage and mutants,
+and that is the top bench, which reaches the partition as ``u_port0``. The
+partition bench is an extra bench, which counts in sign-off runs but not
+at a release. PR1 passes every check, 28 of them:
 
 =========================  =====================  =====================  =========
-Figure                     PS6 (both benches)     PR1 (own bench alone)  Bar
+Figure                     PS6 (both benches)     PR1 (top bench alone)  Bar
 =========================  =====================  =====================  =========
 lines covered              100%                   99.5%                  90%
 branches covered           100%                   98.5%                  90%
@@ -135,9 +136,10 @@ mutants, all               100% of 30             100% of 30             85%
 mutants, control           95% of 20              75% of 20              70%
 =========================  =====================  =====================  =========
 
-With its own bench alone, the partition leaves five mutants of control
+With the top bench alone, the partition leaves five mutants of control
 logic alive: 93 (the one survivor of both benches, in ``signoff/pending``),
-and 97, 98, 107 and 108, which the top bench catches:
+and 97, 98, 107 and 108, which the partition bench catches (``saturation``
+and ``backlog``):
 
 * 97 and 107: the compressor's ``drop_saturated`` flag, held or inverted
   (``rtl/lsc_compressor.sv`` lines 327 and 331);
@@ -146,7 +148,6 @@ and 97, 98, 107 and 108, which the top bench catches:
 * 108: ``pop`` taken with ``fifo_ready`` held at 1 (``rtl/lsc_port.sv``
   line 167).
 
-The partition's bench wants tests of its own for these four: a drop
-counter held at its saturation while drops go on, a window write under a
-refused admit, and a pop against a FIFO that is not ready. They have not
-been written; the release bars pass without them.
+``mutants_port_release.rst`` shows the partition bench failing on each of
+the four in both simulators, and why no run of the top bench can reach
+them in its time.
