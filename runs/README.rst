@@ -96,13 +96,16 @@ TS2    top    T16, partition views of P11             FAIL: stale pending rows, 
 PS5    port   P13                                     PASS
 TS3    top    T20, partition views of P13             FAIL: the mutants' pending row alone; open: one port buffer (s_axil_wvalid)
 TE6    top    T21 (--only electrical, slack, ...)     electrical, slack, parasitics, lvs, levels PASS; goals no verdict (partial run)
+PS6    port   P13, rebuilt by make signoff            PASS
+TS4    top    T21, rebuilt by make signoff            PASS
+PR1    port   P13, with the release bars              PASS
 =====  =====  ======================================  ==================================================
 
 Pictures
 --------
 
 ``lsc_port_routed.png`` and ``lsc_top_routed.png`` show the routed layouts
-of runs P13 and T20 (make ``image-port`` and ``image-top``), with the
+of runs P13 and T21 (make ``image-port`` and ``image-top``), with the
 placement density underneath and the supply straps hidden. The port
 buffer row is the band of cells along the top's south edge, below the
 partitions.

@@ -326,3 +326,91 @@ verdict, since its figures (die area, throughput) come from checks that a
 run of these checks alone does not make; TS3 passed them on the same
 outline. The other checks have not run on T21.
 
+
+Run TS4: make signoff from a clean checkout
+-------------------------------------------
+
+TS4 is the top's step of ``make signoff`` (``scripts/signoff.sh``), run
+from a clean checkout of commit 57069e6 with ``SIGNOFF_THREADS=6`` and
+nothing else on the machine. The run rebuilt every level from its RTL: the
+partition in 3.5 minutes, its final DEF and timing views equal to P13's
+byte for byte (PS6 signed it off), and the top in 31.4 minutes, its final
+DEF equal to T21's. So TS4 judges T21 whole, on a GDS streamed anew
+(``signoff run signoff/lsc_top.toml -j 6``, 2 h 47 min).
+
+Verdict: **SIGNOFF PASS**. 30 checks passed; rebuilt, frozen, antenna and
+faults have nothing to judge.
+
+============  =======  ======================================================
+Check         Result   Items
+============  =======  ======================================================
+lock, size    PASS     2 of 2 and 2 of 2
+design        PASS     14 of 14
+structure     PASS     7 of 7
+equiv, rtl    PASS     6 of 6 each
+placement     PASS     4 of 4
+crossings     PASS     7 of 7
+bench         PASS     24 of 24
+grid          PASS     7 of 7
+coverage      PASS     3 of 3: 99.8% of lines and 99.8% of branches
+power         PASS     12 of 12: 228.1 mW at TT on the workload run, the
+                       partitions counted at 19.97 mW each
+electrical    PASS     13 of 13: no port meets logic without a buffer
+parasitics    PASS     3 of 3
+corners       PASS     11 of 11
+slack         PASS     42 of 42: setup +19.1 ps at SS, hold +12.3 ps at
+                       the worst corner (FF), in func and shift
+lvs           PASS     7 of 7
+gatesim       PASS     24 of 24
+macros        PASS     15 of 15
+ir            PASS     2 of 2: VDD 1.08% (7.54 mV), VSS 1.06% (7.41 mV)
+routing       PASS     6 of 6
+exceptions    PASS     3 of 3
+constrained   PASS     19 of 19
+clocks        PASS     19 of 19: worst clock-pin slew 41.2 ps at TT
+sdc           PASS     29 of 29
+mutants       PASS     2 of 2: 29 of 30 caught (96.7%) and 20 of 20 in
+                       control logic
+drc           PASS     3 of 3: 258 rules on 410 of the die's 2,046 windows
+levels        PASS     1 of 1: PS6 passed on the same partition GDS
+goals         PASS     3 of 3: die area 197,800 um2, 800 M records/s
+record        PASS     16 of 16: figures within 2% of TS3's row
+============  =======  ======================================================
+
+Before and after:
+
+==========================  =====================  =====================
+Figure                      TS3 (T20)              TS4 (T21)
+==========================  =====================  =====================
+verdict                     SIGNOFF FAIL           SIGNOFF PASS
+ports meeting logic         1 (``s_axil_wvalid``)  0
+without a buffer
+setup, SS                   +19.4 ps               +19.1 ps
+hold, worst corner          +12.3 ps               +12.3 ps
+cell area                   25,787.3 um2           25,793 um2
+power, TT                   228.1 mW               228.1 mW
+IR drop, VDD and VSS        1.08% and 1.06%        1.08% and 1.06%
+mutants, all and control    96.7% and 100%         96.7% and 100%
+==========================  =====================  =====================
+
+The survivor is again mutant 9 (``u_column6.bank_rst_n`` stuck at 1),
+listed as a likely equivalent. The check's two proofs of survivors did
+not run to an end here either: in the run's first ten minutes, while the
+partition's release-bar run PR1 still shared the machine, the kernel
+stopped both of the proofs' synthesis processes for lack of memory (19.9 GB
+and 13.1 GB resident, on 47 GB). So the mutant is still not proven
+equivalent, and its row stays in ``signoff/pending``. The proofs need the
+machine to themselves, as the whole runs do.
+
+With the release bars, the mutant check counts only the design's bench,
+the top bench's twelve runs in ``designs/lsc_top.json``. The notes of TS4
+give 80.0% of 30 by that bench alone, under the bar of 85%, and 100% of 20
+in control logic: five of the mutants that the whole draw catches are
+caught only by the runs in ``[[extra_bench]]`` (``link_start``,
+``discards``, ``log_lost``, ``queue_slots`` and ``slow_core``). A run of the
+top with ``--release`` would therefore fail its mutant check. It has not
+been made. Coverage by the design's bench alone is 99.3% of lines and
+98.6% of branches.
+
+The IR figures add to the partition's (PS6: 0.41% and 0.39%) for 1.49% on
+VDD and 1.45% on VSS across both levels, against 2%.
