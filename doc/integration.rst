@@ -6,7 +6,7 @@ host-interface chip, which carries one of it. Its eight trace ports take the
 retire records of 64 emulated cores from the link PHY column, and the host
 streaming fabric supplies the reference records and takes back a compressed
 trace. Each port tracks nine cores, so the block has room for 72. It is a
-hard block of 658.8 x 300.24 um (runs T18 to T20) with every wide interface
+hard block of 658.8 x 300.24 um (runs T18 to T21) with every wide interface
 on its south edge.
 
 The pins, registers and formats are in Gaillardia-LSC interface. These notes
@@ -49,10 +49,10 @@ partition's pins, and the host group's 524 pins fill the host column at
 every second or third M5 track. The north pins stand at 0.96 um with
 ``clk_core`` at the middle of the die. The pin-order file
 (``flow/lsc_top/pin_order.cfg``) gives the order, and the table below gives
-each pin's place in the final layout of run T20. ``scripts/pin_table.py``
+each pin's place in the final layout of run T21. ``scripts/pin_table.py``
 writes it from a final DEF, and it is written again with each new layout::
 
-    python3 scripts/pin_table.py --run T20 --out doc/pin_table.rst build/lsc_top/final.def
+    python3 scripts/pin_table.py --run T21 --out doc/pin_table.rst build/lsc_top/final.def
 
 .. include:: pin_table.rst
 
@@ -102,6 +102,7 @@ limit                   650 ps, 630.5 to      120 ps           120 ps           
                         669.5 ps                                                787.9 ps
 T20, flow's extraction  660.4 ps              50.9 ps          85.5 ps          764.1 ps
 H5, flat                666.9 ps              51.4 ps          40.9 ps          762.5 ps
+H6, flat, T21           666.9 ps              51.4 ps          40.9 ps          762.5 ps
 ======================  ====================  ===============  ===============  ====================
 
 The skew is that across the hierarchy, with each partition's sinks at its
@@ -118,7 +119,10 @@ Run H5 times the hierarchy flat, from sign-off's netlists and parasitics of
 T20 and PS5 (``make clock-report``), and its figures are the ones that the
 chip balances against. The flat ``clk_core`` mean reads 6.5 ps above the
 flow's own, 2.6 ps inside its tolerance, and each partition's skew is
-13.0 ps (``runs/hierarchy_timing.rst``).
+13.0 ps (``runs/hierarchy_timing.rst``). Run H6 times the final layout,
+T21, the same way, with sign-off's outputs of T21 (TE6), and gives every
+figure of H5 to the 0.1 ps: T21 adds only five buffers on host ports, none
+on a clock.
 
 
 Port budgets
@@ -216,7 +220,7 @@ the capture sees the same delay on both
 (``flow/lsc_top/port_buffers.tcl``, from run T18 on).
 
 The capture report of all eight ports from the top's pins (``make
-capture-top``, run H5 on T20) passes at both corners through the port
+capture-top``, run H6 on T21) passes at both corners through the port
 buffers: insertion 68.2 ps and 37.6 ps, skew 3.9 ps and 1.2 ps, and the
 worst mismatch -18.5 ps and -9.1 ps at SS and FF, against 120 ps, 25 ps and
 +/-40 ps (``runs/capture_lanes.rst``).
@@ -384,17 +388,17 @@ M9 straps run the height of the core (y 2.961 to 297.279 um).
 
 Static IR drop is held to 2% per rail in all. Because the drops of the two
 levels add, a partition takes 0.5% and the top 1.5%. The figures come from
-the sign-off runs of the 2.2:1 layouts, the partition of P13 (PS5) and the
-top of T20 (TS3), at the typical corner (0.7 V) and the workload run's
+the sign-off runs of the released layouts, the partition of P13 (PS6) and
+the top of T21 (TS4), at the typical corner (0.7 V) and the workload run's
 power.
 
 =====================  ============  =================  ======
 Level                  Run           Static drop        Limit
 =====================  ============  =================  ======
-partition, VDD         PS5           0.41% (2.88 mV)    0.5%
-partition, VSS         PS5           0.39% (2.74 mV)    0.5%
-top, VDD               TS3           1.08% (7.54 mV)    1.5%
-top, VSS               TS3           1.06% (7.41 mV)    1.5%
+partition, VDD         PS6           0.41% (2.88 mV)    0.5%
+partition, VSS         PS6           0.39% (2.74 mV)    0.5%
+top, VDD               TS4           1.08% (7.54 mV)    1.5%
+top, VSS               TS4           1.06% (7.41 mV)    1.5%
 both levels, VDD                     1.49%              2%
 both levels, VSS                     1.45%              2%
 =====================  ============  =================  ======
@@ -402,13 +406,12 @@ both levels, VSS                     1.45%              2%
 The block's 2% ends at its M9 straps. ``signoff/lsc_top.toml`` names no
 power sources, so sign-off feeds each net over all of its M9 pin shapes at
 once and takes every strap as held at the supply along its whole length (in
-TS3, 30 shapes on VDD and 31 on VSS). The chip's grid must deliver that.
-It lands on every
-M9 strap of both nets, with bumps or its own top metal along each strap, and
+TS4, 30 shapes on VDD and 31 on VSS). The chip's grid must deliver that.
+It lands on every M9 strap of both nets, with bumps or its own top metal along each strap, and
 its own drop down to the straps comes on top of the block's 2%. A chip that
 feeds fewer straps, or a strap only at its ends, adds a drop along M9 that
 the block's figures do not hold. The block drew 228.1 mW in sign-off's
-workload run at TT (TS3, the eight partitions at 20.0 mW each), about
+workload run at TT (TS4, the eight partitions at 20.0 mW each), about
 326 mA at 0.7 V.
 
 
@@ -448,23 +451,22 @@ leaves out the path exceptions given with ``-through`` or ``-to``, which
 makes it tighter than the constraints on the resets' bound, the resets to
 the outputs and the bound on scan exits 0 to 3.
 
-The hand-off of the current outline was made from T20 and the partition
-of P13 (``make handoff``, runs/handoff.rst). On it these were run:
+The hand-off of the final layouts was made from T21 and the partition of
+P13 (``make handoff``, runs/handoff.rst). On it these were run:
 
 * the view check (``scripts/check_views.py``), which holds each level's LEF,
   netlist, SPEF and timing views to the DEF that they came from. It passed at
   both levels: the partition 65.232 x 134.460 um with 505 pins, the top
   658.800 x 300.240 um with 905 signal pins and eleven clock pins, each with
   the same arcs at SS, TT and FF.
-* the capture report of all eight ports, from the sign-off outputs of T20
-  and PS5 (run H5).
+* the capture report of all eight ports, from the sign-off outputs of T21
+  (TE6) and PS5 (run H6).
+* ``make handoff-compare``, which times ten boundary paths flat and through
+  the top's view alone: the two agree within 2.5 ps at SS and FF on T21, as
+  they did on T17.
 
-``make handoff-compare``, which times ten boundary paths flat and through
-the top's view alone, last ran on T17, where the two agreed within 2.5 ps at
-SS and FF; it has not run on T20. The GDS goes with its checksum only, and
-the view check reads neither it nor the mode constraints. T21 differs from
-T20 by five buffers on host ports, and no hand-off has been written from it
-yet. The partition is signed off on P13 (PS5, ``SIGNOFF PASS``). The top's
-whole run on T20 (TS3) failed only on the mutant check's stale pending row
-and on one port without a buffer, which T21 mends; sign-off signs a level
-only with ``SIGNOFF PASS``.
+The GDS goes with its checksum only, and the view check reads neither it
+nor the mode constraints. ``make signoff`` from a clean checkout of commit
+57069e6 rebuilt both layouts byte for byte in their DEFs (runs PS6 and
+TS4, ``runs/signoff_top.rst``), so the hand-off views are those of the
+layouts that it judged.

@@ -1,6 +1,6 @@
-scripts/pin_table.py wrote this table from the final DEF of run T20.
+scripts/pin_table.py wrote this table from the final DEF of run T21.
 
-The DEF is ``build/lsc_top/final.def`` (sha256 557a715d02ea), on a die of
+The DEF is ``build/lsc_top/final.def`` (sha256 3de376b8d41f), on a die of
 658.800 x 300.240 um. Pins run west to east on the south and north edges and
 south to north on the west and east edges. A bus gives the place of its
 lowest bit first, each place being the centre of the pin's shape. The supply
