@@ -332,8 +332,8 @@ in each 10 ns cycle. In functional mode both test inputs are held at 0.
 There are 14 chains at the top, each within one clock domain. Every scan
 flop of the kit inverts and repair puts inverters on some links, so each
 chain's length and parity come from the final netlist. The table gives the
-scan report of ``make scan-top`` on the final netlists of T20 (sha256
-29c9de7df51e) and of the partition of P13 (sha256 87f9a18c1ec5), in which
+scan report of ``make scan-top`` on the final netlists of T21 (sha256
+8c1c9004c41b) and of the partition of P13 (sha256 87f9a18c1ec5), in which
 every chain shifts a random pattern exactly. An odd parity means that a chain
 delivers its bits inverted.
 
@@ -360,7 +360,8 @@ lanes there as asynchronous, bounded to one shift period with hold left out.
 The chip's test logic may therefore leave the lanes to the link PHY or drive
 them at any time in a shift cycle. The scan shift bench moves every lane at
 each edge of its rx clock, and every chain still shifts exactly, on T17
-(``runs/scan_shift.rst``) and in T20's scan report.
+(``runs/scan_shift.rst``) and in the scan reports of T20 and of T21 (the
+scan step of ``make signoff`` at commit 57069e6).
 
 
 Power

@@ -101,6 +101,13 @@ TS4    top    T21, rebuilt by make signoff            PASS
 PR1    port   P13, with the release bars              PASS
 =====  =====  ======================================  ==================================================
 
+MS1 is ``make signoff`` (``scripts/signoff.sh``) from a clean checkout of
+commit 57069e6, release 1.0: the partition's layout (P13 again, equal in
+its DEF and views), PS6, the top's layout (T21 again, equal in its DEF),
+TS4, then the project's own checks of capture, scan, flat timing,
+utilization, reset and equivalence, each of which passed. It took 4 h 28
+min. ``doc/release.rst`` gives each step's verdict and time.
+
 Pictures
 --------
 

@@ -289,18 +289,18 @@ FF      shift  +1325.6 ps  +6.8 ps
 The worst hold at FF is still inside the partitions, on a compressor
 dictionary flop's scan input (+5.2 ps in PS5 alone). The clocks:
 
-================================  ===========  ===========  =============
-Figure                            H4 (T17)     H5 (T20)     Limit
-================================  ===========  ===========  =============
-clk_core mean, hierarchy, SS      608.4 ps     666.9 ps     650 +/-19.5
-clk_core skew, hierarchy, SS      116.3 ps     51.4 ps      120 ps
-clk_core skew, hierarchy, FF      95.7 ps      40.9 ps      120 ps
-clk_core skew in a partition      16.0 ps      13.0 ps      60 ps
-clk_csr mean, SS                  704.4 ps     762.5 ps     765 +/-22.9
-capture insertion, SS / FF        50.8 / 28.4  68.2 / 37.6  120 ps
-capture skew, SS / FF             2.6 / 1.4    3.9 / 1.2    25 ps
-lane mismatch, worst, SS / FF     -16.5 / -8.8 -18.5 / -9.1 +/-40 ps
-================================  ===========  ===========  =============
+================================  =============  =============  =============
+Figure                            H4 (T17)       H5 (T20)       Limit
+================================  =============  =============  =============
+clk_core mean, hierarchy, SS      608.4 ps       666.9 ps       650 +/-19.5
+clk_core skew, hierarchy, SS      116.3 ps       51.4 ps        120 ps
+clk_core skew, hierarchy, FF      95.7 ps        40.9 ps        120 ps
+clk_core skew in a partition      16.0 ps        13.0 ps        60 ps
+clk_csr mean, SS                  704.4 ps       762.5 ps       765 +/-22.9
+capture insertion, SS / FF        50.8 / 28.4    68.2 / 37.6    120 ps
+capture skew, SS / FF             2.6 / 1.4      3.9 / 1.2      25 ps
+lane mismatch, worst, SS / FF     -16.5 / -8.8   -18.5 / -9.1   +/-40 ps
+================================  =============  =============  =============
 
 The skew across the hierarchy fell by more than half once the tree's
 wires were bounded to 60 um (T19): the partitions' flops now span 659.9 to

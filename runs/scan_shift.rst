@@ -286,3 +286,11 @@ must. The CI dry run of commit b57f27a passed the same step on T21 from a
 clean checkout (165 s), and ``make scan-port`` with its faulty cases on
 P13 (739 s on a loaded machine).
 
+
+The scan step of ``make signoff`` from a clean checkout of commit 57069e6
+(``scan-port scan-top check-scan-bad check-scan-top-bad``, 738 s) passed on
+the released layouts, P13 and T21: the partition's five chains (four of
+2,019 flops and one of 1,506) in 2,275 cycles and the top's 14 chains, of
+the lengths above, in 26,705 cycles, with every rx lane moving at each edge
+of its clock (at least 26,400 changes of 53,410 edges at the top), and both
+faulty cases failed as they must.

@@ -16,7 +16,7 @@ PS1    P10                                    21 min, 8 cores    FAIL: rtl, stru
 PS2    P11: names that Verilog accepts, top   73 min, 4 cores    FAIL: crossings (one crossing with no
        bench reset edge at time zero                             entry)
 PS3    PS2 with the crossing listed
-PS4    P11 streamed again (T17's build)      43 min, 6 cores    PASS, 27 checks
+PS4    P11 streamed again (T17's build)       43 min, 6 cores    PASS, 27 checks
 PS5    P13: 65.232 um wide, lanes             26 min, 6 cores    PASS, 27 checks
        asynchronous in shift
 PS6    P13 rebuilt by make signoff from a     32 min, 6 cores    PASS, 28 checks

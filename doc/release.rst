@@ -1,0 +1,118 @@
+Gaillardia-LSC release 1.0
+==========================
+
+Release 1.0 is the design at commit 57069e6. ``make signoff`` (every level
+rebuilt from its RTL to GDS, sign-off at each level, then the project's own
+checks) ran from a clean checkout of that commit on 2026-12-26, with
+nothing else on the machine but the partition's release-bar run PR1 in its
+first hour, and took 4 h 28 min (run MS1). Later commits change only records
+(``runs/``), documents (``doc/``) and the README, so that
+``git diff --stat 57069e6 -- .ci Makefile constraints designs flow mk
+model rtl scripts signoff tb tests tools`` lists no file.
+
+The rebuild gave the layouts that the runs before it had made. The
+partition's final DEF and its three timing views equal those of run P13
+byte for byte, and the top's final DEF equals that of run T21. The hand-off
+views (``make handoff``, ``runs/handoff.rst``) were written from those
+layouts.
+
+Verdicts
+--------
+
+=====================  ======  ===========  ================================================
+Step                   Run     Time         Verdict
+=====================  ======  ===========  ================================================
+partition layout       P13     3.5 min      final DEF and timing views equal to P13's
+partition sign-off     PS6     31.5 min     SIGNOFF PASS, 28 checks
+top layout             T21     31.4 min     final DEF equal to T21's
+top sign-off           TS4     2 h 47 min   SIGNOFF PASS, 30 checks
+capture                MS1     7.9 min      pass: all eight ports at SS and FF, as H6
+scan                   MS1     12.3 min     pass: 5 chains of the partition, 14 of the top
+flat timing            MS1     9.8 min      pass: the figures of H6, clock report alike
+utilization            MS1     1.6 min      pass: utilization, floorplan and port buffers
+reset                  MS1     6 s          pass: four-state reset of both RTLs and the
+                                            routed partition
+equivalence            MS1     2.1 min      pass: both levels' final netlists equivalent
+                                            to their RTL
+=====================  ======  ===========  ================================================
+
+The partition was also judged with the release bars (``signoff run
+signoff/lsc_port.toml --release``, run PR1), and passed all 28 checks. At a
+release only the bench that ``designs/`` names for a level counts for
+coverage and mutants, and for both levels that is the top bench. The
+partition then covers 99.5% of its lines and 98.5% of its branches and
+catches 100% of 30 mutants and 75% of 20 in control logic, against bars of
+90%, 85% and 70%.
+
+Figures
+-------
+
+================================  ===========================  ===============  ======
+Figure                            Target                       Measured         Run
+================================  ===========================  ===============  ======
+clk_core period                   740.7 ps (1.35 GHz)          met              TS4
+top setup, SS                     0 or more                    +19.1 ps         TS4
+top hold, worst corner            0 or more                    +12.3 ps (FF)    TS4
+partition setup, SS               0 or more                    +11.5 ps         PS6
+partition hold, worst corner      0 or more                    +5.2 ps          PS6
+flat hold across the hierarchy    0 or more                    +6.8 ps (FF)     H6
+clk_core insertion, flat, SS      650 ps +/-3%                 666.9 ps         H6
+clk_csr insertion, flat, SS       765 ps +/-3%                 762.5 ps         H6
+clk_core skew across hierarchy    120 ps                       51.4 ps (SS)     H6
+capture insertion, skew           120 ps, 25 ps                68.2, 3.9 ps     H6
+lane mismatch                     +/-40 ps                     -18.5 ps (SS)    H6
+static IR drop, both levels       2%                           1.49% (VDD)      PS6, TS4
+power, workload at TT             no limit                     228.1 mW         TS4
+die                               2.09 to 2.31:1               658.8 x 300.24   T21
+mutants, top                      85% of 30, 70% of 20         96.7%, 100%      TS4
+coverage, top                     90% lines and branches       99.8%, 99.8%     TS4
+================================  ===========================  ===============  ======
+
+Listed misses
+-------------
+
+None of sign-off's checks is open at either level. ``signoff/pending``
+holds the open items of the project's own checks and benches, each with
+its figure and cause:
+
+* the placed top, before its clock tree, misses setup by 8.6 ps (T19),
+  inside the 5% of the period that it is held to. The tree stage's repair
+  mends it.
+* mutant 93 of the partition (``wr_side_held`` held at 0 in the rx FIFO's
+  ``wr_ready``) survives both benches. It changes only the window's record
+  while ``win_valid`` is low, which no rule defines.
+* mutant 9 of the top (``u_column6.bank_rst_n`` held at 1) survives. The
+  bank is also cleared through ``bank_clear`` from the same reset, so it is
+  likely equivalent, but sign-off's proof did not end: in TS4 the kernel
+  stopped it for lack of memory while PR1 shared the machine.
+* of the counters, only ``REF_DISCARDS`` reaches its saturation in a run of
+  reasonable length. ``REC_DROPS``, ``TRACE_DROPS`` and ``MISMATCHES`` need
+  655 us of traffic and ``COMPARES`` wraps only after 2^32 compares.
+* the routed partition's ``scan_out`` stays unknown after reset in the
+  four-state run, since each chain ends on a data flop without reset. The
+  interface makes chain outputs don't-care in functional mode.
+
+Known limitations
+-----------------
+
+* With the release bars the top's mutant check counts only the design's
+  twelve bench runs, which catch 80.0% of 30 mutants (bar 85%). Five
+  mutants are caught only by the runs listed as an extra bench
+  (``link_start``, ``discards``, ``log_lost``, ``queue_slots`` and
+  ``slow_core``). A top run with ``--release`` would fail, and none was
+  made.
+* Four control mutants of the partition (97, 98, 107 and 108) are caught
+  only by the partition bench, which counts in sign-off runs but not at a
+  release (``runs/mutants_port_release.rst``).
+* The flat ``clk_core`` insertion is 2.6 ps inside its tolerance. The
+  ECO stage measures on the flow's extraction, which reads 6.5 ps short of
+  sign-off's, and trims in whole buffer stages of about 24 ps.
+* Sign-off's DRC ran its deck on 410 of the top's 2,046 windows and 36 of
+  the partition's 98. Its equivalence of the partition rests, for 1,289 of
+  29,205 compare points, on 20,000 random cycles rather than a proof.
+* Power and IR drop are estimates. Activity comes from a run without cell
+  delays, so glitch power is left out, and the SRAMs count only with what
+  their Liberty states. The IR drop is static, with ideal supplies on the
+  pin shapes.
+* CI takes about an hour (61 min 27 s on a loaded machine for 00c2710),
+  against the statement's aim of 30 minutes.

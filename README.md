@@ -9,19 +9,18 @@ compressed copy of each trace back to the host. It is built in ASAP7 at
 1.35 GHz as eight copies of one hardened partition (`lsc_port`) and a top
 (`lsc_top`) with 32 SRAM macros, in an outline of 658.8 x 300.2 um (2.2:1).
 
-![lsc_top after routing and its ECO, run T20](runs/lsc_top_routed.png)
+![lsc_top after routing and its ECO, run T21](runs/lsc_top_routed.png)
 
-The design is **not signed off** yet. Both levels are routed to GDS at
-full size in the 2.2:1 outline. The partition passes sign-off (run PS5,
-`SIGNOFF PASS`, 27 checks). The top's whole sign-off run on T20 (TS3)
-passes 27 checks and fails on two items only: the mutant check's pending
-row, which had nothing left to hold (29 of 30 and 20 of 20 mutants caught),
-and one host input, `s_axil_wvalid`, that met a gate with no port buffer.
-The ECO stage now buffers such ports (run T21), and on T21 sign-off's
-electrical, slack, parasitics, lvs and levels checks all pass (TE6). A
-whole top run on
-T21 and `make signoff` from a clean checkout are still to come. Every
-figure names the run that made it (see [runs/README.rst](runs/README.rst)).
+**Release 1.0** is the design at commit 57069e6. `make signoff`, run from
+a clean checkout of that commit, rebuilt both levels from their RTL to GDS
+and gave `SIGNOFF PASS` at both: the partition in run PS6 (28 checks) and
+the top in run TS4 (30 checks), and every one of the project's own checks
+that it runs passed (run MS1, 4 h 28 min). The rebuilt layouts are
+those of runs P13 and T21, equal in their DEFs byte for byte.
+[doc/release.rst](doc/release.rst) gives the verdicts, the listed misses
+and the known limitations. Commits after 57069e6 change only records,
+documents and this file. Every figure names the run that made it (see
+[runs/README.rst](runs/README.rst)).
 
 **RTL freeze:** the RTL is frozen at commit 90d32f4. Later RTL changes need
 a reason from a report, a review or a failing test, named in their commit
@@ -32,40 +31,40 @@ each port (T18's placed setup, -125.9 ps).
 
 ## Targets and results
 
-Figures come from the layouts of runs P13 (partition) and T20 (top) unless
+Figures come from the layouts of runs P13 (partition) and T21 (top) unless
 a row names another run; [runs/README.rst](runs/README.rst) lists the runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | clk_core 740.7 ps (1.35 GHz) | 740.7 ps from the first run | all |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | PS5 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on T20: 27 checks pass; mutants fails on its stale pending row alone, electrical is open on one port buffer; on T21 electrical, slack, parasitics, lvs and levels pass (the whole run is still to come) | TS3, TE6 |
-| Outline | about 2.2:1 (2.09 to 2.31) | 658.8 x 300.24 um, 2.194:1 | T20 |
-| Die area | partition 8,520 to 9,050 um2, top 191,700 to 203,600 um2 | 8,771.1 um2 and 197,798 um2 | PS5, T20 |
-| Utilization at placement start | 68% partition, 62% top | 67.9% and 62.0% at the floorplan; placed 70.6% and 63.8%, routed 75.5% and 64.9% | P13, T20 |
-| Channels between partitions | at most 12 um | 8.208 um | T20 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, from a clean checkout; also with the release bars | PS6, PR1 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, from a clean checkout | TS4 |
+| Outline | about 2.2:1 (2.09 to 2.31) | 658.8 x 300.24 um, 2.194:1 | T21 |
+| Die area | partition 8,520 to 9,050 um2, top 191,700 to 203,600 um2 | 8,771.1 um2 and 197,798 um2 | PS6, TS4 |
+| Utilization at placement start | 68% partition, 62% top | 67.9% and 62.0% at the floorplan; placed 70.6% and 63.8%, routed 75.5% and 64.9% | P13, T21 |
+| Channels between partitions | at most 12 um | 8.208 um | T21 |
 | Distribution strip at global route | room for the buses | 62.6% of M4 and 53.1% of M6 tracks at the busiest column boundary | T18 |
-| Partition timing, sign-off | met in func and shift at SS and FF | setup +11.5 ps, hold +5.2 ps | PS5 |
-| Top timing, sign-off | met in func and shift at SS, TT and FF | setup +19.4 ps at SS, hold +12.3 ps at the worst corner, every item of both modes | TS3 |
-| Flat timing across the hierarchy | met | setup +18.0 ps at SS; hold +25.4 ps at SS and +6.8 ps at FF, in func and shift | H5 |
+| Partition timing, sign-off | met in func and shift at SS and FF | setup +11.5 ps, hold +5.2 ps | PS6 |
+| Top timing, sign-off | met in func and shift at SS, TT and FF | setup +19.1 ps at SS, hold +12.3 ps at the worst corner, every item of both modes | TS4 |
+| Flat timing across the hierarchy | met | setup +18.0 ps at SS; hold +25.4 ps at SS and +6.8 ps at FF, in func and shift | H6 |
 | Placed top, setup at SS | within 5% of the period (37.0 ps) | -8.6 ps | T19 |
-| Global route overflow, router DRC | none | 0 and 0 at both levels | P13, T19, T20 |
-| Insertion delay, flat, SS | clk_core 650 ps, clk_csr 765 ps, each within 3% | 666.9 ps and 762.5 ps | H5 |
-| clk_core skew across the hierarchy, flat | 120 ps at SS and FF | 51.4 ps SS, 40.9 ps FF | H5 |
-| clk_core skew in a partition | 60 ps | 13.0 ps | H5 |
-| Capture, all eight ports from the top's pins, through the port buffers | 120 ps insertion, 25 ps skew, +/-40 ps mismatch | SS 68.2 ps, 3.9 ps, -18.5 ps; FF 37.6 ps, 1.2 ps, -9.1 ps | H5 |
-| Static IR drop | 0.5% partition, 1.5% top, 2% both | partition 0.41% VDD and 0.39% VSS; top 1.08% VDD and 1.06% VSS; both levels 1.49% and 1.45% | PS5, TS3 |
-| Power, workload at TT | no limit | partition 20.0 mW; top 228.1 mW at TT with its eight partitions | PS5, TS3 |
+| Global route overflow, router DRC | none | 0 and 0 at both levels | P13, T19 to T21 |
+| Insertion delay, flat, SS | clk_core 650 ps, clk_csr 765 ps, each within 3% | 666.9 ps and 762.5 ps | H6 |
+| clk_core skew across the hierarchy, flat | 120 ps at SS and FF | 51.4 ps SS, 40.9 ps FF | H6 |
+| clk_core skew in a partition | 60 ps | 13.0 ps | H6 |
+| Capture, all eight ports from the top's pins, through the port buffers | 120 ps insertion, 25 ps skew, +/-40 ps mismatch | SS 68.2 ps, 3.9 ps, -18.5 ps; FF 37.6 ps, 1.2 ps, -9.1 ps | H6 |
+| Static IR drop | 0.5% partition, 1.5% top, 2% both | partition 0.41% VDD and 0.39% VSS; top 1.08% VDD and 1.06% VSS; both levels 1.49% and 1.45% | PS6, TS4 |
+| Power, workload at TT | no limit | partition 20.0 mW; top 228.1 mW at TT with its eight partitions | PS6, TS4 |
 | Cells per partition | about 35,000 | 31,598 synthesized, 37,797 routed | P13 |
 | Cells of the top's own logic | about 35,000 | 91,622 synthesized (2.6 times) | T19 |
-| SLVT share | at most 25% of cells | 2.7% partition, 0.5% top (routed) | P13, T20 |
+| SLVT share | at most 25% of cells | 2.7% partition, 0.5% top (routed) | P13, T21 |
 | Throughput | 800 M records/s | 800.0 (bench `workload`) | bench |
 | Coverage, lines and branches | 90% | partition 100% and 100%, top 99.8% and 99.8% | coverage |
-| Mutants, partition | 85% of 30, 70% of 20 | 100% and 95% (one survivor, listed) | PS5 |
-| Mutants, top | 85% of 30, 70% of 20 | 96.7% and 100% (one likely equivalent survivor, listed) | TS3 |
-| Equivalence of each level's last netlist | proved | proved at both levels | T20 |
-| Scan shift through every chain | exact, with every rx lane moving | partition 5 chains, top 14 chains with its partitions | T20 |
-| Control outputs after reset, four-state | none unknown | none unknown on both RTLs and the routed partition | CI |
+| Mutants, partition | 85% of 30, 70% of 20 | 100% and 95% (one survivor, listed); 100% and 75% with the top bench alone, as a release counts | PS6, PR1 |
+| Mutants, top | 85% of 30, 70% of 20 | 96.7% and 100% (one likely equivalent survivor, listed); 80.0% and 100% with the design's bench alone, as a release counts | TS4 |
+| Equivalence of each level's last netlist | proved | proved at both levels | MS1 (T21) |
+| Scan shift through every chain | exact, with every rx lane moving | partition 5 chains, top 14 chains with its partitions | MS1 (T21) |
+| Control outputs after reset, four-state | none unknown | none unknown on both RTLs and the routed partition | MS1 |
 
 The top's own logic is well over its estimate. Most of it is storage that
 the function asks for (eight 8-entry reference queues of 160 bits, the
@@ -76,19 +75,25 @@ gives the breakdown.
 
 ## What is open
 
-Every open item stands in [signoff/pending](signoff/pending) with its
-figure and cause. The main ones:
+Both levels are signed off. Every open item of the project's own checks
+and benches stands in [signoff/pending](signoff/pending) with its figure
+and cause:
 
-- the top's whole sign-off run on T21, whose ECO stage buffers the one port
-  that TS3 found without a buffer, and `make signoff` from a clean
-  checkout, whose verdicts the release needs;
-- the top's placement before its clock tree misses setup by 8.6 ps, inside
-  the 5% of the period that it is held to, and the tree stage's repair
-  mends it;
+- the top's placement before its clock tree misses setup by 8.6 ps (T19),
+  inside the 5% of the period that it is held to, and the tree stage's
+  repair mends it;
 - one partition mutant and one top mutant that no run reaches (the top's
-  is likely equivalent, unproven), the counters that no run of reasonable
+  is likely equivalent, unproven: sign-off's proof of it has twice been
+  stopped for lack of memory), the counters that no run of reasonable
   length saturates, and the partition netlist's chain outputs left out of
   the four-state reset run.
+
+What the release bars would find, and what else limits the results, is in
+[doc/release.rst](doc/release.rst). In short: at a release the top's
+mutant check counts only the design's bench, which catches 80.0% of 30
+(bar 85%), so a top run with `--release` would fail; `clk_core` insertion
+is 2.6 ps inside its tolerance; and CI takes about an hour against an aim
+of 30 minutes.
 
 ## Using the repository
 
