@@ -75,7 +75,7 @@ None of sign-off's checks is open at either level. ``signoff/pending``
 holds the open items of the project's own checks and benches, each with
 its figure and cause:
 
-* the placed top, before its clock tree, misses setup by 8.6 ps (T19),
+* the placed top, before its clock tree, misses setup by 8.6 ps (T19, MS1),
   inside the 5% of the period that it is held to. The tree stage's repair
   mends it.
 * mutant 93 of the partition (``wr_side_held`` held at 0 in the rx FIFO's

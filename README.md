@@ -31,8 +31,10 @@ each port (T18's placed setup, -125.9 ps).
 
 ## Targets and results
 
-Figures come from the layouts of runs P13 (partition) and T21 (top) unless
-a row names another run; [runs/README.rst](runs/README.rst) lists the runs.
+Figures come from the layouts of runs P13 (partition) and T21 (top), which
+`make signoff` rebuilt from commit 57069e6 (run MS1), unless a row names
+another run; [runs/README.rst](runs/README.rst) lists the runs. Rows that
+name T19 or T20 come from layouts of earlier commits on the same outline.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,7 +49,7 @@ a row names another run; [runs/README.rst](runs/README.rst) lists the runs.
 | Partition timing, sign-off | met in func and shift at SS and FF | setup +11.5 ps, hold +5.2 ps | PS6 |
 | Top timing, sign-off | met in func and shift at SS, TT and FF | setup +19.1 ps at SS, hold +12.3 ps at the worst corner, every item of both modes | TS4 |
 | Flat timing across the hierarchy | met | setup +18.0 ps at SS; hold +25.4 ps at SS and +6.8 ps at FF, in func and shift | H6 |
-| Placed top, setup at SS | within 5% of the period (37.0 ps) | -8.6 ps | T19 |
+| Placed top, setup at SS | within 5% of the period (37.0 ps) | -8.6 ps | T19, MS1 |
 | Global route overflow, router DRC | none | 0 and 0 at both levels | P13, T19 to T21 |
 | Insertion delay, flat, SS | clk_core 650 ps, clk_csr 765 ps, each within 3% | 666.9 ps and 762.5 ps | H6 |
 | clk_core skew across the hierarchy, flat | 120 ps at SS and FF | 51.4 ps SS, 40.9 ps FF | H6 |
