@@ -83,8 +83,10 @@ its figure and cause:
   while ``win_valid`` is low, which no rule defines.
 * mutant 9 of the top (``u_column6.bank_rst_n`` held at 1) survives. The
   bank is also cleared through ``bank_clear`` from the same reset, so it is
-  likely equivalent, but sign-off's proof did not end: in TS4 the kernel
-  stopped it for lack of memory while PR1 shared the machine.
+  likely equivalent, but unproven. In TS4 the kernel stopped sign-off's
+  proof for lack of memory while PR1 shared the machine. Alone on the
+  machine (run TM1) the proof ran but reached no verdict within its CPU
+  limit.
 * of the counters, only ``REF_DISCARDS`` reaches its saturation in a run of
   reasonable length. ``REC_DROPS``, ``TRACE_DROPS`` and ``MISMATCHES`` need
   655 us of traffic and ``COMPARES`` wraps only after 2^32 compares.

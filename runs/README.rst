@@ -99,6 +99,7 @@ TE6    top    T21 (--only electrical, slack, ...)     electrical, slack, parasit
 PS6    port   P13, rebuilt by make signoff            PASS
 TS4    top    T21, rebuilt by make signoff            PASS
 PR1    port   P13, with the release bars              PASS
+TM1    top    T21 (--only mutants, alone)             mutants PASS: 96.7% and 100%; mutant 9's proofs end without a verdict
 =====  =====  ======================================  ==================================================
 
 MS1 is ``make signoff`` (``scripts/signoff.sh``) from a clean checkout of

@@ -414,3 +414,18 @@ been made. Coverage by the design's bench alone is 99.3% of lines and
 
 The IR figures add to the partition's (PS6: 0.41% and 0.39%) for 1.49% on
 VDD and 1.45% on VSS across both levels, against 2%.
+
+Run TM1: the mutant check alone
+-------------------------------
+
+TM1 repeats TS4's mutant check on the same build, with nothing else on the
+machine (``signoff run signoff/lsc_top.toml --only mutants -j 6 --out
+build/signoff/TM1``, 24 minutes), so that its proofs of survivors have the
+memory that TS4's lacked. The draw and its verdicts are TS4's: 29 of 30
+caught (96.7%) and 20 of 20 in control logic, with mutant 9 the one
+survivor, and 80.0% of 30 by the design's bench alone. This time both
+proofs of mutant 9 ran, and neither reached a verdict within its CPU
+limit: the equivalence proof stopped at 20 s and the search for a
+difference that no output uses at 101 s. So mutant 9 is neither proven
+equivalent nor shown to differ, and it stays listed as a likely
+equivalent.

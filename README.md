@@ -85,8 +85,8 @@ and cause:
   inside the 5% of the period that it is held to, and the tree stage's
   repair mends it;
 - one partition mutant and one top mutant that no run reaches (the top's
-  is likely equivalent, unproven: sign-off's proof of it has twice been
-  stopped for lack of memory), the counters that no run of reasonable
+  is likely equivalent, unproven: sign-off's proof of it ends on its CPU
+  limit without a verdict, TM1), the counters that no run of reasonable
   length saturates, and the partition netlist's chain outputs left out of
   the four-state reset run.
 
