@@ -113,17 +113,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_csr",
+      "+test=reset_core +then=queue_slots",
+      "+test=reset_csr +then=discards",
       "+test=reset_host",
-      "+test=reset_port",
+      "+test=reset_port +then=slow_core",
       "+test=reset_min",
       "+test=errors",
       "+test=mismatch",
-      "+test=idle_core",
+      "+test=link_start +then=idle_core",
       "+test=egress",
       "+test=registers",
-      "+test=reset_min +seed=2"
+      "+test=reset_min +seed=2 +then=log_lost"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,13 +48,6 @@ modes = ["func"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
-# further runs of the top bench, beyond the design's twelve
-[[extra_bench]]
-top = "lsc_top_tb"
-files = ["tb/lsc_tb_pkg.sv", "tb/lsc_top_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=link_start", "+test=discards", "+test=log_lost", "+test=queue_slots", "+test=slow_core"]
-
 # Scan is stitched after placement, and both test pins are low in use. The
 # top's clk_core chains end on the first partition's scan inputs, which the
 # partition does not read with scan_en low, so those pins are held too.

@@ -161,7 +161,16 @@ module lsc_top_tb;
   );
 
   // run control
+  // A run plays its test, then the sequences that +then= names, one after
+  // another ("+then=discards" or "+then=discards+log_lost"). The first
+  // test alone decides the power-up; each sequence keeps its own checks.
   string test_name = "workload";
+  string then_names = "";
+  string sequences [$];
+  string current_test = "";
+  // A new test_round starts current_test in the process that holds it.
+  int unsigned test_round = 0;
+  bit test_done = 1'b0;
   int unsigned seed = 1;
   real period_ns = 0.7407;
   lsc_random random;
@@ -330,8 +339,8 @@ module lsc_top_tb;
     if (rx_high_min > RX_DUTY_LOW * RX_PERIOD + 0.0004 || rx_high_max < RX_DUTY_HIGH * RX_PERIOD - 0.0004)
       fail($sformatf("rx clocks ran high for %0.3f to %0.3f ns only, the duty limits were not both driven", rx_high_min,
                      rx_high_max));
-    if (errors == 0) $display("%t ns test %s seed %0d: no errors", $realtime, test_name, seed);
-    else $display("%t ns test %s seed %0d: %0d errors", $realtime, test_name, seed, errors);
+    if (errors == 0) $display("%t ns test %s seed %0d: no errors", $realtime, run_name(), seed);
+    else $display("%t ns test %s seed %0d: %0d errors", $realtime, run_name(), seed, errors);
     finished = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -1281,6 +1290,10 @@ module lsc_top_tb;
   endtask
 
   // reads of every port's counters against the model
+  // set once the egress test has held the egress back, after which trace
+  // drops are expected in the counts
+  bit egress_throttled = 1'b0;
+
   task automatic check_port(int port);
     logic [31:0] value;
     int unsigned trace_drops;
@@ -1306,7 +1319,7 @@ module lsc_top_tb;
     if (value != trace_drops)
       fail($sformatf("port %0d TRACE_DROPS reads %0d, the trace lacks %0d admitted records (%0d in gaps)",
                      port, value, trace_drops, traces[port].dropped_in_gaps));
-    if (value != 0 && tready_percent == 100 && !tready_hold_low && test_name != "egress")
+    if (value != 0 && tready_percent == 100 && !tready_hold_low && !egress_throttled)
       fail($sformatf("port %0d dropped %0d trace records with the egress always ready", port, value));
   endtask
 
@@ -2945,10 +2958,14 @@ module lsc_top_tb;
   endtask
 
   initial begin
-    wait (test_go);
-    if (test_name == "scan_mode") begin
-      test_scan_mode();
-      test_done = 1'b1;
+    int unsigned seen = 0;
+    forever begin
+      wait (test_round != seen);
+      seen = test_round;
+      if (current_test == "scan_mode") begin
+        test_scan_mode();
+        test_done = 1'b1;
+      end
     end
   end
 
@@ -2983,93 +3000,128 @@ module lsc_top_tb;
   endtask
 
   initial begin
-    wait (test_go);
-    if (test_name == "counter_limits") begin
-      test_counter_limits();
-      test_done = 1'b1;
+    int unsigned seen = 0;
+    forever begin
+      wait (test_round != seen);
+      seen = test_round;
+      if (current_test == "counter_limits") begin
+        test_counter_limits();
+        test_done = 1'b1;
+      end
     end
   end
 
-  // Each test runs in a process of its own, which keeps the compiled bench small.
-  bit test_go = 1'b0;
-  bit test_done = 1'b0;
+  // Each test runs in a process of its own, which keeps the compiled bench
+  // small.
 
   initial begin
-    wait (test_go);
-    case (test_name)
-      "workload": test_workload();
-      "reset_core": test_reset_core();
-      "reset_csr": test_reset_csr();
-      default: ;
-    endcase
-    if (test_name inside {"workload", "reset_core", "reset_csr"}) test_done = 1'b1;
-  end
-
-  initial begin
-    wait (test_go);
-    case (test_name)
-      "reset_host": test_reset_host();
-      "reset_port": test_reset_port();
-      "idle_core": test_idle_core();
-      default: ;
-    endcase
-    if (test_name inside {"reset_host", "reset_port", "idle_core"}) test_done = 1'b1;
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "registers") begin
-      test_registers();
-      test_done = 1'b1;
+    int unsigned seen = 0;
+    forever begin
+      wait (test_round != seen);
+      seen = test_round;
+      case (current_test)
+        "workload": test_workload();
+        "reset_core": test_reset_core();
+        "reset_csr": test_reset_csr();
+        default: ;
+      endcase
+      if (current_test inside {"workload", "reset_core", "reset_csr"}) test_done = 1'b1;
     end
   end
 
   initial begin
-    wait (test_go);
-    if (test_name == "errors") begin
-      test_errors();
-      test_done = 1'b1;
+    int unsigned seen = 0;
+    forever begin
+      wait (test_round != seen);
+      seen = test_round;
+      case (current_test)
+        "reset_host": test_reset_host();
+        "reset_port": test_reset_port();
+        "idle_core": test_idle_core();
+        default: ;
+      endcase
+      if (current_test inside {"reset_host", "reset_port", "idle_core"}) test_done = 1'b1;
     end
   end
 
   initial begin
-    wait (test_go);
-    case (test_name)
-      "mismatch": test_mismatch();
-      "egress": test_egress();
-      default: ;
-    endcase
-    if (test_name inside {"mismatch", "egress"}) test_done = 1'b1;
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "reset_min") begin
-      test_reset_min();
-      test_done = 1'b1;
+    int unsigned seen = 0;
+    forever begin
+      wait (test_round != seen);
+      seen = test_round;
+      if (current_test == "registers") begin
+        test_registers();
+        test_done = 1'b1;
+      end
     end
   end
 
   initial begin
-    wait (test_go);
-    case (test_name)
-      "link_start": test_link_start();
-      "discards": test_discards();
-      "log_lost": test_log_lost();
-      default: ;
-    endcase
-    if (test_name inside {"link_start", "discards", "log_lost"}) test_done = 1'b1;
+    int unsigned seen = 0;
+    forever begin
+      wait (test_round != seen);
+      seen = test_round;
+      if (current_test == "errors") begin
+        test_errors();
+        test_done = 1'b1;
+      end
+    end
   end
 
   initial begin
-    wait (test_go);
-    case (test_name)
-      "queue_slots": test_queue_slots();
-      "slow_core": test_slow_core();
-      "retire_latency": test_retire_latency();
-      default: ;
-    endcase
-    if (test_name inside {"queue_slots", "slow_core", "retire_latency"}) test_done = 1'b1;
+    int unsigned seen = 0;
+    forever begin
+      wait (test_round != seen);
+      seen = test_round;
+      case (current_test)
+        "mismatch": test_mismatch();
+        "egress": test_egress();
+        default: ;
+      endcase
+      if (current_test inside {"mismatch", "egress"}) test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    int unsigned seen = 0;
+    forever begin
+      wait (test_round != seen);
+      seen = test_round;
+      if (current_test == "reset_min") begin
+        test_reset_min();
+        test_done = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    int unsigned seen = 0;
+    forever begin
+      wait (test_round != seen);
+      seen = test_round;
+      case (current_test)
+        "link_start": test_link_start();
+        "discards": test_discards();
+        "log_lost": test_log_lost();
+        default: ;
+      endcase
+      if (current_test inside {"link_start", "discards", "log_lost"}) test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    int unsigned seen = 0;
+    forever begin
+      wait (test_round != seen);
+      seen = test_round;
+      case (current_test)
+        "queue_slots": test_queue_slots();
+        "slow_core": test_slow_core();
+        "retire_latency": test_retire_latency();
+        default: ;
+      endcase
+      if (current_test inside {"queue_slots", "slow_core", "retire_latency"}) test_done = 1'b1;
+    end
   end
 
   // The link drivers start from a process of their own, which keeps the
@@ -3086,6 +3138,52 @@ module lsc_top_tb;
     end
   end
 
+  // the run's sequences: its test, then each name of +then=, split at '+'
+  function automatic void split_sequences();
+    int start;
+
+    sequences.delete();
+    sequences.push_back(test_name);
+    start = 0;
+    for (int i = 0; i <= then_names.len(); i++)
+      if (i == then_names.len() || then_names[i] == "+") begin
+        if (i > start) sequences.push_back(then_names.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  function automatic string run_name();
+    string name;
+
+    name = sequences.size() > 0 ? sequences[0] : test_name;
+    for (int i = 1; i < sequences.size(); i++) name = {name, " then ", sequences[i]};
+    return name;
+  endfunction
+
+  // Tests that set up the power-up, or take the whole run, come first and
+  // alone; slow_core leaves clk_core slow, so nothing follows it.
+  function automatic bit sequences_known();
+    foreach (sequences[i]) begin
+      if (!known_test(sequences[i])) begin
+        fail($sformatf("no test named %s", sequences[i]));
+        return 1'b0;
+      end
+      if (i > 0 && sequences[i] inside {"link_start", "reset_csr", "reset_host", "scan_mode", "counter_limits"}) begin
+        fail($sformatf("%s sets up the power-up and comes first in its run", sequences[i]));
+        return 1'b0;
+      end
+      if (i > 0 && sequences[0] inside {"scan_mode", "counter_limits"}) begin
+        fail($sformatf("%s takes its whole run, and %s cannot follow it", sequences[0], sequences[i]));
+        return 1'b0;
+      end
+      if (i < sequences.size() - 1 && sequences[i] inside {"slow_core", "egress"}) begin
+        fail($sformatf("%s leaves the bench changed, and %s cannot follow it", sequences[i], sequences[i + 1]));
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic bit known_test(string name);
     return name inside {"workload", "reset_core", "reset_csr", "reset_host", "reset_port", "reset_min", "errors",
                         "mismatch", "idle_core", "egress", "registers", "link_start", "discards", "log_lost",
@@ -3098,12 +3196,14 @@ module lsc_top_tb;
 
     $timeformat(-9, 2, "", 0);
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_names));
+    split_sequences();
     void'($value$plusargs("show_beats=%d", show_beats));
     show_axil = $test$plusargs("show_axil");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     random = new(seed);
-    limit_ns = test_name == "counter_limits" ? 100000.0 : 40000.0;
+    limit_ns = (test_name == "counter_limits" ? 100000.0 : 40000.0) * sequences.size();
 
     // quiet pins
     rst_core_n = 1'b0;
@@ -3162,7 +3262,7 @@ module lsc_top_tb;
       end
       clear_port_model(port);
     end
-    note($sformatf("test %s seed %0d clk_core %0.4f ns", test_name, seed, period_ns));
+    note($sformatf("test %s seed %0d clk_core %0.4f ns", run_name(), seed, period_ns));
 
     // bench processes
     links_go = 1'b1;
@@ -3173,7 +3273,7 @@ module lsc_top_tb;
       read_server();
       begin
         #(limit_ns);
-        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", run_name(), limit_ns));
         finish_run();
       end
     join_none
@@ -3189,11 +3289,16 @@ module lsc_top_tb;
       wait_all_locked();
     end
 
-    if (!known_test(test_name))
-      fail($sformatf("no test named %s", test_name));
-    else begin
-      test_go = 1'b1;
-      wait (test_done);
+    if (sequences_known()) begin
+      foreach (sequences[i]) begin
+        current_test = sequences[i];
+        if (current_test == "egress") egress_throttled = 1'b1;
+        if (i > 0) note($sformatf("sequence %0d of %0d: %s", i + 1, sequences.size(), current_test));
+        test_done = 1'b0;
+        test_round++;
+        wait (test_done);
+        note($sformatf("sequence %s done, %0d errors so far", current_test, errors));
+      end
     end
     finish_run();
   end
