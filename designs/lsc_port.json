@@ -32,47 +32,26 @@
     "sync": true
   },
   "bench": {
-    "top": "lsc_top_tb",
+    "top": "lsc_port_tb",
     "files": [
-      "rtl/lsc_clock_divider.sv",
-      "rtl/lsc_clock_mux.sv",
-      "rtl/lsc_column.sv",
-      "rtl/lsc_column_counters.sv",
-      "rtl/lsc_comparator.sv",
-      "rtl/lsc_csr.sv",
-      "rtl/lsc_egress.sv",
-      "rtl/lsc_egress_merge.sv",
-      "rtl/lsc_hold_control.sv",
-      "rtl/lsc_ingress.sv",
-      "rtl/lsc_mismatch_log.sv",
-      "rtl/lsc_ref_queue.sv",
-      "rtl/lsc_ref_stage.sv",
-      "rtl/lsc_report_stage.sv",
-      "rtl/lsc_router.sv",
-      "rtl/lsc_sram_256x128.sv",
-      "rtl/lsc_sram_256x32.sv",
-      "rtl/lsc_top.sv",
-      "rtl/lsc_window_bank.sv",
       "tb/lsc_tb_pkg.sv",
-      "tb/lsc_top_tb.sv"
+      "tb/lsc_port_tb.sv"
     ],
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_port0",
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_csr",
-      "+test=reset_host",
-      "+test=reset_port",
-      "+test=reset_min",
-      "+test=errors",
-      "+test=mismatch",
-      "+test=idle_core",
+      "+test=capture",
+      "+test=lock",
+      "+test=compress",
       "+test=egress",
-      "+test=registers",
-      "+test=reset_min +seed=2"
+      "+test=occupancy",
+      "+test=backlog",
+      "+test=saturation",
+      "+test=search",
+      "+test=reset",
+      "+test=full_window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,5 +1,5 @@
 name,figure,value
-lsc_port,bench_mrecords_per_s,800
+lsc_port,bench_mrecords_per_s,99.9
 lsc_port,cell_area_um2,6260.23
 lsc_port,core_area_um2,8344.43
 lsc_port,die_area_um2,8771.09
@@ -8,7 +8,7 @@ lsc_port,exceptions,12
 lsc_port,hold_slack_ns,0.005238
 lsc_port,max_delays_ns,10.7407
 lsc_port,period_ns,0.7407
-lsc_port,power_mw,19.9654
+lsc_port,power_mw,20.125
 lsc_port,setup_slack_ns,0.011518
 lsc_port,synth_cells,31598
 lsc_port,timed_endpoints,39260

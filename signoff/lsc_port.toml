@@ -69,13 +69,36 @@ load_ff = 5.0
 name = ["u_trace_rx/capture_*"]
 reason = "capture flops on their own tree from the rx_clk pin, timed against the pin"
 
-# partition bench, at the partition's own pins
+# Power comes from the partition bench's full-rate run of every core.
+[power]
+workload = "test=workload"
+
+# the top bench, where the partition stands as each of the eight ports
 [[extra_bench]]
-top = "lsc_port_tb"
-files = ["tb/lsc_tb_pkg.sv", "tb/lsc_port_tb.sv"]
+top = "lsc_top_tb"
+files = ["rtl/lsc_clock_divider.sv",
+         "rtl/lsc_clock_mux.sv",
+         "rtl/lsc_column.sv",
+         "rtl/lsc_column_counters.sv",
+         "rtl/lsc_comparator.sv",
+         "rtl/lsc_csr.sv",
+         "rtl/lsc_egress.sv",
+         "rtl/lsc_egress_merge.sv",
+         "rtl/lsc_hold_control.sv",
+         "rtl/lsc_ingress.sv",
+         "rtl/lsc_mismatch_log.sv",
+         "rtl/lsc_ref_queue.sv",
+         "rtl/lsc_ref_stage.sv",
+         "rtl/lsc_report_stage.sv",
+         "rtl/lsc_router.sv",
+         "rtl/lsc_sram_256x128.sv",
+         "rtl/lsc_sram_256x32.sv",
+         "rtl/lsc_top.sv",
+         "rtl/lsc_window_bank.sv",
+         "tb/lsc_tb_pkg.sv",
+         "tb/lsc_top_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=capture", "+test=lock", "+test=compress", "+test=egress", "+test=occupancy", "+test=backlog",
-            "+test=saturation", "+test=search", "+test=reset", "+test=full_window"]
+plusargs = ["+test=workload", "+test=reset_core +then=queue_slots", "+test=reset_csr +then=discards", "+test=reset_host", "+test=reset_port +then=slow_core", "+test=reset_min", "+test=errors", "+test=mismatch", "+test=link_start +then=idle_core", "+test=egress", "+test=registers", "+test=reset_min +seed=2 +then=log_lost"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

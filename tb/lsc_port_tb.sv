@@ -20,6 +20,8 @@ module lsc_port_tb;
   localparam int WRAP_CORE = 2 % CORES;
   localparam int FILL_CORE = 2 % CORES;
   localparam int DISABLED_CORE = 3 % CORES;
+  localparam int JUMP_CORE = 4 % CORES;
+  localparam int WORKLOAD_RECORDS = 600;
   localparam int FULL_TRIALS = 8;
   localparam real CORE_RESET_NS = 32.0;
   localparam logic [CORES-1:0] ALL_CORES = '1;
@@ -560,6 +562,16 @@ module lsc_port_tb;
     end
     // PC arithmetic modulo 2^48: sequential and delta across the wrap, then a full PC
     foreach (wrap_pcs[i]) push_word(make_record(wrap_pcs[i], 32'h13, random.next(), 6'd5, 4'd0, 4'(WRAP_CORE)), 1'b1);
+    // A difference from the sequential PC of one bit alone, at each place
+    // from bit 15 up and in both directions, so that every bit above the
+    // signed 16-bit delta must send a full PC.
+    pc = 48'h0000_0000_1000;
+    push_word(make_record(pc, 32'h13, random.next(), 6'd5, 4'd0, 4'(JUMP_CORE)), 1'b1);
+    for (int place = 15; place < 48; place++)
+      for (int sign = 0; sign < 2; sign++) begin
+        pc = sign == 0 ? pc + 48'd4 + (48'd1 << place) : pc + 48'd4 - (48'd1 << place);
+        push_word(make_record(pc, 32'h13, random.next(), 6'd5, 4'd0, 4'(JUMP_CORE)), 1'b1);
+      end
     queue_random(60);
     wait_link_empty();
 
@@ -687,6 +699,45 @@ module lsc_port_tb;
       fail($sformatf("disabled core: %0d drops, cause %0d core %0d", rec_drops, last_cause, last_core));
     admit_all = 1'b1;
     check_all_written();
+
+    // The overflow on every core, each after a port reset that clears the
+    // marks: a full window of the core's records with its retires held,
+    // then one more, which is dropped and reported for that core alone.
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+    cfg_core_enable = ALL_CORES;
+    for (int full = 0; full < CORES; full++) begin
+      int drops_before;
+
+      retire_queue.delete();
+      for (int other = 0; other < CORES; other++) hold_retire[other] = 1'b0;
+      @(posedge clk_core);
+      #(DRIVE_DELAY);
+      cfg_port_reset = 1'b1;
+      repeat (16) @(posedge clk_core);
+      #(DRIVE_DELAY);
+      cfg_port_reset = 1'b0;
+      trace.reset_event($realtime);
+      for (int other = 0; other < CORES; other++) count[other] = 0;
+      wait_lock();
+      drops_before = rec_drops;
+      hold_retire[full] = 1'b1;
+      admit_all = 1'b1;
+      for (int i = 0; i < WINDOW; i++) push_word(programs_record(full), 1'b1, 1'b0, 1'b0);
+      wait_link_empty();
+      admit_all = 1'b0;
+      push_word(programs_record(full), 1'b1, 1'b0, 1'b0);
+      wait_link_empty();
+      if (rec_drops != drops_before + 1 || last_cause != 3'd1 || last_core != 4'(full))
+        fail($sformatf("core %0d: %0d records dropped at the full window, cause %0d core %0d", full, rec_drops - drops_before,
+                       last_cause, last_core));
+      if (sts_out_of_step !== ALL_CORES'(1) << full)
+        fail($sformatf("core %0d: out of step %b after its overflow", full, sts_out_of_step));
+      admit_all = 1'b1;
+      check_all_written();
+    end
+    hold_retire[CORES - 1] = 1'b0;
+    retire_queue.delete();
   endtask
 
   // The lock search starts again on beat 0 of the idle record wherever it
@@ -931,6 +982,29 @@ module lsc_port_tb;
     check_all_written();
   endtask
 
+  // Full-rate traffic of every core, each core's program running on
+  // through the whole run so that its dictionary fills, hits and refills,
+  // with every retire at once and the egress always ready. The figure is
+  // the rate of window writes at the partition's pins.
+  task automatic test_workload();
+    lsc_program programs [CORES];
+    longint unsigned first_cycle;
+    real figure;
+
+    for (int core = 0; core < CORES; core++) programs[core] = new(random, 4'(core));
+    for (int i = 0; i < WORKLOAD_RECORDS; i++) push_word(programs[random.below(CORES)].next_record(), 1'b1);
+    wait (writes_seen > 0);
+    first_cycle = last_write_cycle;
+    wait_link_empty();
+    check_all_written();
+    if (writes_seen != WORKLOAD_RECORDS) fail($sformatf("%0d window writes, %0d records sent", writes_seen, WORKLOAD_RECORDS));
+    if (trace.decoded < WORKLOAD_RECORDS)
+      fail($sformatf("%0d records decoded from the trace, %0d sent", trace.decoded, WORKLOAD_RECORDS));
+    figure = last_write_cycle > first_cycle ? (writes_seen - 1) * 1000.0 / (real'(last_write_cycle - first_cycle) * period_ns)
+                                            : 0.0;
+    $display("FIGURE mrecords_per_s %0.1f", figure);
+  endtask
+
   lsc_program spare_programs [CORES];
 
   function automatic logic [159:0] programs_record(int core);
@@ -987,6 +1061,7 @@ module lsc_port_tb;
     if (test_name != "lock") wait_lock();
     else admit_all = 1'b0;
     case (test_name)
+      "workload": test_workload();
       "capture": test_capture();
       "lock": test_lock();
       "compress": test_compress();
