@@ -13,11 +13,11 @@ SIM_MODELS := $(sort $(wildcard tb/models/*.sv))
 SIM_TOP_FILES := $(SIM_RTL_TOP) $(SIM_MODELS) tb/lsc_tb_pkg.sv tb/lsc_top_tb.sv
 SIM_PORT_FILES := $(SIM_RTL_PORT) $(SIM_MODELS) tb/lsc_tb_pkg.sv tb/lsc_port_tb.sv
 
-SIM_TOP_RUNS ?= test=workload test=reset_core test=reset_csr test=reset_host test=reset_port \
-  test=reset_min test=errors test=mismatch test=idle_core test=egress test=registers test=reset_min,seed=2 \
-  test=link_start test=discards test=log_lost test=queue_slots test=slow_core test=retire_latency test=scan_mode
-SIM_PORT_RUNS ?= test=capture test=lock test=compress test=egress test=occupancy test=backlog test=saturation \
-  test=search test=reset test=full_window
+SIM_TOP_RUNS ?= test=workload test=reset_core,then=queue_slots test=reset_csr,then=discards test=reset_host \
+  test=reset_port,then=slow_core test=reset_min test=errors test=mismatch test=link_start,then=idle_core test=egress \
+  test=registers test=reset_min,seed=2,then=log_lost test=retire_latency test=scan_mode
+SIM_PORT_RUNS ?= test=workload test=capture test=lock test=compress test=egress test=occupancy test=backlog \
+  test=saturation test=search test=reset test=full_window
 SIM_LIMIT_RUNS ?= test=counter_limits
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
