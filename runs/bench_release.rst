@@ -1,0 +1,160 @@
+Design benches at the release bars
+==================================
+
+At a release, sign-off counts only the bench that each level's design
+description names, for coverage and for mutants. For release 1.0 that bench
+was the top bench at both levels. The top's twelve runs caught 80.0% of
+30 mutants (bar 85%), since five mutants fell only to the runs listed as an
+extra bench. The partition passed its control bar at 75% of 20 (bar 70%)
+only because the partition bench, then its extra bench, did not count.
+These runs move the five extra scenarios into the top's twelve runs and
+make the partition bench the partition's design bench.
+
+``signoff run ... --release`` refuses ``--only``::
+
+    SIGNOFF ERROR: a release runs every check: drop --only
+
+So the bench checks below ran without ``--release``. Sign-off gives the
+score of the design's bench alone in a note ("by the design's own bench
+alone, which is what binds at a release") beside the score with every
+bench. Both are quoted. The bars are 90% for lines and branches, 85% of 30
+mutants drawn over all modules, and 70% of 20 in control logic.
+
+Runs
+----
+
+- **BP1**, partition: design, bench, coverage and mutants (``-j 4``), with
+  the partition bench as the design bench and the top bench of release 1.0
+  as its extra bench. Mutants by the design bench alone: 83.3% and 95%;
+  with the top bench: 100% and 95%.
+- **BT1**, top: design, bench, coverage and mutants (``-j 4``), with the
+  twelve runs below and no extra bench. Mutants by the design bench: 96.7%
+  and 100%.
+- **BP2**, partition: as BP1, with the partition bench's new ``workload``
+  run, its longer ``compress`` and ``occupancy`` runs, and the top bench
+  of BT1 as its extra bench. Mutants by the design bench alone: 100% and
+  95%; with the top bench: 100% and 95%.
+- **RP1**, partition: bench and power, ``--record``: 99.9 M records/s and
+  20.125 mW.
+
+Each run passed every check that it ran. Coverage stays at 99.8% of the
+top's lines and 99.8% of its branches (BT1), and at 100% and 100% of the
+partition's by its own bench alone (BP1, BP2).
+
+The top's design bench
+----------------------
+
+Each run of the top bench may now play further sequences after its test,
+named by ``+then=`` (Gaillardia-LSC specification, section Verification).
+Each sequence keeps its own checks and messages, and the run's watchdog
+allows 40 us for each. The five runs that were an extra bench are now
+sequences of the design's runs:
+
+===================  ================================================  =====================================
+Former extra run     Design run that now holds all of its checks       Mutants that only it caught (TS4)
+===================  ================================================  =====================================
+``link_start``       ``+test=link_start +then=idle_core``              none
+``discards``         ``+test=reset_csr +then=discards``                none
+``log_lost``         ``+test=reset_min +seed=2 +then=log_lost``        none
+``queue_slots``      ``+test=reset_core +then=queue_slots``            3, 12
+``slow_core``        ``+test=reset_port +then=slow_core``              6, 18, 28
+===================  ================================================  =====================================
+
+``link_start`` sets up the power-up and stays first in its run.
+``idle_core``, which it displaced, follows it with its checks unchanged.
+The extra bench of the top is removed, since each of its runs is now a
+sequence of a design run with the same task and checks.
+
+In BT1 the runs that caught mutants 3, 12, 6, 18 and 28 are those design
+runs, and the twelve runs catch 29 of 30 (96.7%) and 20 of 20 (100%) by
+themselves. The one survivor is mutant 9, as before (below).
+
+The bench refuses an order that would change what a sequence tests. A run
+of ``+test=idle_core +then=link_start`` fails with "link_start sets up the
+power-up and comes first in its run", one of ``+test=slow_core
++then=idle_core`` with "slow_core leaves the bench changed, and idle_core
+cannot follow it", and one of ``+then=nosuch`` with "no test named nosuch".
+
+Run time
+^^^^^^^^
+
+Sign-off's bench check reported that the twelve runs took 49 s in all
+(BT1), on a machine that ran BP1 beside it. Release 1.0's twelve runs took
+43 s in TS4, also on a shared machine. The runs share 40 s, so the five
+sequences put the bench further over it. See the run-time table at the end
+of this record for the runs timed one after the other.
+
+The partition's design bench
+----------------------------
+
+The partition is signed off on its own bench at its own pins, as a hardened
+block is judged. The reason is in Gaillardia-LSC specification, section
+Verification. The top bench stays as its extra bench. Sign-off's design and
+bench checks accept the partition bench in that place (BP1: 14 of 14 and
+15 of 15 items), and the extra top bench needs no instance name. Sign-off
+finds the partition in all eight ports.
+
+With the partition bench alone (BP1), five mutants of the all draw
+survived, all of them caught only by the top bench: 25 of 30 (83.3%, bar
+85%). The control draw gave 19 of 20 (95%). Three better tests followed,
+each from the specification:
+
+======  =====================================================  ======================================================
+Mutant  Change                                                 Test that catches it in BP2
+======  =====================================================  ======================================================
+3       ``u_occupancy.full[6]`` stuck at 0 in ``admit_ok``     ``occupancy``: the overflow of a full window on every
+                                                               core, each after a port reset
+9       bit 27 of ``s2_difference_top`` stuck at 0 in          ``compress``: a difference of one bit alone at each
+        ``delta_fits``                                         place from bit 15 to bit 47, in both directions
+19      a dictionary refill of every core's entry on a miss    ``occupancy`` (its records of every core's program)
+25      bit 2 of the dictionary's write address inverted       ``workload``: 600 records of all nine cores, each
+                                                               program running on through the run
+28      bit 4 of ``word_valid`` inverted in ``select_valid``   ``occupancy``
+======  =====================================================  ======================================================
+
+The four control mutants that the release bars left to the top bench in
+PR1 fall to the partition's own runs: 97 and 107 (the gap count's
+saturation) to ``saturation``, 98 (``win_core`` between writes) to
+``search``, and 108 (the FIFO pop) to ``backlog``. By its own bench alone
+the partition now catches 30 of 30 (100%) and 19 of 20 (95%), and so with
+the top bench too (BP2).
+
+The figures of the partition's design bench
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off takes a level's power from a run of its design bench. With the
+top bench that was the top's ``workload`` with the partition at port 0.
+A run of the extra bench cannot be named there::
+
+    error run: power.workload is plusargs, or one of the bench's runs: test=capture, test=lock, ...
+
+The partition bench's new ``workload`` run (every core at the link's full
+rate, retires at once, the egress always ready) now gives the partition's
+power, 20.125 mW at TT (RP1), against 19.965 mW from the top's workload
+(PS5). It also prints the throughput at the partition's pins, 99.9 M
+records/s, one port's link, in place of the top's 800. RP1 wrote both
+figures to ``signoff.csv`` (``--record``). The top counts each partition
+with the partition's own power, so its power rises by about 8 x 0.16 mW
+(0.6%), inside the record's 2%, and the top's record is not written again.
+
+Survivors
+---------
+
+Top mutant 9 (``u_column6.bank_rst_n`` stuck at 1) and partition mutant 93
+(``wr_side_held`` stuck at 0 in ``wr_ready``) survive, and each stays as a
+row of ``signoff/pending``. For neither does the interface define an outcome
+at the pins that differs:
+
+- Mutant 9 leaves the bank's own reset off, so its access and read-return
+  registers keep their start state. With no access during reset, they are
+  clear within two ``clk_core`` cycles. Meanwhile the core reset's
+  minimum of 32 ns (43 cycles; specification, section Resets and modes)
+  holds the column and its comparator in reset, and holds the bank too,
+  through ``bank_clear``.
+- Mutant 93 changes only ``win_record`` while ``win_valid`` is low, which
+  no rule defines (``mutants.rst``).
+
+Sign-off's two proofs of mutant 9 ran in BT1 as in TM1. They built their
+models (20.4 GB and 20.3 GB at their peaks, about 11 minutes each, side by
+side) and then stopped at their CPU limits of 20 s and 101 s without a
+verdict.
