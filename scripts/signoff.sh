@@ -1,14 +1,21 @@
 #!/usr/bin/env bash
-# Every level rebuilt to GDS, sign-off at each level in turn, then the
-# project's own checks. Each step's log is kept under build/signoff_run and
-# the run ends with one summary line.
+# Every level rebuilt to GDS, sign-off at each level in turn with the release
+# bars, then the project's own checks. Each step's log is kept under
+# build/signoff_run and the run ends with one summary line.
+#
+# The partition's sign-off runs beside the top's layout and the project's
+# own checks, which read only the partition's views and layout. The top's
+# sign-off then runs alone on 4 cores. Its mutant check builds two proof
+# models of about 20 GB each, beside sign-off's own process of about 11 GB;
+# on 4 cores each waits for a free slot (run J4, runs/bench_release.rst),
+# where 8 cores lost both to memory.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_run
+rm -f build/signoff_run/results
 
-passed=0
-failed=0
-failed_steps=""
+PORT_SIGNOFF_THREADS=${PORT_SIGNOFF_THREADS:-4}
+TOP_SIGNOFF_THREADS=${TOP_SIGNOFF_THREADS:-4}
 
 step() {
   local name=$1
@@ -16,32 +23,37 @@ step() {
   local start=$SECONDS
   echo "== $name: $*"
   if "$@" > "build/signoff_run/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   passed in $((SECONDS - start)) s"
+    echo "pass $name" >> build/signoff_run/results
+    echo "   $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failed_steps="$failed_steps $name"
-    echo "   FAILED in $((SECONDS - start)) s; last lines:"
-    tail -25 "build/signoff_run/$name.log" | sed 's/^/   | /'
+    echo "fail $name" >> build/signoff_run/results
+    echo "   $name FAILED in $((SECONDS - start)) s; last lines:"
+    tail -25 "build/signoff_run/$name.log" | sed "s/^/   $name | /"
   fi
 }
 
-# partition: layout, views, sign-off
+# partition: layout and views
 step port_layout     make route-port port-views
-step port_signoff    signoff run signoff/lsc_port.toml -j "${SIGNOFF_THREADS:-8}"
 
-# top: layout, sign-off
+# the partition's sign-off, beside the top's layout and the own checks
+step port_signoff    signoff run signoff/lsc_port.toml --release -j "$PORT_SIGNOFF_THREADS" &
+port_pid=$!
+
 step top_layout      make route-top
-step top_signoff     signoff run signoff/lsc_top.toml -j "${SIGNOFF_THREADS:-8}"
-
-# the project's own checks
 step capture         make capture-port capture-top check-capture-bad
 step scan            make scan-port scan-top check-scan-bad check-scan-top-bad
 step flat_timing     make flat-timing clock-report
 step utilization     make utilization check-floorplan check-port-buffers
 step reset           make reset-four-state
 step equivalence     make equivalence
+wait "$port_pid"
 
-echo "steps failed:${failed_steps:- none}"
+# top: sign-off alone, after the partition's, whose report it reads
+step top_signoff     signoff run signoff/lsc_top.toml --release -j "$TOP_SIGNOFF_THREADS"
+
+passed=$(grep -c "^pass" build/signoff_run/results)
+failed=$(grep -c "^fail" build/signoff_run/results)
+failed_steps=$(grep "^fail" build/signoff_run/results | cut -d' ' -f2 | tr '\n' ' ')
+echo "steps failed: ${failed_steps:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
