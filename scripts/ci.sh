@@ -3,7 +3,10 @@
 # build/ci and the run ends with one summary line.
 #
 # Two groups run side by side: the function checks on 4 cores and the
-# layout on 8, so that the run stays near the layout's own length.
+# layout on 8, so that the run stays near the layout's own length. The
+# floor is the layout's chain: synthesis and placement of both levels with
+# the partition's routing (about 4 min), the top's routing (about 24 min)
+# and the checks that need the routed top (about 6 min).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -39,17 +42,24 @@ function_group() {
 # layout: both levels at full size through detailed routing and GDS, the
 # project's checks on them (the four-state reset run takes the routed
 # partition too), equivalence of each level's last netlist with its RTL,
-# and the constraints on each placed layout. The steps run one after the
-# other: two make runs side by side would both renew the stages' keys.
+# and the constraints on each placed layout. Two make runs that both reach
+# the stage keys would renew them side by side, so beside the top's routing
+# run only steps that reach no key: the partition's scan runs, with its
+# routed layout taken as made (-o), and the early constraint runs, which
+# read the placed layouts and the partition's views, all finished by then.
 layout_group() {
   step flow           make flow PNR_THREADS=8
   step route_port     make route-port check-capture-bad PNR_THREADS=8
-  step scan_port      make scan-port check-scan-bad check-scan-capture-bad
   step reset          make reset-four-state check-reset-four-state-bad
+  step scan_port      make -o build/lsc_port/final.done scan-port check-scan-bad check-scan-capture-bad &
+  local scan_pid=$!
+  step early          make signoff-early EARLY_lsc_port=build/lsc_port/placed.def EARLY_lsc_top=build/lsc_top/placed.def \
+                        SIGNOFF_OPTIONS_lsc_port="-j 2" SIGNOFF_OPTIONS_lsc_top="-j 2" &
+  local early_pid=$!
   step route_top      make route-top PNR_THREADS=8
+  wait "$scan_pid" "$early_pid"
   step scan_top       make scan-top check-scan-top-bad
   step equivalence    make equivalence check-equivalence-bad
-  step early          make signoff-early EARLY_lsc_port=build/lsc_port/placed.def EARLY_lsc_top=build/lsc_top/placed.def
   step floorplan      make check-floorplan check-port-buffers route-capacity
   step slack          make check-slack check-slack-routed
   step hierarchy      make check-hierarchy-bad check-capture-traced-bad check-views-bad
