@@ -4,11 +4,12 @@
 # build/signoff_run and the run ends with one summary line.
 #
 # The partition's sign-off runs beside the top's layout and the project's
-# own checks, which read only the partition's views and layout. The top's
+# own checks that read only the layouts. The top's
 # sign-off then runs alone on 4 cores. Its mutant check builds two proof
 # models of about 20 GB each, beside sign-off's own process of about 11 GB;
 # on 4 cores each waits for a free slot (run J4, runs/bench_release.rst),
-# where 8 cores lost both to memory.
+# where 8 cores lost both to memory. Capture and flat timing read both
+# sign-off runs' netlists and parasitics, so they come last.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_run
@@ -36,13 +37,12 @@ step() {
 step port_layout     make route-port port-views
 
 # the partition's sign-off, beside the top's layout and the own checks
+# that need no sign-off output
 step port_signoff    signoff run signoff/lsc_port.toml --release -j "$PORT_SIGNOFF_THREADS" &
 port_pid=$!
 
 step top_layout      make route-top
-step capture         make capture-port capture-top check-capture-bad
 step scan            make scan-port scan-top check-scan-bad check-scan-top-bad
-step flat_timing     make flat-timing clock-report
 step utilization     make utilization check-floorplan check-port-buffers
 step reset           make reset-four-state
 step equivalence     make equivalence
@@ -50,6 +50,11 @@ wait "$port_pid"
 
 # top: sign-off alone, after the partition's, whose report it reads
 step top_signoff     signoff run signoff/lsc_top.toml --release -j "$TOP_SIGNOFF_THREADS"
+
+# own checks across the hierarchy, from both sign-off runs' netlists and
+# parasitics
+step capture         make capture-port capture-top check-capture-bad
+step flat_timing     make flat-timing clock-report
 
 passed=$(grep -c "^pass" build/signoff_run/results)
 failed=$(grep -c "^fail" build/signoff_run/results)
