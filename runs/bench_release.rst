@@ -158,3 +158,32 @@ Sign-off's two proofs of mutant 9 ran in BT1 as in TM1. They built their
 models (20.4 GB and 20.3 GB at their peaks, about 11 minutes each, side by
 side) and then stopped at their CPU limits of 20 s and 101 s without a
 verdict.
+
+Memory of the top's mutant proofs
+---------------------------------
+
+Sign-off's mutant check builds two proof models of the top: one for
+equivalence ("proof") and one for differences that no output uses
+("spread"). Each is a single process. Beside them runs sign-off's own
+process, which holds 10 to 13.5 GB in a whole top run. The machine has
+47 GB and no swap. A memory sampler (``free`` and the four largest
+processes every 5 s) watched runs J4 and MS2.
+
+=====  ======  =================================================================  ==========================================
+Run    Cores   The two models                                                     Machine at most
+=====  ======  =================================================================  ==========================================
+BT1    4       side by side (only bench, coverage and mutants ran), 20.4 and       42.1 GB; both built
+               20.3 GB at their peaks, 11 minutes each
+J4     4       whole top run: spread started at 11 min and ran alone beside the    39.2 GB; stopped at 23 min, before the
+               other checks; proof waited for a free slot                           proof started
+TS5    4       whole top run in MS2: spread from 8 to 19 min (20.3 GB peak),       39.5 GB; both built, neither stopped
+               then proof from 20 to 31 min (20.4 GB peak)
+TS4    6       whole top run in MS1, with PR1 beside it: both stopped by the       —
+               kernel (``yosys exited with -9``)
+=====  ======  =================================================================  ==========================================
+
+At 8 cores, as in a clean-checkout run on a quiet machine, both proofs were
+lost to memory too. At 4 cores each model waits for a free slot, and in
+TS5 the two ran one after the other. With sign-off's own 11 GB and about
+8 GB of other checks, they left 7.5 GB free at the worst point.
+``scripts/signoff.sh`` runs the top's sign-off on 4 cores for this reason.

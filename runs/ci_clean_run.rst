@@ -128,3 +128,48 @@ second (b57f27a, 16 of 17 in 59 min), the port-buffer check took the ECO
 stage's new buffers on host ports for stray trace-pin buffers; it now
 counts only the rx pins' buffers as its own. The commits after 00c2710
 change records, documents and the README only.
+
+Run of 6126c85 (release 1.1)
+----------------------------
+
+A clean checkout of commit 6126c85, run as CI runs it (``.ci/run`` with an
+empty home), passed all 17 steps in 47 min 26 s. The machine also ran the
+first 47 minutes of ``make signoff`` of the same commit (MS2: the
+partition's layout and sign-off and the top's layout), so every step ran
+slower than it would alone.
+
+The layout group now runs three steps side by side once the partition is
+routed: the top's routing (2,074 s), the partition's scan shift with its
+faulty cases (1,482 s) and the early sign-off runs on 2 cores each
+(2,154 s). Neither of the two side steps reaches a stage key. The scan
+step takes the routed partition as made (``make -o
+build/lsc_port/final.done``), and the early runs read the placed layouts
+and the partition's views, which exist by then. The top's final DEF
+equals T21's.
+
+=================  ==========  =======================================
+Step               Time (s)    Group
+=================  ==========  =======================================
+flow               287         layout
+route_port         0           layout (routed in ``flow``)
+reset              5           layout
+route_top          2,074       layout, beside scan_port and early
+scan_port          1,482       layout, beside route_top
+early              2,154       layout, beside route_top
+scan_top           188         layout
+equivalence        175         layout
+floorplan          36          layout
+slack, hierarchy   1           layout
+function           372         function
+mutants            501         function
+port_bench         4           function
+model_selftest     2           function
+bench_sizes        393         function
+counter_limits     143         function
+=================  ==========  =======================================
+
+The floor is the layout's chain: ``flow``, then the longest of the three
+side-by-side steps, then the steps that need the routed top (about 400 s).
+On a machine shared with MS2 that came to 47 minutes. In the run of
+00c2710 the top's routing took 1,416 s and the early runs 857 s on all
+cores. The aim of 30 minutes is not met.
