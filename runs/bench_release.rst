@@ -81,8 +81,37 @@ Run time
 Sign-off's bench check reported that the twelve runs took 49 s in all
 (BT1), on a machine that ran BP1 beside it. Release 1.0's twelve runs took
 43 s in TS4, also on a shared machine. The runs share 40 s, so the five
-sequences put the bench further over it. See the run-time table at the end
-of this record for the runs timed one after the other.
+sequences put the bench further over it.
+
+Timed one after the other on one core, with sign-off's own build of the
+bench (from BT1) and TS5 running on four other cores, the runs took:
+
+=========================================  ========
+Run                                        Time (s)
+=========================================  ========
+``test=workload``                          1.0
+``test=reset_core,then=queue_slots``       4.9
+``test=reset_csr,then=discards``           2.5
+``test=reset_host``                        2.2
+``test=reset_port,then=slow_core``         3.6
+``test=reset_min``                         2.3
+``test=errors``                            4.8
+``test=mismatch``                          7.7
+``test=link_start,then=idle_core``         2.7
+``test=egress``                            5.1
+``test=registers``                         2.8
+``test=reset_min,seed=2,then=log_lost``    6.1
+all twelve                                 45.6
+=========================================  ========
+
+No run takes more than 8 s, but together they exceed the 40 s by about
+6 s, and this stays a miss of release 1.1. Shortening a sequence changes
+what it tests. For example, ``log_lost`` with rounds of eight records, in
+place of sixteen, no longer leaves every report slot free, and then
+surely loses only 136 reports where the test needs more than 256. That
+change was tried on a copy and dropped. Most of the time goes to the
+simulator's scheduling of the bench's timed processes (about 60% of the
+``mismatch`` run in a profile), not to the design.
 
 The partition's design bench
 ----------------------------
