@@ -1508,14 +1508,21 @@ module lsc_top_tb;
 
     // Each reset falls just after time zero, so that the synchronizers'
     // asynchronous clears act before the first clock edge from any start
-    // state, as they do in silicon with the pin held low.
+    // state, as they do in silicon with the pin held low. Each partition's
+    // rx synchronizer is cleared by a registered copy of the core reset,
+    // which must fall too: from a start state in which that copy is already
+    // low, a simulated synchronizer whose rx clock is stopped keeps its
+    // start value, where silicon holds it cleared (run TS5). With an rx clock
+    // stopped, rst_core_n therefore stays high for 5 ns first, long enough
+    // for the copy to rise and fall again.
     rst_core_n = 1'b1;
     rst_csr_n = 1'b1;
     rst_host_n = 1'b1;
     #0.01;
-    rst_core_n = 1'b0;
     rst_csr_n = 1'b0;
     rst_host_n = 1'b0;
+    if (rx_run.and() == 1'b0) #(5.0);
+    rst_core_n = 1'b0;
     #2;
     monitors_on = 1'b1;
     #(30.0 + random.below(10));
