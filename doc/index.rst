@@ -17,6 +17,6 @@ Gaillardia-LSC reference models        the Python model, the test cases it write
 Gaillardia-LSC design review           review findings, their fixes and the runs that
                                        cover them
 Gaillardia-LSC integration notes       what the chip provides and gets, hand-off views
-Gaillardia-LSC release 1.0             the release's commit, verdicts, listed misses and
-                                       known limitations
+Gaillardia-LSC releases                each release's commit, verdicts, bench scores,
+                                       listed misses and known limitations (1.0; 1.1 in progress)
 =====================================  ==============================================

@@ -1,5 +1,72 @@
-Gaillardia-LSC release 1.0
-==========================
+Gaillardia-LSC releases
+=======================
+
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 is meant to be the layouts of release 1.0 signed off with the
+release bars. With ``--release`` only the bench that a level's design
+description names counts for coverage and mutants. It changes no RTL,
+constraint, floorplan or flow setting. The commits since 57069e6 change the
+benches, the design descriptions, the sign-off configurations, ``make
+signoff`` and CI:
+
+* **The top's design bench** catches 29 of 30 mutants and 20 of 20 in
+  control logic by itself (run BT1), where release 1.0's twelve runs caught
+  80.0% of 30. A run of the top bench may play further sequences after its
+  test (``+then=``), each with its own checks and messages. The five runs
+  that were an extra bench are now sequences of the twelve design runs.
+* **The partition's design bench** is its own bench, at its own pins, with
+  the top bench as its extra bench (the specification's section
+  Verification gives the reason). It gained a ``workload`` run, one-bit PC
+  differences in ``compress`` and an overflow on every core in
+  ``occupancy``. By itself it catches 30 of 30 and 19 of 20 (BP2), and
+  covers 100% of lines and branches. Its power (20.125 mW) and throughput
+  figure (99.9 M records/s at its pins) now come from its own ``workload``
+  (RP1).
+* **make signoff** judges both levels with ``--release``. The partition's
+  sign-off runs beside the top's layout and the own checks that need only
+  the layouts. The top's sign-off runs alone on 4 cores, which leaves its
+  mutant proofs their memory (J4, TS5). Capture and flat timing follow it.
+* **CI** runs the partition's scan runs and the early constraint runs beside
+  the top's routing. It passed all 17 steps in 47 min 26 s on a machine
+  shared with MS2.
+
+``make signoff`` from a clean checkout of commit 6126c85 (run MS2) gave:
+
+=====================  ======  ===========  ================================================
+Step                   Run     Time         Verdict
+=====================  ======  ===========  ================================================
+partition layout       P13     3.4 min      final DEF and timing views equal to P13's
+partition sign-off     PS7     30.2 min     SIGNOFF PASS with the release bars, 28 checks
+top layout             T21     33.5 min     final DEF equal to T21's
+scan                   MS2     12.1 min     pass
+utilization            MS2     1.3 min      pass
+reset                  MS2     5 s          pass
+equivalence            MS2     1.7 min      pass
+top sign-off           TS5     2 h 8 min    26 checks passed, gatesim failed; stopped
+                                            before DRC, mutants and routing had ended
+capture, flat timing   —       not run      they follow the top's sign-off
+=====================  ======  ===========  ================================================
+
+PS7 ran beside the top's layout and the four own checks, so their times
+overlap. TS5's gatesim check failed ``test=link_start,then=idle_core``
+from its second random start state, on both netlists. Port 7 is the port
+whose rx clock stays stopped from power-up, and it sent records that were
+never sent. The cause is the simulation's model of an asynchronous clear
+that is low from time zero, with no edge to act on. Silicon holds such a
+flop cleared. The bench's power-up now gives that clear a falling edge.
+``runs/bench_release.rst`` gives the cause, the probe and the checks of
+the fix. Release 1.1 waits on a clean-checkout ``make signoff`` of the
+mended bench.
+
+The top's twelve runs take 48 s together in sign-off's measure (TS5),
+over the 40 s that its bench check asks. Each run takes at most 8 s. At 4
+cores the top's sign-off takes long: TS5 had 26 checks after 2 h 8 min,
+with DRC at 55 of its 410 windows.
+
+Release 1.0
+-----------
 
 Release 1.0 is the design at commit 57069e6. ``make signoff`` (every level
 rebuilt from its RTL to GDS, sign-off at each level, then the project's own
@@ -17,7 +84,7 @@ views (``make handoff``, ``runs/handoff.rst``) were written from those
 layouts.
 
 Verdicts
---------
+^^^^^^^^
 
 =====================  ======  ===========  ================================================
 Step                   Run     Time         Verdict
@@ -45,7 +112,7 @@ catches 100% of 30 mutants and 75% of 20 in control logic, against bars of
 90%, 85% and 70%.
 
 Figures
--------
+^^^^^^^
 
 ================================  ===========================  ===============  ======
 Figure                            Target                       Measured         Run
@@ -69,7 +136,7 @@ coverage, top                     90% lines and branches       99.8%, 99.8%     
 ================================  ===========================  ===============  ======
 
 Listed misses
--------------
+^^^^^^^^^^^^^
 
 None of sign-off's checks is open at either level. ``signoff/pending``
 holds the open items of the project's own checks and benches, each with
@@ -95,7 +162,7 @@ its figure and cause:
   interface makes chain outputs don't-care in functional mode.
 
 Known limitations
------------------
+^^^^^^^^^^^^^^^^^
 
 * With the release bars the top's mutant check counts only the design's
   twelve bench runs, which catch 80.0% of 30 mutants (bar 85%). Five

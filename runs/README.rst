@@ -82,7 +82,8 @@ Sign-off runs
 
 Whole runs of the ``signoff`` command, recorded in ``signoff_port.rst``
 and ``signoff_top.rst``, with their figures in ``signoff.csv``, which
-``signoff run --record`` writes (PS5's and TS3's).
+``signoff run --record`` writes (PS5's and TS3's, with the partition's
+bench figure and power from RP1).
 
 =====  =====  ======================================  ==================================================
 Run    Level  Layout                                  Verdict
@@ -100,6 +101,13 @@ PS6    port   P13, rebuilt by make signoff            PASS
 TS4    top    T21, rebuilt by make signoff            PASS
 PR1    port   P13, with the release bars              PASS
 TM1    top    T21 (--only mutants, alone)             mutants PASS: 96.7% and 100%; mutant 9's proofs end without a verdict
+BP1    port   sources (--only bench, mutants, ...)    partition bench as the design's: 83.3%, 95%
+BT1    top    sources (--only bench, mutants, ...)    twelve runs with sequences: 96.7%, 100%
+BP2    port   sources (--only bench, mutants, ...)    new partition runs: 100%, 95% by its own bench
+RP1    port   P13 (--only bench, power; --record)     99.9 M records/s, 20.125 mW to signoff.csv
+J4     top    T21, 4 cores, stopped at 23 min         memory of the mutant proofs beside the other checks
+PS7    port   P13, rebuilt by make signoff            PASS with the release bars
+TS5    top    T21, rebuilt by make signoff            26 checks PASS, gatesim FAIL; stopped at 2 h 8 min
 =====  =====  ======================================  ==================================================
 
 MS1 is ``make signoff`` (``scripts/signoff.sh``) from a clean checkout of
@@ -108,6 +116,22 @@ its DEF and views), PS6, the top's layout (T21 again, equal in its DEF),
 TS4, then the project's own checks of capture, scan, flat timing,
 utilization, reset and equivalence, each of which passed. It took 4 h 28
 min. ``doc/release.rst`` gives each step's verdict and time.
+
+MS2 is ``make signoff`` from a clean checkout of commit 6126c85, meant as
+release 1.1, with the release bars at both levels: the partition's layout
+(P13 again, equal in its DEF and views), PS7 beside the top's layout (T21
+again, equal in its DEF) and the own checks of scan, utilization, reset and
+equivalence, all passing, then TS5 alone on 4 cores. TS5's gatesim check
+failed: from one of its random start states (seed 2), on both netlists, the
+run ``test=link_start,then=idle_core`` saw port 7, whose rx clock is
+stopped, send records that were never sent. The cause is the simulation's
+model of an asynchronous clear that is low from time zero, not the design.
+The bench's power-up now gives that clear a falling edge.
+``bench_release.rst`` has the cause, the fix and the checks of it. With
+the verdict settled, TS5 was stopped after 2 h 8 min, with 26 checks
+passed, so that the machine could check the fix. The capture and flat
+timing steps did not run. ``bench_release.rst`` also has the bench runs
+BP1, BT1, BP2 and RP1 and the memory of the mutant proofs (J4, TS5).
 
 Pictures
 --------

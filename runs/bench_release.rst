@@ -216,3 +216,56 @@ lost to memory too. At 4 cores each model waits for a free slot, and in
 TS5 the two ran one after the other. With sign-off's own 11 GB and about
 8 GB of other checks, they left 7.5 GB free at the worst point.
 ``scripts/signoff.sh`` runs the top's sign-off on 4 cores for this reason.
+
+Gate simulation of link_start from a random start (TS5)
+-------------------------------------------------------
+
+Release 1.0 never ran ``link_start`` in gate simulation, since it was an
+extra run. In TS5, sign-off's gatesim check runs each design run on both
+netlists from three random start states and from all ones. It failed
+``test=link_start,then=idle_core`` from the second random start, on the
+synthesis netlist and on the final one alike::
+
+    81.81 ns ERROR port 7: decoded record never sent or out of order: core 4 pc abb0423b30a5 insn 2f52141d ...
+
+Port 7 is the port whose rx clock stays stopped from power-up. The same
+failure shows in the RTL from random start states
+(``+verilator+rand+reset+2``). Sign-off's RTL build of the bench (from
+BT1) failed from seeds 15 and 38 of seeds 1 to 46. The project's own
+build (``make sim-top``) failed from 4 of 60 seeds: 15, 38, 47 and 52.
+On 15 and 47 port 7's stops were low with its clock stopped. On 38 and
+52 it sent records that were never sent. A
+probe of seed 38 (a scratch copy of the bench, reaching into the design)
+shows the cause:
+
+* At time zero port 7's registered core reset ``rst_n`` starts low, and
+  its rx reset synchronizer's second stage starts at 1. So ``rx_rst_n`` is
+  1.
+* ``rst_n`` stays low through the reset and then rises. An asynchronous
+  clear that is low from time zero has no falling edge, so the simulated
+  synchronizer (``always_ff @(posedge clk or negedge rst_in_n)``) never
+  acts. With no rx clock it keeps its start value.
+* At 60 ns ``rx_rst_n`` is still 1, the rx FIFO's read side has left its
+  hold on a write side that was never reset (``wr_cleared`` at its start
+  value of 1), and it pops its random entries.
+
+In silicon a flop's asynchronous clear acts on its level: with the core
+reset low, the synchronizer is held cleared, ``rx_rst_n`` stays 0 until
+the rx clock runs, and the read side stays held. The specification says
+as much (section Resets and modes: a port with no ``rx_clk`` pops nothing).
+The other runs drive every rx clock, so their synchronizers are cleared at
+the first rx edge inside the reset. The top bench's power-up already lets
+each reset pin fall just after time zero for the same reason. It now holds
+``rst_core_n`` high for its first 5 ns when an rx clock is stopped, so
+that each partition's registered copy rises and falls again.
+
+With that power-up, the project's build of the bench passes
+``link_start`` then ``idle_core`` from all 60 random starts (seeds 1 to 60).
+On TS5's flattened synthesis netlist, rebuilt with the mended bench by
+sign-off's own command in a scratch folder, the run passes from all ones
+and from random starts 1 to 15, the failing start 2 among them. The final
+netlist was not rebuilt.
+
+The failure is in the simulation's model, not in the design. Still, no
+sign-off run has yet passed gatesim with this bench. The release waits on
+the next ``make signoff``.
