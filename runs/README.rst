@@ -106,6 +106,7 @@ BT1    top    sources (--only bench, mutants, ...)    twelve runs with sequences
 BP2    port   sources (--only bench, mutants, ...)    new partition runs: 100%, 95% by its own bench
 RP1    port   P13 (--only bench, power; --record)     99.9 M records/s, 20.125 mW to signoff.csv
 J4     top    T21, 4 cores, stopped at 23 min         memory of the mutant proofs beside the other checks
+J6     top    T21, 6 cores, stopped at 20 min         the two proof models overlap; the kernel stops one
 PS7    port   P13, rebuilt by make signoff            PASS with the release bars
 TS5    top    T21, rebuilt by make signoff            26 checks PASS, gatesim FAIL; stopped at 2 h 8 min
 =====  =====  ======================================  ==================================================

@@ -209,10 +209,13 @@ TS5    4       whole top run in MS2: spread from 8 to 19 min (20.3 GB peak),    
                then proof from 20 to 31 min (20.4 GB peak)
 TS4    6       whole top run in MS1, with PR1 beside it: both stopped by the       —
                kernel (``yosys exited with -9``)
+J6     6       whole top run alone: proof from 7 min; spread from 14 min beside    48.3 GB; the kernel stopped the proof
+               it (18.7 and 7.5 GB), with sign-off's own 11.7 GB                   (19.1 GB) at 16 min; run stopped
 =====  ======  =================================================================  ==========================================
 
 At 8 cores, as in a clean-checkout run on a quiet machine, both proofs were
-lost to memory too. At 4 cores each model waits for a free slot, and in
+lost to memory too, and at 6 cores alone (J6) the two models overlapped and
+the kernel stopped one. At 4 cores each model waits for a free slot, and in
 TS5 the two ran one after the other. With sign-off's own 11 GB and about
 8 GB of other checks, they left 7.5 GB free at the worst point.
 ``scripts/signoff.sh`` runs the top's sign-off on 4 cores for this reason.

@@ -7,8 +7,8 @@
 # own checks that read only the layouts. The top's
 # sign-off then runs alone on 4 cores. Its mutant check builds two proof
 # models of about 20 GB each, beside sign-off's own process of about 11 GB;
-# on 4 cores each waits for a free slot (run J4, runs/bench_release.rst),
-# where 8 cores lost both to memory. Capture and flat timing read both
+# on 4 cores each waits for a free slot (runs J4 and TS5,
+# runs/bench_release.rst), where 6 cores lost one to memory (J6) and 8 both. Capture and flat timing read both
 # sign-off runs' netlists and parasitics, so they come last.
 set -uo pipefail
 cd "$(dirname "$0")/.."
