@@ -120,7 +120,8 @@ Not met:
   (TS5), against the 40 s that its bench check asks. Each run takes at
   most 8 s.
 - At 4 cores, which the top's mutant proofs need to keep their memory
-  (TS5: both built, 39.5 GB at most), the top's sign-off is slow. TS5 had
+  (TS5: both built, 39.5 GB at most; at 6 cores, run J6, the kernel
+  stopped one), the top's sign-off is slow. TS5 had
   26 of its checks after 2 h 8 min, with DRC at 55 of 410 windows.
 - `clk_core` insertion is 2.6 ps inside its tolerance.
 - CI took 47 minutes on a shared machine against the statement's aim of
