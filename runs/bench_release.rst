@@ -36,6 +36,8 @@ Runs
   95%; with the top bench: 100% and 95%.
 - **RP1**, partition: bench and power, ``--record``: 99.9 M records/s and
   20.125 mW.
+- **BT2**, top: design and bench (``-j 6``) with the mended power-up of
+  86d8d32 (below): 24 of 24 bench items pass.
 
 Each run passed every check that it ran. Coverage stays at 99.8% of the
 top's lines and 99.8% of its branches (BT1), and at 100% and 100% of the
