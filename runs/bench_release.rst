@@ -266,10 +266,10 @@ that each partition's registered copy rises and falls again.
 
 With that power-up, the project's build of the bench passes
 ``link_start`` then ``idle_core`` from all 60 random starts (seeds 1 to 60).
-On TS5's flattened synthesis netlist, rebuilt with the mended bench by
-sign-off's own command in a scratch folder, the run passes from all ones
-and from random starts 1 to 15, the failing start 2 among them. The final
-netlist was not rebuilt.
+TS5's flattened synthesis and final netlists were rebuilt with the mended
+bench by sign-off's own commands, in scratch folders. On both, the run
+passes from all ones and from random starts 1 to 15, the failing start 2
+among them.
 
 The failure is in the simulation's model, not in the design. Still, no
 sign-off run has yet passed gatesim with this bench. The release waits on
