@@ -173,3 +173,15 @@ side-by-side steps, then the steps that need the routed top (about 400 s).
 On a machine shared with MS2 that came to 47 minutes. In the run of
 00c2710 the top's routing took 1,416 s and the early runs 857 s on all
 cores. The aim of 30 minutes is not met.
+
+CI of 74aceea: failed for lack of disk space
+--------------------------------------------
+
+CI of commit 74aceea failed after 302 s. Its steps stopped on ``No space
+left on device``: the top's compile for the bench and coverage checks (a
+precompiled header), the partition's fast parasitics, a stage key and
+the mutant check's own trace. The disk that CI's checkout shares held
+about 130 GB of earlier runs' build folders under ``/var/cache``, kept
+outside the repository. No step failed on its own check. Those folders
+were removed (95 GB free after) before the next landing. The commit's
+files were not changed for this.
