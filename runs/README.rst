@@ -109,6 +109,8 @@ J4     top    T21, 4 cores, stopped at 23 min         memory of the mutant proof
 J6     top    T21, 6 cores, stopped at 20 min         the two proof models overlap; the kernel stops one
 PS7    port   P13, rebuilt by make signoff            PASS with the release bars
 TS5    top    T21, rebuilt by make signoff            26 checks PASS, gatesim FAIL; stopped at 2 h 8 min
+PS8    port   P13, rebuilt by make signoff            PASS with the release bars
+TS6    top    T21, rebuilt by make signoff            25 checks PASS, gatesim among them; stopped at 2 h 50 min
 =====  =====  ======================================  ==================================================
 
 MS1 is ``make signoff`` (``scripts/signoff.sh``) from a clean checkout of
@@ -133,6 +135,15 @@ the verdict settled, TS5 was stopped after 2 h 8 min, with 26 checks
 passed, so that the machine could check the fix. The capture and flat
 timing steps did not run. ``bench_release.rst`` also has the bench runs
 BP1, BT1, BP2 and RP1 and the memory of the mutant proofs (J4, TS5).
+
+MS3 is ``make signoff`` from a clean checkout of commit 74aceea, the
+mended bench, with nothing else on the machine. The layouts rebuilt equal
+to P13 and T21 again, PS8 passed with the release bars (28 checks), and
+scan, utilization, reset and equivalence passed. TS6, on 4 cores, passed
+its first 25 checks in 2 h 50 min, gate simulation among them, but its DRC
+had done 66 of 410 windows: at that pace the step would have ended 9 to 12
+hours after MS3 began, longer than a working session. TS6 was stopped, and
+MS3 with it, before capture and flat timing. ``signoff_top.rst`` has TS6.
 
 Pictures
 --------

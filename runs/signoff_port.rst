@@ -151,3 +151,35 @@ and ``backlog``):
 ``mutants_port_release.rst`` shows the partition bench failing on each of
 the four in both simulators, and why no run of the top bench can reach
 them in its time.
+
+PS8: release 1.1
+----------------
+
+PS8 is the partition's step of ``make signoff`` from a clean checkout of
+commit 74aceea (run MS3), with the release bars (``signoff run
+signoff/lsc_port.toml --release -j 4``), beside the top's layout and the
+own checks of scan, utilization, reset and equivalence. The flow rebuilt
+the partition in 265 s, and its final DEF and its three timing views are
+byte for byte those of P13. PS8 passes all 28 checks in 2,151 s
+(``SIGNOFF PASS lsc_port: 28 passed; not applicable: frozen, macros,
+antenna, rebuilt, levels, faults``). The design bench is now the
+partition's own (``lsc_port_tb``, eleven runs), and the top bench is its
+extra bench:
+
+=========================  =====================  =========
+Figure                     PS8 (design bench)     Bar
+=========================  =====================  =========
+lines covered              100%, 404 of 404       90%
+branches covered           100%, 133 of 133       90%
+mutants, all               100%, 30 of 30         85%
+mutants, control           95%, 19 of 20          70%
+setup, SS                  +11.5 ps               0
+hold, worst corner         +5.2 ps                0
+IR drop, VDD and VSS       0.408% and 0.390%      0.5%
+power, ``workload`` at TT  20.125 mW              none
+=========================  =====================  =========
+
+Mutant 93 is the one survivor, as in every run since PS3 (its row in
+``signoff/pending`` gives the reason). The ``record`` check finds the
+figures equal to the partition's row in ``signoff.csv`` (RP1's bench
+figure and power, PS5's timing and area).

@@ -429,3 +429,70 @@ limit: the equivalence proof stopped at 20 s and the search for a
 difference that no output uses at 101 s. So mutant 9 is neither proven
 equivalent nor shown to differ, and it stays listed as a likely
 equivalent.
+
+Run TS6: make signoff with the release bars, stopped on its pace
+----------------------------------------------------------------
+
+TS6 is the top's step of run MS3, ``make signoff`` from a clean checkout
+of commit 74aceea (the mended bench), started at 01:50 on 2026-12-27 with
+nothing else on the machine. The partition's layout (265 s) and the top's
+(1,959 s) rebuilt equal to P13 and T21 (final DEFs and the partition's
+three timing views byte for byte). The partition passed with the release
+bars (PS8, 28 checks, 2,151 s), and so did scan (830 s), utilization
+(93 s), reset (6 s) and equivalence (130 s). TS6 (``signoff run
+signoff/lsc_top.toml --release -j 4``) then ran alone from 02:45.
+
+After 2 h 50 min it had passed 25 checks and failed none:
+
+============  ========  =====================================================
+Check         Ended at  Items
+============  ========  =====================================================
+lock          0 s       2 of 2
+size          90 s      passed
+structure     152 s     passed
+design        163 s     14 of 14
+placement     315 s     passed
+grid          444 s     passed
+equiv         1,064 s   6 of 6
+crossings     1,073 s   7 of 7
+rtl           1,552 s   6 of 6
+bench         2,506 s   24 of 24 (the runs took 60 s in all)
+coverage      3,223 s   3 of 3
+power         3,771 s   12 of 12 (each partition counted at its own 20.12 mW)
+macros        3,902 s   passed
+electrical    4,200 s   passed
+parasitics    4,208 s   passed
+corners       4,220 s   passed
+slack         4,227 s   42 of 42
+lvs           4,393 s   7 of 7
+ir            5,147 s   2 of 2
+exceptions    8,549 s   3 of 3
+constrained   8,552 s   19 of 19
+clocks        8,553 s   19 of 19
+sdc           8,555 s   29 of 29
+gatesim       9,574 s   24 of 24: every run from all ones and three random
+                        starts on both netlists, ``link_start`` (with
+                        ``idle_core``) among them
+routing       10,081 s  6 of 6
+============  ========  =====================================================
+
+So the mended power-up passes gate simulation in a whole release-bar run,
+where TS5 failed. Still running were drc (66 of its 410 windows done) and
+mutants (the eighth of its 50 mutants in simulation); levels, goals and record wait
+on them.
+
+Its pace decided the stop. Each DRC window is one single-threaded deck
+run, and the 69 that ended took 131 to 2,143 s (median 324 s, 34,199 s in
+all); the partition's 36 took 51 to 753 s (PS8). The windows that ran
+while the proof models and gate simulation held the machine were the
+slowest; the last ones took 131 to 273 s. On 4 cores the remaining 344
+windows alone need about 5 to 8 hours, so TS6 would have ended 9 to 12
+hours after MS3 began. That is longer than a working session, which
+ends every run. TS6 was stopped at 2 h 50 min, and MS3 with it.
+
+The mutant check's two proof models were both built: 20.4 GB at most
+(818 s) for the first, while the second reached 12.0 GB beside it. The
+machine reached 47.7 GB of its 48.3 GB at 03:08, 0.6 GB short of the
+kernel stopping a process, and no process was stopped. So 4 cores leave
+the proofs their memory only just, and not at a pace that a release run
+can use.
