@@ -4,19 +4,23 @@
 # build/signoff_run and the run ends with one summary line.
 #
 # The partition's sign-off runs beside the top's layout and the project's
-# own checks that read only the layouts. The top's
-# sign-off then runs alone on 4 cores. Its mutant check builds two proof
-# models of about 20 GB each, beside sign-off's own process of about 11 GB;
-# on 4 cores each waits for a free slot (runs J4 and TS5,
-# runs/bench_release.rst), where 6 cores lost one to memory (J6) and 8 both. Capture and flat timing read both
-# sign-off runs' netlists and parasitics, so they come last.
+# own checks that read only the layouts. The top's sign-off then runs alone
+# on 12 cores: on 4 its DRC windows alone would take 5 to 8 hours (run TS6,
+# runs/signoff_top.rst), longer than a working session. At 6 cores and more
+# the kernel stops the mutant check's two proof models (about 20 GB each,
+# beside sign-off's own process of about 11 GB; runs J6 and TJ12), which
+# changes no verdict. So the mutant check runs once more at the end, alone
+# on 6 cores, where both proofs keep their memory (run TM1). Capture and
+# flat timing read both sign-off runs' netlists and parasitics, so they
+# follow the top's sign-off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_run
 rm -f build/signoff_run/results
 
 PORT_SIGNOFF_THREADS=${PORT_SIGNOFF_THREADS:-4}
-TOP_SIGNOFF_THREADS=${TOP_SIGNOFF_THREADS:-4}
+TOP_SIGNOFF_THREADS=${TOP_SIGNOFF_THREADS:-12}
+PROOF_THREADS=${PROOF_THREADS:-6}
 
 step() {
   local name=$1
@@ -55,6 +59,10 @@ step top_signoff     signoff run signoff/lsc_top.toml --release -j "$TOP_SIGNOFF
 # parasitics
 step capture         make capture-port capture-top check-capture-bad
 step flat_timing     make flat-timing clock-report
+
+# the top's mutant check alone, so that its proofs of survivors have the
+# memory that the whole run leaves them short of; no verdict rests on it
+step mutant_proofs   signoff run signoff/lsc_top.toml --only mutants -j "$PROOF_THREADS" --out build/signoff/lsc_top_proofs
 
 passed=$(grep -c "^pass" build/signoff_run/results)
 failed=$(grep -c "^fail" build/signoff_run/results)
