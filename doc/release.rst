@@ -26,8 +26,9 @@ signoff`` and CI:
   (RP1).
 * **make signoff** judges both levels with ``--release``. The partition's
   sign-off runs beside the top's layout and the own checks that need only
-  the layouts. The top's sign-off runs alone on 4 cores, which leaves its
-  mutant proofs their memory (J4, TS5). Capture and flat timing follow it.
+  the layouts. The top's sign-off runs alone on 12 cores, then capture and
+  flat timing, then the top's mutant check once more alone on 6 cores, so
+  that its two proofs of survivors have their memory (see MS3 below).
 * **CI** runs the partition's scan runs and the early constraint runs beside
   the top's routing. It passed all 17 steps in 47 min 26 s on a machine
   shared with MS2.
@@ -57,13 +58,48 @@ never sent. The cause is the simulation's model of an asynchronous clear
 that is low from time zero, with no edge to act on. Silicon holds such a
 flop cleared. The bench's power-up now gives that clear a falling edge.
 ``runs/bench_release.rst`` gives the cause, the probe and the checks of
-the fix. Release 1.1 waits on a clean-checkout ``make signoff`` of the
-mended bench.
+the fix.
 
-The top's twelve runs take 48 s together in sign-off's measure (TS5),
-over the 40 s that its bench check asks. Each run takes at most 8 s. At 4
-cores the top's sign-off takes long: TS5 had 26 checks after 2 h 8 min,
-with DRC at 55 of its 410 windows.
+``make signoff`` from a clean checkout of commit 74aceea, with the mended
+bench (run MS3), then gave:
+
+=====================  ======  ===========  ================================================
+Step                   Run     Time         Verdict
+=====================  ======  ===========  ================================================
+partition layout       P13     4.4 min      final DEF and timing views equal to P13's
+partition sign-off     PS8     35.9 min     SIGNOFF PASS with the release bars, 28 checks
+top layout             T21     32.7 min     final DEF equal to T21's
+scan                   MS3     13.8 min     pass
+utilization            MS3     1.6 min      pass
+reset                  MS3     6 s          pass
+equivalence            MS3     2.2 min      pass
+top sign-off           TS6     2 h 50 min   25 checks passed, gatesim among them, none
+                                            failed; stopped with DRC at 66 of 410
+                                            windows and mutants at 8 of 50
+capture, flat timing   —       not run      they follow the top's sign-off
+=====================  ======  ===========  ================================================
+
+The mended bench passed gate simulation in TS6: every run, from all ones
+and three random starts, on both netlists. TS6 was stopped for its pace.
+On 4 cores each DRC window is one single-threaded deck run of 131 to
+2,143 s, and the 344 windows left needed 5 to 8 hours more, so the step
+would have ended 9 to 12 hours after MS3 began, beyond a working session,
+which ends every run. The 4 cores had been chosen so that the mutant
+check's two proof models (about 20 GB each) keep their memory; in TS6
+they did, with the machine 0.6 GB short of its 48.3 GB. The same step on
+12 cores (run TJ12, on MS3's build) had passed 20 checks and failed none
+after one hour, gate simulation (3,039 s) and mutants (3,214 s) among
+them, and ran its DRC windows at about 3.6 a minute, where TS6 ran about
+0.5. The kernel stopped both proof
+models there, as they stopped one or both at 6 cores (J6, TS4), and
+sign-off's own process went on. ``make signoff`` now runs the top's sign-off on 12
+cores and then its mutant check alone on 6, where both proofs keep their
+memory (TM1). Release 1.1 waits on a clean-checkout ``make signoff`` of
+that setting.
+
+The top's twelve runs take 48 s together in sign-off's measure (TS5; 60 s
+in TS6, and 85 s in TJ12 with 12 cores busy), over the 40 s that its bench
+check asks. Each run takes at most 8 s.
 
 Release 1.0
 -----------

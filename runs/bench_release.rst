@@ -220,7 +220,24 @@ lost to memory too, and at 6 cores alone (J6) the two models overlapped and
 the kernel stopped one. At 4 cores each model waits for a free slot, and in
 TS5 the two ran one after the other. With sign-off's own 11 GB and about
 8 GB of other checks, they left 7.5 GB free at the worst point.
-``scripts/signoff.sh`` runs the top's sign-off on 4 cores for this reason.
+``scripts/signoff.sh`` ran the top's sign-off on 4 cores for this reason.
+
+Two later runs, with the mended bench, changed that setting:
+
+=====  ======  =================================================================  ==========================================
+Run    Cores   The two models                                                     Machine at most
+=====  ======  =================================================================  ==========================================
+TS6    4       whole top run in MS3: spread from 10 to 24 min (about 20 GB),      47.7 GB at 23 min; both built, neither
+               proof from 18 to 33 min (20.4 GB peak); they overlapped for 6 min   stopped
+TJ12   12      whole top run alone, on MS3's build: both from 6 min; the kernel    48.2 GB; sign-off's own process (8.7 to
+               stopped spread (14.9 GB) at 13 min and proof (20.2 GB) at 20 min    11.7 GB) went on
+=====  ======  =================================================================  ==========================================
+
+So 4 cores leave the models their memory only by chance of timing. And on
+4 cores the top's sign-off would outlast a working session (TS6,
+``signoff_top.rst``). ``scripts/signoff.sh`` now runs the top's sign-off
+on 12 cores, where the mutant check passes without the proofs, as in TS4,
+and then the mutant check alone on 6 cores, where both proofs ran in TM1.
 
 Gate simulation of link_start from a random start (TS5)
 -------------------------------------------------------

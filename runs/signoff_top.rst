@@ -490,9 +490,58 @@ windows alone need about 5 to 8 hours, so TS6 would have ended 9 to 12
 hours after MS3 began. That is longer than a working session, which
 ends every run. TS6 was stopped at 2 h 50 min, and MS3 with it.
 
-The mutant check's two proof models were both built: 20.4 GB at most
-(818 s) for the first, while the second reached 12.0 GB beside it. The
-machine reached 47.7 GB of its 48.3 GB at 03:08, 0.6 GB short of the
-kernel stopping a process, and no process was stopped. So 4 cores leave
+The mutant check's two proof models were both built: spread from 10 to
+24 minutes into TS6 (about 20 GB) and proof from 18 to 33 minutes
+(20.4 GB at most). They overlapped for six minutes, and the machine
+reached 47.7 GB of its 48.3 GB, 0.6 GB short of the kernel stopping a
+process; none was stopped. So 4 cores leave
 the proofs their memory only just, and not at a pace that a release run
 can use.
+
+Run TJ12: the top's sign-off on 12 cores
+----------------------------------------
+
+TJ12 repeats TS6 on MS3's build, with the release bars and nothing else on
+the machine, on 12 cores (``signoff run signoff/lsc_top.toml --release
+-j 12 --out build/signoff/TJ12``, from 05:35 on 2026-12-27), to find a
+setting at which the top's step fits in a working session.
+
+Both proof models started six minutes in, side by side. The kernel
+stopped spread at 13 minutes (14.9 GB) and proof at 20 minutes (20.2 GB),
+with the machine at 48.2 GB. Sign-off's own process (8.7 to 11.7 GB then)
+went on, and the mutant check passed without the proofs, as in TS4, with
+the notes ``survivors were not tried for equivalence: yosys exited with
+-9`` and the same for differences that no output uses.
+
+After one hour TJ12 had passed 20 checks and failed none:
+
+============  ========  =====================================================
+Check         Ended at  Items
+============  ========  =====================================================
+lock          0 s       2 of 2
+size          103 s     passed
+structure     190 s     passed
+design        214 s     14 of 14
+bench         245 s     24 of 24 (the runs took 85 s in all, 12 cores busy)
+placement     278 s     passed
+coverage      465 s     3 of 3
+grid          548 s     passed
+equiv         640 s     passed
+crossings     949 s     passed
+rtl           1,467 s   6 of 6
+macros        2,511 s   15 of 15
+electrical    2,853 s   passed
+parasitics    2,869 s   passed
+corners       2,885 s   passed
+slack         2,891 s   42 of 42
+gatesim       3,039 s   24 of 24
+power         3,154 s   12 of 12
+mutants       3,214 s   2 of 2; its table, by the design bench alone: of
+                        30, 24 caught, 5 hung and mutant 9 survived; of
+                        20 in control logic, 18 caught and 2 hung
+lvs           3,364 s   7 of 7
+============  ========  =====================================================
+
+Its DRC ran about 3.6 windows a minute (54 in the quarter hour to
+06:35), where TS6 ran about 0.5 (66 in 2 h 17 min). At that pace the step
+ends about 2 h 35 min after its start.

@@ -38,8 +38,18 @@ of 6126c85 (run MS2) did the following:
   one run from one random start state. The cause is the simulator's model
   of an asynchronous clear, not the design. The bench's power-up is now
   mended (see [runs/bench_release.rst](runs/bench_release.rst)).
-- TS5 was then stopped. The next clean-checkout `make signoff` decides
-  release 1.1.
+- TS5 was then stopped.
+
+`make signoff` from a clean checkout of 74aceea, with the mended bench
+(run MS3), rebuilt both layouts equal again and passed the partition with
+the release bars (PS8, 28 checks) and the four own checks. The top's
+sign-off (TS6) passed its first 25 checks, gate simulation among them,
+but on 4 cores its DRC would have needed 5 to 8 more hours, beyond a
+working session, and it was stopped. `make signoff` now runs the top's
+sign-off on 12 cores (run TJ12, on MS3's build, passed gate simulation and mutants within
+54 minutes and ran its DRC about seven times as fast), then the top's mutant
+check alone on 6 so that its proofs keep their memory. The next
+clean-checkout `make signoff` decides release 1.1.
 
 **RTL freeze:** the RTL is frozen at commit 90d32f4. Later RTL changes need
 a reason from a report, a review or a failing test, named in their commit
@@ -98,9 +108,10 @@ gives the breakdown.
 ## What is open
 
 Release 1.0 is signed off. Release 1.1, the same layouts judged with the
-release bars, waits on a clean-checkout `make signoff` of the mended top
-bench. Run MS2 was stopped after the top's gate simulation failed, and
-[doc/release.rst](doc/release.rst) gives what it showed. Every open item
+release bars, waits on a clean-checkout `make signoff` with the top's
+sign-off on 12 cores. Runs MS2 and MS3 were stopped, the first after the
+top's gate simulation failed and the second for the pace of the top's DRC
+on 4 cores; [doc/release.rst](doc/release.rst) gives what they showed. Every open item
 of the project's own checks and benches stands in
 [signoff/pending](signoff/pending) with its figure and cause:
 
@@ -117,12 +128,14 @@ of the project's own checks and benches stands in
 Not met:
 
 - The top's twelve bench runs take 48 s together in sign-off's measure
-  (TS5), against the 40 s that its bench check asks. Each run takes at
+  (TS5; 60 s in TS6), against the 40 s that its bench check asks. Each run takes at
   most 8 s.
-- At 4 cores, which the top's mutant proofs need to keep their memory
-  (TS5: both built, 39.5 GB at most; at 6 cores, run J6, the kernel
-  stopped one), the top's sign-off is slow. TS5 had
-  26 of its checks after 2 h 8 min, with DRC at 55 of 410 windows.
+- On 4 cores, which left the top's mutant proofs their memory (TS6: both
+  built, the machine 0.6 GB short of its limit), the top's sign-off would
+  take 8 to 11 hours (TS6: 25 checks after 2 h 50 min, DRC at 66 of 410
+  windows). On 12 cores the kernel stops both proof models, which changes
+  no verdict; `make signoff` then runs the mutant check alone on 6 cores
+  for them.
 - `clk_core` insertion is 2.6 ps inside its tolerance.
 - CI took 47 minutes on a shared machine against the statement's aim of
   30. Its floor is the layout's chain: synthesis and placement of both
@@ -145,7 +158,7 @@ the project's own check that stands in. No such row stands now.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the checks that CI runs, ending in one summary line (two groups side by side, with the partition's scan runs and the early constraint runs beside the top's routing; 47 minutes on a shared machine) |
-| `make signoff` | every level rebuilt to GDS, sign-off at each level with the release bars (`signoff run --release`), and the project's own checks (outside CI; the partition's sign-off beside the top's layout, the top's alone on 4 cores) |
+| `make signoff` | every level rebuilt to GDS, sign-off at each level with the release bars (`signoff run --release`), and the project's own checks (outside CI; the partition's sign-off beside the top's layout, the top's alone on 12 cores, then the top's mutant check alone on 6 for its proofs' memory) |
 | `make signoff-ci` | sign-off's lock, design, bench and coverage checks at both levels |
 | `make sim` | both benches in the simulator and in Verilator |
 | `make bench-sizes`, `make sim-limits` | both benches and the reference model at 2 and 10 cores; the counter run that saturates REF_DISCARDS |
