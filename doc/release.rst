@@ -90,7 +90,9 @@ they did, with the machine 0.6 GB short of its 48.3 GB. The same step on
 12 cores (run TJ12, on MS3's build) had passed 20 checks and failed none
 after one hour, gate simulation (3,039 s) and mutants (3,214 s) among
 them, and ran its DRC windows at about 3.6 a minute, where TS6 ran about
-0.5. The kernel stopped both proof
+0.5. It was stopped at 1 h 40 min, with 21 checks passed, none failed and
+DRC at 223 of 410 windows, a pace at which the step ends in about 2 h
+35 min. The kernel stopped both proof
 models there, as they stopped one or both at 6 cores (J6, TS4), and
 sign-off's own process went on. ``make signoff`` now runs the top's sign-off on 12
 cores and then its mutant check alone on 6, where both proofs keep their

@@ -111,7 +111,7 @@ PS7    port   P13, rebuilt by make signoff            PASS with the release bars
 TS5    top    T21, rebuilt by make signoff            26 checks PASS, gatesim FAIL; stopped at 2 h 8 min
 PS8    port   P13, rebuilt by make signoff            PASS with the release bars
 TS6    top    T21, rebuilt by make signoff            25 checks PASS, gatesim among them; stopped at 2 h 50 min
-TJ12   top    T21 of MS3, 12 cores                    20 checks PASS in 1 h; the kernel stops both proof models
+TJ12   top    T21 of MS3, 12 cores                    21 checks PASS, none failed; stopped at 1 h 40 min
 =====  =====  ======================================  ==================================================
 
 MS1 is ``make signoff`` (``scripts/signoff.sh``) from a clean checkout of

@@ -542,6 +542,11 @@ mutants       3,214 s   2 of 2; its table, by the design bench alone: of
 lvs           3,364 s   7 of 7
 ============  ========  =====================================================
 
-Its DRC ran about 3.6 windows a minute (54 in the quarter hour to
-06:35), where TS6 ran about 0.5 (66 in 2 h 17 min). At that pace the step
-ends about 2 h 35 min after its start.
+The ir check passed at 4,836 s (2 of 2). Its DRC ran about 3.6 windows a
+minute (54 in the quarter hour to 06:35, 89 in the 25 minutes to 07:12),
+where TS6 ran about 0.5 (66 in 2 h 17 min). At 1 h 40 min it had done 223
+of 410 windows, and at that pace the step ends about 2 h 35 min after its
+start. TJ12 was stopped at 1 h 40 min, with 21 checks passed and none
+failed, since the working session ends before the step would. Still
+running were drc, exceptions, constrained, clocks, sdc and routing;
+levels, goals and record wait on them.
