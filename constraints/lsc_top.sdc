@@ -226,7 +226,8 @@ if {$mode eq "func"} {
   # high, but the timer keeps the arc from that input with scan_mode held
   # low. Paths from a reset pin through those inputs keep the shift bound.
   set bypass_inputs {}
-  foreach sync {u_reset_core u_reset_core_notice u_reset_divider u_reset_host_core u_reset_host u_reset_core_host u_reset_csr} {
+  foreach sync {u_reset_core u_reset_core_notice u_reset_divider u_reset_host_core u_reset_host u_reset_host_port
+      u_reset_core_host u_reset_csr u_reset_csr_port u_reset_core_csr u_reset_core_csr_port} {
     set pin [get_pins -quiet $sync/u_bypass/B1]
     if {[llength $pin] == 0} {
       set pin [get_pins $sync.u_bypass/B1]
@@ -242,10 +243,6 @@ if {$mode eq "shift"} {
   set_max_delay 10000 -ignore_clock_latency -from $resets
 }
 set_false_path -hold -from $resets
-
-# An assertion also runs on through the synchronizers' clears to the stream
-# and register handshakes. It is immediate by design, so no clock times it.
-set_false_path -from $resets -to [all_outputs]
 
 # clk_host and clk_core
 # The host streams cross in Gray-pointer FIFOs and the reset notices in

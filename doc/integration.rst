@@ -278,7 +278,9 @@ The register port is AXI4-Lite with 12-bit byte addresses and 32-bit data, on
 ``rst_core_n`` the clock is stopped and the port answers nothing, and during
 ``rst_csr_n`` its ready signals are low. A transfer that the port accepted
 before either reset completes normally, at the latest once ``clk_csr`` runs
-again. The register map is in Gaillardia-LSC interface, section Register
+again. A register reset that overlaps a core reset, as at power-up, clears
+the port's handshakes instead, so the fabric must then be reset too
+(Gaillardia-LSC interface, section Clocks and resets). The register map is in Gaillardia-LSC interface, section Register
 port.
 
 

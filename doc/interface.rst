@@ -85,7 +85,20 @@ interface closes a few cycles after its reset pin falls:
 * the register port's ready signals fall within 3 rising edges of
   ``clk_csr`` after ``rst_core_n`` falls, before ``clk_csr`` stops, and
   within 2 after ``rst_csr_n`` falls. A transfer that the register port accepted before
-  then completes normally, at the latest once ``clk_csr`` runs again.
+  then completes normally, at the latest once ``clk_csr`` runs again. Its
+  response can come while ``rst_csr_n`` is still low, and a write whose
+  address alone was accepted takes its data once the ready signals rise. A
+  read accepted before ``rst_csr_n`` falls returns the value from before the
+  reset. One accepted after the fall, while the ready signals are still high,
+  can return the value from before or after it.
+
+The register port's ready signals and responses change only on rising edges
+of ``clk_csr``, and ``s_axis_tready`` and ``m_axis_tvalid`` only on rising
+edges of ``clk_host``, also while their resets fall. Only a register reset
+that overlaps a core reset clears the register port's handshakes, as at
+power-up. Such a reset is low at some time between ``rst_core_n`` falling
+and the fourth rising edge of ``clk_csr`` after its restart. A transfer in
+flight is then lost, so the fabric must be reset with the block.
 
 An access offered from the first cycle after a reset pin rises completes once
 the synchronizers have released the logic behind it: ``s_axis_tready`` rises
@@ -154,9 +167,13 @@ Beat    Bits [40k+39:40k]
 ======  ==================
 0       ``40'h963CA50000``
 1       ``40'h5AF00FC369``
-2       ``40'hA50FF03C96``
-3       ``40'h69C33C5AA5``
+2       ``40'hA5F00F3C69``
+3       ``40'h693CC35AA5``
 ======  ==================
+
+Lane 4 is low on both edges of every idle beat (bits 4 and 24). A record
+assembled across a slip of whole beats, or of one clock edge, therefore has
+valid = 0 and differs from the pattern.
 
 After reset the receiver is unlocked. It locks when it has seen two idle
 records in a row at one beat phase, that is, the eight 40-bit words beat 0,

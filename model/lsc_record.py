@@ -31,7 +31,7 @@ TRAP = 3
 PARITY = 4
 SPARE = 5
 
-IDLE_BEATS = (0x963CA50000, 0x5AF00FC369, 0xA50FF03C96, 0x69C33C5AA5)
+IDLE_BEATS = (0x963CA50000, 0x5AF00FC369, 0xA5F00F3C69, 0x693CC35AA5)
 IDLE_WORD = sum(beat << (40 * k) for k, beat in enumerate(IDLE_BEATS))
 
 # compare fields, in FIELD_MASK and report order

@@ -1,6 +1,12 @@
 // Register port: AXI4-Lite slave on clk_csr and the settings' clk_core copies
 //
-// The register file and its handshakes run on clk_csr. Settings are copied
+// The register file and its handshakes run on clk_csr. Both resets come in
+// synchronized to clk_csr, assertion as well as release, so the ready
+// signals and responses change only on clk_csr edges. The register reset
+// closes the port and clears the settings, but not the handshakes: a
+// transfer accepted before it completes, during the reset or after it. The
+// handshakes are cleared only while the register reset and the core reset
+// act together, as at power-up. Settings are copied
 // into clk_core registers before they leave for the columns and ports. A read
 // address is taken into clk_core, the word is selected from the clk_core
 // status, counters and log in two clk_core stages, and the clk_csr read data
@@ -14,6 +20,7 @@ module lsc_csr
 ) (
   input  logic                        clk_csr,
   input  logic                        rst_csr_n,
+  input  logic                        rst_core_csr_n,
   input  logic                        clk_core,
   input  logic                        rst_core_notice_n,
   input  logic                        csr_running,
@@ -92,6 +99,7 @@ module lsc_csr
   logic                        w_held_next;
   logic                        bvalid_next;
   logic                        port_open;
+  logic                        handshake_clear;
   logic                        write_fire;
   logic [9:0]                  write_word;
   logic [SETTING_BITS-1:0]     write_data;
@@ -120,10 +128,12 @@ module lsc_csr
   logic                        core_notice;
   logic                        csr_notice;
 
-  // Readies are low at once on the register reset, and from the last clk_csr
-  // edge before a core reset stops the clock, because the notice of the core
-  // reset reaches us ahead of the divider.
+  // Readies are low from the clk_csr edge at which the synchronized register
+  // reset arrives, and from the last clk_csr edge before a core reset stops
+  // the clock, because the notice of the core reset reaches us ahead of the
+  // divider.
   assign port_open = rst_csr_n && csr_notice;
+  assign handshake_clear = !rst_csr_n && !rst_core_csr_n;
   assign s_axil_awready = port_open && !aw_held && !s_axil_bvalid;
   assign s_axil_wready = port_open && !w_held && !s_axil_bvalid;
   assign s_axil_arready = port_open && !read_issued && !read_selected && !s_axil_rvalid;
@@ -139,7 +149,7 @@ module lsc_csr
   assign bvalid_next = write_fire || (s_axil_bvalid && !s_axil_bready);
 
   always_ff @(posedge clk_csr) begin
-    if (!rst_csr_n) begin
+    if (handshake_clear) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
       s_axil_bvalid <= 1'b0;
@@ -185,9 +195,10 @@ module lsc_csr
     end
   end
 
-  // log pop, one clk_csr cycle a write
+  // log pop, one clk_csr cycle a write, also from a write that completes
+  // during the register reset
   always_ff @(posedge clk_csr) begin
-    if (!rst_csr_n) begin
+    if (handshake_clear) begin
       pop_request <= 1'b0;
     end else begin
       pop_request <= write_fire && write_global && write_word[5:0] == WORD_LOG_POP;
@@ -199,7 +210,7 @@ module lsc_csr
   assign rvalid_next = read_selected || (s_axil_rvalid && !s_axil_rready);
 
   always_ff @(posedge clk_csr) begin
-    if (!rst_csr_n) begin
+    if (handshake_clear) begin
       read_issued <= 1'b0;
       read_selected <= 1'b0;
       s_axil_rvalid <= 1'b0;
@@ -318,7 +329,7 @@ module lsc_csr
 
   // read data
   always_ff @(posedge clk_csr) begin
-    if (!rst_csr_n) begin
+    if (handshake_clear) begin
       s_axil_rdata <= '0;
     end else if (read_selected) begin
       s_axil_rdata <= read_value;
@@ -389,12 +400,12 @@ module lsc_csr
 
   // handshake and pop checks
   property response_held (logic valid, logic ready);
-    @(posedge clk_csr) disable iff (!csr_checks_on || !rst_csr_n)
+    @(posedge clk_csr) disable iff (!csr_checks_on || handshake_clear)
       valid && !ready |=> valid;
   endproperty
 
   property read_data_held;
-    @(posedge clk_csr) disable iff (!csr_checks_on || !rst_csr_n)
+    @(posedge clk_csr) disable iff (!csr_checks_on || handshake_clear)
       s_axil_rvalid && !s_axil_rready |=> $stable(s_axil_rdata);
   endproperty
 

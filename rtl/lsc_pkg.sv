@@ -24,7 +24,10 @@ package lsc_pkg;
   localparam int SPARE_BIT = 9;
 
   // idle record, beat 0 first
-  localparam logic [159:0] IDLE_RECORD = {40'h69C33C5AA5, 40'hA50FF03C96, 40'h5AF00FC369, 40'h963CA50000};
+  // Lane 4 is low on both edges of every beat (bits 4 and 24), so a record
+  // assembled across a slip of whole beats or of one clock edge has valid = 0
+  // and differs from the pattern: a framing error.
+  localparam logic [159:0] IDLE_RECORD = {40'h693CC35AA5, 40'hA5F00F3C69, 40'h5AF00FC369, 40'h963CA50000};
 
   // streams
   localparam int BEAT_BITS = 256;

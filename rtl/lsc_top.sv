@@ -105,9 +105,13 @@ module lsc_top
   logic rst_core_notice_n;
   logic rst_divider_n;
   logic rst_host_core_n;
+  logic rst_host_async_n;
   logic rst_host_sync_n;
   logic rst_core_host_n;
+  logic rst_csr_async_n;
   logic rst_csr_sync_n;
+  logic rst_core_csr_async_n;
+  logic rst_core_csr_n;
   logic csr_running;
   logic core_only_edge;
   logic stream_core_rst_n;
@@ -233,15 +237,28 @@ module lsc_top
     .ASYNC_ASSERT(1'b0)
   ) u_reset_host_core (
     .clk      (clk_core),
-    .rst_in_n (rst_host_sync_n),
+    .rst_in_n (rst_host_async_n),
     .scan_mode(scan_mode),
     .rst_out_n(rst_host_core_n)
   );
 
   // host reset
+  // The host fabric runs through the host reset, so the clk_host logic takes
+  // the reset synchronized on both edges: s_axis_tready and m_axis_tvalid
+  // change only on clk_host edges. The first synchronizer asserts at once,
+  // so a reset is caught even while clk_host is stopped.
   lsc_reset_sync u_reset_host (
     .clk      (clk_host),
     .rst_in_n (rst_host_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(rst_host_async_n)
+  );
+
+  lsc_reset_sync #(
+    .ASYNC_ASSERT(1'b0)
+  ) u_reset_host_port (
+    .clk      (clk_host),
+    .rst_in_n (rst_host_async_n),
     .scan_mode(scan_mode),
     .rst_out_n(rst_host_sync_n)
   );
@@ -257,11 +274,43 @@ module lsc_top
   );
 
   // register reset
+  // The register fabric runs through the register reset, so the register
+  // port takes it synchronized on both edges, and its readies and responses
+  // change only on clk_csr edges. The first synchronizer asserts at once, so
+  // a pulse that falls wholly while clk_csr is stopped still acts after the
+  // restart.
   lsc_reset_sync u_reset_csr (
     .clk      (clk_csr),
     .rst_in_n (rst_csr_n),
     .scan_mode(scan_mode),
+    .rst_out_n(rst_csr_async_n)
+  );
+
+  lsc_reset_sync #(
+    .ASYNC_ASSERT(1'b0)
+  ) u_reset_csr_port (
+    .clk      (clk_csr),
+    .rst_in_n (rst_csr_async_n),
+    .scan_mode(scan_mode),
     .rst_out_n(rst_csr_sync_n)
+  );
+
+  // core reset seen in clk_csr, for the register port's handshakes, which
+  // only both resets together clear; the same two stages
+  lsc_reset_sync u_reset_core_csr (
+    .clk      (clk_csr),
+    .rst_in_n (rst_core_sync_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(rst_core_csr_async_n)
+  );
+
+  lsc_reset_sync #(
+    .ASYNC_ASSERT(1'b0)
+  ) u_reset_core_csr_port (
+    .clk      (clk_csr),
+    .rst_in_n (rst_core_csr_async_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(rst_core_csr_n)
   );
 
   // either stream reset clears both sides of the host streams
@@ -1195,6 +1244,7 @@ module lsc_top
   ) u_csr (
     .clk_csr          (clk_csr),
     .rst_csr_n        (rst_csr_sync_n),
+    .rst_core_csr_n   (rst_core_csr_n),
     .clk_core         (clk_core),
     .rst_core_notice_n(rst_core_notice_n),
     .csr_running      (csr_running),
