@@ -2,6 +2,7 @@
 
 SLACK_LEVELS := lsc_port lsc_top
 SLACK_CASE := tests/cases/slack_bad
+SLACK_BOUND_CASE := tests/cases/slack_bound_bad
 
 .PHONY: check-slack check-slack-bad
 .PHONY: check-slack-routed
@@ -11,7 +12,8 @@ check-slack: check-slack-bad
 check-slack-routed: check-slack-bad
 	python3 scripts/check_slack.py signoff/pending $(BUILD) --routed $(SLACK_LEVELS)
 
-# The check must reject reports with known misses, placed and routed.
+# The check must reject reports with known misses, placed and routed, and
+# a listed placed miss beyond its bound, on that line alone.
 check-slack-bad:
 	@if python3 scripts/check_slack.py $(SLACK_CASE)/pending $(SLACK_CASE) lsc_bad; then \
 	  echo "the faulty placed reports passed the slack check"; exit 1; \
@@ -23,6 +25,16 @@ check-slack-bad:
 	else \
 	  echo "the faulty routed reports failed the slack check, as they must"; \
 	fi
+	@output=$$(python3 scripts/check_slack.py $(SLACK_BOUND_CASE)/pending $(SLACK_BOUND_CASE) lsc_top); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 0 ]; then \
+	  echo "the listed placed miss beyond its bound passed the slack check"; exit 1; \
+	fi; \
+	if [ "$$(echo "$$output" | grep -c '^FAIL')" != 1 ] \
+	  || ! echo "$$output" | grep -q '^FAIL lsc_top placed func: .* setup is listed as lsc_top_placed_func_setup, but -300.0 ps is beyond the -37.0 ps'; then \
+	  echo "the slack check did not fail the listed placed miss on its bound alone"; exit 1; \
+	fi; \
+	echo "the listed placed miss beyond its bound failed the slack check, as it must"
 
 # The hierarchy's reports must reject sessions and layouts with known misses.
 FLAT_TIMING_CASE := tests/cases/flat_timing_bad

@@ -14,6 +14,10 @@ ROUTED = {
     ("shift", "FF"): "final_fast_shift",
 }
 
+# A listed placed setup miss in func stands only within 5% of clk_core's
+# 740.7 ps period; beyond it the row no longer covers the miss.
+PLACED_FUNC_SETUP_BOUND_PS = 37.0
+
 
 def pending_keys(path):
     keys = set()
@@ -58,12 +62,16 @@ def unconstrained_count(path, clock_ports_path):
     return len([name for name in listed if name not in clock_ports])
 
 
-def judge(line, misses, key_of, pending):
+def judge(line, misses, key_of, pending, beyond=None):
+    beyond = beyond or {}
     failures = 0
     for kind, missed in misses.items():
         key = key_of(kind)
         if missed and key not in pending:
             print(f"FAIL {line}: {kind} not listed as {key}")
+            failures += 1
+        elif missed and kind in beyond:
+            print(f"FAIL {line}: {kind} is listed as {key}, but {beyond[kind]}")
             failures += 1
         elif missed:
             print(f"open {line}: {kind} listed as {key}")
@@ -83,14 +91,19 @@ def check_placed(build, level, pending):
             print(f"FAIL {level} {mode}: {error}")
             failures += 1
             continue
+        setup = float(figures["setup_wns_ps"])
         misses = {
-            "setup": float(figures["setup_wns_ps"]) < 0.0,
+            "setup": setup < 0.0,
             "hold": float(figures["hold_wns_ps"]) < 0.0,
             "unconstrained": unconstrained > 0,
         }
+        beyond = {}
+        if mode == "func" and setup < -PLACED_FUNC_SETUP_BOUND_PS:
+            beyond["setup"] = (f"{setup} ps is beyond the -{PLACED_FUNC_SETUP_BOUND_PS} ps "
+                               f"(5% of the period) that the row is held to")
         line = (f"{level} placed {mode}: setup WNS {figures['setup_wns_ps']} ps, TNS {figures['setup_tns_ps']} ps, "
                 f"hold WNS {figures['hold_wns_ps']} ps, {unconstrained} unconstrained")
-        failures += judge(line, misses, lambda kind: f"{level}_placed_{mode}_{kind}", pending)
+        failures += judge(line, misses, lambda kind: f"{level}_placed_{mode}_{kind}", pending, beyond)
     return failures
 
 
