@@ -234,12 +234,13 @@ Ingress and run-ahead
 
 Each ingress beat carries one reference record for the port in TDEST, in
 ``s_axis_tdata[159:0]``. The upper bits and the reference's parity bit are
-ignored. At any time at most 8 references of a port may wait for records that
+ignored. At any time at most 7 references of a port may wait for records that
 have not yet reached the port's window. A host that sends each reference only
 after its record has been sent on the link keeps this rule whatever its burst
 length. Beyond it the port's queue can fill with references whose records
-have not arrived, and a beat for a full queue holds back the ingress for
-every port until they arrive.
+have not arrived. A further beat for that port then waits on the reference
+bus until they arrive, and it can hold back later beats of every port
+(Gaillardia-LSC interface, section Host ingress).
 
 Port reset
 ^^^^^^^^^^

@@ -35,6 +35,9 @@ Pin             Dir    Description
 ``rst_host_n``  in     host stream reset, active low, asynchronous assertion
 ==============  =====  ===========================================================
 
+A change within N cycles of an event has happened by the Nth rising edge of
+that clock after the event.
+
 ``clk_csr`` rises on a rising edge of ``clk_core``. The external register
 fabric runs on the ``clk_csr`` pin. The divider's reset is synchronized on
 both edges and follows the register port's own notice of the reset, so
@@ -188,13 +191,15 @@ judged:
 * otherwise: delivered to the rx FIFO.
 
 An error drops the lock. The record is lost, the port's LOCK_LOSSES counter
-counts it, and every core of the port is marked out of step. The receiver
-then searches for the pattern again, from the next 40-bit word. Records that
-arrive while the port is unlocked are discarded and not counted. A beat slip
-shows as one of these errors on the first idle or badly framed record after
-it. A misframed valid record passes the parity and core checks about one time
-in eight, so a few records after a slip can be admitted before the lock
-drops.
+counts it, and every core of the port is marked out of step. Every stop of
+the port is high within 2 ``rx{p}_clk`` cycles plus 10 ``clk_core`` cycles of
+the falling edge that carries the second half of the bad record's last beat.
+The receiver then searches for the pattern again, from the next 40-bit word.
+Records that arrive while the port is unlocked are discarded and not counted.
+A beat slip shows as one of these errors on the first idle or badly framed
+record after it. A misframed valid record passes the parity and core checks
+about one time in eight, so a few records after a slip can be admitted before
+the lock drops.
 
 Stop
 ^^^^
@@ -229,12 +234,16 @@ of that core arrives with it. An overflow also marks that core out of step.
 Every other record is admitted: it is counted, written into its core's window
 and compressed. A dropped record leaves no marker in the trace.
 
-An out-of-step core drops all of its records and has all of its references
+An out-of-step core drops all of its records and has its references
 discarded until the port reset, which clears the mark. References of that
 core already in the queue when it is marked are discarded too, in their turn,
-without a compare. A core is marked out of
-step by an overflow of its own window, by a loss of lock of its port (every
-core of the port), and by ``rst_host_n`` (every core of every port).
+without a compare. The mark applies to every reference that ``s_axis``
+accepts 2 ``rx{p}_clk`` cycles plus 10 ``clk_core`` cycles or more after the
+falling edge that carries the second half of the last beat of the record that
+caused it, or after ``rst_host_n`` falls. A reference accepted earlier may
+still be compared. A core is marked out of step by an overflow of its own
+window, by a loss of lock of its port (every core of the port), and by
+``rst_host_n`` (every core of every port).
 
 Host ingress
 ------------
@@ -250,19 +259,24 @@ Pin                        Dir    Description
 
 One beat carries one reference record for port TDEST. The router passes the
 beats in order at up to one a ``clk_core`` cycle, each into its port's
-8-entry reference queue. A beat for a port whose queue is full waits at the
-router head, and holds back every later beat, whatever their port.
+8-entry reference queue. A beat for a port whose queue is full waits on the
+reference bus in front of that port's column, unless the port discards it.
+Later beats that must reach or pass that column wait behind it, and a beat
+for a column nearer the router waits once one of them holds the bus in front
+of its own column. Once a beat waits at the router head, every later beat
+waits, whatever its port. Beats of one port keep their order.
 
-A reference is discarded, and counted in the port's REF_DISCARDS, if its core
-is at or above CORES, is not enabled, or is out of step, or if the port is not
-ready (PORT_STATUS).
+A reference is discarded, and counted in the port's REF_DISCARDS, when one of
+these holds, judged in this order: the port is not ready (PORT_STATUS, no
+FIRST_ERROR cause), its core is at or above CORES (cause 4), its core is not
+enabled (5), or its core is out of step (6).
 
-Run-ahead rule: at any time at most 8 references of a port may wait for
+Run-ahead rule: at any time at most 7 references of a port may wait for
 records that have not yet reached the port's window. A host that sends each
 reference only after its record has been sent on the link keeps the rule
 whatever its burst length. With more, the port's queue can fill with
-references whose records have not arrived, and the ingress then stops for all
-ports until they arrive.
+references whose records have not arrived, and its next beat then waits as
+above until they arrive.
 
 Compare
 ^^^^^^^
@@ -308,6 +322,12 @@ reference bus is not cleared by ``rst_host_n``; it goes on and is judged as
 usual. The host must stop sending references of
 port p before it sets the bit, and send none until it reads ready = 1. A
 reference accepted before the clear never reaches the new queue.
+
+While PORT_RESET[p] is set, the port's counters stay at 0. References
+discarded after the bit is cleared, until ready[p] rises, are counted in
+REF_DISCARDS. PORT_STATUS.ready[p] is 1 after ``rst_core_n`` unless
+PORT_RESET[p] is set, so references are judged as usual as soon as
+``s_axis_tready`` rises.
 
 Trace egress
 ------------
@@ -391,7 +411,8 @@ AXI4-Lite, 32-bit data and 12-bit byte addresses, on ``clk_csr``. Pins:
 ``s_axil_rvalid``, ``s_axil_rready``. One read and one write can be open at a
 time. The write address and data may come in either order. Every response is
 OKAY. Unmapped addresses read 0, and writes to them or to read-only registers
-are ignored. Byte strobes and address bits [1:0] are ignored, so every write
+are ignored. Reserved bits and LOG_POP read 0, and writes to reserved bits are
+ignored. Byte strobes and address bits [1:0] are ignored, so every write
 writes the whole word.
 
 Global registers:
@@ -403,7 +424,9 @@ Offset   Name             Type  Reset       Fields
 0x004    PARAMS           RO                [3:0] CORES, [19:8] WINDOW, [31:20] HIGH_WATER
 0x008    PORT_RESET       RW    0x00        [7:0] one bit a port
 0x00C    PORT_STATUS      RO                [7:0] locked, [15:8] ready
-0x010    LOG_STATUS       RO    0           [4:0] reports held (0 to 16), [31:16] reports lost
+0x010    LOG_STATUS       RO    0           [4:0] reports held (0 to 16),
+                                            [31:16] reports lost, saturating at
+                                            65535
 0x014    LOG_POP          WO                a write removes the oldest report, if any
 0x020    LOG_DATA0        RO    0           oldest report: [2:0] port, [7:4] core,
                                             [12:8] differing fields (bit 8 pc, 9 insn, 10 wdata,
@@ -439,8 +462,8 @@ are cleared by the port reset and by ``rst_core_n``. FIRST_ERROR holds the
 first error since then. Its causes: 1 window overflow, 2 record of a disabled
 core, 3 loss of lock, 4 reference core at or above CORES, 5 reference of a
 disabled core, 6 reference of an out-of-step core. The core field is 0 for
-cause 3. References discarded while the port is not ready are counted but
-are not an error. A record dropped because
+cause 3. A reference discarded while the port is not ready is not an
+error. A record dropped because
 its core is already out of step is counted but is not an error of its own.
 
 Mismatch log

@@ -131,7 +131,8 @@ window entries a core           4      56
 records between link and pop    2      8 in the rx FIFO, one in assembly
 records after stop rises        1      3 on the link
 ``HIGH_WATER``                  1      44
-reference queue and run-ahead   2      8
+reference queue                 2      8
+run-ahead                       2      7
 ==============================  =====  ====================================
 
 ``HIGH_WATER`` keeps the built design's rule: the window less the records that
@@ -234,8 +235,8 @@ Findings
    In the built design an overflow cannot strand a reference while the host
    keeps its run-ahead rule. At the overflow the count is at most 4 above the
    window's records (the retire path), so at least 52 records of that core
-   wait, and with at most 8 references outstanding the host sends the dropped
-   record's reference only after some 44 more compares, long after the mark has
+   wait, and with at most 7 references outstanding the host sends the dropped
+   record's reference only after some 45 more compares, long after the mark has
    reached the column. A loss of lock or ``rst_host_n`` can strand references
    that the host sent ahead of their records. Every core is then out of step,
    so later references are discarded without queue room, and the stale ones
