@@ -113,6 +113,7 @@ module lsc_csr
   logic                        read_selected;
   logic                        rvalid_next;
   logic [9:0]                  read_word;
+  logic [PORTS-1:0]            read_port_hit;
   logic [9:0]                  core_read_word;
   logic                        read_global;
   logic [31:0]                 global_value;
@@ -221,9 +222,17 @@ module lsc_csr
     end
   end
 
+  // The port block hit is decoded with the address, so that its copy
+  // beside each port below is a plain register to register wire like the
+  // word select's (placed setup -442.3 ps with the decode ahead of that
+  // wire, run T22).
   always_ff @(posedge clk_csr) begin
     if (ar_take) begin
       read_word <= s_axil_araddr[11:2];
+      for (int p = 0; p < PORTS; p++) begin
+        read_port_hit[p] <= s_axil_araddr[11:10] == 2'd0 && s_axil_araddr[9] != s_axil_araddr[8]
+          && {s_axil_araddr[9], s_axil_araddr[7:6]} == 3'(p);
+      end
     end
   end
 
@@ -243,8 +252,7 @@ module lsc_csr
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < PORTS; p++) begin
       port_read_select[p] <= read_word[3:0];
-      port_read_hit[p] <= read_word[9:8] == 2'd0 && read_word[7] != read_word[6]
-        && {read_word[7], read_word[5:4]} == 3'(p);
+      port_read_hit[p] <= read_port_hit[p];
     end
   end
 
