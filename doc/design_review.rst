@@ -102,7 +102,7 @@ status of every covering run is given below the table.
        4.5 us all 64 stops are high.
      - moderate
      - The comparator takes the oldest queued reference whose core's window
-       holds a record. The host keeps at most 8 references of a port waiting
+       holds a record. The host keeps at most 7 references of a port waiting
        for records that have not reached the window, which it can count
        against the records sent on the link.
      - ``idle_core``
