@@ -31,7 +31,7 @@ check-slack-bad:
 	  echo "the listed placed miss beyond its bound passed the slack check"; exit 1; \
 	fi; \
 	if [ "$$(echo "$$output" | grep -c '^FAIL')" != 1 ] \
-	  || ! echo "$$output" | grep -q '^FAIL lsc_top placed func: .* setup is listed as lsc_top_placed_func_setup, but -300.0 ps is beyond the -37.0 ps'; then \
+	  || ! echo "$$output" | grep -q "^FAIL lsc_top placed func: .* setup is listed as lsc_top_placed_func_setup, but -300.0 ps is beyond the row's 8.6 ps by more than 37.0 ps"; then \
 	  echo "the slack check did not fail the listed placed miss on its bound alone"; exit 1; \
 	fi; \
 	echo "the listed placed miss beyond its bound failed the slack check, as it must"

@@ -15,19 +15,26 @@ ROUTED = {
 }
 
 # A listed placed setup miss in func stands only within 5% of clk_core's
-# 740.7 ps period; beyond it the row no longer covers the miss.
-PLACED_FUNC_SETUP_BOUND_PS = 37.0
+# 740.7 ps period beyond the figure that its row gives ("misses setup by
+# N ps"); beyond that the row no longer covers the miss.
+PLACED_FUNC_SETUP_MARGIN_PS = 37.0
 
 
-def pending_keys(path):
-    keys = set()
+def pending_rows(path):
+    rows = {}
     if not Path(path).exists():
-        return keys
+        return rows
     for line in Path(path).read_text().splitlines():
         line = line.strip()
         if line and not line.startswith("#"):
-            keys.add(line.split()[0])
-    return keys
+            key, _, reason = line.partition(" ")
+            rows[key] = reason.strip()
+    return rows
+
+
+def listed_setup_miss(reason):
+    match = re.search(r"misses setup by (\d+(?:\.\d+)?) ps", reason)
+    return float(match.group(1)) if match else None
 
 
 def read_summary(path):
@@ -98,9 +105,14 @@ def check_placed(build, level, pending):
             "unconstrained": unconstrained > 0,
         }
         beyond = {}
-        if mode == "func" and setup < -PLACED_FUNC_SETUP_BOUND_PS:
-            beyond["setup"] = (f"{setup} ps is beyond the -{PLACED_FUNC_SETUP_BOUND_PS} ps "
-                               f"(5% of the period) that the row is held to")
+        key = f"{level}_placed_{mode}_setup"
+        if mode == "func" and misses["setup"] and key in pending:
+            listed = listed_setup_miss(pending[key])
+            if listed is None:
+                beyond["setup"] = "the row gives no figure (misses setup by N ps)"
+            elif setup < -(listed + PLACED_FUNC_SETUP_MARGIN_PS):
+                beyond["setup"] = (f"{setup} ps is beyond the row's {listed} ps by more than "
+                                   f"{PLACED_FUNC_SETUP_MARGIN_PS} ps (5% of the period)")
         line = (f"{level} placed {mode}: setup WNS {figures['setup_wns_ps']} ps, TNS {figures['setup_tns_ps']} ps, "
                 f"hold WNS {figures['hold_wns_ps']} ps, {unconstrained} unconstrained")
         failures += judge(line, misses, lambda kind: f"{level}_placed_{mode}_{kind}", pending, beyond)
@@ -138,7 +150,7 @@ def main():
     if len(arguments) < 3:
         print("usage: check_slack.py PENDING BUILD [--routed] LEVEL...")
         return 2
-    pending = pending_keys(arguments[0])
+    pending = pending_rows(arguments[0])
     build = Path(arguments[1])
     failures = 0
     for level in arguments[2:]:
