@@ -3,10 +3,13 @@
 # build/ci and the run ends with one summary line.
 #
 # Two groups run side by side: the function checks on 4 cores and the
-# layout on 8, so that the run stays near the layout's own length. The
-# floor is the layout's chain: synthesis and placement of both levels with
-# the partition's routing (about 4 min), the top's routing (about 24 min)
-# and the checks that need the routed top (about 6 min).
+# layout on 8. Their length is the layout's chain: synthesis and placement
+# of both levels with the partition's routing (about 4 min), the top's
+# routing (about 24 min) and the checks that need the routed top (about
+# 6 min). The top's mutant check then runs alone on 6 cores (about 24 min,
+# run TM1). Its two proof models of a surviving mutant start a minute in,
+# side by side, and hold about 41 GB together (run BT1), more than the
+# 48 GB machine leaves beside the top's routing and its side steps.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -69,6 +72,9 @@ function_group &
 function_pid=$!
 layout_group
 wait "$function_pid"
+
+# top mutants, alone
+step top_mutants    signoff run signoff/lsc_top.toml --only mutants -j 6 --out build/signoff/mutants_top
 
 passed=$(grep -c "^pass" build/ci/results)
 failed=$(grep -c "^fail" build/ci/results)
