@@ -62,10 +62,16 @@ build/lsc_top/cts.done: build/lsc_top/cts.key
 	touch $@
 
 # global route
-# Detailed routing starts only from a global route with no overflow. After
-# each incremental route of the repairs, an edge may stand over the capacity
-# that the layer reserve leaves, but only where the router reports free
-# tracks on every such edge (GRT-9010), so that no real track is over.
+# Detailed routing starts only from a global route with no real track over.
+# An edge may stand over the capacity that the layer reserve leaves, but
+# only where the router reports free tracks on every such edge (GRT-9010),
+# and after the first route on no more than a few edges; more means a
+# placement to mend first. The detailed router's markers then decide: T23
+# left one M2 edge one track over the reserve, at clock leaves in the strip,
+# and routed with no marker, while T17a's edge below the SRAM row left a
+# knot of 23.
+TOP_GRT_RESERVE_EDGES := 3
+
 build/lsc_top/grt.key: build/lsc_top/cts.done FORCE
 	$(call content_key,flow/lsc_top/route_grt_layers.tcl tools/route_top_grt.tcl)
 
@@ -75,9 +81,13 @@ build/lsc_top/grt.done: build/lsc_top/grt.key build/lsc_top/cts.done
 	$(call top_stage_report,grt,5_1_grt.odb,grt,REPORT_MODE=func)
 	@grep -h -B10 "^Total" $(TOP_ROUTE_LOGS)/5_1_grt.log | tail -11
 	@overflow=$$(awk '/^Total/ {print $$NF}' $(TOP_ROUTE_LOGS)/5_1_grt.log | tail -1); \
-	  if [ "$$overflow" != "0" ]; then echo "global route overflow $$overflow"; exit 1; fi
+	  case "$$overflow" in ''|*[!0-9]*) echo "global route: no overflow figure read"; exit 1;; esac; \
+	  if [ "$$overflow" -gt $(TOP_GRT_RESERVE_EDGES) ]; then echo "global route overflow $$overflow"; exit 1; fi; \
+	  if [ "$$overflow" != "0" ] && ! grep -q "GRT-9010" $(TOP_ROUTE_LOGS)/5_1_grt.log; then \
+	    echo "global route overflow $$overflow, with no word on free tracks"; exit 1; fi; \
+	  echo "global route overflow $$overflow, over the reserve only"
 	@over=$$(grep -h "GRT-9010" $(TOP_ROUTE_LOGS)/5_1_grt.log | grep -vc "all have free tracks"); \
-	  if [ "$$over" != "0" ]; then echo "global route: $$over incremental routes over real capacity"; exit 1; fi
+	  if [ "$$over" != "0" ]; then echo "global route: $$over routes over real capacity"; exit 1; fi
 	@for report in $(TOP_ROUTE_ORFS_REPORTS)/congestion*.rpt; do \
 	  if [ -s "$$report" ] && ! grep -q "GRT-9010" $(TOP_ROUTE_LOGS)/5_1_grt.log; then \
 	    echo "global route overflow in $$report, with no word on free tracks"; exit 1; fi; \
