@@ -50,6 +50,8 @@ module lsc_top_tb;
   localparam int INJECT_RAW = 0;
   localparam int INJECT_SLIP = 1;
   localparam int INJECT_IDLE = 2;
+  localparam int INJECT_TAIL = 3;
+  localparam int INJECT_HALF = 4;
 
   // reference outcomes
   localparam int REF_COMPARE = 0;
@@ -539,20 +541,40 @@ module lsc_top_tb;
     return int'(1000 * RX_PERIOD * (RX_DUTY_LOW + (RX_DUTY_HIGH - RX_DUTY_LOW) * real'((port + seed) % PORTS) / (PORTS - 1)));
   endfunction
 
+  // A slip by one clock edge: while half_shift is set, each beat goes out
+  // one 20-bit half late, behind the half held back from the beat before.
+  bit half_shift [PORTS];
+  logic [19:0] half_held [PORTS];
+  logic [19:0] half_last [PORTS];
+
+  // The link repeats the last half it sent, or, while shifted, drops the
+  // half it holds, which brings the beats back to their edges.
+  function automatic void slip_half(int port);
+    half_held[port] = half_last[port];
+    half_shift[port] = !half_shift[port];
+  endfunction
+
   // Each half of a beat is centred on its edge, with every phase a whole
   // number of picoseconds.
   task automatic send_beat(int port, logic [39:0] beat, output realtime fall);
     int high_ps;
     int low_ps;
+    logic [39:0] lanes;
 
     high_ps = rx_high_ps(port);
     low_ps = int'(RX_PERIOD * 1000) - high_ps;
     while (!rx_run[port]) #(RX_PERIOD);
-    rx_data[port] = beat[19:0];
+    lanes = beat;
+    if (half_shift[port]) begin
+      lanes = {beat[19:0], half_held[port]};
+      half_held[port] = beat[39:20];
+    end
+    half_last[port] = lanes[39:20];
+    rx_data[port] = lanes[19:0];
     #(0.001 * (low_ps / 2));
     rx_clk[port] = 1'b1;
     #(0.001 * (high_ps / 2));
-    rx_data[port] = beat[39:20];
+    rx_data[port] = lanes[39:20];
     #(0.001 * (high_ps - high_ps / 2));
     rx_clk[port] = 1'b0;
     fall = $realtime;
@@ -598,8 +620,10 @@ module lsc_top_tb;
   endfunction
 
   // The next word on the link: an injection, a record of a core whose stop
-  // is low, or an idle record. Returns 1 for a record, 2 for a slipped beat.
+  // is low, or an idle record. Returns 1 for a record, 2 for a slipped beat,
+  // 3 for the last two beats of the word alone and 4 for a slipped half.
   logic [159:0] link_word [PORTS];
+  realtime slip_time [PORTS];
 
   function automatic int next_link_word(int port);
     int core;
@@ -609,7 +633,10 @@ module lsc_top_tb;
     if (inject_queue[port].count() > 0) begin
       injection = inject_queue[port].take();
       if (injection.kind == INJECT_SLIP) return 2;
-      if (injection.kind == INJECT_RAW) link_word[port] = injection.word;
+      if (injection.kind == INJECT_RAW || injection.kind == INJECT_TAIL) link_word[port] = injection.word;
+      if (injection.kind == INJECT_TAIL || injection.kind == INJECT_HALF) slip_time[port] = $realtime;
+      if (injection.kind == INJECT_TAIL) return 3;
+      if (injection.kind == INJECT_HALF) return 4;
       return 0;
     end
     if (!link_on[port] || !rx_run[port]) return 0;
@@ -636,6 +663,14 @@ module lsc_top_tb;
       kind = next_link_word(port);
       if (kind == 2) begin
         send_beat(port, IDLE_RECORD[39:0], fall);
+        continue;
+      end
+      if (kind == 3) begin
+        for (int beat = 2; beat < 4; beat++) send_beat(port, link_word[port][40 * beat +: 40], fall);
+        continue;
+      end
+      if (kind == 4) begin
+        slip_half(port);
         continue;
       end
       start = $realtime;
@@ -896,12 +931,17 @@ module lsc_top_tb;
   int host_reset_edges = 0;
   int core_reset_host_edges = 0;
 
+  // last rises of the handshake clocks, for the edge checks below
+  realtime host_rise_time = -1.0;
+  realtime csr_rise_time = -1.0;
+
   // Each count is of the clock edges already past when the check samples,
   // so the value checked is the one left by the last edge of the allowance.
   localparam int HOST_CLOSE_EDGES = 4;
   localparam int CORE_CLOSE_HOST_EDGES = 8;
 
   always @(posedge clk_host) begin
+    host_rise_time = $realtime;
     if (monitors_on) begin
       if (rst_host_n && previous_m_valid === 1'b1 && previous_m_ready !== 1'b1) begin
         if (m_axis_tvalid !== 1'b1) fail("m_axis_tvalid fell before the beat was taken");
@@ -934,6 +974,25 @@ module lsc_top_tb;
   int core_reset_edges = 0;
   int core_reset_csr_edges = 0;
 
+  // Only a register reset that overlaps a core reset clears the handshakes:
+  // one low at some time from the fall of rst_core_n to the fourth clk_csr
+  // edge after the restart. Responses are held to their rules again 8
+  // clk_csr edges after both resets and that window have ended. The
+  // clk_core monitor catches a pulse while clk_csr is stopped.
+  localparam int CORE_RESTART_EDGES = 4;
+  localparam int HANDSHAKE_SETTLE_EDGES = 8;
+  int core_restart_edges = 0;
+  int handshake_clear_edges = 0;
+
+  function automatic bit csr_overlaps_core();
+    return !rst_csr_n && (!rst_core_n || core_restart_edges < CORE_RESTART_EDGES);
+  endfunction
+
+  // At power-up clk_csr is undefined until the divider stops it, so the
+  // register port may see no edge before the restart: its readies, which
+  // change only on clk_csr edges, are known from then on.
+  bit csr_power_up = 1'b1;
+
   // Edges are counted from the first one after the fall. The bench often
   // drops rst_core_n at a clk_core edge, which is not after it, so the
   // tasks that drop it note the time themselves.
@@ -941,6 +1000,8 @@ module lsc_top_tb;
   bit port_reset_held [PORTS];
 
   always @(posedge clk_core) begin
+    if (!rst_core_n) core_restart_edges = 0;
+    if (csr_overlaps_core()) handshake_clear_edges = HANDSHAKE_SETTLE_EDGES;
     if (monitors_on) begin
       for (int port = 0; port < PORTS; port++) begin
         if ((core_reset_edges >= RESET_REACH_EDGES || port_reset_held[port]) && rx_stop[port] !== ALL_CORES)
@@ -952,7 +1013,7 @@ module lsc_top_tb;
       // clk_csr stopped low, after the register port has closed
       if (core_reset_edges >= DIVIDER_STOP_EDGES + 1) begin
         if (clk_csr !== 1'b0) fail($sformatf("clk_csr %b %0d rising clk_core edges into rst_core_n", clk_csr, core_reset_edges));
-        if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
+        if (!csr_power_up && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
           fail($sformatf("register port ready (aw %b w %b ar %b) with clk_csr stopped for rst_core_n",
                          s_axil_awready, s_axil_wready, s_axil_arready));
       end
@@ -971,6 +1032,10 @@ module lsc_top_tb;
       fail($sformatf("clk_csr rose %0d rising clk_core edges into rst_core_n", core_reset_edges));
 
   // register port
+  // Edges of a register reset count from the first clk_csr edge after the
+  // fall, so the tasks that drop rst_csr_n note the time, as for rst_core_n.
+  localparam int CSR_RESET_CLOSE_EDGES = 2;
+  realtime csr_fall_time = 0.0;
   int csr_reset_edges = 0;
   logic previous_bvalid = 1'b0;
   logic previous_bready = 1'b0;
@@ -981,23 +1046,31 @@ module lsc_top_tb;
   bit show_axil = 1'b0;
 
   always @(posedge clk_csr) begin
+    csr_rise_time = $realtime;
     if (show_axil) note($sformatf("axil ar %b/%b r %b/%b %h aw %b/%b w %b/%b b %b/%b", s_axil_arvalid, s_axil_arready,
                                   s_axil_rvalid, s_axil_rready, s_axil_rdata, s_axil_awvalid, s_axil_awready,
                                   s_axil_wvalid, s_axil_wready, s_axil_bvalid, s_axil_bready));
+    if (csr_overlaps_core()) handshake_clear_edges = HANDSHAKE_SETTLE_EDGES;
+    if (rst_core_n) csr_power_up = 1'b0;
     if (monitors_on) begin
-      if (csr_reset_edges >= 2 && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
-        fail("register port ready during rst_csr_n");
+      if (csr_reset_edges >= CSR_RESET_CLOSE_EDGES && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+        fail($sformatf("register port ready %0d rising clk_csr edges into rst_csr_n", csr_reset_edges));
       if (core_reset_csr_edges >= CSR_CLOSE_EDGES && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
         fail($sformatf("register port ready %0d rising clk_csr edges into rst_core_n", core_reset_csr_edges));
-      if (rst_csr_n && previous_bvalid === 1'b1 && previous_bready !== 1'b1 && s_axil_bvalid !== 1'b1)
-        fail("s_axil_bvalid fell before bready");
-      if (rst_csr_n && previous_rvalid === 1'b1 && previous_rready !== 1'b1
+      if (handshake_clear_edges == 0 && previous_bvalid === 1'b1 && previous_bready !== 1'b1 && s_axil_bvalid !== 1'b1)
+        fail($sformatf("s_axil_bvalid fell before bready, rst_csr_n %b", rst_csr_n));
+      if (handshake_clear_edges == 0 && previous_rvalid === 1'b1 && previous_rready !== 1'b1
           && (s_axil_rvalid !== 1'b1 || s_axil_rdata !== previous_rdata))
-        fail($sformatf("s_axil read response changed before rready: rvalid %b rdata %h, was %h", s_axil_rvalid, s_axil_rdata, previous_rdata));
+        fail($sformatf("s_axil read response changed before rready, rst_csr_n %b: rvalid %b rdata %h, was %h", rst_csr_n,
+                       s_axil_rvalid, s_axil_rdata, previous_rdata));
       if (rst_csr_n && csr_reset_edges == 0 && ($isunknown(s_axil_bvalid) || $isunknown(s_axil_rvalid)))
         fail("register port response valid unknown");
     end
-    csr_reset_edges = rst_csr_n ? 0 : csr_reset_edges + 1;
+    if (!rst_csr_n && $realtime > csr_fall_time) csr_reset_edges++;
+    if (rst_csr_n) csr_reset_edges = 0;
+    if (!rst_core_n) core_restart_edges = 0;
+    else if (core_restart_edges < CORE_RESTART_EDGES) core_restart_edges++;
+    if (handshake_clear_edges > 0 && rst_csr_n && rst_core_n && core_restart_edges >= CORE_RESTART_EDGES) handshake_clear_edges--;
     if (!rst_core_n && $realtime > core_fall_time) core_reset_csr_edges++;
     if (rst_core_n) core_reset_csr_edges = 0;
     previous_bvalid = s_axil_bvalid;
@@ -1005,6 +1078,27 @@ module lsc_top_tb;
     previous_rvalid = s_axil_rvalid;
     previous_rready = s_axil_rready;
     previous_rdata = s_axil_rdata;
+  end
+
+  // The register port's readies and responses change only on rising edges
+  // of clk_csr, and s_axis_tready and m_axis_tvalid only on rising edges of
+  // clk_host, also while their resets fall. A flop's output changes after
+  // the monitors of its clock edge have noted the rise, so each change is
+  // judged at once against the last rise. Each process waits on an event
+  // control, so that Verilator does not take it for combinational logic. In
+  // scan mode the resets pass around their synchronizers.
+  always begin
+    @(s_axil_awready or s_axil_wready or s_axil_arready or s_axil_bvalid or s_axil_rvalid or s_axil_rdata);
+    if (monitors_on && !scan_mode && $realtime != csr_rise_time)
+      fail($sformatf("register port ready or response changed off the clk_csr edge at %0.3f ns (aw %b w %b ar %b b %b r %b)",
+                     csr_rise_time, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+  end
+
+  always begin
+    @(s_axis_tready or m_axis_tvalid);
+    if (monitors_on && !scan_mode && $realtime != host_rise_time)
+      fail($sformatf("s_axis_tready or m_axis_tvalid changed off the clk_host edge at %0.3f ns (tready %b tvalid %b)",
+                     host_rise_time, s_axis_tready, m_axis_tvalid));
   end
 
   // Register accesses are served by one process for writes and one for
@@ -1023,6 +1117,13 @@ module lsc_top_tb;
   int unsigned reads_issued = 0;
   int unsigned reads_done = 0;
   logic [31:0] read_result;
+
+  // responses of the last transfers, unknown until they come
+  logic [1:0] write_response;
+  logic [1:0] read_response;
+
+  // While set, a write given address first holds back its data.
+  bit write_data_held = 1'b0;
 
   // order: 0 address and data together, 1 address first, 2 data first
   task automatic axil_write(logic [11:0] address, logic [31:0] data, int order = 0, logic [3:0] strobe = 4'hF);
@@ -1088,6 +1189,7 @@ module lsc_top_tb;
       data_done = 1'b0;
       finished_write = 1'b0;
       cycles = 0;
+      write_response = 2'bxx;
       while (!finished_write) begin
         @(posedge clk_csr);
         cycles++;
@@ -1097,8 +1199,8 @@ module lsc_top_tb;
         if (s_axil_awvalid && s_axil_awready) begin
           address_done = 1'b1;
           next_awvalid = 1'b0;
-          if (request.order == 1) next_wvalid = 1'b1;
         end
+        if (request.order == 1 && address_done && !data_done && !s_axil_wvalid) next_wvalid = !write_data_held;
         if (s_axil_wvalid && s_axil_wready) begin
           data_done = 1'b1;
           next_wvalid = 1'b0;
@@ -1107,6 +1209,7 @@ module lsc_top_tb;
         if (s_axil_bvalid && s_axil_bready) begin
           if (!address_done || !data_done) fail($sformatf("write response at %03h before address and data were taken", request.address));
           if (s_axil_bresp !== 2'b00) fail($sformatf("write to %03h answered %b", request.address, s_axil_bresp));
+          write_response = s_axil_bresp;
           next_bready = 1'b0;
           finished_write = 1'b1;
         end else if (address_done && data_done) begin
@@ -1149,6 +1252,7 @@ module lsc_top_tb;
       finished_read = 1'b0;
       cycles = 0;
       read_result = '0;
+      read_response = 2'bxx;
       while (!finished_read) begin
         @(posedge clk_csr);
         cycles++;
@@ -1163,6 +1267,7 @@ module lsc_top_tb;
           if (s_axil_rresp !== 2'b00) fail($sformatf("read of %03h answered %b", request.address, s_axil_rresp));
           if ($isunknown(s_axil_rdata)) fail($sformatf("read of %03h unknown: %h", request.address, s_axil_rdata));
           read_result = s_axil_rdata;
+          read_response = s_axil_rresp;
           next_rready = 1'b0;
           finished_read = 1'b1;
         end else if (address_done) begin
@@ -1518,7 +1623,9 @@ module lsc_top_tb;
     rst_core_n = 1'b1;
     rst_csr_n = 1'b1;
     rst_host_n = 1'b1;
+    csr_power_up = 1'b1;
     #0.01;
+    csr_fall_time = $realtime;
     rst_csr_n = 1'b0;
     rst_host_n = 1'b0;
     if (rx_run.and() == 1'b0) #(5.0);
@@ -1625,6 +1732,150 @@ module lsc_top_tb;
     expect_reg(REG_LOG_STATUS, 32'h0, "LOG_STATUS after rst_core_n");
   endtask
 
+  // Register resets with transfers open. rst_csr_n falls a fraction of a ns
+  // after a clk_csr edge and holds for 16 to 23 ns, which returns every
+  // setting to its reset value.
+  localparam int CSR_ANSWER_CYCLES = 200;
+
+  task automatic csr_reset_after_edge(output realtime release_time);
+    #(0.1 + 0.1 * random.below(6));
+    note("rst_csr_n low with register transfers open");
+    csr_fall_time = $realtime;
+    rst_csr_n = 1'b0;
+    #(16.0 + random.below(8));
+    rst_csr_n = 1'b1;
+    release_time = $realtime;
+    for (int port = 0; port < PORTS; port++) begin
+      model_mask[port] = '0;
+      for (int core = 0; core < CORES; core++) model_enable[port][core] = 1'b1;
+    end
+  endtask
+
+  // A read and a write taken together at a clk_csr edge, the last one before
+  // rst_csr_n falls or the one before that. Each is answered OKAY at the
+  // latest once the reset has ended, and the read returns the value from
+  // before the reset.
+  task automatic transfers_into_csr_reset(int edges_before);
+    logic [31:0] value;
+    logic [4:0] kept;
+    logic [4:0] written;
+    int read_port;
+    int write_port;
+    int ports [2];
+    string roles [2];
+    realtime release_time;
+    realtime read_end;
+    realtime write_end;
+    string taken;
+
+    read_port = int'(random.below(PORTS));
+    write_port = (read_port + 1 + int'(random.below(PORTS - 1))) % PORTS;
+    kept = 5'(1 + random.below(31));
+    written = 5'(1 + random.below(31));
+    taken = "taken at the last clk_csr edge before rst_csr_n fell";
+    if (edges_before > 0) taken = "taken one clk_csr edge before the last one before rst_csr_n fell";
+    axil_write(port_reg(read_port, REG_FIELD_MASK), 32'(kept));
+    model_mask[read_port] = kept;
+    note($sformatf("read of port %0d and write of port %0d %s", read_port, write_port, taken));
+    release_time = 0.0;
+    fork
+      begin
+        axil_read(port_reg(read_port, REG_FIELD_MASK), value);
+        read_end = $realtime;
+      end
+      begin
+        axil_write(port_reg(write_port, REG_FIELD_MASK), 32'(written));
+        write_end = $realtime;
+      end
+      begin
+        do @(posedge clk_csr);
+        while (s_axil_arvalid !== 1'b1 || s_axil_arready !== 1'b1);
+        if (s_axil_awvalid !== 1'b1 || s_axil_awready !== 1'b1 || s_axil_wvalid !== 1'b1 || s_axil_wready !== 1'b1)
+          fail($sformatf("register read and write not taken at one clk_csr edge (aw %b/%b w %b/%b)", s_axil_awvalid,
+                         s_axil_awready, s_axil_wvalid, s_axil_wready));
+        repeat (edges_before) @(posedge clk_csr);
+        csr_reset_after_edge(release_time);
+      end
+    join
+    if (read_response !== 2'b00 || read_end > release_time + CSR_ANSWER_CYCLES * period_ns)
+      fail($sformatf("read of FIELD_MASK of port %0d %s: response %b %0.1f ns after the release, OKAY within %0d clk_core cycles expected",
+                     read_port, taken, read_response, read_end - release_time, CSR_ANSWER_CYCLES));
+    if (value !== 32'(kept))
+      fail($sformatf("read of FIELD_MASK of port %0d %s returns %h, the value before the reset was %h", read_port, taken, value, kept));
+    if (write_response !== 2'b00 || write_end > release_time + CSR_ANSWER_CYCLES * period_ns)
+      fail($sformatf("write of FIELD_MASK of port %0d %s: response %b %0.1f ns after the release, OKAY within %0d clk_core cycles expected",
+                     write_port, taken, write_response, write_end - release_time, CSR_ANSWER_CYCLES));
+
+    // both settings back at their reset value
+    ports = '{read_port, write_port};
+    roles = '{"read", "write"};
+    foreach (ports[i])
+      expect_reg(port_reg(ports[i], REG_FIELD_MASK), 32'h0, $sformatf("FIELD_MASK of port %0d after the reset that followed its %s",
+                                                                   ports[i], roles[i]));
+  endtask
+
+  // A write whose address alone is taken before rst_csr_n falls, its data
+  // offered from the first clk_csr cycle after the release. It completes at
+  // its own address with its own data, and so does the next write; no other
+  // setting changes.
+  task automatic address_before_csr_reset();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [11:0] address;
+    logic [4:0] first_mask;
+    logic [4:0] second_mask;
+    int first_port;
+    int second_port;
+    realtime release_time;
+    realtime write_end;
+
+    first_port = int'(random.below(PORTS));
+    second_port = (first_port + 1 + int'(random.below(PORTS - 1))) % PORTS;
+    first_mask = 5'(1 + random.below(31));
+    second_mask = first_mask ^ 5'(1 + random.below(31));
+    note($sformatf("write of port %0d with its address taken before rst_csr_n fell, then a write of port %0d", first_port,
+                   second_port));
+    write_data_held = 1'b1;
+    release_time = 0.0;
+    fork
+      begin
+        axil_write(port_reg(first_port, REG_FIELD_MASK), 32'(first_mask), 1);
+        write_end = $realtime;
+      end
+      begin
+        do @(posedge clk_csr);
+        while (s_axil_awvalid !== 1'b1 || s_axil_awready !== 1'b1);
+        csr_reset_after_edge(release_time);
+        write_data_held = 1'b0;
+      end
+    join
+    if (write_response !== 2'b00 || write_end > release_time + CSR_ANSWER_CYCLES * period_ns)
+      fail($sformatf("write of FIELD_MASK of port %0d, address before rst_csr_n and data after: response %b %0.1f ns after the release, OKAY within %0d clk_core cycles expected",
+                     first_port, write_response, write_end - release_time, CSR_ANSWER_CYCLES));
+    model_mask[first_port] = first_mask;
+    axil_write(port_reg(second_port, REG_FIELD_MASK), 32'(second_mask), int'(random.below(3)));
+    model_mask[second_port] = second_mask;
+
+    // every setting: FIELD_MASK and CORE_ENABLE of each port, then PORT_RESET
+    for (int i = 0; i <= 2 * PORTS; i++) begin
+      address = REG_PORT_RESET;
+      expected = 32'h0;
+      if (i < 2 * PORTS) address = port_reg(i / 2, i % 2 == 0 ? REG_FIELD_MASK : REG_CORE_ENABLE);
+      if (i < 2 * PORTS && i % 2 == 0) expected = 32'(model_mask[i / 2]);
+      if (i < 2 * PORTS && i % 2 == 1) expected = 32'(ALL_CORES);
+      axil_read(address, value);
+      if (value !== expected)
+        fail($sformatf("register %03h reads %h after writes of %h to FIELD_MASK of port %0d (address before rst_csr_n) and %h to port %0d, expected %h",
+                       address, value, first_mask, first_port, second_mask, second_port, expected));
+    end
+
+    // masks back to 0
+    for (int i = 0; i < 2; i++) begin
+      model_mask[i == 0 ? first_port : second_port] = '0;
+      axil_write(port_reg(i == 0 ? first_port : second_port, REG_FIELD_MASK), 32'h0, int'(random.below(3)));
+    end
+  endtask
+
   task automatic test_reset_csr();
     logic [31:0] value;
 
@@ -1644,6 +1895,7 @@ module lsc_top_tb;
     traffic(8'hFF, 60);
     #(200.0 + random.below(100));
     note("rst_csr_n low in mid-traffic");
+    csr_fall_time = $realtime;
     rst_csr_n = 1'b0;
     #(16.0 + random.below(10));
     rst_csr_n = 1'b1;
@@ -1657,6 +1909,10 @@ module lsc_top_tb;
     hold_core[3][1] = 1'b0;
     drain();
     check_all_ports();
+
+    // transfers open when the register reset falls
+    for (int edges_before = 0; edges_before < 2; edges_before++) transfers_into_csr_reset(edges_before);
+    address_before_csr_reset();
   endtask
 
   task automatic test_reset_host();
@@ -2010,6 +2266,107 @@ module lsc_top_tb;
     for (int core = 0; core < CORES; core++) mark_out_of_step(port, core);
   endtask
 
+  // falling edge of a beat on the link
+  function automatic realtime beat_fall_time(int port, realtime start, int beat);
+    int high_ps;
+    int low_ps;
+
+    high_ps = rx_high_ps(port);
+    low_ps = int'(RX_PERIOD * 1000) - high_ps;
+    return start + beat * RX_PERIOD + 0.001 * (low_ps / 2 + high_ps);
+  endfunction
+
+  // Slips of an idle link, on a locked port: the link repeats the last two
+  // words of an idle record, or one 20-bit half, and goes on sending idle
+  // records. Lane 4 is low on both edges of every idle beat, so the first
+  // record assembled across either slip has valid = 0 and differs from the
+  // pattern, at every CORES: a framing error. The lock drops, every core goes
+  // out of step, no record is admitted, and the receiver locks again on the
+  // idle records that follow. The slipped half is dropped again three idle
+  // records later, since the receiver cannot lock half a beat off its edges.
+  task automatic idle_slip(int port, int kind);
+    inject_t injection;
+    string slip;
+    int unsigned decoded_before;
+    realtime start;
+    realtime bad_end;
+    realtime give_up;
+    logic [31:0] value;
+    logic [11:0] address;
+    logic [11:0] offsets [6];
+    logic [31:0] expected [6];
+    logic [31:0] cares [6];
+    string names [6];
+
+    slip = "two-word slip";
+    if (kind == INJECT_HALF) slip = "one-edge slip";
+    note($sformatf("port %0d: %s of the idle link", port, slip));
+    decoded_before = decoders[port].records;
+    slip_time[port] = -1.0;
+    injection.word = IDLE_RECORD;
+    injection.kind = kind;
+    inject_queue[port].put(injection);
+    if (kind == INJECT_HALF) begin
+      injection.kind = INJECT_IDLE;
+      repeat (3) inject_queue[port].put(injection);
+      injection.kind = INJECT_HALF;
+      inject_queue[port].put(injection);
+    end
+    exp_lock_losses[port]++;
+    note_error(port, 3, 0);
+
+    // Lock lost at the first record across the slip, its fourth beat from
+    // the slip on: every stop high within 2 rx clock cycles plus 10 clk_core
+    // cycles of the falling edge of that beat.
+    while (slip_time[port] < 0.0) #0.1;
+    start = slip_time[port];
+    bad_end = beat_fall_time(port, start, 3);
+    give_up = bad_end + 2 * RX_PERIOD + 10 * period_ns;
+    while (rx_stop[port] !== ALL_CORES && $realtime < give_up) #0.05;
+    if (rx_stop[port] !== ALL_CORES)
+      fail($sformatf("port %0d: stops %b %0.2f ns after the first record across the %s ended, the lock held past it", port,
+                     rx_stop[port], $realtime - bad_end, slip));
+    else
+      note($sformatf("port %0d: stops high %0.2f ns after the first record across the %s ended", port, $realtime - bad_end, slip));
+    for (int core = 0; core < CORES; core++) mark_out_of_step(port, core);
+
+    // locked again on the idle records after it
+    while (injections_left(port) > 0) #1;
+    give_up = $realtime + 400.0;
+    while (rx_stop[port] !== '0 && $realtime < give_up) #1;
+    if (rx_stop[port] !== '0) fail($sformatf("port %0d: stops %b 400 ns after the %s, no lock again", port, rx_stop[port], slip));
+    #150;
+
+    // locked, one loss of lock as the first error, every core out of step, nothing admitted
+    offsets = '{REG_PORT_STATUS, REG_LOCK_LOSSES, REG_FIRST_ERROR, REG_OUT_OF_STEP, REG_REC_DROPS, REG_COMPARES};
+    expected = '{32'h1 << port, 32'(exp_lock_losses[port]), 32'(exp_first_error[port]), 32'(ALL_CORES),
+                 32'(exp_rec_drops[port]), 32'(exp_compares[port])};
+    cares = '{32'h1 << port, '1, '1, '1, '1, '1};
+    names = '{"PORT_STATUS", "LOCK_LOSSES", "FIRST_ERROR", "OUT_OF_STEP", "REC_DROPS", "COMPARES"};
+    foreach (offsets[i]) begin
+      address = offsets[i];
+      if (i > 0) address = port_reg(port, offsets[i]);
+      axil_read(address, value);
+      if ((value & cares[i]) !== (expected[i] & cares[i]))
+        fail($sformatf("port %0d %s (%03h) reads %h after the %s, expected %h", port, names[i], address, value & cares[i], slip,
+                       expected[i] & cares[i]));
+    end
+    if (decoders[port].records != decoded_before)
+      fail($sformatf("port %0d: %0d records in the trace after the %s, the link sent none", port,
+                     decoders[port].records - decoded_before, slip));
+  endtask
+
+  // Both slips at once, on the two ports that the other errors leave alone.
+  // Each call site is inlined with its own variables, so the two run apart.
+  task automatic idle_slips();
+    link_on[PORTS - 2] = 1'b0;
+    link_on[PORTS - 1] = 1'b0;
+    fork
+      idle_slip(PORTS - 2, INJECT_TAIL);
+      idle_slip(PORTS - 1, INJECT_HALF);
+    join
+  endtask
+
   task automatic test_errors();
     int queued_core;
     int disabled_core;
@@ -2086,6 +2443,7 @@ module lsc_top_tb;
     traffic(8'hFF, 30);
     drain();
     check_all_ports();
+    idle_slips();
   endtask
 
   // A record of port and core whose reference differs as kind says.
@@ -2498,6 +2856,7 @@ module lsc_top_tb;
         2: begin
           repeat (offset) @(posedge clk_csr);
           note("rst_csr_n low for 16 ns");
+          csr_fall_time = $realtime;
           rst_csr_n = 1'b0;
           #16.0;
           rst_csr_n = 1'b1;
@@ -2520,6 +2879,7 @@ module lsc_top_tb;
               rst_host_n = 1'b1;
             end
             begin
+              csr_fall_time = $realtime;
               rst_csr_n = 1'b0;
               #16.0;
               rst_csr_n = 1'b1;
@@ -2846,11 +3206,14 @@ module lsc_top_tb;
 
   // Scan mode with the functional clocks running. clk_csr must follow
   // clk_core through the bypass, also while rst_core_n stops the divider,
-  // and each reset pin must reach its logic around its synchronizer: the
-  // register port's ready returns exactly two clk_csr edges sooner after
-  // rst_csr_n than in functional mode, and s_axis_tready at least two
+  // and each reset pin must reach its logic around its synchronizers. Both
+  // rst_csr_n and rst_host_n pass two synchronizers of two stages each, so
+  // the register port's ready returns exactly four clk_csr edges sooner
+  // after rst_csr_n than in functional mode, and s_axis_tready at least four
   // clk_host edges sooner after rst_host_n. The bench then leaves scan mode,
   // resets the block as at power-up and runs traffic.
+  localparam int SCAN_CSR_EDGES_SAVED = 4;
+  localparam int SCAN_HOST_EDGES_SAVED = 4;
   localparam int SCAN_CYCLES = 64;
 
   int csr_rise_count = 0;
@@ -2871,6 +3234,7 @@ module lsc_top_tb;
   task automatic csr_release_edges(output int edges);
     @(posedge clk_csr);
     #(DRIVE_DELAY);
+    csr_fall_time = $realtime;
     rst_csr_n = 1'b0;
     #16.0;
     @(posedge clk_csr);
@@ -2942,10 +3306,12 @@ module lsc_top_tb;
     csr_follow_on = 1'b0;
     note($sformatf("ready %0d clk_csr edges after rst_csr_n, %0d in scan mode; s_axis_tready %0d clk_host edges after rst_host_n, %0d in scan mode",
                    csr_func, csr_scan, host_func, host_scan));
-    if (csr_scan != csr_func - 2)
-      fail($sformatf("scan mode: register port ready %0d clk_csr edges after rst_csr_n, %0d in functional mode", csr_scan, csr_func));
-    if (host_scan > host_func - 2)
-      fail($sformatf("scan mode: s_axis_tready %0d clk_host edges after rst_host_n, %0d in functional mode", host_scan, host_func));
+    if (csr_scan != csr_func - SCAN_CSR_EDGES_SAVED)
+      fail($sformatf("scan mode: register port ready %0d clk_csr edges after rst_csr_n, %0d in functional mode, %0d sooner expected",
+                     csr_scan, csr_func, SCAN_CSR_EDGES_SAVED));
+    if (host_scan > host_func - SCAN_HOST_EDGES_SAVED)
+      fail($sformatf("scan mode: s_axis_tready %0d clk_host edges after rst_host_n, %0d in functional mode, at least %0d sooner expected",
+                     host_scan, host_func, SCAN_HOST_EDGES_SAVED));
 
     // functional mode again, from a reset
     @(posedge clk_core);
@@ -3238,6 +3604,10 @@ module lsc_top_tb;
       rx_phase[port] = 0.137 * port + 0.001 * random.below(1000);
       link_on[port] = 1'b1;
       link_next_core[port] = 0;
+      half_shift[port] = 1'b0;
+      half_held[port] = '0;
+      half_last[port] = '0;
+      slip_time[port] = 0.0;
       records_sent[port] = 0;
       first_start[port] = 0.0;
       last_end[port] = 0.0;
