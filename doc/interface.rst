@@ -93,7 +93,9 @@ interface closes a few cycles after its reset pin falls:
   address alone was accepted takes its data once the ready signals rise. A
   read accepted before ``rst_csr_n`` falls returns the value from before the
   reset. One accepted after the fall, while the ready signals are still high,
-  can return the value from before or after it.
+  can return the value from before or after it. A setting written by a
+  transfer accepted before the fall returns to its reset value with the
+  others.
 
 The register port's ready signals and responses change only on rising edges
 of ``clk_csr``, and ``s_axis_tready`` and ``m_axis_tvalid`` only on rising
@@ -111,7 +113,8 @@ cycles of the later of ``rst_csr_n`` and the restart of ``clk_csr``.
 
 At power-up ``clk_csr`` starts only once ``rst_core_n`` is released, so
 ``rst_csr_n`` must be held for its minimum length after that, that is, at
-least 16 ns after ``rst_core_n`` rises. ``rst_host_n`` should be released
+least 16 ns after ``rst_core_n`` rises. The register port's ready signals
+are then low from the second rising edge of ``clk_csr``. ``rst_host_n`` should be released
 before or with ``rst_core_n``, that is, no more than 8 ns after it. If it is
 released later, it acts as a host reset alone and marks every core out of
 step, and each port then needs a port reset. A ``rst_csr_n`` pulse that falls wholly while ``clk_csr`` is
