@@ -331,6 +331,41 @@ capture insertion 68.2 and 37.6 ps, skew 3.9 and 1.2 ps, worst mismatch
 -18.5 and -9.1 ps at SS and FF. The host port buffers sit on paths that
 have room, and none is on a clock.
 
+Run H7: the mended RTL's layouts
+--------------------------------
+
+H7 times T23 flat with the partition of P14, from the netlists and
+parasitics of the sign-off runs TS7 and PS10 (``make flat-timing
+clock-report capture-port capture-top``, with the constraints of commit
+f8dac25, on 2 sessions beside those runs). Flat timing passes: setup
++18.3 ps at SS, at ``u_csr/port_word[7]``, and hold +26.9 ps at SS and
++8.3 ps at FF in both modes. The capture of all eight ports passes.
+The clock report fails on one figure:
+
+================================  =============  =============  =============
+Figure                            H6 (T21)       H7 (T23)       Limit
+================================  =============  =============  =============
+clk_core mean, hierarchy, SS      666.9 ps       674.7 ps       650 +/-19.5
+clk_core skew, hierarchy, SS      51.4 ps        89.3 ps        120 ps
+clk_core skew, hierarchy, FF      40.9 ps        53.7 ps        120 ps
+clk_core skew in a partition      13.0 ps        14.5 ps        60 ps
+clk_csr mean, SS                  762.5 ps       757.6 ps       765 +/-22.9
+capture insertion, SS / FF        68.2 / 37.6    68.3 / 37.6    120 ps
+capture skew, SS / FF             3.9 / 1.2      4.7 / 1.4      25 ps
+lane mismatch, worst, SS / FF     -18.5 / -9.1   -18.5 / -9.0   +/-40 ps
+================================  =============  =============  =============
+
+``MISS SS clk_core insertion 674.7 ps is outside 650 +/-19.5 ps``: the
+ECO stage measured 666.3 ps on the flow's extraction, inside its window,
+and trimmed no clk_core stage. Sign-off's parasitics read 8.4 ps longer
+here (6.5 ps in T20), and a whole stage is about 24 ps, so one stage
+trimmed would have given about 651 ps. The top's registers now span 634.5
+to 723.8 ps, against 645.6 to 697.0 ps in T21, which also accounts for the
+larger skew. The miss stands in ``signoff/pending`` under
+``clk-core-insertion``. The mend is an ECO aim that adds the offset
+between the two extractions before it chooses the stages, and it needs
+the ECO stage, the final stage and the top's sign-off again.
+
 Faulty cases
 ------------
 
