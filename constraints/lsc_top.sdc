@@ -222,12 +222,17 @@ set resets [get_ports {rst_core_n rst_csr_n rst_host_n}]
 if {$mode eq "func"} {
   set_max_delay 740.7 -ignore_clock_latency -from $resets
 
+  # The host reset is the host streams' AXI reset, shared with the host
+  # fabric, and its assertion reaches s_axis_tready at once through the host
+  # synchronizer's clear. The same bound times that path, less the pin's
+  # output budget.
+
   # Each synchronizer's bypass gate passes its raw reset only with scan_mode
   # high, but the timer keeps the arc from that input with scan_mode held
   # low. Paths from a reset pin through those inputs keep the shift bound.
   set bypass_inputs {}
-  foreach sync {u_reset_core u_reset_core_notice u_reset_divider u_reset_host_core u_reset_host u_reset_host_port
-      u_reset_core_host u_reset_csr u_reset_csr_port u_reset_core_csr u_reset_core_csr_port} {
+  foreach sync {u_reset_core u_reset_core_notice u_reset_divider u_reset_host_core u_reset_host u_reset_core_host
+      u_reset_csr u_reset_csr_port u_reset_core_csr u_reset_core_csr_port} {
     set pin [get_pins -quiet $sync/u_bypass/B1]
     if {[llength $pin] == 0} {
       set pin [get_pins $sync.u_bypass/B1]

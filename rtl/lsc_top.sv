@@ -105,7 +105,6 @@ module lsc_top
   logic rst_core_notice_n;
   logic rst_divider_n;
   logic rst_host_core_n;
-  logic rst_host_async_n;
   logic rst_host_sync_n;
   logic rst_core_host_n;
   logic rst_csr_async_n;
@@ -237,28 +236,18 @@ module lsc_top
     .ASYNC_ASSERT(1'b0)
   ) u_reset_host_core (
     .clk      (clk_core),
-    .rst_in_n (rst_host_async_n),
+    .rst_in_n (rst_host_sync_n),
     .scan_mode(scan_mode),
     .rst_out_n(rst_host_core_n)
   );
 
   // host reset
-  // The host fabric runs through the host reset, so the clk_host logic takes
-  // the reset synchronized on both edges: s_axis_tready and m_axis_tvalid
-  // change only on clk_host edges. The first synchronizer asserts at once,
-  // so a reset is caught even while clk_host is stopped.
+  // The host streams' reset is their AXI reset, which the host fabric shares,
+  // so it clears s_axis_tready and m_axis_tvalid at once, also from the
+  // start state at power-up.
   lsc_reset_sync u_reset_host (
     .clk      (clk_host),
     .rst_in_n (rst_host_n),
-    .scan_mode(scan_mode),
-    .rst_out_n(rst_host_async_n)
-  );
-
-  lsc_reset_sync #(
-    .ASYNC_ASSERT(1'b0)
-  ) u_reset_host_port (
-    .clk      (clk_host),
-    .rst_in_n (rst_host_async_n),
     .scan_mode(scan_mode),
     .rst_out_n(rst_host_sync_n)
   );

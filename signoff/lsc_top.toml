@@ -66,7 +66,7 @@ reason = "outside pins, asserted asynchronously and released through lsc_reset_s
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset_core.stage2", "u_reset_host_core.stage2", "u_reset_host.stage2", "u_reset_host_port.stage2", "u_reset_core_host.stage2"]
+from = ["u_reset_core.stage2", "u_reset_host_core.stage2", "u_reset_host.stage2", "u_reset_core_host.stage2"]
 modes = ["func"]
 reason = "either stream reset clears both halves of the host stream FIFOs, each half seeing the other's through lsc_reset_sync"
 
