@@ -280,8 +280,9 @@ The register port is AXI4-Lite with 12-bit byte addresses and 32-bit data, on
 ``rst_csr_n`` its ready signals are low. A transfer that the port accepted
 before either reset completes normally, at the latest once ``clk_csr`` runs
 again. A register reset that overlaps a core reset, as at power-up, clears
-the port's handshakes instead, so the fabric must then be reset too
-(Gaillardia-LSC interface, section Clocks and resets). The register map is in Gaillardia-LSC interface, section Register
+the port's handshakes instead, so the fabric must then be reset too, and at
+power-up it must stay in reset until ``rst_csr_n`` rises (Gaillardia-LSC
+interface, section Clocks and resets). The register map is in Gaillardia-LSC interface, section Register
 port.
 
 
@@ -312,6 +313,10 @@ Each interface closes a few cycles after its reset falls and accepts a
 transfer a few cycles after it rises. Gaillardia-LSC interface, section
 Clocks and resets, gives these latencies, and the specification derives the
 minimum lengths from the longest chain of stages that each reset passes.
+
+``rst_host_n`` is the AXI reset of both host streams, shared with the host
+fabric, and the block clears ``s_axis_tready`` and ``m_axis_tvalid`` as soon
+as it falls.
 
 At power-up the chip releases ``rst_host_n`` before or with ``rst_core_n``.
 ``clk_csr`` starts only after ``rst_core_n`` rises, so ``rst_csr_n`` stays

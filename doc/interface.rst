@@ -97,13 +97,20 @@ interface closes a few cycles after its reset pin falls:
   transfer accepted before the fall returns to its reset value with the
   others.
 
-The register port's ready signals and responses change only on rising edges
-of ``clk_csr``, and ``s_axis_tready`` and ``m_axis_tvalid`` only on rising
-edges of ``clk_host``, also while their resets fall. Only a register reset
-that overlaps a core reset clears the register port's handshakes, as at
-power-up. Such a reset is low at some time between ``rst_core_n`` falling
-and the fourth rising edge of ``clk_csr`` after its restart. A transfer in
-flight is then lost, so the fabric must be reset with the block.
+The register fabric keeps running through ``rst_csr_n``, so the register
+port's ready signals and responses change only on rising edges of
+``clk_csr``, also while the reset falls. Only a register reset that overlaps
+a core reset clears the register port's handshakes, as at power-up. Such a
+reset is low at some time between ``rst_core_n`` falling and the fourth
+rising edge of ``clk_csr`` after its restart. A transfer in flight is then
+lost, so the fabric must be reset with the block. At power-up the register
+fabric must stay in reset until ``rst_csr_n`` rises, since the port's
+responses are undefined until the third rising edge of ``clk_csr``.
+
+``rst_host_n`` is the AXI reset of both host streams, which the host fabric
+shares. ``s_axis_tready`` and ``m_axis_tvalid`` therefore fall at once when
+it falls, also at power-up, and otherwise change only on rising edges of
+``clk_host``.
 
 An access offered from the first cycle after a reset pin rises completes once
 the synchronizers have released the logic behind it: ``s_axis_tready`` rises
