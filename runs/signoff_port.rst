@@ -183,3 +183,36 @@ Mutant 93 is the one survivor, as in every run since PS3 (its row in
 ``signoff/pending`` gives the reason). The ``record`` check finds the
 figures equal to the partition's row in ``signoff.csv`` (RP1's bench
 figure and power, PS5's timing and area).
+
+PS9 and PS10: the mended RTL
+----------------------------
+
+The partition's RTL changed only in its idle pattern (lane 4 low on both
+edges of every beat), and its layout P14 was rebuilt from it (3 min 51 s).
+PS9 (``signoff run signoff/lsc_port.toml --record -j 4``) failed one check
+in 1,960 s, ``mutants``: its extra bench, the top bench, did not yet pass
+``test=reset_min`` on the mended top RTL (``register port ready 2 rising
+clk_csr edges into rst_csr_n``), so no mutant was judged. Its other 26
+checks passed. PS10 ran once the top bench was mended (commit f8dac25),
+with the release bars, beside the top's sign-off TS7:
+``SIGNOFF PASS lsc_port: 28 passed; not applicable: frozen, macros,
+antenna, rebuilt, levels, faults`` in 2,236 s.
+
+=========================  =====================  =====================  =========
+Figure                     PS8 (P13)              PS10 (P14)             Bar
+=========================  =====================  =====================  =========
+lines covered              100%, 404 of 404       100%                   90%
+branches covered           100%, 133 of 133       100%                   90%
+mutants, all               100%, 30 of 30         100%, 30 of 30         85%
+mutants, control           95%, 19 of 20          95%, 19 of 20          70%
+setup, SS                  +11.5 ps               +18.5 ps               0
+hold, worst corner         +5.2 ps                +1.7 ps                0
+IR drop, VDD and VSS       0.408% and 0.390%      0.408% and 0.380%      0.5%
+power, ``workload`` at TT  20.125 mW              20.107 mW              none
+synthesized cells          31,598                 31,461                 —
+=========================  =====================  =====================  =========
+
+Mutant 93 is again the one survivor. The ``record`` check found every
+figure within 2% of ``signoff.csv`` (16 of 16 items), so the file keeps
+its partition rows. DRC ran its deck on 36 of the die's 98 windows.
+
