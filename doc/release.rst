@@ -1,15 +1,30 @@
 Gaillardia-LSC releases
 =======================
 
-Release 1.1 (in progress)
--------------------------
+After release 1.0
+-----------------
 
-Release 1.1 is meant to be the layouts of release 1.0 signed off with the
-release bars. With ``--release`` only the bench that a level's design
-description names counts for coverage and mutants. It changes no RTL,
-constraint, floorplan or flow setting. The commits since 57069e6 change the
-benches, the design descriptions, the sign-off configurations, ``make
-signoff`` and CI:
+No release has been made since 1.0. The design has changed since: the
+register reset now keeps the register port's accepted transfers and
+reaches its handshakes only through synchronizers on ``clk_csr``, and the
+idle pattern has lane 4 low on both edges of every beat, so that a slip of
+whole beats or of one clock edge gives a framing error (commits 4662a89 to
+f8dac25). The port block hit of register reads is decoded with the address
+(T22's placed setup), and the host reset stays asynchronous in assertion as
+the host streams' AXI reset. The layouts were built again (P14, and the top
+in T23 and T24). The partition passes sign-off with the release bars on
+P14 (PS10, 28 checks). The top's sign-off on T23 (TS7) failed its gate
+simulation, which showed the host taking beats from the start state at
+power-up while the host reset was synchronized, and that is what the host
+reset's assertion now mends. The top is therefore not signed off on the
+mended design, and ``runs/signoff_top.rst`` gives TS7's checks. The next
+release is a clean-checkout ``make signoff`` of the mended design.
+
+Release 1.1 was planned, before the RTL changed, as the layouts of release
+1.0 signed off with the release bars. With ``--release`` only the bench that
+a level's design description names counts for coverage and mutants. Its
+commits changed the benches, the design descriptions, the sign-off
+configurations, ``make signoff`` and CI, and they stand:
 
 * **The top's design bench** catches 29 of 30 mutants and 20 of 20 in
   control logic by itself (run BT1), where release 1.0's twelve runs caught
@@ -96,8 +111,7 @@ DRC at 223 of 410 windows, a pace at which the step ends in about 2 h
 models there, as they stopped one or both at 6 cores (J6, TS4), and
 sign-off's own process went on. ``make signoff`` now runs the top's sign-off on 12
 cores and then its mutant check alone on 6, where both proofs keep their
-memory (TM1). Release 1.1 waits on a clean-checkout ``make signoff`` of
-that setting.
+memory (TM1).
 
 The top's twelve runs take 48 s together in sign-off's measure (TS5; 60 s
 in TS6, and 85 s in TJ12 with 12 cores busy), over the 40 s that its bench
