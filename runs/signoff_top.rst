@@ -550,3 +550,48 @@ start. TJ12 was stopped at 1 h 40 min, with 21 checks passed and none
 failed, since the working session ends before the step would. Still
 running were drc, exceptions, constrained, clocks, sdc and routing;
 levels, goals and record wait on them.
+
+TS7: the top of the mended RTL, stopped on its gate simulation
+--------------------------------------------------------------
+
+TS7 is ``signoff run signoff/lsc_top.toml --record -j 12`` on T23, the
+first top layout of the mended RTL (commit f8dac25), started one minute
+after the partition's PS10. It passed 17 checks and failed one in its first
+44 minutes:
+
+============  ========  =====================================================
+Check         Time      Result
+============  ========  =====================================================
+bench         205 s     24 of 24
+coverage      346 s     3 of 3
+equiv         811 s     6 of 6
+crossings     1,071 s   7 of 7, the register reset's new synchronizers among
+                        them
+rtl           1,495 s   6 of 6
+mutants       1,744 s   2 of 2: of 30, 27 caught, 2 hung and mutant 9
+                        survived; of 20 in control logic, 20 caught
+gatesim       1,746 s   FAIL, 0 of 24
+slack         2,441 s   45 of 45, with the reset paths to the outputs timed
+============  ========  =====================================================
+
+Lock, size, design, structure, placement, grid, macros, electrical,
+parasitics and corners passed as well. The kernel stopped both of the
+mutant check's proof models (12.1 and 18.3 GB), as in TJ12.
+
+Every gate-level run failed from its first random start state and from all
+ones, on the synthesized netlist as on the final one, with the same first
+error::
+
+    1.81 ns ERROR trace of port 2, beat 1: two gap items in a row
+
+With the host reset's assertion synchronized (commit 4662a89), the egress
+output stage kept its start state for the first two ``clk_host`` edges of
+power-up, and the bench's host took the beats that it showed. The RTL
+simulations start from the reset values and could not see it. AXI4-Stream
+wants TVALID low during its reset, and the host fabric shares
+``rst_host_n``, so the host reset went back to an immediate assertion in
+the ``clk_host`` logic (commit e6d0efc), and its path to ``s_axis_tready`` stays timed
+under the resets' bound. With the verdict settled, TS7 was stopped at 44
+minutes, with its DRC at 51 of 410 windows, so that the machine could lay
+out T24.
+
