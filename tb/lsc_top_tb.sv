@@ -1081,12 +1081,15 @@ module lsc_top_tb;
   end
 
   // The register port's readies and responses change only on rising edges
-  // of clk_csr, and s_axis_tready and m_axis_tvalid only on rising edges of
-  // clk_host, also while their resets fall. A flop's output changes after
-  // the monitors of its clock edge have noted the rise, so each change is
-  // judged at once against the last rise. Each process waits on an event
-  // control, so that Verilator does not take it for combinational logic. In
-  // scan mode the resets pass around their synchronizers.
+  // of clk_csr, also while its resets fall. s_axis_tready and m_axis_tvalid
+  // change only on rising edges of clk_host, except that rst_host_n, their
+  // AXI reset, clears them at once: either may fall to 0 off the edge while
+  // the pin is low, which includes the time step of its fall. A flop's
+  // output changes after the monitors of its clock edge have noted the
+  // rise, so each change is judged at once against the last rise. Each
+  // process waits on an event control, so that Verilator does not take it
+  // for combinational logic. In scan mode the resets pass around their
+  // synchronizers.
   always begin
     @(s_axil_awready or s_axil_wready or s_axil_arready or s_axil_bvalid or s_axil_rvalid or s_axil_rdata);
     if (monitors_on && !scan_mode && $realtime != csr_rise_time)
@@ -1094,11 +1097,22 @@ module lsc_top_tb;
                      csr_rise_time, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
   end
 
+  // last values seen, so that only the signal that moved must be 0
+  logic host_tready_seen;
+  logic host_tvalid_seen;
+
+  function automatic bit host_reset_clear();
+    return rst_host_n === 1'b0 && (s_axis_tready === host_tready_seen || s_axis_tready === 1'b0)
+           && (m_axis_tvalid === host_tvalid_seen || m_axis_tvalid === 1'b0);
+  endfunction
+
   always begin
     @(s_axis_tready or m_axis_tvalid);
-    if (monitors_on && !scan_mode && $realtime != host_rise_time)
-      fail($sformatf("s_axis_tready or m_axis_tvalid changed off the clk_host edge at %0.3f ns (tready %b tvalid %b)",
-                     host_rise_time, s_axis_tready, m_axis_tvalid));
+    if (monitors_on && !scan_mode && $realtime != host_rise_time && !host_reset_clear())
+      fail($sformatf("s_axis_tready or m_axis_tvalid changed off the clk_host edge at %0.3f ns (tready %b tvalid %b rst_host_n %b)",
+                     host_rise_time, s_axis_tready, m_axis_tvalid, rst_host_n));
+    host_tready_seen = s_axis_tready;
+    host_tvalid_seen = m_axis_tvalid;
   end
 
   // Register accesses are served by one process for writes and one for
@@ -3206,14 +3220,14 @@ module lsc_top_tb;
 
   // Scan mode with the functional clocks running. clk_csr must follow
   // clk_core through the bypass, also while rst_core_n stops the divider,
-  // and each reset pin must reach its logic around its synchronizers. Both
-  // rst_csr_n and rst_host_n pass two synchronizers of two stages each, so
-  // the register port's ready returns exactly four clk_csr edges sooner
-  // after rst_csr_n than in functional mode, and s_axis_tready at least four
-  // clk_host edges sooner after rst_host_n. The bench then leaves scan mode,
-  // resets the block as at power-up and runs traffic.
+  // and each reset pin must reach its logic around its synchronizers.
+  // rst_csr_n passes two synchronizers of two stages each, so the register
+  // port's ready returns exactly four clk_csr edges sooner after rst_csr_n
+  // than in functional mode. rst_host_n passes one, so s_axis_tready returns
+  // at least two clk_host edges sooner after rst_host_n. The bench then
+  // leaves scan mode, resets the block as at power-up and runs traffic.
   localparam int SCAN_CSR_EDGES_SAVED = 4;
-  localparam int SCAN_HOST_EDGES_SAVED = 4;
+  localparam int SCAN_HOST_EDGES_SAVED = 2;
   localparam int SCAN_CYCLES = 64;
 
   int csr_rise_count = 0;
@@ -3306,6 +3320,8 @@ module lsc_top_tb;
     csr_follow_on = 1'b0;
     note($sformatf("ready %0d clk_csr edges after rst_csr_n, %0d in scan mode; s_axis_tready %0d clk_host edges after rst_host_n, %0d in scan mode",
                    csr_func, csr_scan, host_func, host_scan));
+    $display("FIGURE scan_csr_edges_saved %0d", csr_func - csr_scan);
+    $display("FIGURE scan_host_edges_saved %0d", host_func - host_scan);
     if (csr_scan != csr_func - SCAN_CSR_EDGES_SAVED)
       fail($sformatf("scan mode: register port ready %0d clk_csr edges after rst_csr_n, %0d in functional mode, %0d sooner expected",
                      csr_scan, csr_func, SCAN_CSR_EDGES_SAVED));
