@@ -38,6 +38,7 @@ P11    names Verilog accepts        routed              22.9      0.0       27.4
 P12    65.232 um wide, 2.2:1 top    placement           49.4      0.0       7.4       —         —    5,893       ``top_route.rst``
 P12    65.232 um wide, 2.2:1 top    routed              11.7      0.0       15.2      0         0    6,303       ``top_route.rst``
 P13    lanes asynchronous in shift  routed              11.7      0.0       15.2      0         0    6,303       ``top_route.rst``
+P14    idle pattern, lane 4 low     routed              19.6      0.0       9.2       0         0    6,275       ``signoff_port.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Top (lsc_top)
@@ -75,6 +76,17 @@ T19    CSR select, tree wires 60um  placement           -8.6      -11.9     24.4
 T19    CSR select, tree wires 60um  routed, ECO         7.8       0.0       31.0      0         0    26,465      ``top_route.rst``
 T20    ECO: divider buffer halfway  routed, ECO         7.9       0.0       31.0      0         0    26,454      ``top_route.rst``
 T21    ECO: host port buffers       routed, ECO         7.0       0.0       31.0      0         0    26,460      ``top_route.rst``
+T22    register reset mends         placement           -442.3    -1,403.8  21.5      —         —    —           ``top_route.rst``
+T22    register reset mends         clock trees         11.2      0.0       12.4      —         —    25,315      ``top_route.rst``
+T22    register reset mends         global route, fail  —         —         —         3         —    —           ``top_route.rst``
+T23    port hit with the address    placement           -210.5    -545.9    24.0      —         —    —           ``top_route.rst``
+T23    port hit with the address    clock trees         1.6       0.0       14.7      —         —    26,759      ``top_route.rst``
+T23    port hit with the address    global route        17.5      0.0       16.3      1         —    —           ``top_route.rst``
+T23    port hit with the address    routed, ECO         6.3       0.0       24.9      0         0    26,844      ``top_route.rst``
+T24    host reset immediate again   placement           -92.0     -213.4    23.0      —         —    24,064      ``top_route.rst``
+T24    host reset immediate again   clock trees         21.8      0.0       8.7       —         —    25,379      ``top_route.rst``
+T24    host reset immediate again   global route        15.1      0.0       24.2      0         —    26,037      ``top_route.rst``
+T24    host reset immediate again   routed, ECO         27.0      0.0       29.1      0         0    26,130      ``top_route.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Sign-off runs
@@ -112,6 +124,10 @@ TS5    top    T21, rebuilt by make signoff            26 checks PASS, gatesim FA
 PS8    port   P13, rebuilt by make signoff            PASS with the release bars
 TS6    top    T21, rebuilt by make signoff            25 checks PASS, gatesim among them; stopped at 2 h 50 min
 TJ12   top    T21 of MS3, 12 cores                    21 checks PASS, none failed; stopped at 1 h 40 min
+PS9    port   P14                                     FAIL: mutants (the top bench, its extra bench, lagged the RTL)
+PS10   port   P14, with the release bars              PASS, 28 checks
+TS7    top    T23, partition views of P14             17 checks PASS, gatesim FAIL (host power-up); stopped at 44 min
+TS8    top    T24, partition views of P14             see ``signoff_top.rst``
 =====  =====  ======================================  ==================================================
 
 MS1 is ``make signoff`` (``scripts/signoff.sh``) from a clean checkout of
@@ -150,13 +166,13 @@ Pictures
 --------
 
 ``lsc_port_routed.png`` and ``lsc_top_routed.png`` show the routed layouts
-of runs P13 and T21 (make ``image-port`` and ``image-top``), with the
+of runs P14 and T24 (make ``image-port`` and ``image-top``), with the
 placement density underneath and the supply straps hidden. The port
 buffer row is the band of cells along the top's south edge, below the
 partitions.
 
 ``lsc_port_placed.png`` and ``lsc_top_placed.png`` show the placement
-density of runs P13 and T19, with the supply straps hidden. The partition's
+density of runs P14 and T24, with the supply straps hidden. The partition's
 capture fence is the outlined box above the south pins.
 
 Other records

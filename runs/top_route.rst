@@ -492,6 +492,24 @@ the 5% of the period that it is held to, and the pending row gives
 T23's figure. The placement's buffers that end up in the channels are the
 common cause of both placed misses, and the next step for them is below.
 
+Run T24: the host reset's assertion immediate again
+---------------------------------------------------
+
+T24 is T23's design with the host reset back to one synchronizer of
+immediate assertion in the ``clk_host`` logic (commit e6d0efc), after the
+top's gate simulation in TS7 saw the host take beats from the start state
+at power-up. Placed, the top misses by 92.0 ps on port 7's scan exit
+``scan_out[1]``, which the func constraints bound to one period, through 17
+small buffers on its 400 um to the pin, and by 32.1 ps on column 7's
+comparator. The tree stage gives +21.8 ps, and the global route has no edge
+over the reserve (+15.1 ps). The router ended with no marker, and after the
+ECO stage the top has setup +27.0 ps and hold +29.1 ps at SS, +13.4 ps at
+FF, in both modes (flow's extraction). The ECO trimmed three stages after
+the ``clk_csr`` bypass and none of ``clk_core``; it measured clk_core at
+649.6 ps before its hold repair and 674.0 ps after it, which is over the
+window by its own measure too (``clk-core-insertion`` in
+``signoff/pending``). The whole route stage took 28 minutes on 8 threads.
+
 Next steps
 ----------
 
