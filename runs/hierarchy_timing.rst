@@ -366,6 +366,34 @@ larger skew. The miss stands in ``signoff/pending`` under
 between the two extractions before it chooses the stages, and it needs
 the ECO stage, the final stage and the top's sign-off again.
 
+Run H8: T24
+-----------
+
+H8 times T24 flat with the partition of P14, from the netlists and
+parasitics of TS8 and PS10 (the same targets, with the constraints of
+commit e1629e4). Flat timing passes: setup +31.7 ps at SS, at column 6's
+comparator mismatch flag, and hold +27.7 ps at SS and +8.3 ps at FF in both
+modes. The capture of all eight ports passes, and the clock report fails on
+clk_core's insertion again:
+
+================================  =============  =============  =============
+Figure                            H7 (T23)       H8 (T24)       Limit
+================================  =============  =============  =============
+clk_core mean, hierarchy, SS      674.7 ps       677.8 ps       650 +/-19.5
+clk_core skew, hierarchy, SS      89.3 ps        64.6 ps        120 ps
+clk_core skew, hierarchy, FF      53.7 ps        47.8 ps        120 ps
+clk_core skew in a partition      14.5 ps        14.5 ps        60 ps
+clk_csr mean, SS                  757.6 ps       773.7 ps       765 +/-22.9
+capture insertion, SS / FF        68.3 / 37.6    68.3 / 37.6    120 ps
+capture skew, SS / FF             4.7 / 1.4      4.7 / 1.4      25 ps
+lane mismatch, worst, SS / FF     -18.5 / -9.0   -18.5 / -9.0   +/-40 ps
+================================  =============  =============  =============
+
+The ECO stage measured clk_core at 649.6 ps before its trim and 674.0 ps
+when it ended, and trimmed no stage of it, so by its own measure too the
+clock ends outside the window. The partitions' flops span 660.6 to 700.5 ps
+in mean, east over west.
+
 Faulty cases
 ------------
 
