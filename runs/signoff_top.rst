@@ -595,3 +595,23 @@ under the resets' bound. With the verdict settled, TS7 was stopped at 44
 minutes, with its DRC at 51 of 410 windows, so that the machine could lay
 out T24.
 
+TS8: the top on T24
+-------------------
+
+TS8 is ``signoff run signoff/lsc_top.toml --record -j 14`` on T24 (commit
+e1629e4), with the partition's PS10 on the same GDS, alone on the machine
+but for the project's own checks of T24 and the flat sessions of H8 at a
+lower priority. @@TS8STATE@@
+
+::
+
+@@TS8ROWS@@
+
+Gate simulation now passes from all ones and from three random starts on
+both netlists, so the host reset's immediate assertion mends what TS7
+found. The mutant check's table, with the extra benches: of 30, 22
+caught, 7 hung and mutant 9 survived; of 20 in control logic, 20 caught.
+The kernel again stopped both proof models. The bench runs took 59 s in
+all. Sign-off's slack is +31.9 ps for setup at SS in func and +13.0 ps for
+hold at the worst corner, and the IR drop 1.08% on VDD and 1.07% on VSS.
+
