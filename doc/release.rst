@@ -16,9 +16,14 @@ in T23 and T24). The partition passes sign-off with the release bars on
 P14 (PS10, 28 checks). The top's sign-off on T23 (TS7) failed its gate
 simulation, which showed the host taking beats from the start state at
 power-up while the host reset was synchronized, and that is what the host
-reset's assertion now mends. The top is therefore not signed off on the
-mended design, and ``runs/signoff_top.rst`` gives TS7's checks. The next
-release is a clean-checkout ``make signoff`` of the mended design.
+reset's assertion now mends. On T24 (TS8) the top passed 28 checks, gate
+simulation, DRC, slack and IR among them, and failed only ``levels``: the
+partition's run PS10 predates the last change to ``rtl/lsc_top.sv``, which
+the partition's extra bench reads. PS11, the partition's run on the current sources, then passed, and the top's ``levels`` check alone passed on it. The top is therefore not
+signed off by one whole run on the mended design, and
+``runs/signoff_top.rst`` gives TS7's and TS8's checks. The flat clk_core
+insertion is 8.3 ps over its window (H8). The next release is a
+clean-checkout ``make signoff`` of the mended design.
 
 Release 1.1 was planned, before the RTL changed, as the layouts of release
 1.0 signed off with the release bars. With ``--release`` only the bench that

@@ -127,7 +127,8 @@ TJ12   top    T21 of MS3, 12 cores                    21 checks PASS, none faile
 PS9    port   P14                                     FAIL: mutants (the top bench, its extra bench, lagged the RTL)
 PS10   port   P14, with the release bars              PASS, 28 checks
 TS7    top    T23, partition views of P14             17 checks PASS, gatesim FAIL (host power-up); stopped at 44 min
-TS8    top    T24, partition views of P14             see ``signoff_top.rst``
+TS8    top    T24, partition views of P14             FAIL: levels alone (PS10 predates the last top RTL change), 28 PASS
+PS11   port   P14, current sources, release bars      PASS, 28 checks; then TL1 (top, --only levels) PASS
 =====  =====  ======================================  ==================================================
 
 MS1 is ``make signoff`` (``scripts/signoff.sh``) from a clean checkout of

@@ -601,11 +601,46 @@ TS8: the top on T24
 TS8 is ``signoff run signoff/lsc_top.toml --record -j 14`` on T24 (commit
 e1629e4), with the partition's PS10 on the same GDS, alone on the machine
 but for the project's own checks of T24 and the flat sessions of H8 at a
-lower priority. @@TS8STATE@@
+lower priority. It ended in 6,222 s (1 h 44 min): ``SIGNOFF FAIL lsc_top
+(not signed off): 28 passed; failed: levels; not applicable: frozen,
+antenna, rebuilt, faults, record``. Its one failure is ``levels``: ``fail
+lsc_port: build/signoff/lsc_port/report.json says PASS, but changed since:
+rtl/lsc_top.sv``. The partition's run PS10 reads the top's RTL, since its
+extra bench is the top bench, and it ran before the host reset went back to
+immediate assertion (commit e6d0efc). The checks in the order they ended,
+with the seconds from the start:
 
 ::
 
-@@TS8ROWS@@
+    PASS  lock              0 s  2 of 2 items passed
+    PASS  size             75 s  2 of 2 items passed
+    PASS  design          115 s  14 of 14 items passed
+    PASS  structure       140 s  7 of 7 items passed
+    PASS  placement       189 s  4 of 4 items passed
+    PASS  bench           191 s  24 of 24 items passed
+    PASS  grid            285 s  7 of 7 items passed
+    PASS  coverage        311 s  3 of 3 items passed
+    PASS  equiv           476 s  6 of 6 items passed
+    PASS  crossings       871 s  7 of 7 items passed
+    PASS  rtl           1,322 s  6 of 6 items passed
+    PASS  macros        1,464 s  15 of 15 items passed
+    PASS  mutants       1,488 s  2 of 2 items passed
+    PASS  gatesim       1,498 s  24 of 24 items passed
+    PASS  power         1,862 s  12 of 12 items passed
+    PASS  electrical    2,297 s  13 of 13 items passed
+    PASS  parasitics    2,308 s  3 of 3 items passed
+    PASS  corners       2,325 s  11 of 11 items passed
+    PASS  slack         2,330 s  45 of 45 items passed
+    PASS  lvs           2,408 s  7 of 7 items passed
+    PASS  ir            2,950 s  2 of 2 items passed
+    PASS  routing       4,957 s  6 of 6 items passed
+    PASS  drc           6,149 s  3 of 3 items passed
+    PASS  exceptions    6,184 s  3 of 3 items passed
+    PASS  constrained   6,185 s  19 of 19 items passed
+    PASS  clocks        6,186 s  19 of 19 items passed
+    PASS  sdc           6,188 s  29 of 29 items passed
+    FAIL  levels            0 s  0 of 1 items passed
+    PASS  goals             0 s  3 of 3 items passed
 
 Gate simulation now passes from all ones and from three random starts on
 both netlists, so the host reset's immediate assertion mends what TS7
@@ -613,5 +648,9 @@ found. The mutant check's table, with the extra benches: of 30, 22
 caught, 7 hung and mutant 9 survived; of 20 in control logic, 20 caught.
 The kernel again stopped both proof models. The bench runs took 59 s in
 all. Sign-off's slack is +31.9 ps for setup at SS in func and +13.0 ps for
-hold at the worst corner, and the IR drop 1.08% on VDD and 1.07% on VSS.
+hold at the worst corner, the IR drop 1.08% on VDD and 1.07% on VSS, the
+power 228.8 mW at TT, and coverage 99.8% of lines and 99.8% of branches.
+DRC ran on all 410 windows, about 4 to 8 a minute on 14 cores. The record
+was renewed (``--record``), and ``signoff.csv`` holds TS8's figures of the
+top. PS11, the partition's sign-off on the current sources with the release bars, then passed 28 checks in 912 s, and ``signoff run signoff/lsc_top.toml --only levels --out build/signoff/TL1`` passed on it (TL1, 1 of 1).
 

@@ -25,15 +25,21 @@ and the known limitations. Every figure names the run that made it (see
 reaches the register port through two synchronizers on `clk_csr`, so its
 readies and responses change only on `clk_csr` edges. It also keeps every
 transfer that the port accepted, and the handshakes are cleared only when
-it overlaps a core reset, as at power-up. The host reset, the host
-streams' AXI reset, still clears them at once. The idle pattern now has
-lane 4 low on both edges of every beat, so a slip of whole beats or of one
-clock edge gives a framing error. The reset paths to the outputs are
-timed. The mended design was laid out again (partition P14, top T24). The
-partition passes sign-off with the release bars (PS10, 28 checks). The top's sign-off on T24 (TS8) passed every check that ended in its first @@TS8TIME@@, gate simulation, mutants, slack and IR among them, and none failed, but its DRC had not ended when the session's landing time came, so the top is not signed off on the mended design.
-No release has been made since 1.0. The next one is a clean-checkout
-`make signoff` of the mended design. [doc/release.rst](doc/release.rst)
-says what the runs of release 1.1's bench work showed, and those benches,
+it overlaps a core reset, as at power-up. The host reset, the host streams'
+AXI reset, still clears them at once. The idle pattern now has lane 4 low
+on both edges of every beat, so a slip of whole beats or of one clock edge
+gives a framing error. The reset paths to the outputs are timed. The mended
+design was laid out again (partition P14, top T24). The partition passes
+sign-off with the release bars (PS10, 28 checks). The top's whole sign-off
+on T24 (TS8) passed 28 checks and failed one, `levels`, because the
+partition's run PS10 predates the last change to `rtl/lsc_top.sv`, which
+the partition's extra bench, the top bench, reads. The partition's sign-off
+ran again on the current sources (PS11, release bars, 912 s) and passed, 28
+checks, and the top's `levels` check alone then passed on it (TL1, 1 of 1).
+The top is therefore not signed off by one whole run on the mended design.
+No release has been made since 1.0. The next one is a clean-checkout `make
+signoff` of the mended design. [doc/release.rst](doc/release.rst) says what
+the runs of release 1.1's bench work showed, and those benches,
 configurations and `make signoff` (with `--release`) stand.
 
 **RTL freeze:** the RTL is frozen at commit 90d32f4. Later RTL changes need
@@ -58,8 +64,8 @@ outline.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | clk_core 740.7 ps (1.35 GHz) | 740.7 ps from the first run | all |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | PS10 |
-| Sign-off, top | SIGNOFF PASS | not yet: @@TS8N@@ checks passed and none failed before the run was stopped with DRC at @@TS8DRC@@ of 410 windows (release 1.0's top passed in TS4) | TS8 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | PS10, PS11 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on `levels` alone, 28 checks passed (the partition's run predates the last top RTL change); the partition's PS11 on the current sources passed, and `levels` alone then passed (TL1, 1 of 1) | TS8 |
 | Outline | about 2.2:1 (2.09 to 2.31) | 658.8 x 299.7 um, 2.198:1 | T24 |
 | Die area | partition 8,520 to 9,050 um2, top 191,700 to 203,600 um2 | 8,753.5 um2 and 197,442 um2 | PS10, T24 |
 | Utilization at placement start | 68% partition, 62% top | 68.5% and 62.3% at the floorplan; placed 70.6% and 63.7%, routed 75.4% and 64.8% | P14, T24 |
@@ -75,12 +81,12 @@ outline.
 | clk_core skew in a partition | 60 ps | 14.5 ps | H8 |
 | Capture, all eight ports from the top's pins, through the port buffers | 120 ps insertion, 25 ps skew, +/-40 ps mismatch | SS 68.3 ps, 4.7 ps, -18.5 ps; FF 37.6 ps, 1.4 ps, -9.0 ps | H8 |
 | Static IR drop | 0.5% partition, 1.5% top, 2% both | partition 0.41% VDD and 0.38% VSS; top 1.08% VDD and 1.07% VSS; both levels 1.49% and 1.45% | PS10, TS8 |
-| Power, workload at TT | no limit | partition 20.1 mW from its own bench's `workload` (PS10); top 228.1 mW at TT with its eight partitions in TS4, on release 1.0's layout (TS8's power check passed, 12 of 12) | PS10, TS8 |
+| Power, workload at TT | no limit | partition 20.1 mW from its own bench's `workload`; top 228.8 mW at TT with its eight partitions | PS10, TS8 |
 | Cells per partition | about 35,000 | 31,461 synthesized, 37,676 routed | PS10 |
-| Cells of the top's own logic | about 35,000 | 91,706 synthesized (2.6 times) | T24 |
+| Cells of the top's own logic | about 35,000 | 91,666 synthesized (2.6 times) | TS8 |
 | SLVT share | at most 25% of cells | 3.1% partition, 2.4% top (routed) | P14, T24 |
 | Throughput | 800 M records/s | 800.0 (top bench `workload`); 99.9 at one partition's pins (its bench's `workload`, one port's link) | TS8, PS10 |
-| Coverage, lines and branches | 90% by the design's bench | partition 100% and 100% by its own bench; top passes its bar with one branch left uncovered | PS10, TS8 |
+| Coverage, lines and branches | 90% by the design's bench | partition 100% and 100% by its own bench, top 99.8% and 99.8% | PS10, TS8 |
 | Mutants, partition | 85% of 30, 70% of 20 by the design's bench | 100% and 95% by its own bench alone, as a release counts (one survivor, listed) | PS10 |
 | Mutants, top | 85% of 30, 70% of 20 by the design's bench | 96.7% of 30 and 100% of 20 with its extra benches (TS8, normal bars; one likely equivalent survivor, listed); by the twelve runs alone 96.7% and 100% in BT1, before the mends | TS8 |
 | Bench runs, all together | 40 s (sign-off's bench check) | top 59 s (over, listed; each run at most 11 s); partition 6.8 s | TS8, PS10 |
@@ -97,7 +103,14 @@ gives the breakdown.
 
 ## What is open
 
-The top of the mended design is not signed off: its whole sign-off run on T24 (TS8) ended no check in failure, but was stopped before its DRC, levels, goals and record checks had ended. The next session runs `make signoff` from a clean checkout. The clk_core insertion below makes the flat clock report, and so that step of `make signoff`, fail. Every open item of the project's own checks and benches stands in
+The top of the mended design is not signed off by one whole run: TS8 failed
+only `levels`, on the partition's run that predates the last top RTL change
+(PS11 then passed on the current sources, and `levels` alone passed in
+TL1). The next step is a clean-checkout `make signoff`, which runs both
+levels in order. The clk_core insertion below makes the flat clock report,
+and so that step of `make signoff`, fail.
+
+Every open item of the project's own checks and benches stands in
 [signoff/pending](signoff/pending) with its figure and cause:
 
 - the top's placement before its clock tree misses setup by 92.0 ps (T24),
