@@ -173,6 +173,41 @@ route_new_cells "divider buffer" $locked $spef
 # each mean insertion at SS is nearest its target. Both add the same delay
 # to every sink of their clock, so skew does not change.
 source $::env(FLOW_ROOT)/flow/lsc_top/clock_insertion.tcl
+# A stage that overshoots comes out again by hand: the resizer's
+# remove_buffers keeps a buffer that a clock port drives (RSZ-0097, run T24,
+# whose trial stage of clk_core stayed in and took the insertion from 649.6
+# to 674.0 ps). Its loads go back to its input net, and the buffer and its
+# output net are deleted.
+proc undo_stage {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || $inst eq ""} {
+    error "no trim stage $name to take out"
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {[llength [$output_net getBTerms]] != 0} {
+    error "trim stage $name drives a port; it is not taken out"
+  }
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[[$iterm getInst] getName] ne $name} {
+      lappend loads $iterm
+    }
+  }
+  # a load kept from the repair (the chain head) is freed for the move alone
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input_net
+    $load setDoNotTouch $kept
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  puts [format "trim stage %s taken out again, %d loads back on %s" $name [llength $loads] [$input_net getName]]
+}
 proc trim_insertion {label net_name location target measure} {
   set stages {}
   set value [$measure]
@@ -183,8 +218,11 @@ proc trim_insertion {label net_name location target measure} {
     set previous $value
     set value [$measure]
     if {$value - $target > $target - $previous} {
-      remove_buffers [list [get_full_name $buffer]]
-      set value $previous
+      undo_stage [get_full_name $buffer]
+      set value [$measure]
+      if {abs($value - $previous) > 8.0} {
+        error [format "%s: the stage taken out again leaves %.1f ps, not the %.1f ps before it" $label $value $previous]
+      }
       break
     }
     lappend stages $buffer
