@@ -87,6 +87,7 @@ T24    host reset immediate again   placement           -92.0     -213.4    23.0
 T24    host reset immediate again   clock trees         21.8      0.0       8.7       —         —    25,379      ``top_route.rst``
 T24    host reset immediate again   global route        15.1      0.0       24.2      0         —    26,037      ``top_route.rst``
 T24    host reset immediate again   routed, ECO         27.0      0.0       29.1      0         0    26,130      ``top_route.rst``
+T25    trial clock stage removed    routed, ECO         27.1      0.0       29.1      0         0    26,130      ``top_route.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Sign-off runs

@@ -506,9 +506,36 @@ over the reserve (+15.1 ps). The router ended with no marker, and after the
 ECO stage the top has setup +27.0 ps and hold +29.1 ps at SS, +13.4 ps at
 FF, in both modes (flow's extraction). The ECO trimmed three stages after
 the ``clk_csr`` bypass and none of ``clk_core``; it measured clk_core at
-649.6 ps before its hold repair and 674.0 ps after it, which is over the
-window by its own measure too (``clk-core-insertion`` in
-``signoff/pending``). The whole route stage took 28 minutes on 8 threads.
+649.6 ps before its trim and 674.0 ps once routed, over the window by its
+own measure too, because its trial stage stayed in (run T25 below). The
+whole route stage took 28 minutes on 8 threads.
+
+Run T25: the trial clk_core stage taken out
+-------------------------------------------
+
+T25 runs T24's ECO and final stages again on T24's routed database, with
+the ECO's trim mended (commit df7b86f). In T24 the trim had put one trial
+stage on ``clk_core`` after the clock pin, measured 673.6 ps, found that
+farther from the 650 ps target than the 649.6 ps without it, and asked the
+resizer to take it out again; the resizer kept it (RSZ-0097, a buffer that
+a clock port drives) and the trim went on as if it were gone. So T24's
+674.0 ps after the ECO was that stage, not the hold repair. The trim now
+moves the stage's loads back to its input net and deletes the buffer and
+its net by hand, measures again and stops the stage unless the insertion
+comes back within 8 ps: it came back to 649.6 ps. With ``clk_core`` one
+stage shorter, ``clk_csr`` started its trim at 677.1 ps and took four stages
+to 772.4 ps. The ECO and final stages took 16 minutes on 8 threads.
+
+=================  ==========  =========  ==========  ===================
+Stage              Setup       Hold       Overflow    Insertion, SS
+=================  ==========  =========  ==========  ===================
+T24 routed, ECO    +27.0 ps    +29.1 ps   0 markers   674.0 / 772.0 ps
+T25 routed, ECO    +27.1 ps    +29.1 ps   0 markers   649.6 / 772.4 ps
+=================  ==========  =========  ==========  ===================
+
+Hold at FF is +13.4 ps in both modes in T25, as in T24 (flow's extraction;
+insertion is the ECO stage's mean over every sink across the hierarchy,
+clk_core / clk_csr).
 
 Next steps
 ----------
