@@ -168,7 +168,7 @@ Pictures
 --------
 
 ``lsc_port_routed.png`` and ``lsc_top_routed.png`` show the routed layouts
-of runs P14 and T24 (make ``image-port`` and ``image-top``), with the
+of runs P14 and T25 (make ``image-port`` and ``image-top``), with the
 placement density underneath and the supply straps hidden. The port
 buffer row is the band of cells along the top's south edge, below the
 partitions.

@@ -9,7 +9,7 @@ compressed copy of each trace back to the host. It is built in ASAP7 at
 1.35 GHz as eight copies of one hardened partition (`lsc_port`) and a top
 (`lsc_top`) with 32 SRAM macros, in an outline of 658.8 x 300.2 um (2.2:1).
 
-![lsc_top after routing and its ECO, run T24](runs/lsc_top_routed.png)
+![lsc_top after routing and its ECO, run T25](runs/lsc_top_routed.png)
 
 **Release 1.0** is the design at commit 57069e6. `make signoff`, run from
 a clean checkout of that commit, rebuilt both levels from their RTL to GDS
