@@ -1,29 +1,148 @@
 Gaillardia-LSC releases
 =======================
 
-After release 1.0
------------------
+Release 1.1
+-----------
 
-No release has been made since 1.0. The design has changed since: the
-register reset now keeps the register port's accepted transfers and
-reaches its handshakes only through synchronizers on ``clk_csr``, and the
-idle pattern has lane 4 low on both edges of every beat, so that a slip of
-whole beats or of one clock edge gives a framing error (commits 4662a89 to
-f8dac25). The port block hit of register reads is decoded with the address
-(T22's placed setup), and the host reset stays asynchronous in assertion as
-the host streams' AXI reset. The layouts were built again (P14, and the top
-in T23 and T24). The partition passes sign-off with the release bars on
-P14 (PS10, 28 checks). The top's sign-off on T23 (TS7) failed its gate
-simulation, which showed the host taking beats from the start state at
-power-up while the host reset was synchronized, and that is what the host
-reset's assertion now mends. On T24 (TS8) the top passed 28 checks, gate
-simulation, DRC, slack and IR among them, and failed only ``levels``: the
-partition's run PS10 predates the last change to ``rtl/lsc_top.sv``, which
-the partition's extra bench reads. PS11, the partition's run on the current sources, then passed, and the top's ``levels`` check alone passed on it. The top is therefore not
-signed off by one whole run on the mended design, and
-``runs/signoff_top.rst`` gives TS7's and TS8's checks. The flat clk_core
-insertion is 8.3 ps over its window (H8). The next release is a
-clean-checkout ``make signoff`` of the mended design.
+Release 1.1 is the design at commit df7b86f. ``make signoff`` (every level
+rebuilt from its RTL to GDS, sign-off at each level with the release bars,
+then the project's own checks) ran from a clean checkout of that commit on
+2026-12-27 and 2026-12-28, with nothing else on the machine, and took
+3 h 9 min (run MS4). Later commits change only records (``runs/``),
+documents (``doc/``), the README and one row of ``signoff/pending`` (the
+clk_core insertion, which MS4's clock report passed), so that
+``git diff --stat df7b86f -- .ci Makefile constraints designs flow mk
+model rtl scripts tb tests tools`` lists no file.
+
+What changed since 1.0
+^^^^^^^^^^^^^^^^^^^^^^
+
+Three defects of release 1.0 are mended (commits 4662a89 to e1629e4):
+
+* The register reset keeps the register port's accepted transfers, and
+  reaches the port's readies, responses and handshakes only through two
+  synchronizers on ``clk_csr``, so that they change only on ``clk_csr``
+  edges. The handshakes are cleared only when the register reset overlaps
+  a core reset, as at power-up. The host reset, the host streams' AXI
+  reset, stays asynchronous in assertion and clears them at once.
+* The reset paths to the outputs are timed under the resets' bound; no
+  false path cuts them.
+* The idle pattern has lane 4 low on both edges of every beat, so that a
+  slip of whole beats or of one clock edge gives a framing error.
+
+The port block hit of register reads is decoded with the address, which
+T22's placed setup asked for. The top's ECO stage takes a trial stage of
+its clock insertion trim out again by hand, since the resizer kept one
+behind the clock port (commit df7b86f). The layouts were built again: the
+partition in P14 and the top in T25.
+
+The rebuild gave the layouts that the runs before it had made. The
+partition's final DEF and its three timing views equal those of run P14
+byte for byte, and the top's final DEF equals that of run T25.
+
+Verdicts
+^^^^^^^^
+
+=====================  ======  ===========  ================================================
+Step                   Run     Time         Verdict
+=====================  ======  ===========  ================================================
+partition layout       P14     4.3 min      final DEF and timing views equal to P14's
+partition sign-off     PS12    34.2 min     SIGNOFF PASS with the release bars, 28 checks
+top layout             T25     29.6 min     final DEF equal to T25's
+scan                   MS4     2.2 min      pass: 5 chains of the partition, 14 of the top
+utilization            MS4     1.6 min      pass: utilization, floorplan and port buffers
+reset                  MS4     7 s          pass: four-state reset of both RTLs and the
+                                            routed partition
+equivalence            MS4     2.1 min      pass: both levels' final netlists equivalent
+                                            to their RTL
+top sign-off           TS9     1 h 54 min   SIGNOFF PASS with the release bars, 30 checks
+capture                MS4     8.3 min      pass: all eight ports at SS and FF
+flat timing            H9      9.4 min      pass: flat timing and the clock report
+mutant proofs          TM2     17.3 min     mutants pass alone on 6 cores: 29 of 30 and 20
+                                            of 20; mutant 9 undecided by its proofs
+=====================  ======  ===========  ================================================
+
+PS12 ran beside the top's layout and the four own checks after it, so
+their times overlap. The top's sign-off ran alone on 12 cores. The kernel
+stopped its mutant check's two proof models there, which changes no
+verdict; the last step runs that check once more alone on 6 cores, so that
+the proofs of its survivor keep their memory (``runs/signoff_top.rst``).
+
+Figures
+^^^^^^^
+
+================================  ===========================  ===============  ======
+Figure                            Target                       Measured         Run
+================================  ===========================  ===============  ======
+clk_core period                   740.7 ps (1.35 GHz)          met              TS9
+top setup, SS                     0 or more                    +31.8 ps         TS9
+top hold, worst corner            0 or more                    +12.9 ps (FF)    TS9
+partition setup, SS               0 or more                    +18.5 ps         PS12
+partition hold, worst corner      0 or more                    +1.7 ps (FF)     PS12
+flat setup across the hierarchy   0 or more                    +31.6 ps (SS)    H9
+flat hold across the hierarchy    0 or more                    +8.3 ps (FF)     H9
+clk_core insertion, flat, SS      650 ps +/-3%                 653.4 ps         H9
+clk_csr insertion, flat, SS       765 ps +/-3%                 774.0 ps         H9
+clk_core skew across hierarchy    120 ps                       64.7 ps (SS)     H9
+capture insertion, skew           120 ps, 25 ps                68.3, 4.7 ps     H9
+lane mismatch                     +/-40 ps                     -18.5 ps (SS)    H9
+static IR drop, top               1.5%                         1.08% (VDD)      TS9
+static IR drop, both levels       2%                           1.49% (VDD)      PS12, TS9
+power, workload at TT             no limit                     228.8 mW         TS9
+die                               2.09 to 2.31:1               658.8 x 299.7    T25
+mutants, top                      85% of 30, 70% of 20         96.7%, 100%      TS9
+mutants, partition                85% of 30, 70% of 20         100%, 95%        PS12
+coverage, top                     90% lines and branches       99.8%, 99.8%     TS9
+coverage, partition               90% lines and branches       100%, 100%       PS12
+================================  ===========================  ===============  ======
+
+With the release bars, coverage and mutants count only the bench that a
+level's design description names: the top's twelve runs, and the
+partition's own bench.
+
+Listed misses
+^^^^^^^^^^^^^
+
+None of sign-off's checks is open at either level. ``signoff/pending``
+holds the open items of the project's own checks and benches, each with
+its figure and cause:
+
+* the placed top, before its clock tree, misses setup by 92.0 ps (T24,
+  whose placement T25 keeps), past the 5% of the period that it is held
+  to, on port 7's scan exit through a chain of small buffers. The tree
+  stage's repair mends it (+21.8 ps).
+* mutant 93 of the partition (``wr_side_held`` held at 0 in the rx FIFO's
+  ``wr_ready``) survives. It changes only the window's record while
+  ``win_valid`` is low, which no rule defines.
+* mutant 9 of the top (``u_column6.bank_rst_n`` held at 1) survives. The
+  bank is also cleared through ``bank_clear`` from the same reset, so it is
+  likely equivalent, but unproven: alone on the machine (TM2, as TM1)
+  its proofs ran and reached no verdict.
+* of the counters, only ``REF_DISCARDS`` reaches its saturation in a run of
+  reasonable length.
+* the routed partition's ``scan_out`` stays unknown after reset in the
+  four-state run, since each chain ends on a data flop without reset. The
+  interface makes chain outputs don't-care in functional mode.
+* the top's twelve bench runs take 68 s together in sign-off's measure
+  (TS9), over the 40 s that its bench check asks.
+
+Known limitations
+^^^^^^^^^^^^^^^^^
+
+* The register port's readies are undefined until the second ``clk_csr``
+  edge after power-up, and its responses until the third. The interface
+  and the integration notes ask that the register fabric stay in reset
+  until ``rst_csr_n`` rises at power-up.
+* Sign-off's DRC ran its deck on 410 of the top's 2,046 windows.
+* Power and IR drop are estimates. Activity comes from a run without cell
+  delays, so glitch power is left out, and the SRAMs count only with what
+  their Liberty states. The IR drop is static, with ideal supplies on the
+  pin shapes.
+* CI takes about 72 minutes (4,304 s for commit cf666c8), against the
+  statement's aim of 30 minutes.
+
+Before release 1.1
+^^^^^^^^^^^^^^^^^^
 
 Release 1.1 was planned, before the RTL changed, as the layouts of release
 1.0 signed off with the release bars. With ``--release`` only the bench that

@@ -130,6 +130,9 @@ PS10   port   P14, with the release bars              PASS, 28 checks
 TS7    top    T23, partition views of P14             17 checks PASS, gatesim FAIL (host power-up); stopped at 44 min
 TS8    top    T24, partition views of P14             FAIL: levels alone (PS10 predates the last top RTL change), 28 PASS
 PS11   port   P14, current sources, release bars      PASS, 28 checks; then TL1 (top, --only levels) PASS
+PS12   port   P14, rebuilt by make signoff (MS4)      PASS with the release bars, 28 checks
+TS9    top    T25, rebuilt by make signoff (MS4)      PASS with the release bars, 30 checks
+TM2    top    T25 of MS4 (--only mutants, alone)      mutants PASS: 96.7% and 100%; mutant 9's proofs end without a verdict
 =====  =====  ======================================  ==================================================
 
 MS1 is ``make signoff`` (``scripts/signoff.sh``) from a clean checkout of
@@ -163,6 +166,17 @@ its first 25 checks in 2 h 50 min, gate simulation among them, but its DRC
 had done 66 of 410 windows: at that pace the step would have ended 9 to 12
 hours after MS3 began, longer than a working session. TS6 was stopped, and
 MS3 with it, before capture and flat timing. ``signoff_top.rst`` has TS6.
+
+MS4 is ``make signoff`` from a clean checkout of commit df7b86f, release
+1.1, with nothing else on the machine. The partition's layout rebuilt
+equal to P14 in its DEF and views and the top's equal to T25 in its DEF.
+PS12 passed with the release bars (28 checks) beside the top's layout, and
+scan, utilization, reset and equivalence passed. TS9 then passed with the
+release bars (30 checks) alone on 12 cores in 1 h 54 min, and capture and
+flat timing (H9, ``hierarchy_timing.rst``), the clock report among them,
+passed. The last step ran the top's mutant check alone on 6 cores (TM2).
+It took 3 h 9 min in all. ``doc/release.rst`` gives each step's verdict and
+time.
 
 Pictures
 --------

@@ -394,6 +394,36 @@ when it ended, and trimmed no stage of it, so by its own measure too the
 clock ends outside the window. The partitions' flops span 660.6 to 700.5 ps
 in mean, east over west.
 
+Run H9: T25, in make signoff
+----------------------------
+
+H9 is the flat timing and clock report step of ``make signoff`` run MS4,
+on T25 (rebuilt from a clean checkout of commit df7b86f, its final DEF
+equal to T25's) with the partition of P14, from the netlists and
+parasitics of TS9 and PS12. It took 563 s. Flat timing passes: setup
++31.6 ps at SS, at column 6's comparator mismatch flag, and hold +27.7 ps
+at SS and +8.3 ps at FF in both modes. The capture of all eight ports
+passes with H8's figures, and the clock report passes, clk_core's
+insertion among them:
+
+================================  =============  =============  =============
+Figure                            H8 (T24)       H9 (T25)       Limit
+================================  =============  =============  =============
+clk_core mean, hierarchy, SS      677.8 ps       653.4 ps       650 +/-19.5
+clk_core skew, hierarchy, SS      64.6 ps        64.7 ps        120 ps
+clk_core skew, hierarchy, FF      47.8 ps        47.8 ps        120 ps
+clk_core skew in a partition      14.5 ps        14.5 ps        60 ps
+clk_csr mean, SS                  773.7 ps       774.0 ps       765 +/-22.9
+capture insertion, SS / FF        68.3 / 37.6    68.3 / 37.6    120 ps
+capture skew, SS / FF             4.7 / 1.4      4.7 / 1.4      25 ps
+lane mismatch, worst, SS / FF     -18.5 / -9.0   -18.5 / -9.0   +/-40 ps
+================================  =============  =============  =============
+
+T24's ECO had left its trial clk_core stage in (``top_route.rst``, run
+T25). Without it the ECO stage measured 649.6 ps on the flow's extraction,
+and sign-off's parasitics read 3.8 ps longer. The partitions' flops span
+636.3 to 676.1 ps in mean, east over west.
+
 Faulty cases
 ------------
 

@@ -216,3 +216,18 @@ Mutant 93 is again the one survivor. The ``record`` check found every
 figure within 2% of ``signoff.csv`` (16 of 16 items), so the file keeps
 its partition rows. DRC ran its deck on 36 of the die's 98 windows.
 
+
+PS12: the partition of release 1.1, in make signoff
+---------------------------------------------------
+
+PS12 is the partition's sign-off step of ``make signoff`` run MS4
+(``signoff run signoff/lsc_port.toml --release -j 4``), on P14 rebuilt from
+a clean checkout of commit df7b86f (final DEF and timing views equal to
+P14's byte for byte), beside the top's layout T25 and the own checks of
+scan, utilization, reset and equivalence: ``SIGNOFF PASS lsc_port: 28
+passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``
+in 2,052 s. Its figures are PS10's: setup +18.5 ps at SS, hold +1.7 ps at
+FF, IR drop 0.408% on VDD and 0.380% on VSS, 20.107 mW at TT, 100% of lines
+and branches, and 30 of 30 and 19 of 20 mutants caught by its own bench
+(mutant 93 survives). The bench runs took 10.5 s in all, on the machine
+shared with the top's layout. The ``record`` check passed 16 of 16 items.

@@ -654,3 +654,69 @@ DRC ran on all 410 windows, about 4 to 8 a minute on 14 cores. The record
 was renewed (``--record``), and ``signoff.csv`` holds TS8's figures of the
 top. PS11, the partition's sign-off on the current sources with the release bars, then passed 28 checks in 912 s, and ``signoff run signoff/lsc_top.toml --only levels --out build/signoff/TL1`` passed on it (TL1, 1 of 1).
 
+TS9: the top of release 1.1, in make signoff
+--------------------------------------------
+
+TS9 is the top's sign-off step of ``make signoff`` run MS4 (``signoff run
+signoff/lsc_top.toml --release -j 12``), on T25 rebuilt from a clean
+checkout of commit df7b86f, after the partition's PS12 on the same
+sources. It ran alone on the machine and ended in 6,840 s (1 h 54 min):
+``SIGNOFF PASS lsc_top: 30 passed; not applicable: frozen, antenna,
+rebuilt, faults``. The checks in the order they ended, with the seconds
+from the start:
+
+::
+
+    PASS  lock             0 s  2 of 2 items passed
+    PASS  size            93 s  2 of 2 items passed
+    PASS  structure      159 s  7 of 7 items passed
+    PASS  design         195 s  14 of 14 items passed
+    PASS  bench          208 s  24 of 24 items passed
+    PASS  placement      246 s  4 of 4 items passed
+    PASS  grid           364 s  7 of 7 items passed
+    PASS  coverage       411 s  3 of 3 items passed
+    PASS  equiv          712 s  6 of 6 items passed
+    PASS  crossings      821 s  7 of 7 items passed
+    PASS  rtl          1,166 s  6 of 6 items passed
+    PASS  gatesim      1,491 s  24 of 24 items passed
+    PASS  mutants      1,545 s  2 of 2 items passed
+    PASS  power        1,799 s  12 of 12 items passed
+    PASS  electrical   2,065 s  13 of 13 items passed
+    PASS  parasitics   2,074 s  3 of 3 items passed
+    PASS  slack        2,090 s  45 of 45 items passed
+    PASS  corners      2,090 s  11 of 11 items passed
+    PASS  macros       2,105 s  15 of 15 items passed
+    PASS  lvs          2,169 s  7 of 7 items passed
+    PASS  ir           3,034 s  2 of 2 items passed
+    PASS  routing      4,868 s  6 of 6 items passed
+    PASS  exceptions   6,444 s  3 of 3 items passed
+    PASS  constrained  6,448 s  19 of 19 items passed
+    PASS  clocks       6,448 s  19 of 19 items passed
+    PASS  sdc          6,450 s  29 of 29 items passed
+    PASS  drc          6,820 s  3 of 3 items passed
+    PASS  levels           0 s  1 of 1 items passed
+    PASS  goals            0 s  3 of 3 items passed
+    PASS  record           0 s  16 of 16 items passed
+
+With the release bars, coverage and mutants count the top's twelve design
+runs alone. Of 30 mutants 29 were caught and mutant 9 survived; of 20 in
+control logic, 20 were caught. The kernel stopped both proof models
+(``yosys exited with -9``), as in TS8, and MS4's last step ran the check
+again alone (TM2 below). The bench runs took 68 s in all (59 s in TS8).
+Sign-off's slack is +31.8 ps for setup at SS in func and +12.9 ps for hold
+at FF, the IR drop 1.08% on VDD and 1.07% on VSS, the power 228.8 mW at
+TT, and coverage 99.8% of lines and 99.8% of branches. DRC ran on 410
+windows with no violation, and the record check found every figure within
+its tolerance of TS8's in ``signoff.csv``.
+
+TM2: the top's mutant check alone, in make signoff
+--------------------------------------------------
+
+TM2 is the last step of MS4 (``signoff run signoff/lsc_top.toml --only
+mutants -j 6 --out build/signoff/lsc_top_proofs``), on TS9's build with
+nothing else on the machine: 1,038 s. Its draw and verdicts are TS9's, 29
+of 30 caught (96.7%) and 20 of 20 in control logic, with mutant 9 the one
+survivor. Both proof models were built this time (20.4 and 20.3 GB at
+their peak), and neither proof of mutant 9 reached a verdict, as in TM1,
+so it stays listed as a likely equivalent.
+

@@ -11,36 +11,26 @@ compressed copy of each trace back to the host. It is built in ASAP7 at
 
 ![lsc_top after routing and its ECO, run T25](runs/lsc_top_routed.png)
 
-**Release 1.0** is the design at commit 57069e6. `make signoff`, run from
-a clean checkout of that commit, rebuilt both levels from their RTL to GDS
-and gave `SIGNOFF PASS` at both: the partition in run PS6 (28 checks) and
-the top in run TS4 (30 checks), and every one of the project's own checks
-that it runs passed (run MS1, 4 h 28 min). The rebuilt layouts are
-those of runs P13 and T21, equal in their DEFs byte for byte.
+**Release 1.1** is the design at commit df7b86f. `make signoff`, run from
+a clean checkout of that commit (run MS4, 3 h 9 min), rebuilt both levels
+from their RTL to GDS and gave `SIGNOFF PASS` at both with the release
+bars: the partition in run PS12 (28 checks) and the top in run TS9 (30
+checks). Every one of the project's own checks that it runs passed, flat
+timing and the clock report among them. The rebuilt layouts are those of
+runs P14 and T25, equal in their DEFs byte for byte.
 [doc/release.rst](doc/release.rst) gives the verdicts, the listed misses
 and the known limitations. Every figure names the run that made it (see
 [runs/README.rst](runs/README.rst)).
 
-**Since release 1.0** three defects were mended. The register reset now
-reaches the register port through two synchronizers on `clk_csr`, so its
-readies and responses change only on `clk_csr` edges. It also keeps every
-transfer that the port accepted, and the handshakes are cleared only when
-it overlaps a core reset, as at power-up. The host reset, the host streams'
-AXI reset, still clears them at once. The idle pattern now has lane 4 low
-on both edges of every beat, so a slip of whole beats or of one clock edge
-gives a framing error. The reset paths to the outputs are timed. The mended
-design was laid out again (partition P14, top T24). The partition passes
-sign-off with the release bars (PS10, 28 checks). The top's whole sign-off
-on T24 (TS8) passed 28 checks and failed one, `levels`, because the
-partition's run PS10 predates the last change to `rtl/lsc_top.sv`, which
-the partition's extra bench, the top bench, reads. The partition's sign-off
-ran again on the current sources (PS11, release bars, 912 s) and passed, 28
-checks, and the top's `levels` check alone then passed on it (TL1, 1 of 1).
-The top is therefore not signed off by one whole run on the mended design.
-No release has been made since 1.0. The next one is a clean-checkout `make
-signoff` of the mended design. [doc/release.rst](doc/release.rst) says what
-the runs of release 1.1's bench work showed, and those benches,
-configurations and `make signoff` (with `--release`) stand.
+Release 1.1 mends three defects of release 1.0 (commit 57069e6). The
+register reset reaches the register port through two synchronizers on
+`clk_csr`, so its readies and responses change only on `clk_csr` edges. It
+keeps every transfer that the port accepted, and the handshakes are
+cleared only when it overlaps a core reset, as at power-up. The host
+reset, the host streams' AXI reset, still clears them at once. The idle
+pattern has lane 4 low on both edges of every beat, so a slip of whole
+beats or of one clock edge gives a framing error. The reset paths to the
+outputs are timed.
 
 **RTL freeze:** the RTL is frozen at commit 90d32f4. Later RTL changes need
 a reason from a report, a review or a failing test, named in their commit
@@ -55,44 +45,45 @@ port block hit decoded with the read address (T22's placed setup,
 
 ## Targets and results
 
-Figures come from the layouts of the mended design, runs P14 (partition)
-and T24 (top), and from their sign-off runs PS10 and TS8, unless a row names
-another run; [runs/README.rst](runs/README.rst) lists the runs. Rows that
+Figures come from the layouts of release 1.1, runs P14 (partition) and
+T25 (top), from their sign-off runs PS12 and TS9 and from the flat run
+H9, each a step of `make signoff` run MS4, unless a row names another run;
+[runs/README.rst](runs/README.rst) lists the runs. Rows that
 name T18 or earlier come from layouts of earlier commits on the same
 outline.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | clk_core 740.7 ps (1.35 GHz) | 740.7 ps from the first run | all |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | PS10, PS11 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on `levels` alone, 28 checks passed (the partition's run predates the last top RTL change); the partition's PS11 on the current sources passed, and `levels` alone then passed (TL1, 1 of 1) | TS8 |
-| Outline | about 2.2:1 (2.09 to 2.31) | 658.8 x 299.7 um, 2.198:1 | T24 |
-| Die area | partition 8,520 to 9,050 um2, top 191,700 to 203,600 um2 | 8,753.5 um2 and 197,442 um2 | PS10, T24 |
-| Utilization at placement start | 68% partition, 62% top | 68.5% and 62.3% at the floorplan; placed 70.6% and 63.7%, routed 75.4% and 64.8% | P14, T24 |
-| Channels between partitions | at most 12 um | 8.208 um | T24 |
-| Distribution strip at global route | room for the buses | 58.8% of M4 tracks at the busiest column boundary | T24 |
-| Partition timing, sign-off | met in func and shift at SS and FF | setup +18.5 ps, hold +1.7 ps | PS10 |
-| Top timing, sign-off | met in func and shift at SS, TT and FF | setup +31.9 ps at SS, hold +13.0 ps at the worst corner, every item of both modes (45 of 45) | TS8 |
-| Flat timing across the hierarchy | met | setup +31.7 ps at SS; hold +27.7 ps at SS and +8.3 ps at FF, in func and shift | H8 |
-| Placed top, setup at SS | within 5% of the period (37.0 ps) | -92.0 ps (missed, listed; the tree stage mends it) | T24 |
-| Global route overflow, router DRC | none | no edge over the reserve and no marker at both levels | P14, T24 |
-| Insertion delay, flat, SS | clk_core 650 ps, clk_csr 765 ps, each within 3% | clk_core 677.8 ps (8.3 ps over, listed), clk_csr 773.7 ps | H8 |
-| clk_core skew across the hierarchy, flat | 120 ps at SS and FF | 64.6 ps SS, 47.8 ps FF | H8 |
-| clk_core skew in a partition | 60 ps | 14.5 ps | H8 |
-| Capture, all eight ports from the top's pins, through the port buffers | 120 ps insertion, 25 ps skew, +/-40 ps mismatch | SS 68.3 ps, 4.7 ps, -18.5 ps; FF 37.6 ps, 1.4 ps, -9.0 ps | H8 |
-| Static IR drop | 0.5% partition, 1.5% top, 2% both | partition 0.41% VDD and 0.38% VSS; top 1.08% VDD and 1.07% VSS; both levels 1.49% and 1.45% | PS10, TS8 |
-| Power, workload at TT | no limit | partition 20.1 mW from its own bench's `workload`; top 228.8 mW at TT with its eight partitions | PS10, TS8 |
-| Cells per partition | about 35,000 | 31,461 synthesized, 37,676 routed | PS10 |
-| Cells of the top's own logic | about 35,000 | 91,666 synthesized (2.6 times) | TS8 |
-| SLVT share | at most 25% of cells | 3.1% partition, 2.4% top (routed) | P14, T24 |
-| Throughput | 800 M records/s | 800.0 (top bench `workload`); 99.9 at one partition's pins (its bench's `workload`, one port's link) | TS8, PS10 |
-| Coverage, lines and branches | 90% by the design's bench | partition 100% and 100% by its own bench, top 99.8% and 99.8% | PS10, TS8 |
-| Mutants, partition | 85% of 30, 70% of 20 by the design's bench | 100% and 95% by its own bench alone, as a release counts (one survivor, listed) | PS10 |
-| Mutants, top | 85% of 30, 70% of 20 by the design's bench | 96.7% of 30 and 100% of 20 with its extra benches (TS8, normal bars; one likely equivalent survivor, listed); by the twelve runs alone 96.7% and 100% in BT1, before the mends | TS8 |
-| Bench runs, all together | 40 s (sign-off's bench check) | top 59 s (over, listed; each run at most 11 s); partition 6.8 s | TS8, PS10 |
-| Equivalence of each level's last netlist | proved | proved at both levels | T24, P14 |
-| Scan shift through every chain | exact, with every rx lane moving | partition 5 chains, top 14 chains with its partitions | T24, P14 |
-| Control outputs after reset, four-state | none unknown | none unknown on both RTLs and the routed partition | P14 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | PS12 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | TS9 |
+| Outline | about 2.2:1 (2.09 to 2.31) | 658.8 x 299.7 um, 2.198:1 | T25 |
+| Die area | partition 8,520 to 9,050 um2, top 191,700 to 203,600 um2 | 8,753.5 um2 and 197,442 um2 | PS12, TS9 |
+| Utilization at placement start | 68% partition, 62% top | 68.5% and 62.3% at the floorplan; placed 70.6% and 63.7%, routed 75.4% and 64.8% | P14, T25 |
+| Channels between partitions | at most 12 um | 8.208 um | T25 |
+| Distribution strip at global route | room for the buses | 58.8% of M4 tracks at the busiest column boundary | T24 (T25 keeps its global route) |
+| Partition timing, sign-off | met in func and shift at SS and FF | setup +18.5 ps, hold +1.7 ps | PS12 |
+| Top timing, sign-off | met in func and shift at SS, TT and FF | setup +31.8 ps at SS, hold +12.9 ps at the worst corner (FF), every item of both modes (45 of 45) | TS9 |
+| Flat timing across the hierarchy | met | setup +31.6 ps at SS; hold +27.7 ps at SS and +8.3 ps at FF, in func and shift | H9 |
+| Placed top, setup at SS | within 5% of the period (37.0 ps) | -92.0 ps (missed, listed; the tree stage mends it) | T24 (T25 keeps its placement) |
+| Global route overflow, router DRC | none | no edge over the reserve and no marker at both levels | P14, T25 |
+| Insertion delay, flat, SS | clk_core 650 ps, clk_csr 765 ps, each within 3% | clk_core 653.4 ps, clk_csr 774.0 ps | H9 |
+| clk_core skew across the hierarchy, flat | 120 ps at SS and FF | 64.7 ps SS, 47.8 ps FF | H9 |
+| clk_core skew in a partition | 60 ps | 14.5 ps | H9 |
+| Capture, all eight ports from the top's pins, through the port buffers | 120 ps insertion, 25 ps skew, +/-40 ps mismatch | SS 68.3 ps, 4.7 ps, -18.5 ps; FF 37.6 ps, 1.4 ps, -9.0 ps | H9 |
+| Static IR drop | 0.5% partition, 1.5% top, 2% both | partition 0.41% VDD and 0.38% VSS; top 1.08% VDD and 1.07% VSS; both levels 1.49% and 1.45% | PS12, TS9 |
+| Power, workload at TT | no limit | partition 20.1 mW from its own bench's `workload`; top 228.8 mW at TT with its eight partitions | PS12, TS9 |
+| Cells per partition | about 35,000 | 31,461 synthesized, 37,676 routed | PS12 |
+| Cells of the top's own logic | about 35,000 | 91,666 synthesized (2.6 times) | TS9 |
+| SLVT share | at most 25% of cells | 3.1% partition, 2.4% top (routed) | MS4 (P14, T25) |
+| Throughput | 800 M records/s | 800.0 (top bench `workload`); 99.9 at one partition's pins (its bench's `workload`, one port's link) | TS9, PS12 |
+| Coverage, lines and branches | 90% by the design's bench | partition 100% and 100% by its own bench, top 99.8% and 99.8% | PS12, TS9 |
+| Mutants, partition | 85% of 30, 70% of 20 by the design's bench | 100% and 95% by its own bench alone, as a release counts (one survivor, listed) | PS12 |
+| Mutants, top | 85% of 30, 70% of 20 by the design's bench | 96.7% of 30 and 100% of 20 by its twelve runs alone, as a release counts (one likely equivalent survivor, listed) | TS9 |
+| Bench runs, all together | 40 s (sign-off's bench check) | top 68 s (over, listed; 59 s in TS8); partition 10.5 s, beside the top's layout | TS9, PS12 |
+| Equivalence of each level's last netlist | proved | proved at both levels | MS4 (T25, P14) |
+| Scan shift through every chain | exact, with every rx lane moving | partition 5 chains, top 14 chains with its partitions | MS4 (T25, P14) |
+| Control outputs after reset, four-state | none unknown | none unknown on both RTLs and the routed partition | MS4 (P14) |
 
 The top's own logic is well over its estimate. Most of it is storage that
 the function asks for (eight 8-entry reference queues of 160 bits, the
@@ -103,41 +94,30 @@ gives the breakdown.
 
 ## What is open
 
-The top of the mended design is not signed off by one whole run: TS8 failed
-only `levels`, on the partition's run that predates the last top RTL change
-(PS11 then passed on the current sources, and `levels` alone passed in
-TL1). The next step is a clean-checkout `make signoff`, which runs both
-levels in order. The clk_core insertion below makes the flat clock report,
-and so that step of `make signoff`, fail.
-
-Every open item of the project's own checks and benches stands in
+Both levels of release 1.1 are signed off (MS4). Every open item of the
+project's own checks and benches stands in
 [signoff/pending](signoff/pending) with its figure and cause:
 
 - the top's placement before its clock tree misses setup by 92.0 ps (T24),
   past the 5% of the period that it is held to, on paths that cross the
   channels through chains of small buffers; the tree stage's repair mends
   it, and the slack check fails the row 37.0 ps past its figure;
-- the flat clk_core insertion across the hierarchy, 677.8 ps at SS (H8), 8.3 ps over the
-  650 ps +/-3% that the clock report holds it to, since the ECO stage
-  measures on the flow's extraction, which reads shorter than sign-off's;
 - one partition mutant and one top mutant that no test can reach, since
   the interface defines no outcome at the pins that differs (the top's is
   likely equivalent, unproven: sign-off's proofs of it end on their CPU or
-  memory limits without a verdict, TM1 and TS7), the counters that no run
+  memory limits without a verdict, TM1, TS7 and TM2), the counters that no run
   of reasonable length saturates, and the partition netlist's chain
   outputs left out of the four-state reset run.
 
 Not met:
 
-- The top's twelve bench runs take 59 s (TS8) together in sign-off's
-  measure, against the 40 s that its bench check asks. Each run takes at
-  most 11 s.
+- The top's twelve bench runs take 68 s (TS9; 59 s in TS8) together in
+  sign-off's measure, against the 40 s that its bench check asks.
 - At 12 cores and more the kernel stops the top's two mutant proof models
   (about 20 GB each), which changes no verdict; `make signoff` then runs
   the mutant check alone on 6 cores for them.
-- CI took 47 minutes on a shared machine against the statement's aim of
-  30, before the top's mutant check joined it. Its floor is the layout's
-  chain: synthesis and placement of both levels with the partition's
+- CI took 71.7 minutes (4,304 s, the landing of commit cf666c8) against
+  the statement's aim of 30. Its floor is the layout's chain: synthesis and placement of both levels with the partition's
   routing (about 5 min), the top's routing (about 24 min) and the checks
   that need the routed top (about 7 min), then the top's mutant check alone
   (about 24 min, TM1), about 71 to 83 minutes in all; see
