@@ -6,7 +6,7 @@ host-interface chip, which carries one of it. Its eight trace ports take the
 retire records of 64 emulated cores from the link PHY column, and the host
 streaming fabric supplies the reference records and takes back a compressed
 trace. Each port tracks nine cores, so the block has room for 72. It is a
-hard block of 658.8 x 300.24 um (runs T18 to T21) with every wide interface
+hard block of 658.8 x 299.7 um (runs T22 to T25) with every wide interface
 on its south edge.
 
 The pins, registers and formats are in Gaillardia-LSC interface. These notes
@@ -20,7 +20,7 @@ Outline and pins
 The block is built in horizontal rows, south to north: the port buffer row,
 the partition row, the distribution strip, the SRAM row and the north strip
 (Gaillardia-LSC specification, section Floorplan). The partition row holds
-the eight port partitions, each 65.232 x 134.460 um (runs P12 and P13), 5.13 um
+the eight port partitions, each 65.232 x 134.190 um (run P14), 5.13 um
 above the south edge, with the host column between ports 3 and 4 at 296.784
 to 362.016 um. Every signal pin is on M5 at the die edge. The block routes its
 signals on M1 to M7 and its power mesh on M8 and M9, so chip signals route
@@ -49,10 +49,10 @@ partition's pins, and the host group's 524 pins fill the host column at
 every second or third M5 track. The north pins stand at 0.96 um with
 ``clk_core`` at the middle of the die. The pin-order file
 (``flow/lsc_top/pin_order.cfg``) gives the order, and the table below gives
-each pin's place in the final layout of run T21. ``scripts/pin_table.py``
+each pin's place in the final layout of run T25. ``scripts/pin_table.py``
 writes it from a final DEF, and it is written again with each new layout::
 
-    python3 scripts/pin_table.py --run T21 --out doc/pin_table.rst build/lsc_top/final.def
+    python3 scripts/pin_table.py --run T25 --out doc/pin_table.rst build/lsc_top/final.def
 
 .. include:: pin_table.rst
 
@@ -103,6 +103,7 @@ limit                   650 ps, 630.5 to      120 ps           120 ps           
 T20, flow's extraction  660.4 ps              50.9 ps          85.5 ps          764.1 ps
 H5, flat                666.9 ps              51.4 ps          40.9 ps          762.5 ps
 H6, flat, T21           666.9 ps              51.4 ps          40.9 ps          762.5 ps
+H9, flat, T25           653.4 ps              64.7 ps          47.8 ps          774.0 ps
 ======================  ====================  ===============  ===============  ====================
 
 The skew is that across the hierarchy, with each partition's sinks at its
@@ -116,13 +117,16 @@ for ``clk_core`` and 441.6 ps for ``clk_csr``, and ``clk_host`` reaches its
 registers at 221.5 ps (SS) and 130.5 ps (FF) with no target of its own.
 
 Run H5 times the hierarchy flat, from sign-off's netlists and parasitics of
-T20 and PS5 (``make clock-report``), and its figures are the ones that the
-chip balances against. The flat ``clk_core`` mean reads 6.5 ps above the
+T20 and PS5 (``make clock-report``). The flat ``clk_core`` mean reads 6.5 ps above the
 flow's own, 2.6 ps inside its tolerance, and each partition's skew is
-13.0 ps (``runs/hierarchy_timing.rst``). Run H6 times the final layout,
-T21, the same way, with sign-off's outputs of T21 (TE6), and gives every
+13.0 ps (``runs/hierarchy_timing.rst``). Run H6 times the layout of
+release 1.0, T21, the same way, with sign-off's outputs of T21 (TE6), and gives every
 figure of H5 to the 0.1 ps: T21 adds only five buffers on host ports, none
-on a clock.
+on a clock. Run H9 times the layout of release 1.1, T25, the same way, from
+sign-off's outputs of TS9 and PS12 (the flat timing step of ``make
+signoff`` run MS4), and its figures are the ones that the chip balances
+against. Sign-off's parasitics read 3.8 ps above the ECO stage's measure
+(649.6 ps), and each partition's skew is 14.5 ps at SS.
 
 
 Port budgets
@@ -220,10 +224,11 @@ the capture sees the same delay on both
 (``flow/lsc_top/port_buffers.tcl``, from run T18 on).
 
 The capture report of all eight ports from the top's pins (``make
-capture-top``, run H6 on T21) passes at both corners through the port
-buffers: insertion 68.2 ps and 37.6 ps, skew 3.9 ps and 1.2 ps, and the
-worst mismatch -18.5 ps and -9.1 ps at SS and FF, against 120 ps, 25 ps and
-+/-40 ps (``runs/capture_lanes.rst``).
+capture-top``, run H9 on T25) passes at both corners through the port
+buffers: insertion 68.3 ps and 37.6 ps, skew 4.7 ps and 1.4 ps, and the
+worst mismatch -18.5 ps and -9.0 ps at SS and FF, against 120 ps, 25 ps and
++/-40 ps (``runs/hierarchy_timing.rst``; ``runs/capture_lanes.rst`` has
+the worst lanes of H6 on T21).
 
 
 Host
@@ -340,21 +345,21 @@ in each 10 ns cycle. In functional mode both test inputs are held at 0.
 There are 14 chains at the top, each within one clock domain. Every scan
 flop of the kit inverts and repair puts inverters on some links, so each
 chain's length and parity come from the final netlist. The table gives the
-scan report of ``make scan-top`` on the final netlists of T21 (sha256
-8c1c9004c41b) and of the partition of P13 (sha256 87f9a18c1ec5), in which
+scan report of ``make scan-top`` on the final netlists of T25 (sha256
+91278f6e0cb3) and of the partition of P14 (sha256 1919f015818b), in which
 every chain shifts a random pattern exactly. An odd parity means that a chain
 delivers its bits inverted.
 
 =======  ================  ========================================  ======  ======
 Chains   Shift clock       Route                                     Flops   Parity
 =======  ================  ========================================  ======  ======
-0        ``clk_core``      10,297 of the top, then ports 0 to 7      26,449  odd
-1        ``clk_core``      10,290 of the top, then ports 0 to 7      26,442  even
-2        ``clk_core``      10,295 of the top, then ports 0 to 7      26,447  odd
-3        ``clk_core``      10,285 of the top, then ports 0 to 7      26,437  odd
+0        ``clk_core``      10,282 of the top, then ports 0 to 7      26,434  even
+1        ``clk_core``      10,294 of the top, then ports 0 to 7      26,446  even
+2        ``clk_core``      10,299 of the top, then ports 0 to 7      26,451  odd
+3        ``clk_core``      10,292 of the top, then ports 0 to 7      26,444  even
 4 to 11  ``rx0_clk`` to    the rx chain of ports 0 to 7              1,506   even
          ``rx7_clk``
-12       ``clk_core``      the ``clk_csr`` registers, through the    189     odd
+12       ``clk_core``      the ``clk_csr`` registers, through the    201     odd
                            bypass
 13       ``clk_host``      the ``clk_host`` registers                1,623   odd
 =======  ================  ========================================  ======  ======
@@ -368,8 +373,9 @@ lanes there as asynchronous, bounded to one shift period with hold left out.
 The chip's test logic may therefore leave the lanes to the link PHY or drive
 them at any time in a shift cycle. The scan shift bench moves every lane at
 each edge of its rx clock, and every chain still shifts exactly, on T17
-(``runs/scan_shift.rst``) and in the scan reports of T20 and of T21 (the
-scan step of ``make signoff`` at commit 57069e6).
+(``runs/scan_shift.rst``) and in the scan reports of T20, of T21 (the
+scan step of ``make signoff`` at commit 57069e6) and of T25 (the scan step
+of ``make signoff`` run MS4, at commit df7b86f).
 
 
 Power
@@ -397,17 +403,17 @@ M9 straps run the height of the core (y 2.961 to 297.279 um).
 
 Static IR drop is held to 2% per rail in all. Because the drops of the two
 levels add, a partition takes 0.5% and the top 1.5%. The figures come from
-the sign-off runs of the released layouts, the partition of P13 (PS6) and
-the top of T21 (TS4), at the typical corner (0.7 V) and the workload run's
+the sign-off runs of the released layouts, the partition of P14 (PS12) and
+the top of T25 (TS9), at the typical corner (0.7 V) and the workload run's
 power.
 
 =====================  ============  =================  ======
 Level                  Run           Static drop        Limit
 =====================  ============  =================  ======
-partition, VDD         PS6           0.41% (2.88 mV)    0.5%
-partition, VSS         PS6           0.39% (2.74 mV)    0.5%
-top, VDD               TS4           1.08% (7.54 mV)    1.5%
-top, VSS               TS4           1.06% (7.41 mV)    1.5%
+partition, VDD         PS12          0.41% (2.86 mV)    0.5%
+partition, VSS         PS12          0.38% (2.66 mV)    0.5%
+top, VDD               TS9           1.08% (7.59 mV)    1.5%
+top, VSS               TS9           1.07% (7.46 mV)    1.5%
 both levels, VDD                     1.49%              2%
 both levels, VSS                     1.45%              2%
 =====================  ============  =================  ======
@@ -415,13 +421,13 @@ both levels, VSS                     1.45%              2%
 The block's 2% ends at its M9 straps. ``signoff/lsc_top.toml`` names no
 power sources, so sign-off feeds each net over all of its M9 pin shapes at
 once and takes every strap as held at the supply along its whole length (in
-TS4, 30 shapes on VDD and 31 on VSS). The chip's grid must deliver that.
+TS9, 30 shapes on VDD and 31 on VSS). The chip's grid must deliver that.
 It lands on every M9 strap of both nets, with bumps or its own top metal along each strap, and
 its own drop down to the straps comes on top of the block's 2%. A chip that
 feeds fewer straps, or a strap only at its ends, adds a drop along M9 that
-the block's figures do not hold. The block drew 228.1 mW in sign-off's
-workload run at TT (TS4, the eight partitions at 20.0 mW each), about
-326 mA at 0.7 V.
+the block's figures do not hold. The block drew 228.8 mW in sign-off's
+workload run at TT (TS9, the eight partitions at 20.1 mW each), about
+327 mA at 0.7 V.
 
 
 Hand-off views
@@ -460,22 +466,23 @@ leaves out the path exceptions given with ``-through`` or ``-to``, which
 makes it tighter than the constraints on the resets' bound, the resets to
 the outputs and the bound on scan exits 0 to 3.
 
-The hand-off of the final layouts was made from T21 and the partition of
-P13 (``make handoff``, runs/handoff.rst). On it these were run:
+The hand-off of release 1.1 was made from T25 and the partition of P14, in
+the build of ``make signoff`` run MS4 (``make handoff``,
+``runs/handoff.rst``). On it these were run:
 
 * the view check (``scripts/check_views.py``), which holds each level's LEF,
   netlist, SPEF and timing views to the DEF that they came from. It passed at
-  both levels: the partition 65.232 x 134.460 um with 505 pins, the top
-  658.800 x 300.240 um with 905 signal pins and eleven clock pins, each with
+  both levels: the partition 65.232 x 134.190 um with 505 pins, the top
+  658.800 x 299.700 um with 905 signal pins and eleven clock pins, each with
   the same arcs at SS, TT and FF.
-* the capture report of all eight ports, from the sign-off outputs of T21
-  (TE6) and PS5 (run H6).
+* the capture report of all eight ports, from the sign-off outputs of TS9
+  and PS12 (run H9).
 * ``make handoff-compare``, which times ten boundary paths flat and through
-  the top's view alone: the two agree within 2.5 ps at SS and FF on T21, as
-  they did on T17.
+  the top's view alone: the two agree within 2.4 ps at SS and FF on T25, as
+  they did within 2.5 ps on T21 and T17.
 
 The GDS goes with its checksum only, and the view check reads neither it
-nor the mode constraints. ``make signoff`` from a clean checkout of commit
-57069e6 rebuilt both layouts byte for byte in their DEFs (runs PS6 and
-TS4, ``runs/signoff_top.rst``), so the hand-off views are those of the
-layouts that it judged.
+nor the mode constraints. ``make signoff`` run MS4, from a clean checkout of
+commit df7b86f, built both layouts, equal byte for byte in their DEFs to
+P14 and T25, and judged them (runs PS12 and TS9, ``runs/signoff_top.rst``),
+so the hand-off views are those of the layouts that it judged.

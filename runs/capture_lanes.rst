@@ -152,3 +152,12 @@ u_port7  FF      0     fall  37.6   28.6    29.5    -9.0      37.6       1.4   +
 The partition alone, from its own pins (``make capture-port`` on P14),
 gives insertion 50.7 and 28.2 ps, skew 2.7 and 1.2 ps and a worst mismatch
 of -16.8 and -8.8 ps at SS and FF.
+
+Run on T25 (H9, release 1.1)
+----------------------------
+
+On T25, the top of release 1.1, with the partition of P14 (the sign-off
+runs TS9 and PS12 of ``make signoff`` run MS4, run H9), the worst lane of
+each port and corner gives the figures of the T23 table above to the
+0.1 ps, and the report passes for all eight ports. This is the report in
+the hand-off folder (``capture/capture_top.rst``, ``make handoff`` on T25).

@@ -168,3 +168,57 @@ the eleven clock pins, and 1,128 check and 397 delay arcs at SS, TT and
 FF. The manifest lists 26 files. The capture report passes for all eight
 ports. ``make handoff-compare`` then ran on the T21 views (41 s); its
 tables are those above.
+
+Run on T25 (release 1.1)
+------------------------
+
+``make handoff`` ran on the layouts of release 1.1 in the build of ``make
+signoff`` run MS4, T25 and its partition P14, both from a clean checkout
+of commit df7b86f, in 4.2 minutes (``make handoff
+HANDOFF_RUN_lsc_port=P14@df7b86f HANDOFF_RUN_lsc_top=T25@df7b86f``); the
+flat sessions of the capture report were those of run H9. Both levels'
+views pass their check: the partition 65.232 x 134.190 um with 505 signal
+pins, clock pins ``clk_core`` and ``rx_clk``, and 136 check and 458 delay
+arcs at each corner; the top 658.800 x 299.700 um with 905 signal pins,
+the eleven clock pins, and 1,128 check and 397 delay arcs at SS, TT and
+FF. The manifest lists 26 files. The capture report passes for all eight
+ports. ``make handoff-compare`` then ran on the T25 views (22 s), with the
+same ten paths and constraints as above. At SS:
+
+=============  ==========  ==========  ==========  =========  =========  ==========
+pin            setup flat  setup view  difference  hold flat  hold view  difference
+=============  ==========  ==========  ==========  =========  =========  ==========
+rx0_data[0]    +1231.1     +1231.0     -0.1        -47.8      -47.8      +0.0
+rx0_data[19]   +1230.5     +1230.4     -0.1        -47.1      -47.1      +0.0
+rx7_data[0]    +1231.1     +1231.0     -0.1        -47.8      -47.9      -0.1
+rx7_data[19]   +1230.5     +1230.4     -0.1        -47.1      -47.2      -0.1
+s_axis_tvalid  +970.9      +971.5      +0.6        -222.2     -222.9     -0.7
+m_axis_tready  +991.0      +990.8      -0.2        -223.9     -224.1     -0.2
+rx0_stop[0]    -151.8      -154.2      -2.4        +776.8     +777.8     +1.0
+rx7_stop[0]    -175.5      -177.9      -2.4        +797.2     +798.2     +1.0
+m_axis_tvalid  +407.4      +405.9      -1.5        +517.4     +517.8     +0.4
+s_axis_tready  -1061.7     -1062.3     -0.6        +570.2     +570.5     +0.3
+=============  ==========  ==========  ==========  =========  =========  ==========
+
+At FF:
+
+=============  ==========  ==========  ==========  =========  =========  ==========
+pin            setup flat  setup view  difference  hold flat  hold view  difference
+=============  ==========  ==========  ==========  =========  =========  ==========
+rx0_data[0]    +1239.6     +1239.5     -0.1        -25.0      -25.0      +0.0
+rx0_data[19]   +1239.0     +1239.0     +0.0        -24.3      -24.4      -0.1
+rx7_data[0]    +1239.6     +1239.5     -0.1        -25.0      -25.0      +0.0
+rx7_data[19]   +1239.1     +1239.0     -0.1        -24.4      -24.4      +0.0
+s_axis_tvalid  +987.9      +988.4      +0.5        -134.8     -135.4     -0.6
+m_axis_tready  +1007.3     +1007.1     -0.2        -146.7     -146.9     -0.2
+rx0_stop[0]    +214.3      +212.0      -2.3        +458.3     +459.5     +1.2
+rx7_stop[0]    +199.6      +197.2      -2.4        +471.1     +472.3     +1.2
+m_axis_tvalid  +661.4      +660.3      -1.1        +297.2     +297.7     +0.5
+s_axis_tready  -620.0      -620.2      -0.2        +331.1     +331.5     +0.4
+=============  ==========  ==========  ==========  =========  =========  ==========
+
+The view agrees with flat timing within 2.4 ps on every path. The host
+stream paths read differently from T21's (``s_axis_tvalid`` hold -222.2 ps
+at SS against -78.7 ps). With no budget set these slacks mean nothing
+beyond the comparison, and the paths behind the differences were not
+traced.
