@@ -9,8 +9,9 @@ rebuilt from its RTL to GDS, sign-off at each level with the release bars,
 then the project's own checks) ran from a clean checkout of that commit on
 2026-12-27 and 2026-12-28, with nothing else on the machine, and took
 3 h 9 min (run MS4). Later commits change only records (``runs/``),
-documents (``doc/``), the README and one row of ``signoff/pending`` (the
-clk_core insertion, which MS4's clock report passed), so that
+documents (``doc/``), the README and three rows of ``signoff/pending``
+(the clk_core insertion's row, which MS4's clock report passed, taken out,
+and MS4's figures in two others), so that
 ``git diff --stat df7b86f -- .ci Makefile constraints designs flow mk
 model rtl scripts tb tests tools`` lists no file.
 
