@@ -109,6 +109,11 @@ project's own checks and benches stands in
   of reasonable length saturates, and the partition netlist's chain
   outputs left out of the four-state reset run.
 
+[doc/release.rst](doc/release.rst) lists the known limitations, among them
+the register port's power-up window: its readies are undefined until the
+second `clk_csr` edge and its responses until the third, so the register
+fabric must stay in reset until `rst_csr_n` rises.
+
 Not met:
 
 - The top's twelve bench runs take 68 s (TS9; 59 s in TS8) together in
