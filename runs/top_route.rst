@@ -517,8 +517,9 @@ T25 runs T24's ECO and final stages again on T24's routed database, with
 the ECO's trim mended (commit df7b86f). In T24 the trim had put one trial
 stage on ``clk_core`` after the clock pin, measured 673.6 ps, found that
 farther from the 650 ps target than the 649.6 ps without it, and asked the
-resizer to take it out again; the resizer kept it (RSZ-0097, a buffer that
-a clock port drives) and the trim went on as if it were gone. So T24's
+resizer to take it out again; the resizer kept it, since a clock port
+drives it (its warning is quoted in the ECO stage's script under
+``tools/``), and the trim went on as if it were gone. So T24's
 674.0 ps after the ECO was that stage, not the hold repair. The trim now
 moves the stage's loads back to its input net and deletes the buffer and
 its net by hand, measures again and stops the stage unless the insertion
