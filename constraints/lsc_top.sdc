@@ -232,7 +232,7 @@ if {$mode eq "func"} {
   # low. Paths from a reset pin through those inputs keep the shift bound.
   set bypass_inputs {}
   foreach sync {u_reset_core u_reset_core_notice u_reset_divider u_reset_host_core u_reset_host u_reset_core_host
-      u_reset_csr u_reset_csr_port u_reset_core_csr u_reset_core_csr_port} {
+      u_reset_csr u_reset_csr_port u_reset_overlap} {
     set pin [get_pins -quiet $sync/u_bypass/B1]
     if {[llength $pin] == 0} {
       set pin [get_pins $sync.u_bypass/B1]
@@ -240,6 +240,17 @@ if {$mode eq "func"} {
     lappend bypass_inputs $pin
   }
   set_max_delay 10000 -ignore_clock_latency -from $resets -through $bypass_inputs
+
+  # Whether the register and core resets overlap is decided where both pins
+  # meet at one gate, and the interface keeps their opposite edges 0.3 ns
+  # apart. Each pin reaches the overlap synchronizer's clears within 200 ps,
+  # so the two arrive at most 200 ps apart and the gap survives the gate.
+  set overlap_clears [get_pins -quiet u_reset_overlap/stage*/RESETN]
+  if {[llength $overlap_clears] == 0} {
+    set overlap_clears [get_pins u_reset_overlap.stage*/RESETN]
+  }
+  set_max_delay 200 -ignore_clock_latency -from [get_ports {rst_csr_n rst_core_n}] \
+    -through [get_pins u_reset_overlap_gate/Y] -to $overlap_clears
 }
 if {$mode eq "shift"} {
   set core [at_mean_arrival clk_core]

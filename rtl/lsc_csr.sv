@@ -1,16 +1,18 @@
 // Register port: AXI4-Lite slave on clk_csr and the settings' clk_core copies
 //
-// The register file and its handshakes run on clk_csr. Both resets come in
-// synchronized to clk_csr, assertion as well as release, so the ready
-// signals and responses change only on clk_csr edges. The register reset
-// closes the port and clears the settings, but not the handshakes: a
-// transfer accepted before it completes, during the reset or after it. The
-// handshakes are cleared only while the register reset and the core reset
-// act together, as at power-up. Settings are copied
-// into clk_core registers before they leave for the columns and ports. A read
-// address is taken into clk_core, the word is selected from the clk_core
-// status, counters and log in two clk_core stages, and the clk_csr read data
-// register takes the result two clk_csr cycles after the address. Every value that clk_csr registers take from
+// The register file and its handshakes run on clk_csr. The register reset
+// comes in synchronized to clk_csr, assertion as well as release, so the
+// ready signals and responses change only on clk_csr edges. It closes the
+// port and clears the settings, but not the handshakes: a transfer accepted
+// before it completes, during the reset or after it. The handshakes are
+// cleared only where the register reset and the core reset pins are low
+// together, as at power-up, by a clear that asserts at once and is released
+// on clk_csr edges.
+// Settings are copied into clk_core registers before they leave for the
+// columns and ports. A read address is taken into clk_core, the word is
+// selected from the clk_core status, counters and log in two clk_core
+// stages, and the clk_csr read data register takes the result two clk_csr
+// cycles after the address. Every value that clk_csr registers take from
 // clk_core changes only on clk_core edges where clk_csr does not rise, so
 // simulation and the cells agree on which value they see.
 module lsc_csr
@@ -20,7 +22,7 @@ module lsc_csr
 ) (
   input  logic                        clk_csr,
   input  logic                        rst_csr_n,
-  input  logic                        rst_core_csr_n,
+  input  logic                        rst_overlap_n,
   input  logic                        clk_core,
   input  logic                        rst_core_notice_n,
   input  logic                        csr_running,
@@ -134,7 +136,7 @@ module lsc_csr
   // the clock, because the notice of the core reset reaches us ahead of the
   // divider.
   assign port_open = rst_csr_n && csr_notice;
-  assign handshake_clear = !rst_csr_n && !rst_core_csr_n;
+  assign handshake_clear = !rst_overlap_n;
   assign s_axil_awready = port_open && !aw_held && !s_axil_bvalid;
   assign s_axil_wready = port_open && !w_held && !s_axil_bvalid;
   assign s_axil_arready = port_open && !read_issued && !read_selected && !s_axil_rvalid;

@@ -109,8 +109,8 @@ module lsc_top
   logic rst_core_host_n;
   logic rst_csr_async_n;
   logic rst_csr_sync_n;
-  logic rst_core_csr_async_n;
-  logic rst_core_csr_n;
+  logic rst_overlap_n;
+  logic rst_overlap_csr_n;
   logic csr_running;
   logic core_only_edge;
   logic stream_core_rst_n;
@@ -284,22 +284,23 @@ module lsc_top
     .rst_out_n(rst_csr_sync_n)
   );
 
-  // core reset seen in clk_csr, for the register port's handshakes, which
-  // only both resets together clear; the same two stages
-  lsc_reset_sync u_reset_core_csr (
-    .clk      (clk_csr),
-    .rst_in_n (rst_core_sync_n),
-    .scan_mode(scan_mode),
-    .rst_out_n(rst_core_csr_async_n)
+  // both resets low together, for the register port's handshakes, which
+  // only such an overlap clears. The gate takes the two pins themselves, so
+  // that the overlap is that of the pins. The clear asserts at once, because
+  // an overlap can fall wholly while clk_csr is stopped and must have acted
+  // by the first edge of the restart; the fabric is in reset whenever it
+  // asserts.
+  OR2x2_ASAP7_75t_L u_reset_overlap_gate (
+    .A(rst_csr_n),
+    .B(rst_core_n),
+    .Y(rst_overlap_n)
   );
 
-  lsc_reset_sync #(
-    .ASYNC_ASSERT(1'b0)
-  ) u_reset_core_csr_port (
+  lsc_reset_sync u_reset_overlap (
     .clk      (clk_csr),
-    .rst_in_n (rst_core_csr_async_n),
+    .rst_in_n (rst_overlap_n),
     .scan_mode(scan_mode),
-    .rst_out_n(rst_core_csr_n)
+    .rst_out_n(rst_overlap_csr_n)
   );
 
   // either stream reset clears both sides of the host streams
@@ -1233,7 +1234,7 @@ module lsc_top
   ) u_csr (
     .clk_csr          (clk_csr),
     .rst_csr_n        (rst_csr_sync_n),
-    .rst_core_csr_n   (rst_core_csr_n),
+    .rst_overlap_n    (rst_overlap_csr_n),
     .clk_core         (clk_core),
     .rst_core_notice_n(rst_core_notice_n),
     .csr_running      (csr_running),

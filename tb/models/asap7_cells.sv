@@ -26,6 +26,16 @@ module INVx2_ASAP7_75t_L (
 
 endmodule
 
+module OR2x2_ASAP7_75t_L (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+
+  assign Y = A | B;
+
+endmodule
+
 module AO22x2_ASAP7_75t_L (
   output logic Y,
   input  logic A1,
