@@ -338,6 +338,7 @@ module lsc_top_tb;
     $display("%t ns %0d records sent, %0d decoded from the trace, %0d gap items, %0d restart beats, %0d stop deadlines checked",
              $realtime, sent, decoded, gaps, restarts, stop_checks_done);
     $display("%t ns rx clocks high for %0.3f to %0.3f ns of %0.1f ns", $realtime, rx_high_min, rx_high_max, RX_PERIOD);
+    $display("%t ns %0d register writes and %0d reads lost to overlapping resets", $realtime, writes_lost, reads_lost);
     if (rx_high_min > RX_DUTY_LOW * RX_PERIOD + 0.0004 || rx_high_max < RX_DUTY_HIGH * RX_PERIOD - 0.0004)
       fail($sformatf("rx clocks ran high for %0.3f to %0.3f ns only, the duty limits were not both driven", rx_high_min,
                      rx_high_max));
@@ -975,18 +976,42 @@ module lsc_top_tb;
   int core_reset_csr_edges = 0;
 
   // Only a register reset that overlaps a core reset clears the handshakes:
-  // one low at some time from the fall of rst_core_n to the fourth clk_csr
-  // edge after the restart. Responses are held to their rules again 8
-  // clk_csr edges after both resets and that window have ended. The
-  // clk_core monitor catches a pulse while clk_csr is stopped.
-  localparam int CORE_RESTART_EDGES = 4;
-  localparam int HANDSHAKE_SETTLE_EDGES = 8;
-  int core_restart_edges = 0;
-  int handshake_clear_edges = 0;
+  // the two pins low at one time. An overlap can begin and end between
+  // clk_csr edges or while clk_csr is stopped, so we follow it on the pins.
+  // The register fabric is reset with the block from then until and
+  // including the first rising clk_csr edge after both pins are high again,
+  // and the response rules are relaxed over that window only. At the second
+  // edge the port must show no response, and from then on a response needs
+  // a transfer taken after the release.
+  localparam int FABRIC_RELEASE_EDGES = 1;
+  bit fabric_reset = 1'b0;
+  bit resets_released = 1'b0;
+  bit fabric_first_edge = 1'b0;
+  int fabric_release_edges = 0;
+  realtime overlap_time = 0.0;
+  realtime resets_release_time = 0.0;
+  realtime fabric_release_time = 0.0;
+  int unsigned writes_lost = 0;
+  int unsigned reads_lost = 0;
 
-  function automatic bit csr_overlaps_core();
-    return !rst_csr_n && (!rst_core_n || core_restart_edges < CORE_RESTART_EDGES);
-  endfunction
+  // handshakes since the release
+  int unsigned addresses_taken = 0;
+  int unsigned data_taken = 0;
+  int unsigned write_answers = 0;
+  int unsigned reads_taken = 0;
+  int unsigned read_answers = 0;
+
+  always @(rst_csr_n or rst_core_n) begin
+    if (rst_csr_n === 1'b0 && rst_core_n === 1'b0) begin
+      if (!fabric_reset || resets_released) overlap_time = $realtime;
+      fabric_reset = 1'b1;
+      resets_released = 1'b0;
+      fabric_release_edges = 0;
+    end else if (fabric_reset && !resets_released && rst_csr_n === 1'b1 && rst_core_n === 1'b1) begin
+      resets_released = 1'b1;
+      resets_release_time = $realtime;
+    end
+  end
 
   // At power-up clk_csr is undefined until the divider stops it, so the
   // register port may see no edge before the restart: its readies, which
@@ -1000,8 +1025,6 @@ module lsc_top_tb;
   bit port_reset_held [PORTS];
 
   always @(posedge clk_core) begin
-    if (!rst_core_n) core_restart_edges = 0;
-    if (csr_overlaps_core()) handshake_clear_edges = HANDSHAKE_SETTLE_EDGES;
     if (monitors_on) begin
       for (int port = 0; port < PORTS; port++) begin
         if ((core_reset_edges >= RESET_REACH_EDGES || port_reset_held[port]) && rx_stop[port] !== ALL_CORES)
@@ -1042,35 +1065,79 @@ module lsc_top_tb;
   logic previous_rvalid = 1'b0;
   logic previous_rready = 1'b0;
   logic [31:0] previous_rdata;
+  realtime previous_edge_time = 0.0;
 
   bit show_axil = 1'b0;
 
+  function automatic int writes_open();
+    int unsigned whole;
+
+    whole = addresses_taken < data_taken ? addresses_taken : data_taken;
+    return whole > write_answers ? int'(whole - write_answers) : 0;
+  endfunction
+
+  function automatic string csr_pins();
+    return $sformatf("rst_csr_n %b rst_core_n %b", rst_csr_n, rst_core_n);
+  endfunction
+
   always @(posedge clk_csr) begin
+    previous_edge_time = csr_rise_time;
     csr_rise_time = $realtime;
     if (show_axil) note($sformatf("axil ar %b/%b r %b/%b %h aw %b/%b w %b/%b b %b/%b", s_axil_arvalid, s_axil_arready,
                                   s_axil_rvalid, s_axil_rready, s_axil_rdata, s_axil_awvalid, s_axil_awready,
                                   s_axil_wvalid, s_axil_wready, s_axil_bvalid, s_axil_bready));
-    if (csr_overlaps_core()) handshake_clear_edges = HANDSHAKE_SETTLE_EDGES;
     if (rst_core_n) csr_power_up = 1'b0;
     if (monitors_on) begin
       if (csr_reset_edges >= CSR_RESET_CLOSE_EDGES && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
         fail($sformatf("register port ready %0d rising clk_csr edges into rst_csr_n", csr_reset_edges));
       if (core_reset_csr_edges >= CSR_CLOSE_EDGES && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
         fail($sformatf("register port ready %0d rising clk_csr edges into rst_core_n", core_reset_csr_edges));
-      if (handshake_clear_edges == 0 && previous_bvalid === 1'b1 && previous_bready !== 1'b1 && s_axil_bvalid !== 1'b1)
-        fail($sformatf("s_axil_bvalid fell before bready, rst_csr_n %b", rst_csr_n));
-      if (handshake_clear_edges == 0 && previous_rvalid === 1'b1 && previous_rready !== 1'b1
+
+      // response rules, outside the fabric's reset
+      if (fabric_first_edge && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
+        fail($sformatf("bvalid %b rvalid %b at the second rising clk_csr edge after both resets rose at %0.3f ns (overlap from %0.3f ns), no response expected",
+                       s_axil_bvalid, s_axil_rvalid, resets_release_time, overlap_time));
+      if (!fabric_reset && !fabric_first_edge && previous_bvalid === 1'b1 && previous_bready !== 1'b1 && s_axil_bvalid !== 1'b1)
+        fail($sformatf("s_axil_bvalid %b, was high with bready low at the clk_csr edge at %0.3f ns, %s; high until bready expected",
+                       s_axil_bvalid, previous_edge_time, csr_pins()));
+      if (!fabric_reset && !fabric_first_edge && previous_rvalid === 1'b1 && previous_rready !== 1'b1
           && (s_axil_rvalid !== 1'b1 || s_axil_rdata !== previous_rdata))
-        fail($sformatf("s_axil read response changed before rready, rst_csr_n %b: rvalid %b rdata %h, was %h", rst_csr_n,
-                       s_axil_rvalid, s_axil_rdata, previous_rdata));
+        fail($sformatf("s_axil read response changed before rready, %s: rvalid %b rdata %h, was %h with rready low at the clk_csr edge at %0.3f ns",
+                       csr_pins(), s_axil_rvalid, s_axil_rdata, previous_rdata, previous_edge_time));
+      if (!fabric_reset && !scan_mode && s_axil_bvalid === 1'b1 && writes_open() == 0)
+        fail($sformatf("s_axil_bvalid high with no write open since the fabric's release at %0.3f ns (%0d addresses, %0d data, %0d responses taken), %s",
+                       fabric_release_time, addresses_taken, data_taken, write_answers, csr_pins()));
+      if (!fabric_reset && !scan_mode && s_axil_rvalid === 1'b1 && reads_taken <= read_answers)
+        fail($sformatf("s_axil_rvalid high with no read open since the fabric's release at %0.3f ns (%0d addresses, %0d responses taken), %s",
+                       fabric_release_time, reads_taken, read_answers, csr_pins()));
       if (rst_csr_n && csr_reset_edges == 0 && ($isunknown(s_axil_bvalid) || $isunknown(s_axil_rvalid)))
         fail("register port response valid unknown");
     end
+
+    // the fabric's release, and the handshakes after it
+    fabric_first_edge = 1'b0;
+    if (fabric_reset && resets_released && $realtime > resets_release_time) begin
+      fabric_release_edges++;
+      if (fabric_release_edges == FABRIC_RELEASE_EDGES) begin
+        fabric_reset = 1'b0;
+        fabric_first_edge = 1'b1;
+        fabric_release_time = $realtime;
+        addresses_taken = 0;
+        data_taken = 0;
+        write_answers = 0;
+        reads_taken = 0;
+        read_answers = 0;
+      end
+    end else if (!fabric_reset) begin
+      if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) addresses_taken++;
+      if (s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1) data_taken++;
+      if (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1) write_answers++;
+      if (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1) reads_taken++;
+      if (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1) read_answers++;
+    end
+
     if (!rst_csr_n && $realtime > csr_fall_time) csr_reset_edges++;
     if (rst_csr_n) csr_reset_edges = 0;
-    if (!rst_core_n) core_restart_edges = 0;
-    else if (core_restart_edges < CORE_RESTART_EDGES) core_restart_edges++;
-    if (handshake_clear_edges > 0 && rst_csr_n && rst_core_n && core_restart_edges >= CORE_RESTART_EDGES) handshake_clear_edges--;
     if (!rst_core_n && $realtime > core_fall_time) core_reset_csr_edges++;
     if (rst_core_n) core_reset_csr_edges = 0;
     previous_bvalid = s_axil_bvalid;
@@ -1139,6 +1206,9 @@ module lsc_top_tb;
   // While set, a write given address first holds back its data.
   bit write_data_held = 1'b0;
 
+  // While set, BREADY and RREADY stay low.
+  bit responses_held = 1'b0;
+
   // order: 0 address and data together, 1 address first, 2 data first
   task automatic axil_write(logic [11:0] address, logic [31:0] data, int order = 0, logic [3:0] strobe = 4'hF);
     axil_request_t request;
@@ -1191,8 +1261,13 @@ module lsc_top_tb;
     forever begin
       wait (writes_issued > writes_done);
       head_request(1'b1, request);
-      @(posedge clk_csr);
+
+      // A fabric in reset starts nothing; it may drive again right after
+      // the clk_csr edge that releases it.
+      if (fabric_reset) wait (!fabric_reset);
+      else @(posedge clk_csr);
       #(DRIVE_DELAY);
+      if (fabric_reset) continue;
       s_axil_awaddr = request.address;
       s_axil_wdata = request.data;
       s_axil_wstrb = request.strobe;
@@ -1205,7 +1280,16 @@ module lsc_top_tb;
       cycles = 0;
       write_response = 2'bxx;
       while (!finished_write) begin
-        @(posedge clk_csr);
+        @(posedge clk_csr or posedge fabric_reset);
+        if (fabric_reset) begin
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+          s_axil_bready = 1'b0;
+          write_response = 2'bxx;
+          writes_lost++;
+          note($sformatf("write to %03h lost to the overlap of both resets", request.address));
+          break;
+        end
         cycles++;
         next_awvalid = s_axil_awvalid;
         next_wvalid = s_axil_wvalid;
@@ -1227,10 +1311,10 @@ module lsc_top_tb;
           next_bready = 1'b0;
           finished_write = 1'b1;
         end else if (address_done && data_done) begin
-          next_bready = random.chance(70);
+          next_bready = !responses_held && random.chance(70);
         end
         if (cycles > 200) begin
-          fail($sformatf("write to %03h not answered", request.address));
+          fail($sformatf("write to %03h not answered within 200 clk_csr cycles, bvalid %b", request.address, s_axil_bvalid));
           next_awvalid = 1'b0;
           next_wvalid = 1'b0;
           next_bready = 1'b0;
@@ -1257,8 +1341,10 @@ module lsc_top_tb;
     forever begin
       wait (reads_issued > reads_done);
       head_request(1'b0, request);
-      @(posedge clk_csr);
+      if (fabric_reset) wait (!fabric_reset);
+      else @(posedge clk_csr);
       #(DRIVE_DELAY);
+      if (fabric_reset) continue;
       s_axil_araddr = request.address;
       s_axil_arvalid = 1'b1;
       s_axil_rready = 1'b0;
@@ -1268,7 +1354,16 @@ module lsc_top_tb;
       read_result = '0;
       read_response = 2'bxx;
       while (!finished_read) begin
-        @(posedge clk_csr);
+        @(posedge clk_csr or posedge fabric_reset);
+        if (fabric_reset) begin
+          s_axil_arvalid = 1'b0;
+          s_axil_rready = 1'b0;
+          read_result = 'x;
+          read_response = 2'bxx;
+          reads_lost++;
+          note($sformatf("read of %03h lost to the overlap of both resets", request.address));
+          break;
+        end
         cycles++;
         next_arvalid = s_axil_arvalid;
         next_rready = s_axil_rready;
@@ -1285,10 +1380,10 @@ module lsc_top_tb;
           next_rready = 1'b0;
           finished_read = 1'b1;
         end else if (address_done) begin
-          next_rready = random.chance(70);
+          next_rready = !responses_held && random.chance(70);
         end
         if (cycles > 200) begin
-          fail($sformatf("read of %03h not answered", request.address));
+          fail($sformatf("read of %03h not answered within 200 clk_csr cycles, rvalid %b", request.address, s_axil_rvalid));
           next_arvalid = 1'b0;
           next_rready = 1'b0;
           finished_read = 1'b1;
@@ -1751,6 +1846,32 @@ module lsc_top_tb;
   // setting to its reset value.
   localparam int CSR_ANSWER_CYCLES = 200;
 
+  function automatic void reset_settings_model();
+    for (int port = 0; port < PORTS; port++) begin
+      model_mask[port] = '0;
+      for (int core = 0; core < CORES; core++) model_enable[port][core] = 1'b1;
+    end
+  endfunction
+
+  // every setting against the model: FIELD_MASK and CORE_ENABLE of each
+  // port, then PORT_RESET
+  task automatic expect_settings(string after);
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [11:0] address;
+
+    for (int i = 0; i <= 2 * PORTS; i++) begin
+      address = REG_PORT_RESET;
+      expected = 32'h0;
+      if (i < 2 * PORTS) address = port_reg(i / 2, i % 2 == 0 ? REG_FIELD_MASK : REG_CORE_ENABLE);
+      if (i < 2 * PORTS && i % 2 == 0) expected = 32'(model_mask[i / 2]);
+      if (i < 2 * PORTS && i % 2 == 1)
+        for (int core = 0; core < CORES; core++) expected[core] = model_enable[i / 2][core];
+      axil_read(address, value);
+      if (value !== expected) fail($sformatf("register %03h reads %h %s, expected %h", address, value, after, expected));
+    end
+  endtask
+
   task automatic csr_reset_after_edge(output realtime release_time);
     #(0.1 + 0.1 * random.below(6));
     note("rst_csr_n low with register transfers open");
@@ -1759,10 +1880,7 @@ module lsc_top_tb;
     #(16.0 + random.below(8));
     rst_csr_n = 1'b1;
     release_time = $realtime;
-    for (int port = 0; port < PORTS; port++) begin
-      model_mask[port] = '0;
-      for (int core = 0; core < CORES; core++) model_enable[port][core] = 1'b1;
-    end
+    reset_settings_model();
   endtask
 
   // A read and a write taken together at a clk_csr edge, the last one before
@@ -1833,9 +1951,6 @@ module lsc_top_tb;
   // its own address with its own data, and so does the next write; no other
   // setting changes.
   task automatic address_before_csr_reset();
-    logic [31:0] value;
-    logic [31:0] expected;
-    logic [11:0] address;
     logic [4:0] first_mask;
     logic [4:0] second_mask;
     int first_port;
@@ -1870,24 +1985,280 @@ module lsc_top_tb;
     axil_write(port_reg(second_port, REG_FIELD_MASK), 32'(second_mask), int'(random.below(3)));
     model_mask[second_port] = second_mask;
 
-    // every setting: FIELD_MASK and CORE_ENABLE of each port, then PORT_RESET
-    for (int i = 0; i <= 2 * PORTS; i++) begin
-      address = REG_PORT_RESET;
-      expected = 32'h0;
-      if (i < 2 * PORTS) address = port_reg(i / 2, i % 2 == 0 ? REG_FIELD_MASK : REG_CORE_ENABLE);
-      if (i < 2 * PORTS && i % 2 == 0) expected = 32'(model_mask[i / 2]);
-      if (i < 2 * PORTS && i % 2 == 1) expected = 32'(ALL_CORES);
-      axil_read(address, value);
-      if (value !== expected)
-        fail($sformatf("register %03h reads %h after writes of %h to FIELD_MASK of port %0d (address before rst_csr_n) and %h to port %0d, expected %h",
-                       address, value, first_mask, first_port, second_mask, second_port, expected));
-    end
+    expect_settings($sformatf("after writes of %h to FIELD_MASK of port %0d (address before rst_csr_n) and %h to port %0d",
+                              first_mask, first_port, second_mask, second_port));
 
     // masks back to 0
     for (int i = 0; i < 2; i++) begin
       model_mask[i == 0 ? first_port : second_port] = '0;
       axil_write(port_reg(i == 0 ? first_port : second_port, REG_FIELD_MASK), 32'h0, int'(random.below(3)));
     end
+  endtask
+
+  // Transfers held open across both resets. A read and a write of FIELD_MASK
+  // of two ports are taken at one clk_csr edge, with their responses held
+  // back, and with the write's data too when split is set. The pins then
+  // follow one of the shapes below, timed from that edge; after a core reset
+  // alone the shape waits for the responses to be valid first.
+  localparam int CSR_BEFORE_CORE = 0;
+  localparam int CSR_AFTER_RESTART = 1;
+  localparam int CORE_INSIDE_CSR = 2;
+  localparam int CSR_INSIDE_CORE = 3;
+  localparam int CSR_WHILE_STOPPING = 4;
+  localparam real SHAPE_CORE_NS = 32.2;
+  localparam real SHAPE_CSR_NS = 16.3;
+
+  // The clock may run six clk_core edges into a core reset, so we allow
+  // 6 ns before taking clk_csr as stopped.
+  localparam real CSR_STOPPED_NS = 6.0;
+
+  function automatic string pin_times(realtime csr_fall, realtime csr_rise, realtime core_fall, realtime core_rise);
+    return $sformatf("rst_csr_n low %0.3f to %0.3f ns, rst_core_n low %0.3f to %0.3f ns", csr_fall, csr_rise, core_fall,
+                     core_rise);
+  endfunction
+
+  task automatic drop_csr_reset();
+    csr_fall_time = $realtime;
+    rst_csr_n = 1'b0;
+  endtask
+
+  task automatic reset_shape(int shape, real gap_ns, int edges, output string shape_text);
+    realtime csr_fall;
+    realtime csr_rise;
+    realtime core_fall;
+    realtime core_rise;
+    real lead;
+
+    case (shape)
+      CSR_BEFORE_CORE: begin
+        #0.6;
+        drop_csr_reset();
+        csr_fall = $realtime;
+        #(SHAPE_CSR_NS);
+        rst_csr_n = 1'b1;
+        csr_rise = $realtime;
+        reset_settings_model();
+        #(gap_ns);
+        core_fall = $realtime;
+        core_reset(SHAPE_CORE_NS);
+        core_rise = $realtime;
+        shape_text = $sformatf("register reset ending %0.2f ns before the core reset", gap_ns);
+      end
+      CSR_AFTER_RESTART: begin
+        #0.6;
+        core_fall = $realtime;
+        core_reset(SHAPE_CORE_NS);
+        core_rise = $realtime;
+        if (edges == 0) begin
+          #(0.4 + 0.1 * random.below(3));
+          if (csr_rise_time > core_rise) fail($sformatf("clk_csr rose at %0.3f ns, before the register reset meant for the restart gap",
+                                                        csr_rise_time));
+        end else begin
+          repeat (edges) @(posedge clk_csr);
+          #(0.1 + 0.1 * random.below(6));
+        end
+        drop_csr_reset();
+        csr_fall = $realtime;
+        #(16.0 + random.below(8));
+        rst_csr_n = 1'b1;
+        csr_rise = $realtime;
+        reset_settings_model();
+        shape_text = edges == 0 ? "register reset falling before clk_csr restarts after a core reset alone"
+                   : $sformatf("register reset falling after restart edge %0d of clk_csr after a core reset alone", edges);
+      end
+      CORE_INSIDE_CSR: begin
+        #(0.1 + 0.1 * random.below(6));
+        drop_csr_reset();
+        csr_fall = $realtime;
+        lead = 2.0 + 0.1 * random.below(50);
+        #(lead);
+        core_fall = $realtime;
+        fork
+          core_reset(SHAPE_CORE_NS);
+          begin
+            #((16.0 - lead > CSR_STOPPED_NS ? 16.0 - lead : CSR_STOPPED_NS) + 0.1 * random.below(40));
+            rst_csr_n = 1'b1;
+            csr_rise = $realtime;
+          end
+        join
+        core_rise = $realtime;
+        reset_settings_model();
+        shape_text = "core reset inside a register reset, rst_csr_n rising with clk_csr stopped";
+      end
+      CSR_INSIDE_CORE: begin
+        #0.6;
+        core_fall = $realtime;
+        fork
+          core_reset(SHAPE_CORE_NS);
+          begin
+            #(8.0 + 0.1 * random.below(100));
+            drop_csr_reset();
+            csr_fall = $realtime;
+            wait (rst_core_n === 1'b1);
+            core_rise = $realtime;
+            repeat (1 + random.below(3)) @(posedge clk_csr);
+            #(0.1 + 0.1 * random.below(6));
+            if ($realtime < csr_fall + 16.0) #(csr_fall + 16.0 - $realtime);
+            rst_csr_n = 1'b1;
+            csr_rise = $realtime;
+          end
+        join
+        reset_settings_model();
+        shape_text = "register reset falling with clk_csr stopped for a core reset, rising after the restart";
+      end
+      default: begin
+        #0.6;
+        core_fall = $realtime;
+        fork
+          core_reset(SHAPE_CORE_NS);
+          begin
+            #(0.3 + 0.1 * random.below(10));
+            drop_csr_reset();
+            csr_fall = $realtime;
+            #(16.0 + 0.1 * random.below(60));
+            rst_csr_n = 1'b1;
+            csr_rise = $realtime;
+          end
+        join
+        core_rise = $realtime;
+        reset_settings_model();
+        if (csr_rise_time < csr_fall)
+          fail($sformatf("clk_csr stopped at %0.3f ns, before the register reset meant to fall with it running", csr_rise_time));
+        shape_text = "register reset falling into a core reset while clk_csr still runs";
+      end
+    endcase
+    shape_text = $sformatf("%s (%s)", shape_text, pin_times(csr_fall, csr_rise, core_fall, core_rise));
+  endtask
+
+  task automatic transfers_across_resets(int shape, real gap_ns, int edges, bit split);
+    logic [31:0] value;
+    logic [4:0] kept;
+    logic [4:0] written;
+    logic [4:0] after_mask;
+    int read_port;
+    int write_port;
+    int after_port;
+    bit overlap;
+    bit read_taken;
+    bit write_taken;
+    realtime taken_time;
+    realtime release_time;
+    realtime read_end;
+    realtime write_end;
+    string kind;
+    string shape_text;
+
+    read_port = int'(random.below(PORTS));
+    write_port = (read_port + 1 + int'(random.below(PORTS - 1))) % PORTS;
+    kept = 5'(1 + random.below(31));
+    written = 5'(1 + random.below(31));
+    overlap = shape >= CORE_INSIDE_CSR;
+    kind = split ? "write with its address alone taken" : "write with its response held";
+    axil_write(port_reg(read_port, REG_FIELD_MASK), 32'(kept));
+    model_mask[read_port] = kept;
+    responses_held = 1'b1;
+    write_data_held = split;
+    fork
+      begin
+        axil_read(port_reg(read_port, REG_FIELD_MASK), value);
+        read_end = $realtime;
+      end
+      begin
+        axil_write(port_reg(write_port, REG_FIELD_MASK), 32'(written), split ? 1 : 0);
+        write_end = $realtime;
+      end
+      begin
+        read_taken = 1'b0;
+        write_taken = 1'b0;
+        do begin
+          @(posedge clk_csr);
+          if (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1) read_taken = 1'b1;
+          if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) write_taken = 1'b1;
+        end while (!read_taken || !write_taken);
+        if (shape == CSR_AFTER_RESTART)
+          while (s_axil_rvalid !== 1'b1 || (!split && s_axil_bvalid !== 1'b1)) @(posedge clk_csr);
+        taken_time = $realtime;
+        reset_shape(shape, gap_ns, edges, shape_text);
+        note($sformatf("read of port %0d and %s to port %0d, taken by %0.3f ns, across a %s", read_port, kind, write_port,
+                       taken_time, shape_text));
+        release_time = $realtime;
+        write_data_held = 1'b0;
+        responses_held = 1'b0;
+      end
+    join
+
+    // no overlap: both complete, the read with the word from before
+    if (!overlap) begin
+      if (read_response !== 2'b00 || read_end > release_time + CSR_ANSWER_CYCLES * period_ns)
+        fail($sformatf("read of FIELD_MASK of port %0d taken by %0.3f ns, %s: response %b at %0.3f ns, OKAY within %0d clk_core cycles of %0.3f ns expected",
+                       read_port, taken_time, shape_text, read_response, read_end, CSR_ANSWER_CYCLES, release_time));
+      if (value !== 32'(kept))
+        fail($sformatf("read of FIELD_MASK of port %0d taken by %0.3f ns, %s: returns %h, the value before the reset was %h",
+                       read_port, taken_time, shape_text, value, kept));
+      if (write_response !== 2'b00 || write_end > release_time + CSR_ANSWER_CYCLES * period_ns)
+        fail($sformatf("%s to FIELD_MASK of port %0d by %0.3f ns, %s: response %b at %0.3f ns, OKAY within %0d clk_core cycles of %0.3f ns expected",
+                       kind, write_port, taken_time, shape_text, write_response, write_end, CSR_ANSWER_CYCLES, release_time));
+      if (split) begin
+        model_mask[write_port] = written;
+        expect_settings($sformatf("after a %s of %h to FIELD_MASK of port %0d, data sent at %0.3f ns after a %s", kind, written,
+                                  write_port, release_time, shape_text));
+      end else begin
+        expect_reg(port_reg(write_port, REG_FIELD_MASK), 32'h0, $sformatf("FIELD_MASK of port %0d after the %s", write_port, shape_text));
+        expect_reg(port_reg(read_port, REG_FIELD_MASK), 32'h0, $sformatf("FIELD_MASK of port %0d after the %s", read_port, shape_text));
+      end
+    end
+
+    // overlap: both lost; a new write lands at its own address alone
+    if (overlap) begin
+      if (fabric_reset) wait (!fabric_reset);
+      after_port = int'(random.below(PORTS));
+      after_mask = 5'(1 + random.below(31));
+      axil_write(port_reg(after_port, REG_FIELD_MASK), 32'(after_mask), int'(random.below(3)));
+      if (write_response !== 2'b00)
+        fail($sformatf("write of %h to FIELD_MASK of port %0d after the fabric's release at %0.3f ns, %s: response %b, OKAY expected",
+                       after_mask, after_port, fabric_release_time, shape_text, write_response));
+      model_mask[after_port] = after_mask;
+      expect_settings($sformatf("after a %s, a read of port %0d and a %s to port %0d lost, then a write of %h to FIELD_MASK of port %0d after the release at %0.3f ns",
+                                shape_text, read_port, kind, write_port, after_mask, after_port, fabric_release_time));
+    end
+
+    // the one mask left set back to 0
+    if (overlap || split) begin
+      if (overlap) write_port = after_port;
+      model_mask[write_port] = '0;
+      axil_write(port_reg(write_port, REG_FIELD_MASK), 32'h0);
+    end
+  endtask
+
+  // A register reset that ends 0.3 to 2.5 ns before a core reset begins does
+  // not overlap it.
+  task automatic csr_reset_before_core();
+    real gaps [5] = '{0.3, 0.36, 1.0, 2.0, 2.5};
+    bit split;
+
+    split = random.chance(50);
+    foreach (gaps[i]) begin
+      transfers_across_resets(CSR_BEFORE_CORE, gaps[i], 0, split);
+      if (i == 1) transfers_across_resets(CSR_BEFORE_CORE, gaps[i], 0, !split);
+      split = !split;
+    end
+  endtask
+
+  // a register reset soon after a core reset alone, before clk_csr restarts
+  // and after its first, second and third rising edge
+  task automatic csr_reset_after_restart();
+    bit split;
+
+    split = random.chance(50);
+    for (int edges = 0; edges <= 3; edges++) begin
+      transfers_across_resets(CSR_AFTER_RESTART, 0.0, edges, split);
+      split = !split;
+    end
+  endtask
+
+  task automatic overlapping_resets();
+    for (int shape = CORE_INSIDE_CSR; shape <= CSR_WHILE_STOPPING; shape++)
+      for (int split = 0; split < 2; split++) transfers_across_resets(shape, 0.0, 0, split[0]);
   endtask
 
   task automatic test_reset_csr();
@@ -1927,6 +2298,12 @@ module lsc_top_tb;
     // transfers open when the register reset falls
     for (int edges_before = 0; edges_before < 2; edges_before++) transfers_into_csr_reset(edges_before);
     address_before_csr_reset();
+
+    // transfers across register resets beside core resets
+    csr_reset_before_core();
+    csr_reset_after_restart();
+    overlapping_resets();
+    wait_all_locked(600.0);
   endtask
 
   task automatic test_reset_host();
