@@ -284,11 +284,13 @@ The register port is AXI4-Lite with 12-bit byte addresses and 32-bit data, on
 ``rst_core_n`` the clock is stopped and the port answers nothing, and during
 ``rst_csr_n`` its ready signals are low. A transfer that the port accepted
 before either reset completes normally, at the latest once ``clk_csr`` runs
-again. A register reset that overlaps a core reset, as at power-up, clears
-the port's handshakes instead, so the fabric must then be reset too, and at
-power-up it must stay in reset until ``rst_csr_n`` rises (Gaillardia-LSC
-interface, section Clocks and resets). The register map is in Gaillardia-LSC interface, section Register
-port.
+again. A register reset that overlaps a core reset, with both pins low at
+the same time as at power-up, clears the port's handshakes instead. The
+fabric must then be reset too, from the overlap through the first rising
+edge of ``clk_csr`` after both pins have risen, and an edge of ``rst_csr_n``
+must be at least 0.3 ns from the opposite edge of ``rst_core_n``
+(Gaillardia-LSC interface, section Clocks and resets). The register map is in
+Gaillardia-LSC interface, section Register port.
 
 
 Resets

@@ -87,8 +87,9 @@ interface closes a few cycles after its reset pin falls:
   falling, and within 8 ``clk_host`` cycles of ``rst_core_n`` falling,
 * the register port's ready signals fall within 3 rising edges of
   ``clk_csr`` after ``rst_core_n`` falls, before ``clk_csr`` stops, and
-  within 2 after ``rst_csr_n`` falls. A transfer that the register port accepted before
-  then completes normally, at the latest once ``clk_csr`` runs again. Its
+  within 2 after ``rst_csr_n`` falls. Unless the two resets overlap (below), a
+  transfer that the register port accepted before then completes normally, at
+  the latest once ``clk_csr`` runs again. Its
   response can come while ``rst_csr_n`` is still low, and a write whose
   address alone was accepted takes its data once the ready signals rise. A
   read accepted before ``rst_csr_n`` falls returns the value from before the
@@ -100,12 +101,16 @@ interface closes a few cycles after its reset pin falls:
 The register fabric keeps running through ``rst_csr_n``, so the register
 port's ready signals and responses change only on rising edges of
 ``clk_csr``, also while the reset falls. Only a register reset that overlaps
-a core reset clears the register port's handshakes, as at power-up. Such a
-reset is low at some time between ``rst_core_n`` falling and the fourth
-rising edge of ``clk_csr`` after its restart. A transfer in flight is then
-lost, so the fabric must be reset with the block. At power-up the register
-fabric must stay in reset until ``rst_csr_n`` rises, since the port's
-responses are undefined until the third rising edge of ``clk_csr``.
+a core reset clears the register port's handshakes, as at power-up. The two
+overlap when ``rst_csr_n`` and ``rst_core_n`` are low at the same time, also
+while ``clk_csr`` is stopped. A transfer in flight is then lost, so the
+fabric must be reset with the block, from the time that both pins are low
+together through the first rising edge of ``clk_csr`` after both have risen.
+From the second edge on, the port shows no response and holds no address or
+data from before. Power-up is such an overlap. The overlap is taken at the
+pins, so an edge of ``rst_csr_n`` must be at least 0.3 ns from the opposite
+edge of ``rst_core_n``: it must not rise within 0.3 ns of ``rst_core_n``
+falling, nor fall within 0.3 ns of ``rst_core_n`` rising.
 
 ``rst_host_n`` is the AXI reset of both host streams, which the host fabric
 shares. ``s_axis_tready`` and ``m_axis_tvalid`` therefore fall at once when
