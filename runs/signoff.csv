@@ -14,16 +14,16 @@ lsc_port,synth_cells,31598
 lsc_port,timed_endpoints,39260
 lsc_port,wire_length_um,191522
 lsc_top,bench_mrecords_per_s,800
-lsc_top,cell_area_um2,25464.5
+lsc_top,cell_area_um2,25743.4
 lsc_top,core_area_um2,191752
 lsc_top,die_area_um2,197442
-lsc_top,excepted_endpoints,3330
-lsc_top,exceptions,18
-lsc_top,hold_slack_ns,0.013032
-lsc_top,max_delays_ns,13.2407
+lsc_top,excepted_endpoints,3337
+lsc_top,exceptions,19
+lsc_top,hold_slack_ns,0.012323
+lsc_top,max_delays_ns,13.4407
 lsc_top,period_ns,0.7407
-lsc_top,power_mw,228.756
-lsc_top,setup_slack_ns,0.031908
-lsc_top,synth_cells,91666
-lsc_top,timed_endpoints,179573
-lsc_top,wire_length_um,1.51562e+06
+lsc_top,power_mw,228.801
+lsc_top,setup_slack_ns,0.008117
+lsc_top,synth_cells,91738
+lsc_top,timed_endpoints,179566
+lsc_top,wire_length_um,1.60894e+06
