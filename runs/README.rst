@@ -88,6 +88,11 @@ T24    host reset immediate again   clock trees         21.8      0.0       8.7 
 T24    host reset immediate again   global route        15.1      0.0       24.2      0         —    26,037      ``top_route.rst``
 T24    host reset immediate again   routed, ECO         27.0      0.0       29.1      0         0    26,130      ``top_route.rst``
 T25    trial clock stage removed    routed, ECO         27.1      0.0       29.1      0         0    26,130      ``top_route.rst``
+T26    overlap clear, two stages    routed, failed      —         —         —         0         8    —           ``register_overlap.rst``
+T27    overlap clear at the pins    placement           -55.4     -907.5    23.0      —         —    24,253      ``register_overlap.rst``
+T27    overlap clear at the pins    clock trees         6.5       0.0       8.7       —         —    25,468      ``register_overlap.rst``
+T27    overlap clear at the pins    global route        26.9      0.0       14.8      0         —    26,311      ``register_overlap.rst``
+T27    overlap clear at the pins    routed, ECO         5.2       0.0       27.4      0         0    26,409      ``register_overlap.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Sign-off runs
@@ -131,6 +136,7 @@ TS7    top    T23, partition views of P14             17 checks PASS, gatesim FA
 TS8    top    T24, partition views of P14             FAIL: levels alone (PS10 predates the last top RTL change), 28 PASS
 PS11   port   P14, current sources, release bars      PASS, 28 checks; then TL1 (top, --only levels) PASS
 PS12   port   P14, rebuilt by make signoff (MS4)      PASS with the release bars, 28 checks
+PS13   port   P14, sources of the overlap mend        PASS with the release bars, 28 checks
 TS9    top    T25, rebuilt by make signoff (MS4)      PASS with the release bars, 30 checks
 TM2    top    T25 of MS4 (--only mutants, alone)      mutants PASS: 96.7% and 100%; mutant 9's proofs end without a verdict
 =====  =====  ======================================  ==================================================

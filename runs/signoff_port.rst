@@ -231,3 +231,18 @@ FF, IR drop 0.408% on VDD and 0.380% on VSS, 20.107 mW at TT, 100% of lines
 and branches, and 30 of 30 and 19 of 20 mutants caught by its own bench
 (mutant 93 survives). The bench runs took 10.5 s in all, on the machine
 shared with the top's layout. The ``record`` check passed 16 of 16 items.
+
+PS13: the partition beside the register port's mend
+---------------------------------------------------
+
+PS13 (``signoff run signoff/lsc_port.toml --release -j 4``) judges P14
+again on the sources of the overlap mend, in the work tree at commit
+caab5e3, since the partition's sign-off reads the top's RTL and bench too.
+The partition's netlist did not change, so the flow kept P14's layout and
+views. It ran beside sign-off's record run TR1 of the top: ``SIGNOFF PASS
+lsc_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt,
+levels, faults`` in 1,740 s. Its figures are PS12's: setup +18.5 ps at SS,
+hold +1.7 ps at FF, IR drop 0.408% on VDD and 0.380% on VSS, 20.107 mW at
+TT, 100% of lines and branches, and 30 of 30 and 19 of 20 mutants caught by its own bench
+(mutant 93 survives). The bench runs took 5.7 s in all, and the ``record``
+check passed 16 of 16 items.

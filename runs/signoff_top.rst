@@ -720,3 +720,31 @@ survivor. Both proof models were built this time (20.4 and 20.3 GB at
 their peak), and neither proof of mutant 9 reached a verdict, as in TM1,
 so it stays listed as a likely equivalent.
 
+
+TR1: the top's record renewed on T27
+------------------------------------
+
+T27, the top laid out again for the register port's mend, moves the main
+figures past the record check's 2% of TS8's: the routed wire by 6%, setup
+slack by 23.8 ps (the tolerance is 14.8 ps, 2% of the period), and the
+exception counts, which it holds exactly, by the new bound of the reset
+pins through the overlap gate. TR1 (``signoff run
+signoff/lsc_top.toml --only bench,size,placement,routing,power,slack,constrained,exceptions
+--record -j 8 --out build/signoff/lsc_top_record``) ran the checks that
+give those figures, in the work tree at commit caab5e3, beside PS13: all 8
+passed in 5,164 s, and it wrote 14 figures of the top to ``signoff.csv``.
+
+================  ===============  ===============
+Figure            TS8 (recorded)   TR1
+================  ===============  ===============
+setup slack, SS   +31.9 ps         +8.1 ps
+hold slack, FF    +13.0 ps         +12.3 ps
+cell area         25,464.5 um2     25,743.4 um2
+routed wire       1,515,620 um     1,608,940 um
+power at TT       228.8 mW         228.8 mW
+synthesized       91,666 cells     91,738 cells
+exceptions        18 over 3,330    19 over 3,337
+                  endpoints        endpoints
+================  ===============  ===============
+
+The bench runs took 73.4 s there, on a machine shared with PS13.
