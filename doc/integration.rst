@@ -6,7 +6,7 @@ host-interface chip, which carries one of it. Its eight trace ports take the
 retire records of 64 emulated cores from the link PHY column, and the host
 streaming fabric supplies the reference records and takes back a compressed
 trace. Each port tracks nine cores, so the block has room for 72. It is a
-hard block of 658.8 x 299.7 um (runs T22 to T25) with every wide interface
+hard block of 658.8 x 299.7 um (runs T22 to T27) with every wide interface
 on its south edge.
 
 The pins, registers and formats are in Gaillardia-LSC interface. These notes
@@ -49,10 +49,10 @@ partition's pins, and the host group's 524 pins fill the host column at
 every second or third M5 track. The north pins stand at 0.96 um with
 ``clk_core`` at the middle of the die. The pin-order file
 (``flow/lsc_top/pin_order.cfg``) gives the order, and the table below gives
-each pin's place in the final layout of run T25. ``scripts/pin_table.py``
+each pin's place in the final layout of run T27. ``scripts/pin_table.py``
 writes it from a final DEF, and it is written again with each new layout::
 
-    python3 scripts/pin_table.py --run T25 --out doc/pin_table.rst build/lsc_top/final.def
+    python3 scripts/pin_table.py --run T27 --out doc/pin_table.rst build/lsc_top/final.def
 
 .. include:: pin_table.rst
 
@@ -347,21 +347,21 @@ in each 10 ns cycle. In functional mode both test inputs are held at 0.
 There are 14 chains at the top, each within one clock domain. Every scan
 flop of the kit inverts and repair puts inverters on some links, so each
 chain's length and parity come from the final netlist. The table gives the
-scan report of ``make scan-top`` on the final netlists of T25 (sha256
-91278f6e0cb3) and of the partition of P14 (sha256 1919f015818b), in which
+scan report of ``make scan-top`` on the final netlists of T27 (sha256
+237c1c6fdfb9) and of the partition of P14 (sha256 1919f015818b), in which
 every chain shifts a random pattern exactly. An odd parity means that a chain
 delivers its bits inverted.
 
 =======  ================  ========================================  ======  ======
 Chains   Shift clock       Route                                     Flops   Parity
 =======  ================  ========================================  ======  ======
-0        ``clk_core``      10,282 of the top, then ports 0 to 7      26,434  even
-1        ``clk_core``      10,294 of the top, then ports 0 to 7      26,446  even
-2        ``clk_core``      10,299 of the top, then ports 0 to 7      26,451  odd
+0        ``clk_core``      10,290 of the top, then ports 0 to 7      26,442  even
+1        ``clk_core``      10,299 of the top, then ports 0 to 7      26,451  odd
+2        ``clk_core``      10,286 of the top, then ports 0 to 7      26,438  even
 3        ``clk_core``      10,292 of the top, then ports 0 to 7      26,444  even
 4 to 11  ``rx0_clk`` to    the rx chain of ports 0 to 7              1,506   even
          ``rx7_clk``
-12       ``clk_core``      the ``clk_csr`` registers, through the    201     odd
+12       ``clk_core``      the ``clk_csr`` registers, through the    199     odd
                            bypass
 13       ``clk_host``      the ``clk_host`` registers                1,623   odd
 =======  ================  ========================================  ======  ======
@@ -376,8 +376,8 @@ The chip's test logic may therefore leave the lanes to the link PHY or drive
 them at any time in a shift cycle. The scan shift bench moves every lane at
 each edge of its rx clock, and every chain still shifts exactly, on T17
 (``runs/scan_shift.rst``) and in the scan reports of T20, of T21 (the
-scan step of ``make signoff`` at commit 57069e6) and of T25 (the scan step
-of ``make signoff`` run MS4, at commit df7b86f).
+scan step of ``make signoff`` at commit 57069e6), of T25 (the scan step
+of ``make signoff`` run MS4, at commit df7b86f) and of T27.
 
 
 Power

@@ -139,6 +139,8 @@ PS12   port   P14, rebuilt by make signoff (MS4)      PASS with the release bars
 PS13   port   P14, sources of the overlap mend        PASS with the release bars, 28 checks
 TS9    top    T25, rebuilt by make signoff (MS4)      PASS with the release bars, 30 checks
 TM2    top    T25 of MS4 (--only mutants, alone)      mutants PASS: 96.7% and 100%; mutant 9's proofs end without a verdict
+TR1    top    T27 (--only 8 checks; --record)         8 PASS; 14 figures of the top to signoff.csv
+TS10   top    T27, partition views of P14             PASS with the release bars, 30 checks
 =====  =====  ======================================  ==================================================
 
 MS1 is ``make signoff`` (``scripts/signoff.sh``) from a clean checkout of

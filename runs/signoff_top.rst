@@ -748,3 +748,59 @@ exceptions        18 over 3,330    19 over 3,337
 ================  ===============  ===============
 
 The bench runs took 73.4 s there, on a machine shared with PS13.
+
+TS10: the top after the register port's mend
+---------------------------------------------
+
+TS10 (``signoff run signoff/lsc_top.toml --release -j 12``) judges T27 with
+the partition P14, in the work tree at commit f60662e, after PS13 on the
+same sources and with TR1's figures in ``signoff.csv``. It ran alone on the
+machine and ended in 8,656 s (2 h 24 min): ``SIGNOFF PASS lsc_top: 30
+passed; not applicable: frozen, antenna, rebuilt, faults``. The checks in
+the order they ended, with the seconds from the start:
+
+::
+
+    PASS  lock             0 s  2 of 2 items
+    PASS  size            79 s  2 of 2 items
+    PASS  design         148 s  14 of 14 items
+    PASS  structure      159 s  7 of 7 items
+    PASS  bench          191 s  24 of 24 items
+    PASS  placement      230 s  4 of 4 items
+    PASS  coverage       346 s  3 of 3 items
+    PASS  grid           365 s  7 of 7 items
+    PASS  equiv          528 s  6 of 6 items
+    PASS  crossings      667 s  7 of 7 items
+    PASS  rtl           2911 s  6 of 6 items
+    PASS  gatesim       3300 s  24 of 24 items
+    PASS  mutants       3359 s  2 of 2 items
+    PASS  power         3650 s  12 of 12 items
+    PASS  macros        4091 s  15 of 15 items
+    PASS  electrical    4534 s  13 of 13 items
+    PASS  parasitics    4534 s  3 of 3 items
+    PASS  lvs           4558 s  7 of 7 items
+    PASS  corners       4564 s  11 of 11 items
+    PASS  slack         4573 s  42 of 42 items
+    PASS  ir            4577 s  2 of 2 items
+    PASS  routing       7418 s  6 of 6 items
+    PASS  exceptions    8419 s  3 of 3 items
+    PASS  constrained   8422 s  19 of 19 items
+    PASS  clocks        8422 s  19 of 19 items
+    PASS  sdc           8424 s  29 of 29 items
+    PASS  drc           8656 s  3 of 3 items
+    PASS  levels           0 s  1 of 1 items
+    PASS  goals            0 s  3 of 3 items
+    PASS  record           0 s  16 of 16 items
+
+With the release bars, coverage and mutants count the top's twelve design
+runs alone. Of 30 mutants 29 were caught and mutant 9 survived, as in TS9;
+of 20 in control logic, 20 were caught. A mutant of the new gate
+(``rst_csr_n`` held low at its input) was drawn and caught by
+``reset_core``. The bench runs took 77.5 s in all (68 s in TS9). Sign-off's
+slack is +8.1 ps for setup at SS in func, from ``u_csr``'s ``field_mask``
+to its ``clk_core`` copy, and +12.3 ps for hold at FF; the reset pins'
+bound through the overlap gate has 116.4 ps of recovery slack at SS. The
+IR drop is 1.08% on VDD and 1.07% on VSS, the power 228.8 mW at TT, and
+coverage 99.8% of lines and 99.8% of branches. DRC ran on 410 windows with
+no violation, and the record check found every figure within its tolerance
+of TR1's. The mutant check was not run again alone (no TM run).
