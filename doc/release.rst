@@ -1,6 +1,102 @@
 Gaillardia-LSC releases
 =======================
 
+The register port's mend after release 1.1
+------------------------------------------
+
+The design at commit f60662e is release 1.1 with the register port's
+handshake clear mended (commits 487779d, 9fe7831 and caab5e3,
+``runs/register_overlap.rst``). The clear had come where delayed copies of
+the register and core resets met at a ``clk_csr`` edge, so a register reset
+that ended just before a core reset lost an accepted transfer, one that
+fell soon after the restart kept what the interface said was cleared, and
+after an overlap a response from before could show once both resets had
+ended. A gate now takes both reset pins, and its output clears the
+handshakes through one synchronizer that asserts at once. The interface
+defines the overlap at the pins, the fabric's reset after it (through the
+first ``clk_csr`` edge after both pins rise) and a gap of 0.3 ns between
+opposite edges of the two pins. The constraints bound each pin's path to
+that synchronizer to 200 ps. The top bench has a test for each case, and
+each kind fails on the RTL before the mend.
+
+The layouts were built again in the work tree. The partition's netlist did
+not change, so the flow kept P14's layout and views. The top is T27.
+
+Verdicts
+^^^^^^^^
+
+These steps are those of ``make signoff``, run one by one in the work tree
+(sources of commit caab5e3, and f60662e with the renewed record for TS10),
+not as one run from a clean checkout.
+
+=====================  ======  ===========  ================================================
+Step                   Run     Time         Verdict
+=====================  ======  ===========  ================================================
+partition layout       P14     46 s         netlist unchanged, P14's layout and views kept
+top layout             T27     27.1 min     routed with no marker, ECO setup +5.2 ps
+partition sign-off     PS13    29.0 min     SIGNOFF PASS with the release bars, 28 checks
+scan                   T27     3.2 min      pass: 5 chains of the partition, 14 of the top
+utilization            T27     1.8 min      pass: utilization, floorplan and port buffers
+reset                  T27     6 s          pass: four-state reset of both RTLs and the
+                                            routed partition
+equivalence            T27     2.1 min      pass: both levels' final netlists equivalent
+                                            to their RTL
+record                 TR1     86.1 min     8 checks pass; the top's figures renewed
+top sign-off           TS10    2 h 24 min   SIGNOFF PASS with the release bars, 30 checks
+capture                T27     10.7 min     pass: all eight ports at SS and FF
+flat timing            H10     10.0 min     pass: flat timing and the clock report
+hand-off               T27     10.0 min     both levels' views pass their check, and the
+                                            top's agrees with flat timing within 2.4 ps
+=====================  ======  ===========  ================================================
+
+Figures
+^^^^^^^
+
+================================  ===========================  ===============  ======
+Figure                            Target                       Measured         Run
+================================  ===========================  ===============  ======
+top setup, SS                     0 or more                    +8.1 ps          TS10
+top hold, worst corner            0 or more                    +12.3 ps (FF)    TS10
+partition setup, SS               0 or more                    +18.5 ps         PS13
+partition hold, worst corner      0 or more                    +1.7 ps (FF)     PS13
+flat setup across the hierarchy   0 or more                    +8.8 ps (SS)     H10
+flat hold across the hierarchy    0 or more                    +8.3 ps (FF)     H10
+clk_core insertion, flat, SS      650 ps +/-3%                 664.3 ps         H10
+clk_csr insertion, flat, SS       765 ps +/-3%                 773.3 ps         H10
+clk_core skew across hierarchy    120 ps                       43.2 ps (SS)     H10
+capture insertion, skew           120 ps, 25 ps                68.3, 4.7 ps     H10
+lane mismatch                     +/-40 ps                     -18.5 ps (SS)    H10
+static IR drop, top               1.5%                         1.08% (VDD)      TS10
+power, workload at TT             no limit                     228.8 mW         TS10
+mutants, top                      85% of 30, 70% of 20         96.7%, 100%      TS10
+coverage, top                     90% lines and branches       99.8%, 99.8%     TS10
+================================  ===========================  ===============  ======
+
+Listed misses
+^^^^^^^^^^^^^
+
+None of sign-off's checks is open at either level. ``signoff/pending``
+holds the open items of the project's own checks and benches. Against
+release 1.1, the placed top's miss is now T27's, 55.4 ps on column 1's
+counter registers (92.0 ps in T24), and the tree stage mends it (+6.5 ps).
+The top's bench runs take 77.5 s together (68 s in TS9), over the
+40 s that the bench check asks. The others are release 1.1's.
+
+Known limitations
+^^^^^^^^^^^^^^^^^
+
+* The register fabric is reset with the block after an overlap of the two
+  resets, through the first ``clk_csr`` edge after both pins rise, and an
+  edge of ``rst_csr_n`` must be at least 0.3 ns from the opposite edge of
+  ``rst_core_n``. Where the clear meets a handshake register inside its
+  setup window, at the start of an overlap while ``clk_csr`` still runs,
+  the register can go metastable at that edge, with the fabric in reset;
+  the next edge clears it.
+* The mutant check was not run again alone, so mutant 9's proofs were not
+  tried on T27 (TM2 left them undecided on T25).
+* The other known limitations of release 1.1 stand, but for the
+  register port's power-up window, which the overlap rule now covers.
+
 Release 1.1
 -----------
 

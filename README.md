@@ -9,28 +9,37 @@ compressed copy of each trace back to the host. It is built in ASAP7 at
 1.35 GHz as eight copies of one hardened partition (`lsc_port`) and a top
 (`lsc_top`) with 32 SRAM macros, in an outline of 658.8 x 300.2 um (2.2:1).
 
-![lsc_top after routing and its ECO, run T25](runs/lsc_top_routed.png)
+![lsc_top after routing and its ECO, run T27](runs/lsc_top_routed.png)
 
-**Release 1.1** is the design at commit df7b86f. `make signoff`, run from
-a clean checkout of that commit (run MS4, 3 h 9 min), rebuilt both levels
-from their RTL to GDS and gave `SIGNOFF PASS` at both with the release
-bars: the partition in run PS12 (28 checks) and the top in run TS9 (30
-checks). Every one of the project's own checks that it runs passed, flat
-timing and the clock report among them. The rebuilt layouts are those of
-runs P14 and T25, equal in their DEFs byte for byte.
-[doc/release.rst](doc/release.rst) gives the verdicts, the listed misses
-and the known limitations. Every figure names the run that made it (see
-[runs/README.rst](runs/README.rst)).
+**The design at commit f60662e** is release 1.1 with the register port's
+handshake clear mended. Sign-off gave `SIGNOFF PASS` at both levels with
+the release bars: the partition in run PS13 (28 checks) and the top in run
+TS10 (30 checks), on the layouts of runs P14 (partition, kept
+since its netlist did not change) and T27 (top). Every one of the
+project's own checks passed on them, flat timing and the clock report
+among them. These runs were made step by step in the work tree, not by one
+`make signoff` from a clean checkout; [doc/release.rst](doc/release.rst)
+gives each step, the listed misses and the known limitations. Every figure
+names the run that made it (see [runs/README.rst](runs/README.rst)).
 
-Release 1.1 mends three defects of release 1.0 (commit 57069e6). The
-register reset reaches the register port through two synchronizers on
-`clk_csr`, so its readies and responses change only on `clk_csr` edges. It
-keeps every transfer that the port accepted, and the handshakes are
-cleared only when it overlaps a core reset, as at power-up. The host
-reset, the host streams' AXI reset, still clears them at once. The idle
-pattern has lane 4 low on both edges of every beat, so a slip of whole
-beats or of one clock edge gives a framing error. The reset paths to the
-outputs are timed.
+A register reset clears the register port's handshakes only when it
+overlaps a core reset, that is, when `rst_csr_n` and `rst_core_n` are low
+at the same time, as at power-up. A gate takes the two pins, and its output
+clears the handshakes through one synchronizer on `clk_csr`, so the port
+follows the pins. The register fabric is then reset from the overlap
+through the first `clk_csr` edge after both pins rise, and opposite edges
+of the two pins must be at least 0.3 ns apart (Gaillardia-LSC interface,
+section Clocks and resets). Every other register reset keeps what the port
+accepted.
+
+Release 1.1 (commit df7b86f, `make signoff` run MS4) mended three defects
+of release 1.0 (commit 57069e6). The register reset reaches the register
+port through two synchronizers on `clk_csr`, so its readies and responses
+change only on `clk_csr` edges, and it keeps every transfer that the port
+accepted. The host reset, the host streams' AXI reset, still clears them
+at once. The idle pattern has lane 4 low on both edges of every beat, so a
+slip of whole beats or of one clock edge gives a framing error. The reset
+paths to the outputs are timed.
 
 **RTL freeze:** the RTL is frozen at commit 90d32f4. Later RTL changes need
 a reason from a report, a review or a failing test, named in their commit
@@ -41,13 +50,14 @@ each port (T18's placed setup, -125.9 ps), the register reset's
 synchronized assertion and kept handshakes and the idle pattern (failing
 cases at the pins, each with a bench test that fails without it), and the
 port block hit decoded with the read address (T22's placed setup,
--442.3 ps).
+-442.3 ps), and the handshake clear taken from the overlap of the reset pins
+(failing cases at the pins, each with a bench test that fails without it).
 
 ## Targets and results
 
-Figures come from the layouts of release 1.1, runs P14 (partition) and
-T25 (top), from their sign-off runs PS12 and TS9 and from the flat run
-H9, each a step of `make signoff` run MS4, unless a row names another run;
+Figures come from the layouts of runs P14 (partition) and T27 (top), from
+their sign-off runs PS13 and TS10 and from the flat run H10, unless a row
+names another run;
 [runs/README.rst](runs/README.rst) lists the runs. Rows that
 name T18 or earlier come from layouts of earlier commits on the same
 outline.
@@ -55,35 +65,35 @@ outline.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | clk_core 740.7 ps (1.35 GHz) | 740.7 ps from the first run | all |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | PS12 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | TS9 |
-| Outline | about 2.2:1 (2.09 to 2.31) | 658.8 x 299.7 um, 2.198:1 | T25 |
-| Die area | partition 8,520 to 9,050 um2, top 191,700 to 203,600 um2 | 8,753.5 um2 and 197,442 um2 | PS12, TS9 |
-| Utilization at placement start | 68% partition, 62% top | 68.5% and 62.3% at the floorplan; placed 70.6% and 63.7%, routed 75.4% and 64.8% | P14, T25 |
-| Channels between partitions | at most 12 um | 8.208 um | T25 |
-| Distribution strip at global route | room for the buses | 58.8% of M4 tracks at the busiest column boundary | T24 (T25 keeps its global route) |
-| Partition timing, sign-off | met in func and shift at SS and FF | setup +18.5 ps, hold +1.7 ps | PS12 |
-| Top timing, sign-off | met in func and shift at SS, TT and FF | setup +31.8 ps at SS, hold +12.9 ps at the worst corner (FF), every item of both modes (45 of 45) | TS9 |
-| Flat timing across the hierarchy | met | setup +31.6 ps at SS; hold +27.7 ps at SS and +8.3 ps at FF, in func and shift | H9 |
-| Placed top, setup at SS | within 5% of the period (37.0 ps) | -92.0 ps (missed, listed; the tree stage mends it) | T24 (T25 keeps its placement) |
-| Global route overflow, router DRC | none | no edge over the reserve and no marker at both levels | P14, T25 |
-| Insertion delay, flat, SS | clk_core 650 ps, clk_csr 765 ps, each within 3% | clk_core 653.4 ps, clk_csr 774.0 ps | H9 |
-| clk_core skew across the hierarchy, flat | 120 ps at SS and FF | 64.7 ps SS, 47.8 ps FF | H9 |
-| clk_core skew in a partition | 60 ps | 14.5 ps | H9 |
-| Capture, all eight ports from the top's pins, through the port buffers | 120 ps insertion, 25 ps skew, +/-40 ps mismatch | SS 68.3 ps, 4.7 ps, -18.5 ps; FF 37.6 ps, 1.4 ps, -9.0 ps | H9 |
-| Static IR drop | 0.5% partition, 1.5% top, 2% both | partition 0.41% VDD and 0.38% VSS; top 1.08% VDD and 1.07% VSS; both levels 1.49% and 1.45% | PS12, TS9 |
-| Power, workload at TT | no limit | partition 20.1 mW from its own bench's `workload`; top 228.8 mW at TT with its eight partitions | PS12, TS9 |
-| Cells per partition | about 35,000 | 31,461 synthesized, 37,676 routed | PS12 |
-| Cells of the top's own logic | about 35,000 | 91,666 synthesized (2.6 times) | TS9 |
-| SLVT share | at most 25% of cells | 3.1% partition, 2.4% top (routed) | MS4 (P14, T25) |
-| Throughput | 800 M records/s | 800.0 (top bench `workload`); 99.9 at one partition's pins (its bench's `workload`, one port's link) | TS9, PS12 |
-| Coverage, lines and branches | 90% by the design's bench | partition 100% and 100% by its own bench, top 99.8% and 99.8% | PS12, TS9 |
-| Mutants, partition | 85% of 30, 70% of 20 by the design's bench | 100% and 95% by its own bench alone, as a release counts (one survivor, listed) | PS12 |
-| Mutants, top | 85% of 30, 70% of 20 by the design's bench | 96.7% of 30 and 100% of 20 by its twelve runs alone, as a release counts (one likely equivalent survivor, listed) | TS9 |
-| Bench runs, all together | 40 s (sign-off's bench check) | top 68 s (over, listed; 59 s in TS8); partition 10.5 s, beside the top's layout | TS9, PS12 |
-| Equivalence of each level's last netlist | proved | proved at both levels | MS4 (T25, P14) |
-| Scan shift through every chain | exact, with every rx lane moving | partition 5 chains, top 14 chains with its partitions | MS4 (T25, P14) |
-| Control outputs after reset, four-state | none unknown | none unknown on both RTLs and the routed partition | MS4 (P14) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | PS13 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | TS10 |
+| Outline | about 2.2:1 (2.09 to 2.31) | 658.8 x 299.7 um, 2.198:1 | T27 |
+| Die area | partition 8,520 to 9,050 um2, top 191,700 to 203,600 um2 | 8,753.5 um2 and 197,442 um2 | PS13, TS10 |
+| Utilization at placement start | 68% partition, 62% top | 68.5% and 62.3% at the floorplan; placed 70.6% and 63.8%, routed 75.4% and 64.9% | P14, T27 |
+| Channels between partitions | at most 12 um | 8.208 um | T27 |
+| Distribution strip at global route | room for the buses | 59.0% of M4 tracks at the busiest column boundary | T27 |
+| Partition timing, sign-off | met in func and shift at SS and FF | setup +18.5 ps, hold +1.7 ps | PS13 |
+| Top timing, sign-off | met in func and shift at SS, TT and FF | setup +8.1 ps at SS, hold +12.3 ps at the worst corner (FF), every item of both modes (42 of 42) | TS10 |
+| Flat timing across the hierarchy | met | setup +8.8 ps at SS; hold +27.7 ps at SS and +8.3 ps at FF, in func and shift | H10 |
+| Placed top, setup at SS | within 5% of the period (37.0 ps) | -55.4 ps (missed, listed; the tree stage mends it) | T27 |
+| Global route overflow, router DRC | none | no edge over the reserve and no marker at both levels | P14, T27 |
+| Insertion delay, flat, SS | clk_core 650 ps, clk_csr 765 ps, each within 3% | clk_core 664.3 ps, clk_csr 773.3 ps | H10 |
+| clk_core skew across the hierarchy, flat | 120 ps at SS and FF | 43.2 ps SS, 36.5 ps FF | H10 |
+| clk_core skew in a partition | 60 ps | 14.5 ps | H10 |
+| Capture, all eight ports from the top's pins, through the port buffers | 120 ps insertion, 25 ps skew, +/-40 ps mismatch | SS 68.3 ps, 4.7 ps, -18.5 ps; FF 37.6 ps, 1.4 ps, -9.0 ps | H10 |
+| Static IR drop | 0.5% partition, 1.5% top, 2% both | partition 0.41% VDD and 0.38% VSS; top 1.08% VDD and 1.07% VSS; both levels 1.49% and 1.45% | PS13, TS10 |
+| Power, workload at TT | no limit | partition 20.1 mW from its own bench's `workload`; top 228.8 mW at TT with its eight partitions | PS13, TS10 |
+| Cells per partition | about 35,000 | 31,461 synthesized, 37,676 routed | PS13 |
+| Cells of the top's own logic | about 35,000 | 91,738 synthesized (2.6 times) | TS10 |
+| SLVT share | at most 25% of cells | 3.1% partition, 3.1% top (routed) | P14, T27 |
+| Throughput | 800 M records/s | 800.0 (top bench `workload`); 99.9 at one partition's pins (its bench's `workload`, one port's link) | TS10, PS13 |
+| Coverage, lines and branches | 90% by the design's bench | partition 100% and 100% by its own bench, top 99.8% and 99.8% | PS13, TS10 |
+| Mutants, partition | 85% of 30, 70% of 20 by the design's bench | 100% and 95% by its own bench alone, as a release counts (one survivor, listed) | PS13 |
+| Mutants, top | 85% of 30, 70% of 20 by the design's bench | 96.7% of 30 and 100% of 20 by its twelve runs alone, as a release counts (one likely equivalent survivor, listed) | TS10 |
+| Bench runs, all together | 40 s (sign-off's bench check) | top 77.5 s (over, listed; 68 s in TS9); partition 5.7 s | TS10, PS13 |
+| Equivalence of each level's last netlist | proved | proved at both levels | T27, P14 |
+| Scan shift through every chain | exact, with every rx lane moving | partition 5 chains, top 14 chains with its partitions | T27, P14 |
+| Control outputs after reset, four-state | none unknown | none unknown on both RTLs and the routed partition | P14 |
 
 The top's own logic is well over its estimate. Most of it is storage that
 the function asks for (eight 8-entry reference queues of 160 bits, the
@@ -94,29 +104,28 @@ gives the breakdown.
 
 ## What is open
 
-Both levels of release 1.1 are signed off (MS4). Every open item of the
+Both levels are signed off (PS13, TS10). Every open item of the
 project's own checks and benches stands in
 [signoff/pending](signoff/pending) with its figure and cause:
 
-- the top's placement before its clock tree misses setup by 92.0 ps (T24),
-  past the 5% of the period that it is held to, on paths that cross the
-  channels through chains of small buffers; the tree stage's repair mends
+- the top's placement before its clock tree misses setup by 55.4 ps (T27),
+  past the 5% of the period that it is held to, on paths through chains
+  of small buffers; the tree stage's repair mends
   it, and the slack check fails the row 37.0 ps past its figure;
 - one partition mutant and one top mutant that no test can reach, since
   the interface defines no outcome at the pins that differs (the top's is
   likely equivalent, unproven: sign-off's proofs of it end on their CPU or
-  memory limits without a verdict, TM1, TS7 and TM2), the counters that no run
+  memory limits without a verdict, TM1, TS7, TM2 and TS10), the counters that no run
   of reasonable length saturates, and the partition netlist's chain
   outputs left out of the four-state reset run.
 
 [doc/release.rst](doc/release.rst) lists the known limitations, among them
-the register port's power-up window: its readies are undefined until the
-second `clk_csr` edge and its responses until the third, so the register
-fabric must stay in reset until `rst_csr_n` rises.
+the register fabric's reset after an overlap of the two resets and the
+0.3 ns between opposite edges of their pins.
 
 Not met:
 
-- The top's twelve bench runs take 68 s (TS9; 59 s in TS8) together in
+- The top's twelve bench runs take 77.5 s (TS10; 68 s in TS9) together in
   sign-off's measure, against the 40 s that its bench check asks.
 - At 12 cores and more the kernel stops the top's two mutant proof models
   (about 20 GB each), which changes no verdict; `make signoff` then runs
