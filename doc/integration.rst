@@ -104,6 +104,7 @@ T20, flow's extraction  660.4 ps              50.9 ps          85.5 ps          
 H5, flat                666.9 ps              51.4 ps          40.9 ps          762.5 ps
 H6, flat, T21           666.9 ps              51.4 ps          40.9 ps          762.5 ps
 H9, flat, T25           653.4 ps              64.7 ps          47.8 ps          774.0 ps
+H10, flat, T27          664.3 ps              43.2 ps          36.5 ps          773.3 ps
 ======================  ====================  ===============  ===============  ====================
 
 The skew is that across the hierarchy, with each partition's sinks at its
@@ -126,7 +127,10 @@ on a clock. Run H9 times the layout of release 1.1, T25, the same way, from
 sign-off's outputs of TS9 and PS12 (the flat timing step of ``make
 signoff`` run MS4), and its figures are the ones that the chip balances
 against. Sign-off's parasitics read 3.8 ps above the ECO stage's measure
-(649.6 ps), and each partition's skew is 14.5 ps at SS.
+(649.6 ps), and each partition's skew is 14.5 ps at SS. Run H10 times T27,
+the top after the register port's mend, from TS10 and PS13 the same way:
+664.3 ps, 14.3 ps inside the window's upper edge, with each partition's
+skew at 14.5 ps.
 
 
 Port budgets
@@ -224,7 +228,7 @@ the capture sees the same delay on both
 (``flow/lsc_top/port_buffers.tcl``, from run T18 on).
 
 The capture report of all eight ports from the top's pins (``make
-capture-top``, run H9 on T25) passes at both corners through the port
+capture-top``, run H9 on T25, and H10 on T27 with the same figures) passes at both corners through the port
 buffers: insertion 68.3 ps and 37.6 ps, skew 4.7 ps and 1.4 ps, and the
 worst mismatch -18.5 ps and -9.0 ps at SS and FF, against 120 ps, 25 ps and
 +/-40 ps (``runs/hierarchy_timing.rst``; ``runs/capture_lanes.rst`` has
@@ -405,17 +409,17 @@ M9 straps run the height of the core (y 2.961 to 297.279 um).
 
 Static IR drop is held to 2% per rail in all. Because the drops of the two
 levels add, a partition takes 0.5% and the top 1.5%. The figures come from
-the sign-off runs of the released layouts, the partition of P14 (PS12) and
-the top of T25 (TS9), at the typical corner (0.7 V) and the workload run's
+the sign-off runs of the partition of P14 (PS13) and the top of T27
+(TS10), at the typical corner (0.7 V) and the workload run's
 power.
 
 =====================  ============  =================  ======
 Level                  Run           Static drop        Limit
 =====================  ============  =================  ======
-partition, VDD         PS12          0.41% (2.86 mV)    0.5%
-partition, VSS         PS12          0.38% (2.66 mV)    0.5%
-top, VDD               TS9           1.08% (7.59 mV)    1.5%
-top, VSS               TS9           1.07% (7.46 mV)    1.5%
+partition, VDD         PS13          0.41% (2.86 mV)    0.5%
+partition, VSS         PS13          0.38% (2.66 mV)    0.5%
+top, VDD               TS10          1.08% (7.59 mV)    1.5%
+top, VSS               TS10          1.07% (7.46 mV)    1.5%
 both levels, VDD                     1.49%              2%
 both levels, VSS                     1.45%              2%
 =====================  ============  =================  ======
@@ -428,7 +432,7 @@ It lands on every M9 strap of both nets, with bumps or its own top metal along e
 its own drop down to the straps comes on top of the block's 2%. A chip that
 feeds fewer straps, or a strap only at its ends, adds a drop along M9 that
 the block's figures do not hold. The block drew 228.8 mW in sign-off's
-workload run at TT (TS9, the eight partitions at 20.1 mW each), about
+workload run at TT (TS10, the eight partitions at 20.1 mW each), about
 327 mA at 0.7 V.
 
 
@@ -468,9 +472,10 @@ leaves out the path exceptions given with ``-through`` or ``-to``, which
 makes it tighter than the constraints on the resets' bound, the resets to
 the outputs and the bound on scan exits 0 to 3.
 
-The hand-off of release 1.1 was made from T25 and the partition of P14, in
-the build of ``make signoff`` run MS4 (``make handoff``,
-``runs/handoff.rst``). On it these were run:
+The hand-off was last made from T27 and the partition of P14, in the work
+tree after TS10 (``make handoff``, ``runs/handoff.rst``), with the same
+results as that of release 1.1 from T25 below. On the release 1.1 hand-off
+these were run:
 
 * the view check (``scripts/check_views.py``), which holds each level's LEF,
   netlist, SPEF and timing views to the DEF that they came from. It passed at

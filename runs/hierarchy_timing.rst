@@ -450,3 +450,20 @@ Not run
 
 Flat timing judges setup at SS only, as sign-off's corners do. The flat
 sessions have not run in shift at the typical corner.
+
+H10: T27, after the register port's mend
+----------------------------------------
+
+H10 is ``make capture-port capture-top check-capture-bad`` and ``make
+flat-timing clock-report`` on T27 with the partition of P14, from the
+netlists and parasitics of TS10 and PS13, in the work tree at commit
+9804e0d (640 s and 598 s). Flat timing passes: setup +8.8 ps at SS, at
+``u_csr``'s ``clk_core`` copy of FIELD_MASK, and hold +27.7 ps at SS and
++8.3 ps at FF in both modes. The capture of all eight ports passes with
+H9's figures (SS 68.3, 4.7 and -18.5 ps; FF 37.6, 1.4 and -9.0 ps). The
+clock report passes: clk_core 664.3 ps over the hierarchy at SS (650
++/-19.5), skew 43.2 ps at SS and 36.5 ps at FF, 14.5 ps in each
+partition, and clk_csr 773.3 ps. ``make handoff
+HANDOFF_RUN_lsc_port=P14@df7b86f HANDOFF_RUN_lsc_top=T27@487779d`` then
+passed both levels' view checks (602 s), and ``make handoff-compare``
+found the top's view within 2.4 ps of flat timing (43 s).
