@@ -119,3 +119,15 @@ buffers (``signoff/pending``). Placement wire length rose from 1,299,000 to
 1,608,000 um, and the new
 exception adds to the exception counts, so sign-off's record check needed
 new figures before the release run (run TR1, ``signoff_top.rst``).
+
+Sign-off
+--------
+
+PS13 passed the partition and TS10 the top, each with the release bars
+(``signoff_port.rst``, ``signoff_top.rst``). TS10 gives setup +8.1 ps at SS
+and hold +12.3 ps at FF, and the new bound has 116.4 ps of recovery slack
+at SS. A mutant of the new gate was drawn in TS10 and caught. Scan,
+utilization, reset, equivalence, capture and flat timing (H10,
+``hierarchy_timing.rst``) pass on T27. These ran one by one in the work
+tree, not as one ``make signoff`` from a clean checkout, and the top's
+mutant check was not run again alone.
