@@ -1,13 +1,15 @@
 // Register port: AXI4-Lite slave on clk_csr and the settings' clk_core copies
 //
 // The register file and its handshakes run on clk_csr. The register reset
-// comes in synchronized to clk_csr, assertion as well as release, so the
-// ready signals and responses change only on clk_csr edges. It closes the
-// port and clears the settings, but not the handshakes: a transfer accepted
-// before it completes, during the reset or after it. The handshakes are
-// cleared only where the register reset and the core reset pins are low
-// together, as at power-up, by a clear that asserts at once and is released
-// on clk_csr edges.
+// comes in synchronized to clk_csr, assertion as well as release, so alone
+// it changes the ready signals and responses only on clk_csr edges. It
+// closes the port and clears the settings, but not the handshakes: a
+// transfer accepted before it completes, during the reset or after it. The
+// handshakes are cleared only where the register reset and the core reset
+// pins are low together, as at power-up, by a clear that asserts at once and
+// is released on clk_csr edges. The clear also closes the ready signals, so
+// that no transfer is taken at an edge at which it acts; they fall at once
+// when it asserts, while the fabric is in reset with the block.
 // Settings are copied into clk_core registers before they leave for the
 // columns and ports. A read address is taken into clk_core, the word is
 // selected from the clk_core status, counters and log in two clk_core
@@ -132,10 +134,10 @@ module lsc_csr
   logic                        csr_notice;
 
   // Readies are low from the clk_csr edge at which the synchronized register
-  // reset arrives, and from the last clk_csr edge before a core reset stops
-  // the clock, because the notice of the core reset reaches us ahead of the
-  // divider.
-  assign port_open = rst_csr_n && csr_notice;
+  // reset arrives, from the last clk_csr edge before a core reset stops the
+  // clock, because the notice of the core reset reaches us ahead of the
+  // divider, and for as long as the handshake clear acts.
+  assign port_open = rst_csr_n && csr_notice && rst_overlap_n;
   assign handshake_clear = !rst_overlap_n;
   assign s_axil_awready = port_open && !aw_held && !s_axil_bvalid;
   assign s_axil_wready = port_open && !w_held && !s_axil_bvalid;

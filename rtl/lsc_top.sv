@@ -264,8 +264,8 @@ module lsc_top
 
   // register reset
   // The register fabric runs through the register reset, so the register
-  // port takes it synchronized on both edges, and its readies and responses
-  // change only on clk_csr edges. The first synchronizer asserts at once, so
+  // port takes it synchronized on both edges, and the register reset changes
+  // the port's readies and responses only on clk_csr edges. The first synchronizer asserts at once, so
   // a pulse that falls wholly while clk_csr is stopped still acts after the
   // restart.
   lsc_reset_sync u_reset_csr (
@@ -288,7 +288,8 @@ module lsc_top
   // only such an overlap clears. The gate takes the two pins themselves, so
   // that the overlap is that of the pins. The clear asserts at once, because
   // an overlap can fall wholly while clk_csr is stopped and must have acted
-  // by the first edge of the restart; the fabric is in reset whenever it
+  // by the first edge of the restart. It also holds the port's ready signals
+  // low, which fall at once with it; the fabric is in reset whenever it
   // asserts.
   OR2x2_ASAP7_75t_L u_reset_overlap_gate (
     .A(rst_csr_n),
