@@ -981,8 +981,8 @@ module lsc_top_tb;
   // The register fabric is reset with the block from then until and
   // including the first rising clk_csr edge after both pins are high again,
   // and the response rules are relaxed over that window only. At the second
-  // edge the port must show no response, and from then on a response needs
-  // a transfer taken after the release.
+  // edge the port must show no response and no ready, and from then on a
+  // response needs a transfer taken after the release.
   localparam int FABRIC_RELEASE_EDGES = 1;
   bit fabric_reset = 1'b0;
   bit resets_released = 1'b0;
@@ -1097,6 +1097,9 @@ module lsc_top_tb;
       if (fabric_first_edge && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
         fail($sformatf("bvalid %b rvalid %b at the second rising clk_csr edge after both resets rose at %0.3f ns (overlap from %0.3f ns), no response expected",
                        s_axil_bvalid, s_axil_rvalid, resets_release_time, overlap_time));
+      if (fabric_first_edge && !scan_mode && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+        fail($sformatf("register port ready (aw %b w %b ar %b) at the second rising clk_csr edge after both resets rose at %0.3f ns (overlap from %0.3f ns), low expected",
+                       s_axil_awready, s_axil_wready, s_axil_arready, resets_release_time, overlap_time));
       if (!fabric_reset && !fabric_first_edge && previous_bvalid === 1'b1 && previous_bready !== 1'b1 && s_axil_bvalid !== 1'b1)
         fail($sformatf("s_axil_bvalid %b, was high with bready low at the clk_csr edge at %0.3f ns, %s; high until bready expected",
                        s_axil_bvalid, previous_edge_time, csr_pins()));
@@ -1148,20 +1151,33 @@ module lsc_top_tb;
   end
 
   // The register port's readies and responses change only on rising edges
-  // of clk_csr, also while its resets fall. s_axis_tready and m_axis_tvalid
-  // change only on rising edges of clk_host, except that rst_host_n, their
-  // AXI reset, clears them at once: either may fall to 0 off the edge while
-  // the pin is low, which includes the time step of its fall. A flop's
-  // output changes after the monitors of its clock edge have noted the
-  // rise, so each change is judged at once against the last rise. Each
-  // process waits on an event control, so that Verilator does not take it
-  // for combinational logic. In scan mode the resets pass around their
-  // synchronizers.
+  // of clk_csr, also while its resets fall, except that the overlap of both
+  // resets drops the readies at once: any of them may fall to 0 off the edge
+  // while both pins are low. s_axis_tready and m_axis_tvalid change only on
+  // rising edges of clk_host, except that rst_host_n, their AXI reset,
+  // clears them at once: either may fall to 0 off the edge while the pin is
+  // low, which includes the time step of its fall. A flop's output changes
+  // after the monitors of its clock edge have noted the rise, so each change
+  // is judged at once against the last rise. Each process waits on an event
+  // control, so that Verilator does not take it for combinational logic. In
+  // scan mode the resets pass around their synchronizers.
+  logic [2:0] csr_readies_seen;
+  logic [33:0] csr_responses_seen;
+
+  function automatic bit overlap_ready_clear();
+    return rst_csr_n === 1'b0 && rst_core_n === 1'b0 && {s_axil_bvalid, s_axil_rvalid, s_axil_rdata} === csr_responses_seen
+           && (s_axil_awready === csr_readies_seen[2] || s_axil_awready === 1'b0)
+           && (s_axil_wready === csr_readies_seen[1] || s_axil_wready === 1'b0)
+           && (s_axil_arready === csr_readies_seen[0] || s_axil_arready === 1'b0);
+  endfunction
+
   always begin
     @(s_axil_awready or s_axil_wready or s_axil_arready or s_axil_bvalid or s_axil_rvalid or s_axil_rdata);
-    if (monitors_on && !scan_mode && $realtime != csr_rise_time)
+    if (monitors_on && !scan_mode && $realtime != csr_rise_time && !overlap_ready_clear())
       fail($sformatf("register port ready or response changed off the clk_csr edge at %0.3f ns (aw %b w %b ar %b b %b r %b)",
                      csr_rise_time, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+    csr_readies_seen = {s_axil_awready, s_axil_wready, s_axil_arready};
+    csr_responses_seen = {s_axil_bvalid, s_axil_rvalid, s_axil_rdata};
   end
 
   // last values seen, so that only the signal that moved must be 0
@@ -2005,6 +2021,8 @@ module lsc_top_tb;
   localparam int CORE_INSIDE_CSR = 2;
   localparam int CSR_INSIDE_CORE = 3;
   localparam int CSR_WHILE_STOPPING = 4;
+  localparam int CSR_WITHIN_CORE = 5;
+  localparam int CSR_ENDS_BEFORE_RESTART = 6;
   localparam real SHAPE_CORE_NS = 32.2;
   localparam real SHAPE_CSR_NS = 16.3;
 
@@ -2028,6 +2046,8 @@ module lsc_top_tb;
     realtime core_fall;
     realtime core_rise;
     real lead;
+    real length;
+    real low;
 
     case (shape)
       CSR_BEFORE_CORE: begin
@@ -2105,6 +2125,48 @@ module lsc_top_tb;
         join
         reset_settings_model();
         shape_text = "register reset falling with clk_csr stopped for a core reset, rising after the restart";
+      end
+      CSR_WITHIN_CORE: begin
+        #0.6;
+        core_fall = $realtime;
+        length = SHAPE_CORE_NS + 0.1 * random.below(20);
+        low = 16.0 + 0.1 * random.below(10);
+        lead = length - low - (0.4 + 0.1 * random.below(52));
+        fork
+          core_reset(length);
+          begin
+            #(lead);
+            drop_csr_reset();
+            csr_fall = $realtime;
+            #(low);
+            rst_csr_n = 1'b1;
+            csr_rise = $realtime;
+          end
+        join
+        core_rise = $realtime;
+        reset_settings_model();
+        shape_text = "register reset wholly inside a core reset, with clk_csr stopped";
+      end
+      CSR_ENDS_BEFORE_RESTART: begin
+        #0.6;
+        core_fall = $realtime;
+        fork
+          core_reset(SHAPE_CORE_NS);
+          begin
+            #(CSR_STOPPED_NS + 0.5 + 0.1 * random.below(40));
+            drop_csr_reset();
+            csr_fall = $realtime;
+            wait (rst_core_n === 1'b1);
+            core_rise = $realtime;
+            #(0.4 + 0.1 * random.below(26));
+            rst_csr_n = 1'b1;
+            csr_rise = $realtime;
+          end
+        join
+        reset_settings_model();
+        if (csr_rise_time > core_rise)
+          fail($sformatf("clk_csr restarted at %0.3f ns, before the register reset meant to rise ahead of the restart", csr_rise_time));
+        shape_text = "register reset falling with clk_csr stopped for a core reset, rising after it but before the restart";
       end
       default: begin
         #0.6;
@@ -2261,6 +2323,129 @@ module lsc_top_tb;
       for (int split = 0; split < 2; split++) transfers_across_resets(shape, 0.0, 0, split[0]);
   endtask
 
+  function automatic string edge_text(int edge_number);
+    return edge_number > 0 ? $sformatf("edge %0d", edge_number) : "no edge";
+  endfunction
+
+  function automatic string answer_text(int edge_number, logic [1:0] response, realtime answer_time);
+    return edge_number > 0 ? $sformatf("answered %b at edge %0d (%0.3f ns)", response, edge_number, answer_time) : "no answer";
+  endfunction
+
+  // Transfers offered right after the first clk_csr edge that follows the
+  // later rise of the two pins, once the fabric leaves reset. The port may
+  // take them from the second edge on; each one taken is answered OKAY
+  // within the bound, the write lands at its own address and the read
+  // returns ID. Edges count from that first one.
+  task automatic transfers_at_release(int shape, int order);
+    logic [31:0] value;
+    logic [4:0] kept;
+    logic [4:0] written;
+    int write_port;
+    int kept_port;
+    int edges;
+    int address_edge;
+    int data_edge;
+    int read_edge;
+    int write_answer_edge;
+    int read_answer_edge;
+    bit write_ended;
+    bit read_ended;
+    realtime write_end;
+    realtime read_end;
+    realtime limit;
+    string kind;
+    string shape_text;
+    string taken;
+
+    write_port = int'(random.below(PORTS));
+    kept_port = (write_port + 1 + int'(random.below(PORTS - 1))) % PORTS;
+    kept = 5'(1 + random.below(31));
+    written = 5'(1 + random.below(31));
+    kind = order == 1 ? "address first" : "data first";
+
+    // a setting for the register reset to clear
+    axil_write(port_reg(kept_port, REG_FIELD_MASK), 32'(kept));
+    model_mask[kept_port] = kept;
+
+    write_ended = 1'b0;
+    read_ended = 1'b0;
+    address_edge = 0;
+    data_edge = 0;
+    read_edge = 0;
+    write_answer_edge = 0;
+    read_answer_edge = 0;
+    fork
+      begin
+        reset_shape(shape, 0.0, 0, shape_text);
+        note($sformatf("write of FIELD_MASK of port %0d, %s, and read of ID offered at the fabric's release after a %s",
+                       write_port, kind, shape_text));
+      end
+      begin
+        wait (fabric_reset === 1'b1);
+        fork
+          begin
+            axil_write(port_reg(write_port, REG_FIELD_MASK), 32'(written), order);
+            write_end = $realtime;
+            write_ended = 1'b1;
+          end
+          begin
+            axil_read(REG_ID, value);
+            read_end = $realtime;
+            read_ended = 1'b1;
+          end
+
+          // handshakes by edge
+          begin
+            wait (resets_released && !fabric_reset);
+            edges = 1;
+            while (!write_ended || !read_ended) begin
+              @(posedge clk_csr);
+              edges++;
+              if (edges == 2 && (s_axil_arvalid !== 1'b1 || (order == 1 ? s_axil_awvalid : s_axil_wvalid) !== 1'b1))
+                fail($sformatf("read of ID and %s write not offered by the second clk_csr edge after the release at %0.3f ns",
+                               kind, fabric_release_time));
+              if (address_edge == 0 && s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) address_edge = edges;
+              if (data_edge == 0 && s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1) data_edge = edges;
+              if (read_edge == 0 && s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1) read_edge = edges;
+              if (write_answer_edge == 0 && s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1) write_answer_edge = edges;
+              if (read_answer_edge == 0 && s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1) read_answer_edge = edges;
+            end
+          end
+        join
+      end
+    join
+    taken = $sformatf("offered after the clk_csr edge at %0.3f ns that ends a %s; write address taken at %s, data at %s, read address at %s",
+                      fabric_release_time, shape_text, edge_text(address_edge), edge_text(data_edge), edge_text(read_edge));
+
+    // answers within the bound
+    limit = fabric_release_time + CSR_ANSWER_CYCLES * period_ns;
+    if (write_answer_edge == 0 || write_response !== 2'b00 || write_end > limit)
+      fail($sformatf("write of %h to FIELD_MASK of port %0d, %s, %s: %s, OKAY within %0d clk_core cycles expected", written,
+                     write_port, kind, taken, answer_text(write_answer_edge, write_response, write_end), CSR_ANSWER_CYCLES));
+    if (read_answer_edge == 0 || read_response !== 2'b00 || read_end > limit)
+      fail($sformatf("read of ID, %s: %s, OKAY within %0d clk_core cycles expected", taken,
+                     answer_text(read_answer_edge, read_response, read_end), CSR_ANSWER_CYCLES));
+    else if (value !== ID_VALUE)
+      fail($sformatf("read of ID, %s: returns %h, expected %h", taken, value, ID_VALUE));
+
+    // the write at its own address, every other setting reset
+    model_mask[write_port] = written;
+    expect_settings($sformatf("after a write of %h to FIELD_MASK of port %0d, %s, %s", written, write_port, kind, taken));
+
+    model_mask[write_port] = '0;
+    axil_write(port_reg(write_port, REG_FIELD_MASK), 32'h0);
+  endtask
+
+  // each shape with each half of the write first
+  task automatic offers_at_release();
+    int order;
+
+    order = random.chance(50) ? 1 : 2;
+    for (int trial = 0; trial < 2; trial++)
+      for (int shape = CSR_WITHIN_CORE; shape <= CSR_ENDS_BEFORE_RESTART; shape++)
+        transfers_at_release(shape, trial == 0 ? order : 3 - order);
+  endtask
+
   task automatic test_reset_csr();
     logic [31:0] value;
 
@@ -2303,6 +2488,9 @@ module lsc_top_tb;
     csr_reset_before_core();
     csr_reset_after_restart();
     overlapping_resets();
+
+    // transfers offered as the fabric leaves reset
+    offers_at_release();
     wait_all_locked(600.0);
   endtask
 
