@@ -291,7 +291,9 @@ before either reset completes normally, at the latest once ``clk_csr`` runs
 again. A register reset that overlaps a core reset, with both pins low at
 the same time as at power-up, clears the port's handshakes instead. The
 fabric must then be reset too, from the overlap through the first rising
-edge of ``clk_csr`` after both pins have risen, and an edge of ``rst_csr_n``
+edge of ``clk_csr`` after both pins have risen. The ready signals fall at
+once when the overlap begins, the only change of the port's outputs between
+clock edges, and stay low through the second edge. An edge of ``rst_csr_n``
 must be at least 0.3 ns from the opposite edge of ``rst_core_n``
 (Gaillardia-LSC interface, section Clocks and resets). The register map is in
 Gaillardia-LSC interface, section Register port.

@@ -99,15 +99,19 @@ interface closes a few cycles after its reset pin falls:
   others.
 
 The register fabric keeps running through ``rst_csr_n``, so the register
-port's ready signals and responses change only on rising edges of
-``clk_csr``, also while the reset falls. Only a register reset that overlaps
-a core reset clears the register port's handshakes, as at power-up. The two
-overlap when ``rst_csr_n`` and ``rst_core_n`` are low at the same time, also
-while ``clk_csr`` is stopped. A transfer in flight is then lost, so the
-fabric must be reset with the block, from the time that both pins are low
-together through the first rising edge of ``clk_csr`` after both have risen.
-From the second edge on, the port shows no response and holds no address or
-data from before. Power-up is such an overlap. The overlap is taken at the
+reset changes the register port's ready signals and responses only on rising
+edges of ``clk_csr``, also while it falls. Only a register reset that
+overlaps a core reset clears the register port's handshakes, as at power-up.
+The two overlap when ``rst_csr_n`` and ``rst_core_n`` are low at the same
+time, also while ``clk_csr`` is stopped. A transfer in flight is then lost,
+so the fabric must be reset with the block, from the time that both pins are
+low together through the first rising edge of ``clk_csr`` after both have
+risen. From the second edge on, the port shows no response and holds no
+address or data from before. Its ready signals are low from the time that
+both pins are low together, falling at once then, through the second rising
+edge of ``clk_csr`` after both have risen, so the fabric can offer transfers
+from the second edge on and each one that the port accepts is answered.
+Power-up is such an overlap. The overlap is taken at the
 pins, so an edge of ``rst_csr_n`` must be at least 0.3 ns from the opposite
 edge of ``rst_core_n``: it must not rise within 0.3 ns of ``rst_core_n``
 falling, nor fall within 0.3 ns of ``rst_core_n`` rising.
@@ -125,8 +129,8 @@ cycles of the later of ``rst_csr_n`` and the restart of ``clk_csr``.
 
 At power-up ``clk_csr`` starts only once ``rst_core_n`` is released, so
 ``rst_csr_n`` must be held for its minimum length after that, that is, at
-least 16 ns after ``rst_core_n`` rises. The register port's ready signals
-are then low from the second rising edge of ``clk_csr``. ``rst_host_n`` should be released
+least 16 ns after ``rst_core_n`` rises. The two resets then overlap, so the
+register port's ready signals are low from power-up. ``rst_host_n`` should be released
 before or with ``rst_core_n``, that is, no more than 8 ns after it. If it is
 released later, it acts as a host reset alone and marks every core out of
 step, and each port then needs a port reset. A ``rst_csr_n`` pulse that falls wholly while ``clk_csr`` is
