@@ -1,6 +1,6 @@
-scripts/pin_table.py wrote this table from the final DEF of run T27.
+scripts/pin_table.py wrote this table from the final DEF of run T28.
 
-The DEF is ``build/lsc_top/final.def`` (sha256 23bcdae729c3), on a die of
+The DEF is ``build/lsc_top/final.def`` (sha256 50b3568cec96), on a die of
 658.800 x 299.700 um. Pins run west to east on the south and north edges and
 south to north on the west and east edges. A bus gives the place of its
 lowest bit first, each place being the centre of the pin's shape. The supply
