@@ -253,10 +253,16 @@ if {$mode eq "func"} {
     -through [get_pins u_reset_overlap_gate/Y] -to $overlap_clears
 
   # The overlap clear also holds the register port's ready signals low, and
-  # they fall at once with it. Sign-off's timer does not follow a register's
-  # asynchronous clear to its output, and here the bypass input is held off,
-  # so that fall is left untimed: the fabric is in reset from the time that
-  # both pins are low. The readies' rise comes from the synchronizer's clock.
+  # they fall at once with it, while the fabric is in reset. The timer does
+  # not follow a register's asynchronous clear to its output, so with the
+  # test pins held that fall is untimed. With them free, as in the flow, it
+  # sees the fall through the synchronizer's bypass gate, and we give that
+  # path the bound of every reset path, one clk_core period inside the
+  # block, to which the ready pins' output budget of 750 ps is added.
+  if {!$test_pins_held} {
+    set_max_delay 1490.7 -ignore_clock_latency -from [get_ports {rst_csr_n rst_core_n}] \
+      -through [get_pins u_reset_overlap_gate/Y] -to [get_ports {s_axil_awready s_axil_wready s_axil_arready}]
+  }
 }
 if {$mode eq "shift"} {
   set core [at_mean_arrival clk_core]
