@@ -467,3 +467,24 @@ partition, and clk_csr 773.3 ps. ``make handoff
 HANDOFF_RUN_lsc_port=P14@df7b86f HANDOFF_RUN_lsc_top=T27@487779d`` then
 passed both levels' view checks (602 s), and ``make handoff-compare``
 found the top's view within 2.4 ps of flat timing (43 s).
+
+
+H11: T28, after the readies' mend
+----------------------------------
+
+H11 is ``make capture-port capture-top check-capture-bad`` and ``make
+flat-timing clock-report`` on T28 with the partition of P14, from the
+netlists and parasitics of TS11 and PS14, in the work tree at commit
+da1b3f7 (740 s and 851 s, beside TS11). Flat timing passes: setup
++19.2 ps at SS and hold +27.7 ps at SS and +8.3 ps at FF in both modes.
+The capture of all eight ports passes with H10's figures (SS 68.3, 4.7 and
+-18.5 ps; FF 37.6, 1.4 and -9.0 ps). The clock report fails on the
+clk_core insertion over the hierarchy at SS, 670.2 ps against 650
++/-19.5 ps, listed in ``signoff/pending`` (``overlap_readies.rst`` gives
+the cause). Its other figures pass: skew 54.9 ps at SS and 35.0 ps at FF,
+14.5 ps in each partition, and clk_csr 765.1 ps. ``make handoff
+HANDOFF_RUN_lsc_port=P14@df7b86f HANDOFF_RUN_lsc_top=T28@da1b3f7`` then
+passed both levels' view checks (796 s), with the top's views written one
+corner a session, and ``make handoff-compare`` found the top's view within
+2.2 ps of flat timing (57 s).
+

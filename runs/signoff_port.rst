@@ -246,3 +246,20 @@ hold +1.7 ps at FF, IR drop 0.408% on VDD and 0.380% on VSS, 20.107 mW at
 TT, 100% of lines and branches, and 30 of 30 and 19 of 20 mutants caught by its own bench
 (mutant 93 survives). The bench runs took 5.7 s in all, and the ``record``
 check passed 16 of 16 items.
+
+
+PS14: the partition beside the readies' mend
+---------------------------------------------
+
+PS14 (``signoff run signoff/lsc_port.toml --release -j 4``) judges P14
+again on the sources of the readies' mend, in the work tree at commit
+1c873e2, since the partition's sign-off reads the top's RTL and bench too.
+The partition's netlist did not change, so the flow kept P14's layout and
+wrote its views again, one corner a session. It ran beside the top's
+record run TR2: ``SIGNOFF PASS lsc_port: 28 passed; not applicable: frozen,
+macros, antenna, rebuilt, levels, faults`` in 2,190 s. Its figures are
+PS13's: setup +18.5 ps at SS, hold +1.7 ps at FF, IR drop 0.408% on VDD
+and 0.380% on VSS, 20.107 mW at TT, 100% of lines and branches, and 30 of
+30 and 19 of 20 mutants caught by its own bench (mutant 93 survives). The
+``record`` check passed 16 of 16 items.
+

@@ -804,3 +804,29 @@ IR drop is 1.08% on VDD and 1.07% on VSS, the power 228.8 mW at TT, and
 coverage 99.8% of lines and 99.8% of branches. DRC ran on 410 windows with
 no violation, and the record check found every figure within its tolerance
 of TR1's. The mutant check was not run again alone (no TM run).
+
+
+TE7 and TR2: the bound on the readies' fall
+--------------------------------------------
+
+TE7 (``signoff run signoff/lsc_top.toml --early build/lsc_top/placed.def -j
+4 --out build/signoff/early_top``) ran the constraint checks on T28's
+placement on the sources of commit 1c873e2, beside PS14 and TR2. It failed
+in 17 minutes:
+
+::
+
+    FAIL  exceptions   2 of 3 items passed, 1022 s
+          fail paths: 1 of 20 exceptions match no path in any mode:
+          set_max_delay at constraints/lsc_top.sdc:260 from constraints/lsc_top.sdc:222
+
+The bound was the one that 331cefc set on the readies' fall at an overlap.
+With the test pins held, no timed path reaches the ready pins
+(``overlap_readies.rst``). TR2 (``signoff run signoff/lsc_top.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record -j
+8 --out build/signoff/lsc_top_record``) was then stopped at 94 minutes,
+with size, placement, bench, power, slack and routing passed, since its
+exceptions check would have failed the same way and its figures would have
+counted the bound. da1b3f7 sets the bound only with the test pins free, as
+in the flow, so sign-off counts 19 exceptions again.
+
