@@ -830,3 +830,34 @@ exceptions check would have failed the same way and its figures would have
 counted the bound. da1b3f7 sets the bound only with the test pins free, as
 in the flow, so sign-off counts 19 exceptions again.
 
+
+TS11: the top after the readies' mend
+-------------------------------------
+
+TS11 (``signoff run signoff/lsc_top.toml --record -j 12``) judges T28 with
+the partition P14, in the work tree from commit d97fa0a, after PS14 on the
+same sources. It ran without the release bars and with ``--record``, since
+the record run TR2 had been stopped, and it took 7,543 s (2 h 6 min)
+beside the rebuilds T29 and T30 and the own checks of H11. Its verdict was
+``SIGNOFF FAIL lsc_top (not signed off): 28 passed; failed: exceptions``:
+
+::
+
+    FAIL  exceptions   1 of 3 items passed, 6830 s
+          fail reasons: 2 of 24 exceptions have no reason (...): set_max_delay at
+          constraints/lsc_top.sdc:275, set_false_path at constraints/lsc_top.sdc:302
+          fail paths: 10 of 29 exceptions match no path in any mode: set_false_path at
+          constraints/lsc_top.sdc:267, set_max_delay at constraints/lsc_top.sdc:274, ...
+
+The constraints file changed during the run: commit da1b3f7, written
+23 minutes after TS11 began, moved every line below the reset section by
+six. The check then read exception sites of one version against the timing
+of the other, so it counted 24 and 29 exceptions and found lines that hold
+no exception. Every other check passed: setup +19.4 ps at SS and hold
++12.7 ps at FF (42 of 42 slack items), IR drop 1.32% on VDD and 1.24% on
+VSS, 228.6 mW at TT, coverage 99.8% of lines and 99.8% of branches, 29 of
+30 and 20 of 20 mutants caught (mutant 9 survives; its proofs were stopped
+by the kernel), DRC clean on 410 windows, and the bench runs 83 s in all.
+It wrote the top's figures to ``signoff.csv``, its exception count among
+them (24), which the run below replaced.
+
