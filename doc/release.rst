@@ -1,53 +1,78 @@
 Gaillardia-LSC releases
 =======================
 
-The register port's mend after release 1.1
-------------------------------------------
+The register port's mends after release 1.1
+-------------------------------------------
 
-The design at commit f60662e is release 1.1 with the register port's
-handshake clear mended (commits 487779d, 9fe7831 and caab5e3,
-``runs/register_overlap.rst``). The clear had come where delayed copies of
-the register and core resets met at a ``clk_csr`` edge, so a register reset
-that ended just before a core reset lost an accepted transfer, one that
-fell soon after the restart kept what the interface said was cleared, and
-after an overlap a response from before could show once both resets had
-ended. A gate now takes both reset pins, and its output clears the
-handshakes through one synchronizer that asserts at once. The interface
-defines the overlap at the pins, the fabric's reset after it (through the
-first ``clk_csr`` edge after both pins rise) and a gap of 0.3 ns between
-opposite edges of the two pins. The constraints bound each pin's path to
-that synchronizer to 200 ps. The top bench has a test for each case, and
-each kind fails on the RTL before the mend.
+The design at commit da1b3f7 is release 1.1 with two mends of the register
+port's handshake clear. The first (commits 487779d, 9fe7831 and caab5e3,
+``runs/register_overlap.rst``) takes the clear from the reset pins. It had
+come where delayed copies of the register and core resets met at a
+``clk_csr`` edge, so a register reset that ended just before a core reset
+lost an accepted transfer, one that fell soon after the restart kept what
+the interface said was cleared, and after an overlap a response from
+before could show once both resets had ended. A gate now takes both reset
+pins, and its output clears the handshakes through one synchronizer that
+asserts at once. The interface defines the overlap at the pins, the
+fabric's reset after it (through the first ``clk_csr`` edge after both
+pins rise) and a gap of 0.3 ns between opposite edges of the two pins. The
+constraints bound each pin's path to that synchronizer to 200 ps.
 
-The layouts were built again in the work tree. The partition's netlist did
-not change, so the flow kept P14's layout and views. The top is T27.
+The second (commits 331cefc, 1c873e2, 3482bde, d97fa0a and da1b3f7,
+``runs/overlap_readies.rst``) holds the ready signals low while the clear
+acts. After an overlap that ended while ``clk_csr`` was stopped, the
+readies rose after the first edge of the restart while the clear still
+acted at the second, so a write half or a read address taken there was
+lost and never answered. The readies now fall at once when both pins are
+low together, the one change of the port's outputs between clock edges,
+and rise just after the second edge. That fall is untimed at sign-off, with
+the fabric in reset. The top bench has a test for each case of both
+mends, and each kind fails on the RTL before its mend.
+
+The partition's netlist did not change, so the flow kept P14's layout. The
+top is T28. A rebuild from the committed files in a clone (T30) gave T28's
+layout again.
 
 Verdicts
 ^^^^^^^^
 
 These steps are those of ``make signoff``, run one by one in the work tree
-(sources of commit caab5e3, and f60662e with the renewed record for TS10),
-not as one run from a clean checkout.
+(sources of commit 1c873e2 with the constraints of da1b3f7, whose
+sign-off view equals d97fa0a's), not as one run from a clean checkout.
 
 =====================  ======  ===========  ================================================
 Step                   Run     Time         Verdict
 =====================  ======  ===========  ================================================
-partition layout       P14     46 s         netlist unchanged, P14's layout and views kept
-top layout             T27     27.1 min     routed with no marker, ECO setup +5.2 ps
-partition sign-off     PS13    29.0 min     SIGNOFF PASS with the release bars, 28 checks
-scan                   T27     3.2 min      pass: 5 chains of the partition, 14 of the top
-utilization            T27     1.8 min      pass: utilization, floorplan and port buffers
-reset                  T27     6 s          pass: four-state reset of both RTLs and the
+partition layout       P14     —            netlist unchanged, P14's layout kept, its views
+                                            written again one corner a session
+top layout             T28     31.3 min     routed with no marker, ECO setup +5.8 ps
+partition sign-off     PS14    36.5 min     SIGNOFF PASS with the release bars, 28 checks
+early constraints      TE7     17.1 min     FAIL: exceptions, a bound that matches no path
+                                            at sign-off; the constraints were mended
+scan                   T28     2.5 min      pass: 5 chains of the partition, 14 of the top
+utilization            T28     1.6 min      pass: utilization, floorplan and port buffers
+reset                  T28     27 s         pass: four-state reset of both RTLs and the
                                             routed partition
-equivalence            T27     2.1 min      pass: both levels' final netlists equivalent
+equivalence            T28     2.0 min      pass: both levels' final netlists equivalent
                                             to their RTL
-record                 TR1     86.1 min     8 checks pass; the top's figures renewed
-top sign-off           TS10    2 h 24 min   SIGNOFF PASS with the release bars, 30 checks
-capture                T27     10.7 min     pass: all eight ports at SS and FF
-flat timing            H10     10.0 min     pass: flat timing and the clock report
-hand-off               T27     10.0 min     both levels' views pass their check, and the
-                                            top's agrees with flat timing within 2.4 ps
+record                 TR2     stopped      stopped at 94 min on the mismatched bound,
+                                            with 6 checks passed
+top sign-off           TS11    2 h 6 min    28 checks pass; exceptions FAIL, on constraints
+                                            that changed during the run
+capture                T28     12.3 min     pass: all eight ports at SS and FF
+constraint checks      TC1     —            not ended when this was written
+flat timing            H11     14.2 min     flat timing passes; the clock report misses
+                                            the clk_core insertion by 0.7 ps
+hand-off               T28     14.2 min     both levels' views pass their check, and the
+                                            top's agrees with flat timing within 2.2 ps
+rebuild                T30     42.4 min     T28's final DEF, byte for byte, at da1b3f7
 =====================  ======  ===========  ================================================
+
+TS11 is a whole sign-off run with ``--record``, not with the release bars,
+since the record run TR2 was stopped when the bound above had to go. TS12,
+a whole run with the release bars on da1b3f7, was started after TS11 and
+had not ended when this was written. ``runs/signoff.csv`` keeps TR1's
+figures of T27, because TS11's exception count came from the mixed read.
 
 Figures
 ^^^^^^^
@@ -55,21 +80,21 @@ Figures
 ================================  ===========================  ===============  ======
 Figure                            Target                       Measured         Run
 ================================  ===========================  ===============  ======
-top setup, SS                     0 or more                    +8.1 ps          TS10
-top hold, worst corner            0 or more                    +12.3 ps (FF)    TS10
-partition setup, SS               0 or more                    +18.5 ps         PS13
-partition hold, worst corner      0 or more                    +1.7 ps (FF)     PS13
-flat setup across the hierarchy   0 or more                    +8.8 ps (SS)     H10
-flat hold across the hierarchy    0 or more                    +8.3 ps (FF)     H10
-clk_core insertion, flat, SS      650 ps +/-3%                 664.3 ps         H10
-clk_csr insertion, flat, SS       765 ps +/-3%                 773.3 ps         H10
-clk_core skew across hierarchy    120 ps                       43.2 ps (SS)     H10
-capture insertion, skew           120 ps, 25 ps                68.3, 4.7 ps     H10
-lane mismatch                     +/-40 ps                     -18.5 ps (SS)    H10
-static IR drop, top               1.5%                         1.08% (VDD)      TS10
-power, workload at TT             no limit                     228.8 mW         TS10
-mutants, top                      85% of 30, 70% of 20         96.7%, 100%      TS10
-coverage, top                     90% lines and branches       99.8%, 99.8%     TS10
+top setup, SS                     0 or more                    +19.4 ps         TS11
+top hold, worst corner            0 or more                    +12.7 ps (FF)    TS11
+partition setup, SS               0 or more                    +18.5 ps         PS14
+partition hold, worst corner      0 or more                    +1.7 ps (FF)     PS14
+flat setup across the hierarchy   0 or more                    +19.2 ps (SS)    H11
+flat hold across the hierarchy    0 or more                    +8.3 ps (FF)     H11
+clk_core insertion, flat, SS      650 ps +/-3%                 670.2 ps (miss)  H11
+clk_csr insertion, flat, SS       765 ps +/-3%                 765.1 ps         H11
+clk_core skew across hierarchy    120 ps                       54.9 ps (SS)     H11
+capture insertion, skew           120 ps, 25 ps                68.3, 4.7 ps     H11
+lane mismatch                     +/-40 ps                     -18.5 ps (SS)    H11
+static IR drop, top               1.5%                         1.32% (VDD)      TS11
+power, workload at TT             no limit                     228.6 mW         TS11
+mutants, top                      85% of 30, 70% of 20         96.7%, 100%      TS11
+coverage, top                     90% lines and branches       99.8%, 99.8%     TS11
 ================================  ===========================  ===============  ======
 
 Listed misses
@@ -77,10 +102,12 @@ Listed misses
 
 None of sign-off's checks is open at either level. ``signoff/pending``
 holds the open items of the project's own checks and benches. Against
-release 1.1, the placed top's miss is now T27's, 55.4 ps on column 1's
-counter registers (92.0 ps in T24), and the tree stage mends it (+6.5 ps).
-The top's bench runs take 77.5 s together (68 s in TS9), over the
-40 s that the bench check asks. The others are release 1.1's.
+release 1.1, the placed top's miss is now T28's, 65.2 ps on the comparator
+mismatch flags of columns 1 and 6 (92.0 ps in T24), and the tree stage
+mends it (+5.1 ps). The flat clk_core insertion is 0.7 ps over its window
+(H11). The top's bench runs take 83 s together (77.5 s in TS10), over the
+40 s that the bench check asks. The others are release
+1.1's.
 
 Known limitations
 ^^^^^^^^^^^^^^^^^
@@ -92,8 +119,12 @@ Known limitations
   setup window, at the start of an overlap while ``clk_csr`` still runs,
   the register can go metastable at that edge, with the fabric in reset;
   the next edge clears it.
-* The mutant check was not run again alone, so mutant 9's proofs were not
-  tried on T27 (TM2 left them undecided on T25).
+* The ready signals' fall at the start of an overlap is not timed at
+  sign-off, since its timer does not follow a register's asynchronous clear
+  to its output.
+* The top was not signed off with the release bars after these mends, and
+  the mutant check was not run again alone, so mutant 9's proofs were not
+  tried on T28 (TM2 left them undecided on T25).
 * The other known limitations of release 1.1 stand, but for the
   register port's power-up window, which the overlap rule now covers.
 

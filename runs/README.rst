@@ -93,6 +93,13 @@ T27    overlap clear at the pins    placement           -55.4     -907.5    23.0
 T27    overlap clear at the pins    clock trees         6.5       0.0       8.7       —         —    25,468      ``register_overlap.rst``
 T27    overlap clear at the pins    global route        26.9      0.0       14.8      0         —    26,311      ``register_overlap.rst``
 T27    overlap clear at the pins    routed, ECO         5.2       0.0       27.4      0         0    26,409      ``register_overlap.rst``
+T28    readies held in the clear    placement           -65.2     -171.6    20.9      —         —    24,198      ``overlap_readies.rst``
+T28    readies held in the clear    clock trees         5.1       0.0       12.4      —         —    25,286      ``overlap_readies.rst``
+T28    readies held in the clear    global route        24.0      0.0       23.8      2         —    25,933      ``overlap_readies.rst``
+T28    readies held in the clear    routed, ECO         5.8       0.0       32.4      0         0    26,019      ``overlap_readies.rst``
+T29    flow without the bound       placement           -110.5    -306.5    22.2      —         —    24,202      ``overlap_readies.rst``
+T29    flow without the bound       global route, fail  —         —         —         —         —    —           ``overlap_readies.rst``
+T30    rebuild of T28, da1b3f7      routed, ECO         5.8       0.0       32.4      0         0    26,019      ``overlap_readies.rst``
 =====  ===========================  ==================  ========  ========  ========  ========  ===  ==========  ====================================
 
 Sign-off runs
@@ -141,6 +148,12 @@ TS9    top    T25, rebuilt by make signoff (MS4)      PASS with the release bars
 TM2    top    T25 of MS4 (--only mutants, alone)      mutants PASS: 96.7% and 100%; mutant 9's proofs end without a verdict
 TR1    top    T27 (--only 8 checks; --record)         8 PASS; 14 figures of the top to signoff.csv
 TS10   top    T27, partition views of P14             PASS with the release bars, 30 checks
+PS14   port   P14, sources of the readies' mend       PASS with the release bars, 28 checks
+TE7    top    T28 placed (--early)                    FAIL: exceptions, a bound matching no path
+TR2    top    T28 (--only 8 checks; --record)         stopped at 94 min, 6 PASS, for that bound
+TS11   top    T28, partition views of P14             FAIL: exceptions alone, SDC changed in the run
+TC1    top    T28 (--only 4 constraint checks)        not ended when the records were written
+TS12   top    T28, release bars, at da1b3f7           not ended when the records were written
 =====  =====  ======================================  ==================================================
 
 MS1 is ``make signoff`` (``scripts/signoff.sh``) from a clean checkout of

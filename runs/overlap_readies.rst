@@ -177,3 +177,22 @@ figure ends 0.7 ps over the window. The skew across the hierarchy is
 54.9 ps at SS and 35.0 ps at FF (limit 120 ps), and clk_csr is 765.1 ps.
 The miss is listed in ``signoff/pending``. Mending it takes another ECO
 and sign-off, which did not fit into this session.
+
+Sign-off
+--------
+
+PS14 passed the partition with the release bars (``signoff_port.rst``).
+TE7, sign-off's early constraint checks on T28's placement, failed on the
+bound that 331cefc set, and the record run TR2 was stopped for it
+(``signoff_top.rst``). TS11, a whole run of the top with ``--record`` but
+without the release bars, passed 28 of 29 checks: setup +19.4 ps at SS,
+hold +12.7 ps at FF, IR drop 1.32% and 1.24%, 228.6 mW, coverage 99.8% and
+99.8%, mutants 29 of 30 and 20 of 20, DRC clean. Its exceptions check
+failed because da1b3f7 changed the constraints file while it ran. TC1 ran
+the four constraint checks again on da1b3f7's constraints, and had not
+ended when this record was written.
+TS12, a whole run with the release bars at da1b3f7, had not ended when
+this record was written. These runs were made one by one in the work
+tree, not as one ``make signoff`` from a clean checkout, and the top's
+mutant check was not run again alone.
+

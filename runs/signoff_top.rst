@@ -859,5 +859,6 @@ VSS, 228.6 mW at TT, coverage 99.8% of lines and 99.8% of branches, 29 of
 30 and 20 of 20 mutants caught (mutant 9 survives; its proofs were stopped
 by the kernel), DRC clean on 410 windows, and the bench runs 83 s in all.
 It wrote the top's figures to ``signoff.csv``, its exception count among
-them (24), which the run below replaced.
+them (24). They were not committed, so the file keeps TR1's figures of
+T27 until a run on the final constraints records T28's.
 
